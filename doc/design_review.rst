@@ -1,0 +1,156 @@
+=====================
+ccr design review
+=====================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The architecture was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Every finding
+was fixed in the *Collective chunk router specification* and the *ccr
+interface specification*. The findings are listed in the following table with
+the test or run that covers each. Testbench runs are named as in the
+specification, section 10. Later changes to the architecture get the same
+review and add rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With slot ``base + ((chunk div 4) mod count)``, chunks 0 and 16 share a
+       slot, and a staggered order stops every link without an error.
+     - high
+     - Slot ``base + (chunk div NUM_BANKS)`` without wrap. A chunk out of range
+       is an error, and valid ranges may not overlap.
+     - Murphi slot model with crossed orders, reuse run with the staggered
+       order at the smallest legal count
+   * - O2
+     - A rank starting the next collective's chunk 0 joins the previous one's
+       slot, and an early all-gather source overwrites a shard still being
+       pulled.
+     - high
+     - A reduce first flit joins only an unowned slot with its rank bit clear,
+       a shard claims only a free slot, and each rank finishes a collective
+       before the next.
+     - Murphi slot model with a one-bit chunk index, reuse run with one rank a
+       collective behind
+   * - O3
+     - Results leave through a bank queue, and an egress link without credits
+       fills it and blocks other ports' results.
+     - high
+     - Results are written back as BF16 rows and served from the slot with
+       write-through, like a one-target shard.
+     - starve run, one link without credits for 200 cycles in a reduce-scatter
+   * - O4
+     - Finals of two groups for one port interleave their results and
+       trailers on one link.
+     - medium
+     - An egress port serves one slot at a time, results then trailer.
+     - reuse run with two groups' finals to one port, contiguity checked in
+       every run
+   * - O5
+     - A slot freed at the final rank's last grant is reclaimed before its
+       trailer is built, which then reports the new order.
+     - medium
+     - The slot is freed only after its trailer is sent.
+     - reuse run with back-to-back collectives in lockstep, against the model
+   * - O6
+     - Link 3's data reaches decode before link 0's write of its group and is
+       dropped.
+     - medium
+     - A write orders only the later flits on its own link, and each link
+       writes a group before its own data.
+     - table run with another link's data overtaking a write
+   * - L1
+     - A single-rank contribution is both first and final, writes FP32 and
+       reads a stale partial.
+     - medium
+     - It reads nothing and is rounded alone. Full maps are defined against
+       the mask, less the source for a shard, and a shard without targets is
+       freed at ``last``.
+     - fp run with single-rank reduce and all-gather groups
+   * - L2
+     - A write moves a live group's range, or a parity error turns a shard
+       into a table write, and slots are stranded silently.
+     - high
+     - Parity is checked at decode, each link keeps its open chunk's entry,
+       and a write to a group with a claimed slot or an open chunk is dropped,
+       all with an error.
+     - errors run with an op-bit flip and a rewrite of a live group
+   * - L3
+     - A slot table behind an idle clock gate keeps its state through reset,
+       so ``mgmt_idle`` stays low and old partials are reused.
+     - high
+     - Every clock-gate enable is forced on while ``rst_n`` is low.
+     - reset run with one bank idle and a slot held, checking ``mgmt_idle``
+       and the drop of an unconfigured group
+   * - L4
+     - The egress credit count returns to its initial value while the
+       downstream still holds flits, and scan shift drives the link outputs.
+     - high
+     - Partners reset their credit counts at the same edge, a reset follows
+       scan shift, and ``mgmt_idle`` includes all egress credits home.
+     - reset run with credits outstanding, scan shift simulation followed by a
+       reset
+   * - L5
+     - A rewrite in mid-chunk drops flits 10 to 15, so ``last`` never frees
+       the slot, and a drop beside a buffer release loses a credit.
+     - high
+     - A flit that breaks its open chunk, or a seventeenth flit, ends the
+       chunk, and each link counts the credits it owes.
+     - errors run with a mismatched tail, a 17-flit chunk and a drop beside a
+       release
+   * - L6
+     - ``scan_en`` changes are untimed, a float64 model double-rounds, and the
+       sign of a flushed result is unclear.
+     - medium
+     - ``shift`` times ``scan_en`` as data, the model uses integer
+       significands with a sticky bit, and results are flushed after rounding
+       with their sign.
+     - shift-mode timing, fp run and a model test with FP32 ``0x3F808000``
+       plus BF16 ``0x1C80``
+   * - B1
+     - Decode and slot eligibility in one cycle take about 1,090 ps at SS.
+     - high
+     - One more stage, so the buffer holds decoded fields and the request
+       register the eligibility. Latency becomes 6 and 10 cycles.
+     - placed timing at SS in ``func``
+   * - B2
+     - A one-flit final one cycle behind its predecessor is held by a window
+       of four cycles and misses the 12-cycle bound.
+     - medium
+     - The write-back is forwarded to the operand register, so the window
+       holds two grants.
+     - latency run with one-flit chunks, Murphi bank pipeline model
+   * - B3
+     - SRAM clock pins of 25 fF on leaf nets give 108 ps of slew and 57 ps of
+       skew, and every SRAM input fails hold at FF by about 45 ps.
+     - medium
+     - The 16 SRAM clock pins are tree sinks on their own leaf drivers, write
+       masks are tied high, and two hold buffers per timed input are budgeted.
+     - sign-off clock and hold checks at FF
+   * - B4
+     - A path from ``rst_n`` to ``eg_valid`` has 20 ps, and one clock-gate
+       level would use the 60 ps left on the south outputs.
+     - medium
+     - Reset is defined by sampling edges, link outputs come from registers,
+       and south outputs are registered beside their pins on an ungated branch.
+     - reset run, output timing at SS
+   * - B5
+     - Lanes with full sideband need about 187 wires per band across SRAM
+       column 1, over the M6 tracks left by stacks on every supply stripe.
+     - medium
+     - Ports cross column 0 once, lanes carry a short tag, stacks go on every
+       other stripe, the M9 pitch is at most 30 um, a track budget per band,
+       ``EG_CREDITS`` of 12 and exponent compare in the operand stage.
+     - global-route congestion at the first placement, workload run, placed
+       timing at SS

@@ -1,0 +1,684 @@
+=====================================
+Collective chunk router specification
+=====================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+The collective chunk router ``ccr`` is the all-gather and reduce-scatter slice
+of the scale-up switch. The switch has 32 such slices behind its eight GPU
+ports, and each slice owns an interleaved share of every collective. The slice
+takes flits from eight ingress links on its west edge, adds BF16 contributions
+into FP32 partials or stores BF16 shards in banked two-port SRAM, and sends
+results and shards to eight egress links on its east edge. It is one flat
+ASAP7 hard macro on one clock, ``core_clk``, at 1.0 GHz. The level, the top
+module and the sign-off configuration are all named ``ccr``.
+
+Each bank holds two ``fakeregfile_128x64`` macros (128 words of 64 bits, one
+read and one write port), with both ports clocked by ``core_clk``. A bank's 256
+rows form 16 chunk slots of 16 rows. A reduce row holds two FP32 partials, and a
+result or shard row holds two BF16 values in its low half. Completion bitmaps
+and all other slot state are kept in flip-flops.
+
+The design parameters are listed in the following table.
+
+==============  =======  ============  =================================================
+Parameter       Value    Range         Meaning
+==============  =======  ============  =================================================
+``NUM_BANKS``   4        3 to 5        banks, each with two SRAMs and two reduce lanes
+``EG_CREDITS``  12       8 or more     credits of each egress link after reset
+``IG_DEPTH``    8        fixed         ingress buffer entries, the upstream's credits
+``NUM_GROUPS``  16       fixed         group-table entries
+``NUM_SLOTS``   16       fixed         chunk slots per bank, 16 rows each
+``NUM_CHAINS``  16       fixed         scan chains
+==============  =======  ============  =================================================
+
+The bank count moves the size most. Four banks are planned, and three to five
+are accepted after trial synthesis. Five banks do not fit the macro columns of
+section 7, so that choice would need a new floorplan.
+
+Every port, flit format, table format, credit rule, error and conflict outcome
+seen at the ports is given in the *ccr interface specification*. This document
+gives the structure behind it, its sizes and margins, the arithmetic, the
+clocking, the floorplan and the targets.
+
+Operation
+=========
+
+Data path
+---------
+
+Each ingress link has an input register that loads every cycle. Decode reads
+the link's port of the group table, checks the flit, and computes the bank,
+slot and row of the flit (*ccr interface specification*, section 4). Decoded
+flits wait in an 8-entry buffer. The buffer head moves into its own request
+register at the target bank when that register is empty, so each bank has one
+request register per port. Each bank grants one request per cycle. A shard row
+is written to the SRAM one edge after its grant. A reduce row is read, added
+in the two reduce lanes and written back five edges after its grant. On the
+east side each bank has two crossbar lanes, lane *k* fed by SRAM *k*. Each
+egress port follows one slot at a time and takes its rows from the lanes of
+that slot's bank.
+
+Reduce-scatter
+--------------
+
+A slot is owned by one contributing rank at a time. The first flit of a rank's
+chunk claims a free slot, or joins a slot that holds the same group and chunk
+if that slot has no owner, no result phase and a clear map bit for the rank.
+The rank's ``last`` flit releases ownership. Any other first flit waits in its
+request register. The order of the claims is the acceptance order, and every
+row of the chunk is summed in that order.
+
+The first contribution is written as FP32 without a read. Each later
+contribution reads the row, adds its two BF16 values to the two FP32 partials
+and writes the row back. The final rank is the one whose claim makes the map
+equal to the group's mask. Its rows are rounded once from the exact sum to BF16
+and written back as result rows. A contribution that is both first and final
+reads nothing and is rounded alone. From the final claim on, the slot serves
+its destination port like an all-gather slot with one target. After the last
+result row the destination port sends one trailer flit with the acceptance
+order, which stays in the slot until then, and only then is the slot freed.
+
+All-gather
+----------
+
+The source rank writes its shard once into a free slot. Every other rank in the
+group's mask is a target. The row that a bank writes in a cycle is loaded into
+the lane of its SRAM in the same cycle (write-through), and every port that
+waits for exactly that row takes it there. Ports that miss it pull the row
+later. Each bank reads a pulled row once and broadcasts it to every port that
+pulls it in that cycle. The slot's map records the ports served, and the slot
+is freed when the map equals the mask less the source. A shard with no targets
+is freed at its ``last``.
+
+Slot state
+----------
+
+Each slot keeps the fields in the following table in flip-flops. The slot table
+is written at the grant edge.
+
+===================  ======  ========================================================
+Field                Bits    Meaning
+===================  ======  ========================================================
+busy                 1       the slot is claimed
+gather               1       all-gather slot
+group, chunk         4, 5    tag of the claim
+mask                 8       the group's rank mask at the claim
+rank                 3       shard source, or result destination (``chunk div 4``)
+owner_valid, owner   1, 3    contributing rank that owns the slot
+owner_first          1       the owner is the first contributor and writes without a read
+final                1       result phase, set by the claim that completes the map
+map                  8       ranks arrived (reduce) or ports served (all-gather)
+order, order count   24, 4   acceptance order, three bits per position
+written              5       rows that egress may read
+closed, last_row     1, 4    the row count is known
+===================  ======  ========================================================
+
+Units and pipeline
+==================
+
+Units
+-----
+
+The units are listed west to east in the following table. Each module is one
+file, and memories and clock gates sit behind the wrappers named here.
+
+===================  ===============  ================================================================
+Unit                 Count            Function
+===================  ===============  ================================================================
+``ccr_ingress``      8                input register, decode, 8-entry buffer, open chunk, credits owed
+``ccr_group_table``  1                16 entries, 8 read ports, written at the end of decode
+``ccr_bank``         ``NUM_BANKS``    request registers, slot table, forwarding, write-back, lanes
+``ccr_admit``        1 per bank       window compare, masks, round-robin, pointer and window update
+``ccr_reduce_lane``  2 per bank       BF16 plus FP32 add in three stages, BF16 rounding of finals
+``ccr_sram``         2 per bank       wrapper of ``fakeregfile_128x64``, write mask tied high
+``ccr_egress``       8                slot choice, pulls, lane select, credits, trailer, output register
+``ccr_error``        1                sticky error register
+``ccr_clock_gate``   many             wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+===================  ===============  ================================================================
+
+Pipeline
+--------
+
+The following table gives the register loaded at each clock edge, counted from
+the edge that samples the flit at the input register (edge 1). The downstream
+partner samples ``eg_valid`` one edge after the output register loads, and
+latency is counted to that edge.
+
+====  ================================================  ==========================================
+Edge  All-gather shard                                  Reduce contribution
+====  ================================================  ==========================================
+1     input register                                    input register
+2     buffer entry with bank, slot and row decoded      same
+3     request register at the bank, slot eligibility    same
+4     grant register, slot table update                 same
+5     SRAM write, lane register (write-through)         SRAM read
+6     output register                                   operand register, exponent compare
+7     downstream samples (6 cycles)                     add
+8                                                       normalize and round
+9                                                       write-back, lane register (write-through)
+10                                                      output register
+11                                                      downstream samples (10 cycles)
+====  ================================================  ==========================================
+
+Decode and slot eligibility sit in separate stages because together they take
+about 1,090 ps at SS (group-table read, slot arithmetic, two crossings of SRAM
+column 0, slot-state select and compare).
+
+Admission
+---------
+
+Bank admission is single-cycle by architecture and sets the clock. Slot
+eligibility is computed into the request register from registered slot state.
+A first flit is eligible when its slot is free, or for a reduce join under the
+conditions of section 2.2. Other rows are always eligible. In one cycle the
+admission masks a request when any of the following holds:
+
+1. the register is empty or not eligible,
+2. it is a reduce row equal to a row granted for reduce in either of the two
+   previous cycles (the window),
+3. it is a first flit for the slot that the previous cycle's grant claimed with
+   a first flit, because the registered eligibility has not yet seen that
+   claim,
+4. it is a shard row whose SRAM has a reduce write-back due at the next edge.
+
+It then picks one unmasked port round-robin, starting at the port after the
+last one granted, and loads the grant register, the pointer, the window and the
+slot table at the same edge. No timing exception covers this path. Its worst
+slack is reported per bank, and the instance is named ``u_admit`` in every
+bank.
+
+A port's request register is refilled one edge after the grant empties it,
+because the port sees the register's registered full flag. A port is therefore
+granted at most every other cycle.
+
+Forwarding
+----------
+
+A reduce grant at edge *g* reads at *g* + 1 and writes back at *g* + 5. The
+operand of a later grant to the same row at *g* + *k* comes from the sources in
+the following table. The SRAM returns the old word when a row is read and
+written at one edge.
+
+==========  ==============================================================
+*k*         Operand source
+==========  ==============================================================
+1, 2        none, so the request is held by the window
+3           the rounded value being written back at that edge
+4           a register holding the last write-back
+5 or more   the SRAM, since the write-back landed at least one edge earlier
+==========  ==============================================================
+
+SRAM ports
+----------
+
+Every write is a whole row, so the write masks are tied high. A shard write
+lands at grant + 1 and a reduce write-back at grant + 5. Mask 4 of the
+admission keeps these apart on one SRAM. A reduce read has the read port
+first, and pull reads take the cycles that it leaves. A pull is served only for
+rows written at an earlier edge. Even rows lie in SRAM 0 and odd rows in
+SRAM 1, so consecutive rows of a chunk alternate macros.
+
+Egress side of the bank
+-----------------------
+
+Each bank offers every port the lowest-numbered slot that wants it. A shard
+slot wants each target not yet served, and a result slot wants its
+destination. An idle port picks the next bank with an offer, round-robin from
+the bank after the last one it served, and latches the bank and slot with
+row 0 expected. It waits one cycle after each done before choosing again,
+because the bank updates the map at a register.
+
+Each edge lane *k* loads, in order of priority, the row written to SRAM *k* at
+that edge when it is a shard or result row, the data of a pull read of SRAM *k*
+issued at the previous edge, a trailer or end answer, or nothing. A pull read
+that meets a write-through on its lane is discarded, and the port pulls again.
+The trailer answer uses lane 0 without a read. A pull of the row after the last
+row of a closed slot is answered with an end tag on the lane of that row's SRAM
+without a read. The lane carries a tag (slot, row, op, group, rank, chunk, last
+and parity) from which the port rebuilds the sideband.
+
+A port takes a valid lane of its bank that carries its slot and expected row
+when it holds a credit. It keeps about three pulls in flight ahead of the
+expected row and issues a pull again when the answer does not come. A shard
+port signals done after the row with ``last`` or an end answer. A result port
+pulls row 16, the trailer, after the last result row, sends it and then
+signals done.
+
+Parity
+------
+
+Sideband parity follows every pipeline register, after the pipeline-register
+parity scheme of *Software-Controlled Fault Tolerance Techniques for Hardening
+the Pipelines of Graphics Processor Units*, section 5.2.2. The flit's parity is
+checked at decode and travels with the raw sideband through the buffer to be
+checked again at the bank. Fields derived at decode carry a parity bit
+generated where they are derived. The grant register carries parity over its
+control fields and the lane tag over its own fields. The egress checks the
+lane tag and generates fresh parity for the output. Every check feeds one
+sticky register that drives ``mgmt_error``. A flit that fails at decode is
+dropped, and one that fails later is still processed.
+
+Sizes and margins
+=================
+
+Ingress buffer depth
+--------------------
+
+The buffer depth equals the upstream's credits and must cover the ingress
+credit loop, which is shown in the following table for an empty bank.
+
+====  ===========================================================
+Edge  Event
+====  ===========================================================
+1     input register samples the flit
+2     buffer entry written
+3     head moves to the request register, ``ig_credit`` loads
+4     partner counts the credit
+5     partner's output register loads the next flit
+6     input register samples that flit
+====  ===========================================================
+
+The loop is 5 cycles, and about six with one more register in the partner.
+Eight credits allow eight flits per loop, more than one per cycle, so the
+credit loop never limits a link. A port is granted at most every other cycle,
+so a link drains at half rate, and the buffer absorbs bursts while the credits
+pace the link to its port's rate.
+
+Egress credits
+--------------
+
+The egress credit loop is shown in the following table. The partner's share is
+an assumption about the transmit link layer.
+
+=====================  ==========================================================
+Edge                   Event
+=====================  ==========================================================
+*t*                    output register loads a flit and takes a credit
+*t* + 1                partner samples the flit
+*t* + 2 to *t* + 6     partner frees the entry and registers its credit pulse
+*t* + 7                the egress counts the pulse
+*t* + 8                the credit is spent on a new flit
+=====================  ==========================================================
+
+The loop is about 8 cycles. The three pulls that a port keeps in flight each
+need a credit too, so full rate needs 11 credits, and ``EG_CREDITS`` is 12.
+
+Window depth
+------------
+
+The reduce lane has three stages between the operand register and the
+write-back, so a dependent grant one or two cycles after its row's grant finds
+no value to forward. Forwarding at three and four cycles (section 3.4) covers
+the write-back edge itself, where the SRAM still returns the old word, and the
+edge after it. The window therefore holds the rows of the two previous cycles'
+reduce grants, and it advances every cycle, with an empty place for a cycle
+without a reduce grant. Without forwarding it would hold four cycles, and a
+one-flit final contribution one cycle behind its predecessor would wait four
+cycles and take 14, beyond the bound of 12.
+
+Latency
+-------
+
+The latency of each path without contention is given in the following table
+against the bounds that the transmit scheduler relies on. A port that misses
+the write-through pulls the row, which is read at the edge after the write and
+reaches the lane one edge later.
+
+=========================================  ======  =====  ======
+Path                                       Cycles  Bound  Margin
+=========================================  ======  =====  ======
+all-gather, written through                6       9      3
+all-gather, pulled                         8       9      1
+reduce final, written through              10      12     2
+reduce final, held two cycles by window    12      12     0
+reduce final, pulled                       12      12     0
+=========================================  ======  =====  ======
+
+A stage added for wire length can go on the all-gather path only, and at most
+one. The reduce path has none to spare.
+
+Throughput
+----------
+
+With chunks spread evenly each bank has two ports' requests. Each port is
+granted at most every other cycle, so two ports keep a bank busy, and four
+banks accept four contributions per cycle at half the port rate, which is the
+target. There is no spare rate, so the workload must keep two ports on every
+bank.
+
+In all-gather the eight egress links need eight rows per cycle, and with seven
+targets per shard the ingress needs 8/7 flits per cycle. A bank reads at most
+two rows per cycle, one per macro, so the eight read ports match the demand
+exactly. The margin comes from write-through and from reads shared by several
+ports in one cycle. The workload run measures both figures (section 10).
+
+Arithmetic
+==========
+
+The rules below are bit-exact and shared by the reference model, the RTL and
+the testbench. Element 0 of a data word is bits 15:0 and element 1 is bits
+31:16. In a reduce row bits 31:0 are the FP32 partial of element 0 and bits
+63:32 that of element 1.
+
+1. A BF16 input with exponent 0 is a zero of its sign (subnormals are flushed).
+   Exponent 255 is an infinity when the mantissa is 0 and a NaN otherwise.
+2. FP32 partials in the SRAM are always canonical (a zero, a normal number, an
+   infinity or ``0x7FC00000``).
+3. A sum is the exact real sum of the partial and the contribution.
+4. A NaN input, or the sum of opposite infinities, gives the canonical NaN
+   (``0x7FC00000`` in FP32, ``0x7FC0`` in BF16). An infinity plus a finite
+   value, or an infinity of its own sign, gives that infinity.
+5. An exact zero from nonzero operands is +0. Also +0 + +0 = +0,
+   −0 + −0 = −0 and +0 + −0 = +0.
+6. Rounding is to nearest, ties to even, at the target precision (24-bit
+   significand for FP32, 8-bit for BF16), with an unbounded exponent. A rounded
+   magnitude of 2\ :sup:`128` or more becomes an infinity of its sign. A
+   rounded magnitude below 2\ :sup:`-126` becomes a zero with the sign of the
+   exact sum, so results are flushed after rounding.
+7. The first contribution, when not final, is stored as FP32(*x*), which is
+   exact. A middle contribution stores FP32(*p* + *x*). The final contribution
+   gives BF16(*p* + *x*), one rounding of the exact sum. A contribution that is
+   both first and final gives *x* after flushing and NaN canonicalization.
+8. Shard data is stored and sent unchanged.
+
+The check case is FP32 ``0x3F808000`` plus BF16 ``0x1C80``, which gives BF16
+``0x3F81``. The exact sum lies just above the halfway point, so a float64 sum,
+which rounds it to the halfway point first, gives ``0x3F80`` and is wrong. The
+reference model computes with integer significands and a sticky bit for this
+reason.
+
+Clocking, reset and test
+========================
+
+Clock
+-----
+
+``core_clk`` enters at the middle of the south edge and is the only clock.
+Clock gates sit on the ingress buffers, the group table, the slot tables and
+the bank pipeline registers. Every gate's enable is ORed with the inverted
+``rst_n``, so a synchronous reset reaches every gated flop, and its test enable
+is ``scan_en``. The 16 SRAM clock pins (``rclk`` and ``wclk`` of eight macros)
+are tree sinks, each on its own leaf driver, balanced with the flops. A clock
+pin of 25 fF on a leaf net would give about 108 ps of slew and 57 ps of skew,
+and every SRAM input would then fail hold at FF by about 45 ps. The tree routes
+on M5 to M7 with a non-default rule. Its insertion delay is about 270 ps
+(estimate).
+
+Port budgets count from the mean clock arrival at the registers. The registers
+behind the south outputs (``mgmt_error``, ``mgmt_idle`` and the last flop of
+each scan chain) are placed beside their pins on a branch ahead of any clock
+gate. Measured from the clock pin instead, the insertion delay and the
+clock-to-output time would leave about 60 ps of the 500 ps budget, and one gate
+level would use it all.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It reaches every flop whose reset
+value matters without pipeline stages, because a flit at the first edge after
+reset must be accepted. The block has one clock domain and one reset. What a
+reset does at the ports is given in the *ccr interface specification*,
+section 11. A reset must follow scan shift before functional traffic.
+
+Modes
+-----
+
+The two timing modes are given in the following table. Both use the same
+uncertainty and corners.
+
+=========  ==========  =====================================================
+Mode       Period      ``scan_en``
+=========  ==========  =====================================================
+``func``   1,000 ps    held at 0 by case analysis
+``shift``  10,000 ps   timed as a data input, to every scan flop and clock gate
+=========  ==========  =====================================================
+
+Scan
+----
+
+Scan is mux-D full scan with 16 chains, balanced within one flop and stitched
+in placement order. The flow's own odb script swaps flops for scan flops and
+stitches the chains, because the flow's scan replacement fails on ASAP7. The
+chains run from ``scan_in`` to ``scan_out`` on the south edge. ``scan_out`` is
+tied low in the RTL. With about 12,500 flops each chain holds about 780, and a
+load takes about 7.8 us at 100 MHz.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle whose north-south side is 1.3 times its east-west
+side. It is sized for 53% utilization (cell and macro area over the core area)
+from the first synthesis and fixed at RTL freeze. The following table gives the
+planned estimate and is completed from the first synthesis. The core is inset
+by 2 um on every side.
+
+==============================  ===========================================  ===============
+Quantity                        Planned estimate                             First synthesis
+==============================  ===========================================  ===============
+standard cells                  50,000                                       *to be filled*
+flops (scan flops, 0.36 um²)    12,500, giving 4,500 um²                     *to be filled*
+other cells (about 0.09 um²)    37,500, giving 3,375 um²                     *to be filled*
+SRAM area                       8 × 8.36 × 33.6 = 2,247 um²                  2,247 um²
+core area at 53%                (4,500 + 3,375 + 2,247) / 0.53 = 19,100 um²  *to be filled*
+core (east-west × north-south)  120.7 × 158.2 um                             *to be filled*
+die (east-west × north-south)   124.7 × 162.2 um                             *to be filled*
+==============================  ===========================================  ===============
+
+The die width *W* solves (*W* − 4)(1.3 *W* − 4) = 19,100 um². The planned cell
+split of section 9 adds up to 55,300 cells, which would make the die about
+5% larger.
+
+Regions and macro columns
+-------------------------
+
+The regions run west to east in the order of the following table. Their widths
+share the 96 um of core width left by the two columns in proportion to the
+synthesized cell area of each region, and the floorplan script finds the
+instances by query. The widths shown follow the planned split.
+
+================  =======  ===================================================================
+Region            Width    Contents
+================  =======  ===================================================================
+ingress           31 um    input registers, decode, buffers and group table, link 0 at the north
+SRAM column 0     12.4 um  SRAM 0 of each bank, mirrored (MY) so its pins face east
+bank strip        44 um    port fan-out, request registers, slot tables, admission, reduce lanes
+SRAM column 1     12.4 um  SRAM 1 of each bank, unmirrored (R0) so its pins face west
+egress            21 um    slot choice, pulls, lane select, credit counters, output registers
+================  =======  ===================================================================
+
+Banks are stacked north to south, bank 0 at the north, so each bank's two
+macros face its logic across the bank strip. A column is the macro width of
+8.36 um plus a 2 um keep-out on each side, and the macros keep 1 um to the
+north and south. Each bank band is a quarter of the core height (about 39.6 um)
+with its macros centred in it. Four macros take 134.4 um of the 158.2 um core
+height. Five banks would need 168 um and do not fit.
+
+Pins
+----
+
+The pins per edge are given in the following table. Each link's pins form one
+group, and the groups run north to south by link number, so the two links of
+each bank band enter and leave at that band.
+
+=======  ====  ========  =======================================================
+Edge     Pins  Layers    Ports
+=======  ====  ========  =======================================================
+west     400   M4, M6    ``ig_valid``, ``ig_data``, ``ig_side``, ``ig_credit``
+east     400   M4, M6    ``eg_valid``, ``eg_data``, ``eg_side``, ``eg_credit``
+south    37    M5, M7    ``core_clk`` at the middle, ``rst_n``, ``mgmt_*``, ``scan_*``
+north    0
+=======  ====  ========  =======================================================
+
+Each link has 50 pins in a band of about 20 um, about one pin per 0.4 um.
+
+Track budget per band
+---------------------
+
+East-west wires cross a macro column only on M6, because the macros block M1 to
+M4 and M5 and M7 run north-south. Each port's buffer head crosses column 0 once,
+at its own band, and fans out north to south in the bank strip. Each bank
+shares its two lanes between pull reads and write-through. The following table
+gives the M6 budget of one bank band over one macro, and the demand from the
+unit interfaces.
+
+==============================================  ========  ========
+Figure                                          Column 0  Column 1
+==============================================  ========  ========
+M6 tracks over a macro (33.6 um at 64 nm)       525       525
+blocked by 46 via stacks, about 3 each          138       138
+left for signals                                387       387
+after the global router's 25% reduction         290       290
+demand                                          170       280
+share of the reduced tracks                     59%       97%
+==============================================  ========  ========
+
+Column 0 carries two ports' buffer heads (2 × 73 wires), their full flags back
+(2 × 4) and the bank's group-busy vector (16). Column 1 carries two lanes
+(2 × 58), the offers to eight ports (8 × 5), and the pulls (8 × 10) and done
+signals (8 × 5) addressed to the bank, with the bank field decoded in the
+egress region. Column 1 is nearly full. The reserve is the M4 and M6 tracks in the
+gaps between the macros, about 90 M6 tracks per band, and global-route
+congestion at the first placement must confirm the budget.
+
+Power grid and layers
+---------------------
+
+Signals route on M2 to M7 and the clock on M5 to M7. The standard-cell rails
+are on M1 and M2, and the straps form a mesh of horizontal M8 and vertical M9,
+with no straps on M3 to M7. Rails and the SRAMs' M4 supply stripes join the
+mesh through via stacks under the M9 straps. A pair of M9 straps (VDD and VSS)
+is centred over each SRAM column, and the pitch divides the distance between
+the columns, which gives four pairs about 28 um apart and never more than
+30 um. The M8 straps use the same pitch. Each macro has 45 VDD and 45 VSS
+stripes, and only every other stripe of each net takes a stack (23 of each),
+to leave M6 tracks for section 7.4. The block's supply pins are its M9 straps.
+
+Targets
+=======
+
+The targets are given in the following table. The sign-off configuration holds
+them as the specification's limits.
+
+==================  ======================================================================
+Target              Value
+==================  ======================================================================
+clock               ``core_clk``, 1,000 ps in ``func``, 10,000 ps in ``shift``
+setup corner        SS, 0.63 V, 100 C
+hold corners        FF and SS
+uncertainty         setup 30 ps, hold 8 ps, in both modes
+variation           5% on cells and nets, 10% on the SRAM (typical view only)
+latency             all-gather 9 cycles, reduce 12 cycles, without contention
+throughput          98% of one contribution per bank per cycle, 98% of egress link cycles
+threshold voltage   LVT base, SLVT at most 32% of cells
+static IR drop      at most 3% per rail, with 1.2 mW per SRAM (estimate)
+layers              signals M1 to M7 (routed on M2 to M7), power straps M8 and M9
+cells               100,000 at most, 50,000 planned
+==================  ======================================================================
+
+The port budgets are given in the following table. Delays count from the mean
+clock arrival at the registers, and the last column is the time left inside
+the block for setup.
+
+===================================  =====  =========  ==========  ======  ============  =======
+Ports                                Edge   Input      Output      Load    Driver        Inside
+===================================  =====  =========  ==========  ======  ============  =======
+``ig_*``                             west   0, 400 ps  0, 400 ps   4 fF    BUFx4         570 ps
+``eg_*``                             east   0, 450 ps  0, 450 ps   4 fF    BUFx4         520 ps
+``rst_n``, ``mgmt_*``, ``scan_*``    south  0, 500 ps  0, 500 ps   8 fF    BUFx4         470 ps
+``core_clk``                         south                                 BUFx4
+===================================  =====  =========  ==========  ======  ============  =======
+
+The driver is ``BUFx4_ASAP7_75t_L`` for every input.
+
+Budgets
+=======
+
+The planned cell split is given in the following table. The first synthesis
+replaces it.
+
+===============================================  ==============  ======  =======
+Unit                                             Cells per copy  Copies  Cells
+===============================================  ==============  ======  =======
+ingress port                                     2,000           8       16,000
+bank with two reduce lanes                       6,000           4       24,000
+egress port                                      1,500           8       12,000
+group table, error and top                       2,000           1       2,000
+hold buffers on SRAM inputs, about two per pin   1,300           1       1,300
+total                                                                    55,300
+===============================================  ==============  ======  =======
+
+Flops are about a quarter of the cells. LVT is the base threshold, and SLVT is
+used only where timing needs it.
+
+The SRAM has a typical view only, and the figures that rest on it are given in
+the following table. They are estimates.
+
+=================================  ========================================================
+Figure                             Value
+=================================  ========================================================
+clock to read data at SS           240 ps (218 ps derated by 10%)
+setup at SS                        55 ps (50 ps derated by 10%)
+hold at FF                         50 ps, 55 ps derated, plus 8 ps of uncertainty
+timed inputs                       80 per macro, 640 in all, with the write masks tied
+hold buffers                       about two per timed input, 1,300 cells
+power                              1.2 mW per macro, set explicitly for the IR run
+=================================  ========================================================
+
+The Liberty's internal power implies more than 1.2 mW per macro, so the IR run
+applies the specification's figure rather than the model's.
+
+Verification
+============
+
+The specification and a Python reference model come first. The model takes
+the acceptance order from each trailer and must match every result bit for
+bit, with the arithmetic of section 5.
+
+Two small Murphi models run under ``make model``. The slot model covers two
+links, one bank, two slots, two-row chunks, credits and a one-bit chunk index,
+so that slot reuse occurs. The bank pipeline model steps admission, window,
+forwarding, read, add, write-back, write-through and pull reads cycle by cycle.
+Both check slot ownership, sum order, that every operand is the last value
+written, and freedom from deadlock. Each counterexample becomes a testbench
+case.
+
+The self-checking testbench is written from this specification and the
+*ccr interface specification* by an engineer other than the RTL's author. Its
+runs are listed in the following table.
+
+============  =========================================================================
+Run           Content
+============  =========================================================================
+workload      sustained reduce-scatter and all-gather, chunks spread evenly, power activity
+latency       single chunks without contention, 16-flit and one-flit
+fp            special values, the check case, single-rank reduce and all-gather groups
+hazard        dependent rows at every grant distance, shard writes against write-backs
+reuse         slot reuse across collectives, a rank one collective behind, crossed orders
+table         group-table writes, same-cycle writes, data overtaking another link's write
+errors        every error case, parity injection, live-group rewrite, 17-flit chunk
+starve        one egress link held without credits for at least 200 cycles
+reset         reset in mid-traffic with one bank idle, a transfer at the first edge after
+random        random legal traffic against the model
+============  =========================================================================
+
+The figures that the runs print are given in the following table. Only the
+workload run prints the throughput figures, each over a steady-state window of
+at least 1,000 cycles, and only the latency run prints the latency figures,
+each the worst value seen and counted as in section 3.2.
+
+=========================================  ========  ============
+Printed line                               Run       Goal
+=========================================  ========  ============
+``FIGURE reduce_bank_pct``                 workload  at least 98
+``FIGURE gather_link_pct``                 workload  at least 98
+``FIGURE gather_latency_cycles``           latency   at most 9
+``FIGURE reduce_latency_cycles``           latency   at most 12
+=========================================  ========  ============
