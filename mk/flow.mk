@@ -1,0 +1,86 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement of ccr
+# ============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_WORK     := $(CURDIR)/build/flow
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/ccr/base
+FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/ccr/base
+FLOW_STAMPS   := $(FLOW_WORK)/stamps
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+
+# ============================================================================
+# Stage keys
+# ============================================================================
+
+# A stage is redone when the content of its inputs changes, never for a date.
+# Each key covers the stage's own inputs, its section of the settings and the
+# key of the stage before it.
+config_section = awk '/^\# $(1)$$/{on=1; next} /^\# [A-Z][a-z]+( and [a-z]+)?$$/{on=0} on' flow/config.mk
+stage_key = $(shell (echo $(1); $(call config_section,$(2)); sha1sum $(3)) | sha1sum | cut -c1-16)
+
+SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/setup.tcl \
+                    $(FLOW_HOME)/platforms/asap7/config.mk
+FLOORPLAN_INPUTS := constraints/ccr_func.sdc flow/floorplan.tcl flow/pdn.tcl \
+                    flow/pdn_stacks.tcl $(wildcard flow/scan_insert.tcl flow/scan_cells.tcl)
+GLOBAL_INPUTS    := flow/place.tcl flow/supplies.tcl $(wildcard flow/scan_stitch.tcl)
+
+DESIGN_KEY       := $(call stage_key,design,Design and kit,)
+SYNTH_KEY        := $(call stage_key,$(DESIGN_KEY),Synthesis,$(SYNTH_INPUTS))
+FLOORPLAN_KEY    := $(call stage_key,$(SYNTH_KEY),Floorplan,$(FLOORPLAN_INPUTS))
+GLOBAL_KEY       := $(call stage_key,$(FLOORPLAN_KEY),Placement,$(GLOBAL_INPUTS))
+PLACE_KEY        := $(call stage_key,$(GLOBAL_KEY),Placement,)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: synth floorplan place flow-ci place-report
+
+synth:     $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
+floorplan: $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY)
+place:     $(FLOW_STAMPS)/place-$(PLACE_KEY)
+
+$(FLOW_STAMPS)/synth-$(SYNTH_KEY):
+	rm -f $(FLOW_STAMPS)/*
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	tclsh flow/unit_cells.tcl $(FLOW_REPORTS)/synth_stat.txt $(FLOW_REPORTS)/synth_units.txt
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+# Synthesis reads only the clock period, which the settings give, so the
+# committed SDC joins the flow here and a change to it redoes the floorplan.
+$(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY): $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
+	rm -f $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/global-* $(FLOW_STAMPS)/place-*
+	$(ORFS) clean_floorplan clean_place
+	cp constraints/ccr_func.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/global-$(GLOBAL_KEY): $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY)
+	rm -f $(FLOW_STAMPS)/global-* $(FLOW_STAMPS)/place-*
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(FLOW_STAMPS)/place-$(PLACE_KEY): $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
+	rm -f $(FLOW_STAMPS)/place-*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_6_place_repair_timing
+	touch $@
+
+# ============================================================================
+# Checks and reports
+# ============================================================================
+
+# CI stops at global placement.
+flow-ci: $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check \
+	  CHECK_DB=3_3_place_gp.odb \
+	  CHECK_SDCS="$(CURDIR)/constraints/ccr_shift.sdc $(CURDIR)/constraints/ccr_func.sdc"
+
+place-report: $(FLOW_STAMPS)/place-$(PLACE_KEY)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report \
+	  REPORT_DB=3_6_place_repair_timing.odb REPORT_DIR=$(FLOW_WORK)
