@@ -5,7 +5,7 @@
 BENCH_DIR    := build/bench
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 BENCH_MODELS := tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
-BENCH_TB     := tb/ccr_tb_pkg.sv tb/ccr_tb_bench.sv tb/ccr_tb.sv
+BENCH_TB     := tb/ccr_tb_pkg.sv tb/ccr_tb.sv
 BENCH_TESTS  ?= workload latency fp hazard reuse table errors starve reset random:1 random:2
 BENCH_PERIOD ?= 1.0
 

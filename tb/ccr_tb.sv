@@ -5,7 +5,7 @@
 `timescale 1ns/1ps
 
 module ccr_tb;
-  import ccr_tb_bench::*;
+  import ccr_tb_pkg::*;
 
   // ---------------------------------------------------------------- ports
   real          period_ns;
@@ -43,36 +43,2034 @@ module ccr_tb;
     .scan_out   (scan_out)
   );
 
-  // ---------------------------------------------------------------- bench
-  Bench bench;
-
   initial begin
-    bench     = new();
-    core_clk  = 1'b0;
-    rst_n     = 1'b0;
-    ig_valid  = '0;
-    ig_data   = '0;
-    ig_side   = '0;
-    eg_credit = '0;
-    scan_en   = 1'b0;
-    scan_in   = '0;
+    core_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    fork
-      forever #(period_ns / 2.0) core_clk = ~core_clk;
-      bench.run();
-    join
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
+
+
+  string  test_name;
+  bit     trace;
+  int     failures;
+  longint cycle;
+  longint cycle_limit;
+  longint last_activity;
+
+  // reset control
+  int     reset_request;
+  bit     reset_driven;
+  bit     reset_acted;
+  bit     reset_previous;
+  longint release_edge;
+  int     flits_since_release;
+
+  // upstream link partners
+  flit_t  tx_queue[LINKS][$];
+  int     tx_credits[LINKS];
+  bit     tx_hold[LINKS];
+  int     tx_throttle[LINKS];
+  longint tx_sent_total[LINKS];
+  longint tx_sent_lag[LINKS][3];
+  longint tx_returned_total[LINKS];
+  longint tx_last_edge[LINKS];
+  int     flit_gap;
+
+  // downstream link partners
+  int     ds_outstanding[LINKS];
+  int     ds_mode[LINKS];
+  int     ds_return_pct[LINKS];
+  longint ds_received[LINKS];
+  longint ds_last_flit[LINKS];
+
+  localparam int DS_PROMPT = 0;
+  localparam int DS_RANDOM = 1;
+  localparam int DS_HOLD   = 2;
+
+  // expected traffic
+  Record  records[$];
+  Record  outstanding[$];
+  Record  building[$];
+  Record  last_record;
+  int     started_records;
+  bit     measure_latency;
+  int     gather_latency_worst;
+  int     reduce_latency_worst;
+  int     gather_measured;
+  int     reduce_measured;
+  longint results_checked;
+  longint shards_checked;
+
+  // group-table model
+  logic [7:0] model_mask[16];
+  bit         model_gather[16];
+  int         model_base[16];
+  int         model_count[16];
+  int         model_version[16];
+
+  // egress monitors
+  bit          mon_open[LINKS];
+  logic [1:0]  mon_op[LINKS];
+  int          mon_group[LINKS];
+  int          mon_rank[LINKS];
+  int          mon_chunk[LINKS];
+  int          mon_rows[LINKS];
+  bit          mon_last_seen[LINKS];
+  bit          mon_trailer_due[LINKS];
+  logic [31:0] mon_data[LINKS][16];
+  longint      mon_time[LINKS][16];
+  int          mon_stall[LINKS];
+  chunk_t      completed[$];
+
+  // error and idle tracking
+  bit     error_allowed;
+  bit     error_seen;
+  longint error_deadline;
+  int     busy_run;
+
+  // per-cycle history for the throughput figures
+  int     accept_history[$];
+  int     busy_history[$];
+
+  logic [31:0] payload[16];
+  bit          started;
+
+  // Loop bounds held in variables keep Verilator from unrolling the heavy loops.
+  int link_count;
+  int row_limit;
+
+  // the partners' outputs for the next edge
+  logic         drive_reset_n;
+  logic [7:0]   drive_valid;
+  logic [255:0] drive_data;
+  logic [127:0] drive_side;
+  logic [7:0]   drive_credit;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void finish_run();
+    $display("BENCH SUMMARY test %s cycles %0d results %0d shards %0d failures %0d",
+             test_name, cycle, results_checked, shards_checked, failures);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures in test %s", failures, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(input string text);
+    failures++;
+    $display("BENCH FAIL cycle %0d test %s: %s", cycle, test_name, text);
+    if (failures >= 12) finish_run();
+  endfunction
+
+  function automatic string describe(input Record r);
+    return $sformatf("%s group %0d chunk %0d %s %0d pending %02h contributed %02h length %0d started %0d",
+                     r.gather ? "shard" : "reduce", r.group, r.chunk, r.gather ? "source" : "dest",
+                     r.gather ? r.source : r.dest, r.pending, r.contributed, r.length, r.started);
+  endfunction
+
+  function automatic void report_outstanding();
+    int shown;
+    shown = 0;
+    foreach (outstanding[i]) begin
+      if (shown < 8) $display("  outstanding: %s", describe(outstanding[i]));
+      shown++;
+    end
+    if (shown > 8) $display("  ... %0d outstanding in all", shown);
+    for (int p = 0; p < link_count; p++) begin
+      if (tx_queue[p].size() != 0 || tx_credits[p] != IG_CREDITS || ds_outstanding[p] != 0) begin
+        $display("  link %0d: queued %0d credits %0d downstream holds %0d", p, tx_queue[p].size(),
+                 tx_credits[p], ds_outstanding[p]);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  function automatic void retire(input Record r);
+    foreach (outstanding[i]) begin
+      if (outstanding[i] == r) begin
+        outstanding.delete(i);
+        break;
+      end
+    end
+    if (r.started) started_records--;
+    r.listed = 0;
+  endfunction
+
+  function automatic Record find_shard(input int port, input int group, input int chunk, input int source);
+    foreach (outstanding[i]) begin
+      Record r;
+      r = outstanding[i];
+      if (r.gather && r.group == group && r.chunk == chunk && r.source == source && r.pending[port]) return r;
+    end
+    return null;
+  endfunction
+
+  function automatic Record find_result(input int port, input int group, input int chunk);
+    foreach (outstanding[i]) begin
+      Record r;
+      r = outstanding[i];
+      if (!r.gather && r.group == group && r.chunk == chunk && r.dest == port && r.pending[port]) return r;
+    end
+    return null;
+  endfunction
+
+  function automatic void finish_shard(input chunk_t c);
+    Record r;
+    int    latency;
+    r = find_shard(c.port, c.group, c.chunk, c.rank);
+    if (r == null) begin
+      fail($sformatf("link %0d: unexpected shard group %0d chunk %0d source %0d, %0d rows", c.port,
+                     c.group, c.chunk, c.rank, c.rows));
+      return;
+    end
+    if (!c.with_last && !r.truncated) begin
+      fail($sformatf("link %0d: shard ended without last: %s", c.port, describe(r)));
+    end
+    if (c.rows != r.length) begin
+      fail($sformatf("link %0d: shard of %0d rows, expected %0d: %s", c.port, c.rows, r.length,
+                     describe(r)));
+    end
+    for (int i = 0; i < c.rows && i < r.length; i++) begin
+      if (c.data[i] !== r.rows[r.source][i]) begin
+        fail($sformatf("link %0d: shard row %0d expected %08h seen %08h: %s", c.port, i,
+                       r.rows[r.source][i], c.data[i], describe(r)));
+        break;
+      end
+      if (r.sampled[r.source][i] < 0 || c.seen[i] <= r.sampled[r.source][i]) begin
+        fail($sformatf("link %0d: shard row %0d left before it was sent: %s", c.port, i, describe(r)));
+        break;
+      end
+      latency = int'(c.seen[i] - r.sampled[r.source][i]);
+      if (r.measure) begin
+        gather_measured++;
+        if (latency > gather_latency_worst) gather_latency_worst = latency;
+      end
+    end
+    shards_checked++;
+    if (trace) begin
+      $display("TRACE %0d link %0d shard group %0d chunk %0d source %0d rows %0d first row sent %0d seen %0d last row sent %0d seen %0d",
+               cycle, c.port, r.group, r.chunk, r.source, c.rows, r.sampled[r.source][0], c.seen[0],
+               r.sampled[r.source][c.rows-1], c.seen[c.rows-1]);
+    end
+    r.pending[c.port] = 1'b0;
+    if (r.pending == 0) retire(r);
+  endfunction
+
+  function automatic void finish_result(input chunk_t c);
+    Record       r;
+    int          count;
+    int          order[8];
+    logic [7:0]  seen;
+    logic [15:0] terms[8];
+    logic [15:0] expected;
+    logic [15:0] value;
+    int          final_rank;
+    int          latency;
+    bit          bad;
+
+    r = find_result(c.port, c.group, c.chunk);
+    if (r == null) begin
+      fail($sformatf("link %0d: unexpected result group %0d chunk %0d, %0d rows", c.port, c.group,
+                     c.chunk, c.rows));
+      return;
+    end
+    if (!c.with_last && !r.truncated) begin
+      fail($sformatf("link %0d: result chunk ended without last: %s", c.port, describe(r)));
+    end
+    if (r.contributed != r.mask) begin
+      fail($sformatf("link %0d: result before every contribution was sent: %s", c.port, describe(r)));
+      r.pending[c.port] = 1'b0;
+      retire(r);
+      return;
+    end
+
+    // trailer
+    count = int'(c.trailer[27:24]);
+    seen  = '0;
+    bad   = 0;
+    if (c.trailer[31:28] != 4'd0) bad = 1;
+    if (count != count_ones(r.mask)) bad = 1;
+    for (int k = 0; k < 8; k++) begin
+      order[k] = int'(c.trailer[3*k +: 3]);
+      if (k < count) begin
+        if (!r.mask[order[k]] || seen[order[k]]) bad = 1;
+        seen[order[k]] = 1'b1;
+      end else if (order[k] != 0) bad = 1;
+    end
+    if (bad) begin
+      fail($sformatf("link %0d: trailer %08h does not list the mask %02h once each: %s", c.port, c.trailer,
+                     r.mask, describe(r)));
+      r.pending[c.port] = 1'b0;
+      retire(r);
+      return;
+    end
+    if (r.order_fixed) begin
+      for (int k = 0; k < count; k++) begin
+        if (order[k] != r.order_expected[k]) begin
+          fail($sformatf("link %0d: acceptance order %08h differs from the order the timing forces: %s",
+                         c.port, c.trailer, describe(r)));
+          break;
+        end
+      end
+    end
+
+    // rows
+    if (c.rows != r.length) begin
+      fail($sformatf("link %0d: result of %0d rows, expected %0d: %s", c.port, c.rows, r.length,
+                     describe(r)));
+    end
+    final_rank = order[count-1];
+    for (int i = 0; i < c.rows && i < r.length; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        for (int k = 0; k < 8; k++) terms[k] = (k < count) ? r.rows[order[k]][i][16*j +: 16] : 16'd0;
+        expected = reduce_chain(terms, count);
+        value    = c.data[i][16*j +: 16];
+        if (value !== expected) begin
+          fail($sformatf("link %0d: result row %0d element %0d expected %04h seen %04h, order %08h: %s",
+                         c.port, i, j, expected, value, c.trailer, describe(r)));
+        end else if (r.vector_known[i][j] && value !== r.vector_result[i][j]) begin
+          fail($sformatf("link %0d: result row %0d element %0d is %04h, the vector file gives %04h: %s",
+                         c.port, i, j, value, r.vector_result[i][j], describe(r)));
+        end
+      end
+      for (int k = 0; k < count; k++) begin
+        if (r.sampled[order[k]][i] < 0 || c.seen[i] <= r.sampled[order[k]][i]) begin
+          fail($sformatf("link %0d: result row %0d left before rank %0d's row was sent: %s", c.port, i,
+                         order[k], describe(r)));
+        end
+      end
+      latency = int'(c.seen[i] - r.sampled[final_rank][i]);
+      if (r.measure) begin
+        reduce_measured++;
+        if (latency > reduce_latency_worst) reduce_latency_worst = latency;
+      end
+    end
+    results_checked++;
+    if (trace) begin
+      $display("TRACE %0d link %0d result group %0d chunk %0d order %08h rows %0d final row 0 sent %0d seen %0d last row sent %0d seen %0d",
+               cycle, c.port, r.group, r.chunk, c.trailer, c.rows, r.sampled[final_rank][0], c.seen[0],
+               r.sampled[final_rank][c.rows-1], c.seen[c.rows-1]);
+    end
+    r.pending[c.port] = 1'b0;
+    retire(r);
+  endfunction
+
+  // ==========================================================================
+  // Egress monitor, one flit at a time per link
+  // ==========================================================================
+
+  // The finished chunk is checked after every link has been sampled, from a copy.
+  function automatic void complete(input int port, input bit with_last, input logic [31:0] trailer);
+    chunk_t c;
+    c.port      = port;
+    c.gather    = (mon_op[port] == OP_SHARD);
+    c.group     = mon_group[port];
+    c.rank      = mon_rank[port];
+    c.chunk     = mon_chunk[port];
+    c.rows      = mon_rows[port];
+    c.with_last = with_last;
+    c.trailer   = trailer;
+    for (int i = 0; i < row_limit; i++) begin
+      c.data[i] = mon_data[port][i];
+      c.seen[i] = mon_time[port][i];
+    end
+    completed.push_back(c);
+  endfunction
+
+  function automatic void close_chunk(input int port, input bit with_last);
+    mon_open[port] = 0;
+    if (mon_op[port] == OP_SHARD) complete(port, with_last, '0);
+    else begin
+      mon_trailer_due[port] = 1;
+      mon_last_seen[port]   = with_last;
+    end
+  endfunction
+
+  function automatic void monitor_flit(input int port, input logic [31:0] data, input logic [15:0] side);
+    logic [1:0] op;
+    int         group;
+    int         rank;
+    int         chunk;
+    logic       last;
+
+    op    = side[15:14];
+    group = int'(side[13:10]);
+    rank  = int'(side[9:7]);
+    chunk = int'(side[6:2]);
+    last  = side[1];
+    if (^side !== 1'b0) fail($sformatf("link %0d: egress sideband %04h fails parity", port, side));
+    if (op == OP_TABLE) begin
+      fail($sformatf("link %0d: op 3 on egress, sideband %04h", port, side));
+      return;
+    end
+
+    // trailer after a result chunk
+    if (mon_trailer_due[port]) begin
+      mon_trailer_due[port] = 0;
+      if (op == OP_TRAILER && group == mon_group[port] && rank == mon_rank[port] && chunk == mon_chunk[port]) begin
+        if (!last) fail($sformatf("link %0d: trailer without last, sideband %04h", port, side));
+        complete(port, mon_last_seen[port], data);
+      end else begin
+        fail($sformatf("link %0d: sideband %04h where the trailer of group %0d chunk %0d was due", port, side,
+                       mon_group[port], mon_chunk[port]));
+      end
+      return;
+    end
+
+    // continuation of the open chunk
+    if (mon_open[port]) begin
+      if (op == mon_op[port] && group == mon_group[port] && rank == mon_rank[port] && chunk == mon_chunk[port]) begin
+        if (mon_rows[port] >= MAX_ROWS) begin
+          fail($sformatf("link %0d: seventeenth row in one chunk, sideband %04h", port, side));
+          mon_open[port] = 0;
+          return;
+        end
+        mon_data[port][mon_rows[port]] = data;
+        mon_time[port][mon_rows[port]] = cycle;
+        mon_rows[port]++;
+        if (last) close_chunk(port, 1);
+        return;
+      end
+      if (mon_op[port] == OP_REDUCE && op == OP_TRAILER && group == mon_group[port] && rank == mon_rank[port]
+          && chunk == mon_chunk[port]) begin
+        mon_open[port] = 0;
+        if (!last) fail($sformatf("link %0d: trailer without last, sideband %04h", port, side));
+        complete(port, 0, data);
+        return;
+      end
+      close_chunk(port, 0);
+      if (mon_trailer_due[port]) begin
+        fail($sformatf("link %0d: sideband %04h where the trailer of group %0d chunk %0d was due", port, side,
+                       mon_group[port], mon_chunk[port]));
+        mon_trailer_due[port] = 0;
+        return;
+      end
+    end
+
+    // first row of a chunk
+    if (op == OP_TRAILER) begin
+      fail($sformatf("link %0d: trailer with no result chunk before it, sideband %04h", port, side));
+      return;
+    end
+    if (op == OP_REDUCE && rank != port) begin
+      fail($sformatf("link %0d: result for rank %0d, sideband %04h", port, rank, side));
+    end
+    if (op == OP_SHARD && rank == port) begin
+      fail($sformatf("link %0d: shard returned to its own source, sideband %04h", port, side));
+    end
+    mon_open[port]    = 1;
+    mon_op[port]      = op;
+    mon_group[port]   = group;
+    mon_rank[port]    = rank;
+    mon_chunk[port]   = chunk;
+    mon_rows[port]    = 1;
+    mon_data[port][0] = data;
+    mon_time[port][0] = cycle;
+    if (last) close_chunk(port, 1);
+  endfunction
+
+  // ==========================================================================
+  // Link partners, one step per rising edge
+  // ==========================================================================
+
+  function automatic void clear_expectations();
+    outstanding.delete();
+    building.delete();
+    started_records = 0;
+    for (int p = 0; p < link_count; p++) tx_queue[p].delete();
+    for (int g = 0; g < 16; g++) begin
+      model_mask[g]  = '0;
+      model_gather[g] = 0;
+      model_base[g]  = 0;
+      model_count[g] = 0;
+      model_version[g]++;
+    end
+  endfunction
+
+  function automatic void partner_reset();
+    for (int p = 0; p < link_count; p++) begin
+      tx_credits[p]        = IG_CREDITS;
+      tx_sent_total[p]     = 0;
+      tx_returned_total[p] = 0;
+      for (int k = 0; k < 3; k++) tx_sent_lag[p][k] = 0;
+      ds_outstanding[p]    = 0;
+      mon_open[p]          = 0;
+      mon_trailer_due[p]   = 0;
+    end
+    error_allowed       = 0;
+    error_seen          = 0;
+    error_deadline      = 0;
+    busy_run            = 0;
+    flits_since_release = 0;
+  endfunction
+
+  function automatic void collect_credits();
+    if ($isunknown(ig_credit)) begin
+      fail($sformatf("ig_credit unknown: %b", ig_credit));
+      return;
+    end
+    for (int p = 0; p < link_count; p++) begin
+      if (ig_credit[p]) begin
+        tx_credits[p]++;
+        tx_returned_total[p]++;
+        if (tx_credits[p] > IG_CREDITS) fail($sformatf("link %0d: more ingress credits returned than taken", p));
+        if (tx_returned_total[p] > tx_sent_lag[p][2]) begin
+          fail($sformatf("link %0d: credit returned before its flit was decoded", p));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void collect_egress();
+    if ($isunknown(eg_valid)) begin
+      fail($sformatf("eg_valid unknown: %b", eg_valid));
+      return;
+    end
+    for (int q = 0; q < link_count; q++) begin
+      if (eg_valid[q]) begin
+        ds_outstanding[q]++;
+        ds_received[q]++;
+        ds_last_flit[q] = cycle;
+        last_activity   = cycle;
+        if (ds_outstanding[q] > EG_CREDITS) fail($sformatf("link %0d: egress flit sent without a credit", q));
+        if (trace) $display("TRACE %0d out link %0d side %04h data %08h", cycle, q, eg_side[16*q +: 16], eg_data[32*q +: 32]);
+        monitor_flit(q, eg_data[32*q +: 32], eg_side[16*q +: 16]);
+      end
+    end
+  endfunction
+
+  function automatic void check_status();
+    bit busy_known;
+    if ($isunknown({mgmt_error, mgmt_idle})) begin
+      fail($sformatf("mgmt_error %b mgmt_idle %b unknown", mgmt_error, mgmt_idle));
+      return;
+    end
+
+    // sticky error
+    if (mgmt_error) begin
+      if (!error_allowed) begin
+        fail("mgmt_error set with no error injected");
+        error_allowed = 1;
+      end
+      error_seen     = 1;
+      error_deadline = 0;
+    end else begin
+      if (error_seen) fail("mgmt_error fell without a reset");
+      if (error_deadline != 0 && cycle >= error_deadline) begin
+        fail("mgmt_error not set by the sixth edge after the failing flit");
+        error_deadline = 0;
+      end
+    end
+
+    // idle against what the partners know to be inside
+    busy_known = (started_records != 0);
+    for (int p = 0; p < link_count; p++) begin
+      if (tx_credits[p] != IG_CREDITS || ds_outstanding[p] != 0) busy_known = 1;
+    end
+    busy_run = busy_known ? busy_run + 1 : 0;
+    if (busy_run >= 5 && mgmt_idle) fail("mgmt_idle high while flits, slots or credits are outstanding");
+    if (cycle == release_edge + 2 && flits_since_release == 0 && !mgmt_idle) begin
+      fail("mgmt_idle did not rise within two edges of reset");
+    end
+  endfunction
+
+  function automatic void drive_ingress(input bit next_reset);
+    for (int p = 0; p < link_count; p++) begin
+      flit_t f;
+      bit    send;
+      send = 0;
+      if (!next_reset && !tx_hold[p] && tx_credits[p] > 0 && tx_queue[p].size() != 0) begin
+        if (tx_queue[p][0].not_before <= cycle + 1 && tx_last_edge[p] + tx_queue[p][0].gap <= cycle + 1) begin
+          send = (tx_throttle[p] == 0) || ($urandom_range(99) >= tx_throttle[p]);
+        end
+      end
+      if (send) begin
+        f = tx_queue[p].pop_front();
+        drive_valid[p]         = 1'b1;
+        drive_data[32*p +: 32] = f.data;
+        drive_side[16*p +: 16] = f.side;
+        if (trace) $display("TRACE %0d in  link %0d side %04h data %08h", cycle + 1, p, f.side, f.data);
+        tx_credits[p]--;
+        tx_sent_total[p]++;
+        tx_last_edge[p] = cycle + 1;
+        flits_since_release++;
+        last_activity = cycle;
+        if (f.record >= 0) begin
+          Record r;
+          r = records[f.record];
+          r.sampled[f.rank][f.row] = cycle + 1;
+          if (!r.started) begin
+            r.started = 1;
+            if (r.listed) started_records++;
+          end
+        end
+        if (f.error) begin
+          error_allowed = 1;
+          if (error_deadline == 0) error_deadline = cycle + 8;
+        end
+      end else begin
+        // idle links and links in reset carry noise, which must be ignored
+        drive_valid[p]         = next_reset ? 1'($urandom_range(1)) : 1'b0;
+        drive_data[32*p +: 32] = $urandom;
+        drive_side[16*p +: 16] = 16'($urandom);
+      end
+      tx_sent_lag[p][2] = tx_sent_lag[p][1];
+      tx_sent_lag[p][1] = tx_sent_lag[p][0];
+      tx_sent_lag[p][0] = tx_sent_total[p];
+    end
+  endfunction
+
+  function automatic void drive_credits(input bit next_reset);
+    for (int q = 0; q < link_count; q++) begin
+      bit pulse;
+      pulse = 0;
+      if (next_reset) pulse = 1'($urandom_range(1));
+      else if (ds_outstanding[q] > 0) begin
+        case (ds_mode[q])
+          DS_PROMPT: pulse = 1;
+          DS_RANDOM: pulse = ($urandom_range(99) < ds_return_pct[q]);
+          default:   pulse = 0;
+        endcase
+        if (pulse) ds_outstanding[q]--;
+      end
+      drive_credit[q] = pulse;
+    end
+  endfunction
+
+  // Called at every rising edge, where the ports still hold what that edge samples.
+  // The partners' next outputs are left in the drive variables.
+  function automatic void clock_edge();
+    bit next_reset;
+    cycle = cycle + 1;
+    busy_history.push_back(0);
+    accept_history.push_back(0);
+
+    if (rst_n !== 1'b1) begin
+      reset_acted    = 1;
+      reset_previous = 1;
+      partner_reset();
+    end else if (reset_acted) begin
+      if (reset_previous) begin
+        if (ig_credit !== '0 || eg_valid !== '0 || mgmt_error !== 1'b0 || mgmt_idle !== 1'b0) begin
+          fail($sformatf("outputs after a reset edge: ig_credit %b eg_valid %b mgmt_error %b mgmt_idle %b",
+                         ig_credit, eg_valid, mgmt_error, mgmt_idle));
+        end
+        release_edge = cycle - 1;
+      end
+      reset_previous = 0;
+      collect_credits();
+      accept_history[cycle] = count_ones(ig_credit);
+      busy_history[cycle]   = count_ones(eg_valid);
+      collect_egress();
+      while (completed.size() != 0) begin
+        chunk_t c;
+        c = completed.pop_front();
+        if (c.gather) finish_shard(c);
+        else finish_result(c);
+      end
+      check_status();
+    end
+
+    // An open shard whose link has had credits but no row for 100 edges ended
+    // without last, which is legal only for a chunk ended by an error.
+    for (int q = 0; q < link_count; q++) begin
+      if (!mon_open[q] || eg_valid[q] || ds_outstanding[q] >= EG_CREDITS) mon_stall[q] = 0;
+      else mon_stall[q]++;
+      if (mon_stall[q] > 100 && mon_op[q] == OP_SHARD) close_chunk(q, 0);
+    end
+
+    // watchdogs
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test ran past %0d cycles", cycle_limit));
+      report_outstanding();
+      finish_run();
+    end
+    if (cycle - last_activity > 4000) begin
+      fail("watchdog: no flit moved for 4000 cycles");
+      report_outstanding();
+      finish_run();
+    end
+
+    // reset for the next edge, then the partners' outputs
+    next_reset = (reset_request > 0);
+    if (reset_request > 0) reset_request--;
+    if (next_reset && !reset_driven) clear_expectations();
+    reset_driven = next_reset;
+    drive_reset_n = !next_reset;
+    drive_ingress(next_reset);
+    drive_credits(next_reset);
+  endfunction
+
+  // ==========================================================================
+  // Traffic generation
+  // ==========================================================================
+
+  task automatic end_run();
+    step(4);
+    finish_run();
+  endtask
+
+  task automatic step(input int edges = 1);
+    repeat (edges) @(negedge core_clk);
+  endtask
+
+  // Reset starts at the next edge. Flits queued after this returns are presented
+  // from the first edge that samples rst_n high.
+  task automatic reset_dut(input int edges);
+    reset_request = edges;
+    step(1);
+  endtask
+
+  task automatic wait_reset_done();
+    while (reset_request != 0 || reset_driven) step(1);
+  endtask
+
+  task automatic restart();
+    reset_dut(2);
+    wait_reset_done();
+  endtask
+
+  function automatic bit tx_empty();
+    for (int p = 0; p < link_count; p++) if (tx_queue[p].size() != 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit link_home(input int p);
+    return tx_queue[p].size() == 0 && tx_credits[p] == IG_CREDITS;
+  endfunction
+
+  function automatic bit quiet();
+    if (!tx_empty() || outstanding.size() != 0) return 0;
+    for (int p = 0; p < link_count; p++) begin
+      if (tx_credits[p] != IG_CREDITS || ds_outstanding[p] != 0 || mon_open[p] || mon_trailer_due[p]) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_tx_empty();
+    while (!tx_empty()) step(1);
+  endtask
+
+  task automatic wait_link_home(input int p, input int margin);
+    while (!link_home(p)) step(1);
+    step(margin);
+  endtask
+
+  task automatic wait_quiet(input int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!quiet()) begin
+      if (cycle - start > limit) begin
+        fail("traffic did not finish");
+        report_outstanding();
+        finish_run();
+      end
+      step(1);
+    end
+  endtask
+
+  task automatic drain(input bit expect_error, input int limit = 20000);
+    longint start;
+    for (int q = 0; q < link_count; q++) if (ds_mode[q] == DS_HOLD) ds_mode[q] = DS_PROMPT;
+    wait_quiet(limit);
+    start = cycle;
+    while (mgmt_idle !== 1'b1) begin
+      if (cycle - start > 16) begin
+        fail("mgmt_idle did not rise after the traffic drained");
+        break;
+      end
+      step(1);
+    end
+    if (expect_error && !error_seen) fail("mgmt_error expected but not set");
+  endtask
+
+  function automatic void model_set(input int group, input logic [7:0] mask, input bit gather, input int base,
+                                    input int count);
+    model_mask[group]   = mask;
+    model_gather[group] = gather;
+    model_base[group]   = base;
+    model_count[group]  = count;
+    model_version[group]++;
+  endfunction
+
+  function automatic void send_raw(input int link, input logic [15:0] side, input logic [31:0] data,
+                                   input longint at, input bit error);
+    flit_t f;
+    f.data       = data;
+    f.side       = side;
+    f.not_before = at;
+    f.record     = -1;
+    f.rank       = 0;
+    f.row        = 0;
+    f.error      = error;
+    f.gap        = 0;
+    tx_queue[link].push_back(f);
+  endfunction
+
+  // A write expected to be dropped leaves the model alone.
+  function automatic void table_write(input int link, input int group, input logic [7:0] mask, input bit gather,
+                                      input int base, input int count, input longint at, input bit dropped,
+                                      input bit bad_parity = 0);
+    logic [15:0] side;
+    side = make_side(OP_TABLE, group, link, 0, 1'b1);
+    if (bad_parity) side[0] = ~side[0];
+    send_raw(link, side, table_entry(mask, gather, base, count), at, dropped);
+    if (!dropped && !bad_parity && !range_fits(group, mask, base, count)) begin
+      fail($sformatf("bench: write of group %0d with base %0d count %0d is sent as valid but breaks a range rule",
+                     group, base, count));
+    end
+    if (!dropped) model_set(group, mask, gather, base, count);
+  endfunction
+
+  // Range rules of a write against the model of the table.
+  function automatic bit range_fits(input int group, input logic [7:0] mask, input int base, input int count);
+    if (mask == 0) return 1;
+    if (count < 1 || count > 16 || base + count > 16) return 0;
+    for (int g = 0; g < 16; g++) begin
+      if (g != group && model_mask[g] != 0 && base < model_base[g] + model_count[g] && model_base[g] < base + count) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Each link of the mask writes the entry at one edge, before any of its data.
+  task automatic configure(input int group, input logic [7:0] mask, input bit gather, input int base,
+                           input int count);
+    longint at;
+    wait_tx_empty();
+    at = cycle + 3;
+    if (mask == 0) table_write(0, group, mask, gather, base, count, at, 0);
+    for (int p = 0; p < link_count; p++) if (mask[p]) table_write(p, group, mask, gather, base, count, at, 0);
+    wait_tx_empty();
+    step(2);
+  endtask
+
+  function automatic void enqueue_chunk(input int link, input logic [1:0] op, input int group, input int chunk,
+                                        input int length, input int record, input longint at);
+    for (int i = 0; i < length; i++) begin
+      flit_t f;
+      f.data       = payload[i];
+      f.side       = make_side(op, group, link, chunk, i == length - 1);
+      f.not_before = (i == 0) ? at : 0;
+      f.record     = record;
+      f.rank       = link;
+      f.row        = i;
+      f.error      = 0;
+      f.gap        = (i == 0) ? 0 : flit_gap;
+      tx_queue[link].push_back(f);
+    end
+  endfunction
+
+  function automatic void send_shard(input int link, input int group, input int chunk, input int length,
+                                     input longint at = 0, input int batch = 0);
+    Record r;
+    r = new(records.size());
+    r.gather  = 1;
+    r.group   = group;
+    r.chunk   = chunk;
+    r.source  = link;
+    r.dest    = -1;
+    r.mask    = model_mask[group];
+    r.pending = model_mask[group] & ~(8'd1 << link);
+    r.length  = length;
+    r.batch   = batch;
+    r.measure = measure_latency;
+    for (int i = 0; i < length; i++) r.rows[link][i] = payload[i];
+    records.push_back(r);
+    if (r.pending != 0) begin
+      outstanding.push_back(r);
+      r.listed = 1;
+    end
+    last_record = r;
+    enqueue_chunk(link, OP_SHARD, group, chunk, length, r.id, at);
+  endfunction
+
+  function automatic void send_contribution(input int link, input int group, input int chunk, input int length,
+                                            input longint at = 0, input int batch = 0);
+    Record r;
+    int    slot;
+    r    = null;
+    slot = -1;
+    foreach (building[i]) begin
+      if (building[i].group == group && building[i].chunk == chunk && building[i].version == model_version[group]
+          && !building[i].contributed[link]) begin
+        r    = building[i];
+        slot = i;
+        break;
+      end
+    end
+    if (r == null) begin
+      r = new(records.size());
+      r.gather  = 0;
+      r.group   = group;
+      r.chunk   = chunk;
+      r.dest    = chunk / 4;
+      r.mask    = model_mask[group];
+      r.pending = 8'd1 << (chunk / 4);
+      r.length  = length;
+      r.batch   = batch;
+      r.version = model_version[group];
+      records.push_back(r);
+      outstanding.push_back(r);
+      r.listed = 1;
+      building.push_back(r);
+      slot = building.size() - 1;
+    end
+    if (r.length != length || !r.mask[link]) begin
+      fail($sformatf("bench: contribution of link %0d does not fit %s", link, describe(r)));
+    end
+    for (int i = 0; i < length; i++) r.rows[link][i] = payload[i];
+    r.contributed[link] = 1'b1;
+    r.measure = r.measure | measure_latency;
+    if (r.contributed == r.mask) building.delete(slot);
+    last_record = r;
+    enqueue_chunk(link, OP_REDUCE, group, chunk, length, r.id, at);
+  endfunction
+
+  // ---------------------------------------------------------------- data
+  localparam int DATA_NORMAL = 0;
+  localparam int DATA_CLOSE  = 1;
+  localparam int DATA_WIDE   = 2;
+  localparam int DATA_ORDER  = 3;
+
+  function automatic logic [15:0] random_value(input int style);
+    logic       sign;
+    logic [7:0] exponent;
+    logic [6:0] mantissa;
+    int         pick;
+    sign     = 1'($urandom_range(1));
+    mantissa = 7'($urandom);
+    case (style)
+      DATA_CLOSE: exponent = 8'($urandom_range(130, 124));
+
+      // Half the values are plus or minus 2**25, so small values added while a
+      // large partial stands are rounded away and the sum depends on the order.
+      DATA_ORDER: begin
+        if ($urandom_range(1)) begin
+          exponent = 8'd152;
+          mantissa = '0;
+        end else exponent = 8'($urandom_range(130, 124));
+      end
+      DATA_WIDE: begin
+        pick = $urandom_range(99);
+        if (pick < 3) exponent = 8'hFF;
+        else if (pick < 8) exponent = 8'h00;
+        else if (pick < 20) exponent = 8'($urandom_range(12, 1));
+        else if (pick < 32) exponent = 8'($urandom_range(254, 240));
+        else exponent = 8'($urandom_range(150, 100));
+        if (pick < 2) mantissa = '0;
+      end
+      default: exponent = 8'($urandom_range(136, 118));
+    endcase
+    return {sign, exponent, mantissa};
+  endfunction
+
+  function automatic void fill_payload(input int length, input int style);
+    for (int i = 0; i < row_limit; i++) payload[i] = (i < length) ? {random_value(style), random_value(style)} : '0;
+  endfunction
+
+  // ---------------------------------------------------------------- figures
+  function automatic real window_percent(input bit egress, input longint from, input longint upto, input int lanes);
+    longint total;
+    total = 0;
+    for (longint c = from; c < upto; c++) begin
+      if (egress) total += longint'(busy_history[c]);
+      else total += longint'(accept_history[c]);
+    end
+    return 100.0 * real'(total) / real'(lanes * (upto - from));
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- workload
+  // Rank r takes chunk (k + 5r) mod 32 at step k, so every bank always has two
+  // ranks on different chunks and a chunk is revisited at least two steps later.
+  task automatic test_workload();
+    longint start;
+    longint finish;
+    longint from;
+    longint upto;
+    real    percent;
+
+    reset_dut(4);
+    wait_reset_done();
+    configure(0, 8'hFF, 0, 0, 8);
+    configure(1, 8'hFF, 0, 8, 8);
+    start = cycle;
+    for (int r = 0; r < link_count; r++) begin
+      for (int k = 0; k < 64; k++) begin
+        fill_payload(16, DATA_ORDER);
+        send_contribution(r, k / 32, (k + 5 * r) % 32, 16);
+      end
+    end
+    wait_tx_empty();
+    finish = cycle;
+    drain(0, 40000);
+    from = start + 100;
+    upto = finish - 100;
+    percent = window_percent(0, from, upto, BANKS);
+    $display("BENCH reduce window %0d to %0d, %0d cycles, phase took %0d cycles", from, upto, upto - from,
+             cycle - start);
+    if (upto - from < 1000) fail("reduce window shorter than 1,000 cycles");
+    $display("FIGURE reduce_bank_pct %0.2f", percent);
+
+    // All-gather: each rank sources one chunk per bank, and a collective reuses
+    // a slot range only after the one before it there has been delivered.
+    configure(0, 8'hFF, 1, 0, 8);
+    configure(1, 8'hFF, 1, 8, 8);
+    start = cycle;
+    for (int collective = 0; collective < 5; collective++) begin
+      if (collective >= 2) begin
+        bit pending;
+        pending = 1;
+        while (pending) begin
+          pending = 0;
+          foreach (outstanding[i]) if (outstanding[i].batch == collective - 2) pending = 1;
+          if (pending) step(1);
+        end
+      end
+      for (int r = 0; r < link_count; r++) begin
+        for (int i = 0; i < BANKS; i++) begin
+          fill_payload(16, DATA_NORMAL);
+          send_shard(r, collective % 2, 4 * r + (i + r) % 4, 16, 0, collective);
+        end
+      end
+    end
+    drain(0, 40000);
+
+    // from the end of the start-up to the first link that runs out of work
+    from = start + 300;
+    upto = ds_last_flit[0];
+    for (int q = 1; q < link_count; q++) if (ds_last_flit[q] < upto) upto = ds_last_flit[q];
+    upto = upto - 32;
+    percent = window_percent(1, from, upto, LINKS);
+    $display("BENCH gather window %0d to %0d, %0d cycles, phase took %0d cycles", from, upto, upto - from,
+             cycle - start);
+    if (upto - from < 1000) fail("gather window shorter than 1,000 cycles");
+    $display("FIGURE gather_link_pct %0.2f", percent);
+  endtask
+
+  // ---------------------------------------------------------------- latency
+  // The final starts its chunk gap edges after the last flit of the one before it,
+  // or once that one has been absorbed when gap is negative.
+  task automatic latency_reduce_pair(input int first_rank, input int second_rank, input int group, input int chunk,
+                           input int length, input int gap);
+    longint at;
+    measure_latency = 1;
+    at = cycle + 2;
+    fill_payload(length, DATA_NORMAL);
+    send_contribution(first_rank, group, chunk, length, at);
+    if (gap < 0) wait_link_home(first_rank, 20);
+    fill_payload(length, DATA_NORMAL);
+    send_contribution(second_rank, group, chunk, length, gap < 0 ? cycle + 1 : at + (length - 1) * flit_gap + gap);
+    last_record.order_fixed       = 1;
+    last_record.order_expected[0] = first_rank;
+    last_record.order_expected[1] = second_rank;
+    wait_quiet();
+    step(4);
+  endtask
+
+  task automatic test_latency();
+    int lengths[3];
+    lengths = '{1, 2, 16};
+    reset_dut(4);
+    wait_reset_done();
+
+    // A port takes a flit every other cycle, so the rows are sent at that rate to
+    // keep them from queueing behind their own chunk.
+    flit_gap = 2;
+
+    // shards to every other rank, and reduce pairs of ranks 2 and 5
+    configure(0, 8'hFF, 1, 0, 8);
+    configure(1, 8'h24, 0, 8, 8);
+    for (int source = 0; source < link_count; source++) begin
+      for (int l = 0; l < 3; l++) begin
+        measure_latency = 1;
+        fill_payload(lengths[l], DATA_NORMAL);
+        send_shard(source, 0, (4 * source + 5 * l + source / 2) % 32, lengths[l], cycle + 2);
+        wait_quiet();
+        step(4);
+      end
+    end
+    for (int d = 0; d < link_count; d++) begin
+      for (int l = 0; l < 3; l++) begin
+        latency_reduce_pair(d % 2 ? 5 : 2, d % 2 ? 2 : 5, 1, 4 * d + (d + l) % 4, lengths[l], -1);
+      end
+    end
+
+    // a final one to four cycles behind its predecessor's last flit
+    for (int gap = 1; gap < 5; gap++) begin
+      latency_reduce_pair(2, 5, 1, 9 + 4 * (gap - 1), 1, gap);
+      latency_reduce_pair(5, 2, 1, 18 + 4 * (gap - 1), 2, gap);
+    end
+
+    // single-rank reduce and a two-rank all-gather group
+    configure(0, 8'h00, 0, 0, 0);
+    configure(1, 8'h00, 0, 0, 0);
+    configure(2, 8'h40, 0, 0, 8);
+    configure(3, 8'h0A, 1, 8, 8);
+    for (int d = 0; d < link_count; d++) begin
+      for (int l = 0; l < 3; l++) begin
+        measure_latency = 1;
+        fill_payload(lengths[l], DATA_NORMAL);
+        send_contribution(6, 2, 4 * d + (l + d) % 4, lengths[l], cycle + 2);
+        wait_quiet();
+        step(4);
+        fill_payload(lengths[l], DATA_NORMAL);
+        send_shard(d % 2 ? 1 : 3, 3, 4 * d + (l + 2 * d) % 4, lengths[l], cycle + 2);
+        wait_quiet();
+        step(4);
+      end
+    end
+    measure_latency = 0;
+    drain(0);
+
+    $display("BENCH latency rows measured: %0d shard, %0d result", gather_measured, reduce_measured);
+    $display("FIGURE gather_latency_cycles %0d", gather_latency_worst);
+    $display("FIGURE reduce_latency_cycles %0d", reduce_latency_worst);
+    if (gather_measured == 0 || reduce_measured == 0) fail("latency run measured nothing");
+    if (gather_latency_worst > GATHER_PORT_BOUND) begin
+      fail($sformatf("all-gather latency %0d above the bound of %0d", gather_latency_worst, GATHER_PORT_BOUND));
+    end
+    if (reduce_latency_worst > REDUCE_PORT_BOUND) begin
+      fail($sformatf("reduce latency %0d above the bound of %0d", reduce_latency_worst, REDUCE_PORT_BOUND));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- fp
+  vector_t vectors[$];
+  localparam int FILE_VECTORS = 8192;
+  logic [147:0] file_vectors[FILE_VECTORS];
+
+  // Directed cases worked out by hand, in the format of the vector file:
+  // count, eight contributions in acceptance order, expected result.
+  localparam int DIRECTED_COUNT = 31;
+  localparam logic [147:0] DIRECTED_VECTORS [DIRECTED_COUNT] = '{
+    148'h3_3f80_3b80_1c80_0000_0000_0000_0000_0000_3f81,
+    148'h2_3f80_3b80_0000_0000_0000_0000_0000_0000_3f80,
+    148'h2_3f81_3b80_0000_0000_0000_0000_0000_0000_3f82,
+    148'h2_7f80_ff80_0000_0000_0000_0000_0000_0000_7fc0,
+    148'h2_7f80_3f80_0000_0000_0000_0000_0000_0000_7f80,
+    148'h2_ff80_ff80_0000_0000_0000_0000_0000_0000_ff80,
+    148'h2_7fc1_3f80_0000_0000_0000_0000_0000_0000_7fc0,
+    148'h2_3f80_ffff_0000_0000_0000_0000_0000_0000_7fc0,
+    148'h1_7f81_0000_0000_0000_0000_0000_0000_0000_7fc0,
+    148'h1_ffc0_0000_0000_0000_0000_0000_0000_0000_7fc0,
+    148'h1_0001_0000_0000_0000_0000_0000_0000_0000_0000,
+    148'h1_8071_0000_0000_0000_0000_0000_0000_0000_8000,
+    148'h1_8000_0000_0000_0000_0000_0000_0000_0000_8000,
+    148'h1_c2f7_0000_0000_0000_0000_0000_0000_0000_c2f7,
+    148'h2_8000_8000_0000_0000_0000_0000_0000_0000_8000,
+    148'h2_0000_8000_0000_0000_0000_0000_0000_0000_0000,
+    148'h2_8000_0000_0000_0000_0000_0000_0000_0000_0000,
+    148'h2_3f80_bf80_0000_0000_0000_0000_0000_0000_0000,
+    148'h2_8001_8040_0000_0000_0000_0000_0000_0000_8000,
+    148'h2_7f7f_7f7f_0000_0000_0000_0000_0000_0000_7f80,
+    148'h3_7f7f_7f7f_ff7f_0000_0000_0000_0000_0000_7f80,
+    148'h2_7f7f_7a80_0000_0000_0000_0000_0000_0000_7f7f,
+    148'h2_7f7f_7b00_0000_0000_0000_0000_0000_0000_7f80,
+    148'h2_0080_8000_0000_0000_0000_0000_0000_0000_0080,
+    148'h2_00c0_8080_0000_0000_0000_0000_0000_0000_0000,
+    148'h2_80c0_0080_0000_0000_0000_0000_0000_0000_8000,
+    148'h2_0081_8080_0000_0000_0000_0000_0000_0000_0000,
+    148'h3_4b80_3f80_cb80_0000_0000_0000_0000_0000_0000,
+    148'h3_4b80_cb80_3f80_0000_0000_0000_0000_0000_3f80,
+    148'h4_3f80_3f80_3f80_3f80_0000_0000_0000_0000_4080,
+    148'h4_7f80_3f80_ff80_3f80_0000_0000_0000_0000_7fc0
+  };
+
+  function automatic void load_vectors();
+    int handle;
+    int loaded;
+    vector_t v;
+
+    for (int i = 0; i < DIRECTED_COUNT; i++) begin
+      v.count = int'(DIRECTED_VECTORS[i][147:144]);
+      for (int k = 0; k < 8; k++) v.terms[k] = DIRECTED_VECTORS[i][143 - 16 * k -: 16];
+      v.result = DIRECTED_VECTORS[i][15:0];
+      v.known  = 1;
+      vectors.push_back(v);
+    end
+
+    // vectors from the reference model, when it has written them
+    handle = $fopen("tests/cases/fp_cases.hex", "r");
+    loaded = 0;
+    if (handle != 0) begin
+      $fclose(handle);
+      for (int i = 0; i < FILE_VECTORS; i++) file_vectors[i] = '0;
+      $readmemh("tests/cases/fp_cases.hex", file_vectors);
+      for (int i = 0; i < FILE_VECTORS; i++) begin
+        if ($isunknown(file_vectors[i]) || file_vectors[i][147:144] == 0 || file_vectors[i][147:144] > 8) break;
+        v.count = int'(file_vectors[i][147:144]);
+        for (int k = 0; k < 8; k++) v.terms[k] = file_vectors[i][143 - 16 * k -: 16];
+        v.result = file_vectors[i][15:0];
+        v.known  = 1;
+        vectors.push_back(v);
+        loaded++;
+      end
+    end
+    $display("BENCH fp vectors: %0d from tests/cases/fp_cases.hex", loaded);
+
+    // random vectors, checked against the bench's own model only
+    for (int i = 0; i < 256; i++) begin
+      v.count = 1 + i % 8;
+      for (int k = 0; k < 8; k++) v.terms[k] = (k < v.count) ? random_value(DATA_WIDE) : 16'd0;
+      v.result = '0;
+      v.known  = 0;
+      vectors.push_back(v);
+    end
+
+    // the bench's model must agree with every vector that states its result
+    foreach (vectors[i]) begin
+      if (vectors[i].known && reduce_chain(vectors[i].terms, vectors[i].count) !== vectors[i].result) begin
+        fail($sformatf("bench model gives %04h for fp vector %0d, which expects %04h", 
+                       reduce_chain(vectors[i].terms, vectors[i].count), i, vectors[i].result));
+      end
+    end
+  endfunction
+
+  // Contributions go rank by rank, each rank only after the one before has had
+  // every flit taken, so the acceptance order is forced to rank 0, 1, 2 and so on.
+  task automatic ordered_batch(input int count);
+    int members[$];
+    int round_start;
+    int total;
+    int chunks;
+    foreach (vectors[i]) if (vectors[i].count == count) members.push_back(i);
+    if (members.size() == 0) return;
+    configure(0, 8'((1 << count) - 1), 0, 0, 8);
+    round_start = 0;
+    while (round_start < members.size()) begin
+      total  = members.size() - round_start;
+      if (total > 1024) total = 1024;
+      chunks = (total + 31) / 32;
+      for (int k = 0; k < count; k++) begin
+        for (int c = 0; c < chunks; c++) begin
+          int in_chunk;
+          int length;
+          in_chunk = total - 32 * c;
+          if (in_chunk > 32) in_chunk = 32;
+          length = (in_chunk + 1) / 2;
+          for (int i = 0; i < length; i++) begin
+            for (int j = 0; j < 2; j++) begin
+              int e;
+              e = 32 * c + 2 * i + j;
+              if (e >= total) e = 0;
+              payload[i][16*j +: 16] = vectors[members[round_start + e]].terms[k];
+            end
+          end
+          send_contribution(k, 0, c, length);
+          if (k == 0) begin
+            last_record.order_fixed = 1;
+            for (int o = 0; o < 8; o++) last_record.order_expected[o] = o;
+            for (int i = 0; i < length; i++) begin
+              for (int j = 0; j < 2; j++) begin
+                int e;
+                e = 32 * c + 2 * i + j;
+                if (e >= total) e = 0;
+                last_record.vector_known[i][j]  = vectors[members[round_start + e]].known;
+                last_record.vector_result[i][j] = vectors[members[round_start + e]].result;
+              end
+            end
+          end
+        end
+        wait_link_home(k, 10);
+      end
+      wait_quiet();
+      round_start += total;
+    end
+  endtask
+
+  task automatic test_fp();
+    reset_dut(4);
+    wait_reset_done();
+    load_vectors();
+    for (int count = 1; count <= 8; count++) ordered_batch(count);
+
+    // a shard whose group holds its source alone is taken and freed at last
+    configure(0, 8'h00, 0, 0, 0);
+    configure(2, 8'h10, 1, 3, 1);
+    fill_payload(3, DATA_WIDE);
+    send_shard(4, 2, 1, 3);
+    wait_quiet();
+    step(10);
+    if (mgmt_idle !== 1'b1) fail("slot of a shard with no targets still held");
+    configure(2, 8'h30, 1, 3, 1);
+    fill_payload(3, DATA_WIDE);
+    send_shard(4, 2, 1, 3);
+    drain(0);
+  endtask
+
+  // ---------------------------------------------------------------- hazard
+  // Two or three ranks on one chunk start 0 to 5 cycles apart, so dependent rows
+  // meet the window and both forwarding distances, and shards share the banks.
+  task automatic test_hazard();
+    logic [7:0] masks[3];
+    int         trials[3];
+    int         shards;
+    masks  = '{8'h07, 8'h18, 8'hE0};
+    trials = '{70, 70, 70};
+    shards = 0;
+    reset_dut(4);
+    wait_reset_done();
+    configure(0, masks[0], 0, 0, 4);
+    configure(1, masks[1], 0, 4, 4);
+    configure(2, masks[2], 0, 8, 4);
+    configure(3, 8'hFF, 1, 12, 4);
+    while (trials[0] + trials[1] + trials[2] != 0) begin
+      for (int g = 0; g < 3; g++) begin
+        bit ready;
+        ready = (trials[g] != 0);
+        for (int p = 0; p < link_count; p++) if (masks[g][p] && tx_queue[p].size() != 0) ready = 0;
+        if (ready) begin
+          int     ranks[$];
+          int     chunk;
+          int     length;
+          longint at;
+          int     pick;
+          for (int p = 0; p < link_count; p++) if (masks[g][p]) ranks.push_back(p);
+          ranks.shuffle();
+          chunk  = $urandom_range(15);
+          pick   = $urandom_range(99);
+          length = pick < 45 ? 1 : (pick < 90 ? 2 : $urandom_range(5, 3));
+          at     = cycle + 2 + $urandom_range(3);
+          foreach (ranks[i]) begin
+            fill_payload(length, $urandom_range(1) ? DATA_ORDER : DATA_CLOSE);
+            send_contribution(ranks[i], g, chunk, length, at);
+            at = at + $urandom_range(5);
+          end
+          trials[g]--;
+        end
+      end
+      if ($urandom_range(99) < 6) begin
+        int source;
+        source = $urandom_range(7);
+        fill_payload($urandom_range(4, 1), DATA_WIDE);
+        send_shard(source, 3, $urandom_range(15), $urandom_range(4, 1));
+        shards++;
+      end
+      step(1);
+    end
+    drain(0);
+    $display("BENCH hazard: %0d reduce chunks, %0d shards", results_checked, shards);
+  endtask
+
+  // ---------------------------------------------------------------- reuse
+  task automatic test_reuse();
+    int order[$];
+    int lengths[4];
+    reset_dut(4);
+    wait_reset_done();
+
+    // back-to-back collectives in lockstep on one slot per bank
+    configure(0, 8'hFF, 0, 0, 1);
+    configure(1, 8'hFF, 1, 1, 1);
+    for (int collective = 0; collective < 4; collective++) begin
+      for (int r = 0; r < link_count; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          fill_payload(4, DATA_ORDER);
+          send_contribution(r, 0, c, 4);
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        fill_payload(4, DATA_NORMAL);
+        send_shard((4 * collective + c) % 8, 1, c, 4);
+      end
+    end
+    drain(0);
+
+    // rank 3 a whole collective behind, and a shard source a round ahead of a
+    // starved target
+    configure(1, 8'h0F, 1, 2, 1);
+    configure(0, 8'h0F, 0, 0, 2);
+    ds_mode[2] = DS_HOLD;
+    for (int collective = 0; collective < 2; collective++) begin
+      fill_payload(4, DATA_NORMAL);
+      send_shard(0, 1, 1, 4);
+    end
+    for (int collective = 0; collective < 2; collective++) begin
+      for (int r = 0; r < 3; r++) begin
+        for (int c = 0; c < 8; c++) begin
+          fill_payload(2, DATA_ORDER);
+          send_contribution(r, 0, c, 2);
+        end
+      end
+    end
+    step(200);
+    for (int collective = 0; collective < 2; collective++) begin
+      for (int c = 0; c < 8; c++) begin
+        fill_payload(2, DATA_ORDER);
+        send_contribution(3, 0, c, 2);
+      end
+    end
+    step(100);
+    ds_mode[2] = DS_PROMPT;
+    drain(0);
+
+    // crossed orders at the smallest slot count that holds the chunks
+    configure(0, 8'hFF, 0, 0, 1);
+    configure(1, 8'hFF, 1, 1, 2);
+    for (int collective = 0; collective < 3; collective++) begin
+      int sources[8];
+      for (int c = 0; c < 4; c++) lengths[c] = $urandom_range(16, 1);
+      for (int c = 0; c < 8; c++) sources[c] = $urandom_range(7);
+      for (int r = 0; r < link_count; r++) begin
+        order = '{0, 1, 2, 3};
+        order.shuffle();
+        foreach (order[i]) begin
+          fill_payload(lengths[order[i]], DATA_ORDER);
+          send_contribution(r, 0, order[i], lengths[order[i]]);
+        end
+        for (int c = 7; c >= 0; c--) begin
+          if (sources[(c + r) % 8] == r) begin
+            fill_payload(3, DATA_NORMAL);
+            send_shard(r, 1, (c + r) % 8, 3);
+          end
+        end
+      end
+    end
+    drain(0);
+
+    // two groups' finals for one port at once
+    configure(1, 8'h0C, 0, 4, 4);
+    configure(0, 8'h03, 0, 0, 4);
+    for (int trial = 0; trial < 8; trial++) begin
+      int     dest;
+      int     chunk_a;
+      int     chunk_b;
+      int     length;
+      longint at;
+      dest    = $urandom_range(3);
+      chunk_a = 4 * dest + $urandom_range(3);
+      chunk_b = 4 * dest + $urandom_range(3);
+      length  = trial < 4 ? 16 : $urandom_range(16, 1);
+      at      = cycle + 3;
+      for (int r = 0; r < 4; r++) begin
+        fill_payload(length, DATA_ORDER);
+        send_contribution(r, r / 2, r < 2 ? chunk_a : chunk_b, length, at + (r % 2) * $urandom_range(3));
+      end
+      wait_quiet();
+    end
+    drain(0);
+  endtask
+
+  // ---------------------------------------------------------------- table
+  task automatic test_table();
+    longint at;
+    for (int index = 0; index < 11; index++) begin
+      bit expect_error;
+      expect_error = (index >= 6);
+      if (index == 0 || index >= 5) restart();
+      case (index)
+
+        // writes in use
+        0: begin
+          configure(3, 8'h0F, 1, 0, 2);
+          configure(7, 8'hF0, 0, 2, 2);
+          configure(12, 8'hFF, 1, 4, 1);
+          configure(15, 8'hFF, 0, 5, 3);
+          for (int r = 0; r < link_count; r++) begin
+            fill_payload(3, DATA_NORMAL);
+            send_shard(r, 12, (r + 1) % 4, 3);
+            if (r < 4) begin
+              fill_payload(5, DATA_NORMAL);
+              send_shard(r, 3, 2 * r + 1, 5);
+            end else begin
+              fill_payload(2, DATA_NORMAL);
+              send_contribution(r, 7, 5, 2);
+            end
+            fill_payload(4, DATA_NORMAL);
+            send_contribution(r, 15, 11, 4);
+          end
+        end
+
+        // rewrite of an idle group
+        1: begin
+          configure(3, 8'h3C, 1, 8, 2);
+          for (int r = 2; r < 6; r++) begin
+            fill_payload(6, DATA_NORMAL);
+            send_shard(r, 3, (2 * r + 1) % 8, 6);
+          end
+        end
+
+        // a write between the flits of a chunk leaves that chunk alone
+        2: begin
+          fill_payload(4, DATA_NORMAL);
+          send_shard(2, 3, 1, 4);
+          table_write(2, 9, 8'h05, 1, 14, 1, 0, 0);
+          tx_queue[2].insert(2, tx_queue[2][tx_queue[2].size()-1]);
+          tx_queue[2].delete(tx_queue[2].size()-1);
+        end
+
+        // two writes to one entry in one cycle: the higher link's value is kept
+        3: begin
+          at = cycle + 3;
+          table_write(2, 4, 8'h44, 1, 12, 1, at, 0);
+          table_write(6, 4, 8'h70, 1, 13, 1, at, 0);
+          wait_tx_empty();
+          step(3);
+          fill_payload(4, DATA_NORMAL);
+          send_shard(6, 4, 2, 4);
+        end
+
+        // an invalidated range can be given to another group
+        4: begin
+          configure(12, 8'h00, 0, 0, 0);
+          configure(10, 8'h03, 1, 4, 1);
+          fill_payload(2, DATA_NORMAL);
+          send_shard(1, 10, 3, 2);
+        end
+
+        // a table write and a first flit of its group on another link in one
+        // cycle: the write lands and the chunk keeps the old entry
+        5: begin
+          configure(6, 8'h0C, 1, 2, 2);
+          at = cycle + 4;
+          fill_payload(4, DATA_NORMAL);
+          send_shard(2, 6, 1, 4, at);
+          table_write(3, 6, 8'h1C, 1, 2, 2, at, 0);
+          wait_quiet();
+          configure(6, 8'h1C, 1, 2, 2);
+          fill_payload(3, DATA_NORMAL);
+          send_shard(4, 6, 6, 3);
+        end
+
+        // overlap with another valid group
+        6: begin
+          configure(5, 8'h03, 0, 0, 2);
+          configure(6, 8'h0C, 1, 2, 2);
+          fill_payload(3, DATA_NORMAL);
+          send_shard(2, 6, 5, 3);
+          table_write(0, 5, 8'h07, 0, 1, 2, 0, 1);
+          wait_tx_empty();
+          step(3);
+          for (int r = 0; r < 2; r++) begin
+            fill_payload(2, DATA_NORMAL);
+            send_contribution(r, 5, 4, 2);
+          end
+        end
+
+        // two writes in one cycle with overlapping ranges: the higher link's is dropped
+        7: begin
+          configure(8, 8'h06, 1, 12, 1);
+          at = cycle + 3;
+          table_write(1, 7, 8'h03, 1, 8, 2, at, 0);
+          table_write(2, 8, 8'h16, 1, 9, 2, at, 1);
+          wait_tx_empty();
+          step(3);
+          fill_payload(2, DATA_NORMAL);
+          send_shard(1, 8, 0, 2);
+          fill_payload(2, DATA_NORMAL);
+          send_shard(0, 7, 3, 2);
+        end
+
+        // rewrite of a group with a claimed slot
+        8: begin
+          configure(5, 8'h03, 0, 0, 2);
+          fill_payload(2, DATA_NORMAL);
+          send_contribution(0, 5, 4, 2);
+          wait_link_home(0, 20);
+          table_write(2, 5, 8'h07, 0, 0, 2, 0, 1);
+          wait_tx_empty();
+          step(3);
+          fill_payload(2, DATA_NORMAL);
+          send_contribution(1, 5, 4, 2);
+        end
+
+        // rewrite of a group with an open chunk, one edge after its first flit
+        9: begin
+          configure(6, 8'h0C, 1, 2, 2);
+          at = cycle + 4;
+          fill_payload(4, DATA_NORMAL);
+          send_shard(2, 6, 1, 4, at);
+          table_write(3, 6, 8'h0E, 1, 2, 2, at + 1, 1);
+        end
+
+        // data overtaking another link's write of its group
+        default: begin
+          configure(1, 8'h0F, 1, 0, 1);
+          at = cycle + 3;
+          table_write(0, 9, 8'h09, 1, 4, 1, at, 0);
+          send_raw(3, make_side(OP_SHARD, 9, 3, 0, 1'b1), 32'h3F80_4000, at, 1);
+          wait_tx_empty();
+          step(3);
+          table_write(3, 9, 8'h09, 1, 4, 1, 0, 0);
+          wait_tx_empty();
+          step(3);
+          fill_payload(3, DATA_NORMAL);
+          send_shard(3, 9, 2, 3);
+          fill_payload(3, DATA_NORMAL);
+          send_shard(0, 9, 1, 3);
+        end
+      endcase
+      drain(expect_error);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- errors
+  // Each case starts from reset, runs reduce and gather traffic on links 4 to 7
+  // and breaks one rule on links 0 to 3.
+  task automatic error_case_start();
+    restart();
+    configure(1, 8'h0F, 1, 0, 2);
+    configure(2, 8'h0F, 0, 2, 2);
+    configure(10, 8'hF0, 0, 6, 4);
+    configure(11, 8'hF0, 1, 10, 2);
+    for (int r = 4; r < link_count; r++) begin
+      for (int c = 0; c < 6; c++) begin
+        fill_payload(4, DATA_NORMAL);
+        send_contribution(r, 10, (3 * c + 1) % 16, 4);
+        if (c % 2 == r % 2) begin
+          fill_payload(3, DATA_NORMAL);
+          send_shard(r, 11, 2 * (r - 4) + (c / 2) % 2, 3);
+        end
+      end
+    end
+    step($urandom_range(20, 4));
+  endtask
+
+  // Fills the credits of egress links 0, 2 and 3 with a shard from rank 1 and
+  // holds them, so a chunk ended by an error is read out only after its end.
+  task automatic hold_targets();
+    for (int q = 0; q < 4; q++) if (q != 1) ds_mode[q] = DS_HOLD;
+    fill_payload(16, DATA_NORMAL);
+    send_shard(1, 1, 0, 16);
+    while (ds_outstanding[0] < EG_CREDITS || ds_outstanding[2] < EG_CREDITS || ds_outstanding[3] < EG_CREDITS) step(1);
+  endtask
+
+  task automatic test_errors();
+    logic [15:0] side;
+    for (int index = 0; index < 23; index++) begin
+      error_case_start();
+
+      // parity on a one-flit shard, then on a middle flit of a chunk
+      if (index == 0) begin
+        side = make_side(OP_SHARD, 1, 1, 0, 1'b1);
+        side[9] = ~side[9];
+        send_raw(1, side, 32'h1234_5678, 0, 1);
+        fill_payload(2, DATA_NORMAL);
+        send_shard(1, 1, 1, 2);
+      end else if (index == 1) begin
+        fill_payload(4, DATA_NORMAL);
+        send_shard(1, 1, 2, 4);
+        tx_queue[1][2].side[0] = ~tx_queue[1][2].side[0];
+        tx_queue[1][2].error   = 1;
+        tx_queue[1][2].record  = -1;
+        tx_queue[1][3].row     = 2;
+        last_record.length     = 3;
+        last_record.rows[1][2] = payload[3];
+
+      // parity on a table write that would narrow group 1
+      end else if (index == 2) begin
+        table_write(0, 1, 8'h03, 1, 0, 2, 0, 1, 1);
+        wait_tx_empty();
+        step(3);
+        fill_payload(3, DATA_NORMAL);
+        send_shard(0, 1, 3, 3);
+
+      // first flits that decode must drop: wrong rank, rank outside the mask,
+      // invalid group, wrong operation, chunk out of range, op 2 with no chunk
+      end else if (index < 11) begin
+        case (index - 3)
+          0: send_raw(2, make_side(OP_SHARD, 1, 3, 0, 1'b1), 32'h1111_2222, 0, 1);
+          1: begin
+            for (int i = 0; i < 3; i++) send_raw(2, make_side(OP_SHARD, 1, 1, 4, i == 2), 32'h5555_6666, 0, 1);
+          end
+          2: send_raw(5, make_side(OP_SHARD, 1, 5, 1, 1'b1), 32'h3333_4444, 0, 1);
+          3: send_raw(3, make_side(OP_SHARD, 13, 3, 0, 1'b1), 32'h7777_8888, 0, 1);
+          4: send_raw(0, make_side(OP_REDUCE, 1, 0, 0, 1'b1), 32'h9999_AAAA, 0, 1);
+          5: send_raw(1, make_side(OP_SHARD, 2, 1, 0, 1'b1), 32'hBBBB_CCCC, 0, 1);
+          6: send_raw(2, make_side(OP_SHARD, 1, 2, 8, 1'b1), 32'hDDDD_EEEE, 0, 1);
+          default: send_raw(3, make_side(OP_TRAILER, 1, 3, 0, 1'b1), 32'h0F0F_F0F0, 0, 1);
+        endcase
+        fill_payload(2, DATA_NORMAL);
+        send_shard((index - 3) % 4, 1, 7, 2);
+
+      // a chunk ended by a mismatching flit or an op 2 flit
+      end else if (index < 16) begin
+        hold_targets();
+        fill_payload(2, DATA_NORMAL);
+        send_shard(1, 1, 5, 2);
+        last_record.truncated = 1;
+        tx_queue[1][tx_queue[1].size()-1].side = make_side(OP_SHARD, 1, 1, 5, 1'b0);
+        case (index - 11)
+          0: side = make_side(OP_SHARD, 1, 1, 6, 1'b1);
+          1: side = make_side(OP_SHARD, 2, 1, 5, 1'b1);
+          2: side = make_side(OP_REDUCE, 1, 1, 5, 1'b1);
+          3: side = make_side(OP_SHARD, 1, 0, 5, 1'b1);
+          default: side = make_side(OP_TRAILER, 1, 1, 5, 1'b1);
+        endcase
+        send_raw(1, side, 32'h4040_C0C0, 0, 1);
+        wait_tx_empty();
+        step(40);
+
+      // a seventeenth flit
+      end else if (index == 16) begin
+        hold_targets();
+        fill_payload(16, DATA_NORMAL);
+        send_shard(1, 1, 6, 16);
+        last_record.truncated = 1;
+        tx_queue[1][tx_queue[1].size()-1].side = make_side(OP_SHARD, 1, 1, 6, 1'b0);
+        send_raw(1, make_side(OP_SHARD, 1, 1, 6, 1'b1), 32'hAAAA_5555, 0, 1);
+        wait_tx_empty();
+        step(40);
+
+      // an op bit flipped on a shard whose data reads as a narrower group 1
+      end else if (index == 17) begin
+        side = make_side(OP_SHARD, 1, 3, 4, 1'b1);
+        side[15] = ~side[15];
+        send_raw(3, side, table_entry(8'h09, 1, 0, 2), 0, 1);
+        wait_tx_empty();
+        step(4);
+        fill_payload(2, DATA_NORMAL);
+        send_shard(3, 1, 5, 2);
+
+      // table writes with a count of 0, above 16, or past the last slot
+      end else begin
+        case (index - 18)
+          0: table_write(0, 1, 8'h03, 1, 0, 0, 0, 1);
+          1: table_write(0, 1, 8'h03, 1, 14, 17, 0, 1);
+          2: table_write(0, 1, 8'h03, 1, 12, 5, 0, 1);
+          3: table_write(0, 1, 8'h03, 1, 14, 31, 0, 1);
+          default: table_write(0, 1, 8'h03, 1, 1, 16, 0, 1);
+        endcase
+        wait_tx_empty();
+        step(3);
+        fill_payload(3, DATA_NORMAL);
+        send_shard(0, 1, 2, 3);
+      end
+      drain(1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- starve
+  task automatic starve_phase(input bit gather, input int port);
+    longint zero_from;
+    bit     others_done;
+    if (gather) configure(0, 8'hFF, 1, 0, 8);
+    else configure(0, 8'hFF, 0, 0, 8);
+    ds_mode[port] = DS_HOLD;
+    for (int r = 0; r < link_count; r++) begin
+      for (int k = 0; k < 32; k++) begin
+        int chunk;
+        chunk = (k + 5 * r) % 32;
+        if (gather) begin
+          if (chunk / 4 == r) begin
+            fill_payload(4, DATA_NORMAL);
+            send_shard(r, 0, chunk, 4);
+          end
+        end else begin
+          fill_payload(4, DATA_NORMAL);
+          send_contribution(r, 0, chunk, 4);
+        end
+      end
+    end
+    while (ds_outstanding[port] < EG_CREDITS) begin
+      if (cycle > cycle_limit - 1000) fail("starved link never used its credits");
+      step(1);
+    end
+    zero_from = cycle;
+    others_done = 0;
+    while (!others_done || cycle - zero_from < 220) begin
+      others_done = tx_empty();
+      foreach (outstanding[i]) begin
+        if (gather ? (outstanding[i].pending & ~(8'd1 << port)) != 0 : outstanding[i].dest != port) others_done = 0;
+      end
+      if (cycle - zero_from > 4000) begin
+        fail($sformatf("other links did not finish while link %0d was starved", port));
+        report_outstanding();
+        break;
+      end
+      step(1);
+    end
+    if (ds_outstanding[port] != EG_CREDITS || ds_last_flit[port] > zero_from) begin
+      fail($sformatf("starved link %0d moved without credits", port));
+    end
+    $display("BENCH link %0d held at zero credits for %0d cycles, others finished", port, cycle - zero_from);
+    ds_mode[port] = DS_PROMPT;
+    drain(0);
+  endtask
+
+  task automatic test_starve();
+    reset_dut(4);
+    wait_reset_done();
+    starve_phase(0, 4);
+    starve_phase(1, 2);
+  endtask
+
+  // ---------------------------------------------------------------- reset
+  task automatic test_reset();
+    reset_dut(4);
+    wait_reset_done();
+    configure(0, 8'h03, 0, 0, 8);
+    configure(1, 8'hFF, 1, 8, 8);
+
+    // hold a slot in bank 3, then run traffic on banks 0 to 2 with link 5 owing credits
+    fill_payload(4, DATA_NORMAL);
+    send_contribution(0, 0, 3, 4);
+    wait_link_home(0, 30);
+    ds_mode[5] = DS_HOLD;
+    for (int r = 0; r < link_count; r++) begin
+      for (int k = 0; k < 6; k++) begin
+        fill_payload(8, DATA_NORMAL);
+        send_shard(r, 1, 4 * ((r + k) % 8) + k % 3, 8);
+      end
+    end
+    step(120);
+    if (ds_outstanding[5] == 0) fail("no egress credits outstanding before the reset");
+    reset_dut(3);
+    ds_mode[5] = DS_PROMPT;
+    wait_reset_done();
+    step(6);
+    if (mgmt_idle !== 1'b1) fail("mgmt_idle low after reset");
+
+    // the held slot and group 0 are gone: a new group 0 reuses that slot
+    configure(0, 8'h0C, 0, 0, 8);
+    for (int r = 2; r < 4; r++) begin
+      fill_payload(4, DATA_NORMAL);
+      send_contribution(r, 0, 3, 4);
+    end
+    drain(0);
+
+    // the egress credit count restarted at EG_CREDITS
+    configure(2, 8'h21, 1, 8, 1);
+    ds_mode[5] = DS_HOLD;
+    fill_payload(16, DATA_NORMAL);
+    send_shard(0, 2, 0, 16);
+    step(100);
+    if (ds_outstanding[5] != EG_CREDITS) begin
+      fail($sformatf("link 5 sent %0d flits on a fresh credit count of %0d", ds_outstanding[5], EG_CREDITS));
+    end
+    ds_mode[5] = DS_PROMPT;
+    drain(0);
+
+    // a one-edge reset in mid-traffic with table writes at the first edge after it
+    configure(1, 8'hFF, 1, 9, 7);
+    for (int r = 0; r < link_count; r++) begin
+      fill_payload(8, DATA_NORMAL);
+      send_shard(r, 1, 4 * (r % 7) + 1, 8);
+    end
+    step(12);
+    reset_dut(1);
+    table_write(0, 2, 8'h03, 1, 0, 1, 0, 0);
+    table_write(1, 2, 8'h03, 1, 0, 1, 0, 0);
+    fill_payload(5, DATA_NORMAL);
+    send_shard(0, 2, 0, 5);
+    fill_payload(3, DATA_NORMAL);
+    send_shard(1, 2, 1, 3);
+    drain(0);
+
+    // a data flit at the first edge after reset finds an empty table
+    reset_dut(2);
+    send_raw(1, make_side(OP_SHARD, 2, 1, 2, 1'b1), 32'h4000_4000, 0, 1);
+    drain(1);
+  endtask
+
+  // ---------------------------------------------------------------- random
+  task automatic random_phase(inout int groups[$]);
+    int         slot;
+    int         group_count;
+    int         ids[$];
+    logic [7:0] masks[4];
+    bit         gathers[4];
+    int         counts[4];
+    int         collectives;
+    for (int i = 0; i < groups.size(); i++) configure(groups[i], 8'h00, 0, 0, 0);
+    groups.delete();
+    for (int g = 0; g < 16; g++) ids.push_back(g);
+    ids.shuffle();
+    group_count = $urandom_range(4, 1);
+    slot = 0;
+    for (int k = 0; k < group_count; k++) begin
+      int room;
+      room = 16 - slot - (group_count - 1 - k);
+      counts[k]  = $urandom_range(room < 8 ? room : 8, 1);
+      masks[k]   = 8'($urandom_range(255, 1));
+      gathers[k] = 1'($urandom_range(1));
+      groups.push_back(ids[k]);
+      configure(ids[k], masks[k], gathers[k], slot, counts[k]);
+      slot += counts[k];
+    end
+    for (int p = 0; p < link_count; p++) begin
+      tx_throttle[p]   = $urandom_range(3) == 0 ? $urandom_range(60) : 0;
+      ds_mode[p]       = $urandom_range(1) ? DS_PROMPT : DS_RANDOM;
+      ds_return_pct[p] = $urandom_range(90, 20);
+    end
+    collectives = $urandom_range(3, 1);
+    for (int collective = 0; collective < collectives; collective++) begin
+      item_t items[LINKS][$];
+      for (int k = 0; k < group_count; k++) begin
+        int chunks[$];
+        int used;
+        for (int c = 0; c < 4 * counts[k]; c++) chunks.push_back(c);
+        chunks.shuffle();
+        used = $urandom_range(chunks.size() < 5 ? chunks.size() : 5, 1);
+        for (int u = 0; u < used; u++) begin
+          item_t item;
+          item.group  = ids[k];
+          item.chunk  = chunks[u];
+          item.length = $urandom_range(3) == 0 ? 16 : $urandom_range(15, 1);
+          item.gather = gathers[k];
+          if (gathers[k]) begin
+            int members[$];
+            for (int p = 0; p < link_count; p++) if (masks[k][p]) members.push_back(p);
+            members.shuffle();
+            items[members[0]].push_back(item);
+          end else begin
+            for (int p = 0; p < link_count; p++) if (masks[k][p]) items[p].push_back(item);
+          end
+        end
+      end
+      for (int p = 0; p < link_count; p++) begin
+        items[p].shuffle();
+        foreach (items[p][i]) begin
+          fill_payload(items[p][i].length, $urandom_range(9) == 0 ? DATA_WIDE : ($urandom_range(1) ? DATA_ORDER : DATA_NORMAL));
+          if (items[p][i].gather) send_shard(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
+          else send_contribution(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
+        end
+      end
+    end
+
+    // brief credit holds on random egress links while the traffic runs
+    while (!tx_empty()) begin
+      int port;
+      port = $urandom_range(7);
+      if ($urandom_range(99) < 5) begin
+        ds_mode[port] = DS_HOLD;
+        step($urandom_range(120, 20));
+        ds_mode[port] = DS_PROMPT;
+      end
+      step(10);
+    end
+    drain(0);
+    for (int p = 0; p < link_count; p++) tx_throttle[p] = 0;
+  endtask
+
+  task automatic test_random();
+    int groups[$];
+    reset_dut(4);
+    wait_reset_done();
+    for (int phase = 0; phase < 5; phase++) random_phase(groups);
+  endtask
+
+  // ==========================================================================
+  // Partners at each edge
+  // ==========================================================================
 
   // Inputs change only just after a rising edge, as from the partners' registers.
   always @(posedge core_clk) begin
-    bench.clock_edge(rst_n, ig_credit, eg_valid, eg_data, eg_side, mgmt_error, mgmt_idle);
-    rst_n     <= bench.drive_reset_n;
-    ig_valid  <= bench.drive_valid;
-    ig_data   <= bench.drive_data;
-    ig_side   <= bench.drive_side;
-    eg_credit <= bench.drive_credit;
+    clock_edge();
+    rst_n     <= drive_reset_n;
+    ig_valid  <= drive_valid;
+    ig_data   <= drive_data;
+    ig_side   <= drive_side;
+    eg_credit <= drive_credit;
   end
 
-  always @(negedge core_clk) ->bench.tick;
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    started              = 0;
+    link_count           = LINKS;
+    row_limit            = MAX_ROWS;
+    cycle                = 0;
+    failures             = 0;
+    last_activity        = 0;
+    reset_request        = 0;
+    reset_driven         = 0;
+    reset_acted          = 0;
+    reset_previous       = 0;
+    release_edge         = -10;
+    flits_since_release  = 0;
+    started_records      = 0;
+    measure_latency      = 0;
+    gather_latency_worst = 0;
+    reduce_latency_worst = 0;
+    gather_measured      = 0;
+    reduce_measured      = 0;
+    results_checked      = 0;
+    shards_checked       = 0;
+    error_allowed        = 0;
+    error_seen           = 0;
+    error_deadline       = 0;
+    busy_run             = 0;
+    cycle_limit          = 200000;
+    flit_gap             = 0;
+    for (int p = 0; p < link_count; p++) begin
+      tx_credits[p]        = IG_CREDITS;
+      tx_hold[p]           = 0;
+      tx_throttle[p]       = 0;
+      tx_sent_total[p]     = 0;
+      tx_returned_total[p] = 0;
+      tx_last_edge[p]      = 0;
+      for (int k = 0; k < 3; k++) tx_sent_lag[p][k] = 0;
+      ds_outstanding[p]    = 0;
+      ds_mode[p]           = DS_PROMPT;
+      ds_return_pct[p]     = 50;
+      ds_received[p]       = 0;
+      ds_last_flit[p]      = 0;
+      mon_open[p]          = 0;
+      mon_trailer_due[p]   = 0;
+      mon_rows[p]          = 0;
+      mon_stall[p]         = 0;
+    end
+    for (int g = 0; g < 16; g++) begin
+      model_mask[g]    = '0;
+      model_gather[g]  = 0;
+      model_base[g]    = 0;
+      model_count[g]   = 0;
+      model_version[g] = 0;
+    end
+    busy_history.push_back(0);
+    accept_history.push_back(0);
+
+    // reset is applied from the first edge
+    drive_reset_n = 1'b0;
+    drive_valid   = '0;
+    drive_data    = '0;
+    drive_side    = '0;
+    drive_credit  = '0;
+    rst_n         = 1'b0;
+    ig_valid      = '0;
+    ig_data       = '0;
+    ig_side       = '0;
+    eg_credit     = '0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+    if (!(test_name inside {"workload", "latency", "fp", "hazard", "reuse", "table", "errors", "starve", "reset",
+                            "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1;
+  end
+
+  // Each run has its own process, so that each compiles to a function of its own.
+  initial begin wait (started); if (test_name == "workload") begin cycle_limit = 30000; test_workload(); end_run(); end end
+  initial begin wait (started); if (test_name == "latency")  begin cycle_limit = 30000; test_latency();  end_run(); end end
+  initial begin wait (started); if (test_name == "fp")       begin cycle_limit = 60000; test_fp();       end_run(); end end
+  initial begin wait (started); if (test_name == "hazard")   begin cycle_limit = 30000; test_hazard();   end_run(); end end
+  initial begin wait (started); if (test_name == "reuse")    begin cycle_limit = 30000; test_reuse();    end_run(); end end
+  initial begin wait (started); if (test_name == "table")    begin cycle_limit = 30000; test_table();    end_run(); end end
+  initial begin wait (started); if (test_name == "errors")   begin cycle_limit = 30000; test_errors();   end_run(); end end
+  initial begin wait (started); if (test_name == "starve")   begin cycle_limit = 30000; test_starve();   end_run(); end end
+  initial begin wait (started); if (test_name == "reset")    begin cycle_limit = 30000; test_reset();    end_run(); end end
+  initial begin wait (started); if (test_name == "random")   begin cycle_limit = 60000; test_random();   end_run(); end end
 
 endmodule

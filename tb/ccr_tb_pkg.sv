@@ -48,7 +48,22 @@ package ccr_tb_pkg;
     int          rank;
     int          row;
     bit          error;
+    int          gap;
   } flit_t;
+
+  // a chunk as seen on one egress link
+  typedef struct {
+    int          port;
+    bit          gather;
+    int          group;
+    int          rank;
+    int          chunk;
+    int          rows;
+    bit          with_last;
+    logic [31:0] trailer;
+    logic [31:0] data[16];
+    longint      seen[16];
+  } chunk_t;
 
   typedef struct {
     int group;
@@ -78,137 +93,135 @@ package ccr_tb_pkg;
     fixed_t magnitude;
   } value_t;
 
-  class Bf16Math;
-    static function value_t from_bf16(input logic [15:0] x);
-      value_t v;
-      v = '0;
-      v.sign = x[15];
-      if (x[14:7] == 8'd0) v.zero = 1'b1;
-      else if (x[14:7] == 8'hFF) begin
-        if (x[6:0] == 7'd0) v.inf = 1'b1;
-        else v.nan = 1'b1;
-      end else begin
-        v.magnitude = fixed_t'({1'b1, x[6:0]}) << (int'(x[14:7]) + 15);
-      end
-      return v;
-    endfunction
+  function automatic value_t from_bf16(input logic [15:0] x);
+    value_t v;
+    v = '0;
+    v.sign = x[15];
+    if (x[14:7] == 8'd0) v.zero = 1'b1;
+    else if (x[14:7] == 8'hFF) begin
+      if (x[6:0] == 7'd0) v.inf = 1'b1;
+      else v.nan = 1'b1;
+    end else begin
+      v.magnitude = fixed_t'({1'b1, x[6:0]}) << (int'(x[14:7]) + 15);
+    end
+    return v;
+  endfunction
 
-    static function value_t from_fp32(input logic [31:0] x);
-      value_t v;
-      v = '0;
-      v.sign = x[31];
-      if (x[30:23] == 8'd0) v.zero = 1'b1;
-      else if (x[30:23] == 8'hFF) begin
-        if (x[22:0] == 23'd0) v.inf = 1'b1;
-        else v.nan = 1'b1;
-      end else begin
-        v.magnitude = fixed_t'({1'b1, x[22:0]}) << (int'(x[30:23]) - 1);
-      end
-      return v;
-    endfunction
+  function automatic value_t from_fp32(input logic [31:0] x);
+    value_t v;
+    v = '0;
+    v.sign = x[31];
+    if (x[30:23] == 8'd0) v.zero = 1'b1;
+    else if (x[30:23] == 8'hFF) begin
+      if (x[22:0] == 23'd0) v.inf = 1'b1;
+      else v.nan = 1'b1;
+    end else begin
+      v.magnitude = fixed_t'({1'b1, x[22:0]}) << (int'(x[30:23]) - 1);
+    end
+    return v;
+  endfunction
 
-    static function value_t add_exact(input value_t a, input value_t b);
-      value_t v;
-      v = '0;
-      if (a.nan || b.nan) v.nan = 1'b1;
-      else if (a.inf && b.inf) begin
-        if (a.sign == b.sign) begin
-          v.inf  = 1'b1;
-          v.sign = a.sign;
-        end else v.nan = 1'b1;
-      end
-      else if (a.inf) v = a;
-      else if (b.inf) v = b;
-      else if (a.zero && b.zero) begin
-        v.zero = 1'b1;
-        v.sign = a.sign & b.sign;
-      end
-      else if (a.zero) v = b;
-      else if (b.zero) v = a;
-      else if (a.sign == b.sign) begin
-        v.sign      = a.sign;
-        v.magnitude = a.magnitude + b.magnitude;
-      end
-      else if (a.magnitude > b.magnitude) begin
-        v.sign      = a.sign;
-        v.magnitude = a.magnitude - b.magnitude;
-      end
-      else if (b.magnitude > a.magnitude) begin
-        v.sign      = b.sign;
-        v.magnitude = b.magnitude - a.magnitude;
-      end
-      else v.zero = 1'b1;
-      return v;
-    endfunction
+  function automatic value_t add_exact(input value_t a, input value_t b);
+    value_t v;
+    v = '0;
+    if (a.nan || b.nan) v.nan = 1'b1;
+    else if (a.inf && b.inf) begin
+      if (a.sign == b.sign) begin
+        v.inf  = 1'b1;
+        v.sign = a.sign;
+      end else v.nan = 1'b1;
+    end
+    else if (a.inf) v = a;
+    else if (b.inf) v = b;
+    else if (a.zero && b.zero) begin
+      v.zero = 1'b1;
+      v.sign = a.sign & b.sign;
+    end
+    else if (a.zero) v = b;
+    else if (b.zero) v = a;
+    else if (a.sign == b.sign) begin
+      v.sign      = a.sign;
+      v.magnitude = a.magnitude + b.magnitude;
+    end
+    else if (a.magnitude > b.magnitude) begin
+      v.sign      = a.sign;
+      v.magnitude = a.magnitude - b.magnitude;
+    end
+    else if (b.magnitude > a.magnitude) begin
+      v.sign      = b.sign;
+      v.magnitude = b.magnitude - a.magnitude;
+    end
+    else v.zero = 1'b1;
+    return v;
+  endfunction
 
-    // Round once to nearest even with an unbounded exponent, then overflow to infinity
-    // and flush results below the smallest normal to zero with the sum's sign.
-    static function logic [31:0] round_value(input value_t v, input logic to_bf16);
-      int     precision;
-      int     top;
-      int     shift;
-      int     exponent;
-      fixed_t kept;
-      fixed_t rest;
-      fixed_t half;
-      logic   up;
-      logic [31:0] encoded;
+  // Round once to nearest even with an unbounded exponent, then overflow to infinity
+  // and flush results below the smallest normal to zero with the sum's sign.
+  function automatic logic [31:0] round_value(input value_t v, input logic to_bf16);
+    int     precision;
+    int     top;
+    int     shift;
+    int     exponent;
+    fixed_t kept;
+    fixed_t rest;
+    fixed_t half;
+    logic   up;
+    logic [31:0] encoded;
 
-      precision = to_bf16 ? 8 : 24;
-      if (v.nan) return to_bf16 ? 32'h0000_7FC0 : 32'h7FC0_0000;
-      if (v.inf) return to_bf16 ? {16'd0, v.sign, 15'h7F80} : {v.sign, 31'h7F80_0000};
-      if (v.zero) return to_bf16 ? {16'd0, v.sign, 15'd0} : {v.sign, 31'd0};
+    precision = to_bf16 ? 8 : 24;
+    if (v.nan) return to_bf16 ? 32'h0000_7FC0 : 32'h7FC0_0000;
+    if (v.inf) return to_bf16 ? {16'd0, v.sign, 15'h7F80} : {v.sign, 31'h7F80_0000};
+    if (v.zero) return to_bf16 ? {16'd0, v.sign, 15'd0} : {v.sign, 31'd0};
 
-      top = 0;
-      for (int i = FIXED_BITS - 1; i >= 0; i--) begin
-        if (v.magnitude[i]) begin
-          top = i;
-          break;
-        end
+    top = 0;
+    for (int i = FIXED_BITS - 1; i >= 0; i--) begin
+      if (v.magnitude[i]) begin
+        top = i;
+        break;
       end
+    end
 
-      exponent = top - 149;
-      if (top + 1 > precision) begin
-        shift = top + 1 - precision;
-        kept  = v.magnitude >> shift;
-        rest  = v.magnitude & ((fixed_t'(1) << shift) - 1);
-        half  = fixed_t'(1) << (shift - 1);
-        up    = (rest > half) || ((rest == half) && kept[0]);
-        if (up) kept = kept + 1;
-        if (kept[precision]) begin
-          kept     = kept >> 1;
-          exponent = exponent + 1;
-        end
-      end else begin
-        kept = v.magnitude << (precision - 1 - top);
+    exponent = top - 149;
+    if (top + 1 > precision) begin
+      shift = top + 1 - precision;
+      kept  = v.magnitude >> shift;
+      rest  = v.magnitude & ((fixed_t'(1) << shift) - 1);
+      half  = fixed_t'(1) << (shift - 1);
+      up    = (rest > half) || ((rest == half) && kept[0]);
+      if (up) kept = kept + 1;
+      if (kept[precision]) begin
+        kept     = kept >> 1;
+        exponent = exponent + 1;
       end
+    end else begin
+      kept = v.magnitude << (precision - 1 - top);
+    end
 
-      exponent = exponent + 127;
-      if (exponent >= 255) return to_bf16 ? {16'd0, v.sign, 15'h7F80} : {v.sign, 31'h7F80_0000};
-      if (exponent <= 0) return to_bf16 ? {16'd0, v.sign, 15'd0} : {v.sign, 31'd0};
-      if (to_bf16) encoded = {16'd0, v.sign, exponent[7:0], kept[6:0]};
-      else encoded = {v.sign, exponent[7:0], kept[22:0]};
-      return encoded;
-    endfunction
+    exponent = exponent + 127;
+    if (exponent >= 255) return to_bf16 ? {16'd0, v.sign, 15'h7F80} : {v.sign, 31'h7F80_0000};
+    if (exponent <= 0) return to_bf16 ? {16'd0, v.sign, 15'd0} : {v.sign, 31'd0};
+    if (to_bf16) encoded = {16'd0, v.sign, exponent[7:0], kept[6:0]};
+    else encoded = {v.sign, exponent[7:0], kept[22:0]};
+    return encoded;
+  endfunction
 
-    // ---------------------------------------------------------------- reduce chain
-    // Contributions in acceptance order: the first is widened to FP32, middle ones are
-    // added and rounded to FP32, the final one is added and rounded once to BF16.
-    static function logic [15:0] reduce_chain(input logic [15:0] terms[8], input int count);
-      logic [31:0] partial;
-      logic [31:0] result;
-      if (count == 1) begin
-        result = round_value(from_bf16(terms[0]), 1'b1);
-        return result[15:0];
-      end
-      partial = round_value(from_bf16(terms[0]), 1'b0);
-      for (int k = 1; k < count - 1; k++) begin
-        partial = round_value(add_exact(from_fp32(partial), from_bf16(terms[k])), 1'b0);
-      end
-      result = round_value(add_exact(from_fp32(partial), from_bf16(terms[count-1])), 1'b1);
+  // ---------------------------------------------------------------- reduce chain
+  // Contributions in acceptance order: the first is widened to FP32, middle ones are
+  // added and rounded to FP32, the final one is added and rounded once to BF16.
+  function automatic logic [15:0] reduce_chain(input logic [15:0] terms[8], input int count);
+    logic [31:0] partial;
+    logic [31:0] result;
+    if (count == 1) begin
+      result = round_value(from_bf16(terms[0]), 1'b1);
       return result[15:0];
-    endfunction
-  endclass
+    end
+    partial = round_value(from_bf16(terms[0]), 1'b0);
+    for (int k = 1; k < count - 1; k++) begin
+      partial = round_value(add_exact(from_fp32(partial), from_bf16(terms[k])), 1'b0);
+    end
+    result = round_value(add_exact(from_fp32(partial), from_bf16(terms[count-1])), 1'b1);
+    return result[15:0];
+  endfunction
 
   // ---------------------------------------------------------------- expected traffic
   // One record per shard (all its targets) or per reduce chunk instance (its destination).
