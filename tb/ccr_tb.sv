@@ -1309,6 +1309,167 @@ module ccr_tb;
     drain(0);
   endtask
 
+  // ---------------------------------------------------------------- protocol model traces
+  // The traces that the Murphi models found with one hold or bypass removed,
+  // replayed with every rule in place. Edges are those at which the block
+  // samples each first flit. Group 4 reduces ranks 0 and 1, group 5 gathers
+  // them, and group 6 reduces rank 0 alone.
+  function automatic void contribute_at(input int rank, input int chunk, input int length, input longint at);
+    fill_payload(length, DATA_ORDER);
+    send_contribution(rank, 4, chunk, length, at);
+  endfunction
+
+  function automatic void force_order(input int first_rank, input int second_rank);
+    last_record.order_fixed       = 1;
+    last_record.order_expected[0] = first_rank;
+    last_record.order_expected[1] = second_rank;
+  endfunction
+
+  task automatic model_traces_pipeline();
+    longint t;
+    restart();
+    configure(4, 8'h03, 0, 0, 4);
+    configure(5, 8'h03, 1, 4, 4);
+    flit_gap = 2;
+    for (int index = 0; index < 8; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        t = cycle + 4;
+        case (index)
+
+          // window at two cycles, and the round-stage bypass at three
+          0, 1: begin
+            contribute_at(1, bank + 4, 1, t);
+            contribute_at(0, bank + 4, 1, t + 2 + index);
+            force_order(1, 0);
+          end
+
+          // last write-back bypass: rank 0 four cycles after rank 1's row 0
+          2: begin
+            contribute_at(1, bank + 8, 2, t);
+            contribute_at(0, bank + 8, 2, t + 4);
+            force_order(1, 0);
+          end
+
+          // a shard write that meets a reduce write-back on one SRAM
+          3: begin
+            contribute_at(1, bank, 2, t);
+            fill_payload(2, DATA_NORMAL);
+            send_shard(1, 5, bank, 2, t + 4);
+            contribute_at(0, bank, 2, t + 12);
+            force_order(1, 0);
+          end
+
+          // eligibility refresh: rank 0 waits for rank 1's late last row
+          4: begin
+            contribute_at(1, bank + 12, 2, t);
+            tx_queue[1][tx_queue[1].size()-1].gap = 12;
+            contribute_at(0, bank + 12, 2, t + 1);
+            force_order(1, 0);
+          end
+
+          // window ageing: rank 1's contribution and shard before rank 0's
+          5: begin
+            contribute_at(1, bank + 4, 2, t);
+            fill_payload(2, DATA_NORMAL);
+            send_shard(1, 5, bank + 4, 2, t + 4);
+            contribute_at(0, bank + 4, 2, t + 8);
+            force_order(1, 0);
+          end
+
+          // a pull of a missed shard row against the read of a joining reduce
+          // row in the same bank, at several offsets
+          default: begin
+            ds_mode[0] = DS_HOLD;
+            for (int k = 0; k < EG_CREDITS; k++) begin
+              fill_payload(1, DATA_NORMAL);
+              send_shard(1, 5, 4 * k % 16 + (bank + 1) % 4, 1);
+            end
+            wait_tx_empty();
+            step(30);
+            fill_payload(4, DATA_NORMAL);
+            send_shard(1, 5, bank + 8, 4);
+            wait_tx_empty();
+            step(10);
+            t = cycle + 4;
+            contribute_at(1, bank, 4, t);
+            contribute_at(0, bank, 4, t + 8);
+            force_order(1, 0);
+            while (cycle < t + 9 + 2 * (index - 6) + bank) step(1);
+            ds_mode[0] = DS_PROMPT;
+          end
+        endcase
+        wait_quiet();
+      end
+    end
+    flit_gap = 0;
+    drain(0);
+  endtask
+
+  task automatic model_traces_slots();
+    restart();
+    configure(4, 8'h03, 0, 0, 4);
+    configure(5, 8'h03, 1, 4, 4);
+    configure(6, 8'h01, 0, 8, 4);
+    for (int index = 0; index < 5; index++) begin
+      case (index)
+
+        // rank 0 one collective ahead of rank 1
+        0: begin
+          for (int c = 0; c < 2; c++) contribute_at(0, c, 2, 0);
+          contribute_at(0, 0, 2, 0);
+          step(40);
+          for (int c = 0; c < 2; c++) contribute_at(1, c, 2, 0);
+          contribute_at(1, 0, 2, 0);
+          contribute_at(1, 1, 2, 0);
+          contribute_at(0, 1, 2, 0);
+        end
+
+        // a shard source one collective ahead of its target
+        1: begin
+          ds_mode[1] = DS_HOLD;
+          for (int k = 0; k < 2; k++) begin
+            fill_payload(14, DATA_NORMAL);
+            send_shard(0, 5, 2, 14);
+          end
+          step(80);
+          ds_mode[1] = DS_PROMPT;
+        end
+
+        // a single-rank result held until its trailer has left
+        2: begin
+          ds_mode[0] = DS_HOLD;
+          for (int k = 0; k < 3; k++) begin
+            fill_payload(5, DATA_NORMAL);
+            send_contribution(0, 6, k == 1 ? 1 : 0, 5);
+          end
+          step(60);
+          ds_mode[0] = DS_PROMPT;
+        end
+
+        // a shard reaches the other rank only, and its slot is freed
+        3: begin
+          fill_payload(2, DATA_NORMAL);
+          send_shard(1, 5, 3, 2);
+          fill_payload(2, DATA_NORMAL);
+          send_shard(0, 5, 7, 2);
+          wait_quiet();
+          step(8);
+          if (mgmt_idle !== 1'b1) fail("slot of a shard served to its one target still held");
+          fill_payload(2, DATA_NORMAL);
+          send_shard(1, 5, 3, 2);
+        end
+
+        // ownership released at last: both ranks complete chunk 0
+        default: begin
+          contribute_at(0, 0, 3, 0);
+          contribute_at(1, 0, 3, 0);
+        end
+      endcase
+      wait_quiet();
+    end
+    drain(0);
+  endtask
+
   // ---------------------------------------------------------------- hazard
   // Two or three ranks on one chunk start 0 to 5 cycles apart, so dependent rows
   // meet the window and both forwarding distances, and shards share the banks.
@@ -1321,6 +1482,8 @@ module ccr_tb;
     shards = 0;
     reset_dut(4);
     wait_reset_done();
+    model_traces_pipeline();
+    restart();
     configure(0, masks[0], 0, 0, 4);
     configure(1, masks[1], 0, 4, 4);
     configure(2, masks[2], 0, 8, 4);
@@ -1369,6 +1532,8 @@ module ccr_tb;
     int lengths[4];
     reset_dut(4);
     wait_reset_done();
+    model_traces_slots();
+    restart();
 
     // back-to-back collectives in lockstep on one slot per bank
     configure(0, 8'hFF, 0, 0, 1);
