@@ -1,0 +1,103 @@
+# ============================================================================
+# checks.mk : floorplan, scan, admission, Vt and utilization checks
+# ============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+CHECK_WORK    := $(CURDIR)/build/checks
+CHECK_RESULTS ?= $(CURDIR)/build/flow/results/asap7/ccr/base
+CHECK_OPENROAD = openroad -exit -no_init -threads 4
+
+# Global placement is the stage that CI reaches. Timing, Vt and utilization
+# take the latest stage written.
+CHECK_PLACED_DB ?= $(CHECK_RESULTS)/3_3_place_gp.odb
+CHECK_LATEST_DB ?= $(lastword $(CHECK_PLACED_DB) $(wildcard $(addprefix $(CHECK_RESULTS)/, \
+                     3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+CHECK_SPEF      ?= $(if $(filter %/6_final.odb,$(CHECK_LATEST_DB)),$(wildcard $(CHECK_RESULTS)/6_final.spef))
+
+# A chain must end within this distance of the south core edge: four rows of
+# flops beside the scan_out pins.
+SCAN_END_MAX_UM ?= 15
+
+# ============================================================================
+# Flow settings
+# ============================================================================
+
+# Settings are read from the flow itself, platform defaults included, and
+# passed to each check as environment variables.
+CHECK_ORFS = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
+check_settings = $(shell $(CHECK_ORFS) $(addprefix print-,$(1)) | sed -E 's/^([A-Z0-9_]+): (.*)$$/\1="\2"/')
+
+CHECK_SLOW_LIBS = $(shell $(CHECK_ORFS) print-WC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
+
+CHECK_FLOORPLAN_ENV = \
+  $(call check_settings,CORE_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER) \
+  CHECK_SYNTH_DB=$(CHECK_RESULTS)/1_synth.odb \
+  CHECK_CHAIN_RECORD=$(CHECK_RESULTS)/scan_chains.tsv \
+  CHECK_LIBS="$(CHECK_SLOW_LIBS)" \
+  SCAN_END_MAX_UM=$(SCAN_END_MAX_UM)
+
+CHECK_TIMING_ENV = \
+  $(call check_settings,PLATFORM_DIR) \
+  CHECK_LIBS="$(CHECK_SLOW_LIBS)" \
+  CHECK_SDC=$(CURDIR)/constraints/ccr_func.sdc \
+  CHECK_RC=$(CURDIR)/flow/setup.tcl \
+  CHECK_SPEF=$(CHECK_SPEF)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: check-floorplan admission-report vt-share utilization checks-selftest
+
+check-floorplan:
+	env $(CHECK_FLOORPLAN_ENV) CHECK_DB=$(CHECK_PLACED_DB) \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+admission-report:
+	env $(CHECK_TIMING_ENV) CHECK_DB=$(CHECK_LATEST_DB) \
+	  CHECK_REPORT=$(CHECK_WORK)/admission_slack.txt \
+	  $(CHECK_OPENROAD) scripts/admission_slack.tcl
+
+vt-share:
+	env CHECK_DB=$(CHECK_LATEST_DB) $(CHECK_OPENROAD) scripts/vt_share.tcl
+
+utilization:
+	env CHECK_DB=$(CHECK_LATEST_DB) $(CHECK_OPENROAD) scripts/utilization.tcl
+
+# ============================================================================
+# Self-test
+# ============================================================================
+
+# Each case loads a database, spoils it in memory and runs one check, which
+# must fail and print the line that the case names after "expects:". A case
+# is named with its check script, settings and database.
+CHECK_PLAIN_ENV =
+CHECK_CASES := \
+  floorplan_pin_north:check_floorplan:FLOORPLAN:PLACED \
+  floorplan_macro_flipped:check_floorplan:FLOORPLAN:PLACED \
+  floorplan_halo_row:check_floorplan:FLOORPLAN:PLACED \
+  floorplan_chain_cut:check_floorplan:FLOORPLAN:PLACED \
+  floorplan_chain_end_gated:check_floorplan:FLOORPLAN:PLACED \
+  admission_names_lost:admission_slack:TIMING:LATEST \
+  vt_share_slvt:vt_share:PLAIN:LATEST \
+  utilization_macro_outside:utilization:PLAIN:LATEST
+
+define check_case
+.PHONY: selftest-$(1)
+selftest-$(1):
+	@mkdir -p $(CHECK_WORK)/selftest
+	@expect=$$$$(sed -n 's/^# expects: //p' tests/cases/$(1).tcl); \
+	if env $$(CHECK_$(3)_ENV) CHECK_DB=$$(CHECK_$(4)_DB) CHECK_SCRIPT=$(CURDIR)/scripts/$(2).tcl \
+	    $$(CHECK_OPENROAD) tests/cases/$(1).tcl > $(CHECK_WORK)/selftest/$(1).log 2>&1; then \
+	  echo "selftest $(1): $(2) passed a bad input"; exit 1; \
+	elif ! grep -Eq "$$$$expect" $(CHECK_WORK)/selftest/$(1).log; then \
+	  echo "selftest $(1): $(2) failed without '$$$$expect' (see $(CHECK_WORK)/selftest/$(1).log)"; exit 1; \
+	fi; \
+	echo "selftest $(1): $(2) failed as expected"
+endef
+
+$(foreach case,$(CHECK_CASES),$(eval $(call check_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))),$(word 4,$(subst :, ,$(case))))))
+
+checks-selftest: $(foreach case,$(CHECK_CASES),selftest-$(firstword $(subst :, ,$(case))))
