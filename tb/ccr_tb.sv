@@ -1765,6 +1765,8 @@ module ccr_tb;
           at = cycle + 3;
           table_write(0, 9, 8'h09, 1, 4, 1, at, 0);
           send_raw(3, make_side(OP_SHARD, 9, 3, 0, 1'b1), 32'h3F80_4000, at, 1);
+          fill_payload(1, DATA_NORMAL);
+          send_shard(3, 9, 1, 1, at + 1);
           wait_tx_empty();
           step(3);
           table_write(3, 9, 8'h09, 1, 4, 1, 0, 0);
@@ -1813,7 +1815,7 @@ module ccr_tb;
 
   task automatic test_errors();
     logic [15:0] side;
-    for (int index = 0; index < 23; index++) begin
+    for (int index = 0; index < 24; index++) begin
       error_case_start();
 
       // parity on a one-flit shard, then on a middle flit of a chunk
@@ -1897,6 +1899,28 @@ module ccr_tb;
         step(4);
         fill_payload(2, DATA_NORMAL);
         send_shard(3, 1, 5, 2);
+
+      // a final contribution ended by a mismatching flit: its accepted rows are
+      // summed, and the result still carries its trailer
+      end else if (index == 23) begin
+        for (int k = 0; k < 3; k++) begin
+          fill_payload(4, DATA_ORDER);
+          send_contribution(k == 0 ? 0 : k + 1, 2, 6, 4, cycle + 2);
+          wait_link_home(k == 0 ? 0 : k + 1, 10);
+        end
+        fill_payload(4, DATA_ORDER);
+        send_contribution(1, 2, 6, 4);
+        last_record.truncated         = 1;
+        last_record.length            = 2;
+        last_record.order_fixed       = 1;
+        last_record.order_expected[0] = 0;
+        last_record.order_expected[1] = 2;
+        last_record.order_expected[2] = 3;
+        last_record.order_expected[3] = 1;
+        tx_queue[1].delete(tx_queue[1].size()-1);
+        tx_queue[1][tx_queue[1].size()-1].side  = make_side(OP_REDUCE, 2, 1, 7, 1'b1);
+        tx_queue[1][tx_queue[1].size()-1].error = 1;
+        tx_queue[1][tx_queue[1].size()-1].record = -1;
 
       // table writes with a count of 0, above 16, or past the last slot
       end else begin
