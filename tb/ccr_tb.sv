@@ -66,7 +66,6 @@ module ccr_tb;
   int     flits_since_release;
 
   // upstream link partners
-  flit_t  tx_queue[LINKS][$];
   int     tx_credits[LINKS];
   bit     tx_hold[LINKS];
   int     tx_throttle[LINKS];
@@ -74,7 +73,6 @@ module ccr_tb;
   longint tx_sent_lag[LINKS][3];
   longint tx_returned_total[LINKS];
   longint tx_last_edge[LINKS];
-  int     flit_gap;
 
   // downstream link partners
   int     ds_outstanding[LINKS];
@@ -88,25 +86,13 @@ module ccr_tb;
   localparam int DS_HOLD   = 2;
 
   // expected traffic
-  Record  records[$];
-  Record  outstanding[$];
-  Record  building[$];
-  Record  last_record;
   int     started_records;
-  bit     measure_latency;
   int     gather_latency_worst;
   int     reduce_latency_worst;
   int     gather_measured;
   int     reduce_measured;
   longint results_checked;
   longint shards_checked;
-
-  // group-table model
-  logic [7:0] model_mask[16];
-  bit         model_gather[16];
-  int         model_base[16];
-  int         model_count[16];
-  int         model_version[16];
 
   // egress monitors
   bit          mon_open[LINKS];
@@ -132,8 +118,8 @@ module ccr_tb;
   int     accept_history[$];
   int     busy_history[$];
 
-  logic [31:0] payload[16];
   bit          started;
+  Traffic      traffic;
 
   // Loop bounds held in variables keep Verilator from unrolling the heavy loops.
   int link_count;
@@ -151,6 +137,7 @@ module ccr_tb;
   // ==========================================================================
 
   function automatic void finish_run();
+    failures = failures + traffic.bench_errors;
     $display("BENCH SUMMARY test %s cycles %0d results %0d shards %0d failures %0d",
              test_name, cycle, results_checked, shards_checked, failures);
     if (failures == 0) $display("BENCH PASS");
@@ -173,14 +160,14 @@ module ccr_tb;
   function automatic void report_outstanding();
     int shown;
     shown = 0;
-    foreach (outstanding[i]) begin
-      if (shown < 8) $display("  outstanding: %s", describe(outstanding[i]));
+    foreach (traffic.outstanding[i]) begin
+      if (shown < 8) $display("  traffic.outstanding: %s", describe(traffic.outstanding[i]));
       shown++;
     end
-    if (shown > 8) $display("  ... %0d outstanding in all", shown);
+    if (shown > 8) $display("  ... %0d traffic.outstanding in all", shown);
     for (int p = 0; p < link_count; p++) begin
-      if (tx_queue[p].size() != 0 || tx_credits[p] != IG_CREDITS || ds_outstanding[p] != 0) begin
-        $display("  link %0d: queued %0d credits %0d downstream holds %0d", p, tx_queue[p].size(),
+      if (traffic.tx_queue[p].size() != 0 || tx_credits[p] != IG_CREDITS || ds_outstanding[p] != 0) begin
+        $display("  link %0d: queued %0d credits %0d downstream holds %0d", p, traffic.tx_queue[p].size(),
                  tx_credits[p], ds_outstanding[p]);
       end
     end
@@ -191,9 +178,9 @@ module ccr_tb;
   // ==========================================================================
 
   function automatic void retire(input Record r);
-    foreach (outstanding[i]) begin
-      if (outstanding[i] == r) begin
-        outstanding.delete(i);
+    foreach (traffic.outstanding[i]) begin
+      if (traffic.outstanding[i] == r) begin
+        traffic.outstanding.delete(i);
         break;
       end
     end
@@ -202,18 +189,18 @@ module ccr_tb;
   endfunction
 
   function automatic Record find_shard(input int port, input int group, input int chunk, input int source);
-    foreach (outstanding[i]) begin
+    foreach (traffic.outstanding[i]) begin
       Record r;
-      r = outstanding[i];
+      r = traffic.outstanding[i];
       if (r.gather && r.group == group && r.chunk == chunk && r.source == source && r.pending[port]) return r;
     end
     return null;
   endfunction
 
   function automatic Record find_result(input int port, input int group, input int chunk);
-    foreach (outstanding[i]) begin
+    foreach (traffic.outstanding[i]) begin
       Record r;
-      r = outstanding[i];
+      r = traffic.outstanding[i];
       if (!r.gather && r.group == group && r.chunk == chunk && r.dest == port && r.pending[port]) return r;
     end
     return null;
@@ -479,16 +466,16 @@ module ccr_tb;
   // ==========================================================================
 
   function automatic void clear_expectations();
-    outstanding.delete();
-    building.delete();
+    traffic.outstanding.delete();
+    traffic.building.delete();
     started_records = 0;
-    for (int p = 0; p < link_count; p++) tx_queue[p].delete();
+    for (int p = 0; p < link_count; p++) traffic.tx_queue[p].delete();
     for (int g = 0; g < 16; g++) begin
-      model_mask[g]  = '0;
-      model_gather[g] = 0;
-      model_base[g]  = 0;
-      model_count[g] = 0;
-      model_version[g]++;
+      traffic.model_mask[g]  = '0;
+      traffic.model_gather[g] = 0;
+      traffic.model_base[g]  = 0;
+      traffic.model_count[g] = 0;
+      traffic.model_version[g]++;
     end
   endfunction
 
@@ -573,7 +560,7 @@ module ccr_tb;
       if (tx_credits[p] != IG_CREDITS || ds_outstanding[p] != 0) busy_known = 1;
     end
     busy_run = busy_known ? busy_run + 1 : 0;
-    if (busy_run >= 5 && mgmt_idle) fail("mgmt_idle high while flits, slots or credits are outstanding");
+    if (busy_run >= 5 && mgmt_idle) fail("mgmt_idle high while flits, slots or credits are traffic.outstanding");
     if (cycle == release_edge + 2 && flits_since_release == 0 && !mgmt_idle) begin
       fail("mgmt_idle did not rise within two edges of reset");
     end
@@ -584,13 +571,13 @@ module ccr_tb;
       flit_t f;
       bit    send;
       send = 0;
-      if (!next_reset && !tx_hold[p] && tx_credits[p] > 0 && tx_queue[p].size() != 0) begin
-        if (tx_queue[p][0].not_before <= cycle + 1 && tx_last_edge[p] + tx_queue[p][0].gap <= cycle + 1) begin
+      if (!next_reset && !tx_hold[p] && tx_credits[p] > 0 && traffic.tx_queue[p].size() != 0) begin
+        if (traffic.tx_queue[p][0].not_before <= cycle + 1 && tx_last_edge[p] + traffic.tx_queue[p][0].gap <= cycle + 1) begin
           send = (tx_throttle[p] == 0) || ($urandom_range(99) >= tx_throttle[p]);
         end
       end
       if (send) begin
-        f = tx_queue[p].pop_front();
+        f = traffic.tx_queue[p].pop_front();
         drive_valid[p]         = 1'b1;
         drive_data[32*p +: 32] = f.data;
         drive_side[16*p +: 16] = f.side;
@@ -602,7 +589,7 @@ module ccr_tb;
         last_activity = cycle;
         if (f.record >= 0) begin
           Record r;
-          r = records[f.record];
+          r = traffic.records[f.record];
           r.sampled[f.rank][f.row] = cycle + 1;
           if (!r.started) begin
             r.started = 1;
@@ -736,16 +723,16 @@ module ccr_tb;
   endtask
 
   function automatic bit tx_empty();
-    for (int p = 0; p < link_count; p++) if (tx_queue[p].size() != 0) return 0;
+    for (int p = 0; p < link_count; p++) if (traffic.tx_queue[p].size() != 0) return 0;
     return 1;
   endfunction
 
   function automatic bit link_home(input int p);
-    return tx_queue[p].size() == 0 && tx_credits[p] == IG_CREDITS;
+    return traffic.tx_queue[p].size() == 0 && tx_credits[p] == IG_CREDITS;
   endfunction
 
   function automatic bit quiet();
-    if (!tx_empty() || outstanding.size() != 0) return 0;
+    if (!tx_empty() || traffic.outstanding.size() != 0) return 0;
     for (int p = 0; p < link_count; p++) begin
       if (tx_credits[p] != IG_CREDITS || ds_outstanding[p] != 0 || mon_open[p] || mon_trailer_due[p]) return 0;
     end
@@ -789,191 +776,17 @@ module ccr_tb;
     if (expect_error && !error_seen) fail("mgmt_error expected but not set");
   endtask
 
-  function automatic void model_set(input int group, input logic [7:0] mask, input bit gather, input int base,
-                                    input int count);
-    model_mask[group]   = mask;
-    model_gather[group] = gather;
-    model_base[group]   = base;
-    model_count[group]  = count;
-    model_version[group]++;
-  endfunction
-
-  function automatic void send_raw(input int link, input logic [15:0] side, input logic [31:0] data,
-                                   input longint at, input bit error);
-    flit_t f;
-    f.data       = data;
-    f.side       = side;
-    f.not_before = at;
-    f.record     = -1;
-    f.rank       = 0;
-    f.row        = 0;
-    f.error      = error;
-    f.gap        = 0;
-    tx_queue[link].push_back(f);
-  endfunction
-
-  // A write expected to be dropped leaves the model alone.
-  function automatic void table_write(input int link, input int group, input logic [7:0] mask, input bit gather,
-                                      input int base, input int count, input longint at, input bit dropped,
-                                      input bit bad_parity = 0);
-    logic [15:0] side;
-    side = make_side(OP_TABLE, group, link, 0, 1'b1);
-    if (bad_parity) side[0] = ~side[0];
-    send_raw(link, side, table_entry(mask, gather, base, count), at, dropped);
-    if (!dropped && !bad_parity && !range_fits(group, mask, base, count)) begin
-      fail($sformatf("bench: write of group %0d with base %0d count %0d is sent as valid but breaks a range rule",
-                     group, base, count));
-    end
-    if (!dropped) model_set(group, mask, gather, base, count);
-  endfunction
-
-  // Range rules of a write against the model of the table.
-  function automatic bit range_fits(input int group, input logic [7:0] mask, input int base, input int count);
-    if (mask == 0) return 1;
-    if (count < 1 || count > 16 || base + count > 16) return 0;
-    for (int g = 0; g < 16; g++) begin
-      if (g != group && model_mask[g] != 0 && base < model_base[g] + model_count[g] && model_base[g] < base + count) begin
-        return 0;
-      end
-    end
-    return 1;
-  endfunction
-
   // Each link of the mask writes the entry at one edge, before any of its data.
   task automatic configure(input int group, input logic [7:0] mask, input bit gather, input int base,
                            input int count);
     longint at;
     wait_tx_empty();
     at = cycle + 3;
-    if (mask == 0) table_write(0, group, mask, gather, base, count, at, 0);
-    for (int p = 0; p < link_count; p++) if (mask[p]) table_write(p, group, mask, gather, base, count, at, 0);
+    if (mask == 0) traffic.table_write(0, group, mask, gather, base, count, at, 0);
+    for (int p = 0; p < link_count; p++) if (mask[p]) traffic.table_write(p, group, mask, gather, base, count, at, 0);
     wait_tx_empty();
     step(2);
   endtask
-
-  function automatic void enqueue_chunk(input int link, input logic [1:0] op, input int group, input int chunk,
-                                        input int length, input int record, input longint at);
-    for (int i = 0; i < length; i++) begin
-      flit_t f;
-      f.data       = payload[i];
-      f.side       = make_side(op, group, link, chunk, i == length - 1);
-      f.not_before = (i == 0) ? at : 0;
-      f.record     = record;
-      f.rank       = link;
-      f.row        = i;
-      f.error      = 0;
-      f.gap        = (i == 0) ? 0 : flit_gap;
-      tx_queue[link].push_back(f);
-    end
-  endfunction
-
-  function automatic void send_shard(input int link, input int group, input int chunk, input int length,
-                                     input longint at = 0, input int batch = 0);
-    Record r;
-    r = new(records.size());
-    r.gather  = 1;
-    r.group   = group;
-    r.chunk   = chunk;
-    r.source  = link;
-    r.dest    = -1;
-    r.mask    = model_mask[group];
-    r.pending = model_mask[group] & ~(8'd1 << link);
-    r.length  = length;
-    r.batch   = batch;
-    r.measure = measure_latency;
-    for (int i = 0; i < length; i++) r.rows[link][i] = payload[i];
-    records.push_back(r);
-    if (r.pending != 0) begin
-      outstanding.push_back(r);
-      r.listed = 1;
-    end
-    last_record = r;
-    enqueue_chunk(link, OP_SHARD, group, chunk, length, r.id, at);
-  endfunction
-
-  function automatic void send_contribution(input int link, input int group, input int chunk, input int length,
-                                            input longint at = 0, input int batch = 0);
-    Record r;
-    int    slot;
-    r    = null;
-    slot = -1;
-    foreach (building[i]) begin
-      if (building[i].group == group && building[i].chunk == chunk && building[i].version == model_version[group]
-          && !building[i].contributed[link]) begin
-        r    = building[i];
-        slot = i;
-        break;
-      end
-    end
-    if (r == null) begin
-      r = new(records.size());
-      r.gather  = 0;
-      r.group   = group;
-      r.chunk   = chunk;
-      r.dest    = chunk / 4;
-      r.mask    = model_mask[group];
-      r.pending = 8'd1 << (chunk / 4);
-      r.length  = length;
-      r.batch   = batch;
-      r.version = model_version[group];
-      records.push_back(r);
-      outstanding.push_back(r);
-      r.listed = 1;
-      building.push_back(r);
-      slot = building.size() - 1;
-    end
-    if (r.length != length || !r.mask[link]) begin
-      fail($sformatf("bench: contribution of link %0d does not fit %s", link, describe(r)));
-    end
-    for (int i = 0; i < length; i++) r.rows[link][i] = payload[i];
-    r.contributed[link] = 1'b1;
-    r.measure = r.measure | measure_latency;
-    if (r.contributed == r.mask) building.delete(slot);
-    last_record = r;
-    enqueue_chunk(link, OP_REDUCE, group, chunk, length, r.id, at);
-  endfunction
-
-  // ---------------------------------------------------------------- data
-  localparam int DATA_NORMAL = 0;
-  localparam int DATA_CLOSE  = 1;
-  localparam int DATA_WIDE   = 2;
-  localparam int DATA_ORDER  = 3;
-
-  function automatic logic [15:0] random_value(input int style);
-    logic       sign;
-    logic [7:0] exponent;
-    logic [6:0] mantissa;
-    int         pick;
-    sign     = 1'($urandom_range(1));
-    mantissa = 7'($urandom);
-    case (style)
-      DATA_CLOSE: exponent = 8'($urandom_range(130, 124));
-
-      // Half the values are plus or minus 2**25, so small values added while a
-      // large partial stands are rounded away and the sum depends on the order.
-      DATA_ORDER: begin
-        if ($urandom_range(1)) begin
-          exponent = 8'd152;
-          mantissa = '0;
-        end else exponent = 8'($urandom_range(130, 124));
-      end
-      DATA_WIDE: begin
-        pick = $urandom_range(99);
-        if (pick < 3) exponent = 8'hFF;
-        else if (pick < 8) exponent = 8'h00;
-        else if (pick < 20) exponent = 8'($urandom_range(12, 1));
-        else if (pick < 32) exponent = 8'($urandom_range(254, 240));
-        else exponent = 8'($urandom_range(150, 100));
-        if (pick < 2) mantissa = '0;
-      end
-      default: exponent = 8'($urandom_range(136, 118));
-    endcase
-    return {sign, exponent, mantissa};
-  endfunction
-
-  function automatic void fill_payload(input int length, input int style);
-    for (int i = 0; i < row_limit; i++) payload[i] = (i < length) ? {random_value(style), random_value(style)} : '0;
-  endfunction
 
   // ---------------------------------------------------------------- figures
   function automatic real window_percent(input bit egress, input longint from, input longint upto, input int lanes);
@@ -1007,8 +820,8 @@ module ccr_tb;
     start = cycle;
     for (int r = 0; r < link_count; r++) begin
       for (int k = 0; k < 64; k++) begin
-        fill_payload(16, DATA_ORDER);
-        send_contribution(r, k / 32, (k + 5 * r) % 32, 16);
+        traffic.fill_payload(16, DATA_ORDER);
+        traffic.send_contribution(r, k / 32, (k + 5 * r) % 32, 16);
       end
     end
     wait_tx_empty();
@@ -1033,14 +846,14 @@ module ccr_tb;
         pending = 1;
         while (pending) begin
           pending = 0;
-          foreach (outstanding[i]) if (outstanding[i].batch == collective - 2) pending = 1;
+          foreach (traffic.outstanding[i]) if (traffic.outstanding[i].batch == collective - 2) pending = 1;
           if (pending) step(1);
         end
       end
       for (int r = 0; r < link_count; r++) begin
         for (int i = 0; i < BANKS; i++) begin
-          fill_payload(16, DATA_NORMAL);
-          send_shard(r, collective % 2, 4 * r + (i + r) % 4, 16, 0, collective);
+          traffic.fill_payload(16, DATA_NORMAL);
+          traffic.send_shard(r, collective % 2, 4 * r + (i + r) % 4, 16, 0, collective);
         end
       end
     end
@@ -1064,16 +877,16 @@ module ccr_tb;
   task automatic latency_reduce_pair(input int first_rank, input int second_rank, input int group, input int chunk,
                            input int length, input int gap);
     longint at;
-    measure_latency = 1;
+    traffic.measure_latency = 1;
     at = cycle + 2;
-    fill_payload(length, DATA_NORMAL);
-    send_contribution(first_rank, group, chunk, length, at);
+    traffic.fill_payload(length, DATA_NORMAL);
+    traffic.send_contribution(first_rank, group, chunk, length, at);
     if (gap < 0) wait_link_home(first_rank, 20);
-    fill_payload(length, DATA_NORMAL);
-    send_contribution(second_rank, group, chunk, length, gap < 0 ? cycle + 1 : at + (length - 1) * flit_gap + gap);
-    last_record.order_fixed       = 1;
-    last_record.order_expected[0] = first_rank;
-    last_record.order_expected[1] = second_rank;
+    traffic.fill_payload(length, DATA_NORMAL);
+    traffic.send_contribution(second_rank, group, chunk, length, gap < 0 ? cycle + 1 : at + (length - 1) * traffic.flit_gap + gap);
+    traffic.last_record.order_fixed       = 1;
+    traffic.last_record.order_expected[0] = first_rank;
+    traffic.last_record.order_expected[1] = second_rank;
     wait_quiet();
     step(4);
   endtask
@@ -1086,16 +899,16 @@ module ccr_tb;
 
     // A port takes a flit every other cycle, so the rows are sent at that rate to
     // keep them from queueing behind their own chunk.
-    flit_gap = 2;
+    traffic.flit_gap = 2;
 
     // shards to every other rank, and reduce pairs of ranks 2 and 5
     configure(0, 8'hFF, 1, 0, 8);
     configure(1, 8'h24, 0, 8, 8);
     for (int source = 0; source < link_count; source++) begin
       for (int l = 0; l < 3; l++) begin
-        measure_latency = 1;
-        fill_payload(lengths[l], DATA_NORMAL);
-        send_shard(source, 0, (4 * source + 5 * l + source / 2) % 32, lengths[l], cycle + 2);
+        traffic.measure_latency = 1;
+        traffic.fill_payload(lengths[l], DATA_NORMAL);
+        traffic.send_shard(source, 0, (4 * source + 5 * l + source / 2) % 32, lengths[l], cycle + 2);
         wait_quiet();
         step(4);
       end
@@ -1119,18 +932,18 @@ module ccr_tb;
     configure(3, 8'h0A, 1, 8, 8);
     for (int d = 0; d < link_count; d++) begin
       for (int l = 0; l < 3; l++) begin
-        measure_latency = 1;
-        fill_payload(lengths[l], DATA_NORMAL);
-        send_contribution(6, 2, 4 * d + (l + d) % 4, lengths[l], cycle + 2);
+        traffic.measure_latency = 1;
+        traffic.fill_payload(lengths[l], DATA_NORMAL);
+        traffic.send_contribution(6, 2, 4 * d + (l + d) % 4, lengths[l], cycle + 2);
         wait_quiet();
         step(4);
-        fill_payload(lengths[l], DATA_NORMAL);
-        send_shard(d % 2 ? 1 : 3, 3, 4 * d + (l + 2 * d) % 4, lengths[l], cycle + 2);
+        traffic.fill_payload(lengths[l], DATA_NORMAL);
+        traffic.send_shard(d % 2 ? 1 : 3, 3, 4 * d + (l + 2 * d) % 4, lengths[l], cycle + 2);
         wait_quiet();
         step(4);
       end
     end
-    measure_latency = 0;
+    traffic.measure_latency = 0;
     drain(0);
 
     $display("BENCH latency rows measured: %0d shard, %0d result", gather_measured, reduce_measured);
@@ -1264,20 +1077,20 @@ module ccr_tb;
               int e;
               e = 32 * c + 2 * i + j;
               if (e >= total) e = 0;
-              payload[i][16*j +: 16] = vectors[members[round_start + e]].terms[k];
+              traffic.payload[i][16*j +: 16] = vectors[members[round_start + e]].terms[k];
             end
           end
-          send_contribution(k, 0, c, length);
+          traffic.send_contribution(k, 0, c, length);
           if (k == 0) begin
-            last_record.order_fixed = 1;
-            for (int o = 0; o < 8; o++) last_record.order_expected[o] = o;
+            traffic.last_record.order_fixed = 1;
+            for (int o = 0; o < 8; o++) traffic.last_record.order_expected[o] = o;
             for (int i = 0; i < length; i++) begin
               for (int j = 0; j < 2; j++) begin
                 int e;
                 e = 32 * c + 2 * i + j;
                 if (e >= total) e = 0;
-                last_record.vector_known[i][j]  = vectors[members[round_start + e]].known;
-                last_record.vector_result[i][j] = vectors[members[round_start + e]].result;
+                traffic.last_record.vector_known[i][j]  = vectors[members[round_start + e]].known;
+                traffic.last_record.vector_result[i][j] = vectors[members[round_start + e]].result;
               end
             end
           end
@@ -1298,14 +1111,14 @@ module ccr_tb;
     // a shard whose group holds its source alone is taken and freed at last
     configure(0, 8'h00, 0, 0, 0);
     configure(2, 8'h10, 1, 3, 1);
-    fill_payload(3, DATA_WIDE);
-    send_shard(4, 2, 1, 3);
+    traffic.fill_payload(3, DATA_WIDE);
+    traffic.send_shard(4, 2, 1, 3);
     wait_quiet();
     step(10);
     if (mgmt_idle !== 1'b1) fail("slot of a shard with no targets still held");
     configure(2, 8'h30, 1, 3, 1);
-    fill_payload(3, DATA_WIDE);
-    send_shard(4, 2, 1, 3);
+    traffic.fill_payload(3, DATA_WIDE);
+    traffic.send_shard(4, 2, 1, 3);
     drain(0);
   endtask
 
@@ -1315,14 +1128,14 @@ module ccr_tb;
   // samples each first flit. Group 4 reduces ranks 0 and 1, group 5 gathers
   // them, and group 6 reduces rank 0 alone.
   function automatic void contribute_at(input int rank, input int chunk, input int length, input longint at);
-    fill_payload(length, DATA_ORDER);
-    send_contribution(rank, 4, chunk, length, at);
+    traffic.fill_payload(length, DATA_ORDER);
+    traffic.send_contribution(rank, 4, chunk, length, at);
   endfunction
 
   function automatic void force_order(input int first_rank, input int second_rank);
-    last_record.order_fixed       = 1;
-    last_record.order_expected[0] = first_rank;
-    last_record.order_expected[1] = second_rank;
+    traffic.last_record.order_fixed       = 1;
+    traffic.last_record.order_expected[0] = first_rank;
+    traffic.last_record.order_expected[1] = second_rank;
   endfunction
 
   task automatic model_traces_pipeline();
@@ -1330,7 +1143,7 @@ module ccr_tb;
     restart();
     configure(4, 8'h03, 0, 0, 4);
     configure(5, 8'h03, 1, 4, 4);
-    flit_gap = 2;
+    traffic.flit_gap = 2;
     for (int index = 0; index < 8; index++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         t = cycle + 4;
@@ -1353,8 +1166,8 @@ module ccr_tb;
           // a shard write that meets a reduce write-back on one SRAM
           3: begin
             contribute_at(1, bank, 2, t);
-            fill_payload(2, DATA_NORMAL);
-            send_shard(1, 5, bank, 2, t + 4);
+            traffic.fill_payload(2, DATA_NORMAL);
+            traffic.send_shard(1, 5, bank, 2, t + 4);
             contribute_at(0, bank, 2, t + 12);
             force_order(1, 0);
           end
@@ -1362,7 +1175,7 @@ module ccr_tb;
           // eligibility refresh: rank 0 waits for rank 1's late last row
           4: begin
             contribute_at(1, bank + 12, 2, t);
-            tx_queue[1][tx_queue[1].size()-1].gap = 12;
+            traffic.tx_queue[1][traffic.tx_queue[1].size()-1].gap = 12;
             contribute_at(0, bank + 12, 2, t + 1);
             force_order(1, 0);
           end
@@ -1370,8 +1183,8 @@ module ccr_tb;
           // window ageing: rank 1's contribution and shard before rank 0's
           5: begin
             contribute_at(1, bank + 4, 2, t);
-            fill_payload(2, DATA_NORMAL);
-            send_shard(1, 5, bank + 4, 2, t + 4);
+            traffic.fill_payload(2, DATA_NORMAL);
+            traffic.send_shard(1, 5, bank + 4, 2, t + 4);
             contribute_at(0, bank + 4, 2, t + 8);
             force_order(1, 0);
           end
@@ -1381,13 +1194,13 @@ module ccr_tb;
           default: begin
             ds_mode[0] = DS_HOLD;
             for (int k = 0; k < EG_CREDITS; k++) begin
-              fill_payload(1, DATA_NORMAL);
-              send_shard(1, 5, 4 * k % 16 + (bank + 1) % 4, 1);
+              traffic.fill_payload(1, DATA_NORMAL);
+              traffic.send_shard(1, 5, 4 * k % 16 + (bank + 1) % 4, 1);
             end
             wait_tx_empty();
             step(30);
-            fill_payload(4, DATA_NORMAL);
-            send_shard(1, 5, bank + 8, 4);
+            traffic.fill_payload(4, DATA_NORMAL);
+            traffic.send_shard(1, 5, bank + 8, 4);
             wait_tx_empty();
             step(10);
             t = cycle + 4;
@@ -1401,7 +1214,7 @@ module ccr_tb;
         wait_quiet();
       end
     end
-    flit_gap = 0;
+    traffic.flit_gap = 0;
     drain(0);
   endtask
 
@@ -1428,8 +1241,8 @@ module ccr_tb;
         1: begin
           ds_mode[1] = DS_HOLD;
           for (int k = 0; k < 2; k++) begin
-            fill_payload(14, DATA_NORMAL);
-            send_shard(0, 5, 2, 14);
+            traffic.fill_payload(14, DATA_NORMAL);
+            traffic.send_shard(0, 5, 2, 14);
           end
           step(80);
           ds_mode[1] = DS_PROMPT;
@@ -1439,8 +1252,8 @@ module ccr_tb;
         2: begin
           ds_mode[0] = DS_HOLD;
           for (int k = 0; k < 3; k++) begin
-            fill_payload(5, DATA_NORMAL);
-            send_contribution(0, 6, k == 1 ? 1 : 0, 5);
+            traffic.fill_payload(5, DATA_NORMAL);
+            traffic.send_contribution(0, 6, k == 1 ? 1 : 0, 5);
           end
           step(60);
           ds_mode[0] = DS_PROMPT;
@@ -1448,15 +1261,15 @@ module ccr_tb;
 
         // a shard reaches the other rank only, and its slot is freed
         3: begin
-          fill_payload(2, DATA_NORMAL);
-          send_shard(1, 5, 3, 2);
-          fill_payload(2, DATA_NORMAL);
-          send_shard(0, 5, 7, 2);
+          traffic.fill_payload(2, DATA_NORMAL);
+          traffic.send_shard(1, 5, 3, 2);
+          traffic.fill_payload(2, DATA_NORMAL);
+          traffic.send_shard(0, 5, 7, 2);
           wait_quiet();
           step(8);
           if (mgmt_idle !== 1'b1) fail("slot of a shard served to its one target still held");
-          fill_payload(2, DATA_NORMAL);
-          send_shard(1, 5, 3, 2);
+          traffic.fill_payload(2, DATA_NORMAL);
+          traffic.send_shard(1, 5, 3, 2);
         end
 
         // ownership released at last: both ranks complete chunk 0
@@ -1492,7 +1305,7 @@ module ccr_tb;
       for (int g = 0; g < 3; g++) begin
         bit ready;
         ready = (trials[g] != 0);
-        for (int p = 0; p < link_count; p++) if (masks[g][p] && tx_queue[p].size() != 0) ready = 0;
+        for (int p = 0; p < link_count; p++) if (masks[g][p] && traffic.tx_queue[p].size() != 0) ready = 0;
         if (ready) begin
           int     ranks[$];
           int     chunk;
@@ -1506,8 +1319,8 @@ module ccr_tb;
           length = pick < 45 ? 1 : (pick < 90 ? 2 : $urandom_range(5, 3));
           at     = cycle + 2 + $urandom_range(3);
           foreach (ranks[i]) begin
-            fill_payload(length, $urandom_range(1) ? DATA_ORDER : DATA_CLOSE);
-            send_contribution(ranks[i], g, chunk, length, at);
+            traffic.fill_payload(length, $urandom_range(1) ? DATA_ORDER : DATA_CLOSE);
+            traffic.send_contribution(ranks[i], g, chunk, length, at);
             at = at + $urandom_range(5);
           end
           trials[g]--;
@@ -1516,8 +1329,8 @@ module ccr_tb;
       if ($urandom_range(99) < 6) begin
         int source;
         source = $urandom_range(7);
-        fill_payload($urandom_range(4, 1), DATA_WIDE);
-        send_shard(source, 3, $urandom_range(15), $urandom_range(4, 1));
+        traffic.fill_payload($urandom_range(4, 1), DATA_WIDE);
+        traffic.send_shard(source, 3, $urandom_range(15), $urandom_range(4, 1));
         shards++;
       end
       step(1);
@@ -1541,13 +1354,13 @@ module ccr_tb;
     for (int collective = 0; collective < 4; collective++) begin
       for (int r = 0; r < link_count; r++) begin
         for (int c = 0; c < 4; c++) begin
-          fill_payload(4, DATA_ORDER);
-          send_contribution(r, 0, c, 4);
+          traffic.fill_payload(4, DATA_ORDER);
+          traffic.send_contribution(r, 0, c, 4);
         end
       end
       for (int c = 0; c < 4; c++) begin
-        fill_payload(4, DATA_NORMAL);
-        send_shard((4 * collective + c) % 8, 1, c, 4);
+        traffic.fill_payload(4, DATA_NORMAL);
+        traffic.send_shard((4 * collective + c) % 8, 1, c, 4);
       end
     end
     drain(0);
@@ -1558,22 +1371,22 @@ module ccr_tb;
     configure(0, 8'h0F, 0, 0, 2);
     ds_mode[2] = DS_HOLD;
     for (int collective = 0; collective < 2; collective++) begin
-      fill_payload(4, DATA_NORMAL);
-      send_shard(0, 1, 1, 4);
+      traffic.fill_payload(4, DATA_NORMAL);
+      traffic.send_shard(0, 1, 1, 4);
     end
     for (int collective = 0; collective < 2; collective++) begin
       for (int r = 0; r < 3; r++) begin
         for (int c = 0; c < 8; c++) begin
-          fill_payload(2, DATA_ORDER);
-          send_contribution(r, 0, c, 2);
+          traffic.fill_payload(2, DATA_ORDER);
+          traffic.send_contribution(r, 0, c, 2);
         end
       end
     end
     step(200);
     for (int collective = 0; collective < 2; collective++) begin
       for (int c = 0; c < 8; c++) begin
-        fill_payload(2, DATA_ORDER);
-        send_contribution(3, 0, c, 2);
+        traffic.fill_payload(2, DATA_ORDER);
+        traffic.send_contribution(3, 0, c, 2);
       end
     end
     step(100);
@@ -1591,13 +1404,13 @@ module ccr_tb;
         order = '{0, 1, 2, 3};
         order.shuffle();
         foreach (order[i]) begin
-          fill_payload(lengths[order[i]], DATA_ORDER);
-          send_contribution(r, 0, order[i], lengths[order[i]]);
+          traffic.fill_payload(lengths[order[i]], DATA_ORDER);
+          traffic.send_contribution(r, 0, order[i], lengths[order[i]]);
         end
         for (int c = 7; c >= 0; c--) begin
           if (sources[(c + r) % 8] == r) begin
-            fill_payload(3, DATA_NORMAL);
-            send_shard(r, 1, (c + r) % 8, 3);
+            traffic.fill_payload(3, DATA_NORMAL);
+            traffic.send_shard(r, 1, (c + r) % 8, 3);
           end
         end
       end
@@ -1619,8 +1432,8 @@ module ccr_tb;
       length  = trial < 4 ? 16 : $urandom_range(16, 1);
       at      = cycle + 3;
       for (int r = 0; r < 4; r++) begin
-        fill_payload(length, DATA_ORDER);
-        send_contribution(r, r / 2, r < 2 ? chunk_a : chunk_b, length, at + (r % 2) * $urandom_range(3));
+        traffic.fill_payload(length, DATA_ORDER);
+        traffic.send_contribution(r, r / 2, r < 2 ? chunk_a : chunk_b, length, at + (r % 2) * $urandom_range(3));
       end
       wait_quiet();
     end
@@ -1643,17 +1456,17 @@ module ccr_tb;
           configure(12, 8'hFF, 1, 4, 1);
           configure(15, 8'hFF, 0, 5, 3);
           for (int r = 0; r < link_count; r++) begin
-            fill_payload(3, DATA_NORMAL);
-            send_shard(r, 12, (r + 1) % 4, 3);
+            traffic.fill_payload(3, DATA_NORMAL);
+            traffic.send_shard(r, 12, (r + 1) % 4, 3);
             if (r < 4) begin
-              fill_payload(5, DATA_NORMAL);
-              send_shard(r, 3, 2 * r + 1, 5);
+              traffic.fill_payload(5, DATA_NORMAL);
+              traffic.send_shard(r, 3, 2 * r + 1, 5);
             end else begin
-              fill_payload(2, DATA_NORMAL);
-              send_contribution(r, 7, 5, 2);
+              traffic.fill_payload(2, DATA_NORMAL);
+              traffic.send_contribution(r, 7, 5, 2);
             end
-            fill_payload(4, DATA_NORMAL);
-            send_contribution(r, 15, 11, 4);
+            traffic.fill_payload(4, DATA_NORMAL);
+            traffic.send_contribution(r, 15, 11, 4);
           end
         end
 
@@ -1661,37 +1474,37 @@ module ccr_tb;
         1: begin
           configure(3, 8'h3C, 1, 8, 2);
           for (int r = 2; r < 6; r++) begin
-            fill_payload(6, DATA_NORMAL);
-            send_shard(r, 3, (2 * r + 1) % 8, 6);
+            traffic.fill_payload(6, DATA_NORMAL);
+            traffic.send_shard(r, 3, (2 * r + 1) % 8, 6);
           end
         end
 
         // a write between the flits of a chunk leaves that chunk alone
         2: begin
-          fill_payload(4, DATA_NORMAL);
-          send_shard(2, 3, 1, 4);
-          table_write(2, 9, 8'h05, 1, 14, 1, 0, 0);
-          tx_queue[2].insert(2, tx_queue[2][tx_queue[2].size()-1]);
-          tx_queue[2].delete(tx_queue[2].size()-1);
+          traffic.fill_payload(4, DATA_NORMAL);
+          traffic.send_shard(2, 3, 1, 4);
+          traffic.table_write(2, 9, 8'h05, 1, 14, 1, 0, 0);
+          traffic.tx_queue[2].insert(2, traffic.tx_queue[2][traffic.tx_queue[2].size()-1]);
+          traffic.tx_queue[2].delete(traffic.tx_queue[2].size()-1);
         end
 
         // two writes to one entry in one cycle: the higher link's value is kept
         3: begin
           at = cycle + 3;
-          table_write(2, 4, 8'h44, 1, 12, 1, at, 0);
-          table_write(6, 4, 8'h70, 1, 13, 1, at, 0);
+          traffic.table_write(2, 4, 8'h44, 1, 12, 1, at, 0);
+          traffic.table_write(6, 4, 8'h70, 1, 13, 1, at, 0);
           wait_tx_empty();
           step(3);
-          fill_payload(4, DATA_NORMAL);
-          send_shard(6, 4, 2, 4);
+          traffic.fill_payload(4, DATA_NORMAL);
+          traffic.send_shard(6, 4, 2, 4);
         end
 
         // an invalidated range can be given to another group
         4: begin
           configure(12, 8'h00, 0, 0, 0);
           configure(10, 8'h03, 1, 4, 1);
-          fill_payload(2, DATA_NORMAL);
-          send_shard(1, 10, 3, 2);
+          traffic.fill_payload(2, DATA_NORMAL);
+          traffic.send_shard(1, 10, 3, 2);
         end
 
         // a table write and a first flit of its group on another link in one
@@ -1699,27 +1512,27 @@ module ccr_tb;
         5: begin
           configure(6, 8'h0C, 1, 2, 2);
           at = cycle + 4;
-          fill_payload(4, DATA_NORMAL);
-          send_shard(2, 6, 1, 4, at);
-          table_write(3, 6, 8'h1C, 1, 2, 2, at, 0);
+          traffic.fill_payload(4, DATA_NORMAL);
+          traffic.send_shard(2, 6, 1, 4, at);
+          traffic.table_write(3, 6, 8'h1C, 1, 2, 2, at, 0);
           wait_quiet();
           configure(6, 8'h1C, 1, 2, 2);
-          fill_payload(3, DATA_NORMAL);
-          send_shard(4, 6, 6, 3);
+          traffic.fill_payload(3, DATA_NORMAL);
+          traffic.send_shard(4, 6, 6, 3);
         end
 
         // overlap with another valid group
         6: begin
           configure(5, 8'h03, 0, 0, 2);
           configure(6, 8'h0C, 1, 2, 2);
-          fill_payload(3, DATA_NORMAL);
-          send_shard(2, 6, 5, 3);
-          table_write(0, 5, 8'h07, 0, 1, 2, 0, 1);
+          traffic.fill_payload(3, DATA_NORMAL);
+          traffic.send_shard(2, 6, 5, 3);
+          traffic.table_write(0, 5, 8'h07, 0, 1, 2, 0, 1);
           wait_tx_empty();
           step(3);
           for (int r = 0; r < 2; r++) begin
-            fill_payload(2, DATA_NORMAL);
-            send_contribution(r, 5, 4, 2);
+            traffic.fill_payload(2, DATA_NORMAL);
+            traffic.send_contribution(r, 5, 4, 2);
           end
         end
 
@@ -1727,55 +1540,55 @@ module ccr_tb;
         7: begin
           configure(8, 8'h06, 1, 12, 1);
           at = cycle + 3;
-          table_write(1, 7, 8'h03, 1, 8, 2, at, 0);
-          table_write(2, 8, 8'h16, 1, 9, 2, at, 1);
+          traffic.table_write(1, 7, 8'h03, 1, 8, 2, at, 0);
+          traffic.table_write(2, 8, 8'h16, 1, 9, 2, at, 1);
           wait_tx_empty();
           step(3);
-          fill_payload(2, DATA_NORMAL);
-          send_shard(1, 8, 0, 2);
-          fill_payload(2, DATA_NORMAL);
-          send_shard(0, 7, 3, 2);
+          traffic.fill_payload(2, DATA_NORMAL);
+          traffic.send_shard(1, 8, 0, 2);
+          traffic.fill_payload(2, DATA_NORMAL);
+          traffic.send_shard(0, 7, 3, 2);
         end
 
         // rewrite of a group with a claimed slot
         8: begin
           configure(5, 8'h03, 0, 0, 2);
-          fill_payload(2, DATA_NORMAL);
-          send_contribution(0, 5, 4, 2);
+          traffic.fill_payload(2, DATA_NORMAL);
+          traffic.send_contribution(0, 5, 4, 2);
           wait_link_home(0, 20);
-          table_write(2, 5, 8'h07, 0, 0, 2, 0, 1);
+          traffic.table_write(2, 5, 8'h07, 0, 0, 2, 0, 1);
           wait_tx_empty();
           step(3);
-          fill_payload(2, DATA_NORMAL);
-          send_contribution(1, 5, 4, 2);
+          traffic.fill_payload(2, DATA_NORMAL);
+          traffic.send_contribution(1, 5, 4, 2);
         end
 
         // rewrite of a group with an open chunk, one edge after its first flit
         9: begin
           configure(6, 8'h0C, 1, 2, 2);
           at = cycle + 4;
-          fill_payload(4, DATA_NORMAL);
-          send_shard(2, 6, 1, 4, at);
-          table_write(3, 6, 8'h0E, 1, 2, 2, at + 1, 1);
+          traffic.fill_payload(4, DATA_NORMAL);
+          traffic.send_shard(2, 6, 1, 4, at);
+          traffic.table_write(3, 6, 8'h0E, 1, 2, 2, at + 1, 1);
         end
 
         // data overtaking another link's write of its group
         default: begin
           configure(1, 8'h0F, 1, 0, 1);
           at = cycle + 3;
-          table_write(0, 9, 8'h09, 1, 4, 1, at, 0);
-          send_raw(3, make_side(OP_SHARD, 9, 3, 0, 1'b1), 32'h3F80_4000, at, 1);
-          fill_payload(1, DATA_NORMAL);
-          send_shard(3, 9, 1, 1, at + 1);
+          traffic.table_write(0, 9, 8'h09, 1, 4, 1, at, 0);
+          traffic.send_raw(3, make_side(OP_SHARD, 9, 3, 0, 1'b1), 32'h3F80_4000, at, 1);
+          traffic.fill_payload(1, DATA_NORMAL);
+          traffic.send_shard(3, 9, 1, 1, at + 1);
           wait_tx_empty();
           step(3);
-          table_write(3, 9, 8'h09, 1, 4, 1, 0, 0);
+          traffic.table_write(3, 9, 8'h09, 1, 4, 1, 0, 0);
           wait_tx_empty();
           step(3);
-          fill_payload(3, DATA_NORMAL);
-          send_shard(3, 9, 2, 3);
-          fill_payload(3, DATA_NORMAL);
-          send_shard(0, 9, 1, 3);
+          traffic.fill_payload(3, DATA_NORMAL);
+          traffic.send_shard(3, 9, 2, 3);
+          traffic.fill_payload(3, DATA_NORMAL);
+          traffic.send_shard(0, 9, 1, 3);
         end
       endcase
       drain(expect_error);
@@ -1793,11 +1606,11 @@ module ccr_tb;
     configure(11, 8'hF0, 1, 10, 2);
     for (int r = 4; r < link_count; r++) begin
       for (int c = 0; c < 6; c++) begin
-        fill_payload(4, DATA_NORMAL);
-        send_contribution(r, 10, (3 * c + 1) % 16, 4);
+        traffic.fill_payload(4, DATA_NORMAL);
+        traffic.send_contribution(r, 10, (3 * c + 1) % 16, 4);
         if (c % 2 == r % 2) begin
-          fill_payload(3, DATA_NORMAL);
-          send_shard(r, 11, 2 * (r - 4) + (c / 2) % 2, 3);
+          traffic.fill_payload(3, DATA_NORMAL);
+          traffic.send_shard(r, 11, 2 * (r - 4) + (c / 2) % 2, 3);
         end
       end
     end
@@ -1808,8 +1621,8 @@ module ccr_tb;
   // holds them, so a chunk ended by an error is read out only after its end.
   task automatic hold_targets();
     for (int q = 0; q < 4; q++) if (q != 1) ds_mode[q] = DS_HOLD;
-    fill_payload(16, DATA_NORMAL);
-    send_shard(1, 1, 0, 16);
+    traffic.fill_payload(16, DATA_NORMAL);
+    traffic.send_shard(1, 1, 0, 16);
     while (ds_outstanding[0] < EG_CREDITS || ds_outstanding[2] < EG_CREDITS || ds_outstanding[3] < EG_CREDITS) step(1);
   endtask
 
@@ -1822,52 +1635,52 @@ module ccr_tb;
       if (index == 0) begin
         side = make_side(OP_SHARD, 1, 1, 0, 1'b1);
         side[9] = ~side[9];
-        send_raw(1, side, 32'h1234_5678, 0, 1);
-        fill_payload(2, DATA_NORMAL);
-        send_shard(1, 1, 1, 2);
+        traffic.send_raw(1, side, 32'h1234_5678, 0, 1);
+        traffic.fill_payload(2, DATA_NORMAL);
+        traffic.send_shard(1, 1, 1, 2);
       end else if (index == 1) begin
-        fill_payload(4, DATA_NORMAL);
-        send_shard(1, 1, 2, 4);
-        tx_queue[1][2].side[0] = ~tx_queue[1][2].side[0];
-        tx_queue[1][2].error   = 1;
-        tx_queue[1][2].record  = -1;
-        tx_queue[1][3].row     = 2;
-        last_record.length     = 3;
-        last_record.rows[1][2] = payload[3];
+        traffic.fill_payload(4, DATA_NORMAL);
+        traffic.send_shard(1, 1, 2, 4);
+        traffic.tx_queue[1][2].side[0] = ~traffic.tx_queue[1][2].side[0];
+        traffic.tx_queue[1][2].error   = 1;
+        traffic.tx_queue[1][2].record  = -1;
+        traffic.tx_queue[1][3].row     = 2;
+        traffic.last_record.length     = 3;
+        traffic.last_record.rows[1][2] = traffic.payload[3];
 
       // parity on a table write that would narrow group 1
       end else if (index == 2) begin
-        table_write(0, 1, 8'h03, 1, 0, 2, 0, 1, 1);
+        traffic.table_write(0, 1, 8'h03, 1, 0, 2, 0, 1, 1);
         wait_tx_empty();
         step(3);
-        fill_payload(3, DATA_NORMAL);
-        send_shard(0, 1, 3, 3);
+        traffic.fill_payload(3, DATA_NORMAL);
+        traffic.send_shard(0, 1, 3, 3);
 
       // first flits that decode must drop: wrong rank, rank outside the mask,
       // invalid group, wrong operation, chunk out of range, op 2 with no chunk
       end else if (index < 11) begin
         case (index - 3)
-          0: send_raw(2, make_side(OP_SHARD, 1, 3, 0, 1'b1), 32'h1111_2222, 0, 1);
+          0: traffic.send_raw(2, make_side(OP_SHARD, 1, 3, 0, 1'b1), 32'h1111_2222, 0, 1);
           1: begin
-            for (int i = 0; i < 3; i++) send_raw(2, make_side(OP_SHARD, 1, 1, 4, i == 2), 32'h5555_6666, 0, 1);
+            for (int i = 0; i < 3; i++) traffic.send_raw(2, make_side(OP_SHARD, 1, 1, 4, i == 2), 32'h5555_6666, 0, 1);
           end
-          2: send_raw(5, make_side(OP_SHARD, 1, 5, 1, 1'b1), 32'h3333_4444, 0, 1);
-          3: send_raw(3, make_side(OP_SHARD, 13, 3, 0, 1'b1), 32'h7777_8888, 0, 1);
-          4: send_raw(0, make_side(OP_REDUCE, 1, 0, 0, 1'b1), 32'h9999_AAAA, 0, 1);
-          5: send_raw(1, make_side(OP_SHARD, 2, 1, 0, 1'b1), 32'hBBBB_CCCC, 0, 1);
-          6: send_raw(2, make_side(OP_SHARD, 1, 2, 8, 1'b1), 32'hDDDD_EEEE, 0, 1);
-          default: send_raw(3, make_side(OP_TRAILER, 1, 3, 0, 1'b1), 32'h0F0F_F0F0, 0, 1);
+          2: traffic.send_raw(5, make_side(OP_SHARD, 1, 5, 1, 1'b1), 32'h3333_4444, 0, 1);
+          3: traffic.send_raw(3, make_side(OP_SHARD, 13, 3, 0, 1'b1), 32'h7777_8888, 0, 1);
+          4: traffic.send_raw(0, make_side(OP_REDUCE, 1, 0, 0, 1'b1), 32'h9999_AAAA, 0, 1);
+          5: traffic.send_raw(1, make_side(OP_SHARD, 2, 1, 0, 1'b1), 32'hBBBB_CCCC, 0, 1);
+          6: traffic.send_raw(2, make_side(OP_SHARD, 1, 2, 8, 1'b1), 32'hDDDD_EEEE, 0, 1);
+          default: traffic.send_raw(3, make_side(OP_TRAILER, 1, 3, 0, 1'b1), 32'h0F0F_F0F0, 0, 1);
         endcase
-        fill_payload(2, DATA_NORMAL);
-        send_shard((index - 3) % 4, 1, 7, 2);
+        traffic.fill_payload(2, DATA_NORMAL);
+        traffic.send_shard((index - 3) % 4, 1, 7, 2);
 
       // a chunk ended by a mismatching flit or an op 2 flit
       end else if (index < 16) begin
         hold_targets();
-        fill_payload(2, DATA_NORMAL);
-        send_shard(1, 1, 5, 2);
-        last_record.truncated = 1;
-        tx_queue[1][tx_queue[1].size()-1].side = make_side(OP_SHARD, 1, 1, 5, 1'b0);
+        traffic.fill_payload(2, DATA_NORMAL);
+        traffic.send_shard(1, 1, 5, 2);
+        traffic.last_record.truncated = 1;
+        traffic.tx_queue[1][traffic.tx_queue[1].size()-1].side = make_side(OP_SHARD, 1, 1, 5, 1'b0);
         case (index - 11)
           0: side = make_side(OP_SHARD, 1, 1, 6, 1'b1);
           1: side = make_side(OP_SHARD, 2, 1, 5, 1'b1);
@@ -1875,18 +1688,18 @@ module ccr_tb;
           3: side = make_side(OP_SHARD, 1, 0, 5, 1'b1);
           default: side = make_side(OP_TRAILER, 1, 1, 5, 1'b1);
         endcase
-        send_raw(1, side, 32'h4040_C0C0, 0, 1);
+        traffic.send_raw(1, side, 32'h4040_C0C0, 0, 1);
         wait_tx_empty();
         step(40);
 
       // a seventeenth flit
       end else if (index == 16) begin
         hold_targets();
-        fill_payload(16, DATA_NORMAL);
-        send_shard(1, 1, 6, 16);
-        last_record.truncated = 1;
-        tx_queue[1][tx_queue[1].size()-1].side = make_side(OP_SHARD, 1, 1, 6, 1'b0);
-        send_raw(1, make_side(OP_SHARD, 1, 1, 6, 1'b1), 32'hAAAA_5555, 0, 1);
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(1, 1, 6, 16);
+        traffic.last_record.truncated = 1;
+        traffic.tx_queue[1][traffic.tx_queue[1].size()-1].side = make_side(OP_SHARD, 1, 1, 6, 1'b0);
+        traffic.send_raw(1, make_side(OP_SHARD, 1, 1, 6, 1'b1), 32'hAAAA_5555, 0, 1);
         wait_tx_empty();
         step(40);
 
@@ -1894,47 +1707,47 @@ module ccr_tb;
       end else if (index == 17) begin
         side = make_side(OP_SHARD, 1, 3, 4, 1'b1);
         side[15] = ~side[15];
-        send_raw(3, side, table_entry(8'h09, 1, 0, 2), 0, 1);
+        traffic.send_raw(3, side, table_entry(8'h09, 1, 0, 2), 0, 1);
         wait_tx_empty();
         step(4);
-        fill_payload(2, DATA_NORMAL);
-        send_shard(3, 1, 5, 2);
+        traffic.fill_payload(2, DATA_NORMAL);
+        traffic.send_shard(3, 1, 5, 2);
 
       // a final contribution ended by a mismatching flit: its accepted rows are
       // summed, and the result still carries its trailer
       end else if (index == 23) begin
         for (int k = 0; k < 3; k++) begin
-          fill_payload(4, DATA_ORDER);
-          send_contribution(k == 0 ? 0 : k + 1, 2, 6, 4, cycle + 2);
+          traffic.fill_payload(4, DATA_ORDER);
+          traffic.send_contribution(k == 0 ? 0 : k + 1, 2, 6, 4, cycle + 2);
           wait_link_home(k == 0 ? 0 : k + 1, 10);
         end
-        fill_payload(4, DATA_ORDER);
-        send_contribution(1, 2, 6, 4);
-        last_record.truncated         = 1;
-        last_record.length            = 2;
-        last_record.order_fixed       = 1;
-        last_record.order_expected[0] = 0;
-        last_record.order_expected[1] = 2;
-        last_record.order_expected[2] = 3;
-        last_record.order_expected[3] = 1;
-        tx_queue[1].delete(tx_queue[1].size()-1);
-        tx_queue[1][tx_queue[1].size()-1].side  = make_side(OP_REDUCE, 2, 1, 7, 1'b1);
-        tx_queue[1][tx_queue[1].size()-1].error = 1;
-        tx_queue[1][tx_queue[1].size()-1].record = -1;
+        traffic.fill_payload(4, DATA_ORDER);
+        traffic.send_contribution(1, 2, 6, 4);
+        traffic.last_record.truncated         = 1;
+        traffic.last_record.length            = 2;
+        traffic.last_record.order_fixed       = 1;
+        traffic.last_record.order_expected[0] = 0;
+        traffic.last_record.order_expected[1] = 2;
+        traffic.last_record.order_expected[2] = 3;
+        traffic.last_record.order_expected[3] = 1;
+        traffic.tx_queue[1].delete(traffic.tx_queue[1].size()-1);
+        traffic.tx_queue[1][traffic.tx_queue[1].size()-1].side  = make_side(OP_REDUCE, 2, 1, 7, 1'b1);
+        traffic.tx_queue[1][traffic.tx_queue[1].size()-1].error = 1;
+        traffic.tx_queue[1][traffic.tx_queue[1].size()-1].record = -1;
 
       // table writes with a count of 0, above 16, or past the last slot
       end else begin
         case (index - 18)
-          0: table_write(0, 1, 8'h03, 1, 0, 0, 0, 1);
-          1: table_write(0, 1, 8'h03, 1, 14, 17, 0, 1);
-          2: table_write(0, 1, 8'h03, 1, 12, 5, 0, 1);
-          3: table_write(0, 1, 8'h03, 1, 14, 31, 0, 1);
-          default: table_write(0, 1, 8'h03, 1, 1, 16, 0, 1);
+          0: traffic.table_write(0, 1, 8'h03, 1, 0, 0, 0, 1);
+          1: traffic.table_write(0, 1, 8'h03, 1, 14, 17, 0, 1);
+          2: traffic.table_write(0, 1, 8'h03, 1, 12, 5, 0, 1);
+          3: traffic.table_write(0, 1, 8'h03, 1, 14, 31, 0, 1);
+          default: traffic.table_write(0, 1, 8'h03, 1, 1, 16, 0, 1);
         endcase
         wait_tx_empty();
         step(3);
-        fill_payload(3, DATA_NORMAL);
-        send_shard(0, 1, 2, 3);
+        traffic.fill_payload(3, DATA_NORMAL);
+        traffic.send_shard(0, 1, 2, 3);
       end
       drain(1);
     end
@@ -1953,12 +1766,12 @@ module ccr_tb;
         chunk = (k + 5 * r) % 32;
         if (gather) begin
           if (chunk / 4 == r) begin
-            fill_payload(4, DATA_NORMAL);
-            send_shard(r, 0, chunk, 4);
+            traffic.fill_payload(4, DATA_NORMAL);
+            traffic.send_shard(r, 0, chunk, 4);
           end
         end else begin
-          fill_payload(4, DATA_NORMAL);
-          send_contribution(r, 0, chunk, 4);
+          traffic.fill_payload(4, DATA_NORMAL);
+          traffic.send_contribution(r, 0, chunk, 4);
         end
       end
     end
@@ -1970,8 +1783,8 @@ module ccr_tb;
     others_done = 0;
     while (!others_done || cycle - zero_from < 220) begin
       others_done = tx_empty();
-      foreach (outstanding[i]) begin
-        if (gather ? (outstanding[i].pending & ~(8'd1 << port)) != 0 : outstanding[i].dest != port) others_done = 0;
+      foreach (traffic.outstanding[i]) begin
+        if (gather ? (traffic.outstanding[i].pending & ~(8'd1 << port)) != 0 : traffic.outstanding[i].dest != port) others_done = 0;
       end
       if (cycle - zero_from > 4000) begin
         fail($sformatf("other links did not finish while link %0d was starved", port));
@@ -2003,18 +1816,18 @@ module ccr_tb;
     configure(1, 8'hFF, 1, 8, 8);
 
     // hold a slot in bank 3, then run traffic on banks 0 to 2 with link 5 owing credits
-    fill_payload(4, DATA_NORMAL);
-    send_contribution(0, 0, 3, 4);
+    traffic.fill_payload(4, DATA_NORMAL);
+    traffic.send_contribution(0, 0, 3, 4);
     wait_link_home(0, 30);
     ds_mode[5] = DS_HOLD;
     for (int r = 0; r < link_count; r++) begin
       for (int k = 0; k < 6; k++) begin
-        fill_payload(8, DATA_NORMAL);
-        send_shard(r, 1, 4 * ((r + k) % 8) + k % 3, 8);
+        traffic.fill_payload(8, DATA_NORMAL);
+        traffic.send_shard(r, 1, 4 * ((r + k) % 8) + k % 3, 8);
       end
     end
     step(120);
-    if (ds_outstanding[5] == 0) fail("no egress credits outstanding before the reset");
+    if (ds_outstanding[5] == 0) fail("no egress credits traffic.outstanding before the reset");
     reset_dut(3);
     ds_mode[5] = DS_PROMPT;
     wait_reset_done();
@@ -2024,16 +1837,16 @@ module ccr_tb;
     // the held slot and group 0 are gone: a new group 0 reuses that slot
     configure(0, 8'h0C, 0, 0, 8);
     for (int r = 2; r < 4; r++) begin
-      fill_payload(4, DATA_NORMAL);
-      send_contribution(r, 0, 3, 4);
+      traffic.fill_payload(4, DATA_NORMAL);
+      traffic.send_contribution(r, 0, 3, 4);
     end
     drain(0);
 
     // the egress credit count restarted at EG_CREDITS
     configure(2, 8'h21, 1, 8, 1);
     ds_mode[5] = DS_HOLD;
-    fill_payload(16, DATA_NORMAL);
-    send_shard(0, 2, 0, 16);
+    traffic.fill_payload(16, DATA_NORMAL);
+    traffic.send_shard(0, 2, 0, 16);
     step(100);
     if (ds_outstanding[5] != EG_CREDITS) begin
       fail($sformatf("link 5 sent %0d flits on a fresh credit count of %0d", ds_outstanding[5], EG_CREDITS));
@@ -2044,22 +1857,22 @@ module ccr_tb;
     // a one-edge reset in mid-traffic with table writes at the first edge after it
     configure(1, 8'hFF, 1, 9, 7);
     for (int r = 0; r < link_count; r++) begin
-      fill_payload(8, DATA_NORMAL);
-      send_shard(r, 1, 4 * (r % 7) + 1, 8);
+      traffic.fill_payload(8, DATA_NORMAL);
+      traffic.send_shard(r, 1, 4 * (r % 7) + 1, 8);
     end
     step(12);
     reset_dut(1);
-    table_write(0, 2, 8'h03, 1, 0, 1, 0, 0);
-    table_write(1, 2, 8'h03, 1, 0, 1, 0, 0);
-    fill_payload(5, DATA_NORMAL);
-    send_shard(0, 2, 0, 5);
-    fill_payload(3, DATA_NORMAL);
-    send_shard(1, 2, 1, 3);
+    traffic.table_write(0, 2, 8'h03, 1, 0, 1, 0, 0);
+    traffic.table_write(1, 2, 8'h03, 1, 0, 1, 0, 0);
+    traffic.fill_payload(5, DATA_NORMAL);
+    traffic.send_shard(0, 2, 0, 5);
+    traffic.fill_payload(3, DATA_NORMAL);
+    traffic.send_shard(1, 2, 1, 3);
     drain(0);
 
     // a data flit at the first edge after reset finds an empty table
     reset_dut(2);
-    send_raw(1, make_side(OP_SHARD, 2, 1, 2, 1'b1), 32'h4000_4000, 0, 1);
+    traffic.send_raw(1, make_side(OP_SHARD, 2, 1, 2, 1'b1), 32'h4000_4000, 0, 1);
     drain(1);
   endtask
 
@@ -2121,9 +1934,9 @@ module ccr_tb;
       for (int p = 0; p < link_count; p++) begin
         items[p].shuffle();
         foreach (items[p][i]) begin
-          fill_payload(items[p][i].length, $urandom_range(9) == 0 ? DATA_WIDE : ($urandom_range(1) ? DATA_ORDER : DATA_NORMAL));
-          if (items[p][i].gather) send_shard(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
-          else send_contribution(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
+          traffic.fill_payload(items[p][i].length, $urandom_range(9) == 0 ? DATA_WIDE : ($urandom_range(1) ? DATA_ORDER : DATA_NORMAL));
+          if (items[p][i].gather) traffic.send_shard(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
+          else traffic.send_contribution(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
         end
       end
     end
@@ -2170,6 +1983,7 @@ module ccr_tb;
 
   initial begin
     int seed;
+    traffic              = new();
     started              = 0;
     link_count           = LINKS;
     row_limit            = MAX_ROWS;
@@ -2183,7 +1997,6 @@ module ccr_tb;
     release_edge         = -10;
     flits_since_release  = 0;
     started_records      = 0;
-    measure_latency      = 0;
     gather_latency_worst = 0;
     reduce_latency_worst = 0;
     gather_measured      = 0;
@@ -2195,7 +2008,6 @@ module ccr_tb;
     error_deadline       = 0;
     busy_run             = 0;
     cycle_limit          = 200000;
-    flit_gap             = 0;
     for (int p = 0; p < link_count; p++) begin
       tx_credits[p]        = IG_CREDITS;
       tx_hold[p]           = 0;
@@ -2213,13 +2025,6 @@ module ccr_tb;
       mon_trailer_due[p]   = 0;
       mon_rows[p]          = 0;
       mon_stall[p]         = 0;
-    end
-    for (int g = 0; g < 16; g++) begin
-      model_mask[g]    = '0;
-      model_gather[g]  = 0;
-      model_base[g]    = 0;
-      model_count[g]   = 0;
-      model_version[g] = 0;
     end
     busy_history.push_back(0);
     accept_history.push_back(0);

@@ -283,4 +283,225 @@ package ccr_tb_pkg;
     endfunction
   endclass
 
+  // ---------------------------------------------------------------- data
+  localparam int DATA_NORMAL = 0;
+  localparam int DATA_CLOSE  = 1;
+  localparam int DATA_WIDE   = 2;
+  localparam int DATA_ORDER  = 3;
+
+  function automatic logic [15:0] random_value(input int style);
+    logic       sign;
+    logic [7:0] exponent;
+    logic [6:0] mantissa;
+    int         pick;
+    sign     = 1'($urandom_range(1));
+    mantissa = 7'($urandom);
+    case (style)
+      DATA_CLOSE: exponent = 8'($urandom_range(130, 124));
+
+      // Half the values are plus or minus 2**25, so small values added while a
+      // large partial stands are rounded away and the sum depends on the order.
+      DATA_ORDER: begin
+        if ($urandom_range(1)) begin
+          exponent = 8'd152;
+          mantissa = '0;
+        end else exponent = 8'($urandom_range(130, 124));
+      end
+      DATA_WIDE: begin
+        pick = $urandom_range(99);
+        if (pick < 3) exponent = 8'hFF;
+        else if (pick < 8) exponent = 8'h00;
+        else if (pick < 20) exponent = 8'($urandom_range(12, 1));
+        else if (pick < 32) exponent = 8'($urandom_range(254, 240));
+        else exponent = 8'($urandom_range(150, 100));
+        if (pick < 2) mantissa = '0;
+      end
+      default: exponent = 8'($urandom_range(136, 118));
+    endcase
+    return {sign, exponent, mantissa};
+  endfunction
+
+  // ---------------------------------------------------------------- traffic to send
+  // The partners' queues, the expected traffic and the group-table model. These
+  // methods call no other method: Verilator 5.046 drops an assignment that a
+  // class method makes before calling another method inside a branch or loop.
+  class Traffic;
+    flit_t       tx_queue[LINKS][$];
+    Record       records[$];
+    Record       outstanding[$];
+    Record       building[$];
+    Record       last_record;
+    logic [7:0]  model_mask[16];
+    bit          model_gather[16];
+    int          model_base[16];
+    int          model_count[16];
+    int          model_version[16];
+    logic [31:0] payload[16];
+    bit          measure_latency;
+    int          flit_gap;
+    int          bench_errors;
+
+    function new();
+      for (int g = 0; g < 16; g++) begin
+        model_mask[g]    = '0;
+        model_gather[g]  = 0;
+        model_base[g]    = 0;
+        model_count[g]   = 0;
+        model_version[g] = 0;
+      end
+      for (int i = 0; i < MAX_ROWS; i++) payload[i] = '0;
+      last_record     = null;
+      measure_latency = 0;
+      flit_gap        = 0;
+      bench_errors    = 0;
+    endfunction
+
+    function void fill_payload(input int length, input int style);
+      for (int i = 0; i < MAX_ROWS; i++) payload[i] = (i < length) ? {random_value(style), random_value(style)} : '0;
+    endfunction
+
+    function void send_raw(input int link, input logic [15:0] side, input logic [31:0] data, input longint at,
+                           input bit error);
+      flit_t f;
+      f.data       = data;
+      f.side       = side;
+      f.not_before = at;
+      f.record     = -1;
+      f.rank       = 0;
+      f.row        = 0;
+      f.error      = error;
+      f.gap        = 0;
+      tx_queue[link].push_back(f);
+    endfunction
+
+    // A write expected to be dropped leaves the model alone. One expected to land
+    // must keep the range rules against the model.
+    function void table_write(input int link, input int group, input logic [7:0] mask, input bit gather,
+                              input int base, input int count, input longint at, input bit dropped,
+                              input bit bad_parity = 0);
+      flit_t f;
+      bit    fits;
+      f.data       = table_entry(mask, gather, base, count);
+      f.side       = make_side(OP_TABLE, group, link, 0, 1'b1);
+      f.side[0]    = f.side[0] ^ bad_parity;
+      f.not_before = at;
+      f.record     = -1;
+      f.rank       = 0;
+      f.row        = 0;
+      f.error      = dropped;
+      f.gap        = 0;
+      tx_queue[link].push_back(f);
+
+      fits = (mask == 0) || (count >= 1 && count <= 16 && base + count <= 16);
+      for (int g = 0; g < 16; g++) begin
+        if (mask != 0 && g != group && model_mask[g] != 0 && base < model_base[g] + model_count[g]
+            && model_base[g] < base + count) fits = 0;
+      end
+      if (!dropped && !bad_parity && !fits) begin
+        $display("BENCH FAIL bench: write of group %0d with base %0d count %0d is sent as valid but breaks a range rule",
+                 group, base, count);
+        bench_errors++;
+      end
+      if (!dropped) begin
+        model_mask[group]   = mask;
+        model_gather[group] = gather;
+        model_base[group]   = base;
+        model_count[group]  = count;
+        model_version[group]++;
+      end
+    endfunction
+
+    function void send_shard(input int link, input int group, input int chunk, input int length,
+                             input longint at = 0, input int batch = 0);
+      Record r;
+      r = new(records.size());
+      r.gather  = 1;
+      r.group   = group;
+      r.chunk   = chunk;
+      r.source  = link;
+      r.dest    = -1;
+      r.mask    = model_mask[group];
+      r.pending = model_mask[group] & ~(8'd1 << link);
+      r.length  = length;
+      r.batch   = batch;
+      r.measure = measure_latency;
+      records.push_back(r);
+      if (r.pending != 0) begin
+        outstanding.push_back(r);
+        r.listed = 1;
+      end
+      last_record = r;
+      for (int i = 0; i < length; i++) begin
+        flit_t f;
+        r.rows[link][i] = payload[i];
+        f.data       = payload[i];
+        f.side       = make_side(OP_SHARD, group, link, chunk, i == length - 1);
+        f.not_before = (i == 0) ? at : 0;
+        f.record     = r.id;
+        f.rank       = link;
+        f.row        = i;
+        f.error      = 0;
+        f.gap        = (i == 0) ? 0 : flit_gap;
+        tx_queue[link].push_back(f);
+      end
+    endfunction
+
+    // A contribution joins the oldest reduce record of its chunk that lacks this
+    // rank, so a rank a collective ahead starts the next record.
+    function void send_contribution(input int link, input int group, input int chunk, input int length,
+                                    input longint at = 0, input int batch = 0);
+      Record r;
+      int    slot;
+      r    = null;
+      slot = -1;
+      foreach (building[i]) begin
+        if (building[i].group == group && building[i].chunk == chunk && building[i].version == model_version[group]
+            && !building[i].contributed[link]) begin
+          r    = building[i];
+          slot = i;
+          break;
+        end
+      end
+      if (r == null) begin
+        r = new(records.size());
+        r.gather  = 0;
+        r.group   = group;
+        r.chunk   = chunk;
+        r.dest    = chunk / 4;
+        r.mask    = model_mask[group];
+        r.pending = 8'd1 << (chunk / 4);
+        r.length  = length;
+        r.batch   = batch;
+        r.version = model_version[group];
+        r.listed  = 1;
+        records.push_back(r);
+        outstanding.push_back(r);
+        building.push_back(r);
+        slot = building.size() - 1;
+      end
+      if (r.length != length || !r.mask[link]) begin
+        $display("BENCH FAIL bench: contribution of link %0d to group %0d chunk %0d does not fit its record",
+                 link, group, chunk);
+        bench_errors++;
+      end
+      r.contributed[link] = 1'b1;
+      r.measure           = r.measure | measure_latency;
+      if (r.contributed == r.mask) building.delete(slot);
+      last_record = r;
+      for (int i = 0; i < length; i++) begin
+        flit_t f;
+        r.rows[link][i] = payload[i];
+        f.data       = payload[i];
+        f.side       = make_side(OP_REDUCE, group, link, chunk, i == length - 1);
+        f.not_before = (i == 0) ? at : 0;
+        f.record     = r.id;
+        f.rank       = link;
+        f.row        = i;
+        f.error      = 0;
+        f.gap        = (i == 0) ? 0 : flit_gap;
+        tx_queue[link].push_back(f);
+      end
+    endfunction
+  endclass
+
 endpackage
