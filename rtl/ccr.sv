@@ -1,0 +1,211 @@
+// ============================================================================
+// ccr.sv : collective chunk router top
+// ============================================================================
+
+module ccr
+  import ccr_pkg::*;
+#(
+  parameter int NUM_BANKS  = 4,
+  parameter int EG_CREDITS = 12
+) (
+  input  logic [7:0]   ig_valid,
+  input  logic [255:0] ig_data,
+  input  logic [127:0] ig_side,
+  output logic [7:0]   ig_credit,
+  output logic [7:0]   eg_valid,
+  output logic [255:0] eg_data,
+  output logic [127:0] eg_side,
+  input  logic [7:0]   eg_credit,
+  input  logic         core_clk,
+  input  logic         rst_n,
+  output logic         mgmt_error,
+  output logic         mgmt_idle,
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+  localparam int ERROR_WIDTH = 3 * NUM_LINKS + 1 + 2 * NUM_BANKS + NUM_LINKS;
+
+  // ==========================================================================
+  // Interconnect
+  // ==========================================================================
+
+  // ingress to group table
+  logic         [NUM_LINKS-1:0][3:0] table_group;
+  group_entry_t [NUM_LINKS-1:0]      table_entry;
+  table_write_t [NUM_LINKS-1:0]      table_write;
+  logic         [NUM_LINKS-1:0]      open_valid;
+  logic         [NUM_LINKS-1:0][3:0] open_group;
+
+  // ingress to banks
+  request_t [NUM_LINKS-1:0]                 head;
+  logic     [NUM_LINKS-1:0]                 head_valid;
+  logic     [NUM_BANKS-1:0][NUM_LINKS-1:0]  bank_req_full;
+  logic     [NUM_LINKS-1:0][NUM_BANKS-1:0]  link_req_full;
+
+  // banks to egress
+  lane_t [NUM_BANKS-1:0][1:0]                bank_lane;
+  logic  [NUM_BANKS-1:0][NUM_LINKS-1:0]      bank_offer_valid;
+  logic  [NUM_BANKS-1:0][NUM_LINKS-1:0][3:0] bank_offer_slot;
+  logic  [NUM_LINKS-1:0][NUM_BANKS-1:0]      port_offer_valid;
+  logic  [NUM_LINKS-1:0][NUM_BANKS-1:0][3:0] port_offer_slot;
+  pull_t [NUM_LINKS-1:0]                     pull;
+  done_t [NUM_LINKS-1:0]                     done;
+
+  // status
+  logic [NUM_BANKS-1:0][NUM_GROUPS-1:0] bank_group_busy;
+  logic [NUM_GROUPS-1:0]                group_busy;
+  logic [NUM_LINKS-1:0]                 ingress_idle;
+  logic [NUM_BANKS-1:0]                 bank_idle;
+  logic [NUM_LINKS-1:0]                 egress_idle;
+  logic [NUM_LINKS-1:0][2:0]            ingress_error;
+  logic                                 table_error;
+  logic [NUM_BANKS-1:0][1:0]            bank_error;
+  logic [NUM_LINKS-1:0]                 egress_error;
+
+  always_comb begin
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        link_req_full[p][b]    = bank_req_full[b][p];
+        port_offer_valid[p][b] = bank_offer_valid[b][p];
+        port_offer_slot[p][b]  = bank_offer_slot[b][p];
+      end
+    end
+  end
+
+  always_comb begin
+    group_busy = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      group_busy = group_busy | bank_group_busy[b];
+    end
+  end
+
+  // ==========================================================================
+  // Ingress links
+  // ==========================================================================
+
+  for (genvar p = 0; p < NUM_LINKS; p++) begin : g_ingress
+    ccr_ingress #(
+      .LINK      (p),
+      .NUM_BANKS (NUM_BANKS)
+    ) u_ingress (
+      .clk         (core_clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .link_valid  (ig_valid[p]),
+      .link_data   (ig_data[32*p+:32]),
+      .link_side   (ig_side[16*p+:16]),
+      .link_credit (ig_credit[p]),
+      .table_group (table_group[p]),
+      .table_entry (table_entry[p]),
+      .table_write (table_write[p]),
+      .open_valid  (open_valid[p]),
+      .open_group  (open_group[p]),
+      .head        (head[p]),
+      .head_valid  (head_valid[p]),
+      .req_full    (link_req_full[p]),
+      .idle        (ingress_idle[p]),
+      .error       (ingress_error[p])
+    );
+  end
+
+  // ==========================================================================
+  // Group table
+  // ==========================================================================
+
+  ccr_group_table u_group_table (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .read_group (table_group),
+    .read_entry (table_entry),
+    .write      (table_write),
+    .group_busy (group_busy),
+    .open_valid (open_valid),
+    .open_group (open_group),
+    .error      (table_error)
+  );
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    ccr_bank #(
+      .BANK      (b),
+      .NUM_BANKS (NUM_BANKS)
+    ) u_bank (
+      .clk         (core_clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .head        (head),
+      .head_valid  (head_valid),
+      .req_full    (bank_req_full[b]),
+      .lane        (bank_lane[b]),
+      .offer_valid (bank_offer_valid[b]),
+      .offer_slot  (bank_offer_slot[b]),
+      .pull        (pull),
+      .done        (done),
+      .group_busy  (bank_group_busy[b]),
+      .idle        (bank_idle[b]),
+      .error       (bank_error[b])
+    );
+  end
+
+  // ==========================================================================
+  // Egress ports
+  // ==========================================================================
+
+  for (genvar q = 0; q < NUM_LINKS; q++) begin : g_egress
+    ccr_egress #(
+      .PORT       (q),
+      .NUM_BANKS  (NUM_BANKS),
+      .EG_CREDITS (EG_CREDITS)
+    ) u_egress (
+      .clk         (core_clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .lanes       (bank_lane),
+      .offer_valid (port_offer_valid[q]),
+      .offer_slot  (port_offer_slot[q]),
+      .pull        (pull[q]),
+      .done        (done[q]),
+      .link_valid  (eg_valid[q]),
+      .link_data   (eg_data[32*q+:32]),
+      .link_side   (eg_side[16*q+:16]),
+      .link_credit (eg_credit[q]),
+      .idle        (egress_idle[q]),
+      .error       (egress_error[q])
+    );
+  end
+
+  // ==========================================================================
+  // Management
+  // ==========================================================================
+
+  ccr_error #(
+    .WIDTH (ERROR_WIDTH)
+  ) u_error (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .check      ({egress_error, bank_error, table_error, ingress_error}),
+    .mgmt_error (mgmt_error)
+  );
+
+  // registered on the ungated clock beside its pin
+  always_ff @(posedge core_clk) begin
+    mgmt_idle <= rst_n && &ingress_idle && &bank_idle && &egress_idle;
+  end
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+
+  // Chains are stitched in the netlist, so the RTL ties the outputs low.
+  logic unused_scan;
+
+  assign unused_scan = ^scan_in;
+  assign scan_out    = '0;
+
+endmodule
