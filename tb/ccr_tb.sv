@@ -49,6 +49,9 @@ module ccr_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
 
   string  test_name;
   bit     trace;
@@ -67,7 +70,6 @@ module ccr_tb;
 
   // upstream link partners
   int     tx_credits[LINKS];
-  bit     tx_hold[LINKS];
   int     tx_throttle[LINKS];
   longint tx_sent_total[LINKS];
   longint tx_sent_lag[LINKS][3];
@@ -78,7 +80,6 @@ module ccr_tb;
   int     ds_outstanding[LINKS];
   int     ds_mode[LINKS];
   int     ds_return_pct[LINKS];
-  longint ds_received[LINKS];
   longint ds_last_flit[LINKS];
 
   localparam int DS_PROMPT = 0;
@@ -118,12 +119,13 @@ module ccr_tb;
   int     accept_history[$];
   int     busy_history[$];
 
-  bit          started;
-  Traffic      traffic;
+  // traffic and the start of the selected run
+  Traffic traffic;
+  bit     started;
 
   // Loop bounds held in variables keep Verilator from unrolling the heavy loops.
-  int link_count;
-  int row_limit;
+  int     link_count;
+  int     row_limit;
 
   // the partners' outputs for the next edge
   logic         drive_reset_n;
@@ -521,7 +523,6 @@ module ccr_tb;
     for (int q = 0; q < link_count; q++) begin
       if (eg_valid[q]) begin
         ds_outstanding[q]++;
-        ds_received[q]++;
         ds_last_flit[q] = cycle;
         last_activity   = cycle;
         if (ds_outstanding[q] > EG_CREDITS) fail($sformatf("link %0d: egress flit sent without a credit", q));
@@ -571,7 +572,7 @@ module ccr_tb;
       flit_t f;
       bit    send;
       send = 0;
-      if (!next_reset && !tx_hold[p] && tx_credits[p] > 0 && traffic.tx_queue[p].size() != 0) begin
+      if (!next_reset && tx_credits[p] > 0 && traffic.tx_queue[p].size() != 0) begin
         if (traffic.tx_queue[p][0].not_before <= cycle + 1 && tx_last_edge[p] + traffic.tx_queue[p][0].gap <= cycle + 1) begin
           send = (tx_throttle[p] == 0) || ($urandom_range(99) >= tx_throttle[p]);
         end
@@ -1960,7 +1961,7 @@ module ccr_tb;
     int groups[$];
     reset_dut(4);
     wait_reset_done();
-    for (int phase = 0; phase < 5; phase++) random_phase(groups);
+    for (int phase = 0; phase < 7; phase++) random_phase(groups);
   endtask
 
   // ==========================================================================
@@ -2010,7 +2011,6 @@ module ccr_tb;
     cycle_limit          = 200000;
     for (int p = 0; p < link_count; p++) begin
       tx_credits[p]        = IG_CREDITS;
-      tx_hold[p]           = 0;
       tx_throttle[p]       = 0;
       tx_sent_total[p]     = 0;
       tx_returned_total[p] = 0;
@@ -2019,7 +2019,6 @@ module ccr_tb;
       ds_outstanding[p]    = 0;
       ds_mode[p]           = DS_PROMPT;
       ds_return_pct[p]     = 50;
-      ds_received[p]       = 0;
       ds_last_flit[p]      = 0;
       mon_open[p]          = 0;
       mon_trailer_due[p]   = 0;
