@@ -76,6 +76,8 @@ $(FLOW_STAMPS)/place-$(PLACE_KEY): $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
 # ============================================================================
 
 # CI stops at global placement.
+CI_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
 flow-ci: $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check \
 	  CHECK_DB=3_3_place_gp.odb \
