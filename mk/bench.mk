@@ -21,15 +21,14 @@ $(BENCH_DIR)/ccr_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 # ---------------------------------------------------------------- runs
 bench-local: $(BENCH_DIR)/ccr_tb
 	@status=0; for test in $(BENCH_TESTS); do \
-	  name=$${test%%:*}; seed=$${test#*:}; args="+test=$$name"; \
-	  if [ "$$seed" != "$$test" ]; then args="$$args +seed=$$seed"; fi; \
+	  name=$${test%%:*}; args="+test=$$name"; log=$(BENCH_DIR)/$$name.log; \
+	  case "$$test" in *:*) args="$$args +seed=$${test#*:}"; log=$(BENCH_DIR)/$$name-$${test#*:}.log ;; esac; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/ccr_tb $$args +verilator+seed+$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name$${seed:+_}$$( [ "$$seed" != "$$test" ] && echo $$seed).log 2>&1; \
+	  $(BENCH_DIR)/ccr_tb $$args +verilator+seed+$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  log=$(BENCH_DIR)/$$name$${seed:+_}$$( [ "$$seed" != "$$test" ] && echo $$seed).log; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  printf '%-12s %6.2f s  %s\n' "$$args" $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
-	  grep '^FIGURE' $$log | sed 's/^/             /'; \
+	  printf '%-22s %6.2f s  %s\n' "$$args" $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
+	  grep '^FIGURE' $$log | sed 's/^/                       /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 

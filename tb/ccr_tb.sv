@@ -353,6 +353,15 @@ module ccr_tb;
   // Egress monitor, one flit at a time per link
   // ==========================================================================
 
+  // A shard ended by an error may leave without last. It is complete once it has
+  // as many rows as its record expects.
+  function automatic bit truncated_in_full(input int port);
+    Record r;
+    if (mon_op[port] != OP_SHARD) return 0;
+    r = find_shard(port, mon_group[port], mon_chunk[port], mon_rank[port]);
+    return r != null && r.truncated && r.length == mon_rows[port];
+  endfunction
+
   // The finished chunk is checked after every link has been sampled, from a copy.
   function automatic void complete(input int port, input bit with_last, input logic [31:0] trailer);
     chunk_t c;
@@ -423,6 +432,7 @@ module ccr_tb;
         mon_time[port][mon_rows[port]] = cycle;
         mon_rows[port]++;
         if (last) close_chunk(port, 1);
+        else if (truncated_in_full(port)) close_chunk(port, 0);
         return;
       end
       if (mon_op[port] == OP_REDUCE && op == OP_TRAILER && group == mon_group[port] && rank == mon_rank[port]
@@ -461,6 +471,7 @@ module ccr_tb;
     mon_data[port][0] = data;
     mon_time[port][0] = cycle;
     if (last) close_chunk(port, 1);
+    else if (truncated_in_full(port)) close_chunk(port, 0);
   endfunction
 
   // ==========================================================================
@@ -561,7 +572,11 @@ module ccr_tb;
       if (tx_credits[p] != IG_CREDITS || ds_outstanding[p] != 0) busy_known = 1;
     end
     busy_run = busy_known ? busy_run + 1 : 0;
-    if (busy_run >= 5 && mgmt_idle) fail("mgmt_idle high while flits, slots or credits are traffic.outstanding");
+    if (busy_run >= 5 && mgmt_idle) begin
+      fail($sformatf("mgmt_idle high while flits, slots or credits are outstanding (%0d records started)",
+                     started_records));
+      report_outstanding();
+    end
     if (cycle == release_edge + 2 && flits_since_release == 0 && !mgmt_idle) begin
       fail("mgmt_idle did not rise within two edges of reset");
     end
@@ -1145,10 +1160,18 @@ module ccr_tb;
     configure(4, 8'h03, 0, 0, 4);
     configure(5, 8'h03, 1, 4, 4);
     traffic.flit_gap = 2;
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 9; index++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         t = cycle + 4;
         case (index)
+
+          // two sources' shards for one slot at one edge
+          8: begin
+            for (int rank = 0; rank < 2; rank++) begin
+              traffic.fill_payload(2, DATA_NORMAL);
+              traffic.send_shard(rank, 5, bank + 4 * (bank % 2), 2, t);
+            end
+          end
 
           // window at two cycles, and the round-stage bypass at three
           0, 1: begin
@@ -1192,7 +1215,7 @@ module ccr_tb;
 
           // a pull of a missed shard row against the read of a joining reduce
           // row in the same bank, at several offsets
-          default: begin
+          6, 7: begin
             ds_mode[0] = DS_HOLD;
             for (int k = 0; k < EG_CREDITS; k++) begin
               traffic.fill_payload(1, DATA_NORMAL);
@@ -1328,11 +1351,20 @@ module ccr_tb;
         end
       end
       if ($urandom_range(99) < 6) begin
-        int source;
+        int     source;
+        int     chunk;
+        longint at;
         source = $urandom_range(7);
+        chunk  = $urandom_range(15);
+        at     = cycle + 3;
         traffic.fill_payload($urandom_range(4, 1), DATA_WIDE);
-        traffic.send_shard(source, 3, $urandom_range(15), $urandom_range(4, 1));
+        traffic.send_shard(source, 3, chunk, $urandom_range(4, 1), at);
         shards++;
+        if ($urandom_range(3) == 0) begin
+          traffic.fill_payload(2, DATA_WIDE);
+          traffic.send_shard((source + 1 + $urandom_range(6)) % LINKS, 3, chunk, 2, at);
+          shards++;
+        end
       end
       step(1);
     end
@@ -1594,6 +1626,36 @@ module ccr_tb;
       endcase
       drain(expect_error);
     end
+
+    // range boundaries against group 2 on slots 4 to 7, alone and beside a
+    // lower link's write in the same cycle
+    for (int index = 0; index < 8; index++) begin
+      int  bases[8];
+      int  counts[8];
+      bit  drops[8];
+      bases  = '{0, 8, 3, 7, 5, 2, 10, 9};
+      counts = '{4, 4, 2, 2, 1, 8, 2, 2};
+      drops  = '{0, 0, 1, 1, 1, 1, 0, 1};
+      restart();
+      configure(2, 8'h0F, 1, 4, 4);
+      at = cycle + 3;
+      if (index >= 6) traffic.table_write(0, 4, 8'h03, 1, 8, 2, at, 0);
+      traffic.table_write(1, 3, 8'h03, 1, bases[index], counts[index], at, drops[index]);
+      wait_tx_empty();
+      step(3);
+      if (!drops[index]) begin
+        traffic.table_write(0, 3, 8'h03, 1, bases[index], counts[index], 0, 0);
+        wait_tx_empty();
+        step(3);
+        traffic.fill_payload(2, DATA_NORMAL);
+        traffic.send_shard(1, 3, 1, 2);
+        traffic.fill_payload(2, DATA_NORMAL);
+        traffic.send_shard(0, 3, 2, 2);
+      end
+      traffic.fill_payload(2, DATA_NORMAL);
+      traffic.send_shard(2, 2, 3, 2);
+      drain(drops[index]);
+    end
   endtask
 
   // ---------------------------------------------------------------- errors
@@ -1752,6 +1814,32 @@ module ccr_tb;
       end
       drain(1);
     end
+
+    // a parity failure, a decode drop and a chunk ended early on every link
+    for (int index = 0; index < 3 * LINKS; index++) begin
+      int link;
+      link = index % LINKS;
+      restart();
+      configure(12, 8'hFF, 1, 0, 4);
+      case (index / LINKS)
+        0: begin
+          side = make_side(OP_SHARD, 12, link, link, 1'b1);
+          side[2 + index % 5] = ~side[2 + index % 5];
+          traffic.send_raw(link, side, 32'h0102_0304, 0, 1);
+        end
+        1: traffic.send_raw(link, make_side(OP_SHARD, 12, (link + 1) % LINKS, link, 1'b1), 32'h0506_0708, 0, 1);
+        default: begin
+          traffic.fill_payload(1, DATA_NORMAL);
+          traffic.send_shard(link, 12, link, 1);
+          traffic.last_record.truncated = 1;
+          traffic.tx_queue[link][0].side = make_side(OP_SHARD, 12, link, link, 1'b0);
+          traffic.send_raw(link, make_side(OP_SHARD, 12, link, link + 1, 1'b1), 32'h090A_0B0C, 0, 1);
+        end
+      endcase
+      traffic.fill_payload(2, DATA_NORMAL);
+      traffic.send_shard((link + 3) % LINKS, 12, 8 + link, 2);
+      drain(1);
+    end
   endtask
 
   // ---------------------------------------------------------------- starve
@@ -1807,12 +1895,59 @@ module ccr_tb;
     wait_reset_done();
     starve_phase(0, 4);
     starve_phase(1, 2);
+
+    // credits trickling back on every link while short results, their trailers
+    // and shards leave
+    configure(0, 8'h00, 0, 0, 0);
+    configure(5, 8'h0F, 0, 0, 8);
+    configure(6, 8'hF0, 1, 8, 8);
+    for (int q = 0; q < link_count; q++) begin
+      ds_mode[q]       = DS_RANDOM;
+      ds_return_pct[q] = 15 + 5 * q;
+    end
+    for (int k = 0; k < 32; k++) begin
+      int length;
+      length = 1 + k % 3;
+      for (int r = 0; r < 4; r++) begin
+        traffic.fill_payload(length, DATA_ORDER);
+        traffic.send_contribution(r, 5, k, length);
+      end
+      traffic.fill_payload(length, DATA_NORMAL);
+      traffic.send_shard(4 + k % 4, 6, k, length);
+    end
+    drain(0);
+    for (int q = 0; q < link_count; q++) ds_mode[q] = DS_PROMPT;
   endtask
 
   // ---------------------------------------------------------------- reset
   task automatic test_reset();
     reset_dut(4);
     wait_reset_done();
+    configure(0, 8'h03, 0, 0, 8);
+    configure(1, 8'hFF, 1, 8, 8);
+
+    // every buffer full and unchanged for a while, behind shards whose targets
+    // hold their credits, so that gated buffer entries must still reset
+    for (int q = 0; q < link_count; q++) ds_mode[q] = DS_HOLD;
+    for (int r = 0; r < link_count; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        traffic.fill_payload(4, DATA_NORMAL);
+        traffic.send_shard(r, 1, 4 * r + r % 4, 4);
+      end
+    end
+    for (int wait_edges = 0; wait_edges < 300; wait_edges++) begin
+      bit full;
+      full = 1;
+      for (int p = 0; p < link_count; p++) if (tx_credits[p] != 0) full = 0;
+      if (full) break;
+      step(1);
+    end
+    step(40);
+    reset_dut(2);
+    for (int q = 0; q < link_count; q++) ds_mode[q] = DS_PROMPT;
+    wait_reset_done();
+    step(4);
+    if (mgmt_idle !== 1'b1) fail("mgmt_idle low after a reset with every buffer full");
     configure(0, 8'h03, 0, 0, 8);
     configure(1, 8'hFF, 1, 8, 8);
 
