@@ -14,8 +14,7 @@ CHECK_LATEST_DB ?= $(lastword $(CHECK_PLACED_DB) $(wildcard $(addprefix $(CHECK_
                      3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 CHECK_SPEF      ?= $(if $(filter %/6_final.odb,$(CHECK_LATEST_DB)),$(wildcard $(CHECK_RESULTS)/6_final.spef))
 
-# A chain must end within this distance of the south core edge: four rows of
-# flops beside the scan_out pins.
+# Chains end on flops within this distance of the south core edge.
 SCAN_END_MAX_UM ?= 15
 
 # ============================================================================
