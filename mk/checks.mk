@@ -11,7 +11,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads 4
 # take the latest stage written.
 CHECK_PLACED_DB ?= $(CHECK_RESULTS)/3_3_place_gp.odb
 CHECK_LATEST_DB ?= $(lastword $(CHECK_PLACED_DB) $(wildcard $(addprefix $(CHECK_RESULTS)/, \
-                     3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+                     3_place.odb 3_6_place_repair_timing.odb 4_cts.odb 5_route.odb 6_final.odb)))
 CHECK_SPEF      ?= $(if $(filter %/6_final.odb,$(CHECK_LATEST_DB)),$(wildcard $(CHECK_RESULTS)/6_final.spef))
 
 # Chains end on flops within this distance of the south core edge.
