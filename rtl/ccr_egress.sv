@@ -85,13 +85,16 @@ module ccr_egress
   // Lanes of each window's bank
   // ==========================================================================
 
-  lane_t [1:0][1:0] window_lane;
+  // The bank of each window is also kept one-hot, since it selects some
+  // hundred lane bits.
+  logic  [1:0][NUM_BANKS-1:0] lane_select;
+  lane_t [1:0][1:0]           window_lane;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       window_lane[w] = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        window_lane[w] = window_lane[w] | (lanes[b] & {$bits(lanes[b]){info[w].bank == 3'(b)}});
+        window_lane[w] = window_lane[w] | (lanes[b] & {$bits(lanes[b]){lane_select[w][b]}});
       end
     end
   end
@@ -253,19 +256,21 @@ module ccr_egress
   // Window update
   // ==========================================================================
 
-  slot_info_t [1:0]             info_new;
-  mark_t      [1:0][WINDOW-1:0] mark_new;
-  logic                         front_new;
-  logic       [4:0]             expected_new;
-  logic                         pick_used;
-  logic                         target;
+  slot_info_t [1:0]                info_new;
+  mark_t      [1:0][WINDOW-1:0]    mark_new;
+  logic       [1:0][NUM_BANKS-1:0] lane_select_new;
+  logic                            front_new;
+  logic       [4:0]                expected_new;
+  logic                            pick_used;
+  logic                            target;
 
   always_comb begin
-    info_new     = info_seen;
-    front_new     = front;
-    expected_new = expected_row;
-    pick_used    = 1'b0;
-    target       = !front;
+    info_new        = info_seen;
+    lane_select_new = lane_select;
+    front_new       = front;
+    expected_new    = expected_row;
+    pick_used       = 1'b0;
+    target          = !front;
 
     for (int w = 0; w < 2; w++) begin
       for (int i = 0; i < WINDOW; i++) begin
@@ -291,7 +296,7 @@ module ccr_egress
     // waiting, the windows swap and the old front takes the pick.
     if (finish || !info[front].valid || !info[!front].valid) begin
       if (finish && info[!front].valid) begin
-        front_new     = !front;
+        front_new    = !front;
         expected_new = 5'd0;
         target       = front;
       end else if (finish || !info[front].valid) begin
@@ -304,6 +309,9 @@ module ccr_egress
       info_new[target].slot  = pick_slot;
       mark_new[target]       = '0;
       pick_used              = pick_valid;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        lane_select_new[target][b] = pick_bank == 3'(b);
+      end
     end
   end
 
@@ -435,6 +443,7 @@ module ccr_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       info         <= '0;
+      lane_select  <= '0;
       mark         <= '0;
       front         <= 1'b0;
       expected_row <= 5'd0;
@@ -443,6 +452,7 @@ module ccr_egress
       done         <= '0;
     end else begin
       info         <= info_new;
+      lane_select  <= lane_select_new;
       mark         <= mark_next;
       front         <= front_new;
       expected_row <= expected_new;
