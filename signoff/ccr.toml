@@ -1,0 +1,37 @@
+# ============================================================================
+# ccr.toml : sign-off configuration of the ccr block
+# ============================================================================
+
+include = "signoff/ccr.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/ccr/base/1_synth.v"
+odb   = "build/flow/results/asap7/ccr/base/6_final.odb"
+gds   = "build/flow/results/asap7/ccr/base/6_final.gds"
+
+# ---------------------------------------------------------------- memories
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ccr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ccr_shift.sdc"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload"
