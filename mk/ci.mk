@@ -14,6 +14,6 @@ signoff-early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(CI_PLACED_ODB) --out build/signoff/early
 
 # ---------------------------------------------------------------- continuous integration
-ci: model-test checks-selftest signoff-function signoff-early check-floorplan
+ci: model-test signoff-function flow-ci signoff-early check-floorplan checks-selftest
 
 .PHONY: signoff-function signoff-early ci
