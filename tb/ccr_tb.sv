@@ -1628,19 +1628,21 @@ module ccr_tb;
     end
 
     // range boundaries against group 2 on slots 4 to 7, alone and beside a
-    // lower link's write in the same cycle
-    for (int index = 0; index < 8; index++) begin
-      int  bases[8];
-      int  counts[8];
-      bit  drops[8];
-      bases  = '{0, 8, 3, 7, 5, 2, 10, 9};
-      counts = '{4, 4, 2, 2, 1, 8, 2, 2};
-      drops  = '{0, 0, 1, 1, 1, 1, 0, 1};
+    // lower link's write in the same cycle, written from links 1 and 3
+    for (int index = 0; index < 10; index++) begin
+      int  bases[10];
+      int  counts[10];
+      bit  drops[10];
+      int  links[10];
+      bases  = '{0, 8, 3, 7, 5, 2, 10, 9, 3, 0};
+      counts = '{4, 4, 2, 2, 1, 8, 2, 2, 2, 4};
+      drops  = '{0, 0, 1, 1, 1, 1, 0, 1, 1, 0};
+      links  = '{1, 1, 1, 1, 1, 1, 1, 1, 3, 3};
       restart();
       configure(2, 8'h0F, 1, 4, 4);
       at = cycle + 3;
-      if (index >= 6) traffic.table_write(0, 4, 8'h03, 1, 8, 2, at, 0);
-      traffic.table_write(1, 3, 8'h03, 1, bases[index], counts[index], at, drops[index]);
+      if (index >= 6 && index < 8) traffic.table_write(0, 4, 8'h03, 1, 8, 2, at, 0);
+      traffic.table_write(links[index], 3, 8'h03, 1, bases[index], counts[index], at, drops[index]);
       wait_tx_empty();
       step(3);
       if (!drops[index]) begin
@@ -1656,6 +1658,16 @@ module ccr_tb;
       traffic.send_shard(2, 2, 3, 2);
       drain(drops[index]);
     end
+
+    // shards at the top slot of every bank, so that each source is left out of
+    // its own slot's targets there too
+    restart();
+    configure(11, 8'h0F, 1, 15, 1);
+    for (int r = 0; r < 4; r++) begin
+      traffic.fill_payload(3, DATA_NORMAL);
+      traffic.send_shard(r, 11, (r + 1) % 4, 3);
+    end
+    drain(0);
   endtask
 
   // ---------------------------------------------------------------- errors
