@@ -5,8 +5,8 @@ ccr design review
 .. sectnum::
    :suffix: .
 
-Findings
-========
+Review of the plan
+==================
 
 The architecture was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Every finding
@@ -31,8 +31,8 @@ review and add rows here.
      - high
      - Slot ``base + (chunk div NUM_BANKS)`` without wrap. A chunk out of range
        is an error, and valid ranges may not overlap.
-     - Murphi slot model with crossed orders, reuse run with the staggered
-       order at the smallest legal count
+     - Murphi slot model with crossed orders, reuse run with crossed orders at
+       the smallest slot count that holds the chunks
    * - O2
      - A rank starting the next collective's chunk 0 joins the previous one's
        slot, and an early all-gather source overwrites a shard still being
@@ -42,7 +42,7 @@ review and add rows here.
        a shard claims only a free slot, and each rank finishes a collective
        before the next.
      - Murphi slot model with a one-bit chunk index, reuse run with one rank a
-       collective behind
+       collective behind and the models' counterexamples 9 to 13
    * - O3
      - Results leave through a bank queue, and an egress link without credits
        fills it and blocks other ports' results.
@@ -85,7 +85,8 @@ review and add rows here.
      - Parity is checked at decode, each link keeps its open chunk's entry,
        and a write to a group with a claimed slot or an open chunk is dropped,
        all with an error.
-     - errors run with an op-bit flip and a rewrite of a live group
+     - errors run with an op-bit flip, table run with rewrites of a group with
+       a claimed slot and of one with an open chunk
    * - L3
      - A slot table behind an idle clock gate keeps its state through reset,
        so ``mgmt_idle`` stays low and old partials are reused.
@@ -99,8 +100,8 @@ review and add rows here.
      - high
      - Partners reset their credit counts at the same edge, a reset follows
        scan shift, and ``mgmt_idle`` includes all egress credits home.
-     - reset run with credits outstanding, scan shift simulation followed by a
-       reset
+     - reset run with credits outstanding. The scan shift simulation followed
+       by a reset is not yet written.
    * - L5
      - A rewrite in mid-chunk drops flits 10 to 15, so ``last`` never frees
        the slot, and a drop beside a buffer release loses a credit.
@@ -116,28 +117,32 @@ review and add rows here.
      - ``shift`` times ``scan_en`` as data, the model uses integer
        significands with a sticky bit, and results are flushed after rounding
        with their sign.
-     - shift-mode timing, fp run and a model test with FP32 ``0x3F808000``
-       plus BF16 ``0x1C80``
+     - fp run and a model test with FP32 ``0x3F808000`` plus BF16
+       ``0x1C80``. Shift-mode timing is not yet run, and the flow does not yet
+       repair hold in ``shift``.
    * - B1
      - Decode and slot eligibility in one cycle take about 1,090 ps at SS.
      - high
      - One more stage, so the buffer holds decoded fields and the request
        register the eligibility. Latency becomes 6 and 10 cycles.
-     - placed timing at SS in ``func``
+     - placed timing at SS in ``func``. The admission slack script at global
+       placement gives 13.0, 43.3, 21.8 and −2.8 ps for banks 0 to 3
+       (placement estimate).
    * - B2
      - A one-flit final one cycle behind its predecessor is held by a window
        of four cycles and misses the 12-cycle bound.
      - medium
      - The write-back is forwarded to the operand register, so the window
        holds two grants.
-     - latency run with one-flit chunks, Murphi bank pipeline model
+     - latency run with one-flit chunks, Murphi bank pipeline model, hazard
+       run with the models' counterexamples 1 to 3
    * - B3
      - SRAM clock pins of 25 fF on leaf nets give 108 ps of slew and 57 ps of
        skew, and every SRAM input fails hold at FF by about 45 ps.
      - medium
      - The 16 SRAM clock pins are tree sinks on their own leaf drivers, write
        masks are tied high, and two hold buffers per timed input are budgeted.
-     - sign-off clock and hold checks at FF
+     - sign-off clock and hold checks at FF, not yet run
    * - B4
      - A path from ``rst_n`` to ``eg_valid`` has 20 ps, and one clock-gate
        level would use the 60 ps left on the south outputs.
@@ -152,5 +157,64 @@ review and add rows here.
      - Ports cross column 0 once, lanes carry a short tag, stacks go on every
        other stripe, the M9 pitch is at most 30 um, a track budget per band,
        ``EG_CREDITS`` of 12 and exponent compare in the operand stage.
-     - global-route congestion at the first placement, workload run, placed
-       timing at SS
+     - workload run and placed timing at SS. Global-route congestion is not
+       yet run.
+
+Findings after the RTL
+======================
+
+The findings in the following table came from the testbench, from measured
+figures and from probes of the RTL, not from a review of the plan. A row
+without a fix is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-flit chunk of group *g* sits decoded in its link's buffer behind
+       a first flit that waits for a busy slot. Another link's write to *g*
+       sees no open chunk and no claimed slot, and is accepted. The chunk then
+       claims its slot with the old entry.
+     - medium
+     - None yet, open. The outcome is stated in the *ccr interface
+       specification*, section 9.
+     - no test
+   * - R2
+     - Each SRAM's pull pick is round-robin over the ports that request in
+       that cycle, and a port requests only now and then. A probe with another
+       slot-choice timing saw one port wait about 110 cycles for a row.
+     - medium
+     - None yet, open.
+     - no test
+   * - R3
+     - The workload run measures ``gather_link_pct`` at 69.89 against the goal
+       of 98. An oldest-claim-first slot choice with 16-bit claim stamps
+       reached 85.8 to 87.7 with every run passing, at about 26,000 cells per
+       bank.
+     - high
+     - None yet, open. The slot-choice trial was not taken because of its
+       size, and slot choice alone peaked at 87.7.
+     - workload run
+   * - R4
+     - A 16-flit shard sent back to back gives 18 cycles for its last row,
+       and two ranks' first flits for one reduce chunk at one edge give up to
+       14 cycles for the final.
+     - medium
+     - The bounds are stated for flits sent no faster than every other cycle,
+       and two first flits at one edge count as contention (*ccr interface
+       specification*, section 8).
+     - latency run, with flits every other cycle
+   * - R5
+     - A result row that a busy port pulls at its write edge reaches the
+       partner in 13 cycles, because a pull takes three edges to the lane.
+       This is derived from the RTL's edges and was not measured.
+     - low
+     - None. It arises only with the port busy with other slots, which is
+       contention.
+     - no test

@@ -220,7 +220,8 @@ entry *g* is dropped with an error when any of the following holds:
 3. its mask is not empty and its range overlaps the range of another valid
    entry, or of a write to another entry with a non-empty mask presented by a
    lower-numbered link in the same cycle, whether or not that write is
-   accepted,
+   accepted. A write with an empty mask has no range and is not counted in
+   this check of higher links' writes in the same cycle,
 4. group *g* has a claimed slot in any bank, or an open chunk on any link.
 
 The checks see the table and the slots as they stand before the edge that
@@ -262,13 +263,25 @@ Egress order
 Each egress link carries one slot's flits at a time, rows in order from row 0.
 A result chunk is followed directly by its trailer, a flit of its own with
 ``last`` set. The order of chunks on
-a link is free. A row is sent only after it is written. Each port chooses the
-next bank with a slot for it, round-robin from the bank after the last one it
-served, and within a bank the lowest-numbered slot.
+a link is free. A row is sent only after it is written. Each port picks its
+next slot while the current one drains, round-robin over the banks from the
+bank after the last one it picked, and within a bank the lowest-numbered slot
+that wants the port. A bank's offer of the slot that the port is sending, the
+slot it has already picked, or the slot it has just finished is skipped.
 
 Without contention the latency from the edge that samples a flit to the edge
 at which the partner samples the output is at most 9 cycles for an all-gather
-shard and at most 12 cycles for a final reduce contribution becoming a result.
+shard row and at most 12 cycles for a final reduce contribution becoming a
+result. The bounds hold under the following conditions:
+
+1. The link sends the flits of a chunk no faster than one every other cycle.
+   The block takes a link's flits into a bank at most every other cycle, so a
+   16-flit shard sent back to back gives 18 cycles for its last row.
+2. Contention includes two ranks' first flits for one reduce chunk sampled at
+   one edge. One of them waits for the other's ``last``, and the final
+   contribution can then take up to 14 cycles.
+3. Contention also includes an egress link without credits and an egress port
+   busy with other slots when the row is written.
 
 Conflicts
 =========
@@ -289,7 +302,8 @@ accept each.
        trailer. A link is granted at most every other cycle.
    * - two ranks' first flits for one reduce slot
      - one claims and the other joins after the owner's ``last``. The order is
-       free and reported in the trailer.
+       free and reported in the trailer. At one edge this is contention for
+       the latency bound (section 8).
    * - a first flit for a slot busy with another chunk, another collective or
        a finished result
      - the flit waits until the slot is freed and holds its link's later
@@ -321,6 +335,10 @@ accept each.
        cycle
      - the write is not dropped for that chunk, and the chunk proceeds with
        the old entry.
+   * - a table write and a chunk of its group whose flits have all been
+       decoded but whose first flit has not claimed its slot
+     - the write is not dropped for that chunk, and the chunk proceeds with
+       the old entry. This is a known weakness of the block.
    * - an egress link without credits
      - its slots stay claimed. First flits for those slots wait, and the other
        links go on unless they wait on those slots.
@@ -331,7 +349,9 @@ Errors
 ======
 
 Every error sets ``mgmt_error`` no later than the sixth edge after the edge
-that sampled the flit or loaded the failing register. Recovery from any error
+that sampled the flit or loaded the failing register. An error found at
+decode sets it at the third edge, counting the edge that sampled the flit as
+the first. Recovery from any error
 is a reset. The errors are given in the following table.
 
 .. list-table::
@@ -413,5 +433,7 @@ most two edges late. After reset it rises within two edges when no flit
 arrives.
 
 In ``func`` mode ``scan_en`` is held at 0 and ``scan_in`` is ignored.
+``scan_en`` is also the test enable of every clock gate, which includes the
+gates of the egress receive-window entries, so gated flops shift with it.
 ``scan_out`` is tied low in the RTL and carries the chain outputs in the
 netlist.

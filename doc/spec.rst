@@ -36,9 +36,9 @@ Parameter       Value    Range         Meaning
 ``NUM_CHAINS``  16       fixed         scan chains
 ==============  =======  ============  =================================================
 
-The bank count moves the size most. Four banks are planned, and three to five
-are accepted after trial synthesis. Five banks do not fit the macro columns of
-section 7, so that choice would need a new floorplan.
+The bank count moves the size most. Three to five banks are accepted after
+trial synthesis, and four were kept after the first synthesis for the reason
+given in section 9.2.
 
 Every port, flit format, table format, credit rule, error and conflict outcome
 seen at the ports is given in the *ccr interface specification*. This document
@@ -60,8 +60,8 @@ request register per port. Each bank grants one request per cycle. A shard row
 is written to the SRAM one edge after its grant. A reduce row is read, added
 in the two reduce lanes and written back five edges after its grant. On the
 east side each bank has two crossbar lanes, lane *k* fed by SRAM *k*. Each
-egress port follows one slot at a time and takes its rows from the lanes of
-that slot's bank.
+egress port sends one slot at a time, picks the next while it drains, and
+takes its rows from the lanes of that slot's bank.
 
 Reduce-scatter
 --------------
@@ -136,7 +136,7 @@ Unit                 Count            Function
 ``ccr_admit``        1 per bank       window compare, masks, round-robin, pointer and window update
 ``ccr_reduce_lane``  2 per bank       BF16 plus FP32 add in three stages, BF16 rounding of finals
 ``ccr_sram``         2 per bank       wrapper of ``fakeregfile_128x64``, write mask tied high
-``ccr_egress``       8                slot choice, pulls, lane select, credits, trailer, output register
+``ccr_egress``       8                slot choice, receive windows, pulls, credits, output register
 ``ccr_error``        1                sticky error register
 ``ccr_clock_gate``   many             wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
 ===================  ===============  ================================================================
@@ -228,26 +228,61 @@ Egress side of the bank
 
 Each bank offers every port the lowest-numbered slot that wants it. A shard
 slot wants each target not yet served, and a result slot wants its
-destination. An idle port picks the next bank with an offer, round-robin from
-the bank after the last one it served, and latches the bank and slot with
-row 0 expected. It waits one cycle after each done before choosing again,
-because the bank updates the map at a register.
+destination. The offer is computed from the registered slot table.
 
 Each edge lane *k* loads, in order of priority, the row written to SRAM *k* at
-that edge when it is a shard or result row, the data of a pull read of SRAM *k*
-issued at the previous edge, a trailer or end answer, or nothing. A pull read
-that meets a write-through on its lane is discarded, and the port pulls again.
-The trailer answer uses lane 0 without a read. A pull of the row after the last
-row of a closed slot is answered with an end tag on the lane of that row's SRAM
-without a read. The lane carries a tag (slot, row, op, group, rank, chunk, last
-and parity) from which the port rebuilds the sideband.
+that edge when it is a shard or result row, the data of a pull read of SRAM *k*,
+a trailer or end answer, or nothing. A pull read that meets a write-through on
+its lane is discarded, and the port pulls again. The trailer answer uses
+lane 0 without a read. A pull of the row after the last row of a closed slot
+whose rows are all written is answered with an end tag on the lane of that
+row's SRAM without a read. The lane carries a tag (slot, row, op, group, rank,
+chunk, last and parity) from which the port rebuilds the sideband.
 
-A port takes a valid lane of its bank that carries its slot and expected row
-when it holds a credit. It keeps about three pulls in flight ahead of the
-expected row and issues a pull again when the answer does not come. A shard
-port signals done after the row with ``last`` or an end answer. A result port
-pulls row 16, the trailer, after the last result row, sends it and then
-signals done.
+A pull takes three edges from the port's pull register to the lane. The bank
+registers the pulls addressed to it at the first edge, together with whether
+the row is readable in the slot table as it then stands, reads the SRAM at the
+second edge and loads the lane at the third. Each SRAM serves one pulled row
+per cycle, picked round-robin over the ports that request a readable row of it
+in a cycle in which no reduce read takes its read port. Every port that pulls
+the same row in that cycle is served by the one read.
+
+Egress port
+-----------
+
+An egress port holds two slots, the one it is sending and the next. It picks
+the next slot while the current one drains, round-robin over the banks from the
+bank after the last one picked, and takes the bank's offer, which is the
+lowest-numbered slot of that bank that wants the port. An offer that names the
+port's current slot, its next slot or the slot whose done it has just signalled
+is skipped, because the bank's slot table has not yet seen that done.
+
+Each slot has a receive window of four rows, from the expected row on (rows 0
+to 3 for the next slot). A valid lane of the slot's bank that carries the
+slot and a row inside the window is stored, whether or not the port holds a
+credit, and the expected row is sent from the lane or from the window when the
+port holds a credit. Four rows cover the three edges from pull to lane and the
+row being sent, which is the least that sustains one row per cycle.
+
+A port pulls the lowest row of either window that it neither holds nor has on
+its way, one pull per cycle. Pulls reserve no credits. A port without credits
+stops sending, fills both windows and then has nothing left to pull. A pull
+that is not answered when due holds the port's pulls for one cycle and is then
+issued again. A shard port signals done after the row with ``last`` or an end
+answer. A result port pulls row 16, the trailer, after the last result row,
+sends it and then signals done. The next slot then becomes the current one.
+
+Chunk end by error
+------------------
+
+When a flit breaks its link's open chunk, decode writes a close marker into the
+buffer in its place. The marker's index is the number of flits accepted in the
+chunk, so the marker after a 16-flit chunk (at a seventeenth flit) carries
+index 0. Its sideband is rebuilt from the open chunk (op, group, rank and
+chunk) with ``last`` at 0 and fresh parity, and its data is zero. The marker is
+never written to the SRAM. At the bank it releases the owner and closes the
+slot with last row equal to the index less one, which wraps to 15 for the
+seventeenth-flit case.
 
 Parity
 ------
@@ -305,8 +340,10 @@ Edge                   Event
 *t* + 8                the credit is spent on a new flit
 =====================  ==========================================================
 
-The loop is about 8 cycles. The three pulls that a port keeps in flight each
-need a credit too, so full rate needs 11 credits, and ``EG_CREDITS`` is 12.
+The loop is about 8 cycles, so full rate needs 8 credits. Pulls take no
+credit, because a pulled row waits in the receive window until a credit comes.
+``EG_CREDITS`` is 12, which leaves 4 credits for a partner that is slower than
+assumed.
 
 Window depth
 ------------
@@ -315,8 +352,8 @@ The reduce lane has three stages between the operand register and the
 write-back, so a dependent grant one or two cycles after its row's grant finds
 no value to forward. Forwarding at three and four cycles (section 3.4) covers
 the write-back edge itself, where the SRAM still returns the old word, and the
-edge after it. The window therefore holds the rows of the two previous cycles'
-reduce grants, and it advances every cycle, with an empty place for a cycle
+edge after it. The window therefore holds the rows of the reduce grants of the
+last two cycles, and it advances every cycle, with an empty place for a cycle
 without a reduce grant. Without forwarding it would hold four cycles, and a
 one-flit final contribution one cycle behind its predecessor would wait four
 cycles and take 14, beyond the bound of 12.
@@ -324,23 +361,28 @@ cycles and take 14, beyond the bound of 12.
 Latency
 -------
 
-The latency of each path without contention is given in the following table
-against the bounds that the transmit scheduler relies on. A port that misses
-the write-through pulls the row, which is read at the edge after the write and
-reaches the lane one edge later.
+The latency of each path is given in the following table against the bounds
+that the transmit scheduler relies on. The bounds hold under the conditions of
+the *ccr interface specification*, section 8. Rows marked derived are counted
+from the edges of the RTL and were not measured.
 
-=========================================  ======  =====  ======
-Path                                       Cycles  Bound  Margin
-=========================================  ======  =====  ======
-all-gather, written through                6       9      3
-all-gather, pulled                         8       9      1
-reduce final, written through              10      12     2
-reduce final, held two cycles by window    12      12     0
-reduce final, pulled                       12      12     0
-=========================================  ======  =====  ======
+=========================================  ======  =====  ======  ===========
+Path                                       Cycles  Bound  Margin  Source
+=========================================  ======  =====  ======  ===========
+all-gather, written through                6       9      3       latency run
+reduce final, written through              10      12     2       derived
+reduce final, held two cycles by window    12      12     0       latency run
+all-gather, pulled at the write edge       9       9      0       derived
+reduce final, pulled at the write edge     13      12     −1      derived
+=========================================  ======  =====  ======  ===========
 
-A stage added for wire length can go on the all-gather path only, and at most
-one. The reduce path has none to spare.
+The latency run prints 6 cycles for all-gather and 12 for reduce as the worst
+values seen (``signoff run signoff/ccr.toml --only lock,design,bench``). A port
+without contention has picked the slot by the edge that writes its first row,
+so it takes every row at write-through. A row is pulled only when the port was
+busy with other slots, and a pulled result row then takes 13 cycles. No stage
+can be added on the reduce path, and at most one on the all-gather
+write-through path.
 
 Throughput
 ----------
@@ -352,10 +394,26 @@ target. There is no spare rate, so the workload must keep two ports on every
 bank.
 
 In all-gather the eight egress links need eight rows per cycle, and with seven
-targets per shard the ingress needs 8/7 flits per cycle. A bank reads at most
-two rows per cycle, one per macro, so the eight read ports match the demand
-exactly. The margin comes from write-through and from reads shared by several
-ports in one cycle. The workload run measures both figures (section 10).
+targets per shard the ingress needs 8/7 flits per cycle. Each bank loads at
+most two lanes per cycle, one per SRAM, from a write or a pull read, so four
+banks match the demand exactly. Only a row taken from one lane by several
+ports in the same cycle adds margin.
+
+The figures measured by the workload run are given in the following table
+(``signoff run signoff/ccr.toml --only lock,design,bench``).
+
+===================  ========  ====  ======
+Figure               Measured  Goal  Status
+===================  ========  ====  ======
+``reduce_bank_pct``  100       98    met
+``gather_link_pct``  69.89     98    missed
+===================  ========  ====  ======
+
+The all-gather goal is open. An egress slot choice that takes the oldest claim
+first, with exact 16-bit claim stamps, reached 85.8% to 87.7% in trial runs of
+the same testbench with every run passing. It cost about 26,000 cells per bank
+and was not taken. Slot choice alone peaked at 87.7% in those trials, so it
+cannot close the goal by itself. The loss has not yet been split by cause.
 
 Arithmetic
 ==========
@@ -399,22 +457,25 @@ Clock
 -----
 
 ``core_clk`` enters at the middle of the south edge and is the only clock.
-Clock gates sit on the ingress buffers, the group table, the slot tables and
-the bank pipeline registers. Every gate's enable is ORed with the inverted
-``rst_n``, so a synchronous reset reaches every gated flop, and its test enable
-is ``scan_en``. The 16 SRAM clock pins (``rclk`` and ``wclk`` of eight macros)
-are tree sinks, each on its own leaf driver, balanced with the flops. A clock
-pin of 25 fF on a leaf net would give about 108 ps of slew and 57 ps of skew,
-and every SRAM input would then fail hold at FF by about 45 ps. The tree routes
-on M5 to M7 with a non-default rule. Its insertion delay is about 270 ps
-(estimate).
+Clock gates sit on the ingress buffers, the group table, the slot tables, the
+bank pipeline registers and the entries of the egress receive windows. Every
+gate's enable is ORed with the inverted ``rst_n``, so a synchronous reset
+reaches every gated flop, and its test enable is ``scan_en``. The wrapper
+instantiates the kit's RVT clock gate (``ICGx1_ASAP7_75t_R``), so the flow
+loads the RVT library for that cell alone while LVT is the base. The 16 SRAM
+clock pins (``rclk`` and ``wclk`` of eight macros) are tree sinks, each on its
+own leaf driver, balanced with the flops. A clock pin of 25 fF on a leaf net
+would give about 108 ps of slew and 57 ps of skew, and every SRAM input would
+then fail hold at FF by about 45 ps. The tree routes on M5 to M7 with a
+non-default rule. Its insertion delay is about 270 ps (estimate).
 
 Port budgets count from the mean clock arrival at the registers. The registers
-behind the south outputs (``mgmt_error``, ``mgmt_idle`` and the last flop of
-each scan chain) are placed beside their pins on a branch ahead of any clock
-gate. Measured from the clock pin instead, the insertion delay and the
-clock-to-output time would leave about 60 ps of the 500 ps budget, and one gate
-level would use it all.
+behind ``mgmt_error`` and ``mgmt_idle`` are placed beside their pins on a
+branch ahead of any clock gate. Measured from the clock pin instead, the
+insertion delay and the clock-to-output time would leave about 60 ps of the
+500 ps budget, and one gate level would use it all. Each scan chain ends on an
+existing ungated flop near the south edge rather than on a register of its own
+beside its pin.
 
 Reset
 -----
@@ -438,6 +499,9 @@ Mode       Period      ``scan_en``
 ``shift``  10,000 ps   timed as a data input, to every scan flop and clock gate
 =========  ==========  =====================================================
 
+The flow runs with the ``func`` constraints only, which hold ``scan_en`` at 0,
+so hold in ``shift`` is not yet repaired by the flow.
+
 Scan
 ----
 
@@ -445,8 +509,8 @@ Scan is mux-D full scan with 16 chains, balanced within one flop and stitched
 in placement order. The flow's own odb script swaps flops for scan flops and
 stitches the chains, because the flow's scan replacement fails on ASAP7. The
 chains run from ``scan_in`` to ``scan_out`` on the south edge. ``scan_out`` is
-tied low in the RTL. With about 12,500 flops each chain holds about 780, and a
-load takes about 7.8 us at 100 MHz.
+tied low in the RTL. With the 18,667 flops of the first synthesis each chain
+holds about 1,170, and a load takes about 11.7 us at 100 MHz.
 
 Floorplan
 =========
@@ -455,51 +519,60 @@ Outline
 -------
 
 The outline is a rectangle whose north-south side is 1.3 times its east-west
-side. It is sized for 53% utilization (cell and macro area over the core area)
-from the first synthesis and fixed at RTL freeze. The following table gives the
-planned estimate and is completed from the first synthesis. The core is inset
-by 2 um on every side.
+side, sized for 53% utilization (cell and macro area over the core area). The
+flow applies ``CORE_UTILIZATION`` 53 and ``CORE_ASPECT_RATIO`` 1.3 to the core
+and adds a margin of 2 um on every side, so the die ratio is slightly below
+1.3. The following table compares the plan's estimate with the floorplan of
+the first full synthesis (floorplan log, and the check-floorplan and
+utilization scripts).
 
-==============================  ===========================================  ===============
-Quantity                        Planned estimate                             First synthesis
-==============================  ===========================================  ===============
-standard cells                  50,000                                       *to be filled*
-flops (scan flops, 0.36 um²)    12,500, giving 4,500 um²                     *to be filled*
-other cells (about 0.09 um²)    37,500, giving 3,375 um²                     *to be filled*
-SRAM area                       8 × 8.36 × 33.6 = 2,247 um²                  2,247 um²
-core area at 53%                (4,500 + 3,375 + 2,247) / 0.53 = 19,100 um²  *to be filled*
-core (east-west × north-south)  120.7 × 158.2 um                             *to be filled*
-die (east-west × north-south)   124.7 × 162.2 um                             *to be filled*
-==============================  ===========================================  ===============
+==============================  ===========================  ====================
+Quantity                        Planned estimate             First synthesis
+==============================  ===========================  ====================
+standard cells                  50,000                       141,189
+flops                           12,500                       18,667
+SRAM macros                     8, 2,247 um²                 8, 2,247 um²
+core area                       19,100 um²                   37,826 um²
+core (east-west × north-south)  120.7 × 158.2 um             170.6 × 221.7 um
+die (east-west × north-south)   124.7 × 162.2 um             174.7 × 225.9 um
+core ratio, die ratio           1.3, 1.3                     1.30, 1.29
+utilization at floorplan        53%                          53.09%
+utilization after placement                                  57.19%
+==============================  ===========================  ====================
 
-The die width *W* solves (*W* − 4)(1.3 *W* − 4) = 19,100 um². The planned cell
-split of section 9 adds up to 55,300 cells, which would make the die about
-5% larger.
+The die is slightly more than the core plus 4 um in each direction because the
+core's lower left corner snaps to the site grid at (2.052, 2.160) um. The
+design is about 2.8 times the requirements' estimate of 50,000 cells. The
+locked ``cells`` setting is 100,000, and the sign-off size bar is 1.5 times
+that, 150,000 synthesized cells, which the first synthesis meets by about 6%.
+The outline is not frozen yet. It is fixed at RTL freeze from the synthesis
+of that RTL.
 
 Regions and macro columns
 -------------------------
 
 The regions run west to east in the order of the following table. Their widths
-share the 96 um of core width left by the two columns in proportion to the
+share the 145.9 um of core width left by the two columns in proportion to the
 synthesized cell area of each region, and the floorplan script finds the
-instances by query. The widths shown follow the planned split.
+instances by query. The widths are those of the first synthesis's floorplan.
 
 ================  =======  ===================================================================
 Region            Width    Contents
 ================  =======  ===================================================================
-ingress           31 um    input registers, decode, buffers and group table, link 0 at the north
+ingress           32.7 um  input registers, decode, buffers and group table, link 0 at the north
 SRAM column 0     12.4 um  SRAM 0 of each bank, mirrored (MY) so its pins face east
-bank strip        44 um    port fan-out, request registers, slot tables, admission, reduce lanes
+bank strip        81.9 um  port fan-out, request registers, slot tables, admission, reduce lanes
 SRAM column 1     12.4 um  SRAM 1 of each bank, unmirrored (R0) so its pins face west
-egress            21 um    slot choice, pulls, lane select, credit counters, output registers
+egress            31.3 um  slot choice, receive windows, pulls, credit counters, output registers
 ================  =======  ===================================================================
 
 Banks are stacked north to south, bank 0 at the north, so each bank's two
 macros face its logic across the bank strip. A column is the macro width of
 8.36 um plus a 2 um keep-out on each side, and the macros keep 1 um to the
-north and south. Each bank band is a quarter of the core height (about 39.6 um)
-with its macros centred in it. Four macros take 134.4 um of the 158.2 um core
-height. Five banks would need 168 um and do not fit.
+north and south. Each bank band is a quarter of the core height (55.4 um)
+with its macros centred in it. Four macros take 134.4 um of the 221.7 um core
+height. At this height a column would also hold five macros (178 um with their
+keep-outs), so the columns no longer limit the bank count (section 9.2).
 
 Pins
 ----
@@ -517,7 +590,7 @@ south    37    M5, M7    ``core_clk`` at the middle, ``rst_n``, ``mgmt_*``, ``sc
 north    0
 =======  ====  ========  =======================================================
 
-Each link has 50 pins in a band of about 20 um, about one pin per 0.4 um.
+Each link has 50 pins in a band of about 28 um, about one pin per 0.55 um.
 
 Track budget per band
 ---------------------
@@ -544,9 +617,11 @@ Column 0 carries two ports' buffer heads (2 × 73 wires), their full flags back
 (2 × 4) and the bank's group-busy vector (16). Column 1 carries two lanes
 (2 × 58), the offers to eight ports (8 × 5), and the pulls (8 × 10) and done
 signals (8 × 5) addressed to the bank, with the bank field decoded in the
-egress region. Column 1 is nearly full. The reserve is the M4 and M6 tracks in the
-gaps between the macros, about 90 M6 tracks per band, and global-route
-congestion at the first placement must confirm the budget.
+egress region. Column 1 is nearly full over the macro. At the outline of the
+first synthesis each band also has a gap of about 19.8 um between its macro's
+keep-outs and the band edges, about 310 M6 tracks plus the M4 tracks there, so
+the reserve is larger than the plan assumed. Global-route congestion must
+confirm the budget.
 
 Power grid and layers
 ---------------------
@@ -580,7 +655,7 @@ throughput          98% of one contribution per bank per cycle, 98% of egress li
 threshold voltage   LVT base, SLVT at most 32% of cells
 static IR drop      at most 3% per rail, with 1.2 mW per SRAM (estimate)
 layers              signals M1 to M7 (routed on M2 to M7), power straps M8 and M9
-cells               100,000 at most, 50,000 planned
+cells               setting 100,000, at most 150,000 synthesized (1.5 times)
 ==================  ======================================================================
 
 The port budgets are given in the following table. Delays count from the mean
@@ -601,22 +676,54 @@ The driver is ``BUFx4_ASAP7_75t_L`` for every input.
 Budgets
 =======
 
-The planned cell split is given in the following table. The first synthesis
-replaces it.
+Cells
+-----
 
-===============================================  ==============  ======  =======
-Unit                                             Cells per copy  Copies  Cells
-===============================================  ==============  ======  =======
-ingress port                                     2,000           8       16,000
-bank with two reduce lanes                       6,000           4       24,000
-egress port                                      1,500           8       12,000
-group table, error and top                       2,000           1       2,000
-hold buffers on SRAM inputs, about two per pin   1,300           1       1,300
-total                                                                    55,300
-===============================================  ==============  ======  =======
+The first full synthesis of the RTL by the flow (ORFS, Yosys with
+``read_slang``, ABC off, LVT with SLVT allowed) gave the cell counts in the
+following table, from the flow's report ``synth_units.txt``. The eight SRAM
+macros are not counted.
 
-Flops are about a quarter of the cells. LVT is the base threshold, and SLVT is
-used only where timing needs it.
+===================  ==============  ======  =======  ======  =======  ======
+Unit                 Cells per copy  Copies  Cells    Flops   Buffers  SLVT
+===================  ==============  ======  =======  ======  =======  ======
+``ccr_bank``         20,192          4       80,769   9,560   6,765    15,887
+``ccr_egress``       3,892           8       31,143   3,592   3,641    6,754
+``ccr_ingress``      2,207           8       17,662   5,224   1,309    1,664
+``ccr_group_table``  11,559          1       11,559   289     1,478    3,394
+``ccr_error``        15              1       15       1       0        13
+top                  41              1       41       1       16       21
+total                                        141,189  18,667  13,209   27,733
+===================  ==============  ======  =======  ======  =======  ======
+
+Flops are 13% of the cells and SLVT cells 19.6%, within the limit of 32%. The
+plan's split gave 55,300 cells, with a bank at 6,000 cells and an egress port
+at 1,500. A second mapping of the same RTL with ABC (Yosys ``synth`` and
+``abc``, LVT only) gave 105,008 cells, so about a quarter of the count comes
+from the flow's mapping without ABC rather than from the logic. The hold
+buffers on the SRAM inputs (about 1,300, estimate) are added after clock tree
+synthesis and are not in these counts.
+
+Bank count
+----------
+
+The bank count was to be the one within 3 to 5 whose cell count lies nearest
+to the estimate of 50,000 placed cells. One bank copy is about 20,000 cells, so
+three banks (about 121,000 cells, estimate) are nearest, and five (about
+161,000, estimate) are farthest and above the size bar of 150,000.
+
+The bank count stays at four because of the all-gather requirement. Eight
+egress links busy every cycle need eight rows per cycle. A bank has two SRAM
+read ports and two lanes, and each lane carries one row per cycle, either the
+row written to its SRAM or a pull read of it. Three banks therefore give six
+rows per cycle, at most 6/8 = 75% of link cycles, unless several ports take
+one row from a lane in the same cycle. Such shared rows are rare. With eight
+lanes the workload run measures 69.89% (section 4.5), so they could not make
+up two missing lanes. Five banks are excluded by the size bar and by the rule
+itself.
+
+SRAM figures
+------------
 
 The SRAM has a typical view only, and the figures that rest on it are given in
 the following table. They are estimates.
@@ -638,17 +745,59 @@ applies the specification's figure rather than the model's.
 Verification
 ============
 
+Reference model
+---------------
+
 The specification and a Python reference model come first. The model takes
 the acceptance order from each trailer and must match every result bit for
 bit, with the arithmetic of section 5.
 
-Two small Murphi models run under ``make model``. The slot model covers two
-links, one bank, two slots, two-row chunks, credits and a one-bit chunk index,
-so that slot reuse occurs. The bank pipeline model steps admission, window,
-forwarding, read, add, write-back, write-through and pull reads cycle by cycle.
-Both check slot ownership, sum order, that every operand is the last value
-written, and freedom from deadlock. Each counterexample becomes a testbench
-case.
+Protocol models
+---------------
+
+Two small Murphi models run under ``make model``, outside CI. The slot model
+covers two links, one bank, two slots, two-row chunks, one credit per link and
+a one-bit chunk index, so that slot reuse occurs. The bank pipeline model steps
+admission, window, forwarding, read, add, write-back, write-through and pull
+reads cycle by cycle for one bank with a reduce slot and a shard slot. Both
+check slot ownership, sum order, that every operand and every row sent is the
+last value written, and freedom from deadlock. Both pass under ``make model``
+(569,822 and 86,296 states, 9 s and 57 s with rumur on four threads).
+
+Each hold, bypass and slot rule was removed in turn from a copy, and every
+removal but one gave a counterexample, 13 in all, numbered as in *CCR
+protocol models*, section 5. With every rule in place, the hazard run replays
+counterexamples 1 to 5, 7 and 8 and the reuse run replays 9 to 13. Counterexample 6, a shard
+served twice, is caught in every run by the scoreboard, which fails on a shard
+that it does not expect. The models fixed the following rules, which this specification states
+in section 3:
+
+1. The window ages every cycle, whether or not the cycle grants. A window that
+   moves only on reduce grants deadlocks when a shard follows a reduce chunk.
+2. Slot eligibility is recomputed from the registered slot table at every
+   edge, not only when the request register loads.
+3. The hold of a first flit whose slot the previous grant claimed never acts
+   alone in the models, because the window already holds row 0 of a shared
+   reduce chunk. It is kept for two shards with one chunk index, and its
+   removal gave no counterexample.
+4. A port never acts on the offer of a slot whose done it has just signalled,
+   because the bank has not seen the done. The models wait one cycle after a
+   done, and the RTL skips only the offer that names that slot, which covers
+   the same case.
+5. A pull answer that meets a write-through is dropped, and a port ignores any
+   answer for a row it does not expect.
+6. A result slot stays claimed until its destination's done, after the
+   trailer.
+
+The models leave out group-table writes, parity, decode errors and close
+markers, the ingress buffer beyond one entry, more than one bank, end answers,
+trailer contents beyond the order, and latency. Each model port follows one
+slot with one pull in flight, while the built port holds two slots with a
+four-row window each. The pipeline model has no shard slot that two sources
+use. Neither model needed cutting to run within five minutes.
+
+Testbench
+---------
 
 The self-checking testbench is written from this specification and the
 *ccr interface specification* by an engineer other than the RTL's author. Its
@@ -666,19 +815,52 @@ table         group-table writes, same-cycle writes, data overtaking another lin
 errors        every error case, parity injection, live-group rewrite, 17-flit chunk
 starve        one egress link held without credits for at least 200 cycles
 reset         reset in mid-traffic with one bank idle, a transfer at the first edge after
-random        random legal traffic against the model
+random        random legal traffic against the model, seeds 1, 2 and 3
 ============  =========================================================================
 
-The figures that the runs print are given in the following table. Only the
+The figures that the runs print are given in the following table with the
+values of ``signoff run signoff/ccr.toml --only lock,design,bench``. Only the
 workload run prints the throughput figures, each over a steady-state window of
 at least 1,000 cycles, and only the latency run prints the latency figures,
 each the worst value seen and counted as in section 3.2.
 
-=========================================  ========  ============
-Printed line                               Run       Goal
-=========================================  ========  ============
-``FIGURE reduce_bank_pct``                 workload  at least 98
-``FIGURE gather_link_pct``                 workload  at least 98
-``FIGURE gather_latency_cycles``           latency   at most 9
-``FIGURE reduce_latency_cycles``           latency   at most 12
-=========================================  ========  ============
+=========================================  ========  ============  ========
+Printed line                               Run       Goal          Measured
+=========================================  ========  ============  ========
+``FIGURE reduce_bank_pct``                 workload  at least 98   100
+``FIGURE gather_link_pct``                 workload  at least 98   69.89
+``FIGURE gather_latency_cycles``           latency   at most 9     6
+``FIGURE reduce_latency_cycles``           latency   at most 12    12
+=========================================  ========  ============  ========
+
+The all-gather throughput goal is missed and open (section 4.5). The reduce
+latency meets its bound with no margin.
+
+The testbench showed two gaps in the latency bounds as first written, and the
+*ccr interface specification*, section 8, now states both as conditions. A port
+drains into one bank at most every other cycle, so the bounds hold only when a
+link sends a chunk's flits no faster than one every other cycle. A 16-flit
+shard sent back to back gives 18 cycles for its last row. Two ranks' first
+flits for one reduce chunk at one edge are contention, because one of them
+waits for the other's ``last``, and the final can then take up to 14 cycles.
+
+Known weaknesses
+----------------
+
+The following weaknesses are known in the design as built and are open.
+
+1. A table write can overtake a chunk whose flits have all been decoded (for
+   example a one-flit chunk) while it waits in a buffer before it claims its
+   slot. Neither an open chunk nor a claimed slot shows that chunk to the
+   write's checks, so the rewrite is accepted.
+2. Each SRAM's pull pick is round-robin over the ports that request, and a
+   port requests only now and then. A probe with another slot-choice timing saw
+   one port wait about 110 cycles for a row. No test covers this case.
+3. The parity checks of the lane tag and of the bank pipeline registers cannot
+   be reached from the pins, so they are untested.
+4. The clock-gate wrapper instantiates the RVT cell while LVT is the base
+   threshold (section 6.1).
+5. The scan chains end on existing ungated flops near the south edge instead
+   of dedicated registers beside the pins (section 6.1).
+6. The flow's constraints hold ``scan_en`` at 0, so hold in ``shift`` is not
+   repaired by the flow yet (section 6.3).
