@@ -35,8 +35,8 @@ about 161,000, so three is nearest. The bank count stays at 4 all the same.
 The all-gather requirement keeps eight egress links busy, which needs eight
 rows read per cycle unless several ports share a read. Three banks have six
 SRAM read ports, and the workload run shows that shared reads are rare, so
-three banks could not meet that requirement even in principle. Five banks do
-not fit the macro columns. A trial build with three banks also failed ten of
+three banks could not meet that requirement even in principle. Five banks
+would move the count further from the estimate. A trial build with three banks also failed ten of
 the twelve testbench runs, because the testbench's group tables hold only the
 slots that four banks need; that was not pursued.
 
