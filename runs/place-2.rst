@@ -53,4 +53,22 @@ macro in a wrong orientation, 16 chains of 1,166 or 1,167 flops covering all
 ``signoff run --early`` on the globally placed database passed its sdc,
 constrained, exceptions and tap items. SLVT is 13.1% of cells.
 
-Not run: clock tree, routing, hold, shift-mode timing, IR drop, DRC.
+A trial global route of the placed database (``global_route`` on
+``3_place.odb`` with the platform's layer adjustment of 0.25, signals on M2
+to M7, 6 threads) ended with no overflow after six extra iterations, so the
+columns of SRAMs leave enough horizontal tracks at this placement::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              914915        441373           48.24%             0 /  0 /  0
+   M3             1201277        679914           56.60%             0 /  0 /  0
+   M4              997457        255655           25.63%             0 /  0 /  0
+   M5              925383        340832           36.83%             0 /  0 /  0
+   M6              723071        116864           16.16%             0 /  0 /  0
+   M7              647219         60875            9.41%             0 /  0 /  0
+   Total          5409322       1895513           35.04%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1381298 um
+
+That route had no clock tree and left ``scan_en`` (18,952 sinks) unbuffered,
+so it judges congestion only.
+
+Not run: clock tree, detailed routing, hold, shift-mode timing, IR drop, DRC.
