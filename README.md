@@ -34,6 +34,8 @@ b8bc11f for the layout and from the current commit for the testbench.
 | SLVT share | <= 32 % | 13.1 % | place-2, `make vt-share` |
 | Scan | 16 chains within one flop | 16 chains of 1,166 to 1,167 flops | place-2, `make check-floorplan` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply straps M8 and M9 | `make check-floorplan` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| Global-route overflow at placement | none | 0, 35 % of resources used | place-2 trial route |
 | Hold at FF, shift mode, IR drop, DRC, LVS | met | not run yet | |
 
 The block is flat, so flat timing across a hierarchy does not apply.
@@ -43,7 +45,9 @@ The block is flat, so flat timing across a hierarchy does not apply.
 Every known miss stands in `signoff/pending`. The main ones are the all-gather
 link figure (see `runs/gather-throughput.rst`), the cell count against its
 estimate (see `runs/sizing.rst`, where the bank count is also recorded), and
-the sign-off checks that need a clock tree, routing and a GDS.
+the sign-off checks that need a clock tree, routing and a GDS. CI takes about
+70 minutes on a clean clone, most of it in synthesis and global placement of
+140,000 cells, against an aim of 20 minutes.
 
 ## Tools
 
