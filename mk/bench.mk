@@ -12,7 +12,7 @@ BENCH_SEED   ?= 1
 
 $(BENCH_DIR)/ccr_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --output-split-cfuncs 1000 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --output-split-cfuncs 1000 \
 	  --x-initial unique --x-assign unique \
 	  --timescale 1ns/1ps --top-module ccr_tb -Mdir $(BENCH_DIR)/obj -o ../ccr_tb \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \

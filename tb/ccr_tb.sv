@@ -1471,6 +1471,35 @@ module ccr_tb;
       wait_quiet();
     end
     drain(0);
+
+    // groups 2 and 3 share ranks 0 and 1 and every link takes their collectives
+    // in one common order, the second link up to eight cycles behind the first
+    configure(2, 8'h03, 0, 8, 1);
+    configure(3, 8'h03, 0, 9, 1);
+    for (int trial = 0; trial < 8; trial++) begin
+      int     groups[6];
+      int     chunks[6];
+      int     sizes[6];
+      int     total;
+      int     skew;
+      longint at;
+      total = trial == 0 ? 3 : 6;
+      for (int k = 0; k < 6; k++) begin
+        groups[k]   = trial == 0 ? (k < 2 ? 2 : 3) : 2 + $urandom_range(1);
+        chunks[k]   = trial == 0 ? 0 : $urandom_range(3);
+        sizes[k]    = trial < 4 ? 1 : $urandom_range(3, 1);
+      end
+      skew = $urandom_range(8, 1);
+      at   = cycle + 3;
+      for (int r = 0; r < 2; r++) begin
+        for (int k = 0; k < total; k++) begin
+          traffic.fill_payload(sizes[k], DATA_ORDER);
+          traffic.send_contribution(r, groups[k], chunks[k], sizes[k], k > 0 ? 0 : at + (r == trial % 2 ? 0 : skew));
+        end
+      end
+      wait_quiet();
+    end
+    drain(0);
   endtask
 
   // ---------------------------------------------------------------- table
@@ -1625,6 +1654,80 @@ module ccr_tb;
         end
       endcase
       drain(expect_error);
+    end
+
+    // skewed setup of group 3: link 1 writes the entry that link 0 wrote, while
+    // link 0's chunk is open and again while it holds a slot, which must be a no-op
+    restart();
+    traffic.flit_gap = 2;
+    at = cycle + 3;
+    traffic.table_write(0, 3, 8'h03, 0, 0, 2, at, 0);
+    traffic.fill_payload(6, DATA_ORDER);
+    traffic.send_contribution(0, 3, 0, 6, at + 1);
+    traffic.table_write(1, 3, 8'h03, 0, 0, 2, at + 4, 0);
+    traffic.fill_payload(6, DATA_ORDER);
+    traffic.send_contribution(1, 3, 0, 6);
+    traffic.flit_gap = 0;
+    wait_quiet();
+    step(8);
+
+    traffic.fill_payload(1, DATA_ORDER);
+    traffic.send_contribution(0, 3, 4, 1);
+    wait_link_home(0, 6);
+    traffic.table_write(1, 3, 8'h03, 0, 0, 2, 0, 0);
+    wait_link_home(1, 6);
+    traffic.fill_payload(1, DATA_ORDER);
+    traffic.send_contribution(1, 3, 4, 1);
+    wait_quiet();
+    step(8);
+    if (mgmt_error !== 1'b0) fail("a write equal to the entry of a group in use set mgmt_error");
+
+    // a differing entry while link 0 holds a slot of group 3 is dropped, and
+    // later chunks still decode against the old entry
+    traffic.fill_payload(3, DATA_ORDER);
+    traffic.send_contribution(0, 3, 1, 3);
+    wait_link_home(0, 6);
+    traffic.table_write(1, 3, 8'h03, 1, 0, 2, 0, 1);
+    wait_link_home(1, 6);
+    traffic.fill_payload(3, DATA_ORDER);
+    traffic.send_contribution(1, 3, 1, 3);
+    wait_quiet();
+    for (int r = 0; r < 2; r++) begin
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(r, 3, 6, 2);
+    end
+    drain(1);
+
+    // a one-flit chunk of group 2 that has left decode but not claimed its slot
+    // still holds the group, so the write that invalidates group 2 and the one
+    // that gives its slots to group 5 are both dropped; first right behind the
+    // chunk, then with the chunk held in the buffer behind a waiting request
+    for (int index = 0; index < 2; index++) begin
+      restart();
+      configure(2, 8'h03, 0, 0, 8);
+      configure(6, 8'h03, 0, 8, 1);
+      at = cycle + 3;
+      if (index == 1) begin
+        for (int k = 0; k < 2; k++) begin
+          traffic.fill_payload(1, DATA_ORDER);
+          traffic.send_contribution(0, 6, 0, 1, at);
+        end
+      end
+      traffic.fill_payload(1, DATA_ORDER);
+      traffic.send_contribution(0, 2, 0, 1, at);
+      traffic.table_write(0, 2, 8'h00, 0, 0, 0, 0, 1);
+      traffic.table_write(0, 5, 8'h03, 0, 0, 8, 0, 1);
+      wait_tx_empty();
+      step(10);
+      if (index == 1) begin
+        for (int k = 0; k < 2; k++) begin
+          traffic.fill_payload(1, DATA_ORDER);
+          traffic.send_contribution(1, 6, 0, 1);
+        end
+      end
+      traffic.fill_payload(1, DATA_ORDER);
+      traffic.send_contribution(1, 2, 0, 1);
+      drain(1);
     end
 
     // range boundaries against group 2 on slots 4 to 7, alone and beside a

@@ -381,6 +381,7 @@ package ccr_tb_pkg;
                               input bit bad_parity = 0);
       flit_t f;
       bit    fits;
+      bit    same;
       f.data       = table_entry(mask, gather, base, count);
       f.side       = make_side(OP_TABLE, group, link, 0, 1'b1);
       f.side[0]    = f.side[0] ^ bad_parity;
@@ -402,7 +403,10 @@ package ccr_tb_pkg;
                  group, base, count);
         bench_errors++;
       end
-      if (!dropped) begin
+      // A write equal to the valid entry is a no-op, so chunks under way keep their record.
+      same = (mask != 0) && (model_mask[group] == mask) && (model_gather[group] == gather)
+             && (model_base[group] == base) && (model_count[group] == count);
+      if (!dropped && !bad_parity && !same) begin
         model_mask[group]   = mask;
         model_gather[group] = gather;
         model_base[group]   = base;
