@@ -35,8 +35,7 @@ module ccr
   logic         [NUM_LINKS-1:0][3:0] table_group;
   group_entry_t [NUM_LINKS-1:0]      table_entry;
   table_write_t [NUM_LINKS-1:0]      table_write;
-  logic         [NUM_LINKS-1:0]      open_valid;
-  logic         [NUM_LINKS-1:0][3:0] open_group;
+  logic         [NUM_LINKS-1:0][NUM_GROUPS-1:0] held_groups;
 
   // ingress to banks
   request_t [NUM_LINKS-1:0]                 head;
@@ -100,8 +99,7 @@ module ccr
       .table_group (table_group[p]),
       .table_entry (table_entry[p]),
       .table_write (table_write[p]),
-      .open_valid  (open_valid[p]),
-      .open_group  (open_group[p]),
+      .held_groups (held_groups[p]),
       .head        (head[p]),
       .head_valid  (head_valid[p]),
       .req_full    (link_req_full[p]),
@@ -122,8 +120,7 @@ module ccr
     .read_entry (table_entry),
     .write      (table_write),
     .group_busy (group_busy),
-    .open_valid (open_valid),
-    .open_group (open_group),
+    .held_groups (held_groups),
     .error      (table_error)
   );
 

@@ -14,8 +14,7 @@ module ccr_group_table
 
   input  table_write_t [NUM_LINKS-1:0]      write,
   input  logic         [NUM_GROUPS-1:0]     group_busy,
-  input  logic         [NUM_LINKS-1:0]      open_valid,
-  input  logic         [NUM_LINKS-1:0][3:0] open_group,
+  input  logic         [NUM_LINKS-1:0][NUM_GROUPS-1:0] held_groups,
 
   output logic                              error
 );
@@ -74,8 +73,32 @@ module ccr_group_table
 
   logic [NUM_LINKS-1:0][NUM_SLOTS-1:0] write_range;
   logic [NUM_LINKS-1:0]                has_range;
+  logic [NUM_LINKS-1:0]                same;
   logic [NUM_LINKS-1:0]                accept;
   logic [NUM_LINKS-1:0]                reject;
+  logic [NUM_GROUPS-1:0]               in_use;
+
+  // Claimed slots, and chunks between decode and claim on any link. A group
+  // counts only while its entry is valid, so that a data flit dropped at
+  // decode for an invalid group does not hold back that group's first write.
+  always_comb begin
+    in_use = group_busy;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      in_use = in_use | held_groups[k];
+    end
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      in_use[g] = in_use[g] && (entry[g].mask != 8'd0);
+    end
+  end
+
+  // A write that repeats the valid entry is accepted and changes nothing.
+  // The link's read port already addresses the written group, because both
+  // take the group field of the same sideband.
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      same[l] = write[l].valid && (read_entry[l].mask != 8'd0) && (read_entry[l] == write[l].entry);
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
@@ -96,13 +119,7 @@ module ccr_group_table
       count     = write[l].entry.count;
       bad_range = (count == 5'd0) || (count > 5'd16) || ((6'(write[l].entry.base) + 6'(count)) > 6'd16);
 
-      // live group
-      busy = group_busy[group];
-      for (int k = 0; k < NUM_LINKS; k++) begin
-        if (open_valid[k] && (open_group[k] == group)) begin
-          busy = 1'b1;
-        end
-      end
+      busy = in_use[group];
 
       // slots of other valid entries
       overlap = 1'b0;
@@ -119,8 +136,8 @@ module ccr_group_table
         end
       end
 
-      accept[l] = write[l].valid && !busy && !(has_range[l] && (bad_range || overlap));
-      reject[l] = write[l].valid && !accept[l];
+      accept[l] = write[l].valid && !same[l] && !busy && !(has_range[l] && (bad_range || overlap));
+      reject[l] = write[l].valid && !same[l] && !accept[l];
     end
   end
 

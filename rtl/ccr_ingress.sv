@@ -21,8 +21,7 @@ module ccr_ingress
   input  group_entry_t         table_entry,
   output table_write_t         table_write,
 
-  output logic                 open_valid,
-  output logic [3:0]           open_group,
+  output logic [NUM_GROUPS-1:0] held_groups,
 
   output request_t             head,
   output logic                 head_valid,
@@ -33,6 +32,10 @@ module ccr_ingress
 );
 
   localparam logic [2:0] RANK = 3'(LINK);
+
+  function automatic logic [NUM_GROUPS-1:0] group_bit(input logic [3:0] group);
+    group_bit = NUM_GROUPS'(1) << group;
+  endfunction
 
   // ==========================================================================
   // Input register
@@ -69,6 +72,8 @@ module ccr_ingress
   assign table_group = group;
 
   // open chunk state
+  logic       open_valid;
+  logic [3:0] open_group;
   logic       open_gather;
   logic [4:0] open_chunk;
   logic [2:0] open_bank;
@@ -232,6 +237,23 @@ module ccr_ingress
 
   assign pop = head_valid && !blocked;
 
+  // live entries, for the groups held below
+  logic [IG_DEPTH-1:0] live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live <= '0;
+    end else begin
+      for (int i = 0; i < IG_DEPTH; i++) begin
+        if (push && (write_ptr[PTR_BITS-1:0] == PTR_BITS'(i))) begin
+          live[i] <= 1'b1;
+        end else if (pop && (read_ptr[PTR_BITS-1:0] == PTR_BITS'(i))) begin
+          live[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -261,6 +283,55 @@ module ccr_ingress
     end
 
     assign entry[i] = value;
+  end
+
+  // ==========================================================================
+  // Groups held between decode and slot claim
+  // ==========================================================================
+
+  // Each bank's request register keeps the group of the flit that this link
+  // moved into it. The copy counts for one cycle after the register empties,
+  // because the bank's registered group_busy shows the claim one edge late.
+  logic [NUM_BANKS-1:0][3:0] sent_group;
+  logic [NUM_BANKS-1:0]      sent_recent;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (pop && (head.bank == 3'(b))) begin
+        sent_group[b] <= head.side[13:10];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_recent <= '0;
+    end else begin
+      sent_recent <= req_full;
+    end
+  end
+
+  // A data flit in the input register counts whether or not decode accepts
+  // it, which keeps the table read out of this path. A flit that decode
+  // drops raises its own error.
+  always_comb begin
+    held_groups = '0;
+    if (in_valid && is_data) begin
+      held_groups = held_groups | group_bit(group);
+    end
+    if (open_valid) begin
+      held_groups = held_groups | group_bit(open_group);
+    end
+    for (int i = 0; i < IG_DEPTH; i++) begin
+      if (live[i]) begin
+        held_groups = held_groups | group_bit(entry[i].side[13:10]);
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (req_full[b] || sent_recent[b]) begin
+        held_groups = held_groups | group_bit(sent_group[b]);
+      end
+    end
   end
 
   // ==========================================================================
