@@ -367,6 +367,26 @@ def gather_shard(entry, group, chunk, source, rows):
 # Decode
 # ============================================================================
 
+def decoding_groups(sides):
+    """Groups of the data flits (op 0 or 1) sampled on any link in one cycle.
+
+    They count as in use whether or not decode accepts them.
+    """
+    groups = set()
+    for side in sides:
+        fields = Side.unpack(side)
+        if fields.op in (OP_REDUCE, OP_SHARD):
+            groups.add(fields.group)
+    return groups
+
+
+def groups_in_use(links, busy_groups=(), sides=()):
+    """Groups that a table write of another entry value must not change."""
+    groups = set(busy_groups) | decoding_groups(sides)
+    for link in links:
+        groups |= link.held_groups
+    return groups
+
 class Outcome(Enum):
     ACCEPT_FIRST = "first flit accepted"
     ACCEPT = "flit accepted"
@@ -398,13 +418,22 @@ class OpenChunk:
 class GroupTable:
     entries: list = field(default_factory=lambda: [GroupEntry(0, False, 0, 0)] * NUM_GROUPS)
 
-    def write_error(self, group, entry, busy_groups=(), open_groups=(), earlier_writes=()):
+    def repeats(self, group, entry):
+        """True if the write repeats the group's valid entry in every stored field."""
+        current = self.entries[group]
+        return current.valid and current == entry
+
+    def write_error(self, group, entry, in_use=(), earlier_writes=()):
         """True if a table write is dropped.
 
-        earlier_writes holds the (group, entry) pairs written by lower-numbered
-        links in the same cycle, accepted or not.
+        in_use holds the groups with a claimed slot or with a chunk between
+        decode and slot claim on any link, including data flits decoded in
+        the same cycle. earlier_writes holds the (group, entry) pairs written
+        by lower-numbered links in the same cycle, accepted or not.
         """
-        if group in busy_groups or group in open_groups:
+        if self.repeats(group, entry):
+            return False
+        if group in in_use:
             return True
         if not entry.valid:
             return False
@@ -416,7 +445,7 @@ class GroupTable:
 
     def write(self, group, entry, **state):
         error = self.write_error(group, entry, **state)
-        if not error:
+        if not error and not self.repeats(group, entry):
             self.entries[group] = entry
         return error
 
@@ -425,6 +454,19 @@ class GroupTable:
 class Link:
     number: int
     open: OpenChunk = None
+    unclaimed: list = field(default_factory=list)
+
+    @property
+    def held_groups(self):
+        """Groups of this link's chunks that are decoded but have not claimed a slot."""
+        groups = set(self.unclaimed)
+        if self.open is not None:
+            groups.add(self.open.group)
+        return groups
+
+    def claim(self, group):
+        """The first flit of a chunk of this group has claimed or joined its slot."""
+        self.unclaimed.remove(group)
 
     def decode(self, side, data, table, num_banks=NUM_BANKS):
         """Classify one flit at decode and update the link's open chunk."""
@@ -451,6 +493,7 @@ class Link:
             return Outcome.CHUNK_RANGE
         if not fields.last:
             self.open = OpenChunk(fields.op, fields.group, fields.chunk, entry)
+        self.unclaimed.append(fields.group)
         return Outcome.ACCEPT_FIRST
 
     def _continue(self, fields):

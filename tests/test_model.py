@@ -456,8 +456,15 @@ def test_decode_keeps_entry_of_open_chunk(table):
     (3, m.GroupEntry(0x0F, False, 2, 1), {}, True),
     (1, m.GroupEntry(0x0F, False, 0, 2), {}, False),
     (3, m.GroupEntry(0x00, False, 0, 0), {}, False),
-    (3, m.GroupEntry(0x0F, False, 4, 4), {"busy_groups": {3}}, True),
-    (3, m.GroupEntry(0x00, False, 0, 0), {"open_groups": {3}}, True),
+    (3, m.GroupEntry(0x0F, False, 4, 4), {"in_use": {3}}, True),
+    (3, m.GroupEntry(0x00, False, 0, 0), {"in_use": {3}}, True),
+    (1, m.GroupEntry(0b0011, False, 0, 2), {"in_use": {1}}, False),
+    (1, m.GroupEntry(0b0111, False, 0, 2), {"in_use": {1}}, True),
+    (1, m.GroupEntry(0b0011, True, 0, 2), {"in_use": {1}}, True),
+    (1, m.GroupEntry(0b0011, False, 1, 2), {"in_use": {1}}, True),
+    (1, m.GroupEntry(0b0011, False, 0, 1), {"in_use": {1}}, True),
+    (1, m.GroupEntry(0x00, False, 0, 2), {"in_use": {1}}, True),
+    (3, m.GroupEntry(0x00, False, 5, 1), {}, False),
     (3, m.GroupEntry(0x0F, False, 4, 4),
      {"earlier_writes": [(4, m.GroupEntry(0x01, False, 7, 1))]}, True),
     (3, m.GroupEntry(0x0F, False, 4, 4),
@@ -467,6 +474,52 @@ def test_table_write(table, group, entry, state, error):
     before = table.entries[group]
     assert table.write(group, entry, **state) == error
     assert table.entries[group] == (before if error else entry)
+
+
+def test_table_write_repeat_is_a_no_op_on_a_busy_group(table):
+    before = list(table.entries)
+    same = m.GroupEntry(0b0011, False, 0, 2)
+    in_use = m.groups_in_use([], busy_groups={1})
+    assert table.write(1, same, in_use=in_use) is False
+    assert table.entries == before
+
+
+def test_skewed_links_repeat_the_entry():
+    table = m.GroupTable()
+    entry = m.GroupEntry(0b0011, False, 8, 8)
+    links = [m.Link(0), m.Link(1)]
+    assert table.write(3, entry, in_use=m.groups_in_use(links)) is False
+    assert links[0].decode(m.make_side(0, 3, 0, 0, False), 0, table) is m.Outcome.ACCEPT_FIRST
+    assert m.groups_in_use(links) == {3}
+    assert table.write(3, entry, in_use=m.groups_in_use(links)) is False
+    assert table.write(3, m.GroupEntry(0b0011, False, 8, 7), in_use=m.groups_in_use(links)) is True
+    assert table.entries[3] == entry
+
+
+def test_buffered_one_flit_chunk_holds_its_group():
+    table = m.GroupTable()
+    table.entries[2] = m.GroupEntry(0b0011, False, 0, 8)
+    link = m.Link(0)
+    assert link.decode(m.make_side(0, 2, 0, 0, True), 0, table) is m.Outcome.ACCEPT_FIRST
+    assert link.open is None
+    assert m.groups_in_use([link]) == {2}
+
+    # waiting in the buffer or the request register
+    empty = m.GroupEntry(0, False, 0, 0)
+    assert table.write(2, empty, in_use=m.groups_in_use([link])) is True
+
+    # claimed, then freed
+    link.claim(2)
+    assert table.write(2, empty, in_use=m.groups_in_use([link], busy_groups={2})) is True
+    assert table.write(2, empty, in_use=m.groups_in_use([link])) is False
+    assert table.write(5, m.GroupEntry(0b0011, False, 0, 8), in_use=m.groups_in_use([link])) is False
+
+
+def test_same_cycle_data_holds_its_group(table):
+    sides = [m.make_side(3, 1, 0, 0, False), m.make_side(0, 1, 1, 0, True), m.make_side(2, 4, 2, 0, True)]
+    assert m.decoding_groups(sides) == {1}
+    assert table.write(1, m.GroupEntry(0, False, 0, 0), in_use=m.groups_in_use([], sides=sides)) is True
+    assert table.write(1, m.GroupEntry(0b0011, False, 0, 2), in_use=m.groups_in_use([], sides=sides)) is False
 
 
 # ============================================================================
