@@ -9,6 +9,10 @@ const
   IG_DEPTH   : 1;
   EG_CREDITS : 1;
 
+  -- Ranks that share groups send their collectives in one common order.
+  -- Set false to see the deadlock of two groups in crossed orders.
+  COMMON_ORDER : true;
+
 type
   rank_t     : 0..RANKS-1;
   position_t : 0..RANKS-1;
@@ -49,7 +53,8 @@ type
   end;
 
   link_t : record
-    tag     : tag_t;
+    tag     : array [slot_t] of tag_t;
+    turn    : slot_t;
     sent    : array [slot_t] of boolean;
     open    : boolean;
     chunk   : slot_t;
@@ -74,6 +79,7 @@ type
 
 var
   gather : boolean;
+  two    : boolean;
   mask   : array [rank_t] of boolean;
   spread : boolean;
   slot   : array [slot_t] of slot_state_t;
@@ -85,8 +91,10 @@ var
 -- Configuration
 -- ============================================================================
 
--- Chunk c is in slot c (one group, base 0). A result goes to rank 0, or with
--- spread set to rank c, so that one port serves both slots or each its own.
+-- Chunk c is in slot c (one group, base 0). With two set, slot c instead
+-- holds the only chunk of group c, so that each collective of a group is one
+-- chunk. A result goes to rank 0, or with spread set to rank c, so that one
+-- port serves both slots or each its own.
 function destination(c : slot_t) : rank_t;
 begin
   if spread then
@@ -102,6 +110,18 @@ begin
     return false;
   elsif gather then
     return c = r;
+  else
+    return true;
+  end;
+end;
+
+-- next collective that the rank may start
+function may_start(r : rank_t; c : slot_t) : boolean;
+begin
+  if !two then
+    return !link[r].sent[c];
+  elsif COMMON_ORDER then
+    return c = link[r].turn;
   else
     return true;
   end;
@@ -238,9 +258,10 @@ end;
 -- Start
 -- ============================================================================
 
-ruleset g : boolean; single : boolean; wide : boolean do
+ruleset g : boolean; single : boolean; wide : boolean; groups : boolean do
   startstate "configuration"
     gather := g;
+    two := groups;
     spread := wide;
     for r : rank_t do
       mask[r] := r = 0 | !single;
@@ -250,8 +271,15 @@ ruleset g : boolean; single : boolean; wide : boolean do
     end;
     for r : rank_t do
       undefine link[r];
-      link[r].tag := 0;
-      for c : slot_t do link[r].sent[c] := false; end;
+      for c : slot_t do
+        link[r].tag[c] := 0;
+        link[r].sent[c] := false;
+      end;
+      if sends(r, 0) then
+        link[r].turn := 0;
+      else
+        link[r].turn := 1;
+      end;
       link[r].open := false;
       link[r].credits := IG_DEPTH;
       link[r].buffer.valid := false;
@@ -277,14 +305,14 @@ ruleset r : rank_t do alias l : link[r] do
   -- a rank sends every chunk of a collective before any of the next
   ruleset c : slot_t do
     rule "link sends first flit"
-      !l.open & sends(r, c) & !l.sent[c] & l.credits > 0
+      !l.open & sends(r, c) & may_start(r, c) & l.credits > 0
     ==>
     begin
       l.credits := l.credits - 1;
       l.buffer.valid := true;
       l.buffer.chunk := c;
       l.buffer.row := 0;
-      l.buffer.tag := l.tag;
+      l.buffer.tag := l.tag[c];
       l.open := true;
       l.chunk := c;
       l.row := 1;
@@ -299,16 +327,26 @@ ruleset r : rank_t do alias l : link[r] do
     l.buffer.valid := true;
     l.buffer.chunk := l.chunk;
     l.buffer.row := l.row;
-    l.buffer.tag := l.tag;
+    l.buffer.tag := l.tag[l.chunk];
     if l.row = ROWS - 1 then
-      l.sent[l.chunk] := true;
+      if two then
+        -- the common order alternates the groups that the rank sends
+        l.tag[l.chunk] := 1 - l.tag[l.chunk];
+        if sends(r, 1 - l.chunk) then
+          l.turn := 1 - l.chunk;
+        end;
+      else
+        l.sent[l.chunk] := true;
+        if forall c : slot_t do l.sent[c] | !sends(r, c) endforall then
+          for c : slot_t do
+            l.tag[c] := 1 - l.tag[c];
+            l.sent[c] := false;
+          end;
+        end;
+      end;
       l.open := false;
       undefine l.chunk;
       undefine l.row;
-      if forall c : slot_t do l.sent[c] | !sends(r, c) endforall then
-        l.tag := 1 - l.tag;
-        for c : slot_t do l.sent[c] := false; end;
-      end;
     else
       l.row := l.row + 1;
     end;
