@@ -160,6 +160,61 @@ review and add rows here.
      - workload run and placed timing at SS. Global-route congestion is not
        yet run.
 
+Second review of the plan
+=========================
+
+A second reading of the plan against the requirements gave the cases in the
+following table. Each was checked against the RTL as built, and every one
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Links start at different times. Link 0 writes group 3 and starts its
+       chunk, then link 1 writes the same entry before its own data as the
+       rules ask. The group has an open chunk, so the write is dropped with
+       an error and only a reset recovers.
+     - high
+     - A write that repeats every stored field of the valid entry is accepted
+       as a no-op, even while the group is in use. A differing write keeps
+       the error.
+     - model tests of repeats on a busy group and of skewed links. A
+       testbench case with skewed links is not yet in the table run.
+   * - S2
+     - A one-flit chunk of group 2 waits in link 0's buffer, followed on that
+       link by a write that invalidates group 2 and one that gives its slots
+       to group 5. Neither write sees an open chunk or a claimed slot. The
+       buffered flit then claims a slot for the dead group, and group 5's
+       chunk waits forever. A first flit decoded in the same cycle as a
+       write on another link was also not seen.
+     - high
+     - A group is in use from the decode of a chunk's first flit until one
+       cycle after its slot is freed. Each link exports the groups in its
+       input register, open chunk, buffer and request registers, and the
+       request register's copy is held one cycle after the grant to cover
+       the lag of the banks' ``group_busy``.
+     - model tests of a buffered one-flit chunk and of same-cycle data. A
+       testbench case is not yet in the table run, and its old case that
+       expected the same-cycle write to land now fails.
+   * - S3
+     - Two reduce groups X and Y with mask {0, 1}. Link 0 sends X, X, Y and
+       link 1 sends Y, Y, X, each finishing a collective before its next.
+       Each link's second first flit waits for a slot that the other link's
+       queued flit must complete, and both stop with no error.
+     - high
+     - Ranks that share several groups send those groups' collectives in one
+       common order (*ccr interface specification*, section 2). The slot
+       model has a second group under that rule.
+     - Murphi slot model with two groups, and the same model without the
+       rule, which deadlocks
+
 Findings after the RTL
 ======================
 
@@ -182,9 +237,8 @@ without a fix is open.
        sees no open chunk and no claimed slot, and is accepted. The chunk then
        claims its slot with the old entry.
      - medium
-     - None yet, open. The outcome is stated in the *ccr interface
-       specification*, section 9.
-     - no test
+     - Fixed as S2 below.
+     - as S2
    * - R2
      - Each SRAM's pull pick is round-robin over the ports that request in
        that cycle, and a port requests only now and then. A probe with another

@@ -99,12 +99,19 @@ a chunk is contiguous, at most 16 flits, and closed by ``last``            yes
 all contributions to a chunk have one length                               no
 a rank sends all chunks of one collective before any of the next           no
 a group is written on each link that uses it before that link's data       no
-a group is not rewritten while any of its chunks is in flight              partly
+a group is not rewritten while any of its chunks is in flight              yes
+ranks that share groups send their collectives in one common order         no
 =========================================================================  =========
 
-A rewrite of a group is dropped when the group has a claimed slot or an open
-chunk (section 5). A chunk whose flits have all been decoded but whose first
-flit has not yet claimed its slot is not seen by this check.
+A rewrite of a group that is in use is dropped (section 5). A rewrite that
+repeats the entry is not a rewrite, so each link can write the group before
+its own data whenever its partner starts.
+
+Ranks whose groups overlap in more than one group must send the collectives
+of those groups in one order that all of them share. A rank that sends group X
+twice while another sends group Y twice, each before the other group, leaves
+each link's second first flit waiting for a slot that only the other link's
+queued flit can complete, and both links stop without an error.
 
 Formats
 =======
@@ -212,8 +219,28 @@ Group table
 
 Writes are applied at the edge after the edge that sampled them, so a flit
 sampled on the same link at the next edge is already decoded against the new
-entry. A write to
-entry *g* is dropped with an error when any of the following holds:
+entry. Every check below sees the table as it stands before that edge.
+
+A write whose sideband parity passes and whose mask, operation, base and count
+all equal those of the valid entry *g* is a repeat. A repeat is accepted with
+no error and leaves the entry as it is, whether or not group *g* is in use.
+Data bits 31 to 18 are not stored and are not compared. A write of an empty
+mask is never a repeat, and is checked like any other write.
+
+Group *g* is in use while its entry is valid and any of the following holds:
+
+1. a flit with op 0 or 1 and group field *g* is in the input register of any
+   link, in the cycle in which the write is checked, whether or not decode
+   accepts that flit,
+2. a link has an open chunk of group *g*,
+3. a flit of group *g* waits in an ingress buffer or a request register,
+   which covers a chunk whose flits have all been decoded,
+4. a slot of group *g* is claimed in any bank, counted from the grant that
+   claims it until one cycle after the slot is freed.
+
+An invalid group is never in use, because a flit for it is dropped at decode.
+A write to entry *g* that is not a repeat is dropped with an error when any
+of the following holds:
 
 1. its sideband parity fails,
 2. its mask is not empty and its count is 0, above 16, or base + count exceeds 16,
@@ -222,10 +249,11 @@ entry *g* is dropped with an error when any of the following holds:
    lower-numbered link in the same cycle, whether or not that write is
    accepted. A write with an empty mask has no range and is not counted in
    this check of higher links' writes in the same cycle,
-4. group *g* has a claimed slot in any bank, or an open chunk on any link.
+4. group *g* is in use.
 
-The checks see the table and the slots as they stand before the edge that
-applies the write, so a chunk opened in the same cycle is not seen.
+A repeat does not take part in the choice between two writes to one entry in
+one cycle. When a lower link's write changes entry *g* and a higher link's
+write repeats the old entry in the same cycle, the lower link's value is kept.
 
 Each link keeps a copy of its open chunk's entry from the first flit to
 ``last`` and checks the chunk against that copy, so a later write cannot split
@@ -323,22 +351,27 @@ accept each.
    * - a pull answer and a written row on one lane
      - the written row is sent and the pull is repeated.
    * - two writes to one table entry in one cycle
-     - each is checked as in section 5. If both pass, the higher link's value
-       is kept.
+     - each is checked as in section 5. If both pass and neither is a repeat,
+       the higher link's value is kept. A repeat never replaces the other
+       write's value.
+   * - a write that repeats a valid entry while the group is in use
+     - accepted with no error, and the entry is unchanged.
    * - two writes to different entries with overlapping ranges in one cycle
      - the lower link's write is checked against the table and the higher
        link's write is dropped with an error.
-   * - a table write and another link's data in one cycle
+   * - a table write and another link's data in one cycle, of another group
+       or of the written group while its entry is invalid
      - the data is decoded against the old entry and later data against the
        new one.
-   * - a table write and a first flit of its group on another link in one
-       cycle
-     - the write is not dropped for that chunk, and the chunk proceeds with
+   * - a table write that is not a repeat and a flit with op 0 or 1 of its
+       valid group on another link in one cycle
+     - the write is dropped with an error, and the flit is decoded against
        the old entry.
-   * - a table write and a chunk of its group whose flits have all been
-       decoded but whose first flit has not claimed its slot
-     - the write is not dropped for that chunk, and the chunk proceeds with
-       the old entry. This is a known weakness of the block.
+   * - a table write that is not a repeat and a chunk of its valid group whose
+       flits have all been decoded but whose first flit has not claimed its
+       slot
+     - the write is dropped with an error, and the chunk proceeds with the
+       old entry.
    * - an egress link without credits
      - its slots stay claimed. First flits for those slots wait, and the other
        links go on unless they wait on those slots.

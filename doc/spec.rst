@@ -284,6 +284,37 @@ never written to the SRAM. At the bank it releases the owner and closes the
 slot with last row equal to the index less one, which wraps to 15 for the
 seventeenth-flit case.
 
+Group-table writes
+------------------
+
+The group table checks every write at the end of decode and applies it at the
+next edge (*ccr interface specification*, section 5). A write whose four
+stored fields equal those of the valid entry is a repeat, accepted and not
+written, so links that start at different times can each write the group
+before their own data. The compare reuses the link's read port of the table,
+which decode already addresses with the same group field, so it adds no read
+mux.
+
+A write that is not a repeat is dropped while its group is in use. The group
+table ORs one 16-bit vector per link with the banks' registered
+``group_busy`` and masks the result with the valid entries. Each link's vector
+holds the groups of the following, each from its own registers or from the
+input register:
+
+1. a data flit (op 0 or 1) in the input register, before decode has judged it,
+   which keeps the table read out of the path,
+2. the open chunk,
+3. every live buffer entry, marked by a live bit per entry,
+4. the flit that the link last moved into each bank's request register, while
+   that register is full and for one cycle after it empties.
+
+The request register empties at the grant edge, and the bank's
+``group_busy`` shows the claimed slot from the next edge, so item 4 covers
+that cycle and no cycle passes in which the chunk is seen by neither. The
+slot stays in ``group_busy`` for one cycle after it is freed. The check joins
+the write's accept term in parallel with the range overlap check and adds
+about four levels of logic after the flit's input register.
+
 Parity
 ------
 
@@ -761,8 +792,11 @@ a one-bit chunk index, so that slot reuse occurs. The bank pipeline model steps
 admission, window, forwarding, read, add, write-back, write-through and pull
 reads cycle by cycle for one bank with a reduce slot and a shard slot. Both
 check slot ownership, sum order, that every operand and every row sent is the
-last value written, and freedom from deadlock. Both pass under ``make model``
-(569,822 and 86,296 states, 9 s and 57 s with rumur on four threads).
+last value written, and freedom from deadlock. The slot model can also hold
+two groups of one chunk each, which every rank sends in one common order. Both
+pass under ``make model`` (809,526 and 86,296 states, 16 s and 54 s with rumur
+on three threads). Without the common order the slot model deadlocks with two
+groups in crossed orders (*CCR protocol models*, counterexample 14).
 
 Each hold, bypass and slot rule was removed in turn from a copy, and every
 removal but one gave a counterexample, 13 in all, numbered as in *CCR
@@ -849,18 +883,14 @@ Known weaknesses
 
 The following weaknesses are known in the design as built and are open.
 
-1. A table write can overtake a chunk whose flits have all been decoded (for
-   example a one-flit chunk) while it waits in a buffer before it claims its
-   slot. Neither an open chunk nor a claimed slot shows that chunk to the
-   write's checks, so the rewrite is accepted.
-2. Each SRAM's pull pick is round-robin over the ports that request, and a
+1. Each SRAM's pull pick is round-robin over the ports that request, and a
    port requests only now and then. A probe with another slot-choice timing saw
    one port wait about 110 cycles for a row. No test covers this case.
-3. The parity checks of the lane tag and of the bank pipeline registers cannot
+2. The parity checks of the lane tag and of the bank pipeline registers cannot
    be reached from the pins, so they are untested.
-4. The clock-gate wrapper instantiates the RVT cell while LVT is the base
+3. The clock-gate wrapper instantiates the RVT cell while LVT is the base
    threshold (section 6.1).
-5. The scan chains end on existing ungated flops near the south edge instead
+4. The scan chains end on existing ungated flops near the south edge instead
    of dedicated registers beside the pins (section 6.1).
-6. The flow's constraints hold ``scan_en`` at 0, so hold in ``shift`` is not
+5. The flow's constraints hold ``scan_en`` at 0, so hold in ``shift`` is not
    repaired by the flow yet (section 6.3).
