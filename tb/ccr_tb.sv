@@ -1507,7 +1507,7 @@ module ccr_tb;
     longint at;
     for (int index = 0; index < 11; index++) begin
       bit expect_error;
-      expect_error = (index >= 6);
+      expect_error = (index >= 5);
       if (index == 0 || index >= 5) restart();
       case (index)
 
@@ -1570,13 +1570,13 @@ module ccr_tb;
         end
 
         // a table write and a first flit of its group on another link in one
-        // cycle: the write lands and the chunk keeps the old entry
+        // cycle: the group is in use, so the write is dropped
         5: begin
           configure(6, 8'h0C, 1, 2, 2);
           at = cycle + 4;
           traffic.fill_payload(4, DATA_NORMAL);
           traffic.send_shard(2, 6, 1, 4, at);
-          traffic.table_write(3, 6, 8'h1C, 1, 2, 2, at, 0);
+          traffic.table_write(3, 6, 8'h1C, 1, 2, 2, at, 1);
           wait_quiet();
           configure(6, 8'h1C, 1, 2, 2);
           traffic.fill_payload(3, DATA_NORMAL);
@@ -1697,6 +1697,19 @@ module ccr_tb;
       traffic.send_contribution(r, 3, 6, 2);
     end
     drain(1);
+
+    // a repeat of group 4's entry from link 5 beside link 1's change in one
+    // cycle takes no part in the choice, so link 1's entry is kept
+    restart();
+    configure(4, 8'h03, 1, 8, 2);
+    at = cycle + 3;
+    traffic.table_write(5, 4, 8'h03, 1, 8, 2, at, 0);
+    traffic.table_write(1, 4, 8'h07, 1, 8, 2, at, 0);
+    wait_tx_empty();
+    step(3);
+    traffic.fill_payload(3, DATA_NORMAL);
+    traffic.send_shard(2, 4, 5, 3);
+    drain(0);
 
     // a one-flit chunk of group 2 that has left decode but not claimed its slot
     // still holds the group, so the write that invalidates group 2 and the one
