@@ -1656,8 +1656,8 @@ module ccr_tb;
       drain(expect_error);
     end
 
-    // skewed setup of group 3: link 1 writes the entry that link 0 wrote, while
-    // link 0's chunk is open and again while it holds a slot, which must be a no-op
+    // Skewed setup of group 3. Link 1 repeats link 0's entry while link 0's
+    // chunk is open and again while it holds a slot, and neither is an error.
     restart();
     traffic.flit_gap = 2;
     at = cycle + 3;
@@ -1711,10 +1711,11 @@ module ccr_tb;
     traffic.send_shard(2, 4, 5, 3);
     drain(0);
 
-    // a one-flit chunk of group 2 that has left decode but not claimed its slot
+    // A one-flit chunk of group 2 that has left decode but not claimed its slot
     // still holds the group, so the write that invalidates group 2 and the one
-    // that gives its slots to group 5 are both dropped; first right behind the
-    // chunk, then with the chunk held in the buffer behind a waiting request
+    // that gives its slots to group 5 are both dropped. The writes follow the
+    // chunk at once, then with the chunk held in the buffer behind a request
+    // that waits for link 1.
     for (int index = 0; index < 2; index++) begin
       restart();
       configure(2, 8'h03, 0, 0, 8);
