@@ -27,9 +27,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
-# Scan shift is off in this mode: the scan muxes select functional data and
-# the clock gates' test enables are low.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free here, so that the flow repairs hold on the shift
+# paths as well. Sign-off holds it low in this mode (functional mode case).
 
 # ============================================================================
 # Drivers and loads

@@ -19,7 +19,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/ccr_func.sdc"]
+sdc  = ["constraints/ccr_func.sdc", "constraints/ccr_func_mode.sdc"]
 
 [[mode]]
 name = "shift"
