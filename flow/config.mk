@@ -34,7 +34,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
 export NUM_CORES        = 8
 export OR_SEED          = 1
 
+# The stock per-stage metrics take over ten minutes a stage at this size; the
+# project's own reports and sign-off give the figures instead.
+export SKIP_REPORT_METRICS = 1
+
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setup.tcl
+
+# Setup is repaired at the slow corner and hold at the fast one. The SRAM has
+# a typical view only, which both corners load.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ============================================================================
 # Synthesis
@@ -55,9 +65,10 @@ export SYNTH_ARGS              = -noabc
 # Floorplan
 # ============================================================================
 
-export CORE_UTILIZATION   = 53
-export CORE_ASPECT_RATIO  = 1.3
-export CORE_MARGIN        = 2
+# Frozen outline, from 'make outline' on the frozen RTL's synthesis: 53%
+# starting utilization, north-south 1.3 times east-west.
+export DIE_AREA           = 0 0 175.446 228.150
+export CORE_AREA          = 2.052 2.160 173.394 225.990
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 2
@@ -81,3 +92,37 @@ export TNS_END_PERCENT        = 100
 export POST_GLOBAL_PLACE_TCL            = $(FLOW_DIR)/place.tcl
 export POST_RESIZE_TCL                  = $(FLOW_DIR)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree's own repair is skipped: cts_post.tcl repairs once the SRAMs are on
+# the tree and the port budgets follow it. The flow leaves the committed SDC's
+# path under a name of its own, since SDC_FILE is unset by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export CCR_FLOW_SDC           = $(PROJECT_DIR)/constraints/ccr_func.sdc
+
+# The tree is built without rules, because repair after it fails on NDR
+# nets (ODB-0445); cts_post.tcl assigns the clock rule once repair is done.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -balance_levels -apply_ndr none
+
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# The register file ships no layout, so its cell stays empty in the GDS.
+export GDS_ALLOW_EMPTY        = fakeregfile.*

@@ -30,12 +30,22 @@ check_settings = $(shell $(CHECK_ORFS) $(addprefix print-,$(1)) | sed -E 's/^([A
 CHECK_SLOW_LIBS = $(shell $(CHECK_ORFS) print-WC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
 
 CHECK_FLOORPLAN_ENV = \
-  $(call check_settings,CORE_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+  $(call check_settings,MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER) \
   CHECK_SYNTH_DB=$(CHECK_RESULTS)/1_synth.odb \
   CHECK_CHAIN_RECORD=$(CHECK_RESULTS)/scan_chains.tsv \
   CHECK_LIBS="$(CHECK_SLOW_LIBS)" \
   SCAN_END_MAX_UM=$(SCAN_END_MAX_UM)
+
+CHECK_FAST_LIBS = $(shell $(CHECK_ORFS) print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
+
+CHECK_CLOCK_ENV = \
+  CHECK_CORNER=slow \
+  CHECK_LIBS="$(CHECK_SLOW_LIBS)" \
+  CHECK_SDCS="$(CURDIR)/constraints/ccr_func.sdc $(CURDIR)/constraints/ccr_func_mode.sdc" \
+  CHECK_RC=$(CURDIR)/flow/setup.tcl \
+  CHECK_SPEF=$(CHECK_SPEF) \
+  CHECK_REPORT=$(CHECK_WORK)/clock_tree_slow.txt
 
 CHECK_TIMING_ENV = \
   $(call check_settings,PLATFORM_DIR) \
@@ -48,7 +58,7 @@ CHECK_TIMING_ENV = \
 # Checks
 # ============================================================================
 
-.PHONY: check-floorplan admission-report vt-share utilization checks-selftest
+.PHONY: check-floorplan admission-report vt-share utilization clock-tree checks-selftest
 
 check-floorplan:
 	env $(CHECK_FLOORPLAN_ENV) CHECK_DB=$(CHECK_PLACED_DB) \
@@ -64,6 +74,13 @@ vt-share:
 
 utilization:
 	env CHECK_DB=$(CHECK_LATEST_DB) $(CHECK_OPENROAD) scripts/utilization.tcl
+
+clock-tree:
+	mkdir -p $(CHECK_WORK)
+	env $(CHECK_CLOCK_ENV) CHECK_DB=$(CHECK_LATEST_DB) $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	env $(CHECK_CLOCK_ENV) CHECK_CORNER=fast CHECK_LIBS="$(CHECK_FAST_LIBS)" \
+	  CHECK_REPORT=$(CHECK_WORK)/clock_tree_fast.txt CHECK_DB=$(CHECK_LATEST_DB) \
+	  $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 # ============================================================================
 # Self-test
@@ -81,7 +98,8 @@ CHECK_CASES := \
   floorplan_chain_end_gated:check_floorplan:FLOORPLAN:PLACED \
   admission_names_lost:admission_slack:TIMING:LATEST \
   vt_share_slvt:vt_share:PLAIN:LATEST \
-  utilization_macro_outside:utilization:PLAIN:LATEST
+  utilization_macro_outside:utilization:PLAIN:LATEST \
+  clock_tree_shared_leaf:clock_tree:CLOCK:LATEST
 
 define check_case
 .PHONY: selftest-$(1)

@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage is redone when the content of its inputs changes, never for a date.
 # Each key covers the stage's own inputs, its section of the settings and the
 # key of the stage before it.
-config_section = awk '/^\# $(1)$$/{on=1; next} /^\# [A-Z][a-z]+( and [a-z]+)?$$/{on=0} on' flow/config.mk
+config_section = awk '/^\# $(1)$$/{on=1; next} /^\# (Design and kit|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/{on=0} on' flow/config.mk
 stage_key = $(shell (echo $(1); $(call config_section,$(2)); sha1sum $(3)) | sha1sum | cut -c1-16)
 
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/setup.tcl \
@@ -27,21 +27,33 @@ FLOORPLAN_INPUTS := constraints/ccr_func.sdc flow/floorplan.tcl flow/pdn.tcl \
                     flow/pdn_stacks.tcl $(wildcard flow/scan_insert.tcl flow/scan_cells.tcl)
 GLOBAL_INPUTS    := flow/place.tcl flow/supplies.tcl $(wildcard flow/scan_stitch.tcl)
 
+CTS_INPUTS       := constraints/ccr_func.sdc flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS     :=
+FINISH_INPUTS    :=
+
 DESIGN_KEY       := $(call stage_key,design,Design and kit,)
 SYNTH_KEY        := $(call stage_key,$(DESIGN_KEY),Synthesis,$(SYNTH_INPUTS))
 FLOORPLAN_KEY    := $(call stage_key,$(SYNTH_KEY),Floorplan,$(FLOORPLAN_INPUTS))
 GLOBAL_KEY       := $(call stage_key,$(FLOORPLAN_KEY),Placement,$(GLOBAL_INPUTS))
 PLACE_KEY        := $(call stage_key,$(GLOBAL_KEY),Placement,)
+CTS_KEY          := $(call stage_key,$(PLACE_KEY),Clock tree,$(CTS_INPUTS))
+GRT_KEY          := $(call stage_key,$(CTS_KEY),Routing,$(ROUTE_INPUTS))
+ROUTE_KEY        := $(call stage_key,$(GRT_KEY),Routing,)
+FINISH_KEY       := $(call stage_key,$(ROUTE_KEY),Finishing,$(FINISH_INPUTS))
 
 # ============================================================================
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan place flow-ci place-report
+.PHONY: synth floorplan place cts grt route finish flow-ci place-report
 
 synth:     $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY)
 place:     $(FLOW_STAMPS)/place-$(PLACE_KEY)
+cts:       $(FLOW_STAMPS)/cts-$(CTS_KEY)
+grt:       $(FLOW_STAMPS)/grt-$(GRT_KEY)
+route:     $(FLOW_STAMPS)/route-$(ROUTE_KEY)
+finish:    $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 
 $(FLOW_STAMPS)/synth-$(SYNTH_KEY):
 	rm -f $(FLOW_STAMPS)/*
@@ -65,10 +77,37 @@ $(FLOW_STAMPS)/global-$(GLOBAL_KEY): $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
+# The tree starts from the repaired placement, which the stock flow leaves
+# aside.
 $(FLOW_STAMPS)/place-$(PLACE_KEY): $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
-	rm -f $(FLOW_STAMPS)/place-*
+	rm -f $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* \
+	  $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	touch $@
+
+$(FLOW_STAMPS)/cts-$(CTS_KEY): $(FLOW_STAMPS)/place-$(PLACE_KEY)
+	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
+	$(ORFS) clean_cts clean_route clean_finish
+	$(ORFS) do-cts
+	touch $@
+
+$(FLOW_STAMPS)/grt-$(GRT_KEY): $(FLOW_STAMPS)/cts-$(CTS_KEY)
+	rm -f $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
+	$(ORFS) clean_route clean_finish
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route-$(ROUTE_KEY): $(FLOW_STAMPS)/grt-$(GRT_KEY)
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/finish-$(FINISH_KEY): $(FLOW_STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(FLOW_STAMPS)/finish-*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # ============================================================================
@@ -81,8 +120,17 @@ CI_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-ci: $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check \
 	  CHECK_DB=3_3_place_gp.odb \
-	  CHECK_SDCS="$(CURDIR)/constraints/ccr_shift.sdc $(CURDIR)/constraints/ccr_func.sdc"
+	  CHECK_SDCS="$(CURDIR)/constraints/ccr_shift.sdc $(CURDIR)/constraints/ccr_func.sdc $(CURDIR)/constraints/ccr_func_mode.sdc"
 
 place-report: $(FLOW_STAMPS)/place-$(PLACE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report \
 	  REPORT_DB=3_6_place_repair_timing.odb REPORT_DIR=$(FLOW_WORK)
+
+# The frozen outline in flow/config.mk comes from this report of the frozen
+# RTL's synthesis.
+outline: $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
+	$(ORFS) do-1_synth
+	OUTLINE_DB=$(FLOW_RESULTS)/1_synth.odb OUTLINE_UTILIZATION=53 OUTLINE_RATIO=1.3 \
+	  openroad -no_init -exit -threads 1 flow/outline.tcl | tee $(FLOW_REPORTS)/outline.txt
+
+.PHONY: outline

@@ -73,9 +73,16 @@ check_target "utilization start" {
   set synth_db [odb::dbDatabase_create]
   odb::read_db $synth_db [check_setting CHECK_SYNTH_DB]
   set start [expr {100.0 * [area_um2 [[$synth_db getChip] getBlock]] / $core_um2}]
-  set setting [check_setting CORE_UTILIZATION]
-  check_line "utilization start" "53 +/- 1 % (setting $setting)" [format "%.2f %%" $start] \
-    [expr {$setting == 53 && abs($start - 53.0) <= 1.0}]
+  check_line "utilization start" "53 +/- 1 %" [format "%.2f %%" $start] \
+    [expr {abs($start - 53.0) <= 1.0}]
+}
+
+# ---------------------------------------------------------------- outline
+check_target "outline" {
+  set ratio [expr {double([$die dy]) / [$die dx]}]
+  check_line "outline" "north-south 1.3 +/- 0.005 x east-west" \
+    [format "%.3f x %.3f um, %.4f" [um [$die dx]] [um [$die dy]] $ratio] \
+    [expr {abs($ratio - 1.3) <= 0.005}]
 }
 
 check_target "utilization placed" {
