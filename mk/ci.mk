@@ -7,7 +7,7 @@ SIGNOFF_CORES  ?= 8
 
 # ---------------------------------------------------------------- function checks
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ---------------------------------------------------------------- constraints on the placed database
 signoff-early: flow-ci

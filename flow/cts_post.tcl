@@ -1,0 +1,124 @@
+# ============================================================================
+# cts_post.tcl : SRAM leaf drivers, repair on the built tree, clock NDR
+# ============================================================================
+
+# The stage's SDC lost the tree condition when it was written out, so the
+# committed one is read again with the tree built.
+set ::clock_tree_built 1
+read_sdc $::env(CCR_FLOW_SDC)
+
+set block [ord::get_db_block]
+set root  [$block findNet core_clk]
+
+# ============================================================================
+# SRAM leaf drivers
+# ============================================================================
+
+# A leaf buffer counts only if its path up to core_clk passes no clock gate,
+# since the SRAMs are clocked without one.
+proc ungated_buffer {inst root} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && $net ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net eq $root}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set drives_flops 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+      set drives_flops 1
+      break
+    }
+  }
+  if {$drives_flops && [ungated_buffer $inst $root]} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 741 "No ungated register leaf buffer found on core_clk"
+}
+utl::info FLW 742 "[llength $leaves] ungated register leaf buffers"
+
+# Each SRAM clock pin gets a buffer of the nearest ungated leaf's type, fed
+# from that leaf's input net and placed just outside the macro's pin edge.
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set nearest  ""
+  set distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest  $leaf
+      set distance $d
+    }
+  }
+
+  set box    [$macro getBBox]
+  set offset [expr {3 * [$block getDbUnitsPerMicron]}]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - $offset}]
+  } else {
+    set x [expr {[$box xMax] + $offset}]
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clkbuf_$index]
+  set net    [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  utl::info FLW 743 [format "%s/%s on %s beside %s, %.1f um away" $inst_name $pin_name \
+    [$buffer getName] [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
+}
+global_connect
+
+# ============================================================================
+# Repair on the built tree
+# ============================================================================
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+repair_design_helper
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ============================================================================
+# Clock wires
+# ============================================================================
+
+# Double width and spacing on the clock layers
+create_ndr -name clock_ndr -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
+assign_ndr -ndr clock_ndr -all_clocks
