@@ -1744,6 +1744,34 @@ module ccr_tb;
       drain(1);
     end
 
+    // A write that invalidates a group meets a one-flit chunk of that group
+    // from every link to every bank at each step from the input register to
+    // the claimed slot. It must be dropped, or the partner's chunk hangs.
+    restart();
+    for (int trial = 0; trial < 4 * BANKS * LINKS; trial++) begin
+      int source;
+      int writer;
+      int bank;
+      int offset;
+      int group;
+      source = trial % LINKS;
+      bank   = (trial / LINKS) % BANKS;
+      offset = trial / (LINKS * BANKS);
+      writer = (source + 1 + bank) % LINKS;
+      group  = (3 * trial + trial / LINKS) % 16;
+      configure(group, (8'd1 << source) | (8'd1 << writer), 0, group, 1);
+      at = cycle + 3;
+      traffic.fill_payload(1, DATA_ORDER);
+      traffic.send_contribution(source, group, bank, 1, at);
+      traffic.table_write(writer, group, 8'h00, 0, 0, 0, at + offset, 1);
+      wait_tx_empty();
+      step(2);
+      traffic.fill_payload(1, DATA_ORDER);
+      traffic.send_contribution(writer, group, bank, 1);
+      wait_quiet();
+    end
+    drain(1);
+
     // range boundaries against group 2 on slots 4 to 7, alone and beside a
     // lower link's write in the same cycle, written from links 1 and 3
     for (int index = 0; index < 10; index++) begin
