@@ -530,8 +530,10 @@ Mode       Period      ``scan_en``
 ``shift``  10,000 ps   timed as a data input, to every scan flop and clock gate
 =========  ==========  =====================================================
 
-The flow runs with the ``func`` constraints only, which hold ``scan_en`` at 0,
-so hold in ``shift`` is not yet repaired by the flow.
+The flow runs with the ``func`` constraints and leaves ``scan_en`` free, so
+that functional and shift paths are both timed at 1,000 ps and hold is
+repaired on both. Sign-off holds ``scan_en`` at 0 in ``func`` by the case
+analysis of its own file.
 
 Scan
 ----
@@ -550,34 +552,39 @@ Outline
 -------
 
 The outline is a rectangle whose north-south side is 1.3 times its east-west
-side, sized for 53% utilization (cell and macro area over the core area). The
-flow applies ``CORE_UTILIZATION`` 53 and ``CORE_ASPECT_RATIO`` 1.3 to the core
-and adds a margin of 2 um on every side, so the die ratio is slightly below
-1.3. The following table compares the plan's estimate with the floorplan of
-the first full synthesis (floorplan log, and the check-floorplan and
-utilization scripts).
+side, sized for 53% utilization (cell and macro area over the core area) of
+the frozen RTL's synthesis. It is frozen with the RTL, and the flow takes it
+as ``DIE_AREA`` and ``CORE_AREA``. The figures come from ``make outline``,
+which solves for the die width that gives a core of the synthesized area over
+0.53 inside margins of 38 sites (2.052 um) and 8 rows (2.160 um), then rounds
+the core to whole sites and rows. The following table compares the plan's
+estimate, the first synthesis and the frozen RTL.
 
-==============================  ===========================  ====================
-Quantity                        Planned estimate             First synthesis
-==============================  ===========================  ====================
-standard cells                  50,000                       141,189
-flops                           12,500                       18,667
-SRAM macros                     8, 2,247 um²                 8, 2,247 um²
-core area                       19,100 um²                   37,826 um²
-core (east-west × north-south)  120.7 × 158.2 um             170.6 × 221.7 um
-die (east-west × north-south)   124.7 × 162.2 um             174.7 × 225.9 um
-core ratio, die ratio           1.3, 1.3                     1.30, 1.29
-utilization at floorplan        53%                          53.09%
-utilization after placement                                  57.19%
-==============================  ===========================  ====================
+==============================  ================  ================  ====================
+Quantity                        Planned estimate  First synthesis   Frozen RTL
+==============================  ================  ================  ====================
+standard cells (synthesized)    50,000            141,189           142,994
+flops                           12,500            18,667            18,955
+cell and macro area                                                 20,317.5 um²
+core (east-west × north-south)  120.7 × 158.2 um  170.6 × 221.7 um  171.342 × 223.830 um
+die (east-west × north-south)   124.7 × 162.2 um  174.7 × 225.9 um  175.446 × 228.150 um
+die ratio                       1.3               1.29              1.300
+utilization at floorplan        53%               53.09%            52.98%
+``die_area_um2``                                                    40,028.0
+==============================  ================  ================  ====================
 
-The die is slightly more than the core plus 4 um in each direction because the
-core's lower left corner snaps to the site grid at (2.052, 2.160) um. The
-design is about 2.8 times the requirements' estimate of 50,000 cells. The
+The design is about 2.9 times the requirements' estimate of 50,000 cells. The
 locked ``cells`` setting is 100,000, and the sign-off size bar is 1.5 times
-that, 150,000 synthesized cells, which the first synthesis meets by about 6%.
-The outline is not frozen yet. It is fixed at RTL freeze from the synthesis
-of that RTL.
+that, 150,000 synthesized cells, which the frozen RTL meets by about 5%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c122ab7, the last change to ``rtl/``, which took
+the second review's table-write cases (review rows S1 and S2). The outline
+above is derived from that RTL. From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, and the outline
+changes only with a new derivation.
 
 Regions and macro columns
 -------------------------
