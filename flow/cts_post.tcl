@@ -102,9 +102,6 @@ global_connect
 # ============================================================================
 
 estimate_parasitics -placement
-report_clock_skew
-report_clock_latency -include_internal_latency
-
 repair_design_helper
 repair_timing_helper
 

@@ -17,3 +17,25 @@ signoff-early: flow-ci
 ci: model-test signoff-function flow-ci signoff-early check-floorplan checks-selftest
 
 .PHONY: signoff-function signoff-early ci
+
+# ---------------------------------------------------------------- full sign-off
+# Rebuilds the level to GDS, runs the project's own scripts on the final
+# database and netlist, then every check of the command in both modes. A miss
+# of one own script does not stop the others or the command.
+OWN_CHECKS := check-floorplan admission-report vt-share utilization clock-tree \
+              scan-shift four-state
+
+signoff: finish
+	@mkdir -p build/signoff; status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v \
+	      > build/signoff/own-$$check.log 2>&1; then \
+	    echo "own check $$check: pass"; \
+	  else \
+	    echo "own check $$check: FAIL, see build/signoff/own-$$check.log"; status=1; \
+	  fi; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	exit $$status
+
+.PHONY: signoff
