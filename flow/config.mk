@@ -99,11 +99,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # The tree's own repair is skipped: cts_post.tcl repairs once the SRAMs are on
 # the tree and the port budgets follow it. The flow leaves the committed SDC's
-# path under a name of its own, since SDC_FILE is unset by then.
+# paths under a name of its own, since SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
-export CCR_FLOW_SDC           = $(PROJECT_DIR)/constraints/ccr_func.sdc
+export CCR_FLOW_SDCS          = $(PROJECT_DIR)/constraints/ccr_func.sdc \
+                                $(PROJECT_DIR)/constraints/ccr_flow.sdc
 
 # The tree is built without rules, because repair after it fails on NDR
 # nets (ODB-0445); cts_post.tcl assigns the clock rule once repair is done.

@@ -5,7 +5,9 @@
 # The stage's SDC lost the tree condition when it was written out, so the
 # committed one is read again with the tree built.
 set ::clock_tree_built 1
-read_sdc $::env(CCR_FLOW_SDC)
+foreach sdc $::env(CCR_FLOW_SDCS) {
+  read_sdc $sdc
+}
 
 set block [ord::get_db_block]
 set root  [$block findNet core_clk]

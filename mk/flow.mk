@@ -23,11 +23,11 @@ stage_key = $(shell (echo $(1); $(call config_section,$(2)); sha1sum $(3)) | sha
 
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/setup.tcl \
                     $(FLOW_HOME)/platforms/asap7/config.mk
-FLOORPLAN_INPUTS := constraints/ccr_func.sdc flow/floorplan.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := constraints/ccr_func.sdc constraints/ccr_flow.sdc flow/floorplan.tcl flow/pdn.tcl \
                     flow/pdn_stacks.tcl $(wildcard flow/scan_insert.tcl flow/scan_cells.tcl)
 GLOBAL_INPUTS    := flow/place.tcl flow/supplies.tcl $(wildcard flow/scan_stitch.tcl)
 
-CTS_INPUTS       := constraints/ccr_func.sdc flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS       := constraints/ccr_func.sdc constraints/ccr_flow.sdc flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS     :=
 FINISH_INPUTS    :=
 
@@ -63,11 +63,11 @@ $(FLOW_STAMPS)/synth-$(SYNTH_KEY):
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 # Synthesis reads only the clock period, which the settings give, so the
-# committed SDC joins the flow here and a change to it redoes the floorplan.
+# flow's SDC joins here and a change to it redoes the floorplan.
 $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY): $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
 	rm -f $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/global-* $(FLOW_STAMPS)/place-*
 	$(ORFS) clean_floorplan clean_place
-	cp constraints/ccr_func.sdc $(FLOW_RESULTS)/1_synth.sdc
+	cat constraints/ccr_func.sdc constraints/ccr_flow.sdc > $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 	touch $@
 
