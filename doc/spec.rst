@@ -531,9 +531,12 @@ Mode       Period      ``scan_en``
 =========  ==========  =====================================================
 
 The flow runs with the ``func`` constraints and leaves ``scan_en`` free, so
-that functional and shift paths are both timed at 1,000 ps and hold is
-repaired on both. Sign-off holds ``scan_en`` at 0 in ``func`` by the case
-analysis of its own file.
+that hold is repaired on the functional and the shift paths together. Paths
+from ``scan_en`` get ten cycles for setup there (the shift period) and keep
+the same-edge hold check, because the enable is constant in ``func`` and
+changes only with the shift clock. This multicycle is in the flow's own file
+and no sign-off mode reads it. Sign-off holds ``scan_en`` at 0 in ``func``
+by the case analysis of its own file and times it at 10,000 ps in ``shift``.
 
 Scan
 ----
