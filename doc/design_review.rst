@@ -185,8 +185,10 @@ held.
      - A write that repeats every stored field of the valid entry is accepted
        as a no-op, even while the group is in use. A differing write keeps
        the error.
-     - model tests of repeats on a busy group and of skewed links. A
-       testbench case with skewed links is not yet in the table run.
+     - model tests of repeats on a busy group and of skewed links, and the
+       table run: link 1 repeats link 0's entry four cycles after its chunk
+       opens and again while a slot is held, then a differing entry is
+       dropped with an error. The run failed on the RTL before the fix.
    * - S2
      - A one-flit chunk of group 2 waits in link 0's buffer, followed on that
        link by a write that invalidates group 2 and one that gives its slots
@@ -200,9 +202,12 @@ held.
        input register, open chunk, buffer and request registers, and the
        request register's copy is held one cycle after the grant to cover
        the lag of the banks' ``group_busy``.
-     - model tests of a buffered one-flit chunk and of same-cycle data. A
-       testbench case is not yet in the table run, and its old case that
-       expected the same-cycle write to land now fails.
+     - model tests of a buffered one-flit chunk and of same-cycle data, and
+       the table run: the issue's two writes behind a buffered one-flit chunk,
+       a same-cycle write beside a first flit, and 128 invalidating writes
+       from every link to every bank at each step from the input register to
+       the claimed slot. The run failed (error missing, then a hang) on the
+       RTL before the fix.
    * - S3
      - Two reduce groups X and Y with mask {0, 1}. Link 0 sends X, X, Y and
        link 1 sends Y, Y, X, each finishing a collective before its next.
@@ -213,7 +218,8 @@ held.
        common order (*ccr interface specification*, section 2). The slot
        model has a second group under that rule.
      - Murphi slot model with two groups, and the same model without the
-       rule, which deadlocks
+       rule, which deadlocks. The reuse run sends two groups in one common
+       order with the links 1 to 8 cycles apart.
 
 Findings after the RTL
 ======================
