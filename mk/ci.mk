@@ -21,7 +21,8 @@ ci: model-test signoff-function flow-ci signoff-early check-floorplan checks-sel
 # ---------------------------------------------------------------- full sign-off
 # Rebuilds the level to GDS, runs the project's own scripts on the final
 # database and netlist, then every check of the command in both modes. A miss
-# of one own script does not stop the others or the command.
+# of one own script does not stop the others or the command. SIGNOFF_FLAGS
+# takes --record after a change that moves the main figures.
 OWN_CHECKS := check-floorplan admission-report vt-share utilization clock-tree \
               scan-shift four-state
 
@@ -35,7 +36,7 @@ signoff: finish
 	    echo "own check $$check: FAIL, see build/signoff/own-$$check.log"; status=1; \
 	  fi; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	exit $$status
 
 .PHONY: signoff
