@@ -118,6 +118,7 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS := constraints/ccr_func.sdc constraints/ccr_flow.sdc flow/floor
 GLOBAL_INPUTS    := flow/place.tcl flow/supplies.tcl $(wildcard flow/scan_stitch.tcl)
 
 CTS_INPUTS       := constraints/ccr_func.sdc constraints/ccr_flow.sdc flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS     :=
+ROUTE_INPUTS     := flow/grt_pre.tcl
 FINISH_INPUTS    :=
 
 DESIGN_KEY       := $(call stage_key,design,Design and kit,)
