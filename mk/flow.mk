@@ -31,11 +31,16 @@ CTS_INPUTS       := constraints/ccr_func.sdc constraints/ccr_flow.sdc flow/cts_p
 ROUTE_INPUTS     := flow/grt_pre.tcl
 FINISH_INPUTS    :=
 
+# Repair after placement takes the worst 5% of violating endpoints: the
+# group table's write check and its clock-gate enables hold the worst paths,
+# and a pass over all of them took hours at this size.
+PLACE_REPAIR_TNS := 5
+
 DESIGN_KEY       := $(call stage_key,design,Design and kit,)
 SYNTH_KEY        := $(call stage_key,$(DESIGN_KEY),Synthesis,$(SYNTH_INPUTS))
 FLOORPLAN_KEY    := $(call stage_key,$(SYNTH_KEY),Floorplan,$(FLOORPLAN_INPUTS))
 GLOBAL_KEY       := $(call stage_key,$(FLOORPLAN_KEY),Placement,$(GLOBAL_INPUTS))
-PLACE_KEY        := $(call stage_key,$(GLOBAL_KEY),Placement,)
+PLACE_KEY        := $(call stage_key,$(GLOBAL_KEY) $(PLACE_REPAIR_TNS),Placement,)
 CTS_KEY          := $(call stage_key,$(PLACE_KEY),Clock tree,$(CTS_INPUTS))
 GRT_KEY          := $(call stage_key,$(CTS_KEY),Routing,$(ROUTE_INPUTS))
 ROUTE_KEY        := $(call stage_key,$(GRT_KEY),Routing,)
@@ -83,7 +88,7 @@ $(FLOW_STAMPS)/place-$(PLACE_KEY): $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
 	rm -f $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* \
 	  $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(ORFS) do-3_6_place_repair_timing
+	$(ORFS) do-3_6_place_repair_timing TNS_END_PERCENT=$(PLACE_REPAIR_TNS)
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	touch $@
 
