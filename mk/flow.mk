@@ -31,10 +31,11 @@ CTS_INPUTS       := constraints/ccr_func.sdc constraints/ccr_flow.sdc flow/cts_p
 ROUTE_INPUTS     := flow/grt_pre.tcl
 FINISH_INPUTS    :=
 
-# Repair after placement takes the worst 5% of violating endpoints: the
-# group table's write check and its clock-gate enables hold the worst paths,
-# and a pass over all of them took hours at this size.
-PLACE_REPAIR_TNS := 5
+# Timing repair after placement is left out (0): on the frozen RTL its first
+# endpoint, a group-table clock-gate enable 283 ps short with ideal clocks,
+# held it for over ten minutes without a step. Setup and hold are repaired
+# once the tree is built, where the clock-gate enables are timed as they are.
+PLACE_REPAIR_TNS := 0
 
 DESIGN_KEY       := $(call stage_key,design,Design and kit,)
 SYNTH_KEY        := $(call stage_key,$(DESIGN_KEY),Synthesis,$(SYNTH_INPUTS))
@@ -82,14 +83,16 @@ $(FLOW_STAMPS)/global-$(GLOBAL_KEY): $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
-# The tree starts from the repaired placement, which the stock flow leaves
-# aside.
+# With repair after placement, the tree starts from the repaired database,
+# which the stock flow leaves aside.
 $(FLOW_STAMPS)/place-$(PLACE_KEY): $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
 	rm -f $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* \
 	  $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(ORFS) do-3_6_place_repair_timing TNS_END_PERCENT=$(PLACE_REPAIR_TNS)
-	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	if [ $(PLACE_REPAIR_TNS) -gt 0 ]; then \
+	  $(ORFS) do-3_6_place_repair_timing TNS_END_PERCENT=$(PLACE_REPAIR_TNS) && \
+	  cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb; \
+	fi
 	touch $@
 
 $(FLOW_STAMPS)/cts-$(CTS_KEY): $(FLOW_STAMPS)/place-$(PLACE_KEY)
