@@ -122,6 +122,10 @@ export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# A routable database converges well inside 30 passes; past that the router
+# only trades violations while the session's time runs out.
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # ============================================================================
 # Finishing
 # ============================================================================

@@ -104,12 +104,12 @@ global_connect
 # ============================================================================
 
 estimate_parasitics -placement
-# Setup repair takes the worst 5% of violating endpoints only: after the tree
-# the clock gates' enables lose about 150 ps to the gates' early clock, which
-# sizing cannot recover, and a full pass over some 3,400 endpoints would run
-# for hours.
+# Setup repair takes the worst 5% of violating endpoints and at most 150
+# steps: after the tree the clock gates' enables lose about 150 ps to the
+# gates' early clock, which sizing cannot recover, and a full pass over some
+# 3,400 endpoints would run for hours.
 repair_design_helper
-repair_timing -setup -setup_margin 0 -repair_tns 5 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 150 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
