@@ -98,7 +98,10 @@ CHECK_CASES := \
   floorplan_chain_end_gated:check_floorplan:FLOORPLAN:PLACED \
   admission_names_lost:admission_slack:TIMING:LATEST \
   vt_share_slvt:vt_share:PLAIN:LATEST \
-  utilization_macro_outside:utilization:PLAIN:LATEST \
+  utilization_macro_outside:utilization:PLAIN:LATEST
+
+# Cases that need a built clock tree, run by make signoff on the final database
+ROUTED_CASES := \
   clock_tree_shared_leaf:clock_tree:CLOCK:LATEST
 
 define check_case
@@ -115,6 +118,10 @@ selftest-$(1):
 	echo "selftest $(1): $(2) failed as expected"
 endef
 
-$(foreach case,$(CHECK_CASES),$(eval $(call check_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))),$(word 4,$(subst :, ,$(case))))))
+$(foreach case,$(CHECK_CASES) $(ROUTED_CASES),$(eval $(call check_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))),$(word 4,$(subst :, ,$(case))))))
 
 checks-selftest: $(foreach case,$(CHECK_CASES),selftest-$(firstword $(subst :, ,$(case))))
+
+routed-selftest: $(foreach case,$(ROUTED_CASES),selftest-$(firstword $(subst :, ,$(case))))
+
+.PHONY: routed-selftest

@@ -24,7 +24,7 @@ ci: model-test signoff-function flow-ci signoff-early check-floorplan checks-sel
 # of one own script does not stop the others or the command. SIGNOFF_FLAGS
 # takes --record after a change that moves the main figures.
 OWN_CHECKS := check-floorplan admission-report vt-share utilization clock-tree \
-              scan-shift four-state
+              scan-shift four-state routed-selftest own-selftest
 
 signoff: finish
 	@mkdir -p build/signoff; status=0; \
