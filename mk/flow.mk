@@ -37,6 +37,9 @@ FINISH_INPUTS    :=
 # once the tree is built, where the clock-gate enables are timed as they are.
 PLACE_REPAIR_TNS := 0
 
+# Detailed routing is most of the run and is pinned at its own thread count.
+ROUTE_CORES      := 14
+
 DESIGN_KEY       := $(call stage_key,design,Design and kit,)
 SYNTH_KEY        := $(call stage_key,$(DESIGN_KEY),Synthesis,$(SYNTH_INPUTS))
 FLOORPLAN_KEY    := $(call stage_key,$(SYNTH_KEY),Floorplan,$(FLOORPLAN_INPUTS))
@@ -44,7 +47,7 @@ GLOBAL_KEY       := $(call stage_key,$(FLOORPLAN_KEY),Placement,$(GLOBAL_INPUTS)
 PLACE_KEY        := $(call stage_key,$(GLOBAL_KEY) $(PLACE_REPAIR_TNS),Placement,)
 CTS_KEY          := $(call stage_key,$(PLACE_KEY),Clock tree,$(CTS_INPUTS))
 GRT_KEY          := $(call stage_key,$(CTS_KEY),Routing,$(ROUTE_INPUTS))
-ROUTE_KEY        := $(call stage_key,$(GRT_KEY),Routing,)
+ROUTE_KEY        := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),Routing,)
 FINISH_KEY       := $(call stage_key,$(ROUTE_KEY),Finishing,$(FINISH_INPUTS))
 
 # ============================================================================
@@ -109,7 +112,8 @@ $(FLOW_STAMPS)/grt-$(GRT_KEY): $(FLOW_STAMPS)/cts-$(CTS_KEY)
 
 $(FLOW_STAMPS)/route-$(ROUTE_KEY): $(FLOW_STAMPS)/grt-$(GRT_KEY)
 	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_STAMPS)/finish-$(FINISH_KEY): $(FLOW_STAMPS)/route-$(ROUTE_KEY)
