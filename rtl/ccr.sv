@@ -55,6 +55,8 @@ module ccr
   // status
   logic [NUM_BANKS-1:0][NUM_GROUPS-1:0] bank_group_busy;
   logic [NUM_GROUPS-1:0]                group_busy;
+  logic [NUM_BANKS-1:0][NUM_GROUPS-1:0] bank_request_groups;
+  logic [NUM_GROUPS-1:0]                request_groups;
   logic [NUM_LINKS-1:0]                 ingress_idle;
   logic [NUM_BANKS-1:0]                 bank_idle;
   logic [NUM_LINKS-1:0]                 egress_idle;
@@ -74,9 +76,11 @@ module ccr
   end
 
   always_comb begin
-    group_busy = '0;
+    group_busy     = '0;
+    request_groups = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      group_busy = group_busy | bank_group_busy[b];
+      group_busy     = group_busy | bank_group_busy[b];
+      request_groups = request_groups | bank_request_groups[b];
     end
   end
 
@@ -113,15 +117,16 @@ module ccr
   // ==========================================================================
 
   ccr_group_table u_group_table (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .read_group (table_group),
-    .read_entry (table_entry),
-    .write      (table_write),
-    .group_busy (group_busy),
-    .held_groups (held_groups),
-    .error      (table_error)
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .read_group     (table_group),
+    .read_entry     (table_entry),
+    .write          (table_write),
+    .group_busy     (group_busy),
+    .request_groups (request_groups),
+    .held_groups    (held_groups),
+    .error          (table_error)
   );
 
   // ==========================================================================
@@ -133,20 +138,21 @@ module ccr
       .BANK      (b),
       .NUM_BANKS (NUM_BANKS)
     ) u_bank (
-      .clk         (core_clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .head        (head),
-      .head_valid  (head_valid),
-      .req_full    (bank_req_full[b]),
-      .lane        (bank_lane[b]),
-      .offer_valid (bank_offer_valid[b]),
-      .offer_slot  (bank_offer_slot[b]),
-      .pull        (pull),
-      .done        (done),
-      .group_busy  (bank_group_busy[b]),
-      .idle        (bank_idle[b]),
-      .error       (bank_error[b])
+      .clk            (core_clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .head           (head),
+      .head_valid     (head_valid),
+      .req_full       (bank_req_full[b]),
+      .lane           (bank_lane[b]),
+      .offer_valid    (bank_offer_valid[b]),
+      .offer_slot     (bank_offer_slot[b]),
+      .pull           (pull),
+      .done           (done),
+      .group_busy     (bank_group_busy[b]),
+      .request_groups (bank_request_groups[b]),
+      .idle           (bank_idle[b]),
+      .error          (bank_error[b])
     );
   end
 

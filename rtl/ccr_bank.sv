@@ -22,6 +22,7 @@ module ccr_bank
   input  pull_t [NUM_LINKS-1:0]         pull,
   input  done_t [NUM_LINKS-1:0]         done,
   output logic [NUM_GROUPS-1:0]         group_busy,
+  output logic [NUM_GROUPS-1:0]         request_groups,
   output logic                          idle,
   output logic [1:0]                    error
 );
@@ -1015,6 +1016,23 @@ module ccr_bank
       group_busy <= '0;
     end else begin
       group_busy <= group_busy_next;
+    end
+  end
+
+  // groups in the request registers, one edge late
+  logic [NUM_GROUPS-1:0] request_groups_next;
+  always_comb begin
+    request_groups_next = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      request_groups_next = request_groups_next | ((NUM_GROUPS'(1) << request[p].side[13:10]) & {NUM_GROUPS{request_valid[p]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_groups <= '0;
+    end else begin
+      request_groups <= request_groups_next;
     end
   end
 

@@ -14,6 +14,7 @@ module ccr_group_table
 
   input  table_write_t [NUM_LINKS-1:0]      write,
   input  logic         [NUM_GROUPS-1:0]     group_busy,
+  input  logic         [NUM_GROUPS-1:0]     request_groups,
   input  logic         [NUM_LINKS-1:0][NUM_GROUPS-1:0] held_groups,
 
   output logic                              error
@@ -35,6 +36,7 @@ module ccr_group_table
   group_entry_t [NUM_GROUPS-1:0] entry;
   group_entry_t [NUM_GROUPS-1:0] entry_next;
   logic         [NUM_GROUPS-1:0] entry_write;
+  logic         [NUM_GROUPS-1:0] entry_presented;
 
   // read ports, one-hot select
   always_comb begin
@@ -78,11 +80,13 @@ module ccr_group_table
   logic [NUM_LINKS-1:0]                reject;
   logic [NUM_GROUPS-1:0]               in_use;
 
-  // Claimed slots, and chunks between decode and claim on any link. A group
-  // counts only while its entry is valid, so that a data flit dropped at
-  // decode for an invalid group does not hold back that group's first write.
+  // Claimed slots, and chunks between decode and claim on any link. Every
+  // term comes from a register, or from ingress logic beside the table, to
+  // keep the bank strip out of this path. A group counts only while its entry
+  // is valid, so that a data flit dropped at decode for an invalid group does
+  // not hold back that group's first write.
   always_comb begin
-    in_use = group_busy;
+    in_use = group_busy | request_groups;
     for (int k = 0; k < NUM_LINKS; k++) begin
       in_use = in_use | held_groups[k];
     end
@@ -160,24 +164,29 @@ module ccr_group_table
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      entry_write[g] = 1'b0;
-      entry_next[g]  = '0;
+      entry_presented[g] = 1'b0;
+      entry_write[g]     = 1'b0;
+      entry_next[g]      = '0;
       for (int l = 0; l < NUM_LINKS; l++) begin
         logic select;
-        select         = land[l] && (write[l].group == 4'(g));
-        entry_write[g] = entry_write[g] | select;
-        entry_next[g]  = entry_next[g] | (write[l].entry & {$bits(group_entry_t){select}});
+        select             = land[l] && (write[l].group == 4'(g));
+        entry_presented[g] = entry_presented[g] | (write[l].valid && (write[l].group == 4'(g)));
+        entry_write[g]     = entry_write[g] | select;
+        entry_next[g]      = entry_next[g] | (write[l].entry & {$bits(group_entry_t){select}});
       end
     end
   end
 
+  // The gate opens for any write presented to the entry, and the accept
+  // decision selects at D. The checks are too deep for an enable, whose clock
+  // gate is clocked one tree level early.
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_entry
     logic         gated_clk;
     group_entry_t value;
 
     ccr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write[g] || !rst_n),
+      .enable      (entry_presented[g] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -185,7 +194,7 @@ module ccr_group_table
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         value <= '0;
-      end else begin
+      end else if (entry_write[g]) begin
         value <= entry_next[g];
       end
     end

@@ -289,26 +289,23 @@ module ccr_ingress
   // Groups held between decode and slot claim
   // ==========================================================================
 
-  // Each bank's request register keeps the group of the flit that this link
-  // moved into it. The copy counts for one cycle after the register empties,
-  // because the bank's registered group_busy shows the claim one edge late.
-  logic [NUM_BANKS-1:0][3:0] sent_group;
-  logic [NUM_BANKS-1:0]      sent_recent;
+  // The banks export the groups in their request registers one edge late,
+  // so the group of the head moved at the last edge is kept here for that
+  // cycle. A flit leaving at its grant stays in the bank's copy for one more
+  // cycle, which covers the claim until the bank's group_busy shows it.
+  logic       moved_valid;
+  logic [3:0] moved_group;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (pop && (head.bank == 3'(b))) begin
-        sent_group[b] <= head.side[13:10];
-      end
+    if (!rst_n) begin
+      moved_valid <= 1'b0;
+    end else begin
+      moved_valid <= pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sent_recent <= '0;
-    end else begin
-      sent_recent <= req_full;
-    end
+    moved_group <= head.side[13:10];
   end
 
   // A data flit in the input register counts whether or not decode accepts
@@ -327,10 +324,8 @@ module ccr_ingress
         held_groups = held_groups | group_bit(entry[i].side[13:10]);
       end
     end
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (req_full[b] || sent_recent[b]) begin
-        held_groups = held_groups | group_bit(sent_group[b]);
-      end
+    if (moved_valid) begin
+      held_groups = held_groups | group_bit(moved_group);
     end
   end
 
