@@ -297,23 +297,32 @@ mux.
 
 A write that is not a repeat is dropped while its group is in use. The group
 table ORs one 16-bit vector per link with the banks' registered
-``group_busy`` and masks the result with the valid entries. Each link's vector
-holds the groups of the following, each from its own registers or from the
-input register:
+``group_busy`` and ``request_groups`` and masks the result with the valid
+entries. Each link's vector holds the groups of the following, each from its
+own registers or from the input register:
 
 1. a data flit (op 0 or 1) in the input register, before decode has judged it,
    which keeps the table read out of the path,
 2. the open chunk,
 3. every live buffer entry, marked by a live bit per entry,
-4. the flit that the link last moved into each bank's request register, while
-   that register is full and for one cycle after it empties.
+4. the flit that the link moved into a bank's request register at the last
+   edge (``moved_valid`` and ``moved_group``).
 
-The request register empties at the grant edge, and the bank's
-``group_busy`` shows the claimed slot from the next edge, so item 4 covers
-that cycle and no cycle passes in which the chunk is seen by neither. The
-slot stays in ``group_busy`` for one cycle after it is freed. The check joins
-the write's accept term in parallel with the range overlap check and adds
-about four levels of logic after the flit's input register.
+Each bank registers the groups held in its request registers as
+``request_groups``. A flit that enters a request register is covered by item
+4 for the first cycle and by ``request_groups`` from the next. The request
+register empties at the grant edge, and ``request_groups`` still shows the
+flit for one cycle, until ``group_busy`` shows the claimed slot, so no cycle
+passes in which the chunk is seen by none of them. The slot stays in
+``group_busy`` for one cycle after it is freed. Every input of the check is a
+register or logic of the link beside the table, so no path crosses the die
+from a bank into the write check.
+
+The write check ends at the entry registers' D inputs. Each entry's clock
+gate opens when some link presents a valid write to its group (or in reset),
+and the entry keeps its value unless the write lands, because a gate's
+enable is timed against the gate's clock, which arrives about 150 ps ahead of
+the registers' after the tree.
 
 Parity
 ------
@@ -583,11 +592,23 @@ that, 150,000 synthesized cells, which the frozen RTL meets by about 5%.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c122ab7, the last change to ``rtl/``, which took
-the second review's table-write cases (review rows S1 and S2). The outline
-above is derived from that RTL. From the freeze on, an RTL change needs a
-reason from a report, a review finding or a failing test, and the outline
-changes only with a new derivation.
+The RTL is frozen at commit c122ab7, which took the second review's
+table-write cases (review rows S1 and S2). The outline above is derived from
+that RTL. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, and the outline changes only with a new
+derivation. The following table lists the changes since the freeze.
+
+=======  =============================================  ==================================================
+Commit   Reason                                         Change
+=======  =============================================  ==================================================
+466fb82  run pass-1, placed timing at SS with ideal     table write check moved off the clock-gate enables;
+         clocks: -283.2 ps from a bank's request flag   banks register their request registers' groups,
+         through the in-use vector and the write        links keep the group moved at the last edge
+         check to a group-table clock-gate enable
+=======  =============================================  ==================================================
+
+The testbench, coverage and mutant checks pass on 466fb82. It has not been
+through the layout flow yet, so the routed figures of pass-1 are of c122ab7.
 
 Regions and macro columns
 -------------------------
