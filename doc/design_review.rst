@@ -278,3 +278,15 @@ without a fix is open.
      - None. It arises only with the port busy with other slots, which is
        contention.
      - no test
+   * - R6
+     - The in-use vector of S2 counted a request register's group through
+       the bank's ``req_full``, which crosses the die into the link's logic
+       and then the write check, and that check ended at the group table's
+       clock-gate enables. Placed at SS with ideal clocks it failed by
+       283.2 ps, and after the tree the enables lose about 150 ps more.
+     - high
+     - Banks register their request registers' groups, links keep the group
+       moved at the last edge, and the write check ends at the entries' D
+       inputs behind a coarse gate enable (466fb82).
+     - all testbench runs, coverage and mutants on 466fb82. Its timing
+       awaits the next layout run.
