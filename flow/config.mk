@@ -119,6 +119,12 @@ export SETUP_SLACK_MARGIN     = 0
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/grt_pre.tcl
+
+# Global routing may end with a few overflowing gcells, which detailed routing
+# resolves: on the frozen RTL 30 extra passes left 7 (5 on M6) out of 5.5
+# million tracks, and the stock flow then stops.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
