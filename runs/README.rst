@@ -7,12 +7,13 @@
 ccr runs
 ==========
 
-Each run below was made by ``make place`` (or the stage named) on the
-commit given, with 8 threads and seed 1, at the slow corner (SS) in ``func``
-with ideal clocks and placement parasitics. Hold and DRC are not reached
-before routing. The overflow of place-2 comes from a trial global route of its
-placed database, described in its record. The records beside this table give the cause and fix
-behind each run that decided something.
+Each run below was made by the flow's stages on the RTL given, with 8
+threads (14 for detailed routing) and seed 1. Setup figures are at the slow
+corner (SS) in ``func`` and hold figures at the fast corner (FF), from the
+last stage reached: ideal clocks and placement parasitics before the tree,
+propagated clocks after it. The overflow of place-2 comes from a trial global
+route of its placed database, described in its record. The records beside
+this table give the cause and fix behind each run that decided something.
 
 .. table:: Runs
 
@@ -21,6 +22,8 @@ behind each run that decided something.
    ===========  ==============  ======================  ========  =========  ======  ========  =====  ==============================================
    place-1      uncommitted     placement, repaired     -28.1     -288.5     n/r     n/r       n/r    die 175.2 x 226.6 um, 149,851 cells, 58.0 %
    place-2      b8bc11f         placement, repaired     -2.9      -20.0      n/r     0         n/r    die 174.7 x 225.9 um, 139,495 cells, 56.7 %
+   cts-trial    b8bc11f         tree, repair stopped    -119.1    -84,071    n/r     n/r       n/r    the place-2 database
+   pass-1       c122ab7         @@STAGE@@
    ===========  ==============  ======================  ========  =========  ======  ========  =====  ==============================================
 
 ``n/r`` means not reached. Area gives the die, the placed standard cells and
@@ -34,3 +37,7 @@ Records:
 * ``sizing.rst``: cell counts per unit and the bank count.
 * ``gather-throughput.rst``: the all-gather workload figure and an egress
   slot-choice experiment that was not taken.
+* ``cts-trial.rst``: first clock trees on the place-2 database, the stock
+  metrics stall, a false skew figure and the unbuffered scan enable.
+* ``pass-1.rst``: the first full pass of the frozen RTL, from synthesis to
+  the GDS and the whole sign-off run.

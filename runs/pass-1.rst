@@ -1,0 +1,113 @@
+..
+   ==========================================================================
+   pass-1.rst : first full pass of the frozen RTL
+   ==========================================================================
+
+================================
+pass-1: first full pass, c122ab7
+================================
+
+The first full pass took the frozen RTL (c122ab7) from synthesis through the
+frozen outline, placement, clock tree, global and detailed routing to the
+GDS, and then through the whole sign-off run and the project's own scripts.
+It ran with 8 threads (14 for detailed routing) and seed 1. Its aim was to
+find every class of violation, not to close timing, and each stage was held
+to a bounded effort so that the pass could finish within one session.
+
+Stage times
+===========
+
+The following table gives the time of each stage from the flow's logs.
+
+==========================  ==========  ==================================================
+Stage                       Time        Note
+==========================  ==========  ==================================================
+synthesis                   14.9 min    142,994 cells, 18,955 flops
+floorplan, macros, PDN      2.9 min     frozen outline 175.446 x 228.150 um
+global placement            21.5 min
+resize, detailed placement  6.1 min     timing repair after placement left out
+clock tree and repair       45.4 min    of which hold repair about 30 min
+==========================  ==========  ==================================================
+
+Placement
+=========
+
+With ideal clocks at SS the placed database failed setup by 283.2 ps at 1,077
+endpoints. The worst path runs from a bank's request-register flag across
+the die into the ingress link's in-use vector, then through the group
+table's write check into a clock-gate enable::
+
+   g_bank[0].u_bank/req_full[5]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)     64.9
+   g_ingress[5].u_ingress/_2587_/Y (OR3x1_ASAP7_75t_L)                  463.3
+   u_group_table/_21745_/Y (AND5x1_ASAP7_75t_SL)                        996.5
+   u_group_table/g_entry[3].u_gate/u_cell/ENA (ICGx1_ASAP7_75t_R)      1199.8
+   -283.2   slack (VIOLATED)
+
+The in-use vector came with the second review's table-write fix (review row
+S2), and it added about 450 ps ahead of a check that was already critical at
+place-2. Repair after placement was started twice (at 100% and at 5% of the
+violating endpoints) and stopped both times after more than ten minutes
+without a step past this endpoint, so the flow now leaves it out. The RTL
+change that the path calls for is described at the end.
+
+Clock tree
+==========
+
+The tree was built in 92 s. The stage then put each SRAM clock pin on a leaf
+buffer of its own, 4 to 25 um from the nearest ungated register leaf, and
+repaired on the built tree at both corners. Setup repair was held to the
+worst 5% of endpoints and 150 steps, hold repair ran in full.
+
+==================================  ===============  ===============
+Figure (after the tree)             Before repair    After repair
+==================================  ===============  ===============
+setup WNS, SS                       -453.4 ps        -349.0 ps
+setup TNS, SS                       -218,618 ps      -201,381 ps
+setup violating endpoints           2,674            2,906
+hold endpoints violating, FF        8,505
+hold WNS, FF (worst at a scan SI)   -61.0 ps         -24.4 ps
+hold buffers inserted                                about 14,300 (+4.4% area)
+==================================  ===============  ===============
+
+The clock-gate enables lose about 150 ps against the registers after the
+tree, because the gates' clock pins sit one level up (about 250 ps against
+about 400 ps at SS), so every gate whose enable comes from deep logic fails
+by more than sizing can recover. The worst hold endpoint throughout the
+repair was a scan input (SI), where flops chained by placement sit next to
+each other. The hold repair inserted about 14,300 buffers and took most of the
+stage.
+
+Global route
+============
+
+The first global route assigned the double-width clock rule to every clock
+net, the 2,070 leaf nets included, which reach 18,955 flop and 16 SRAM clock
+pins on M5 to M7. It still had overflow after 30 extra passes and then began
+to drop the rule from trunk nets, one net per round of 30 passes::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_3_1_0_core_clk
+
+It was stopped. The stage now keeps the rule on trunk nets only (nets that
+feed clock buffers and gates) and takes it off the 2,070 leaf nets before
+routing. Timing repair at global route was also left out to save time. The
+second global route ended with 7 overflowing gcells out of 5.5 million tracks
+after 30 extra passes, and the stock flow stops on any overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              926209        480170           51.84%             0 /  1 /  1
+   M3             1220103        755439           61.92%             0 /  1 /  1
+   M6              732405        123981           16.93%             1 /  0 /  5
+   Total          5485557       2177139           39.69%             1 /  2 /  7
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The worst spot is two nets of ingress 4 in one gcell of M2 or M3 at (45.6,
+66.1) um. Detailed routing resolves overflow of this size, so global routing
+now may end with congestion (``-allow_congestion``) after ten extra passes.
+Pin access takes 19 minutes of each global route at this size.
+
+The third global route kept the rule on trunk nets only. It dropped the rule
+from two gated trunk nets of ingress 3 and 4 on its own (``GRT-0273``) and ended
+with no overflow, 39.2% of the routing resources used and 1.56 m of wire. Pin
+access took 15 minutes and routing 10. ``repair_antennas`` found no net or
+pin violation. The figures from here on are of this route.
