@@ -6,9 +6,14 @@ include = "signoff/ccr.limits.toml"
 design  = "design.json"
 patience = 4
 
+# stage = "5_1_grt" judges the globally routed database while detailed
+# routing does not complete
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/ccr/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ccr/base/6_final.odb"
+odb   = "build/flow/results/asap7/ccr/base/$stage.odb"
 gds   = "build/flow/results/asap7/ccr/base/6_final.gds"
 
 # ---------------------------------------------------------------- memories
