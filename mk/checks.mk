@@ -40,6 +40,7 @@ CHECK_FLOORPLAN_ENV = \
 CHECK_FAST_LIBS = $(shell $(CHECK_ORFS) print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
 
 CHECK_CLOCK_ENV = \
+  $(call check_settings,PLATFORM_DIR) \
   CHECK_CORNER=slow \
   CHECK_LIBS="$(CHECK_SLOW_LIBS)" \
   CHECK_SDCS="$(CURDIR)/constraints/ccr_func.sdc $(CURDIR)/constraints/ccr_func_mode.sdc" \
