@@ -51,7 +51,7 @@ CHECK_CLOCK_ENV = \
 CHECK_TIMING_ENV = \
   $(call check_settings,PLATFORM_DIR) \
   CHECK_LIBS="$(CHECK_SLOW_LIBS)" \
-  CHECK_SDC=$(CURDIR)/constraints/ccr_func.sdc \
+  CHECK_SDC="$(CURDIR)/constraints/ccr_func.sdc $(CURDIR)/constraints/ccr_func_mode.sdc" \
   CHECK_RC=$(CURDIR)/flow/setup.tcl \
   CHECK_SPEF=$(CHECK_SPEF)
 

@@ -19,7 +19,9 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
     set ::clock_tree_built 0
   }
 }
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
 
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
