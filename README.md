@@ -11,62 +11,102 @@ port-level behaviour in `doc/interface.rst` and the review of the plan in
 
 ![Placed layout (run place-2): ingress blue, banks green, egress orange, SRAM columns purple](runs/place.png)
 
-The block is **not signed off**. The trial netlist is placed at full size at
-1,000 ps; clock tree, routing and the hand-off views come next.
+No routed layout exists yet: detailed routing of pass-1 stopped (see below), so the picture is still the placed one of place-2.
+
+The block is **not signed off**. The frozen RTL (c122ab7) has been through
+synthesis, the frozen floorplan, placement, the clock tree and global routing
+in run pass-1. Detailed routing stopped in its first pass on the SRAM pins
+of the mirrored column, which lie off the routing grid (`runs/pass-1.rst`),
+so there is no GDS, no extracted timing and no final netlist yet, and
+`make signoff` has not run end to end. The sign-off checks were run once on
+the globally routed database to see every class of violation that shows
+before detailed routing.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure measured so far, with the run that gave it. Figures are from RTL
-b8bc11f for the layout and from the current commit for the testbench.
+figure measured so far, with the run that gave it. Layout figures are from
+run pass-1 on the frozen RTL (c122ab7), testbench figures from the current
+commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, SS, placed (ideal clocks) | 1,000 ps, WNS no worse than -50 ps at placement | -2.9 ps WNS, -20.0 ps TNS | place-2 |
-| Admission worst slack per bank | reported | +11.2, +42.8, +25.7, +2.5 ps | place-2, `make admission-report` |
+| Clock, func, SS, setup after the tree | 1,000 ps, no negative slack | WNS -349.0 ps, TNS -201,381 ps (placement parasitics) | pass-1, tree stage |
+| Hold at FF after the tree | no negative slack | WNS -24.4 ps after 14,300 hold buffers | pass-1, tree stage |
+| Setup at placement, ideal clocks | | WNS -283.2 ps at 1,077 endpoints | pass-1, placement |
+| Admission worst slack per bank | reported | -25.2, -5.7, -37.3, -62.5 ps (placement parasitics, built tree) | pass-1 global route, `make admission-report` |
+| Global-route overflow | none | 0, 39.2 % of resources used | pass-1, third global route |
+| Detailed routing, DRC, LVS, GDS | clean | not reached: router stopped on SRAM column 0 (DRT-0255) | pass-1 |
 | All-gather latency | <= 9 cycles | 6 | bench `latency` |
 | Reduce latency | <= 12 cycles | 12 | bench `latency` |
 | Reduce throughput per bank | >= 98 % | 100 % | bench `workload` |
 | Egress links busy in all-gather | >= 98 % | 69.89 % (open) | bench `workload` |
-| Placed cells | about 50,000 (estimate) | 139,495 (141,189 synthesized) | place-2 |
-| Start utilization | 53 % | 53.09 % (56.7 % after placement) | place-2, `make check-floorplan` |
-| Outline, north-south / east-west | 1.3 | 1.29 (die 174.7 x 225.9 um, not frozen) | place-2 |
-| SLVT share | <= 32 % | 13.1 % | place-2, `make vt-share` |
-| Scan | 16 chains within one flop | 16 chains of 1,166 to 1,167 flops | place-2, `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply straps M8 and M9 | `make check-floorplan` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff run --only mutants` |
-| Global-route overflow at placement | none | 0, 35 % of resources used | place-2 trial route |
-| Hold at FF, shift mode, IR drop, DRC, LVS | met | not run yet | |
+| Cells | about 50,000 (estimate), 100,000 planned in the locked limits | 142,994 synthesized (129,500 without buffers and ties, sign-off `size`), 162,701 after the tree | pass-1 |
+| Start utilization | 53 % | 52.98 % (57.78 % placed, 63.85 % after the tree) | pass-1, `make check-floorplan`, `make utilization` |
+| Outline, north-south / east-west | 1.3 | 1.300 (die 175.446 x 228.150 um, frozen) | `make outline`, `make check-floorplan` |
+| SLVT share | <= 32 % | 11.98 % | pass-1 global route, `make vt-share` |
+| Scan | 16 chains within one flop | 16 chains of 1,184 to 1,185 flops | pass-1, `make check-floorplan` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock M5 to M7, supply straps M8 and M9 | `make check-floorplan` |
+| Coverage | 90 % of lines and branches | 100 % (919 lines, 265 branches) | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (c122ab7); 28 of 30, 18 of 20 (466fb82) | `signoff run --only mutants` |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
+## RTL freeze
+
+The RTL is frozen at c122ab7, and the outline is fixed from its synthesis at
+53% starting utilization with the north-south side 1.3 times the east-west
+side: die 175.446 x 228.150 um, `die_area_um2` 40,028.0 (`make outline`,
+specification section on the outline). One change has followed, 466fb82,
+with its reason from the pass-1 placement report (review row R6). It passes
+the testbench, coverage and mutant checks, and has not been through the
+layout flow yet.
+
+## Own scripts
+
+Sign-off is the `signoff` command. The project's own scripts cover what it
+does not measure. Each one is seen to fail on a bad input by
+`make checks-selftest`, `make routed-selftest` or `make own-selftest`.
+
+| Script | Checks | Last result |
+|---|---|---|
+| `make check-floorplan` | outline, utilization, keep-outs, pin sides and layers, macro orientation, scan chains, routing layers | all met on pass-1's placed database |
+| `make admission-report` | worst setup slack per bank through the admission logic | -25.2, -5.7, -37.3, -62.5 ps on pass-1's global route; reported, no bar |
+| `make vt-share` | SLVT share of cells | 11.98 %, met |
+| `make utilization` | cells and macros over the core | 63.85 % after the tree |
+| `make clock-tree` | insertion delay and spread per corner, SRAM clock pins on leaf buffers of their own | passed on pass-1's global route (placement parasitics): registers 347.2 to 430.6 ps at SS and 226.4 to 279.5 ps at FF, the 16 SRAM clock pins 412.6 to 423.5 and 260.7 to 271.0 ps, each on its own leaf buffer |
+| `make scan-shift` | shifts through every chain of the final netlist | not run on pass-1 (no final netlist); passed on place-2's netlist (16 chains) |
+| `make four-state` | no control output unknown after reset, Icarus on the RTL written out by Yosys | passed on c122ab7: 18 control outputs known from the first cycle after reset |
+
 ## Open items
 
-Every known miss stands in `signoff/pending`. The main ones are the all-gather
-link figure (see `runs/gather-throughput.rst`), the cell count against its
-estimate (see `runs/sizing.rst`, where the bank count is also recorded), and
-the sign-off checks that need a clock tree, routing and a GDS. CI takes about
-70 minutes on a clean clone, most of it in synthesis and global placement of
-140,000 cells, against an aim of 20 minutes.
+Every known miss stands in `signoff/pending` with its figure. The main ones are the
+detailed route of pass-1 (SRAM column 0 off the routing grid), setup after
+the tree (the clock-gate enables and the table-write check, for which
+466fb82 is the RTL change, and the reset's fan-in to the clock-gate
+enables), the all-gather link figure (`runs/gather-throughput.rst`) and the
+cell count against its estimate (`runs/sizing.rst`). CI takes about 70
+minutes on a clean clone against an aim of 20.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it is signed off. The flow uses OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys with `read_slang`,
-Verilator 5, Python 3 with pytest, and for `make model` the Debian package
-`rumur`.
+Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 with
+pytest, and for `make model` the Debian package `rumur`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, flow through global placement, `signoff run --early` on that database, the floorplan and scan check, and the checks' own failure cases |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, flow through global placement, `signoff run --early` on that database, the floorplan and scan check, and the checks' own failure cases |
+| `make signoff` | rebuilds the block to GDS, runs the own scripts on the final database and netlist, then every sign-off check in both modes (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make bench-local` | builds the testbench with Verilator and runs all twelve runs |
-| `make model` | the two Murphi models (outside CI) |
-| `make model-test` | the reference model's tests |
-| `make synth`, `make floorplan`, `make place`, `make place-report` | the flow stages, each redone when its inputs' content changes |
-| `make check-floorplan`, `make admission-report`, `make vt-share`, `make utilization` | the project's own checks on the placed database |
-| `make checks-selftest` | shows each own check failing on its bad input |
+| `make model`, `make model-test` | the two Murphi models (outside CI), and the reference model's tests |
+| `make synth`, `make outline`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, each redone when its inputs' content changes; `make outline` prints the frozen outline's derivation |
+| `make check-floorplan`, `make admission-report`, `make vt-share`, `make utilization`, `make clock-tree` | the own checks on the latest database |
+| `make scan-shift`, `make four-state` | the scan shift simulation on the final netlist and the four-state simulation of the RTL |
+| `make checks-selftest`, `make routed-selftest`, `make own-selftest` | show each own check failing on its bad inputs |
 
 Build outputs go to `build/`.
