@@ -126,3 +126,6 @@ report_tns
 # Double width and spacing on the clock layers
 create_ndr -name clock_ndr -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
 assign_ndr -ndr clock_ndr -all_clocks
+
+# Repair buffers join no supply on their own
+global_connect
