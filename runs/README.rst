@@ -23,7 +23,7 @@ this table give the cause and fix behind each run that decided something.
    place-1      uncommitted     placement, repaired     -28.1     -288.5     n/r     n/r       n/r    die 175.2 x 226.6 um, 149,851 cells, 58.0 %
    place-2      b8bc11f         placement, repaired     -2.9      -20.0      n/r     0         n/r    die 174.7 x 225.9 um, 139,495 cells, 56.7 %
    cts-trial    b8bc11f         tree, repair stopped    -119.1    -84,071    n/r     n/r       n/r    the place-2 database
-   pass-1       c122ab7         @@STAGE@@
+   pass-1       c122ab7         global route, DRT stop  -349.0    -201,381   -24.4   0         n/r    die 175.446 x 228.150 um, 162,701 cells, 63.9 %
    ===========  ==============  ======================  ========  =========  ======  ========  =====  ==============================================
 
 ``n/r`` means not reached. Area gives the die, the placed standard cells and

@@ -111,3 +111,81 @@ from two gated trunk nets of ingress 3 and 4 on its own (``GRT-0273``) and ended
 with no overflow, 39.2% of the routing resources used and 1.56 m of wire. Pin
 access took 15 minutes and routing 10. ``repair_antennas`` found no net or
 pin violation. The figures from here on are of this route.
+
+Detailed route
+==============
+
+Detailed routing stopped in its first pass, 18 minutes in (14 threads, 19 GB
+at most), 20% through the pass::
+
+   [WARNING DRT-0418] Term g_bank\[0\].u_bank/g_sram\[0\].u_sram/u_macro/rdata_out[0] has no pins on routing grid
+   [ERROR DRT-0255] Maze Route cannot find path of net g_bank\[0\].u_bank/sram_read_data\[17\] in worker of routeBox ( 47880 183540 ) ( 51870 187530 ).
+   Error: detail_route.tcl, 54 DRT-0255
+
+The router warned of 1,000 SRAM terms with no pin on the routing grid, all of
+the four SRAMs of column 0 and none of column 1. The likely cause, read from
+the positions and not yet confirmed by a run, is the mirror. Column 0 is mirrored (MY) so
+that its pins face east, and it is placed on the site grid (x = 40.770 um).
+Mirroring moves the pins, which lie on the track grid in the macro's own
+frame, to x = 40.770 + 8.360 - x. Neither 40.770 um nor 8.360 um is a whole
+number of the vertical tracks' 0.036 um pitch, so every pin of column 0 can
+fall between tracks. Column 1 (R0 at x = 133.704 um, a multiple of 0.036 um) has none. The
+thirteen failing routing boxes all lie on column 0's pin edge (x = 47.88 to
+51.87 um), each on one of its SRAM nets or a buffer on one.
+
+The fix belongs in the floorplan script: column 0 must be placed so that its
+pin edge lies on the track grid (x + 8.360 a multiple of 0.036 um), or by
+``place_macro``, which snaps to the tracks. It needs a new floorplan and a
+new placement, tree and route, which did not fit in this pass. So pass-1 has
+no detailed route, no GDS, no extracted parasitics and no final netlist.
+
+Sign-off on the global route
+============================
+
+With no final database, ``signoff run`` was run once on the globally routed
+database (``-D stage=5_1_grt``, 14 threads, in a work tree of 466fb82 with
+the RTL of c122ab7) so that every class of
+violation that shows before detailed routing is known. The following table
+gives each group's verdict.
+
+==================================================  ==========  ==========================================================
+Groups                                              Verdict     Figure or reason
+==================================================  ==========  ==========================================================
+lock, design, bench, coverage, mutants, size        pass        bench as in the README, 100% coverage, 28 of 30 and 19
+                                                                of 20 mutants, 129,500 cells without buffers and ties
+gatesim                                             pass        24 of 24 runs on the synthesized netlist and the
+                                                                database's netlist
+equiv, structure, crossings, placement, macros      pass
+grid                                                fail        28,694 supply pins of the tree stage's repair buffers
+                                                                on no net (the flow now connects them)
+routing                                             fail        162,480 signal nets open (no detailed route)
+parasitics, slack, clocks, electrical, sdc,         error       extraction finds no routed net
+constrained, corners, exceptions, power, ir
+drc, lvs                                            error       no GDS
+antenna                                             n/a         the kit has no antenna rules
+@@REST@@
+==================================================  ==========  ==========================================================
+
+The project's own scripts ran on the same database: the clock-tree report
+passed at both corners (registers 347.2 to 430.6 ps at SS and 226.4 to 279.5
+ps at FF, the SRAM clock pins 412.6 to 423.5 and 260.7 to 271.0 ps, each on a
+leaf buffer of its own), the SLVT share was 11.98%, utilization 63.85%, and
+the admission report gave -25.2, -5.7, -37.3 and -62.5 ps for banks 0 to 3
+with placement parasitics. The four-state simulation passed on the frozen
+RTL. The scan shift simulation did not run, because there is no final
+netlist.
+
+Open after pass-1
+=================
+
+* The floorplan places SRAM column 0 off the track grid. Detailed routing,
+  the GDS and every extracted check wait on it.
+* Setup after the tree: the clock-gate enables (about 150 ps early clock),
+  the table-write check (466fb82, not yet through the flow) and the reset's
+  fan-in to every clock-gate enable, which in the trial tree arrived at
+  901 ps (the 500 ps budget after the mean clock) against gates clocked at
+  about 230 ps.
+* Repair budgets were cut to finish the pass: none after placement, 5% and
+  150 steps after the tree, none at global route.
+* ``make signoff`` did not run end to end. The stages were started by hand
+  with the recipes of ``mk/flow.mk`` after each change recorded here.
