@@ -638,7 +638,7 @@ keep-outs), so the columns no longer limit the bank count (section 9.2).
 
 A mirrored macro's pins must stay on the routing grid. The floorplan script
 places column 0 on the site grid (x = 40.770 um), and the router of run
-pass-1 found all 1,000 signal pins of that column off the grid and stopped.
+pass-1 found about 1,000 pins of that column off the grid and stopped.
 Column 0 must be placed so that its pin edge (x + 8.360 um) lies on the
 vertical track grid. This is open.
 
