@@ -163,8 +163,16 @@ parasitics, slack, clocks, electrical, sdc,         error       extraction finds
 constrained, corners, exceptions, power, ir
 drc, lvs                                            error       no GDS
 antenna                                             n/a         the kit has no antenna rules
-@@REST@@
+rtl                                                 pass        7 of 7 items, compared with scan_en at 0 (1,275 s)
+goals                                               open        bench_gather_link_pct 69.89 against at least 98
+record                                              error       runs/signoff.csv has no row yet
+frozen, rebuilt, levels, faults                     n/a         nothing listed for them
 ==================================================  ==========  ==========================================================
+
+The run took 21 minutes and ended with ``SIGNOFF FAIL``: 13 groups passed,
+and grid, corners, parasitics, electrical, sdc, constrained, exceptions and
+record failed outside the pending list of that time. Each of them now has a
+row in ``signoff/pending``.
 
 The project's own scripts ran on the same database: the clock-tree report
 passed at both corners (registers 347.2 to 430.6 ps at SS and 226.4 to 279.5

@@ -20,7 +20,9 @@ of the mirrored column, which lie off the routing grid (`runs/pass-1.rst`),
 so there is no GDS, no extracted timing and no final netlist yet, and
 `make signoff` has not run end to end. The sign-off checks were run once on
 the globally routed database to see every class of violation that shows
-before detailed routing.
+before detailed routing: 13 groups passed (function, equivalence, RTL match,
+structure, crossings, placement and macros among them), and every group that
+failed or could not run is listed in `signoff/pending` with its reason.
 
 ## Targets and results
 
