@@ -636,11 +636,11 @@ with its macros centred in it. Four macros take 134.4 um of the 221.7 um core
 height. At this height a column would also hold five macros (178 um with their
 keep-outs), so the columns no longer limit the bank count (section 9.2).
 
-A mirrored macro's pins must stay on the routing grid. The floorplan script
-places column 0 on the site grid (x = 40.770 um), and the router of run
-pass-1 found about 1,000 pins of that column off the grid and stopped.
-Column 0 must be placed so that its pin edge (x + 8.360 um) lies on the
-vertical track grid. This is open.
+Every macro's pins must lie on the routing grid. The floorplan script
+places both columns on the site grid, and the router of run pass-1 found
+about 1,000 pins of the mirrored column 0 off the grid and stopped, while
+column 1 had none. Placing the columns so that their pins meet the tracks is
+open.
 
 Pins
 ----

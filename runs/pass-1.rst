@@ -123,20 +123,20 @@ at most), 20% through the pass::
    Error: detail_route.tcl, 54 DRT-0255
 
 The router warned of 1,000 SRAM terms with no pin on the routing grid, all of
-the four SRAMs of column 0 and none of column 1. The likely cause, read from
-the positions and not yet confirmed by a run, is the mirror. Column 0 is mirrored (MY) so
-that its pins face east, and it is placed on the site grid (x = 40.770 um).
-Mirroring moves the pins, which lie on the track grid in the macro's own
-frame, to x = 40.770 + 8.360 - x. Neither 40.770 um nor 8.360 um is a whole
-number of the vertical tracks' 0.036 um pitch, so every pin of column 0 can
-fall between tracks. Column 1 (R0 at x = 133.704 um, a multiple of 0.036 um) has none. The
-thirteen failing routing boxes all lie on column 0's pin edge (x = 47.88 to
-51.87 um), each on one of its SRAM nets or a buffer on one.
+them on the four SRAMs of column 0 and none on column 1, and the thirteen
+failing routing boxes all lie on column 0's pin edge (x = 47.88 to 51.87
+um), each on one of its SRAM nets or a buffer on one. Column 0 is mirrored
+(MY) so that its pins face east and is placed on the site grid at x = 40.770
+um; column 1 is unmirrored at x = 133.704 um. The pins are 24 x 24 nm squares
+on M4 at the macro's edge. Both columns share their y positions, so the
+difference lies in x: a first look at one pin found an M3 track inside it in
+both columns and an M5 track only in column 0, which does not explain the
+warning, so the exact rule the router applies is not yet known.
 
-The fix belongs in the floorplan script: column 0 must be placed so that its
-pin edge lies on the track grid (x + 8.360 a multiple of 0.036 um), or by
-``place_macro``, which snaps to the tracks. It needs a new floorplan and a
-new placement, tree and route, which did not fit in this pass. So pass-1 has
+The fix belongs in the floorplan script, for instance placing the macros by
+``place_macro``, which snaps them to the tracks, and must be judged at the
+router's pin access before a full run. It needs a new floorplan and a new
+placement, tree and route, which did not fit in this pass. So pass-1 has
 no detailed route, no GDS, no extracted parasitics and no final netlist.
 
 Sign-off on the global route
