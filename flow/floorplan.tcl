@@ -81,6 +81,22 @@ set column_x [list \
   [expr {$core_x0 + $west_w + $sram_w + 3 * $halo_x + $strip_w}]]
 set column_orient {MY R0}
 
+# The macro pins are 24 nm squares on M4, which the router reaches only when
+# their centres lie on M4 tracks. Each macro is moved by whole rows until its
+# first signal pin is on a track.
+set pin_layer [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_y0 - track_pitch
+
+proc pin_centre_y {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  utl::error FLW 706 "Macro [$inst getName] has no signal pin"
+}
+
 foreach sram $srams {
   lassign $sram bank column inst
   set x [lindex $column_x $column]
@@ -89,6 +105,17 @@ foreach sram $srams {
   set y [expr {$core_y0 + round(double($y - $core_y0) / $row_h) * $row_h}]
   $inst setOrient [lindex $column_orient $column]
   $inst setLocation $x $y
+
+  set rows 0
+  while {([pin_centre_y $inst] - $track_y0) % $track_pitch != 0} {
+    incr rows
+    if {$rows > 16} {
+      utl::error FLW 707 "No row puts [$inst getName]'s pins on M4 tracks"
+    }
+    set shift [expr {($rows % 2 ? 1 : -1) * (($rows + 1) / 2) * $row_h}]
+    $inst setLocation $x [expr {$y + $shift}]
+  }
+  set y [[$inst getBBox] yMin]
   $inst setPlacementStatus FIRM
   utl::info FLW 705 [format "%s bank %d column %d at %.3f %.3f %s" [$inst getName] \
     $bank $column [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \

@@ -132,6 +132,19 @@ foreach output [lsort -integer -index 1 $outputs] end $ends {
   dict set stitch_last [lindex $output 0] [lindex $end 0]
 }
 
+# Global placement leaves the southmost ungated flops up to a few rows too far
+# north for the scan_out budget, so each chain end moves straight south into
+# the second row. Detailed placement legalizes it there.
+set stitch_core [$stitch_block getCoreArea]
+set stitch_row_h [[[lindex [$stitch_block getRows] 0] getSite] getHeight]
+set stitch_end_y [expr {[$stitch_core yMin] + $stitch_row_h}]
+foreach inst [dict values $stitch_last] {
+  lassign [$inst getLocation] x y
+  if {$y > $stitch_end_y} {
+    $inst setLocation $x $stitch_end_y
+  }
+}
+
 # ---------------------------------------------------------------- chain bodies
 # The other flops are cut west to east into stripes of equal count, and the
 # chains take them in the order of their last flops. A chain starts at the
