@@ -636,11 +636,14 @@ with its macros centred in it. Four macros take 134.4 um of the 221.7 um core
 height. At this height a column would also hold five macros (178 um with their
 keep-outs), so the columns no longer limit the bank count (section 9.2).
 
-Every macro's pins must lie on the routing grid. The floorplan script
-places both columns on the site grid, and the router of run pass-1 found
-about 1,000 pins of the mirrored column 0 off the grid and stopped, while
-column 1 had none. Placing the columns so that their pins meet the tracks is
-open.
+The macro pins are 24 nm squares on M4 at the macro edge, and the router
+reaches them only when their centres lie on M4 tracks (48 nm pitch). The
+floorplan script places each column on the site grid in x and then moves
+each macro by whole rows until its first signal pin is on a track, which
+puts every macro's lower edge on a multiple of 2.16 um (the least common
+multiple of the 270 nm row and the 48 nm track pitch). Run pass-1 placed
+the macros on rows only, with the pin centres 18 nm off the tracks, and its
+router stopped (run record pass-1).
 
 Pins
 ----

@@ -122,22 +122,33 @@ at most), 20% through the pass::
    [ERROR DRT-0255] Maze Route cannot find path of net g_bank\[0\].u_bank/sram_read_data\[17\] in worker of routeBox ( 47880 183540 ) ( 51870 187530 ).
    Error: detail_route.tcl, 54 DRT-0255
 
-The router warned of 1,000 SRAM terms with no pin on the routing grid, all of
-them on the four SRAMs of column 0 and none on column 1, and the thirteen
-failing routing boxes all lie on column 0's pin edge (x = 47.88 to 51.87
-um), each on one of its SRAM nets or a buffer on one. Column 0 is mirrored
-(MY) so that its pins face east and is placed on the site grid at x = 40.770
-um; column 1 is unmirrored at x = 133.704 um. The pins are 24 x 24 nm squares
-on M4 at the macro's edge. Both columns share their y positions, so the
-difference lies in x: a first look at one pin found an M3 track inside it in
-both columns and an M5 track only in column 0, which does not explain the
-warning, so the exact rule the router applies is not yet known.
+The router printed its limit of 1,000 warnings of SRAM terms with no pin on
+the routing grid, and the thirteen failing routing boxes all lie on column
+0's pin edge (x = 47.88 to 51.87 um), each on one of its SRAM nets or a
+buffer on one. The warnings read at first as a fault of the mirrored column
+alone, but the message limit had cut them off.
 
-The fix belongs in the floorplan script, for instance placing the macros by
-``place_macro``, which snaps them to the tracks, and must be judged at the
-router's pin access before a full run. It needs a new floorplan and a new
-placement, tree and route, which did not fit in this pass. So pass-1 has
-no detailed route, no GDS, no extracted parasitics and no final netlist.
+The cause was found after the pass with the router's ``pin_access`` on the
+new floorplan, with the standard cells removed and the macros moved to where
+pass-1's floorplan script had put them (banks 0 to 3 at y = 181.170,
+125.280, 69.390 and 13.230 um). It warns on every signal pin (210 a macro)
+of banks 0, 2 and 3 in both columns, up to its limit of 1,000 warnings, and
+on none of bank 1. The pins are 24 x 24 nm squares on M4, and the M4 tracks
+run at 48 nm from an offset of 12 nm. The floorplan placed the macros on
+rows (270 nm), and only bank 1's row happened to put the pin centres on a
+track. The others were 18 nm off it, so the router could reach those pins
+only by an off-grid via. With every macro moved by one row onto the track
+grid, pin access finds planar access for every pin and warns on none::
+
+   macros where pass-1 placed them     1,000 DRT-0418 (limit), #macroValidViaAp = 840, #macroValidPlanarAp = 420
+   macros on a 2.16 um grid            no DRT-0418,            #macroValidViaAp = 0,   #macroValidPlanarAp = 420
+
+(``pin_access`` counts access points once for each distinct macro placement
+class, so the counts are not per instance.) The floorplan script now moves
+each macro by whole rows until its first signal pin lies on an M4 track. The
+fix needs a new floorplan and a new placement, tree and route, which did not
+fit in this pass. So pass-1 has no detailed route, no GDS, no extracted
+parasitics and no final netlist.
 
 Sign-off on the global route
 ============================
@@ -186,8 +197,8 @@ netlist.
 Open after pass-1
 =================
 
-* The floorplan places SRAM column 0 off the track grid. Detailed routing,
-  the GDS and every extracted check wait on it.
+* The floorplan placed the SRAM pins off the M4 tracks. Detailed routing,
+  the GDS and every extracted check wait on it (fixed for the next pass).
 * Setup after the tree: the clock-gate enables (about 150 ps early clock),
   the table-write check (466fb82, not yet through the flow) and the reset's
   fan-in to every clock-gate enable, which in the trial tree arrived at
