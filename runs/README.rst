@@ -24,6 +24,7 @@ this table give the cause and fix behind each run that decided something.
    place-2      b8bc11f         placement, repaired     -2.9      -20.0      n/r     0         n/r    die 174.7 x 225.9 um, 139,495 cells, 56.7 %
    cts-trial    b8bc11f         tree, repair stopped    -119.1    -84,071    n/r     n/r       n/r    the place-2 database
    pass-1       c122ab7         global route, DRT stop  -349.0    -201,381   -24.4   0         n/r    die 175.446 x 228.150 um, 162,701 cells, 63.9 %
+   pass-2       466fb82         detailed route, open    -197.7    -135,495   -18.2   0         open   die 175.446 x 228.150 um, 162,481 cells, 64.0 %
    ===========  ==============  ======================  ========  =========  ======  ========  =====  ==============================================
 
 ``n/r`` means not reached. Area gives the die, the placed standard cells and
@@ -41,3 +42,5 @@ Records:
   metrics stall, a false skew figure and the unbuffered scan enable.
 * ``pass-1.rst``: the first full pass of the frozen RTL, from synthesis to
   the GDS and the whole sign-off run.
+* ``pass-2.rst``: the second full pass with the SRAM pins on the track grid,
+  the chain ends in the south rows, and the clock-tree and reset findings.

@@ -9,20 +9,21 @@ egress links on the east edge. The specification is in `doc/spec.rst`, the
 port-level behaviour in `doc/interface.rst` and the review of the plan in
 `doc/design_review.rst`.
 
-![Placed layout (run place-2): ingress blue, banks green, egress orange, SRAM columns purple](runs/place.png)
+![Placed layout after the clock tree (run pass-2): ingress blue, banks green, egress orange, SRAM columns purple](runs/place.png)
 
-No routed layout exists yet: detailed routing of pass-1 stopped (see below), so the picture is still the placed one of place-2.
+No routed layout exists yet, so the picture is the placed one of pass-2.
 
-The block is **not signed off**. The frozen RTL (c122ab7) has been through
-synthesis, the frozen floorplan, placement, the clock tree and global routing
-in run pass-1. Detailed routing stopped in its first pass on the SRAM pins
-of the mirrored column, which lie off the routing grid (`runs/pass-1.rst`),
-so there is no GDS, no extracted timing and no final netlist yet, and
-`make signoff` has not run end to end. The sign-off checks were run once on
-the globally routed database to see every class of violation that shows
-before detailed routing: 13 groups passed (function, equivalence, RTL match,
-structure, crossings, placement and macros among them), and every group that
-failed or could not run is listed in `signoff/pending` with its reason.
+The block is **not signed off**. The RTL of 466fb82 (the frozen c122ab7 with
+one change for timing) has been through synthesis, the frozen floorplan,
+placement, the clock tree and global routing in run pass-2, which was started
+by `make signoff` in a clean clone. Pass-1's router had stopped on SRAM pins
+that lay off the M4 tracks; the floorplan now puts every pin on a track and
+the router reaches them all. Detailed routing of pass-2 had not converged
+when this was written (see `runs/pass-2.rst`), so there is no GDS, no
+extracted timing and no final netlist yet, and `make signoff` has not run
+end to end. The sign-off checks were run once on pass-1's globally routed
+database, and every group that failed or could not run is listed in
+`signoff/pending` with its reason.
 
 ## Targets and results
 
