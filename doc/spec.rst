@@ -507,7 +507,9 @@ clock pins (``rclk`` and ``wclk`` of eight macros) are tree sinks, each on its
 own leaf driver, balanced with the flops. A clock pin of 25 fF on a leaf net
 would give about 108 ps of slew and 57 ps of skew, and every SRAM input would
 then fail hold at FF by about 45 ps. The tree routes on M5 to M7 with a
-non-default rule. Its insertion delay is about 270 ps (estimate).
+non-default rule of double spacing at the default width, because these
+layers allow only the widths of their width tables. Its insertion delay is
+about 270 ps (estimate).
 
 Port budgets count from the mean clock arrival at the registers. The registers
 behind ``mgmt_error`` and ``mgmt_idle`` are placed beside their pins on a
@@ -700,7 +702,8 @@ Power grid and layers
 Signals route on M2 to M7 and the clock on M5 to M7. The standard-cell rails
 are on M1 and M2, and the straps form a mesh of horizontal M8 and vertical M9,
 with no straps on M3 to M7. Rails and the SRAMs' M4 supply stripes join the
-mesh through via stacks under the M9 straps. A pair of M9 straps (VDD and VSS)
+mesh through via stacks under the M9 straps. A rail's stack is two cuts
+wide, so the strap's column stays open to M3 between the stacks. A pair of M9 straps (VDD and VSS)
 is centred over each SRAM column, and the pitch divides the distance between
 the columns, which gives four pairs about 28 um apart and never more than
 30 um. The M8 straps use the same pitch. Each macro has 45 VDD and 45 VSS

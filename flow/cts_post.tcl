@@ -123,8 +123,10 @@ report_tns
 # Clock wires
 # ============================================================================
 
-# Double width and spacing on the clock layers
-create_ndr -name clock_ndr -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
+# Double spacing on the clock layers, at the default width. M5 to M7 allow
+# only the widths of their width tables, and a doubled width broke the
+# rect-only rule wherever a clock wire met a via.
+create_ndr -name clock_ndr -spacing {M5 *2 M6 *2 M7 *2}
 assign_ndr -ndr clock_ndr -all_clocks
 
 # Repair buffers join no supply on their own

@@ -61,7 +61,9 @@ utl::info FLW 712 [format "M9 pairs at pitch %.2f um from offset %.2f um" $m9_pi
 # ============================================================================
 
 # Cuts from the rails to M9 stand at least 0.114 um apart, because the kit's
-# default arrays break the V6 and V8 spacing rules.
+# default arrays break the V6 and V8 spacing rules. Each rail's stack is two
+# cuts wide: stacks across the whole strap closed its column to M3 at every
+# rail, and detailed routing then left about 4,000 M3 shorts to the supplies.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -70,7 +72,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
