@@ -17,17 +17,19 @@ this table give the cause and fix behind each run that decided something.
 
 .. table:: Runs
 
-   ===========  ==============  ======================  ========  =========  ======  ========  =====  ==============================================
-   Run          RTL             Stage reached           WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area
-   ===========  ==============  ======================  ========  =========  ======  ========  =====  ==============================================
-   place-1      uncommitted     placement, repaired     -28.1     -288.5     n/r     n/r       n/r    die 175.2 x 226.6 um, 149,851 cells, 58.0 %
-   place-2      b8bc11f         placement, repaired     -2.9      -20.0      n/r     0         n/r    die 174.7 x 225.9 um, 139,495 cells, 56.7 %
-   cts-trial    b8bc11f         tree, repair stopped    -119.1    -84,071    n/r     n/r       n/r    the place-2 database
-   pass-1       c122ab7         global route, DRT stop  -349.0    -201,381   -24.4   0         n/r    die 175.446 x 228.150 um, 162,701 cells, 63.9 %
-   pass-2       466fb82         detailed route, open    -197.7    -135,495   -18.2   0         open   die 175.446 x 228.150 um, 162,481 cells, 64.0 %
-   ===========  ==============  ======================  ========  =========  ======  ========  =====  ==============================================
+   ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
+   Run          RTL             Stage reached           WNS (ps)  TNS (ps)   Hold    Overflow  DRC     Area
+   ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
+   place-1      uncommitted     placement, repaired     -28.1     -288.5     n/r     n/r       n/r     die 175.2 x 226.6 um, 149,851 cells, 58.0 %
+   place-2      b8bc11f         placement, repaired     -2.9      -20.0      n/r     0         n/r     die 174.7 x 225.9 um, 139,495 cells, 56.7 %
+   cts-trial    b8bc11f         tree, repair stopped    -119.1    -84,071    n/r     n/r       n/r     the place-2 database
+   pass-1       c122ab7         global route, DRT stop  -349.0    -201,381   -24.4   0         n/r     die 175.446 x 228.150 um, 162,701 cells, 63.9 %
+   pass-2       466fb82         DRT pass 6, stopped     -197.7    -135,495   -18.2   0         10,149  die 175.446 x 228.150 um, 162,481 cells, 64.0 %
+   drt-trial    466fb82         DRT pass 2, trial       n/r       n/r        n/r     0         12,959  the pass-2 global route, new clock rule and rail stacks
+   ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
-``n/r`` means not reached. Area gives the die, the placed standard cells and
+``n/r`` means not reached. The DRC column gives the router's violations
+after its last finished pass. Area gives the die, the placed standard cells and
 the utilization (cells, taps and macros over the core).
 
 Records:

@@ -8,7 +8,9 @@ pass-2: second full pass, 466fb82 RTL
 ===========================================
 
 The second pass ran ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
-of 5438cb2, whose RTL is that of 466fb82. The build folder started with the
+of 5438cb2, whose RTL is that of 466fb82. It was stopped in detailed
+routing, once the router's reports showed two causes that routing cannot
+remove, so ``make signoff`` did not reach the GDS or the checks. The build folder started with the
 synthesis and floorplan of the same files, made an hour earlier in the work
 tree, which the content keys of the stages accepted unchanged; every later
 stage ran inside ``make signoff``. It used 8 threads (14 for detailed
@@ -52,6 +54,7 @@ global placement            12.7 min    scan stitched at its end
 resize, detailed placement  3.6 min     timing repair after placement left out
 clock tree and repair       53.2 min    setup repair 5% and 150 steps, hold in full
 global route                19.3 min    0 overflow
+detailed route              stopped     in pass 6 after 115 min, 10,149 violations
 ==========================  ==========  ==================================================
 
 Placement and tree
@@ -156,3 +159,71 @@ Global route
 
 Global routing ended with no overflow, 39.67% of the resources used and 1.57
 m of wire, in 19 minutes. Antenna repair found no violation.
+
+Detailed route
+==============
+
+Detailed routing started at 12:59 with 14 threads and 23 to 27 GB of
+memory. Pin access took 7 minutes and raised no warning on any SRAM pin, and
+no routing box failed. The router's violations fell over the first six
+passes as the following table gives.
+
+====  ==========  ==============  ==============  =========
+Pass  Violations  M5 rect only    M3 shorts       Time
+====  ==========  ==============  ==============  =========
+0     124,989                                     21.4 min
+1     44,455                                      23.2 min
+2     42,673      11,889          12,753          22.8 min
+3     16,901      8,211           6,183           16.3 min
+4     12,333      6,421           4,792           11.3 min
+5     10,149      5,358           4,079           9.9 min
+====  ==========  ==============  ==============  =========
+
+Two kinds of violation made up 93% of pass 5, and the router's report after
+that pass names their nets:
+
+* Rect only on M5 and M6 (5,448). 5,307 of them lie on clock nets. The
+  clock rule doubles the width on M5 to M7 (48 nm on M5, 64 nm on M6 and
+  M7), but these layers allow only the widths of their width tables (24,
+  120, 216 nm and so on for M5, 32, 160, 288 nm for M6 and M7), so every
+  junction of a clock wire with a via or a default-width segment is a
+  shape the rules forbid. They fell by about a fifth a pass, while the
+  widths themselves stay outside the tables.
+* Shorts on M3 (4,079), all but two of them between a signal net and VDD
+  (1,980) or VSS (2,097), in columns at the x of the M9 straps (for
+  instance 158.8, 112.1, 91.5, 88.7, 68.0 and 65.5 um). The rails join M9
+  through via stacks at every rail under every strap, and each stack spans
+  the strap's full 1.6 um width (1.51 um of M2 to M3 cut array), so the
+  straps' columns are closed to M3 every 0.27 um.
+
+The run was stopped during pass 6, because neither kind can converge within
+the passes left in the session, and the same global route was then routed
+again with both causes removed (below).
+
+Detailed route trial
+====================
+
+Pass-2's global route was routed again in a session of its own (14
+threads, seed 1) with both causes removed: the clock rule at the default
+width with double spacing on the 695 clock nets that kept it, and the
+supply grid rebuilt on the same database with each rail's stack two cuts
+wide (142 nm of M2 to M3 cut array in place of 1,510 nm). The global route
+was kept. The following table compares the two runs pass by pass.
+
+====  ======================  ======================  ===========================
+Pass  pass-2 violations       trial violations        trial rect only, M3 shorts
+====  ======================  ======================  ===========================
+0     124,989                 85,579                  165, 1,942
+1     44,455                  15,456                  18, 427
+2     42,673                  12,959                  15, 365
+====  ======================  ======================  ===========================
+
+After two passes the trial has 15 rect-only violations against pass-2's
+11,889 and 365 M3 shorts against 12,753. What remains is mostly end-of-line keep-out,
+end-of-line and shorts on M2 (7,296 and 930), which pass-2 also carried and
+the router's later passes reduce. The trial was still routing when the
+session ended, so it has no finished route either. Both fixes are now in the flow (``flow/cts_post.tcl`` and ``flow/pdn.tcl``),
+so the next pass builds its tree and grid with them from the floorplan on.
+The narrower stacks have 2 cuts a layer where the full ones had about 13,
+so the via resistance from each rail to M9 rises about six times, which
+sign-off's IR check has yet to judge.

@@ -29,26 +29,26 @@ database, and every group that failed or could not run is listed in
 
 The following table gives each target of the specification against the
 figure measured so far, with the run that gave it. Layout figures are from
-run pass-1 on the frozen RTL (c122ab7), testbench figures from the current
+run pass-2 on the RTL of 466fb82, testbench figures from the current
 commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, SS, setup after the tree | 1,000 ps, no negative slack | WNS -349.0 ps, TNS -201,381 ps (placement parasitics) | pass-1, tree stage |
-| Hold at FF after the tree | no negative slack | WNS -24.4 ps after 14,300 hold buffers | pass-1, tree stage |
-| Setup at placement, ideal clocks | | WNS -283.2 ps at 1,077 endpoints | pass-1, placement |
-| Admission worst slack per bank | reported | -25.2, -5.7, -37.3, -62.5 ps (placement parasitics, built tree) | pass-1 global route, `make admission-report` |
-| Global-route overflow | none | 0, 39.2 % of resources used | pass-1, third global route |
-| Detailed routing, DRC, LVS, GDS | clean | not reached: router stopped on SRAM column 0 (DRT-0255) | pass-1 |
+| Clock, func, SS, setup after the tree | 1,000 ps, no negative slack | WNS -197.7 ps, TNS -135,495 ps at 2,336 endpoints (placement parasitics) | pass-2, tree stage |
+| Hold at FF after the tree | no negative slack | WNS -18.2 ps after 12,634 hold buffers | pass-2, tree stage |
+| Setup at placement, ideal clocks | | WNS -252.3 ps at 742 endpoints | pass-2, placement |
+| Admission worst slack per bank | reported | -24.9, -68.0, -44.5, -51.9 ps (placement parasitics, built tree) | pass-2 tree stage, `make admission-report` |
+| Global-route overflow | none | 0, 39.67 % of resources used | pass-2 |
+| Detailed routing, DRC, LVS, GDS | clean | not reached: 16,901 router violations after 4 of at most 30 passes when this was written, most of them clock-rule widths on M5 and shorts on M3 | pass-2 |
 | All-gather latency | <= 9 cycles | 6 | bench `latency` |
 | Reduce latency | <= 12 cycles | 12 | bench `latency` |
 | Reduce throughput per bank | >= 98 % | 100 % | bench `workload` |
 | Egress links busy in all-gather | >= 98 % | 69.89 % (open) | bench `workload` |
-| Cells | about 50,000 (estimate), 100,000 planned in the locked limits | 142,994 synthesized (129,500 without buffers and ties, sign-off `size`), 162,701 after the tree | pass-1 |
-| Start utilization | 53 % | 52.98 % (57.78 % placed, 63.85 % after the tree) | pass-1, `make check-floorplan`, `make utilization` |
+| Cells | about 50,000 (estimate), 100,000 planned in the locked limits | 143,641 synthesized, 162,481 after the tree (pass-2); 129,500 without buffers and ties on c122ab7 (sign-off `size`) | pass-2, pass-1 |
+| Start utilization | 53 % | 53.27 % (58.21 % placed, 63.99 % after the tree) | pass-2, `make check-floorplan`, `make utilization` |
 | Outline, north-south / east-west | 1.3 | 1.300 (die 175.446 x 228.150 um, frozen) | `make outline`, `make check-floorplan` |
-| SLVT share | <= 32 % | 11.98 % | pass-1 global route, `make vt-share` |
-| Scan | 16 chains within one flop | 16 chains of 1,184 to 1,185 flops | pass-1, `make check-floorplan` |
+| SLVT share | <= 32 % | 12.16 % | pass-2 tree stage, `make vt-share` |
+| Scan | 16 chains within one flop | 16 chains of 1,181 to 1,182 flops, ends within 0.27 um of the south edge; shift simulation passes on the global-route netlist | pass-2, `make check-floorplan`, `make scan-shift` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock M5 to M7, supply straps M8 and M9 | `make check-floorplan` |
 | Coverage | 90 % of lines and branches | 100 % (919 lines, 265 branches) | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (c122ab7); 28 of 30, 18 of 20 (466fb82) | `signoff run --only mutants` |
@@ -62,8 +62,8 @@ The RTL is frozen at c122ab7, and the outline is fixed from its synthesis at
 side: die 175.446 x 228.150 um, `die_area_um2` 40,028.0 (`make outline`,
 specification section on the outline). One change has followed, 466fb82,
 with its reason from the pass-1 placement report (review row R6). It passes
-the testbench, coverage and mutant checks, and has not been through the
-layout flow yet.
+the testbench, coverage and mutant checks, and pass-2 took it through global
+routing.
 
 ## Own scripts
 
@@ -73,23 +73,25 @@ does not measure. Each one is seen to fail on a bad input by
 
 | Script | Checks | Last result |
 |---|---|---|
-| `make check-floorplan` | outline, utilization, keep-outs, pin sides and layers, macro orientation, scan chains, routing layers | all met on pass-1's placed database |
-| `make admission-report` | worst setup slack per bank through the admission logic | -25.2, -5.7, -37.3, -62.5 ps on pass-1's global route; reported, no bar |
-| `make vt-share` | SLVT share of cells | 11.98 %, met |
-| `make utilization` | cells and macros over the core | 63.85 % after the tree |
-| `make clock-tree` | insertion delay and spread per corner, SRAM clock pins on leaf buffers of their own | passed on pass-1's global route (placement parasitics): registers 347.2 to 430.6 ps at SS and 226.4 to 279.5 ps at FF, the 16 SRAM clock pins 412.6 to 423.5 and 260.7 to 271.0 ps, each on its own leaf buffer |
-| `make scan-shift` | shifts through every chain of the final netlist | not run on pass-1 (no final netlist); passed on place-2's netlist (16 chains) |
+| `make check-floorplan` | outline, utilization, keep-outs, pin sides and layers, macro orientation, scan chains, routing layers | all met on pass-2's placed database (chain ends within 0.27 um of the south edge) |
+| `make admission-report` | worst setup slack per bank through the admission logic | -24.9, -68.0, -44.5, -51.9 ps on pass-2's tree stage (placement parasitics); reported, no bar |
+| `make vt-share` | SLVT share of cells | 12.16 % on pass-2's tree stage, met |
+| `make utilization` | cells and macros over the core | 63.99 % after the tree (pass-2) |
+| `make clock-tree` | insertion delay and spread per corner, SRAM clock pins on leaf buffers of their own | passed on pass-2's tree stage (placement parasitics): registers 344.5 to 412.3 ps at SS and 222.6 to 272.5 ps at FF, the 16 SRAM clock pins 389.2 to 408.3 and 248.2 to 266.9 ps, each on its own leaf buffer |
+| `make scan-shift` | shifts through every chain of the final netlist | no final netlist yet; passed on pass-2's global-route netlist (16 chains, 18,899 flops, 2,428 shift cycles) |
 | `make four-state` | no control output unknown after reset, Icarus on the RTL written out by Yosys | passed on c122ab7: 18 control outputs known from the first cycle after reset |
 
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure. The main ones are the
-detailed route of pass-1 (SRAM column 0 off the routing grid), setup after
-the tree (the clock-gate enables and the table-write check, for which
-466fb82 is the RTL change, and the reset's fan-in to the clock-gate
-enables), the all-gather link figure (`runs/gather-throughput.rst`) and the
-cell count against its estimate (`runs/sizing.rst`). CI takes about 70
-minutes on a clean clone against an aim of 20.
+Every known miss stands in `signoff/pending` with its figure. The main ones
+are the detailed route of pass-2 (the clock rule's doubled widths are not
+among the widths that M5 to M7 allow, and M3 carries shorts), setup after
+the tree (two clock trees with delay buffers between them, the table-write
+check, and the reset's fan-out to every clock-gate enable, all in
+`runs/pass-2.rst`), the all-gather link figure
+(`runs/gather-throughput.rst`) and the cell count against its estimate
+(`runs/sizing.rst`). CI took 52 minutes on a clean clone for the last
+landing, against an aim of 20.
 
 ## Tools
 
@@ -105,6 +107,7 @@ pytest, and for `make model` the Debian package `rumur`.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, flow through global placement, `signoff run --early` on that database, the floorplan and scan check, and the checks' own failure cases |
 | `make signoff` | rebuilds the block to GDS, runs the own scripts on the final database and netlist, then every sign-off check in both modes (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist without physical cells, SPEF, functional SDC, Liberty at SS, TT and FF (each corner in a session of its own, inputs without driving cells), and the admission report of the final database; tried so far only on pass-2's tree database with estimated wires |
 | `make bench-local` | builds the testbench with Verilator and runs all twelve runs |
 | `make model`, `make model-test` | the two Murphi models (outside CI), and the reference model's tests |
 | `make synth`, `make outline`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, each redone when its inputs' content changes; `make outline` prints the frozen outline's derivation |
