@@ -17,11 +17,14 @@ The block is **not signed off**. The RTL of 466fb82 (the frozen c122ab7 with
 one change for timing) has been through synthesis, the frozen floorplan,
 placement, the clock tree and global routing in run pass-2, which was started
 by `make signoff` in a clean clone. Pass-1's router had stopped on SRAM pins
-that lay off the M4 tracks; the floorplan now puts every pin on a track and
-the router reaches them all. Detailed routing of pass-2 had not converged
-when this was written (see `runs/pass-2.rst`), so there is no GDS, no
-extracted timing and no final netlist yet, and `make signoff` has not run
-end to end. The sign-off checks were run once on pass-1's globally routed
+that lay off the M4 tracks, and the floorplan now puts every pin on a track.
+Pass-2's router then reached every pin but could not converge, because the
+clock rule's doubled widths are not legal on M5 to M7 and the rail stacks
+under the M9 straps closed M3. Both are fixed in the flow, and a trial route
+of pass-2's global route with the fixes had 12,959 violations after two
+passes against pass-2's 42,673, but no route has finished yet
+(`runs/pass-2.rst`). So there is no GDS, no extracted timing and no final
+netlist, and `make signoff` has not run end to end. The sign-off checks were run once on pass-1's globally routed
 database, and every group that failed or could not run is listed in
 `signoff/pending` with its reason.
 
@@ -39,7 +42,7 @@ commit.
 | Setup at placement, ideal clocks | | WNS -252.3 ps at 742 endpoints | pass-2, placement |
 | Admission worst slack per bank | reported | -24.9, -68.0, -44.5, -51.9 ps (placement parasitics, built tree) | pass-2 tree stage, `make admission-report` |
 | Global-route overflow | none | 0, 39.67 % of resources used | pass-2 |
-| Detailed routing, DRC, LVS, GDS | clean | not reached: 16,901 router violations after 4 of at most 30 passes when this was written, most of them clock-rule widths on M5 and shorts on M3 | pass-2 |
+| Detailed routing, DRC, LVS, GDS | clean | not reached: pass-2 stopped at 10,149 router violations after 6 passes (clock-rule widths on M5, shorts to rail stacks on M3); the trial with both fixed had 12,959 after 2 passes against pass-2's 42,673 | pass-2, drt-trial |
 | All-gather latency | <= 9 cycles | 6 | bench `latency` |
 | Reduce latency | <= 12 cycles | 12 | bench `latency` |
 | Reduce throughput per bank | >= 98 % | 100 % | bench `workload` |
@@ -84,8 +87,8 @@ does not measure. Each one is seen to fail on a bad input by
 ## Open items
 
 Every known miss stands in `signoff/pending` with its figure. The main ones
-are the detailed route of pass-2 (the clock rule's doubled widths are not
-among the widths that M5 to M7 allow, and M3 carries shorts), setup after
+are a finished detailed route with the new clock rule and rail stacks,
+setup after
 the tree (two clock trees with delay buffers between them, the table-write
 check, and the reset's fan-out to every clock-gate enable, all in
 `runs/pass-2.rst`), the all-gather link figure
