@@ -25,7 +25,7 @@ this table give the cause and fix behind each run that decided something.
    cts-trial    b8bc11f         tree, repair stopped    -119.1    -84,071    n/r     n/r       n/r     the place-2 database
    pass-1       c122ab7         global route, DRT stop  -349.0    -201,381   -24.4   0         n/r     die 175.446 x 228.150 um, 162,701 cells, 63.9 %
    pass-2       466fb82         DRT pass 6, stopped     -197.7    -135,495   -18.2   0         10,149  die 175.446 x 228.150 um, 162,481 cells, 64.0 %
-   drt-trial    466fb82         DRT pass 2, trial       n/r       n/r        n/r     0         12,959  the pass-2 global route, new clock rule and rail stacks
+   drt-trial    466fb82         DRT pass 5, trial       n/r       n/r        n/r     0         0       the pass-2 global route, new clock rule and rail stacks
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations

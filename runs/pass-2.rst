@@ -216,13 +216,16 @@ Pass  pass-2 violations       trial violations        trial rect only, M3 shorts
 0     124,989                 85,579                  165, 1,942
 1     44,455                  15,456                  18, 427
 2     42,673                  12,959                  15, 365
+3     16,901                  552
+4     12,333                  30
+5     10,149                  0
 ====  ======================  ======================  ===========================
 
-After two passes the trial has 15 rect-only violations against pass-2's
-11,889 and 365 M3 shorts against 12,753. What remains is mostly end-of-line keep-out,
-end-of-line and shorts on M2 (7,296 and 930), which pass-2 also carried and
-the router's later passes reduce. The trial was still routing when the
-session ended, so it has no finished route either. Both fixes are now in the flow (``flow/cts_post.tcl`` and ``flow/pdn.tcl``),
+After two passes the trial had 15 rect-only violations against pass-2's
+11,889 and 365 M3 shorts against 12,753, and its sixth pass ended with no
+violation. Routing took 77 minutes in all, pin access 5. The trial is not a
+flow result: its grid was rebuilt after global routing, and it had no
+antenna repair, fill, GDS or extraction. Both fixes are now in the flow (``flow/cts_post.tcl`` and ``flow/pdn.tcl``),
 so the next pass builds its tree and grid with them from the floorplan on.
 The narrower stacks have 2 cuts a layer where the full ones had about 13,
 so the via resistance from each rail to M9 rises about six times, which

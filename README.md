@@ -21,10 +21,11 @@ that lay off the M4 tracks, and the floorplan now puts every pin on a track.
 Pass-2's router then reached every pin but could not converge, because the
 clock rule's doubled widths are not legal on M5 to M7 and the rail stacks
 under the M9 straps closed M3. Both are fixed in the flow, and a trial route
-of pass-2's global route with the fixes had 12,959 violations after two
-passes against pass-2's 42,673, but no route has finished yet
-(`runs/pass-2.rst`). So there is no GDS, no extracted timing and no final
-netlist, and `make signoff` has not run end to end. The sign-off checks were run once on pass-1's globally routed
+of pass-2's global route with the fixes ended with no violation after six
+passes in 77 minutes (`runs/pass-2.rst`). The trial rebuilt the grid after
+global routing and went no further than detailed routing, so there is still
+no GDS from the flow, no extracted timing and no final netlist, and
+`make signoff` has not run end to end. The sign-off checks were run once on pass-1's globally routed
 database, and every group that failed or could not run is listed in
 `signoff/pending` with its reason.
 
@@ -42,7 +43,7 @@ commit.
 | Setup at placement, ideal clocks | | WNS -252.3 ps at 742 endpoints | pass-2, placement |
 | Admission worst slack per bank | reported | -24.9, -68.0, -44.5, -51.9 ps (placement parasitics, built tree) | pass-2 tree stage, `make admission-report` |
 | Global-route overflow | none | 0, 39.67 % of resources used | pass-2 |
-| Detailed routing, DRC, LVS, GDS | clean | not reached: pass-2 stopped at 10,149 router violations after 6 passes (clock-rule widths on M5, shorts to rail stacks on M3); the trial with both fixed had 12,959 after 2 passes against pass-2's 42,673 | pass-2, drt-trial |
+| Detailed routing, DRC, LVS, GDS | clean | not reached: pass-2 stopped at 10,149 router violations after 6 passes (clock-rule widths on M5, shorts to rail stacks on M3); the trial with both fixed routed with 0 violations after 6 passes | pass-2, drt-trial |
 | All-gather latency | <= 9 cycles | 6 | bench `latency` |
 | Reduce latency | <= 12 cycles | 12 | bench `latency` |
 | Reduce throughput per bank | >= 98 % | 100 % | bench `workload` |
