@@ -17,6 +17,8 @@ METALS = {
 }
 
 view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.load_layout(gds, True)
 view.clear_layers()
 for name, (number, colour) in METALS.items():
@@ -25,9 +27,10 @@ for name, (number, colour) in METALS.items():
     node.name = name
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = 1
+    node.dither_pattern = 0
+    node.transparent = True
     view.insert_layer(view.end_layers(), node)
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1200, 1560)
+view.save_image(picture, 900, 1170)

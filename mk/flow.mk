@@ -3,6 +3,7 @@
 # ============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
+PYTHON_EXE    ?= python3
 FLOW_WORK     := $(CURDIR)/build/flow
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/ccr/base
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/ccr/base
@@ -54,7 +55,7 @@ FINISH_KEY       := $(call stage_key,$(ROUTE_KEY),Finishing,$(FINISH_INPUTS))
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan place cts grt route finish flow-ci place-report
+.PHONY: synth floorplan place cts grt route finish flow-ci place-report route-picture
 
 synth:     $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -137,6 +138,10 @@ flow-ci: $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
 place-report: $(FLOW_STAMPS)/place-$(PLACE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report \
 	  REPORT_DB=3_6_place_repair_timing.odb REPORT_DIR=$(FLOW_WORK)
+
+# The README's picture is copied from build/route.png by hand.
+route-picture: $(FLOW_STAMPS)/finish-$(FINISH_KEY)
+	$(PYTHON_EXE) flow/route_picture.py $(FLOW_RESULTS)/6_final.gds build/route.png
 
 # The frozen outline in flow/config.mk comes from this report of the frozen
 # RTL's synthesis.
