@@ -511,6 +511,12 @@ non-default rule of double spacing at the default width, because these
 layers allow only the widths of their width tables. Its insertion delay is
 about 270 ps (estimate).
 
+The tree builder makes one tree for the clock gates and one for the ungated
+registers, and balances them with delay buffers. The flow takes out the
+delay buffers at the top level of the netlist before timing repair, because
+they delay the clock of the ungated registers, which launch many of the
+failing paths into gated registers.
+
 Port budgets count from the mean clock arrival at the registers. The registers
 behind ``mgmt_error`` and ``mgmt_idle`` are placed beside their pins on a
 branch ahead of any clock gate. Measured from the clock pin instead, the
