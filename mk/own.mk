@@ -95,7 +95,7 @@ FOUR_CASES   := $(wildcard tests/cases/four_state_*.args)
 own_expect = status=$$?; name=$(1); log=$(2); case_file=$(3); \
   if [ $$status -eq 0 ]; then echo "SELFTEST FAIL $$name: the check passed"; failed=$$((failed + 1)); \
   else missing=0; \
-    while read -r expected; do grep -qF -- "$$expected" $$log || { echo "SELFTEST FAIL $$name: no line '$$expected'"; missing=1; }; \
+    while read -r expected; do grep -qE -- "$$expected" $$log || { echo "SELFTEST FAIL $$name: no line '$$expected'"; missing=1; }; \
     done < <(if [ -n "$$case_file" ]; then sed -n 's/^\# expects: //p' $$case_file; else echo "could not run"; fi); \
     if [ $$missing -eq 0 ]; then echo "SELFTEST PASS $$name: $$(grep -E 'FAIL' $$log | tail -1 | cut -c1-110)"; passed=$$((passed + 1)); \
     else failed=$$((failed + 1)); fi; \
