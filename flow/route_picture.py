@@ -19,6 +19,7 @@ METALS = {
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.load_layout(gds, True)
 view.clear_layers()
 for name, (number, colour) in METALS.items():
@@ -28,7 +29,6 @@ for name, (number, colour) in METALS.items():
     node.fill_color = colour
     node.frame_color = colour
     node.dither_pattern = 0
-    node.transparent = True
     view.insert_layer(view.end_layers(), node)
 
 view.max_hier()

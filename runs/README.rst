@@ -11,7 +11,8 @@ Each run below was made by the flow's stages on the RTL given, with 8
 threads (14 for detailed routing) and seed 1. Setup figures are at the slow
 corner (SS) in ``func`` and hold figures at the fast corner (FF), from the
 last stage reached: ideal clocks and placement parasitics before the tree,
-propagated clocks after it. The overflow of place-2 comes from a trial global
+propagated clocks after it, and from the sign-off run's extracted timing
+for pass-3. The overflow of place-2 comes from a trial global
 route of its placed database, described in its record. The records beside
 this table give the cause and fix behind each run that decided something.
 
@@ -26,10 +27,12 @@ this table give the cause and fix behind each run that decided something.
    pass-1       c122ab7         global route, DRT stop  -349.0    -201,381   -24.4   0         n/r     die 175.446 x 228.150 um, 162,701 cells, 63.9 %
    pass-2       466fb82         DRT pass 6, stopped     -197.7    -135,495   -18.2   0         10,149  die 175.446 x 228.150 um, 162,481 cells, 64.0 %
    drt-trial    466fb82         DRT pass 5, trial       n/r       n/r        n/r     0         0       the pass-2 global route, new clock rule and rail stacks
+   pass-3       466fb82         sign-off run            -213.9    -206,000   -20.8   0         0       die 175.446 x 228.150 um, 162,693 cells, 63.8 %
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
-after its last finished pass. Area gives the die, the placed standard cells and
+after its last finished pass; pass-3's sign-off deck found five rules broken,
+listed in its record. Area gives the die, the placed standard cells and
 the utilization (cells, taps and macros over the core).
 
 Records:
@@ -46,3 +49,6 @@ Records:
   the GDS and the whole sign-off run.
 * ``pass-2.rst``: the second full pass with the SRAM pins on the track grid,
   the chain ends in the south rows, and the clock-tree and reset findings.
+* ``pass-3.rst``: the third full pass, the first to finish routing and reach
+  the GDS and the whole sign-off run, and the trial that took the tree's
+  delay buffers out before repair.
