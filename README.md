@@ -16,7 +16,9 @@ frozen c122ab7 with one change for timing) through the whole flow under
 `make signoff` in a clean clone of b1b6f5a: synthesis, the frozen floorplan,
 placement, the clock tree, global and detailed routing (no violation left
 after nine passes), fill, extraction and the GDS, then the project's own
-scripts and every sign-off check in both modes. The verdict was SIGNOFF
+scripts and every sign-off check in both modes. Synthesis, floorplan and
+global placement came from an earlier build of the same files, which the
+stages' content keys accepted, and every later stage ran in the clone. The verdict was SIGNOFF
 FAIL. Eleven groups failed only because `signoff/pending` still held rows,
 written before any route had finished, for checks that pass-3 passed
 (routing, extraction, the grid, LVS, power, the constraint audits and the
