@@ -150,9 +150,11 @@ simulation (24 items), RTL and mutants. Eleven groups failed only on their
 pending rows, which had been written before any route finished and under
 which nothing failed any more: grid, routing, power, LVS (metal traced to
 the cells' pins, since the kit has no LVS deck), corners, parasitics,
-clocks, sdc, constrained, exceptions and record. Those rows are now removed;
-no run has been made since with the new list. The misses are the following,
-besides the all-gather link figure.
+clocks, sdc, constrained, exceptions and record. Those rows are now removed.
+A second ``signoff run`` on the same database and clone, with the new list
+and without ``--record``, gave ``SIGNOFF OPEN``: 23 groups passed, and ir,
+drc, slack, electrical and goals are open on their rows. The misses are the
+following, besides the all-gather link figure.
 
 Setup at SS in ``func`` is -213.9 ps, with 3,980 of 38,718 endpoints
 failing. The worst path is the table-write check again, launched through

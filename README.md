@@ -26,8 +26,9 @@ record), and those rows are now removed. The checks that miss are setup at
 SS and TT, hold on scan inputs, slew on one scan-enable net, static IR drop,
 five DRC rules in the supply grid and the pin shapes, and the all-gather
 link figure. Each stands in `signoff/pending` with its figure and is
-described in `runs/pass-3.rst`. No sign-off run has yet been made with the
-updated pending list.
+described in `runs/pass-3.rst`. A second `signoff run` on the same
+database with the updated list gave SIGNOFF OPEN: 23 groups passed and
+every miss is on the list.
 
 ## Targets and results
 
