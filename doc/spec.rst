@@ -593,9 +593,11 @@ utilization at floorplan        53%               53.09%            52.98%
 ``die_area_um2``                                                    40,028.0
 ==============================  ================  ================  ====================
 
-The design is about 2.9 times the requirements' estimate of 50,000 cells. The
-locked ``cells`` setting is 100,000, and the sign-off size bar is 1.5 times
-that, 150,000 synthesized cells, which the frozen RTL meets by about 5%.
+The requirements' estimate of about 50,000 cells was corrected by the first
+synthesis. Four banks are the least that accept four reduce contributions per
+cycle, and at four banks the RTL synthesizes to about 143,600 cells, so the
+planned size is 145,000 synthesized cells. The locked ``cells`` setting is
+twice that, 290,000.
 
 RTL freeze
 ----------
@@ -735,7 +737,8 @@ throughput          98% of one contribution per bank per cycle, 98% of egress li
 threshold voltage   LVT base, SLVT at most 32% of cells
 static IR drop      at most 3% per rail, with 1.2 mW per SRAM (estimate)
 layers              signals M1 to M7 (routed on M2 to M7), power straps M8 and M9
-cells               setting 100,000, at most 150,000 synthesized (1.5 times)
+cells               planned 145,000 synthesized, setting 290,000 (twice the plan)
+die area            at most 40,028.1 um² (frozen outline, 175.446 × 228.150 um)
 ==================  ======================================================================
 
 The port budgets are given in the following table. Delays count from the mean

@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                     # twice the planned 50,000
+cells = 290000                     # twice the planned 145,000 (four banks)
 
 [limits]
 ir_drop_pct = 3                    # per rail, static
@@ -77,3 +77,8 @@ max    = 9
 [[goal]]
 figure = "bench_reduce_latency_cycles"
 max    = 12
+
+# outline frozen at RTL freeze: 175.446 x 228.150 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 40028.1

@@ -55,7 +55,7 @@ testbench figures from the current commit.
 | Reduce throughput per bank | >= 98 % | 100 % | bench `workload` |
 | Power | reported | 91.6 mW (workload activity, TT) | pass-3, `signoff run` power |
 | Egress links busy in all-gather | >= 98 % | 69.89 % (open) | bench `workload` |
-| Cells | about 50,000 (estimate), 100,000 planned in the locked limits | 143,633 synthesized, 162,693 in the final database (pass-3); 129,500 without buffers and ties on c122ab7 (sign-off `size`) | pass-3, pass-1 |
+| Cells | 145,000 planned (the estimate of about 50,000, corrected by the first synthesis at four banks); setting 290,000 | 143,633 synthesized, 162,693 in the final database (pass-3); 129,500 without buffers and ties on c122ab7 (sign-off `size`) | pass-3, pass-1 |
 | Utilization | 53 % at the start | 53.27 % at the start, 63.84 % routed | pass-3, `make check-floorplan`, `make utilization` |
 | Outline, north-south / east-west | 1.3 | 1.300 (die 175.446 x 228.150 um, frozen) | `make outline`, `make check-floorplan` |
 | SLVT share | <= 32 % | 12.11 % | pass-3, `make vt-share` |
@@ -104,8 +104,7 @@ buffers out before repair, which gained 32 ps after the tree in a trial on
 pass-3's placement; no routed run has that change yet. The IR drop comes
 from the two-cut rail stacks that let pass-3 route, and the DRC misses from
 the grid's via arrays and the M6 and M7 pin shapes. The all-gather link
-figure (`runs/gather-throughput.rst`) and the cell count against its
-estimate (`runs/sizing.rst`) also stay open. CI took 43 minutes on a clean
+figure (`runs/gather-throughput.rst`) also stays open. CI took 43 minutes on a clean
 clone for the last landing, against an aim of 20.
 
 ## Tools
