@@ -44,7 +44,7 @@ The state that the ports can see or change is given in the following table.
 State                   Size                        After reset          Access
 ======================  ==========================  ===================  ======================================
 group table             16 entries of 18 bits       every entry invalid  written in band (section 5), never read
-ingress credits owed    one count per link          0                    returned on ``ig_credit``
+ingress credits owed    one count per link          8                    returned on ``ig_credit``
 egress credits          one count per link          ``EG_CREDITS`` (12)  taken per flit, returned on ``eg_credit``
 acceptance order        one per reduce slot         none                 read out in the trailer (section 3.4)
 error flag              1 bit                       0                    ``mgmt_error``
@@ -60,10 +60,12 @@ A flit is transferred at every rising edge at which a link's valid bit is
 high. There is no ready signal. The sender may present a flit only while it
 holds a credit, and it spends the credit with the flit.
 
-On ingress the partner starts with ``IG_DEPTH`` (8) credits. Every flit that
-the block samples returns exactly one credit on ``ig_credit``. A flit that is
-dropped at decode, and every group-table write, returns its credit at once. A
-flit that enters the buffer returns it when it leaves the buffer for its bank.
+On ingress the partner holds no credits after reset and receives ``IG_DEPTH``
+(8) once the block's reset has ended (section 11). Every flit that the block
+samples returns exactly one credit on ``ig_credit``. A flit that is dropped at
+decode, and every group-table write, returns its credit when it is decoded,
+which is at once unless it waits for decode (section 5). A flit that enters
+the buffer returns it when it leaves the buffer for its bank.
 ``ig_credit`` is a one-cycle pulse from a register, at most one per cycle, and
 the link keeps a count of credits still owed. Counting the edge that samples the
 flit as the first, the pulse is high after the second edge at the earliest for
@@ -217,9 +219,30 @@ rank number.
 Group table
 ===========
 
-Writes are applied at the edge after the edge that sampled them, so a flit
-sampled on the same link at the next edge is already decoded against the new
-entry. Every check below sees the table as it stands before that edge.
+The table has one write port, which the eight links share. A link that
+decodes a group-table write holds it in a write register of its own, and the
+link has a write pending from the edge that loads that register until the
+edge at which the write is applied or dropped. The port takes one write at a
+time from the links with a write pending, round-robin from the link after the
+last one taken (link 0 first after reset), and checks it in two stages. The
+following table gives the edges of a write that the link samples at edge *w*
+and that the port takes at edge *a*. Without a wait for the port, *a* is
+*w* + 2 and the write leaves the check at *w* + 4.
+
+==========  ============================================  ==================================================
+Edge        Event                                         What the write is checked against
+==========  ============================================  ==================================================
+*w*         input register samples the write
+*w* + 1     the link's write register loads
+*a*         the port takes the write                      (only while no write is in either stage)
+*a* + 1     first stage done                              the entries as they stand after edge *a*
+*a* + 2     entry written, or write dropped               group in use in the cycles after *a* and *a* + 1
+==========  ============================================  ==================================================
+
+The port takes the next write at edge *a* + 3 at the earliest, so it checks
+at most one write in three cycles. No other write changes the table while a
+write is in the check, so the first stage sees the table to which the write
+is applied.
 
 A write whose sideband parity passes and whose mask, operation, base and count
 all equal those of the valid entry *g* is a repeat. A repeat is accepted with
@@ -227,14 +250,16 @@ no error and leaves the entry as it is, whether or not group *g* is in use.
 Data bits 31 to 18 are not stored and are not compared. A write of an empty
 mask is never a repeat, and is checked like any other write.
 
-Group *g* is in use while its entry is valid and any of the following holds:
+Group *g* is in use for a write when its entry is valid and any of the
+following holds in the cycle after edge *a* or in the cycle after edge
+*a* + 1:
 
-1. a flit with op 0 or 1 and group field *g* is in the input register of any
-   link, in the cycle in which the write is checked, whether or not decode
-   accepts that flit,
+1. a flit with op 0 or 1 and group field *g* is in the input register of a
+   link that has no write pending, whether or not decode accepts that flit,
 2. a link has an open chunk of group *g*,
 3. a flit of group *g* waits in an ingress buffer or a request register,
-   which covers a chunk whose flits have all been decoded,
+   which covers a chunk whose flits have all been decoded. A flit that waits
+   for decode (below) counts only while its link has no write pending,
 4. a slot of group *g* is claimed in any bank, counted from the grant that
    claims it until one cycle after the slot is freed.
 
@@ -242,22 +267,37 @@ An invalid group is never in use, because a flit for it is dropped at decode.
 A write to entry *g* that is not a repeat is dropped with an error when any
 of the following holds:
 
-1. its sideband parity fails,
-2. its mask is not empty and its count is 0, above 16, or base + count exceeds 16,
+1. its sideband parity fails, which decode finds before the port,
+2. its mask is not empty and its count is 0, above 16, or base + count
+   exceeds 16,
 3. its mask is not empty and its range overlaps the range of another valid
-   entry, or of a write to another entry with a non-empty mask presented by a
-   lower-numbered link in the same cycle, whether or not that write is
-   accepted. A write with an empty mask has no range and is not counted in
-   this check of higher links' writes in the same cycle,
+   entry,
 4. group *g* is in use.
 
-A repeat does not take part in the choice between two writes to one entry in
-one cycle. When a lower link's write changes entry *g* and a higher link's
-write repeats the old entry in the same cycle, the lower link's value is kept.
+A flit decoded at entry is decoded against the table as it stands after the
+edge that samples it. A first flit of group *g* that another link samples at
+edge *a* + 1 or earlier and decodes at entry is therefore decoded against the
+old entry, and while its chunk is in use the write is dropped unless it is a
+repeat. A flit sampled at *a* + 2
+or later is decoded against the new entry. No group is rewritten while a
+first flit decoded against its old entry holds a slot or waits for one.
+
+A write orders only the later flits on its own link. A flit that a link
+samples while it has a write pending, or while an earlier flit of that link
+waits for decode, enters the buffer undecoded and waits for decode there. A
+flit whose sideband parity fails is the exception and is dropped at once. A
+waiting flit is decoded when it reaches the head of the buffer, at the
+earliest in the second cycle after it gets there, in a cycle in which its link
+has no write pending and holds no flit in its input register. It is decoded
+against the table as it stands then, so a group written on a link is in force
+for that link's next flit. A table write decoded there becomes the link's
+pending write, and the flits behind it wait for it in turn. A waiting flit
+returns its credit when it leaves the buffer, for its bank, as a table write
+or as a dropped flit.
 
 Each link keeps a copy of its open chunk's entry from the first flit to
-``last`` and checks the chunk against that copy, so a later write cannot split
-a chunk. A write orders only the later flits on its own link.
+``last`` and checks the chunk against that copy, so a later write cannot
+split a chunk.
 
 Reduce-scatter
 ==============
@@ -350,21 +390,29 @@ accept each.
      - every port waiting for exactly that row takes it in that cycle.
    * - a pull answer and a written row on one lane
      - the written row is sent and the pull is repeated.
-   * - two writes to one table entry in one cycle
-     - each is checked as in section 5. If both pass and neither is a repeat,
-       the higher link's value is kept. A repeat never replaces the other
-       write's value.
+   * - table writes pending on several links
+     - the port takes them one at a time, round-robin from the link after
+       the last one taken, and checks each against the table as the writes
+       before it left it. Of two accepted writes to one entry the one taken
+       later is kept.
    * - a write that repeats a valid entry while the group is in use
      - accepted with no error, and the entry is unchanged.
-   * - two writes to different entries with overlapping ranges in one cycle
-     - the lower link's write is checked against the table and the higher
-       link's write is dropped with an error.
-   * - a table write and another link's data in one cycle, of another group
-       or of the written group while its entry is invalid
-     - the data is decoded against the old entry and later data against the
-       new one.
+   * - writes to different entries with overlapping ranges, pending on two
+       links
+     - the write taken first is checked against the table. The second is
+       dropped with an error if the first was applied.
+   * - a table write and flits that follow it on its own link
+     - the flits wait undecoded in the buffer and are decoded at its head
+       after the write is applied or dropped, against the table as it then
+       stands. Only that link waits.
+   * - a table write and another link's flit, of another group or of the
+       written group while its entry is invalid
+     - the flit is decoded against the entry as it stands after the edge
+       that samples it, so against the old entry up to edge *a* + 1 of the
+       write (section 5) and against the new one from *a* + 2.
    * - a table write that is not a repeat and a flit with op 0 or 1 of its
-       valid group on another link in one cycle
+       valid group in another link's input register in either cycle of the
+       check
      - the write is dropped with an error, and the flit is decoded against
        the old entry.
    * - a table write that is not a repeat and a chunk of its valid group whose
@@ -375,17 +423,22 @@ accept each.
    * - an egress link without credits
      - its slots stay claimed. First flits for those slots wait, and the other
        links go on unless they wait on those slots.
-   * - a flit or a credit pulse at an edge that samples ``rst_n`` low
-     - ignored (section 11).
+   * - a flit or a credit pulse at an edge from *R* to *H* + 1 of a reset
+     - lost or ignored (section 11).
+   * - a reset while a table write is pending or in its check
+     - the write is lost, and every entry is invalid after the reset.
 
 Errors
 ======
 
 Every error sets ``mgmt_error`` no later than the sixth edge after the edge
-that sampled the flit or loaded the failing register. An error found at
-decode sets it at the third edge, counting the edge that sampled the flit as
-the first. Recovery from any error
-is a reset. The errors are given in the following table.
+that sampled the flit or loaded the failing register. An error found at decode
+sets it at the third edge, counting the edge that starts the cycle of the
+decode as the first. For a flit decoded at entry that is the edge that sampled
+it, and a flit that waits for decode (section 5) is decoded later. A table
+write that fails its check sets it at the third edge after the port takes the
+write. Recovery from any error is a reset. The errors are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +466,8 @@ is a reset. The errors are given in the following table.
        for the bank.
    * - group-table write that fails a check of section 5
      - group table
-     - dropped, credit returned at once
+     - dropped. Its credit was returned when the write was decoded, and the
+       link's waiting flits are decoded after it
    * - parity of a bank request or pipeline register
      - bank
      - processed as read
@@ -428,25 +482,73 @@ it, and a result chunk is still followed by its trailer.
 Reset
 =====
 
-The block has one clock domain and one synchronous, active-low reset. A single
-edge that samples ``rst_n`` low is a complete reset. Clock gates are held open
-while ``rst_n`` is low, so gated state is reset too. At every such edge:
+The block has one clock domain and one synchronous, active-low reset.
+``rst_n`` is sampled by a register beside its pin and passed through one more
+register in each unit, so the block enters and leaves reset two edges after
+the pin. Let *R* be the first edge that samples ``rst_n`` low and *H* the first
+edge after it that samples ``rst_n`` high. The following table gives the
+block's reset at its ports.
 
-1. the input registers, buffers, open chunks and credits owed are cleared,
+============================  ========================================================================
+Edge                          Event
+============================  ========================================================================
+*R*, *R* + 1                  the block runs on, and what it samples here is lost at *R* + 2
+*R* + 1                       ``mgmt_idle`` loads 0 and stays low until the credits are returned
+*R* + 2                       every register takes its reset value, and ``ig_credit``, ``eg_valid`` and
+                              ``mgmt_error`` load 0
+*R* + 2 to *H* + 1            the block is in reset, ``ig_valid`` and ``eg_credit`` are ignored, and
+                              the link outputs stay low
+*H* + 2                       first edge of normal operation: ``ig_credit`` loads its first pulse, and
+                              each egress link holds ``EG_CREDITS`` credits
+*H* + 3                       the upstream partner samples the first credit
+*H* + 4                       the first flit sent with that credit is sampled and accepted
+*H* + 9                       ``ig_credit`` loads the last of its ``IG_DEPTH`` (8) pulses
+*H* + 11                      ``mgmt_idle`` loads 1 when no flit has arrived since the reset
+============================  ========================================================================
+
+The reset latency is therefore two edges in each direction. During reset:
+
+1. the input registers, buffers, write registers, open chunks and the table's
+   write port are cleared, so a write that waits or is in its check is lost,
 2. every group-table entry becomes invalid,
 3. request registers, admission windows, pipelines and lanes are emptied, and
    every slot is freed,
-4. every egress port becomes idle with ``EG_CREDITS`` credits,
-5. ``ig_credit``, ``eg_valid``, ``mgmt_error`` and ``mgmt_idle`` load 0,
-6. ``ig_valid`` and ``eg_credit`` are ignored, so no transfer is accepted.
+4. every egress port becomes idle,
+5. every clock gate is held open, so gated state is reset too.
 
-The SRAM contents are kept, but no row is read before it is written again. The
-link partners reset their credit counts at the same edge, the upstream to 8
-and the downstream to an empty buffer.
+The SRAM contents are kept, but no row is read before it is written again.
 
-At the first edge that samples ``rst_n`` high every input is sampled
-normally. A group-table write there is applied. A data flit there is dropped
-with an error because the table is empty, and its credit is returned.
+After reset every link returns ``IG_DEPTH`` credits on ``ig_credit``, one pulse
+a cycle, loaded at edges *H* + 2 to *H* + 9. A flit is never sampled while the
+logic behind it is in reset, because the upstream partner holds no credit
+then. The first flit that the upstream can send, with the first credit, is
+sampled at *H* + 4 at the earliest and is accepted. The table is empty after
+reset, so that flit is a group-table write on any link whose data is to be
+accepted. A data flit that arrives before its group is written is dropped with
+an error, and its credit is returned.
+
+The egress starts from ``EG_CREDITS`` credits at *H* + 2, and a flit needs no
+credit pulse before it is sent. The downstream partner must take a flit from
+edge *H* + 3 on. The earliest egress flit after reset is a one-flit shard
+sampled at *H* + 8 or earlier behind a write of its group sampled at *H* + 4,
+which the downstream samples at *H* + 14. The shard may be on the writing link
+or on another one.
+
+Every link partner must be reset by the same ``rst_n``, and its reset must end
+no later than the block's. The upstream partner then holds no credit and counts
+``ig_credit`` pulses from *H* + 3 on, and the downstream partner has an empty
+buffer, owes no credit and takes flits from *H* + 3 on. A partner that is
+not reset with the block would keep credits for entries that the reset
+emptied, and both links would then count those credits twice.
+
+``rst_n`` must be low at no fewer than 8 consecutive edges (*H* ≥ *R* + 8).
+The pulse covers the reset pipeline (two edges) and the credit loop of each
+link. The last flit and credit pulse that the block started before its reset
+are sampled by a partner at *R* + 2, while the partner is still in reset. A
+credit pulse that the downstream partner had already started for a flit sent
+at *R* + 1 arrives within the egress credit loop of about 8 cycles (*Collective
+chunk router specification*, section 4.2), at *R* + 8 at the latest, and the
+block ignores ``eg_credit`` until *H* + 1.
 
 During scan shift the link outputs carry scan data. The partners ignore the
 links while ``scan_en`` is high, and a reset must follow shift before
@@ -459,11 +561,11 @@ Management and scan
 on a clock branch ahead of any clock gate and cleared only by reset.
 
 ``mgmt_idle`` is high when all of the following hold: every input register,
-buffer and open chunk is empty, no ingress credit is owed, every request
-register, bank pipeline and lane is empty, every slot is free, and every egress
-port is idle with all ``EG_CREDITS`` credits home. It follows this condition at
-most two edges late. After reset it rises within two edges when no flit
-arrives.
+buffer and open chunk is empty, no link has a write pending, no ingress credit
+is owed, every request register, bank pipeline and lane is empty, every slot
+is free, and every egress port is idle with all ``EG_CREDITS`` credits home.
+It follows this condition at most two edges late. After reset it rises once
+every link has returned its credits (section 11).
 
 In ``func`` mode ``scan_en`` is held at 0 and ``scan_in`` is ignored.
 ``scan_en`` is also the test enable of every clock gate, which includes the

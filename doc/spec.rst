@@ -130,8 +130,8 @@ file, and memories and clock gates sit behind the wrappers named here.
 ===================  ===============  ================================================================
 Unit                 Count            Function
 ===================  ===============  ================================================================
-``ccr_ingress``      8                input register, decode, 8-entry buffer, open chunk, credits owed
-``ccr_group_table``  1                16 entries, 8 read ports, written at the end of decode
+``ccr_ingress``      8                input register, decode, 8-entry buffer, write register, credits
+``ccr_group_table``  1                16 entries, 8 read ports, one shared write port, 2-stage check
 ``ccr_bank``         ``NUM_BANKS``    request registers, slot table, forwarding, write-back, lanes
 ``ccr_admit``        1 per bank       window compare, masks, round-robin, pointer and window update
 ``ccr_reduce_lane``  2 per bank       BF16 plus FP32 add in three stages, BF16 rounding of finals
@@ -287,42 +287,86 @@ seventeenth-flit case.
 Group-table writes
 ------------------
 
-The group table checks every write at the end of decode and applies it at the
-next edge (*ccr interface specification*, section 5). A write whose four
-stored fields equal those of the valid entry is a repeat, accepted and not
-written, so links that start at different times can each write the group
-before their own data. The compare reuses the link's read port of the table,
-which decode already addresses with the same group field, so it adds no read
-mux.
+The links share one write port of the group table, whose check is split over
+two pipeline stages so that no path runs from an ingress input register
+through the whole check into the entry registers. The outcomes seen at the
+ports are given in the *ccr interface specification*, section 5.
 
-A write that is not a repeat is dropped while its group is in use. The group
-table ORs one 16-bit vector per link with the banks' registered
-``group_busy`` and ``request_groups`` and masks the result with the valid
-entries. Each link's vector holds the groups of the following, each from its
-own registers or from the input register:
+Each link decodes a table write into a write register of its own (valid,
+group and the four stored fields). The link has a write pending while that
+register is loaded, and it clears the register at the edge at which the port
+applies or drops the write. The port takes one write at a time. In a cycle in
+which neither check stage holds a write, a round-robin arbiter picks one of
+the links with a write pending, starting from the link after the last one
+taken, and the first stage register loads that link's write. The stages are
+given in the following table, for a write taken at edge *a*.
 
-1. a data flit (op 0 or 1) in the input register, before decode has judged it,
-   which keeps the table read out of the path,
-2. the open chunk,
-3. every live buffer entry, marked by a live bit per entry,
-4. the flit that the link moved into a bank's request register at the last
-   edge (``moved_valid`` and ``moved_group``).
+=====================  =========================  =============================================================
+Cycle after edge       Stage                      Work and inputs
+=====================  =========================  =============================================================
+*a* − 1                arbiter                    round-robin over the write registers, 8:1 select
+*a*                    first check                slot range of the write, range fault, overlap with the
+                                                  registered slot map, entry *g* selected and compared (repeat)
+*a* + 1                second check               group *g* in use, apply or drop, link's write register cleared
+=====================  =========================  =============================================================
 
-Each bank registers the groups held in its request registers as
-``request_groups``. A flit that enters a request register is covered by item
-4 for the first cycle and by ``request_groups`` from the next. The request
-register empties at the grant edge, and ``request_groups`` still shows the
-flit for one cycle, until ``group_busy`` shows the claimed slot, so no cycle
-passes in which the chunk is seen by none of them. The slot stays in
-``group_busy`` for one cycle after it is freed. Every input of the check is a
-register or logic of the link beside the table, so no path crosses the die
-from a bank into the write check.
+The first check reads the entries directly and a slot map registered from
+them at every edge (for each slot, whether a valid entry holds it and which
+one). Only one write is in the check at a time, so the entries do not change
+between the two stages, and the slot map, one edge behind the entries, already
+shows the previous write because the arbiter picks only after that write has
+left the second stage. The register between the stages also carries the
+current value of entry *g*, whether that entry is valid, the repeat result and
+the range faults.
 
-The write check ends at the entry registers' D inputs. Each entry's clock
-gate opens when some link presents a valid write to its group (or in reset),
-and the entry keeps its value unless the write lands, because a gate's
-enable is timed against the gate's clock, which arrives about 150 ps ahead of
-the registers' after the tree.
+The second check decides on the in-use state of group *g*. It ORs a
+registered in-use vector with the data flits in the links' input registers in
+the same cycle. The vector is loaded at every edge with the OR of the
+following, each a register or a few gates from registers:
+
+1. per link, the group of a data flit (op 0 or 1) in the input register,
+   while the link has no write pending,
+2. per link, the open chunk's group,
+3. per link, the groups of buffer entries with op 0 or 1, decoded ones always
+   and waiting ones while the link has no write pending,
+4. per link, the group of the head moved to a request register at the last
+   edge,
+5. per bank, the groups in the request registers and the groups of claimed
+   slots, both registered in the bank.
+
+Items 1 and 3 leave out flits on a link with a write pending, because those
+flits come after the write and are decoded only after it. Every way in which a
+group comes into use starts with a data flit in an input register or waiting
+in a buffer, so whatever is in use in the second check's cycle was already in
+the vector's sources one cycle earlier or is in an input register now. A
+first flit decoded in the second check's cycle reads the old entry and is
+counted, and one decoded in the next cycle reads the new entry. The vector
+counts a freed slot for one cycle longer than its sources do, which only
+delays an accepted rewrite.
+
+Each entry's clock gate opens when the second stage holds a write to that
+entry (or while the unit's local reset is asserted). The entry then loads the
+write if it is applied and its current value, taken from the stage register,
+if not, so the apply decision drives data and no gate enable. The error flag
+of the table loads at the same edge.
+
+A link with a write pending, or with flits that wait for decode, writes every
+flit that passes parity into its buffer undecoded, with a waiting flag set in
+the entry. When a waiting flit reaches the head it is copied into the link's
+decode register at the next edge. Decode takes its flit from that register
+instead of the input register in a cycle in which the link has no write
+pending and its input register is empty. The input register has priority
+because it loads at every edge, and both write through the one data bus of
+the buffer entries. The decoded flit or close marker is written back into the
+head entry, which clears its waiting flag, and it then moves to its bank as
+usual. A table write or a dropped flit leaves the buffer at the decode edge
+and returns its credit. Waiting flits take at least two extra cycles at the
+head, which slows only the link that wrote.
+
+Each buffer entry's clock gate opens when the input register holds a flit and
+the write pointer addresses the entry, when a write-back addresses it, or in
+reset. An entry that the gate opens for a flit that is then not kept lies
+beyond the write pointer and is never read.
 
 Parity
 ------
@@ -363,6 +407,16 @@ Eight credits allow eight flits per loop, more than one per cycle, so the
 credit loop never limits a link. A port is granted at most every other cycle,
 so a link drains at half rate, and the buffer absorbs bursts while the credits
 pace the link to its port's rate.
+
+Flits that wait for decode behind a table write keep their entries and
+credits, so the depth also holds a link's flits while its write is in the
+port. A write that finds the port free is applied four edges after it was
+sampled, and the first flit behind it reaches its request register three
+cycles later than it would without the write. A link whose write waits for
+the writes of the seven other links, 21 cycles, stops on its credits and
+loses no flit. After reset the buffer is
+empty and the link returns its ``IG_DEPTH`` credits one a cycle, from the
+first edge after its local reset ends.
 
 Egress credits
 --------------
@@ -499,8 +553,9 @@ Clock
 ``core_clk`` enters at the middle of the south edge and is the only clock.
 Clock gates sit on the ingress buffers, the group table, the slot tables, the
 bank pipeline registers and the entries of the egress receive windows. Every
-gate's enable is ORed with the inverted ``rst_n``, so a synchronous reset
-reaches every gated flop, and its test enable is ``scan_en``. The wrapper
+gate's enable is ORed with the inverted local reset register of its unit
+(section 6.2), so a synchronous reset reaches every gated flop, and its test
+enable is ``scan_en``. The wrapper
 instantiates the kit's RVT clock gate (``ICGx1_ASAP7_75t_R``), so the flow
 loads the RVT library for that cell alone while LVT is the base. The 16 SRAM
 clock pins (``rclk`` and ``wclk`` of eight macros) are tree sinks, each on its
@@ -528,11 +583,33 @@ beside its pin.
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It reaches every flop whose reset
-value matters without pipeline stages, because a flit at the first edge after
-reset must be accepted. The block has one clock domain and one reset. What a
-reset does at the ports is given in the *ccr interface specification*,
-section 11. A reset must follow scan shift before functional traffic.
+``rst_n`` is synchronous and active low, and it is registered before it
+reaches any unit, because its 500 ps input budget leaves too little of the
+cycle to reach every flop and clock-gate enable across the die. The top
+samples it in one register beside the pin (``reset_pin_n``) with no logic in
+front of it. That register drives the reset input of every unit instance and
+the top's own south-edge registers. Each unit samples it once more in a
+register of its own (``reset_local_n``), and every flop of the unit, its
+sub-modules included, resets synchronously from that register. So every unit
+enters and leaves reset at the same edge, two edges after the pin. The local
+registers carry a keep attribute, so that synthesis does not merge the copies
+of different units into one register with a fan-out across the die.
+
+Every clock-gate enable is the OR of its functional enable and the inverted
+``reset_local_n`` of its unit, so a synchronous reset reaches every gated
+flop. The functional enable comes from registers through a few gates, because
+a gate's clock arrives about one tree level ahead of its registers'.
+
+While a unit is in reset its link outputs are low. Each ingress link loads its
+count of credits owed with ``IG_DEPTH`` in reset and returns them one pulse a
+cycle once its local reset ends, so no flit reaches a unit that is still in
+reset. The egress links start from ``EG_CREDITS`` credits at the same edge.
+``mgmt_idle`` is registered from ``reset_pin_n`` and the units' idle flags,
+with no path from ``rst_n``, and stays low until the credits have been
+returned. ``mgmt_error`` is cleared by the error unit's own local register.
+The reset latency, the shortest pulse and the rules for the link partners are
+given in the *ccr interface specification*, section 11. A reset must follow
+scan shift before functional traffic.
 
 Modes
 -----
