@@ -63,9 +63,10 @@ holds a credit, and it spends the credit with the flit.
 On ingress the partner holds no credits after reset and receives ``IG_DEPTH``
 (8) once the block's reset has ended (section 11). Every flit that the block
 samples returns exactly one credit on ``ig_credit``. A flit that is dropped at
-decode, and every group-table write, returns its credit when it is decoded,
-which is at once unless it waits for decode (section 5). A flit that enters
-the buffer returns it when it leaves the buffer for its bank.
+decode, and every group-table write, returns its credit at once, or when it
+leaves the head of the buffer if it waited for decode there (section 5). A
+flit that enters the buffer returns it when it leaves the buffer for its
+bank.
 ``ig_credit`` is a one-cycle pulse from a register, at most one per cycle, and
 the link keeps a count of credits still owed. Counting the edge that samples the
 flit as the first, the pulse is high after the second edge at the earliest for
@@ -285,15 +286,21 @@ first flit decoded against its old entry holds a slot or waits for one.
 A write orders only the later flits on its own link. A flit that a link
 samples while it has a write pending, or while an earlier flit of that link
 waits for decode, enters the buffer undecoded and waits for decode there. A
-flit whose sideband parity fails is the exception and is dropped at once. A
-waiting flit is decoded when it reaches the head of the buffer, at the
-earliest in the second cycle after it gets there, in a cycle in which its link
-has no write pending and holds no flit in its input register. It is decoded
-against the table as it stands then, so a group written on a link is in force
-for that link's next flit. A table write decoded there becomes the link's
-pending write, and the flits behind it wait for it in turn. A waiting flit
-returns its credit when it leaves the buffer, for its bank, as a table write
-or as a dropped flit.
+flit whose sideband parity fails is the exception and is dropped at once.
+Waiting flits are decoded in order, one per cycle, in the cycles in which
+their link has no write pending, each at the earliest in the cycle after the
+edge that writes it into the buffer. Each is decoded against the table as it
+stands then, so a group written on a link is in force for that link's next
+flit. A table write decoded there becomes the link's pending write, and the
+flits behind it wait for it in turn. A waiting flit that is dropped at its
+decode, and a waiting table write, stay in the buffer until they reach its
+head and return their credit when they leave it there, one a cycle.
+
+A flit that a link samples at the edge after its write, when the write finds
+the port free, reaches its bank three cycles later than it would without the
+write, and the flits behind it keep that delay while the link sends at the
+rate at which its port drains. The latency bounds of section 8 do not hold
+for such flits.
 
 Each link keeps a copy of its open chunk's entry from the first flit to
 ``last`` and checks the chunk against that copy, so a later write cannot
@@ -431,14 +438,19 @@ accept each.
 Errors
 ======
 
-Every error sets ``mgmt_error`` no later than the sixth edge after the edge
-that sampled the flit or loaded the failing register. An error found at decode
-sets it at the third edge, counting the edge that starts the cycle of the
-decode as the first. For a flit decoded at entry that is the edge that sampled
-it, and a flit that waits for decode (section 5) is decoded later. A table
-write that fails its check sets it at the third edge after the port takes the
-write. Recovery from any error is a reset. The errors are given in the
-following table.
+Every error sets ``mgmt_error`` at a fixed number of edges after the edge
+that loads the failing register or starts the cycle of the failing check,
+which gives the following. An error found at decode sets it at the third
+edge, counting the edge that starts the cycle of the decode as the first.
+For a flit decoded at entry that is the edge that sampled it. A waiting flit
+(section 5) is decoded only after its link's write has left the check and
+the flits ahead of it have been decoded. A table write that fails its check
+sets it at the third edge after the port takes the write, which is edge
+*w* + 5 for a write sampled at *w* that finds the port free and *w* + 26 at
+the latest, after the writes of the seven other links. An error found in a
+bank or at egress sets it no later than the sixth edge after the edge that
+loaded the failing register. Recovery from any error is a reset. The errors
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +478,8 @@ following table.
        for the bank.
    * - group-table write that fails a check of section 5
      - group table
-     - dropped. Its credit was returned when the write was decoded, and the
-       link's waiting flits are decoded after it
+     - dropped. Its credit has been returned as for any table write
+       (section 2.1), and the link's waiting flits are decoded after it
    * - parity of a bank request or pipeline register
      - bank
      - processed as read

@@ -279,8 +279,8 @@ When a flit breaks its link's open chunk, decode writes a close marker into the
 buffer in its place. The marker's index is the number of flits accepted in the
 chunk, so the marker after a 16-flit chunk (at a seventeenth flit) carries
 index 0. Its sideband is rebuilt from the open chunk (op, group, rank and
-chunk) with ``last`` at 0 and fresh parity, and its data is zero. The marker is
-never written to the SRAM. At the bank it releases the owner and closes the
+chunk) with ``last`` at 0 and fresh parity. Its data, that of the flit it
+replaces, is not used, because the marker is never written to the SRAM. At the bank it releases the owner and closes the
 slot with last row equal to the index less one, which wraps to 15 for the
 seventeenth-flit case.
 
@@ -320,8 +320,8 @@ current value of entry *g*, whether that entry is valid, the repeat result and
 the range faults.
 
 The second check decides on the in-use state of group *g*. It ORs a
-registered in-use vector with the data flits in the links' input registers in
-the same cycle. The vector is loaded at every edge with the OR of the
+registered in-use vector with the data flits in the input registers of the
+links that have no write pending, in the same cycle. The vector is loaded at every edge with the OR of the
 following, each a register or a few gates from registers:
 
 1. per link, the group of a data flit (op 0 or 1) in the input register,
@@ -352,21 +352,35 @@ of the table loads at the same edge.
 
 A link with a write pending, or with flits that wait for decode, writes every
 flit that passes parity into its buffer undecoded, with a waiting flag set in
-the entry. When a waiting flit reaches the head it is copied into the link's
-decode register at the next edge. Decode takes its flit from that register
-instead of the input register in a cycle in which the link has no write
-pending and its input register is empty. The input register has priority
-because it loads at every edge, and both write through the one data bus of
-the buffer entries. The decoded flit or close marker is written back into the
-head entry, which clears its waiting flag, and it then moves to its bank as
-usual. A table write or a dropped flit leaves the buffer at the decode edge
-and returns its credit. Waiting flits take at least two extra cycles at the
-head, which slows only the link that wrote.
+the entry. A decode pointer runs between the head and the write pointer and
+marks the oldest waiting entry. In every cycle in which the link has no write
+pending and some entry waits, decode takes its flit from the entry at the
+decode pointer instead of the input register, and the input register's flit,
+if any, is written into the buffer undecoded. Waiting flits are therefore
+decoded in order at one per cycle, faster than the port drains the link, so
+the link returns to decode at entry soon after the write has left the check.
 
-Each buffer entry's clock gate opens when the input register holds a flit and
-the write pointer addresses the entry, when a write-back addresses it, or in
-reset. An entry that the gate opens for a flit that is then not kept lies
-beyond the write pointer and is never read.
+Each buffer entry is kept in two parts with a clock gate each, because a
+flit entering the buffer and a waiting flit being decoded write different
+entries in one cycle. The flit part (sideband and data as sampled) is written
+from the input register. The decoded part (bank, slot, row, flags, mask,
+derived parity and the sideband as sent to the bank, which a close marker
+rebuilds) is written from decode, at the write pointer for a flit decoded at
+entry and at the decode pointer for a waiting one. A close marker keeps the
+data of the flit that it replaces, which the bank never uses. A waiting flit
+that decode drops, or that is a table write, is marked void. It stays in its
+entry until it reaches the head, where it leaves in one cycle without going
+to a bank and returns its credit, because an entry cannot leave the middle
+of the buffer. The head moves to its bank only when it is decoded and not
+void.
+
+Each flit part's clock gate opens when the input register holds a flit and
+the write pointer addresses the entry, and each decoded part's gate opens
+for the same case while the link decodes at entry, or when the decode
+pointer addresses the entry while the link decodes a waiting flit (and every
+gate in reset). These enables are a few gates from registers. An entry that a
+gate opens for a flit that is then not kept lies beyond the write pointer and
+is never read.
 
 Parity
 ------
