@@ -260,7 +260,8 @@ following holds in the cycle after edge *a* or in the cycle after edge
 2. a link has an open chunk of group *g*,
 3. a flit of group *g* waits in an ingress buffer or a request register,
    which covers a chunk whose flits have all been decoded. A flit that waits
-   for decode (below) counts only while its link has no write pending,
+   for decode (below) counts only while its link has no write pending, and
+   one that decode has dropped does not count,
 4. a slot of group *g* is claimed in any bank, counted from the grant that
    claims it until one cycle after the slot is freed.
 
@@ -499,7 +500,8 @@ The block has one clock domain and one synchronous, active-low reset.
 register in each unit, so the block enters and leaves reset two edges after
 the pin. Let *R* be the first edge that samples ``rst_n`` low and *H* the first
 edge after it that samples ``rst_n`` high. The following table gives the
-block's reset at its ports.
+block's reset at its ports. An output that loads at an edge is sampled by a
+partner at the next edge.
 
 ============================  ========================================================================
 Edge                          Event

@@ -356,9 +356,13 @@ the entry. A decode pointer runs between the head and the write pointer and
 marks the oldest waiting entry. In every cycle in which the link has no write
 pending and some entry waits, decode takes its flit from the entry at the
 decode pointer instead of the input register, and the input register's flit,
-if any, is written into the buffer undecoded. Waiting flits are therefore
-decoded in order at one per cycle, faster than the port drains the link, so
-the link returns to decode at entry soon after the write has left the check.
+if any, is written into the buffer undecoded. The decode input is a copy
+register that is loaded at every edge with the entry that the decode pointer
+will address, or with the flit entering that entry at the same edge, and the
+choice between it and the input register comes from a flop, so the entry
+select stays out of the decode path. Waiting flits are therefore decoded in
+order at one per cycle, faster than the port drains the link, so the link
+returns to decode at entry soon after the write has left the check.
 
 Each buffer entry is kept in two parts with a clock gate each, because a
 flit entering the buffer and a waiting flit being decoded write different
