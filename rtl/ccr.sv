@@ -28,6 +28,18 @@ module ccr
   localparam int ERROR_WIDTH = 3 * NUM_LINKS + 1 + 2 * NUM_BANKS + NUM_LINKS;
 
   // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // Sampled beside the pin with no logic in front, then once more in each
+  // unit, so that the pin's input budget only has to reach this register.
+  (* keep *) logic reset_pin_n;
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    reset_pin_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Interconnect
   // ==========================================================================
 
@@ -35,6 +47,9 @@ module ccr
   logic         [NUM_LINKS-1:0][3:0] table_group;
   group_entry_t [NUM_LINKS-1:0]      table_entry;
   table_write_t [NUM_LINKS-1:0]      table_write;
+  logic         [NUM_LINKS-1:0]      table_write_done;
+  logic         [NUM_LINKS-1:0]      input_data;
+  logic         [NUM_LINKS-1:0][3:0] input_group;
   logic         [NUM_LINKS-1:0][NUM_GROUPS-1:0] held_groups;
 
   // ingress to banks
@@ -93,22 +108,25 @@ module ccr
       .LINK      (p),
       .NUM_BANKS (NUM_BANKS)
     ) u_ingress (
-      .clk         (core_clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .link_valid  (ig_valid[p]),
-      .link_data   (ig_data[32*p+:32]),
-      .link_side   (ig_side[16*p+:16]),
-      .link_credit (ig_credit[p]),
-      .table_group (table_group[p]),
-      .table_entry (table_entry[p]),
-      .table_write (table_write[p]),
-      .held_groups (held_groups[p]),
-      .head        (head[p]),
-      .head_valid  (head_valid[p]),
-      .req_full    (link_req_full[p]),
-      .idle        (ingress_idle[p]),
-      .error       (ingress_error[p])
+      .clk              (core_clk),
+      .rst_n            (reset_pin_n),
+      .scan_en          (scan_en),
+      .link_valid       (ig_valid[p]),
+      .link_data        (ig_data[32*p+:32]),
+      .link_side        (ig_side[16*p+:16]),
+      .link_credit      (ig_credit[p]),
+      .table_group      (table_group[p]),
+      .table_entry      (table_entry[p]),
+      .table_write      (table_write[p]),
+      .table_write_done (table_write_done[p]),
+      .input_data       (input_data[p]),
+      .input_group      (input_group[p]),
+      .held_groups      (held_groups[p]),
+      .head             (head[p]),
+      .head_valid       (head_valid[p]),
+      .req_full         (link_req_full[p]),
+      .idle             (ingress_idle[p]),
+      .error            (ingress_error[p])
     );
   end
 
@@ -118,14 +136,17 @@ module ccr
 
   ccr_group_table u_group_table (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_pin_n),
     .scan_en        (scan_en),
     .read_group     (table_group),
     .read_entry     (table_entry),
     .write          (table_write),
+    .write_done     (table_write_done),
+    .input_data     (input_data),
+    .input_group    (input_group),
+    .held_groups    (held_groups),
     .group_busy     (group_busy),
     .request_groups (request_groups),
-    .held_groups    (held_groups),
     .error          (table_error)
   );
 
@@ -139,7 +160,7 @@ module ccr
       .NUM_BANKS (NUM_BANKS)
     ) u_bank (
       .clk            (core_clk),
-      .rst_n          (rst_n),
+      .rst_n          (reset_pin_n),
       .scan_en        (scan_en),
       .head           (head),
       .head_valid     (head_valid),
@@ -167,7 +188,7 @@ module ccr
       .EG_CREDITS (EG_CREDITS)
     ) u_egress (
       .clk         (core_clk),
-      .rst_n       (rst_n),
+      .rst_n       (reset_pin_n),
       .scan_en     (scan_en),
       .lanes       (bank_lane),
       .offer_valid (port_offer_valid[q]),
@@ -191,14 +212,18 @@ module ccr
     .WIDTH (ERROR_WIDTH)
   ) u_error (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_pin_n),
     .check      ({egress_error, bank_error, table_error, ingress_error}),
     .mgmt_error (mgmt_error)
   );
 
   // registered on the ungated clock beside its pin
   always_ff @(posedge core_clk) begin
-    mgmt_idle <= rst_n && &ingress_idle && &bank_idle && &egress_idle;
+    if (!reset_pin_n) begin
+      mgmt_idle <= 1'b0;
+    end else begin
+      mgmt_idle <= &ingress_idle && &bank_idle && &egress_idle;
+    end
   end
 
   // ==========================================================================
