@@ -13,11 +13,11 @@ import time
 
 CONTROL_OUTPUTS = "ig_credit[7:0] eg_valid[7:0] mgmt_error mgmt_idle"
 
-# Traffic in the testbench: two table writes and a reduce flit give four
-# ingress credits, the one-rank result leaves port 0 with its trailer and the
-# shard reaches port 1 alone.
+# Traffic in the testbench: each link returns its 8 credits after reset, the
+# two table writes, the reduce flit and the shard give four more, the one-rank
+# result leaves port 0 with its trailer and the shard reaches port 1 alone.
 EXPECTED = {
-    "ingress_credits": 4,
+    "ingress_credits": 8 * 8 + 4,
     "egress": [2, 1, 0, 0, 0, 0, 0, 0],
     "error": "0",
     "idle": "1",
