@@ -60,13 +60,18 @@ module ccr_tb;
   longint cycle_limit;
   longint last_activity;
 
-  // reset control
-  int     reset_request;
-  bit     reset_driven;
-  bit     reset_acted;
-  bit     reset_previous;
-  longint release_edge;
-  int     flits_since_release;
+  // reset control: bit k of pin_low_recent is rst_n as sampled k edges ago
+  int          reset_request;
+  bit          reset_driven;
+  bit          reset_acted;
+  logic [31:0] pin_low_recent;
+  longint      pin_release_edge;
+  longint      release_edge;
+  int          flits_since_release;
+  bit          reset_output_failed;
+  bit          error_held;
+  bit          reset_idle_failed;
+  longint      pin_low_edge;
 
   // upstream link partners
   int     tx_credits[LINKS];
@@ -74,6 +79,8 @@ module ccr_tb;
   longint tx_sent_total[LINKS];
   longint tx_sent_lag[LINKS][3];
   longint tx_returned_total[LINKS];
+  longint first_sent_edge[LINKS];
+  longint first_egress_edge[LINKS];
   longint tx_last_edge[LINKS];
 
   // downstream link partners
@@ -85,6 +92,18 @@ module ccr_tb;
   localparam int DS_PROMPT = 0;
   localparam int DS_RANDOM = 1;
   localparam int DS_HOLD   = 2;
+
+  // shared table-write port, stepped at every edge: the edge from which each
+  // link's pending write can be taken, whether the check must drop it, writes
+  // waiting for decode behind it, and the edge at which its last write leaves
+  // the check
+  longint write_ready[LINKS];
+  bit     write_fails[LINKS];
+  bit     write_behind[LINKS][$];
+  longint write_done[LINKS];
+  int     port_last;
+  longint port_free;
+  bit     port_exact;
 
   // expected traffic
   int     started_records;
@@ -494,9 +513,11 @@ module ccr_tb;
 
   function automatic void partner_reset();
     for (int p = 0; p < link_count; p++) begin
-      tx_credits[p]        = IG_CREDITS;
+      tx_credits[p]        = IG_CREDITS - RESET_CREDITS;
       tx_sent_total[p]     = 0;
-      tx_returned_total[p] = 0;
+      tx_returned_total[p] = -RESET_CREDITS;
+      first_sent_edge[p]   = -1;
+      first_egress_edge[p] = -1;
       for (int k = 0; k < 3; k++) tx_sent_lag[p][k] = 0;
       ds_outstanding[p]    = 0;
       mon_open[p]          = 0;
@@ -533,6 +554,7 @@ module ccr_tb;
     end
     for (int q = 0; q < link_count; q++) begin
       if (eg_valid[q]) begin
+        if (first_egress_edge[q] < 0) first_egress_edge[q] = cycle;
         ds_outstanding[q]++;
         ds_last_flit[q] = cycle;
         last_activity   = cycle;
@@ -577,12 +599,9 @@ module ccr_tb;
                      started_records));
       report_outstanding();
     end
-    if (cycle == release_edge + 2 && flits_since_release == 0 && !mgmt_idle) begin
-      fail("mgmt_idle did not rise within two edges of reset");
-    end
   endfunction
 
-  function automatic void drive_ingress(input bit next_reset);
+  function automatic void drive_ingress(input bit next_reset, input bit noise);
     for (int p = 0; p < link_count; p++) begin
       flit_t f;
       bit    send;
@@ -601,6 +620,7 @@ module ccr_tb;
         tx_credits[p]--;
         tx_sent_total[p]++;
         tx_last_edge[p] = cycle + 1;
+        if (first_sent_edge[p] < 0) first_sent_edge[p] = cycle + 1;
         flits_since_release++;
         last_activity = cycle;
         if (f.record >= 0) begin
@@ -612,13 +632,17 @@ module ccr_tb;
             if (r.listed) started_records++;
           end
         end
-        if (f.error) begin
+        if (f.side[15:14] == OP_TABLE && ^f.side == 1'b0) port_sample(p, f.error);
+        else if (f.error) begin
           error_allowed = 1;
-          if (error_deadline == 0) error_deadline = cycle + 8;
+          if (error_deadline == 0 && write_ready[p] < 0 && write_done[p] + IG_CREDITS <= cycle + 1 && write_behind[p].size() == 0) begin
+            error_deadline = cycle + 8;
+          end
         end
       end else begin
-        // idle links and links in reset carry noise, which must be ignored
-        drive_valid[p]         = next_reset ? 1'($urandom_range(1)) : 1'b0;
+        // idle links carry noise on their data, and on valid too while the
+        // block is in reset, where it must be ignored
+        drive_valid[p]         = noise ? 1'($urandom_range(1)) : 1'b0;
         drive_data[32*p +: 32] = $urandom;
         drive_side[16*p +: 16] = 16'($urandom);
       end
@@ -628,11 +652,12 @@ module ccr_tb;
     end
   endfunction
 
-  function automatic void drive_credits(input bit next_reset);
+  function automatic void drive_credits(input bit next_reset, input bit noise);
     for (int q = 0; q < link_count; q++) begin
       bit pulse;
       pulse = 0;
-      if (next_reset) pulse = 1'($urandom_range(1));
+      if (noise) pulse = 1'($urandom_range(1));
+      else if (next_reset) pulse = 0;
       else if (ds_outstanding[q] > 0) begin
         case (ds_mode[q])
           DS_PROMPT: pulse = 1;
@@ -645,27 +670,162 @@ module ccr_tb;
     end
   endfunction
 
-  // Called at every rising edge, where the ports still hold what that edge samples.
-  // The partners' next outputs are left in the drive variables.
+  // ---------------------------------------------------------------- table port
+  function automatic void port_reset();
+    for (int p = 0; p < link_count; p++) begin
+      write_ready[p] = -1;
+      write_fails[p] = 0;
+      write_done[p]  = 0;
+      write_behind[p].delete();
+    end
+    port_last  = LINKS - 1;
+    port_free  = 0;
+    port_exact = 1;
+  endfunction
+
+  // A write that a link samples with no write of its own pending joins the
+  // port two edges later. One sampled behind a pending write waits for decode,
+  // which the bench does not time exactly.
+  function automatic void port_sample(input int p, input bit fails);
+    longint sampled;
+    sampled = cycle + 1;
+    if (write_ready[p] >= 0 || write_done[p] > sampled || write_behind[p].size() != 0) begin
+      write_behind[p].push_back(fails);
+      port_exact = 0;
+    end else begin
+      write_ready[p] = sampled + TABLE_TAKE_EDGES;
+      write_fails[p] = fails;
+    end
+  endfunction
+
+  function automatic void port_step();
+    if (pin_low_recent[RESET_DELAY]) begin
+      port_reset();
+      return;
+    end
+    if (cycle < port_free) return;
+    for (int k = 1; k <= LINKS; k++) begin
+      int p;
+      p = (port_last + k) % LINKS;
+      if (write_ready[p] >= 0 && write_ready[p] <= cycle) begin
+        port_last      = p;
+        port_free      = cycle + TABLE_PORT_EDGES;
+        write_done[p]  = cycle + TABLE_CHECK_EDGES;
+        write_ready[p] = -1;
+        if (write_fails[p]) begin
+          error_allowed = 1;
+          if (error_deadline == 0) error_deadline = cycle + TABLE_CHECK_EDGES + 2;
+        end
+        if (write_behind[p].size() != 0) begin
+          write_fails[p] = write_behind[p].pop_front();
+          write_ready[p] = write_done[p] + TABLE_TAKE_EDGES;
+        end
+        break;
+      end
+    end
+  endfunction
+
+  function automatic bit port_idle();
+    for (int p = 0; p < link_count; p++) begin
+      if (write_ready[p] >= 0 || write_behind[p].size() != 0 || write_done[p] >= cycle) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_port_exact();
+    if (!port_exact || !port_idle()) fail("bench: the order of the table port is not known here");
+  endfunction
+
+  // Position of a link in the port's round-robin order for writes that links
+  // sample at one edge while the port is idle, 0 for the first taken.
+  function automatic int port_turn(input int p);
+    return (p - port_last - 1 + LINKS) % LINKS;
+  endfunction
+
+  // Outputs loaded at an edge at which the block was in reset
+  function automatic void check_reset_outputs();
+    if (reset_output_failed) return;
+    if (ig_credit !== '0 || eg_valid !== '0 || mgmt_error !== 1'b0) begin
+      fail($sformatf("outputs after an edge in the block's reset: ig_credit %b eg_valid %b mgmt_error %b",
+                     ig_credit, eg_valid, mgmt_error));
+      reset_output_failed = 1;
+    end
+  endfunction
+
+  // mgmt_idle falls IDLE_RESET_DELAY edges after the pin and stays low until
+  // the credits after reset have been returned, then rises when no flit came.
+  function automatic void check_reset_idle();
+    longint since;
+    since = cycle - pin_release_edge;
+    if (pin_low_recent[IDLE_RESET_DELAY + 1] || (since > 0 && since < RESET_IDLE_EDGE)) begin
+      if (mgmt_idle !== 1'b0 && !reset_idle_failed) begin
+        fail($sformatf("mgmt_idle %b %0d edges after rst_n was first sampled low and %0d after it rose", mgmt_idle,
+                       cycle - pin_low_edge, since));
+        reset_idle_failed = 1;
+      end
+    end else if (since == RESET_IDLE_EDGE && flits_since_release == 0 && mgmt_idle !== 1'b1) begin
+      fail($sformatf("mgmt_idle did not rise %0d edges after rst_n rose with no flit sent", since));
+    end
+  endfunction
+
+  // The credits returned after reset come one a cycle on every link at once,
+  // and none before them.
+  function automatic void check_reset_credits();
+    longint since;
+    since = cycle - pin_release_edge;
+    if (since < RESET_CREDIT_EDGE) begin
+      if (ig_credit !== '0) fail($sformatf("ig_credit %b %0d edges after rst_n rose, before the credits after reset are due",
+                                           ig_credit, since));
+    end else if (since < RESET_CREDIT_EDGE + RESET_CREDITS) begin
+      if (ig_credit !== 8'hFF) fail($sformatf("ig_credit %b at credit %0d of the %0d returned after reset",
+                                              ig_credit, since - RESET_CREDIT_EDGE + 1, RESET_CREDITS));
+    end
+  endfunction
+
+  // Called at every rising edge, where the ports still hold what that edge samples,
+  // so the outputs are those loaded at the edge before. The partners are reset by
+  // the same rst_n and leave reset when it is sampled high, while the block follows
+  // RESET_DELAY edges behind. The partners' next outputs are left in the drive
+  // variables.
   function automatic void clock_edge();
     bit next_reset;
+    bit block_reset_next;
+    bit pin_low;
     cycle = cycle + 1;
     busy_history.push_back(0);
     accept_history.push_back(0);
 
-    if (rst_n !== 1'b1) begin
-      reset_acted    = 1;
-      reset_previous = 1;
+    pin_low        = (rst_n !== 1'b1);
+    pin_low_recent = {pin_low_recent[30:0], pin_low};
+
+    // mgmt_error holds until the block's own reset acts, RESET_DELAY edges
+    // after the pin's
+    if (error_held && !pin_low_recent[RESET_DELAY + 1] && mgmt_error !== 1'b1) begin
+      fail($sformatf("mgmt_error fell %0d edges after rst_n was first sampled low, before the block's reset",
+                     cycle - pin_low_edge));
+      error_held = 0;
+    end
+    if (pin_low && !pin_low_recent[1]) begin
+      pin_low_edge      = cycle;
+      reset_idle_failed = 0;
+    end
+    if (pin_low_recent[RESET_DELAY + 1]) error_held = 0;
+    else if (!pin_low && error_seen) error_held = 1;
+    if (pin_low_recent[IDLE_RESET_DELAY + 1] || reset_acted) check_reset_idle();
+    port_step();
+
+    if (pin_low_recent[RESET_DELAY + 1]) begin
+      if (!reset_acted || release_edge != cycle - 2) reset_output_failed = 0;
+      reset_acted  = 1;
+      release_edge = cycle - 1;
+      check_reset_outputs();
+    end
+
+    if (pin_low) begin
       partner_reset();
+      pin_release_edge = cycle;
     end else if (reset_acted) begin
-      if (reset_previous) begin
-        if (ig_credit !== '0 || eg_valid !== '0 || mgmt_error !== 1'b0 || mgmt_idle !== 1'b0) begin
-          fail($sformatf("outputs after a reset edge: ig_credit %b eg_valid %b mgmt_error %b mgmt_idle %b",
-                         ig_credit, eg_valid, mgmt_error, mgmt_idle));
-        end
-        release_edge = cycle - 1;
-      end
-      reset_previous = 0;
+      check_reset_credits();
       collect_credits();
       accept_history[cycle] = count_ones(ig_credit);
       busy_history[cycle]   = count_ones(eg_valid);
@@ -699,14 +859,16 @@ module ccr_tb;
       finish_run();
     end
 
-    // reset for the next edge, then the partners' outputs
+    // reset for the next edge, then the partners' outputs, with noise where the
+    // block is in reset at that edge
     next_reset = (reset_request > 0);
     if (reset_request > 0) reset_request--;
     if (next_reset && !reset_driven) clear_expectations();
-    reset_driven = next_reset;
-    drive_reset_n = !next_reset;
-    drive_ingress(next_reset);
-    drive_credits(next_reset);
+    reset_driven     = next_reset;
+    drive_reset_n    = !next_reset;
+    block_reset_next = (RESET_DELAY == 0) ? next_reset : pin_low_recent[RESET_DELAY - 1];
+    drive_ingress(next_reset, block_reset_next);
+    drive_credits(next_reset, block_reset_next);
   endfunction
 
   // ==========================================================================
@@ -733,9 +895,14 @@ module ccr_tb;
     while (reset_request != 0 || reset_driven) step(1);
   endtask
 
+  task automatic wait_credits_home();
+    for (int p = 0; p < link_count; p++) while (tx_credits[p] != IG_CREDITS) step(1);
+  endtask
+
   task automatic restart();
-    reset_dut(2);
+    reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
+    wait_credits_home();
   endtask
 
   function automatic bit tx_empty();
@@ -757,6 +924,10 @@ module ccr_tb;
 
   task automatic wait_tx_empty();
     while (!tx_empty()) step(1);
+  endtask
+
+  task automatic wait_table_idle();
+    while (!port_idle()) step(1);
   endtask
 
   task automatic wait_link_home(input int p, input int margin);
@@ -801,6 +972,7 @@ module ccr_tb;
     if (mask == 0) traffic.table_write(0, group, mask, gather, base, count, at, 0);
     for (int p = 0; p < link_count; p++) if (mask[p]) traffic.table_write(p, group, mask, gather, base, count, at, 0);
     wait_tx_empty();
+    wait_table_idle();
     step(2);
   endtask
 
@@ -829,7 +1001,7 @@ module ccr_tb;
     longint upto;
     real    percent;
 
-    reset_dut(4);
+    reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
     configure(0, 8'hFF, 0, 0, 8);
     configure(1, 8'hFF, 0, 8, 8);
@@ -910,7 +1082,7 @@ module ccr_tb;
   task automatic test_latency();
     int lengths[3];
     lengths = '{1, 2, 16};
-    reset_dut(4);
+    reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
 
     // A port takes a flit every other cycle, so the rows are sent at that rate to
@@ -929,6 +1101,7 @@ module ccr_tb;
         step(4);
       end
     end
+
     for (int d = 0; d < link_count; d++) begin
       for (int l = 0; l < 3; l++) begin
         latency_reduce_pair(d % 2 ? 5 : 2, d % 2 ? 2 : 5, 1, 4 * d + (d + l) % 4, lengths[l], -1);
@@ -1119,7 +1292,7 @@ module ccr_tb;
   endtask
 
   task automatic test_fp();
-    reset_dut(4);
+    reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
     load_vectors();
     for (int count = 1; count <= 8; count++) ordered_batch(count);
@@ -1317,7 +1490,7 @@ module ccr_tb;
     masks  = '{8'h07, 8'h18, 8'hE0};
     trials = '{70, 70, 70};
     shards = 0;
-    reset_dut(4);
+    reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
     model_traces_pipeline();
     restart();
@@ -1376,7 +1549,7 @@ module ccr_tb;
   task automatic test_reuse();
     int order[$];
     int lengths[4];
-    reset_dut(4);
+    reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
     model_traces_slots();
     restart();
@@ -1550,13 +1723,19 @@ module ccr_tb;
           traffic.tx_queue[2].delete(traffic.tx_queue[2].size()-1);
         end
 
-        // two writes to one entry in one cycle: the higher link's value is kept
+        // two writes to one entry in one cycle: the port takes them in
+        // round-robin order and the one taken later is kept
         3: begin
           at = cycle + 3;
-          traffic.table_write(2, 4, 8'h44, 1, 12, 1, at, 0);
-          traffic.table_write(6, 4, 8'h70, 1, 13, 1, at, 0);
+          check_port_exact();
+          for (int k = 0; k < 2; k++) begin
+            int link;
+            link = (k == 0) == (port_turn(2) < port_turn(6)) ? 2 : 6;
+            traffic.table_write(link, 4, link == 2 ? 8'h44 : 8'h70, 1, link == 2 ? 12 : 13, 1, at, 0);
+          end
           wait_tx_empty();
-          step(3);
+          wait_table_idle();
+          step(1);
           traffic.fill_payload(4, DATA_NORMAL);
           traffic.send_shard(6, 4, 2, 4);
         end
@@ -1598,18 +1777,32 @@ module ccr_tb;
           end
         end
 
-        // two writes in one cycle with overlapping ranges: the higher link's is dropped
+        // two writes in one cycle with overlapping ranges: the one that the
+        // port takes second is dropped
         7: begin
+          bit link_1_first;
           configure(8, 8'h06, 1, 12, 1);
           at = cycle + 3;
-          traffic.table_write(1, 7, 8'h03, 1, 8, 2, at, 0);
-          traffic.table_write(2, 8, 8'h16, 1, 9, 2, at, 1);
+          check_port_exact();
+          link_1_first = port_turn(1) < port_turn(2);
+          if (link_1_first) begin
+            traffic.table_write(1, 7, 8'h03, 1, 8, 2, at, 0);
+            traffic.table_write(2, 8, 8'h16, 1, 9, 2, at, 1);
+          end else begin
+            traffic.table_write(2, 8, 8'h16, 1, 9, 2, at, 0);
+            traffic.table_write(1, 7, 8'h03, 1, 8, 2, at, 1);
+          end
           wait_tx_empty();
-          step(3);
+          wait_table_idle();
+          step(1);
           traffic.fill_payload(2, DATA_NORMAL);
           traffic.send_shard(1, 8, 0, 2);
-          traffic.fill_payload(2, DATA_NORMAL);
-          traffic.send_shard(0, 7, 3, 2);
+          if (link_1_first) begin
+            traffic.fill_payload(2, DATA_NORMAL);
+            traffic.send_shard(0, 7, 3, 2);
+          end else begin
+            traffic.send_raw(0, make_side(OP_SHARD, 7, 0, 3, 1'b1), 32'h1357_9BDF, 0, 1);
+          end
         end
 
         // rewrite of a group with a claimed slot
@@ -1634,19 +1827,26 @@ module ccr_tb;
           traffic.table_write(3, 6, 8'h0E, 1, 2, 2, at + 1, 1);
         end
 
-        // data overtaking another link's write of its group
+        // Data overtaking another link's write of its group: link 3's first
+        // flits are decoded against the old, invalid entry up to the edge after
+        // the port takes link 0's write, and against the new entry from the
+        // edge at which it is applied.
         default: begin
           configure(1, 8'h0F, 1, 0, 1);
           at = cycle + 3;
           traffic.table_write(0, 9, 8'h09, 1, 4, 1, at, 0);
-          traffic.send_raw(3, make_side(OP_SHARD, 9, 3, 0, 1'b1), 32'h3F80_4000, at, 1);
+          for (int k = 0; k < TABLE_TAKE_EDGES + TABLE_CHECK_EDGES; k++) begin
+            traffic.send_raw(3, make_side(OP_SHARD, 9, 3, k, 1'b1), 32'h3F80_4000, at + k, 1);
+          end
           traffic.fill_payload(1, DATA_NORMAL);
-          traffic.send_shard(3, 9, 1, 1, at + 1);
+          traffic.send_shard(3, 9, 1, 1, at + TABLE_TAKE_EDGES + TABLE_CHECK_EDGES);
           wait_tx_empty();
-          step(3);
+          wait_table_idle();
+          step(1);
           traffic.table_write(3, 9, 8'h09, 1, 4, 1, 0, 0);
           wait_tx_empty();
-          step(3);
+          wait_table_idle();
+          step(1);
           traffic.fill_payload(3, DATA_NORMAL);
           traffic.send_shard(3, 9, 2, 3);
           traffic.fill_payload(3, DATA_NORMAL);
@@ -1698,18 +1898,31 @@ module ccr_tb;
     end
     drain(1);
 
-    // a repeat of group 4's entry from link 5 beside link 1's change in one
-    // cycle takes no part in the choice, so link 1's entry is kept
+    // A repeat of group 4's entry from link 5 beside link 1's change in one
+    // cycle. Taken first, the repeat is a no-op and link 1's entry is kept.
+    // Taken second, it is a change back to the old entry.
     restart();
     configure(4, 8'h03, 1, 8, 2);
     at = cycle + 3;
-    traffic.table_write(5, 4, 8'h03, 1, 8, 2, at, 0);
-    traffic.table_write(1, 4, 8'h07, 1, 8, 2, at, 0);
+    check_port_exact();
+    if (port_turn(5) < port_turn(1)) begin
+      traffic.table_write(5, 4, 8'h03, 1, 8, 2, at, 0);
+      traffic.table_write(1, 4, 8'h07, 1, 8, 2, at, 0);
+    end else begin
+      traffic.table_write(1, 4, 8'h07, 1, 8, 2, at, 0);
+      traffic.table_write(5, 4, 8'h03, 1, 8, 2, at, 0);
+    end
     wait_tx_empty();
-    step(3);
+    wait_table_idle();
+    step(1);
     traffic.fill_payload(3, DATA_NORMAL);
-    traffic.send_shard(2, 4, 5, 3);
-    drain(0);
+    if (traffic.model_mask[4][2]) begin
+      traffic.send_shard(2, 4, 5, 3);
+      drain(0);
+    end else begin
+      traffic.send_raw(2, make_side(OP_SHARD, 4, 2, 5, 1'b1), 32'h2468_ACE0, 0, 1);
+      drain(1);
+    end
 
     // A one-flit chunk of group 2 that has left decode but not claimed its slot
     // still holds the group, so the write that invalidates group 2 and the one
@@ -1745,10 +1958,12 @@ module ccr_tb;
     end
 
     // A write that invalidates a group meets a one-flit chunk of that group
-    // from every link to every bank at each step from the input register to
-    // the claimed slot. It must be dropped, or the partner's chunk hangs.
+    // from every link to every bank, with the two cycles of its check at each
+    // step from the input register to the claimed slot. It must be dropped, or
+    // the partner's chunk hangs. A write whose check ends just before the
+    // chunk's first flit is sampled is applied, and both chunks are dropped.
     restart();
-    for (int trial = 0; trial < 4 * BANKS * LINKS; trial++) begin
+    for (int trial = 0; trial < 8 * BANKS * LINKS; trial++) begin
       int source;
       int writer;
       int bank;
@@ -1756,19 +1971,29 @@ module ccr_tb;
       int group;
       source = trial % LINKS;
       bank   = (trial / LINKS) % BANKS;
-      offset = trial / (LINKS * BANKS);
+      offset = trial / (LINKS * BANKS) - TABLE_TAKE_EDGES - TABLE_CHECK_EDGES;
       writer = (source + 1 + bank) % LINKS;
       group  = (3 * trial + trial / LINKS) % 16;
       configure(group, (8'd1 << source) | (8'd1 << writer), 0, group, 1);
-      at = cycle + 3;
-      traffic.fill_payload(1, DATA_ORDER);
-      traffic.send_contribution(source, group, bank, 1, at);
-      traffic.table_write(writer, group, 8'h00, 0, 0, 0, at + offset, 1);
+      at = cycle + 8;
+      if (offset > -TABLE_TAKE_EDGES - TABLE_CHECK_EDGES) begin
+        traffic.fill_payload(1, DATA_ORDER);
+        traffic.send_contribution(source, group, bank, 1, at);
+        traffic.table_write(writer, group, 8'h00, 0, 0, 0, at + offset, 1);
+      end else begin
+        traffic.table_write(writer, group, 8'h00, 0, 0, 0, at + offset, 0);
+        traffic.send_raw(source, make_side(OP_REDUCE, group, source, bank, 1'b1), 32'h3F80_BF80, at, 1);
+      end
       wait_tx_empty();
       step(2);
-      traffic.fill_payload(1, DATA_ORDER);
-      traffic.send_contribution(writer, group, bank, 1);
+      if (offset > -TABLE_TAKE_EDGES - TABLE_CHECK_EDGES) begin
+        traffic.fill_payload(1, DATA_ORDER);
+        traffic.send_contribution(writer, group, bank, 1);
+      end else begin
+        traffic.send_raw(writer, make_side(OP_REDUCE, group, writer, bank, 1'b1), 32'h3F80_BF80, 0, 1);
+      end
       wait_quiet();
+      wait_table_idle();
     end
     drain(1);
 
@@ -1786,14 +2011,18 @@ module ccr_tb;
       restart();
       configure(2, 8'h0F, 1, 4, 4);
       at = cycle + 3;
+      check_port_exact();
+      if (port_turn(0) > port_turn(links[index])) fail("bench: link 0's write is not the first taken");
       if (index >= 6 && index < 8) traffic.table_write(0, 4, 8'h03, 1, 8, 2, at, 0);
       traffic.table_write(links[index], 3, 8'h03, 1, bases[index], counts[index], at, drops[index]);
       wait_tx_empty();
-      step(3);
+      wait_table_idle();
+      step(1);
       if (!drops[index]) begin
         traffic.table_write(0, 3, 8'h03, 1, bases[index], counts[index], 0, 0);
         wait_tx_empty();
-        step(3);
+        wait_table_idle();
+        step(1);
         traffic.fill_payload(2, DATA_NORMAL);
         traffic.send_shard(1, 3, 1, 2);
         traffic.fill_payload(2, DATA_NORMAL);
@@ -1813,6 +2042,107 @@ module ccr_tb;
       traffic.send_shard(r, 11, (r + 1) % 4, 3);
     end
     drain(0);
+
+    // A write of group 3 followed at once, or one or two edges later, by the
+    // first flit of a group 3 chunk on the same link. The flit waits for the
+    // write and is decoded against the new entry, where the old entry was
+    // invalid, of the other operation, of another mask, or too short a range
+    // for the chunk. Link 2 repeats the write and sends its own shard behind
+    // it, and its write waits for the port.
+    for (int index = 0; index < 12; index++) begin
+      int spacing;
+      spacing = 1 + index / 4;
+      restart();
+      case (index % 4)
+        0: ;
+        1: configure(3, 8'h0D, 0, 4, 2);
+        2: configure(3, 8'h03, 1, 4, 2);
+        default: configure(3, 8'h0D, 1, 4, 1);
+      endcase
+      at = cycle + 3;
+      traffic.table_write(0, 3, 8'h0D, 1, 4, 2, at, 0);
+      traffic.table_write(2, 3, 8'h0D, 1, 4, 2, at, 0);
+      traffic.fill_payload(3, DATA_NORMAL);
+      traffic.send_shard(0, 3, 5, 3, at + spacing);
+      traffic.fill_payload(2, DATA_NORMAL);
+      traffic.send_shard(2, 3, 6, 2, at + spacing);
+      drain(0);
+    end
+
+    // Every link writes a group of its own at one edge and, but for link 6,
+    // follows it at once with a shard of that group. After reset the port
+    // takes link 0's write first and one write every third edge, so link 7's
+    // write and data wait 21 cycles. Link 6, whose write has been applied by
+    // then, sends first flits of link 7's group sampled at the edge after the
+    // port takes link 7's write, which find the old, invalid entry, and at the
+    // edge at which it is applied, which find the new one.
+    restart();
+    at = cycle + 3;
+    for (int p = 0; p < link_count; p++) begin
+      logic [7:0] mask;
+      mask = (8'd1 << p) | (8'd1 << ((p + 1) % LINKS)) | (p == 7 ? 8'h40 : 8'h00);
+      traffic.table_write(p, 8 + p, mask, 1, 2 * p, 1, at, 0);
+      if (p != 6) begin
+        traffic.fill_payload(2, DATA_NORMAL);
+        traffic.send_shard(p, 8 + p, p % 4, 2, at + 1);
+      end
+    end
+    at = at + TABLE_TAKE_EDGES + (LINKS - 1) * TABLE_PORT_EDGES;
+    traffic.send_raw(6, make_side(OP_SHARD, 15, 6, 1, 1'b1), 32'h5A5A_A5A5, at + 1, 1);
+    traffic.fill_payload(1, DATA_NORMAL);
+    traffic.send_shard(6, 15, 2, 1, at + TABLE_CHECK_EDGES);
+    wait_tx_empty();
+    wait_quiet();
+    wait_table_idle();
+
+    // Two more rounds of two writes of invalid groups at one edge: the port
+    // goes on from the link after the last one taken (7, then 5), so it takes
+    // link 2 before link 5 and then link 6 before link 1. Link 3, then link 2,
+    // probes the group of the write taken second in the same way.
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      int second;
+      int probe;
+      first  = round == 0 ? 2 : 6;
+      second = round == 0 ? 5 : 1;
+      probe  = round == 0 ? 3 : 2;
+      check_port_exact();
+      if (port_turn(first) > port_turn(second)) fail("bench: the port's round-robin order is not the one assumed");
+      at = cycle + 3;
+      traffic.table_write(first, first, (8'd1 << first) | 8'h01, 1, 2 * first + 1, 1, at, 0);
+      traffic.table_write(second, second, (8'd1 << second) | (8'd1 << probe), 1, 2 * second + 1, 1, at, 0);
+      at = at + TABLE_TAKE_EDGES + TABLE_PORT_EDGES;
+      traffic.send_raw(probe, make_side(OP_SHARD, second, probe, 0, 1'b1), 32'h0F0F_0F0F, at + 1, 1);
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(probe, second, 3, 1, at + TABLE_CHECK_EDGES);
+      wait_tx_empty();
+      wait_quiet();
+      wait_table_idle();
+    end
+    drain(1);
+
+    // Writes dropped while data of their group waits right behind them on the
+    // writing link, which must be decoded against the old entry: one that
+    // overlaps group 5, and one made while link 3 has a chunk of the group open.
+    // Either new entry would send link 2's shards to port 4 instead of port 3.
+    restart();
+    configure(5, 8'h03, 0, 0, 2);
+    configure(3, 8'h0C, 1, 4, 1);
+    at = cycle + 3;
+    traffic.table_write(2, 3, 8'h14, 1, 1, 2, at, 1);
+    traffic.fill_payload(3, DATA_NORMAL);
+    traffic.send_shard(2, 3, 1, 3, at + 1);
+    wait_quiet();
+    wait_table_idle();
+    at = cycle + 3;
+    traffic.flit_gap = 6;
+    traffic.fill_payload(4, DATA_NORMAL);
+    traffic.send_shard(3, 3, 2, 4, at);
+    traffic.flit_gap = 0;
+    traffic.table_write(2, 3, 8'h1C, 1, 4, 1, at + 2, 1);
+    traffic.fill_payload(2, DATA_NORMAL);
+    traffic.send_shard(2, 3, 3, 2, at + 3);
+    drain(1);
   endtask
 
   // ---------------------------------------------------------------- errors
@@ -2048,7 +2378,7 @@ module ccr_tb;
   endtask
 
   task automatic test_starve();
-    reset_dut(4);
+    reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
     starve_phase(0, 4);
     starve_phase(1, 2);
@@ -2077,9 +2407,84 @@ module ccr_tb;
   endtask
 
   // ---------------------------------------------------------------- reset
+  // Each link's first flit after a reset must go with the first credit returned.
+  task automatic check_first_flit(input int p);
+    longint due;
+    due = pin_release_edge + RESET_CREDIT_EDGE + 1;
+    while (first_sent_edge[p] < 0 && cycle < due + 4) step(1);
+    if (first_sent_edge[p] != due) begin
+      fail($sformatf("link %0d: first flit after reset sampled at edge %0d, the first credit allows edge %0d",
+                     p, first_sent_edge[p], due));
+    end
+  endtask
+
+  // The earliest egress flit after reset is sampled downstream at a fixed edge.
+  task automatic check_first_egress(input int q);
+    longint due;
+    due = pin_release_edge + 1 + RESET_FIRST_EGRESS;
+    while (first_egress_edge[q] < 0 && cycle < due + 20) step(1);
+    if (first_egress_edge[q] != due) begin
+      fail($sformatf("link %0d: first egress flit after reset sampled at edge %0d, expected at %0d", q,
+                     first_egress_edge[q], due));
+    end
+  endtask
+
+  // Every egress partner holds its credits while shards are offered to every
+  // link, so each link must stop at exactly EG_CREDITS flits.
+  task automatic check_fresh_egress_credits(input string when);
+    longint quiet_from;
+    for (int q = 0; q < link_count; q++) ds_mode[q] = DS_HOLD;
+    configure(1, 8'hFF, 1, 8, 8);
+    for (int r = 0; r < link_count; r++) begin
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(r, 1, 4 * r + 2 * k + r % 2, 16);
+      end
+    end
+    quiet_from = cycle;
+    while (cycle - quiet_from < 60) begin
+      if (eg_valid !== '0) quiet_from = cycle;
+      step(1);
+    end
+    for (int q = 0; q < link_count; q++) begin
+      if (ds_outstanding[q] != EG_CREDITS) begin
+        fail($sformatf("link %0d sent %0d flits %s, where the credit count restarts at %0d", q,
+                       ds_outstanding[q], when, EG_CREDITS));
+      end
+    end
+    drain(0);
+  endtask
+
   task automatic test_reset();
-    reset_dut(4);
+    longint at;
+    longint written;
+    // The first flit on each link goes with the first credit after reset: a
+    // table write followed at once by data of its group on the same link. The
+    // one-flit shard behind link 0's write is the earliest egress flit.
+    reset_dut(RESET_MIN_PULSE);
+    for (int p = 0; p < 2; p++) traffic.table_write(p, 2, 8'h03, 1, 0, 1, 0, 0);
+    traffic.fill_payload(1, DATA_NORMAL);
+    traffic.send_shard(0, 2, 0, 1);
+    traffic.fill_payload(3, DATA_NORMAL);
+    traffic.send_shard(1, 2, 1, 3);
     wait_reset_done();
+    check_first_flit(0);
+    check_first_flit(1);
+    check_first_egress(1);
+    drain(0);
+
+    // The earliest egress flit from another link: link 2's one-flit shard
+    // sampled at the edge at which link 0's write is applied.
+    reset_dut(RESET_MIN_PULSE);
+    traffic.table_write(0, 2, 8'h07, 1, 0, 1, 0, 0);
+    traffic.fill_payload(1, DATA_NORMAL);
+    traffic.send_shard(2, 2, 1, 1, cycle + 1 + RESET_MIN_PULSE + RESET_CREDIT_EDGE + TABLE_TAKE_EDGES + TABLE_CHECK_EDGES);
+    wait_reset_done();
+    check_first_flit(0);
+    check_first_egress(0);
+    check_first_egress(1);
+    drain(0);
+    restart();
     configure(0, 8'h03, 0, 0, 8);
     configure(1, 8'hFF, 1, 8, 8);
 
@@ -2100,9 +2505,10 @@ module ccr_tb;
       step(1);
     end
     step(40);
-    reset_dut(2);
+    reset_dut(RESET_MIN_PULSE);
     for (int q = 0; q < link_count; q++) ds_mode[q] = DS_PROMPT;
     wait_reset_done();
+    wait_credits_home();
     step(4);
     if (mgmt_idle !== 1'b1) fail("mgmt_idle low after a reset with every buffer full");
     configure(0, 8'h03, 0, 0, 8);
@@ -2120,11 +2526,12 @@ module ccr_tb;
       end
     end
     step(120);
-    if (ds_outstanding[5] == 0) fail("no egress credits traffic.outstanding before the reset");
-    reset_dut(3);
+    if (ds_outstanding[5] == 0) fail("no egress credits outstanding before the reset");
+    reset_dut(RESET_MIN_PULSE + 1);
     ds_mode[5] = DS_PROMPT;
     wait_reset_done();
-    step(6);
+    wait_credits_home();
+    step(4);
     if (mgmt_idle !== 1'b1) fail("mgmt_idle low after reset");
 
     // the held slot and group 0 are gone: a new group 0 reuses that slot
@@ -2147,25 +2554,103 @@ module ccr_tb;
     ds_mode[5] = DS_PROMPT;
     drain(0);
 
-    // a one-edge reset in mid-traffic with table writes at the first edge after it
+    restart();
+
+    // Credits owed on both sides: three flits of link 2 wait in its buffer
+    // behind a first flit whose slot rank 1 holds, and the partner of egress
+    // link 6 holds seven flits, while shards run on the other links. After
+    // the reset each upstream partner must get exactly its credits back, and
+    // each egress link must start again at EG_CREDITS.
+    configure(4, 8'h06, 0, 0, 4);
+    configure(5, 8'h41, 1, 4, 4);
+    configure(1, 8'hB8, 1, 8, 8);
+    traffic.fill_payload(16, DATA_NORMAL);
+    traffic.send_contribution(1, 4, 0, 16);
+    traffic.tx_queue[1][1].gap = 400;
+    while (traffic.tx_queue[1].size() == 16) step(1);
+    step(10);
+    traffic.fill_payload(16, DATA_NORMAL);
+    traffic.send_contribution(2, 4, 0, 16);
+    while (traffic.tx_queue[2].size() > 4) traffic.tx_queue[2].pop_back();
+    ds_mode[6] = DS_HOLD;
+    traffic.fill_payload(7, DATA_NORMAL);
+    traffic.send_shard(0, 5, 1, 7);
+    for (int r = 3; r < link_count; r++) begin
+      if (r == 6) continue;
+      for (int k = 0; k < 3; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(r, 1, 4 * ((r + k) % 8) + k % 4, 16);
+      end
+    end
+    while (ds_outstanding[6] != 7 || traffic.tx_queue[2].size() != 0) step(1);
+    step(12);
+    if (tx_credits[2] != IG_CREDITS - 3 || ds_outstanding[6] != 7) begin
+      fail($sformatf("before the reset link 2 holds %0d credits and egress link 6 owes %0d, expected %0d and 7",
+                     tx_credits[2], ds_outstanding[6], IG_CREDITS - 3));
+    end
+    reset_dut(RESET_MIN_PULSE);
+    ds_mode[6] = DS_PROMPT;
+    wait_reset_done();
+    check_fresh_egress_credits("after a reset with seven credits owed");
+
+    // Reset latency: mgmt_error, set by a dropped flit, stays high until the
+    // block's reset acts (checked at every edge), and the egress counts start
+    // again after noise on eg_credit through the block's reset.
+    restart();
+    traffic.send_raw(3, make_side(OP_SHARD, 9, 3, 0, 1'b1), 32'h3C00_3C00, 0, 1);
+    while (!error_seen) step(1);
+    step(5);
+    reset_dut(RESET_MIN_PULSE + 5);
+    wait_reset_done();
+    check_fresh_egress_credits("after eg_credit noise through the reset");
+
+    // A reset that reaches the block while table writes from every link wait
+    // for the shared port or are in its check: no entry survives it. The writes
+    // are sampled at one edge before the partners' reset, so the block's reset
+    // comes RESET_DELAY + 1 edges after them at the earliest.
+    for (int offset = RESET_DELAY + 1; offset <= TABLE_TAKE_EDGES + (LINKS - 1) * TABLE_PORT_EDGES + TABLE_CHECK_EDGES + 1; offset++) begin
+      restart();
+      written = cycle + RESET_DELAY + 8;
+      for (int p = 0; p < link_count; p++) begin
+        traffic.table_write(p, 8 + p, (8'd1 << p) | (8'd1 << ((p + 1) % LINKS)), 1, 2 * p, 2, written, 0);
+      end
+      while (cycle < written + offset - RESET_DELAY - 2) step(1);
+      reset_dut(RESET_MIN_PULSE);
+      wait_reset_done();
+      for (int p = 0; p < link_count; p++) traffic.send_raw(p, make_side(OP_SHARD, 8 + p, p, p, 1'b1), 32'h4000_4000, 0, 1);
+      drain(1);
+    end
+    restart();
+    configure(9, 8'h06, 1, 2, 2);
+    traffic.fill_payload(3, DATA_NORMAL);
+    traffic.send_shard(1, 9, 2, 3);
+    drain(0);
+
+    // a shortest reset in mid-traffic with table writes sent with the first
+    // credits after it
     configure(1, 8'hFF, 1, 9, 7);
     for (int r = 0; r < link_count; r++) begin
       traffic.fill_payload(8, DATA_NORMAL);
       traffic.send_shard(r, 1, 4 * (r % 7) + 1, 8);
     end
     step(12);
-    reset_dut(1);
+    reset_dut(RESET_MIN_PULSE);
     traffic.table_write(0, 2, 8'h03, 1, 0, 1, 0, 0);
     traffic.table_write(1, 2, 8'h03, 1, 0, 1, 0, 0);
     traffic.fill_payload(5, DATA_NORMAL);
     traffic.send_shard(0, 2, 0, 5);
     traffic.fill_payload(3, DATA_NORMAL);
     traffic.send_shard(1, 2, 1, 3);
+    wait_reset_done();
+    check_first_flit(0);
+    check_first_flit(1);
     drain(0);
 
-    // a data flit at the first edge after reset finds an empty table
-    reset_dut(2);
+    // a data flit sent with the first credit after reset finds an empty table
+    reset_dut(RESET_MIN_PULSE);
     traffic.send_raw(1, make_side(OP_SHARD, 2, 1, 2, 1'b1), 32'h4000_4000, 0, 1);
+    wait_reset_done();
+    check_first_flit(1);
     drain(1);
   endtask
 
@@ -2251,7 +2736,7 @@ module ccr_tb;
 
   task automatic test_random();
     int groups[$];
-    reset_dut(4);
+    reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
     for (int phase = 0; phase < 7; phase++) random_phase(groups);
   endtask
@@ -2286,7 +2771,12 @@ module ccr_tb;
     reset_request        = 0;
     reset_driven         = 0;
     reset_acted          = 0;
-    reset_previous       = 0;
+    pin_low_recent       = '0;
+    pin_release_edge     = -100;
+    reset_output_failed  = 0;
+    error_held           = 0;
+    reset_idle_failed    = 0;
+    pin_low_edge         = -100;
     release_edge         = -10;
     flits_since_release  = 0;
     started_records      = 0;
@@ -2306,6 +2796,8 @@ module ccr_tb;
       tx_throttle[p]       = 0;
       tx_sent_total[p]     = 0;
       tx_returned_total[p] = 0;
+      first_sent_edge[p]   = -1;
+      first_egress_edge[p] = -1;
       tx_last_edge[p]      = 0;
       for (int k = 0; k < 3; k++) tx_sent_lag[p][k] = 0;
       ds_outstanding[p]    = 0;
@@ -2317,6 +2809,7 @@ module ccr_tb;
       mon_rows[p]          = 0;
       mon_stall[p]         = 0;
     end
+    port_reset();
     busy_history.push_back(0);
     accept_history.push_back(0);
 

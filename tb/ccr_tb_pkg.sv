@@ -13,6 +13,35 @@ package ccr_tb_pkg;
   localparam int GATHER_PORT_BOUND = 9;
   localparam int REDUCE_PORT_BOUND = 12;
 
+  // ---------------------------------------------------------------- reset
+  // Edges from one that samples rst_n low to the one at which the units load
+  // their reset values (mgmt_idle one edge sooner), and the shortest legal
+  // rst_n pulse in edges.
+  localparam int RESET_DELAY       = 2;
+  localparam int IDLE_RESET_DELAY  = 1;
+  localparam int RESET_MIN_PULSE   = 8;
+
+  // Credits that the block returns after its reset. Counted from the last edge
+  // that samples rst_n low, the partner samples the first of them at
+  // RESET_CREDIT_EDGE and mgmt_idle high at RESET_IDLE_EDGE when no flit came.
+  localparam int RESET_CREDITS     = IG_CREDITS;
+  localparam int RESET_CREDIT_EDGE = RESET_DELAY + 2;
+  localparam int RESET_IDLE_EDGE   = RESET_CREDIT_EDGE + RESET_CREDITS + 1;
+
+  // The earliest egress flit after reset: a one-flit shard behind the write
+  // of its group that goes with the first credit, sampled downstream this many
+  // edges after the first edge that samples rst_n high.
+  localparam int RESET_FIRST_EGRESS = 14;
+
+  // ---------------------------------------------------------------- group table
+  // A table write sampled at edge w is taken by the shared port at w + 2 at the
+  // earliest, and one taken at a is applied or dropped at a + 2. The port takes
+  // a write at most every third edge, round-robin from the link after the last
+  // one taken.
+  localparam int TABLE_TAKE_EDGES  = 2;
+  localparam int TABLE_CHECK_EDGES = 2;
+  localparam int TABLE_PORT_EDGES  = 3;
+
   // ---------------------------------------------------------------- sideband
   localparam logic [1:0] OP_REDUCE  = 2'd0;
   localparam logic [1:0] OP_SHARD   = 2'd1;
