@@ -111,6 +111,8 @@ module ccr_tb;
   int     reduce_latency_worst;
   int     gather_measured;
   int     reduce_measured;
+  int     pull_wait_worst;
+  int     pull_wait_measured;
   longint results_checked;
   longint shards_checked;
 
@@ -125,6 +127,8 @@ module ccr_tb;
   bit          mon_trailer_due[LINKS];
   logic [31:0] mon_data[LINKS][16];
   longint      mon_time[LINKS][16];
+  bit          mon_starved[LINKS][16];
+  longint      credit_empty_edge[LINKS];
   int          mon_stall[LINKS];
   chunk_t      completed[$];
 
@@ -259,6 +263,10 @@ module ccr_tb;
         if (latency > gather_latency_worst) gather_latency_worst = latency;
       end
     end
+    for (int i = 0; i < c.rows && i < r.length; i++) begin
+      r.seen_by[c.port][i]    = c.seen[i];
+      r.starved_by[c.port][i] = c.starved[i];
+    end
     shards_checked++;
     if (trace) begin
       $display("TRACE %0d link %0d shard group %0d chunk %0d source %0d rows %0d first row sent %0d seen %0d last row sent %0d seen %0d",
@@ -266,7 +274,34 @@ module ccr_tb;
                r.sampled[r.source][c.rows-1], c.seen[c.rows-1]);
     end
     r.pending[c.port] = 1'b0;
-    if (r.pending == 0) retire(r);
+    if (r.pending == 0) begin
+      if (r.measure_wait && !r.truncated) measure_pull_wait(r);
+      retire(r);
+    end
+  endfunction
+
+  // Each target's wait for each flit after the first, beyond the later of its
+  // own flit before and the first target that received the flit, in cycles in
+  // which it held a credit.
+  function automatic void measure_pull_wait(input Record r);
+    logic [7:0] targets;
+    targets = r.mask & ~(8'd1 << r.source);
+    for (int i = 1; i < r.length; i++) begin
+      longint first;
+      first = -1;
+      for (int q = 0; q < link_count; q++) begin
+        if (targets[q] && (first < 0 || r.seen_by[q][i] < first)) first = r.seen_by[q][i];
+      end
+      for (int q = 0; q < link_count; q++) begin
+        longint ready;
+        int     wait_cycles;
+        if (!targets[q] || r.starved_by[q][i]) continue;
+        ready       = r.seen_by[q][i-1] + 1 > first ? r.seen_by[q][i-1] + 1 : first;
+        wait_cycles = int'(r.seen_by[q][i] - ready);
+        pull_wait_measured++;
+        if (wait_cycles > pull_wait_worst) pull_wait_worst = wait_cycles;
+      end
+    end
   endfunction
 
   function automatic void finish_result(input chunk_t c);
@@ -393,8 +428,9 @@ module ccr_tb;
     c.with_last = with_last;
     c.trailer   = trailer;
     for (int i = 0; i < row_limit; i++) begin
-      c.data[i] = mon_data[port][i];
-      c.seen[i] = mon_time[port][i];
+      c.data[i]    = mon_data[port][i];
+      c.seen[i]    = mon_time[port][i];
+      c.starved[i] = mon_starved[port][i];
     end
     completed.push_back(c);
   endfunction
@@ -447,8 +483,9 @@ module ccr_tb;
           mon_open[port] = 0;
           return;
         end
-        mon_data[port][mon_rows[port]] = data;
-        mon_time[port][mon_rows[port]] = cycle;
+        mon_data[port][mon_rows[port]]    = data;
+        mon_time[port][mon_rows[port]]    = cycle;
+        mon_starved[port][mon_rows[port]] = credit_empty_edge[port] >= mon_time[port][mon_rows[port] - 1];
         mon_rows[port]++;
         if (last) close_chunk(port, 1);
         else if (truncated_in_full(port)) close_chunk(port, 0);
@@ -487,8 +524,9 @@ module ccr_tb;
     mon_rank[port]    = rank;
     mon_chunk[port]   = chunk;
     mon_rows[port]    = 1;
-    mon_data[port][0] = data;
-    mon_time[port][0] = cycle;
+    mon_data[port][0]    = data;
+    mon_time[port][0]    = cycle;
+    mon_starved[port][0] = 0;
     if (last) close_chunk(port, 1);
     else if (truncated_in_full(port)) close_chunk(port, 0);
   endfunction
@@ -553,6 +591,7 @@ module ccr_tb;
       return;
     end
     for (int q = 0; q < link_count; q++) begin
+      if (ds_outstanding[q] >= EG_CREDITS) credit_empty_edge[q] = cycle;
       if (eg_valid[q]) begin
         if (first_egress_edge[q] < 0) first_egress_edge[q] = cycle;
         ds_outstanding[q]++;
@@ -1028,6 +1067,7 @@ module ccr_tb;
     configure(0, 8'hFF, 1, 0, 8);
     configure(1, 8'hFF, 1, 8, 8);
     start = cycle;
+    traffic.measure_wait = 1;
     for (int collective = 0; collective < 5; collective++) begin
       if (collective >= 2) begin
         bit pending;
@@ -1057,6 +1097,16 @@ module ccr_tb;
              cycle - start);
     if (upto - from < 1000) fail("gather window shorter than 1,000 cycles");
     $display("FIGURE gather_link_pct %0.2f", percent);
+
+    // the longest wait of a port for a flit that another port already had
+    traffic.measure_wait = 0;
+    $display("BENCH gather pull wait over %0d flits, bound %0d cycles", pull_wait_measured, PULL_WAIT_BOUND);
+    $display("FIGURE gather_pull_wait_cycles %0d", pull_wait_worst);
+    if (pull_wait_measured == 0) fail("the pull wait was measured on no flit");
+    if (pull_wait_worst > PULL_WAIT_BOUND) begin
+      fail($sformatf("a port waited %0d cycles for a shard flit, above the bound of %0d", pull_wait_worst,
+                     PULL_WAIT_BOUND));
+    end
   endtask
 
   // ---------------------------------------------------------------- latency
@@ -1097,6 +1147,22 @@ module ccr_tb;
         traffic.measure_latency = 1;
         traffic.fill_payload(lengths[l], DATA_NORMAL);
         traffic.send_shard(source, 0, (4 * source + 5 * l + source / 2) % 32, lengths[l], cycle + 2);
+        wait_quiet();
+        step(4);
+      end
+    end
+
+    // Shards whose flit 2k+1, the high half of a row, comes one to four idle
+    // cycles after flit 2k. Every flit stays within the bound, because each
+    // half is readable on its own.
+    for (int source = 0; source < link_count; source++) begin
+      for (int pair_gap = 2; pair_gap < 6; pair_gap++) begin
+        int length;
+        length = pair_gap == 2 ? 16 : 1 + pair_gap;
+        traffic.measure_latency = 1;
+        traffic.fill_payload(length, DATA_NORMAL);
+        traffic.send_shard(source, 0, (4 * source + 3 * pair_gap + 1) % 32, length, cycle + 2);
+        shape_gaps(source, length, pair_gap, 2);
         wait_quiet();
         step(4);
       end
@@ -1480,6 +1546,64 @@ module ccr_tb;
     drain(0);
   endtask
 
+  // ---------------------------------------------------------------- packed shard rows
+  // Sets the edges between the last flits queued on a link: a flit 2k+1 follows
+  // flit 2k, its row partner, after pair_gap edges, and flit 2k follows flit 2k-1
+  // after row_gap edges.
+  function automatic void shape_gaps(input int link, input int flits, input int pair_gap, input int row_gap);
+    int first;
+    first = traffic.tx_queue[link].size() - flits;
+    for (int i = 1; i < flits; i++) traffic.tx_queue[link][first + i].gap = (i % 2) ? pair_gap : row_gap;
+  endfunction
+
+  // Port 2 is held on two 16-flit shards while a short shard for it is written,
+  // and is let go at a sweep of edges around that shard's writes, so that it
+  // reaches the short shard's slot before, between and after its half-row
+  // writes. The other ports take the short shard as it is written. Shards of
+  // one, two, three and five flits end by last, and shards of one and three
+  // flits end by an error, which must still complete at every port.
+  task automatic packed_rows_late_join();
+    int lengths[4];
+    lengths = '{1, 2, 3, 5};
+    restart();
+    configure(8, 8'hFF, 1, 0, 8);
+    for (int trial = 0; trial < 6 * 3 * 17; trial++) begin
+      int     kind;
+      int     length;
+      int     pair_gap;
+      int     delay;
+      int     chunk;
+      longint at;
+      kind   = trial % 6;
+      pair_gap = 1 + (trial / 6) % 3;
+      delay  = 2 * (trial / 18);
+      length = kind < 4 ? lengths[kind] : (kind == 4 ? 1 : 3);
+      chunk  = 8 + trial % 4 + 4 * ((trial / 4) % 4);
+
+      ds_mode[2] = DS_HOLD;
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(7, 8, 28 + trial % 4, 16);
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(6, 8, 24 + (trial + 1) % 4, 16);
+      while (ds_outstanding[2] < EG_CREDITS) step(1);
+      step(2);
+      ds_mode[2] = DS_PROMPT;
+
+      at = cycle + 1 + delay;
+      traffic.fill_payload(length, DATA_NORMAL);
+      traffic.send_shard(1, 8, chunk, length, at);
+      shape_gaps(1, length, pair_gap, 2);
+      if (kind >= 4) begin
+        traffic.last_record.truncated = 1;
+        traffic.tx_queue[1][traffic.tx_queue[1].size()-1].side = make_side(OP_SHARD, 8, 1, chunk, 1'b0);
+        traffic.send_raw(1, make_side(OP_SHARD, 8, 1, chunk + 1, 1'b1), 32'h4040_C0C0, 0, 1);
+        traffic.tx_queue[1][traffic.tx_queue[1].size()-1].gap = pair_gap;
+      end
+      wait_quiet();
+    end
+    drain(1);
+  endtask
+
   // ---------------------------------------------------------------- hazard
   // Two or three ranks on one chunk start 0 to 5 cycles apart, so dependent rows
   // meet the window and both forwarding distances, and shards share the banks.
@@ -1543,6 +1667,7 @@ module ccr_tb;
     end
     drain(0);
     $display("BENCH hazard: %0d reduce chunks, %0d shards", results_checked, shards);
+    packed_rows_late_join();
   endtask
 
   // ---------------------------------------------------------------- reuse
@@ -1668,6 +1793,38 @@ module ccr_tb;
         for (int k = 0; k < total; k++) begin
           traffic.fill_payload(sizes[k], DATA_ORDER);
           traffic.send_contribution(r, groups[k], chunks[k], sizes[k], k > 0 ? 0 : at + (r == trial % 2 ? 0 : skew));
+        end
+      end
+      wait_quiet();
+    end
+    drain(0);
+
+    // Groups A (ranks 0, 1 and 5) and B (ranks 0, 2 and 5) reduce chunk 0 in
+    // bank 0 for port 0. Rank 1 claims A's slot first, while ranks 0 and 5 send
+    // B, B and A and rank 2 sends B twice. A's slot can only become ready after
+    // B's second collective has taken B's slot, which port 0 must free first.
+    for (int trial = 0; trial < 8; trial++) begin
+      int     base_a;
+      int     base_b;
+      int     length;
+      longint at;
+      base_a = trial % 2 ? 5 : 3;
+      base_b = trial % 2 ? 3 : 5;
+      length = trial < 2 ? 1 : (trial < 4 ? 16 : $urandom_range(16, 1));
+      restart();
+      configure(6, 8'h23, 0, base_a, 1);
+      configure(7, 8'h25, 0, base_b, 1);
+      at = cycle + 3;
+      traffic.fill_payload(length, DATA_ORDER);
+      traffic.send_contribution(1, 6, 0, length, at);
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(length, DATA_ORDER);
+        traffic.send_contribution(2, 7, 0, length, at + 4 + $urandom_range(trial));
+      end
+      for (int r = 0; r < 6; r += 5) begin
+        for (int k = 0; k < 3; k++) begin
+          traffic.fill_payload(length, DATA_ORDER);
+          traffic.send_contribution(r, k < 2 ? 7 : 6, 0, length, k == 0 ? at + 4 + $urandom_range(trial) : 0);
         end
       end
       wait_quiet();
@@ -2784,6 +2941,8 @@ module ccr_tb;
     reduce_latency_worst = 0;
     gather_measured      = 0;
     reduce_measured      = 0;
+    pull_wait_worst      = 0;
+    pull_wait_measured   = 0;
     results_checked      = 0;
     shards_checked       = 0;
     error_allowed        = 0;
@@ -2808,6 +2967,7 @@ module ccr_tb;
       mon_trailer_due[p]   = 0;
       mon_rows[p]          = 0;
       mon_stall[p]         = 0;
+      credit_empty_edge[p] = -1;
     end
     port_reset();
     busy_history.push_back(0);

@@ -13,6 +13,18 @@ package ccr_tb_pkg;
   localparam int GATHER_PORT_BOUND = 9;
   localparam int REDUCE_PORT_BOUND = 12;
 
+  // A port's wait for a shard flit, beyond the later of the flit before it
+  // and the first target that received the flit. The first target takes it no
+  // sooner than two edges after its write, by write-through. A waiting port
+  // pulls a row again every fourth cycle, so it chooses a pull of the row no
+  // later than three edges after the write. The pick refuses it two edges
+  // later at worst, the fair pull pick reads the row within 32 cycles of that
+  // refusal, and the lane, the output register and the partner take three
+  // edges: 3 + 2 + 32 + 3 - 2 = 38.
+  localparam int PULL_RETRY_EDGES  = 4;
+  localparam int PULL_FAIR_CYCLES  = 32;
+  localparam int PULL_WAIT_BOUND   = (PULL_RETRY_EDGES - 1) + 2 + PULL_FAIR_CYCLES + 3 - 2;
+
   // ---------------------------------------------------------------- reset
   // Edges from one that samples rst_n low to the one at which the units load
   // their reset values (mgmt_idle one edge sooner), and the shortest legal
@@ -92,6 +104,7 @@ package ccr_tb_pkg;
     logic [31:0] trailer;
     logic [31:0] data[16];
     longint      seen[16];
+    bit          starved[16];
   } chunk_t;
 
   typedef struct {
@@ -268,10 +281,13 @@ package ccr_tb_pkg;
     int          batch;
     int          version;
     bit          measure;
+    bit          measure_wait;
     bit          order_fixed;
     int          order_expected[8];
     logic [31:0] rows[8][16];
     longint      sampled[8][16];
+    longint      seen_by[8][16];
+    bit          starved_by[8][16];
     bit          started;
     bit          listed;
     bit          truncated;
@@ -292,6 +308,7 @@ package ccr_tb_pkg;
       batch        = 0;
       version      = 0;
       measure      = 0;
+      measure_wait = 0;
       order_fixed  = 0;
       started      = 0;
       listed       = 0;
@@ -301,6 +318,8 @@ package ccr_tb_pkg;
         for (int i = 0; i < 16; i++) begin
           rows[r][i]    = '0;
           sampled[r][i] = -1;
+          seen_by[r][i] = -1;
+          starved_by[r][i] = 0;
         end
       end
       for (int i = 0; i < 16; i++) begin
@@ -367,6 +386,7 @@ package ccr_tb_pkg;
     int          model_version[16];
     logic [31:0] payload[16];
     bit          measure_latency;
+    bit          measure_wait;
     int          flit_gap;
     int          bench_errors;
 
@@ -381,6 +401,7 @@ package ccr_tb_pkg;
       for (int i = 0; i < MAX_ROWS; i++) payload[i] = '0;
       last_record     = null;
       measure_latency = 0;
+      measure_wait    = 0;
       flit_gap        = 0;
       bench_errors    = 0;
     endfunction
@@ -458,6 +479,7 @@ package ccr_tb_pkg;
       r.length  = length;
       r.batch   = batch;
       r.measure = measure_latency;
+      r.measure_wait = measure_wait;
       records.push_back(r);
       if (r.pending != 0) begin
         outstanding.push_back(r);
