@@ -889,38 +889,85 @@ The self-checking testbench is written from this specification and the
 *ccr interface specification* by an engineer other than the RTL's author. Its
 runs are listed in the following table.
 
-============  =========================================================================
+============  ===========================================================================
 Run           Content
-============  =========================================================================
-workload      sustained reduce-scatter and all-gather, chunks spread evenly, power activity
-latency       single chunks without contention, 16-flit and one-flit
+============  ===========================================================================
+workload      sustained reduce-scatter and all-gather, chunks spread evenly, power
+              activity, the ports' wait for shard flits
+latency       single chunks without contention, 16-flit and one-flit, shards with one to
+              four idle cycles between the two flits of a row
 fp            special values, the check case, single-rank reduce and all-gather groups
-hazard        dependent rows at every grant distance, shard writes against write-backs
-reuse         slot reuse across collectives, a rank one collective behind, crossed orders
-table         group-table writes, same-cycle writes, data overtaking another link's write
+hazard        dependent rows at every grant distance, shard writes against write-backs,
+              short, odd-length and error-ended shards with a port that joins late
+reuse         slot reuse across collectives, a rank one collective behind, crossed
+              orders, two reduce groups that share ranks and a slot's bank and port
+table         writes through the shared port, data right behind its own link's write,
+              data overtaking another link's write, writes dropped with data waiting
 errors        every error case, parity injection, live-group rewrite, 17-flit chunk
 starve        one egress link held without credits for at least 200 cycles
-reset         reset in mid-traffic with one bank idle, a transfer at the first edge after
+reset         reset in mid-traffic with credits owed on both sides and one bank idle,
+              reset during table writes, the first flit and egress flit after reset
 random        random legal traffic against the model, seeds 1, 2 and 3
-============  =========================================================================
+============  ===========================================================================
+
+The link partners of the testbench are reset by the same ``rst_n`` as the
+block and leave reset when it is sampled high. At every reset the testbench
+checks the edges of the *ccr interface specification*, section 11.
+``mgmt_error`` must keep its value until it loads 0 at *R* + 2, the link
+outputs and ``mgmt_error`` must stay low from *R* + 2 to *H* + 1, every link
+must load its ``IG_DEPTH`` credit pulses at *H* + 2 to *H* + 9 and none
+before, and ``mgmt_idle`` must load 0 at *R* + 1 and 1 at *H* + 11 when no
+flit was sent. The partners drive random ``ig_valid`` and ``eg_credit`` pulses
+while the block is in reset. Every run uses the shortest ``rst_n`` pulse of 8 edges or a longer one.
+The reset run stops traffic with three flits in one ingress buffer and seven
+flits held by one downstream partner and checks that each egress link then
+sends exactly ``EG_CREDITS`` flits to a partner that returns none.
+
+The testbench steps a model of the shared table-write port, with its
+round-robin pointer and one write taken in three cycles, to know which of the
+writes presented at one edge is taken first and when each is applied. A write
+of one link is checked against another link's first flits sampled at *a* + 1,
+which find the old entry, and at *a* + 2, which find the new one (*ccr
+interface specification*, section 5).
+
+The egress order of the *ccr interface specification*, section 8, depends on
+arbitration inside the banks, so the testbench accepts any order of chunks on
+a link. The reuse run checks the case in which a port order by claim would
+deadlock: groups A (ranks 0, 1 and 5) and B (ranks 0, 2 and 5) both use bank
+0 for port 0, rank 1 claims A's slot first, and ranks 0 and 5 send B, B and A.
+
+The workload run measures, for every shard flit after the first of a chunk,
+the wait of each target port beyond the later of its own previous flit and the
+first target that received the flit, leaving out cycles in which the port
+held no credit. The first target receives the flit two edges after its write
+at the earliest. A port that waits pulls a row again every fourth cycle, so it
+chooses a pull of the row within three edges of the write, and the pick
+refuses it two edges later at worst. The fair pull pick of section 3.6 reads
+the row within 32 cycles of that refusal, since the all-gather workload has no
+reduce reads or result writes, and the lane, the output register and the
+partner take three more edges. The wait is therefore at most
+3 + 2 + 32 + 3 − 2 = 38 cycles.
 
 The figures that the runs print are given in the following table with the
 values of ``signoff run signoff/ccr.toml --only lock,design,bench``. Only the
 workload run prints the throughput figures, each over a steady-state window of
-at least 1,000 cycles, and only the latency run prints the latency figures,
-each the worst value seen and counted as in section 3.2.
+at least 1,000 cycles, and the pull wait, and only the latency run prints the
+latency figures, each the worst value seen and counted as in section 3.2.
 
 =========================================  ========  ============  ========
 Printed line                               Run       Goal          Measured
 =========================================  ========  ============  ========
 ``FIGURE reduce_bank_pct``                 workload  at least 98   100
 ``FIGURE gather_link_pct``                 workload  at least 98   69.89
+``FIGURE gather_pull_wait_cycles``         workload  at most 38    open
 ``FIGURE gather_latency_cycles``           latency   at most 9     6
 ``FIGURE reduce_latency_cycles``           latency   at most 12    12
 =========================================  ========  ============  ========
 
-The all-gather throughput goal is missed and open (section 4.5). The reduce
-latency meets its bound with no margin.
+The measured values are those of the RTL before the registered reset, the
+shared table-write port and two flits per row, on which the present testbench
+fails at the first reset. The all-gather throughput goal is missed and open
+(section 4.5). The reduce latency meets its bound with no margin.
 
 The testbench showed two gaps in the latency bounds as first written, and the
 *ccr interface specification*, section 8, now states both as conditions. A port
