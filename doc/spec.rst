@@ -893,7 +893,7 @@ runs are listed in the following table.
 Run           Content
 ============  ===========================================================================
 workload      sustained reduce-scatter and all-gather, chunks spread evenly, power
-              activity, the ports' wait for shard flits
+              activity
 latency       single chunks without contention, 16-flit and one-flit, shards with one to
               four idle cycles between the two flits of a row
 fp            special values, the check case, single-rank reduce and all-gather groups
@@ -904,7 +904,8 @@ reuse         slot reuse across collectives, a rank one collective behind, cross
 table         writes through the shared port, data right behind its own link's write,
               data overtaking another link's write, writes dropped with data waiting
 errors        every error case, parity injection, live-group rewrite, 17-flit chunk
-starve        one egress link held without credits for at least 200 cycles
+starve        one egress link held without credits for at least 200 cycles, then every
+              link held while all-gather shards are written and let go in turn
 reset         reset in mid-traffic with credits owed on both sides and one bank idle,
               reset during table writes, the first flit and egress flit after reset
 random        random legal traffic against the model, seeds 1, 2 and 3
@@ -936,30 +937,33 @@ a link. The reuse run checks the case in which a port order by claim would
 deadlock: groups A (ranks 0, 1 and 5) and B (ranks 0, 2 and 5) both use bank
 0 for port 0, rank 1 claims A's slot first, and ranks 0 and 5 send B, B and A.
 
-The workload run measures, for every shard flit after the first of a chunk,
-the wait of each target port beyond the later of its own previous flit and the
-first target that received the flit, leaving out cycles in which the port
-held no credit. The first target receives the flit two edges after its write
-at the earliest. A port that waits pulls a row again every fourth cycle, so it
-chooses a pull of the row within three edges of the write, and the pick
-refuses it two edges later at worst. The fair pull pick of section 3.6 reads
-the row within 32 cycles of that refusal, since the all-gather workload has no
-reduce reads or result writes, and the lane, the output register and the
-partner take three more edges. The wait is therefore at most
-3 + 2 + 32 + 3 − 2 = 38 cycles.
+The fair pull pick of section 3.6 bounds a refused pull in cycles that no
+reduce read, result write or shard write takes from the SRAM, so a bound in
+cycles holds only once every shard is written. The starve run therefore holds
+every egress link while each rank writes one 16-flit shard to every bank for
+all other ranks, and then lets the links go five cycles apart, so that every
+port pulls nearly all of its flits. For every flit after the first of a chunk
+it measures the wait of each target beyond the cycle after its previous flit,
+leaving out cycles in which the port held no credit. The port has chosen a
+pull of the flit by the edge *p* at which its partner samples the flit before
+it. The pick refuses that pull in the cycle that ends at *p* + 2 at the
+latest, the row is then on the lane within 14 cycles because every cycle is
+free, and the output register and the partner take two more edges. The flit
+therefore arrives by *p* + 18, a wait of at most 17 cycles.
 
 The figures that the runs print are given in the following table with the
 values of ``signoff run signoff/ccr.toml --only lock,design,bench``. Only the
 workload run prints the throughput figures, each over a steady-state window of
-at least 1,000 cycles, and the pull wait, and only the latency run prints the
-latency figures, each the worst value seen and counted as in section 3.2.
+at least 1,000 cycles, only the starve run prints the pull wait, and only the
+latency run prints the latency figures, each the worst value seen and counted
+as in section 3.2.
 
 =========================================  ========  ============  ========
 Printed line                               Run       Goal          Measured
 =========================================  ========  ============  ========
 ``FIGURE reduce_bank_pct``                 workload  at least 98   100
 ``FIGURE gather_link_pct``                 workload  at least 98   69.89
-``FIGURE gather_pull_wait_cycles``         workload  at most 38    open
+``FIGURE gather_pull_wait_cycles``         starve    at most 17    open
 ``FIGURE gather_latency_cycles``           latency   at most 9     6
 ``FIGURE reduce_latency_cycles``           latency   at most 12    12
 =========================================  ========  ============  ========

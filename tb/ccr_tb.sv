@@ -280,24 +280,17 @@ module ccr_tb;
     end
   endfunction
 
-  // Each target's wait for each flit after the first, beyond the later of its
-  // own flit before and the first target that received the flit, in cycles in
-  // which it held a credit.
+  // Each target's wait for each flit after the first, beyond the cycle after
+  // its own flit before, in cycles in which it held a credit.
   function automatic void measure_pull_wait(input Record r);
     logic [7:0] targets;
     targets = r.mask & ~(8'd1 << r.source);
-    for (int i = 1; i < r.length; i++) begin
-      longint first;
-      first = -1;
-      for (int q = 0; q < link_count; q++) begin
-        if (targets[q] && (first < 0 || r.seen_by[q][i] < first)) first = r.seen_by[q][i];
-      end
-      for (int q = 0; q < link_count; q++) begin
-        longint ready;
-        int     wait_cycles;
-        if (!targets[q] || r.starved_by[q][i]) continue;
-        ready       = r.seen_by[q][i-1] + 1 > first ? r.seen_by[q][i-1] + 1 : first;
-        wait_cycles = int'(r.seen_by[q][i] - ready);
+    for (int q = 0; q < link_count; q++) begin
+      if (!targets[q]) continue;
+      for (int i = 1; i < r.length; i++) begin
+        int wait_cycles;
+        if (r.starved_by[q][i]) continue;
+        wait_cycles = int'(r.seen_by[q][i] - r.seen_by[q][i-1] - 1);
         pull_wait_measured++;
         if (wait_cycles > pull_wait_worst) pull_wait_worst = wait_cycles;
       end
@@ -1067,7 +1060,6 @@ module ccr_tb;
     configure(0, 8'hFF, 1, 0, 8);
     configure(1, 8'hFF, 1, 8, 8);
     start = cycle;
-    traffic.measure_wait = 1;
     for (int collective = 0; collective < 5; collective++) begin
       if (collective >= 2) begin
         bit pending;
@@ -1097,16 +1089,6 @@ module ccr_tb;
              cycle - start);
     if (upto - from < 1000) fail("gather window shorter than 1,000 cycles");
     $display("FIGURE gather_link_pct %0.2f", percent);
-
-    // the longest wait of a port for a flit that another port already had
-    traffic.measure_wait = 0;
-    $display("BENCH gather pull wait over %0d flits, bound %0d cycles", pull_wait_measured, PULL_WAIT_BOUND);
-    $display("FIGURE gather_pull_wait_cycles %0d", pull_wait_worst);
-    if (pull_wait_measured == 0) fail("the pull wait was measured on no flit");
-    if (pull_wait_worst > PULL_WAIT_BOUND) begin
-      fail($sformatf("a port waited %0d cycles for a shard flit, above the bound of %0d", pull_wait_worst,
-                     PULL_WAIT_BOUND));
-    end
   endtask
 
   // ---------------------------------------------------------------- latency
@@ -2561,6 +2543,43 @@ module ccr_tb;
     end
     drain(0);
     for (int q = 0; q < link_count; q++) ds_mode[q] = DS_PROMPT;
+    pull_wait_phase();
+  endtask
+
+  // Every egress link is held while each rank writes one 16-flit shard to every
+  // bank for all other ranks, and then the links are let go five cycles apart,
+  // so that the ports pull different rows of the same SRAMs. Every port must
+  // pull nearly all of its flits, with no reduce read and no write to take a
+  // cycle from the pulls, so the fair pull pick bounds each port's wait for
+  // its next flit.
+  task automatic pull_wait_phase();
+    configure(5, 8'h00, 0, 0, 0);
+    configure(6, 8'h00, 0, 0, 0);
+    configure(7, 8'hFF, 1, 0, 8);
+    for (int q = 0; q < link_count; q++) ds_mode[q] = DS_HOLD;
+    traffic.measure_wait = 1;
+    for (int r = 0; r < link_count; r++) begin
+      for (int i = 0; i < BANKS; i++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(r, 7, 4 * r + (i + r) % BANKS, 16);
+      end
+    end
+    wait_tx_empty();
+    for (int p = 0; p < link_count; p++) while (tx_credits[p] != IG_CREDITS) step(1);
+    step(40);
+    for (int q = 0; q < link_count; q++) begin
+      ds_mode[(3 * q) % LINKS] = DS_PROMPT;
+      step(5);
+    end
+    drain(0);
+    traffic.measure_wait = 0;
+    $display("BENCH pull wait over %0d flits, bound %0d cycles", pull_wait_measured, PULL_WAIT_BOUND);
+    $display("FIGURE gather_pull_wait_cycles %0d", pull_wait_worst);
+    if (pull_wait_measured == 0) fail("the pull wait was measured on no flit");
+    if (pull_wait_worst > PULL_WAIT_BOUND) begin
+      fail($sformatf("a port waited %0d cycles for its next shard flit, above the bound of %0d", pull_wait_worst,
+                     PULL_WAIT_BOUND));
+    end
   endtask
 
   // ---------------------------------------------------------------- reset

@@ -13,17 +13,16 @@ package ccr_tb_pkg;
   localparam int GATHER_PORT_BOUND = 9;
   localparam int REDUCE_PORT_BOUND = 12;
 
-  // A port's wait for a shard flit, beyond the later of the flit before it
-  // and the first target that received the flit. The first target takes it no
-  // sooner than two edges after its write, by write-through. A waiting port
-  // pulls a row again every fourth cycle, so it chooses a pull of the row no
-  // later than three edges after the write. The pick refuses it two edges
-  // later at worst, the fair pull pick reads the row within 32 cycles of that
-  // refusal, and the lane, the output register and the partner take three
-  // edges: 3 + 2 + 32 + 3 - 2 = 38.
-  localparam int PULL_RETRY_EDGES  = 4;
-  localparam int PULL_FAIR_CYCLES  = 32;
-  localparam int PULL_WAIT_BOUND   = (PULL_RETRY_EDGES - 1) + 2 + PULL_FAIR_CYCLES + 3 - 2;
+  // A port's wait for the next flit of a shard whose flits are all written,
+  // beyond the cycle after the flit before it, with no reduce traffic. The
+  // port has chosen a pull of the flit by the edge p at which the partner
+  // samples the flit before it. The pick can refuse that pull in the cycle
+  // that ends at p + 2, the row is then on the lane at most 14 cycles later
+  // because every cycle is free for pulls, and the output register and the
+  // partner take two more edges, so the flit arrives by p + 18.
+  localparam int PULL_REFUSE_EDGES = 2;
+  localparam int PULL_FAIR_CYCLES  = 14;
+  localparam int PULL_WAIT_BOUND   = PULL_REFUSE_EDGES + PULL_FAIR_CYCLES + 2 - 1;
 
   // ---------------------------------------------------------------- reset
   // Edges from one that samples rst_n low to the one at which the units load
