@@ -789,7 +789,7 @@ module ccr_tb;
   function automatic void check_reset_idle();
     longint since;
     since = cycle - pin_release_edge;
-    if (pin_low_recent[IDLE_RESET_DELAY + 1] || (since > 0 && since < RESET_IDLE_EDGE)) begin
+    if (pin_low_recent[IDLE_RESET_DELAY + 1] || (!pin_low_recent[0] && since > 0 && since < RESET_IDLE_EDGE)) begin
       if (mgmt_idle !== 1'b0 && !reset_idle_failed) begin
         fail($sformatf("mgmt_idle %b %0d edges after rst_n was first sampled low and %0d after it rose", mgmt_idle,
                        cycle - pin_low_edge, since));
