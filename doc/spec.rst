@@ -979,7 +979,8 @@ drains into one bank at most every other cycle, so the bounds hold only when a
 link sends a chunk's flits no faster than one every other cycle. A 16-flit
 shard sent back to back gives 18 cycles for its last row. Two ranks' first
 flits for one reduce chunk at one edge are contention, because one of them
-waits for the other's ``last``, and the final can then take up to 14 cycles.
+waits for the other's ``last``, and an *n*-flit final can then take
+2\ *n* + 10 cycles.
 
 Known weaknesses
 ----------------
