@@ -13,6 +13,46 @@ package ccr_tb_pkg;
   localparam int GATHER_PORT_BOUND = 9;
   localparam int REDUCE_PORT_BOUND = 12;
 
+  // A port's wait for the next flit of a shard whose flits are all written,
+  // beyond the cycle after the flit before it, with no reduce traffic. The
+  // port has chosen a pull of the flit by the edge p at which the partner
+  // samples the flit before it. The pick can refuse that pull in the cycle
+  // that ends at p + 2, the row is then on the lane at most 14 cycles later
+  // because every cycle is free for pulls, and the output register and the
+  // partner take two more edges, so the flit arrives by p + 18.
+  localparam int PULL_REFUSE_EDGES = 2;
+  localparam int PULL_FAIR_CYCLES  = 14;
+  localparam int PULL_WAIT_BOUND   = PULL_REFUSE_EDGES + PULL_FAIR_CYCLES + 2 - 1;
+
+  // ---------------------------------------------------------------- reset
+  // Edges from one that samples rst_n low to the one at which the units load
+  // their reset values (mgmt_idle one edge sooner), and the shortest legal
+  // rst_n pulse in edges.
+  localparam int RESET_DELAY       = 2;
+  localparam int IDLE_RESET_DELAY  = 1;
+  localparam int RESET_MIN_PULSE   = 8;
+
+  // Credits that the block returns after its reset. Counted from the last edge
+  // that samples rst_n low, the partner samples the first of them at
+  // RESET_CREDIT_EDGE and mgmt_idle high at RESET_IDLE_EDGE when no flit came.
+  localparam int RESET_CREDITS     = IG_CREDITS;
+  localparam int RESET_CREDIT_EDGE = RESET_DELAY + 2;
+  localparam int RESET_IDLE_EDGE   = RESET_CREDIT_EDGE + RESET_CREDITS + 1;
+
+  // The earliest egress flit after reset: a one-flit shard behind the write
+  // of its group that goes with the first credit, sampled downstream this many
+  // edges after the first edge that samples rst_n high.
+  localparam int RESET_FIRST_EGRESS = 14;
+
+  // ---------------------------------------------------------------- group table
+  // A table write sampled at edge w is taken by the shared port at w + 2 at the
+  // earliest, and one taken at a is applied or dropped at a + 2. The port takes
+  // a write at most every third edge, round-robin from the link after the last
+  // one taken.
+  localparam int TABLE_TAKE_EDGES  = 2;
+  localparam int TABLE_CHECK_EDGES = 2;
+  localparam int TABLE_PORT_EDGES  = 3;
+
   // ---------------------------------------------------------------- sideband
   localparam logic [1:0] OP_REDUCE  = 2'd0;
   localparam logic [1:0] OP_SHARD   = 2'd1;
@@ -63,6 +103,7 @@ package ccr_tb_pkg;
     logic [31:0] trailer;
     logic [31:0] data[16];
     longint      seen[16];
+    bit          starved[16];
   } chunk_t;
 
   typedef struct {
@@ -239,10 +280,13 @@ package ccr_tb_pkg;
     int          batch;
     int          version;
     bit          measure;
+    bit          measure_wait;
     bit          order_fixed;
     int          order_expected[8];
     logic [31:0] rows[8][16];
     longint      sampled[8][16];
+    longint      seen_by[8][16];
+    bit          starved_by[8][16];
     bit          started;
     bit          listed;
     bit          truncated;
@@ -263,6 +307,7 @@ package ccr_tb_pkg;
       batch        = 0;
       version      = 0;
       measure      = 0;
+      measure_wait = 0;
       order_fixed  = 0;
       started      = 0;
       listed       = 0;
@@ -272,6 +317,8 @@ package ccr_tb_pkg;
         for (int i = 0; i < 16; i++) begin
           rows[r][i]    = '0;
           sampled[r][i] = -1;
+          seen_by[r][i] = -1;
+          starved_by[r][i] = 0;
         end
       end
       for (int i = 0; i < 16; i++) begin
@@ -338,6 +385,7 @@ package ccr_tb_pkg;
     int          model_version[16];
     logic [31:0] payload[16];
     bit          measure_latency;
+    bit          measure_wait;
     int          flit_gap;
     int          bench_errors;
 
@@ -352,6 +400,7 @@ package ccr_tb_pkg;
       for (int i = 0; i < MAX_ROWS; i++) payload[i] = '0;
       last_record     = null;
       measure_latency = 0;
+      measure_wait    = 0;
       flit_gap        = 0;
       bench_errors    = 0;
     endfunction
@@ -429,6 +478,7 @@ package ccr_tb_pkg;
       r.length  = length;
       r.batch   = batch;
       r.measure = measure_latency;
+      r.measure_wait = measure_wait;
       records.push_back(r);
       if (r.pending != 0) begin
         outstanding.push_back(r);
