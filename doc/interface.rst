@@ -77,11 +77,11 @@ at most one per cycle. The block does not check for surplus credits.
 Chunks
 ------
 
-A chunk is at most 16 flits, sent contiguously on one link in row order and
-closed by ``last``, on both ingress and egress. Flit *i* of a chunk is row *i*
-of its slot. All contributions to one chunk have the length of the first. A
-group-table write may be sent between the flits of a chunk and does not end or
-change that chunk.
+A chunk is at most 16 flits, sent contiguously on one link in order and
+closed by ``last``, on both ingress and egress. Flit *i* of a chunk is stored
+at place *i* of its slot (section 4). All contributions to one chunk have the
+length of the first. A group-table write may be sent between the flits of a
+chunk and does not end or change that chunk.
 
 Sender rules
 ------------
@@ -206,8 +206,10 @@ The chunk index selects bank ``chunk mod NUM_BANKS``. Within the bank, slot
 ``base + (chunk div NUM_BANKS)`` holds the chunk, and a chunk whose quotient is
 not below ``count`` is an error. Slots never alias within a collective, so a
 group that uses all 32 chunk indices needs 8 slots with four banks. Flit *i* of
-the chunk is row {slot, *i*} of the bank. Even rows lie in SRAM 0 of the bank
-and odd rows in SRAM 1, which matters only for the conflicts of section 9.
+a reduce chunk is row {slot, *i*} of the bank, and flit *i* of a shard is the
+low (even *i*) or high (odd *i*) half of row {slot, *i* div 2}. Even rows lie
+in SRAM 0 of the bank and odd rows in SRAM 1, which matters only for the
+conflicts of section 9.
 
 Each destination rank owns four consecutive chunk indices, so the result of
 chunk *c* goes to rank *c* div 4 on egress link *c* div 4. A shard goes to
@@ -283,19 +285,30 @@ The source rank sends its shard with op 1 into a free slot. Every other rank
 in the mask receives every row in order, with the source's ``last`` on the
 final row. The slot is freed when every target has been served, or at the
 source's ``last`` when the mask holds the source alone, which then sends
-nothing.
+nothing. A shard that is ended by an error reaches every target with the
+flits accepted before the error (section 10).
 
 Egress order
 ============
 
 Each egress link carries one slot's flits at a time, rows in order from row 0.
 A result chunk is followed directly by its trailer, a flit of its own with
-``last`` set. The order of chunks on
-a link is free. A row is sent only after it is written. Each port picks its
-next slot while the current one drains, round-robin over the banks from the
-bank after the last one it picked, and within a bank the lowest-numbered slot
-that wants the port. A bank's offer of the slot that the port is sending, the
-slot it has already picked, or the slot it has just finished is skipped.
+``last`` set. A flit is sent only after it is written, and never waits for
+another flit of the chunk to be written.
+
+The links take chunks in one order common to all of them, the order in which
+the chunks became ready. A shard is ready at the fourth edge after the edge
+that sampled its first flit when the bank grants that flit at once (the edge
+that writes it into the bank), and a result at the grant edge of the
+contribution that completes the mask. Each link takes, among the ready chunks
+for it that it has not taken, the one that became ready first, and of two that
+became ready at one edge in different banks the one in the lower bank
+(``chunk mod NUM_BANKS``). A link chooses its next chunk while it sends the
+current one, among the chunks ready at that time. The order is exact
+while the chunks that a link chooses between became ready within 511 cycles of
+each other. Because the grant edges depend on the arbitration inside the
+banks, a testbench that does not model the banks must accept any order of
+chunks on a link.
 
 Without contention the latency from the edge that samples a flit to the edge
 at which the partner samples the output is at most 9 cycles for an all-gather
@@ -310,6 +323,9 @@ result. The bounds hold under the following conditions:
    contribution can then take up to 14 cycles.
 3. Contention also includes an egress link without credits and an egress port
    busy with other slots when the row is written.
+
+The bound holds for every flit of a shard, including a flit sent one or more
+cycles after the flit before it, because each flit is readable on its own.
 
 Conflicts
 =========
@@ -344,12 +360,22 @@ accept each.
      - the shard write waits one cycle.
    * - a reduce read and pull reads of one SRAM
      - the reduce read goes first and the pulls are repeated.
+   * - pulls of several ports for different rows of one SRAM
+     - one is answered per cycle, a port refused before going first. A refused
+       port is answered within 32 cycles of its first refusal, counting only
+       the cycles that reduce reads and result writes leave to that SRAM.
    * - several ports pulling one row in one cycle
      - one read serves all of them.
    * - several ports waiting for the row being written
      - every port waiting for exactly that row takes it in that cycle.
-   * - a pull answer and a written row on one lane
-     - the written row is sent and the pull is repeated.
+   * - a pull answer and a written shard flit on one lane
+     - the pull answer is sent. A port that waits for the written flit reads
+       it later, so only its latency is seen.
+   * - a pull answer and a written result row on one lane
+     - cannot occur, because the pull is not answered in that cycle.
+   * - two ready chunks for one egress link
+     - the one that became ready first is sent first, by the rule of
+       section 8.
    * - two writes to one table entry in one cycle
      - each is checked as in section 5. If both pass and neither is a repeat,
        the higher link's value is kept. A repeat never replaces the other

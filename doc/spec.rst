@@ -19,9 +19,10 @@ module and the sign-off configuration are all named ``ccr``.
 
 Each bank holds two ``fakeregfile_128x64`` macros (128 words of 64 bits, one
 read and one write port), with both ports clocked by ``core_clk``. A bank's 256
-rows form 16 chunk slots of 16 rows. A reduce row holds two FP32 partials, and a
-result or shard row holds two BF16 values in its low half. Completion bitmaps
-and all other slot state are kept in flip-flops.
+rows form 16 chunk slots of 16 rows. A reduce row holds two FP32 partials and a
+result row holds two BF16 values in its low half. A shard row holds two flits,
+so a shard uses at most 8 rows of its slot. Completion bitmaps and all other
+slot state are kept in flip-flops.
 
 The design parameters are listed in the following table.
 
@@ -59,9 +60,10 @@ register at the target bank when that register is empty, so each bank has one
 request register per port. Each bank grants one request per cycle. A shard row
 is written to the SRAM one edge after its grant. A reduce row is read, added
 in the two reduce lanes and written back five edges after its grant. On the
-east side each bank has two crossbar lanes, lane *k* fed by SRAM *k*. Each
-egress port sends one slot at a time, picks the next while it drains, and
-takes its rows from the lanes of that slot's bank.
+east side each bank has two crossbar lanes of 64 data bits, lane *k* fed by
+SRAM *k*. Each egress port sends one slot at a time, takes the next in an
+order common to all ports while it drains, and takes its rows from the lanes
+of that slot's bank.
 
 Reduce-scatter
 --------------
@@ -86,37 +88,58 @@ order, which stays in the slot until then, and only then is the slot freed.
 All-gather
 ----------
 
-The source rank writes its shard once into a free slot. Every other rank in the
-group's mask is a target. The row that a bank writes in a cycle is loaded into
-the lane of its SRAM in the same cycle (write-through), and every port that
-waits for exactly that row takes it there. Ports that miss it pull the row
-later. Each bank reads a pulled row once and broadcasts it to every port that
-pulls it in that cycle. The slot's map records the ports served, and the slot
-is freed when the map equals the mask less the source. A shard with no targets
-is freed at its ``last``.
+The source rank writes its shard once into a free slot, two flits to a row.
+Flit 2\ *k* goes to the low half of row *k* and flit 2\ *k* + 1 to its high
+half, each written alone under the SRAM's bit mask, so a 16-flit shard takes 8
+rows and a shard row is never read to be written. Every other rank in the
+group's mask is a target. The half row that a bank writes in a cycle is loaded
+into the lane of its SRAM in the same cycle (write-through), named as the low
+or the high half, and every port that waits for that row takes it there. Ports
+that miss it pull the row later. Each bank reads a pulled row once and
+broadcasts it to every port that pulls it in that cycle. A row is readable
+half by half, each half from the edge after its own write, so a port never
+waits for the second flit of a row to send the first.
+
+The egress ports take the slots that want them in one order common to all
+ports, the order in which the slots became ready (section 3.6). The slot's map
+records the ports not yet served, and the slot is freed when the map is empty
+and the shard has ended. A shard with no targets is freed at its ``last``.
 
 Slot state
 ----------
 
 Each slot keeps the fields in the following table in flip-flops. The slot table
-is written at the grant edge.
+is written at the grant edge, except for the written count, which follows the
+SRAM writes.
 
-===================  ======  ========================================================
+===================  ======  ===========================================================
 Field                Bits    Meaning
-===================  ======  ========================================================
+===================  ======  ===========================================================
 busy                 1       the slot is claimed
 gather               1       all-gather slot
 group, chunk         4, 5    tag of the claim
-mask                 8       the group's rank mask at the claim
 rank                 3       shard source, or result destination (``chunk div 4``)
-owner_valid, owner   1, 3    contributing rank that owns the slot
-owner_first          1       the owner is the first contributor and writes without a read
-final                1       result phase, set by the claim that completes the map
-map                  8       ranks arrived (reduce) or ports served (all-gather)
+owned                1       a contributing rank owns the slot
+fresh                1       the owner is the first contributor and writes without a read
+complete             1       result phase, set by the claim that completes the map
+map                  8       ranks arrived (reduce), or targets not yet served (all-gather)
 order, order count   24, 4   acceptance order, three bits per position
-written              5       rows that egress may read
-closed, last_row     1, 4    the row count is known
-===================  ======  ========================================================
+written              5       flits written (shard) or result rows written, readable by egress
+closed, last_row     1, 4    the chunk's length is known, as the index of its last flit
+untaken              8       ports that want the slot and have not taken it
+stamp                10      the edge at which the slot became ready, modulo 1,024
+===================  ======  ===========================================================
+
+A slot becomes ready to serve when its first egress row can be sent. A shard
+slot is ready at the edge that writes its first flit, one edge after the claim,
+and a reduce slot at the grant edge of the claim that completes its map. The
+grant that claims a shard slot, or completes a reduce slot's map, loads
+``untaken`` with the targets (the mask less the source) or with the destination
+alone, and ``stamp`` with the count of the edge at which the slot is ready.
+The closed flag and ``last_row`` are set by the grant of the flit with
+``last``, or by the close marker of a chunk ended by an error (section 3.8).
+Each bank also keeps the order in which its slots became ready, as one bit for
+each pair of slots (120 bits), set when the younger of the two becomes ready.
 
 Units and pipeline
 ==================
@@ -135,8 +158,8 @@ Unit                 Count            Function
 ``ccr_bank``         ``NUM_BANKS``    request registers, slot table, forwarding, write-back, lanes
 ``ccr_admit``        1 per bank       window compare, masks, round-robin, pointer and window update
 ``ccr_reduce_lane``  2 per bank       BF16 plus FP32 add in three stages, BF16 rounding of finals
-``ccr_sram``         2 per bank       wrapper of ``fakeregfile_128x64``, write mask tied high
-``ccr_egress``       8                slot choice, receive windows, pulls, credits, output register
+``ccr_sram``         2 per bank       wrapper of ``fakeregfile_128x64``, two write-mask nets
+``ccr_egress``       8                offers, slot choice, receive windows, pulls, credits, output
 ``ccr_error``        1                sticky error register
 ``ccr_clock_gate``   many             wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
 ===================  ===============  ================================================================
@@ -216,61 +239,191 @@ written at one edge.
 SRAM ports
 ----------
 
-Every write is a whole row, so the write masks are tied high. A shard write
-lands at grant + 1 and a reduce write-back at grant + 5. Mask 4 of the
-admission keeps these apart on one SRAM. A reduce read has the read port
-first, and pull reads take the cycles that it leaves. A pull is served only for
-rows written at an earlier edge. Even rows lie in SRAM 0 and odd rows in
-SRAM 1, so consecutive rows of a chunk alternate macros.
+Row *r* of a slot, for *r* from 0 to 15, lies in SRAM *r* mod 2 at address
+{slot, *r* div 2}, so consecutive rows of a chunk alternate macros. Reduce and
+result row *i* holds flit *i*. Shard row *k* holds flits 2\ *k* and
+2\ *k* + 1, so a shard's flits change macro every two flits. The 64-bit bit
+mask of each macro is driven by two nets from ``ccr_sram``, one for bits 31:0
+(the low half) and one for bits 63:32 (the high half). The writes are given in
+the following table.
+
+==================  =========  ==================  ==================================================
+Write               Edge       Halves              Data
+==================  =========  ==================  ==================================================
+shard flit *i*      grant + 1  low for even *i*,   the flit in both halves
+                               high for odd *i*
+reduce write-back   grant + 5  both                two FP32 partials
+result write-back   grant + 5  both                the two BF16 results in the low half, zero above
+==================  =========  ==================  ==================================================
+
+A shard flit with index *i* lies in SRAM (*i* div 2) mod 2, which is bit 1 of
+the index, and a reduce row in the SRAM given by bit 0. Mask 4 of the admission
+uses the SRAM of the held flit, so a shard write and a reduce write-back never
+meet on one SRAM. A shard write is never preceded by a read, so shard flits
+stay out of the read-modify-write window. A reduce read has the read port
+first, and pull reads take the cycles that it leaves. A half is readable from
+the edge after its write, because a row read and written at one edge returns
+the old word.
 
 Egress side of the bank
 -----------------------
 
-Each bank offers every port the lowest-numbered slot that wants it. A shard
-slot wants each target not yet served, and a result slot wants its
-destination. The offer is computed from the registered slot table.
+The egress ports take the slots that want them in the order in which the slots
+became ready (section 2.4). Within a bank this is the order of the bank's pair
+bits. Across banks it is the order of the stamps, compared modulo 1,024, so
+stamp *a* is older than stamp *b* when (*b* − *a*) mod 1,024 lies between 1 and
+511. Of two slots in different banks with equal stamps, the one in the lower
+bank comes first. The order is exact while the slots that a port chooses
+between became ready within 511 cycles of each other, and beyond that a
+younger slot may come first. That costs throughput only. Any order of ready
+slots is free of deadlock, because a ready slot receives its remaining rows
+from one link, in the chunk that the link has started, whatever the egress
+ports do. An order of claims is not, because a reduce slot claimed first can
+wait for flits that sit behind a slot that only the egress can free.
 
-Each edge lane *k* loads, in order of priority, the row written to SRAM *k* at
-that edge when it is a shard or result row, the data of a pull read of SRAM *k*,
-a trailer or end answer, or nothing. A pull read that meets a write-through on
-its lane is discarded, and the port pulls again. The trailer answer uses
-lane 0 without a read. A pull of the row after the last row of a closed slot
-whose rows are all written is answered with an end tag on the lane of that
-row's SRAM without a read. The lane carries a tag (slot, row, op, group, rank,
-chunk, last and parity) from which the port rebuilds the sideband.
+A bank announces each slot in the cycle after the grant edge that claims it (a
+shard) or completes its map (a result). This readiness event carries the slot,
+its kind, its stamp and the ports that want it, and it is formed from the grant
+register and from the slot table as written at that grant edge. For a shard it
+comes in the cycle before the first write, so a port that takes the slot at
+once receives the first row by write-through.
 
-A pull takes three edges from the port's pull register to the lane. The bank
-registers the pulls addressed to it at the first edge, together with whether
-the row is readable in the slot table as it then stands, reads the SRAM at the
-second edge and loads the lane at the third. Each SRAM serves one pulled row
-per cycle, picked round-robin over the ports that request a readable row of it
-in a cycle in which no reduce read takes its read port. Every port that pulls
-the same row in that cycle is served by the one read.
+Every port keeps one offer for each bank, held beside the port. An offer is
+the oldest slot of that bank that wants the port and that the port has not
+taken, or it is empty, or it is unknown. The states and their changes are
+given in the following table.
+
+=================================================  ==========================================================
+Event in a cycle                                   Offer of port *q* for bank *b*, at the next edge
+=================================================  ==========================================================
+bank *b* announces a slot that wants *q*, and the  that slot, which *q* can already take in this cycle
+offer is empty
+bank *b* announces a slot that wants *q*, and the  unknown, with the announced slot kept as a candidate
+offer is unknown without a candidate
+*q* takes the offer                                unknown, and a take goes to bank *b*
+bank *b* returns a search result for *q*           the slot found, or else the candidate, or else empty
+=================================================  ==========================================================
+
+In every other case the offer keeps its value. A slot announced while the offer
+holds a slot is younger than that slot, and the search will find it later.
+
+The take clears the port's bit of ``untaken`` at the edge after it reaches the
+bank. Each bank has one search unit, which serves the ports whose offer in that
+bank is unknown, round-robin, one port per cycle. From the pair bits it finds
+the oldest slot that is busy, ready and not taken by that port, leaving out
+the slot announced in the same cycle, and returns it, or none, on a result bus
+registered in the bank. The offer loads the result one edge later, so an offer
+is unknown for at least three cycles after its port takes a slot in that bank.
+A slot that becomes ready after the search has run is younger than any slot
+that the search can find, so the candidate is used only when the search finds
+none.
+
+Each edge, lane *k* loads one of the following, in order of priority: the
+answer to a pull of SRAM *k* (a row, a trailer or an end answer), the result
+row written to SRAM *k* at that edge, the shard half written to SRAM *k* at
+that edge, or nothing. A pull is never picked when a result row will be written
+to its SRAM at the edge at which its answer loads the lane, so only a shard
+write-through can be displaced. A port that waited for that half pulls it. The
+lane carries the fields in the following table, from which the port rebuilds
+the sideband.
+
+=====================  =======  ================================================================
+Lane field             Bits     Meaning
+=====================  =======  ================================================================
+valid                  1        the lane carries a row or an answer
+slot                   4        slot of the bank
+row                    5        shard row 0 to 7, result row 0 to 15, 16 for the trailer
+op                     2        shard row, result row, trailer, or end answer
+low, high              1, 1     the halves that carry flits, or for an end answer the missing flit
+last                   1        the higher half carried is the chunk's last flit
+group, rank, chunk     4, 3, 5  sideband fields of the slot
+parity                 1        even parity over the fields above
+data                   64       the row, or the trailer word in bits 31:0
+=====================  =======  ================================================================
+
+A port names a pull by slot and flit index (0 to 15, or 16 for the trailer).
+The bank maps it to the row that holds the flit, row *f* of a result slot and
+row *f* div 2 of a shard slot. A pull takes three edges from the port's pull
+register to the lane. At the first edge the bank registers the pulls addressed
+to it, each with its verdict from the slot table as it then stands, as given in
+the following table.
+
+===========  ===============================================================================
+Verdict      Condition, for a pull of flit *f*
+===========  ===============================================================================
+readable     flit *f* is written. The answer carries every half of the row written so far, and
+             ``last`` when the higher of them is the chunk's last flit.
+end          the chunk is closed, every flit is written and *f* lies beyond the last flit
+trailer      *f* is 16, and the result slot is closed with every row written
+none         otherwise, and the pull is not answered
+===========  ===============================================================================
+
+The SRAM is read at the second edge and the lane loads at the third. A verdict
+one cycle old is safe, because the written count only grows while a slot is
+busy and busy is checked again at the pick. It may miss a half written at the
+edge of the read, which the port then takes by write-through or pulls again.
+Trailer and end answers need no read and use the lane of the SRAM of their
+row.
+
+Each SRAM answers one pull per cycle, picked among the pulls of its rows with a
+verdict other than none, in a cycle in which no reduce read takes its read port
+and no result row is written to it at the edge of the answer. Every port that
+pulls the same row in that cycle is served by the one answer. The pick is
+round-robin in two classes, each with its own pointer. A port whose pull of a
+readable row of this SRAM was not served is waiting, and every waiting port
+goes before every other. A port stops waiting when its pull is served. Each
+time a waiting port is passed over for another waiting port, the waiting
+pointer moves past that port toward it, so it is passed over at most seven
+times in a row. A port pulls a refused row again four cycles after the first
+pull (section 3.7), so its row is read within 32 cycles of the first refusal,
+counting only the cycles that reduce reads and result writes leave to pulls
+of that SRAM.
 
 Egress port
 -----------
 
-An egress port holds two slots, the one it is sending and the next. It picks
-the next slot while the current one drains, round-robin over the banks from the
-bank after the last one picked, and takes the bank's offer, which is the
-lowest-numbered slot of that bank that wants the port. An offer that names the
-port's current slot, its next slot or the slot whose done it has just signalled
-is skipped, because the bank's slot table has not yet seen that done.
+An egress port holds two slots, the one it is sending and the next, each with
+a receive window of four rows from its expected row on (rows 0 to 3 for the
+next slot). Entry *i* of a window holds the window's row that is *i* modulo 4,
+so lane *k* fills only the entries of its own row parity. An entry keeps each
+half with a valid bit and a ``last`` bit. A valid lane of the slot's bank that
+carries the slot and a row inside the window fills the halves that it carries,
+whether or not the port holds a credit.
 
-Each slot has a receive window of four rows, from the expected row on (rows 0
-to 3 for the next slot). A valid lane of the slot's bank that carries the
-slot and a row inside the window is stored, whether or not the port holds a
-credit, and the expected row is sent from the lane or from the window when the
-port holds a credit. Four rows cover the three edges from pull to lane and the
-row being sent, which is the least that sustains one row per cycle.
+The port sends the flit at its expected flit index, which is the low or high
+half of row *f* div 2 for a shard and the low half of row *f* for a result. It
+takes the flit from the lane in the cycle in which the lane carries it, or from
+the window, and sends it when it holds a credit. The flit carries ``last`` when
+its half was marked last, or when the chunk's end is known and this is its last
+flit. When the end is known and the expected flit lies beyond it, the port
+sends nothing in that cycle and ends the data rows. A shard port then ends the
+slot. A result port goes on to the trailer in row 16, sends it and then ends
+the slot. At the end of a slot the port sends a done to the bank, and the next
+slot becomes the current one.
 
-A port pulls the lowest row of either window that it neither holds nor has on
-its way, one pull per cycle. Pulls reserve no credits. A port without credits
-stops sending, fills both windows and then has nothing left to pull. A pull
-that is not answered when due holds the port's pulls for one cycle and is then
-issued again. A shard port signals done after the row with ``last`` or an end
-answer. A result port pulls row 16, the trailer, after the last result row,
-sends it and then signals done. The next slot then becomes the current one.
+A port with an empty window takes the oldest of its four offers, by stamp and
+lower bank first on equal stamps, and skips an offer that names the slot of
+one of its own windows. It sends a take to that bank at the edge at which the
+window is loaded. The take and the done are registers, at most one of each per
+cycle.
+
+A port pulls at most one row per cycle: the lowest row of the current window
+that it needs and neither holds nor has pulled in the last four cycles, or
+else the lowest such row of the next window. A row is needed while it holds a
+flit at or after the expected flit and not beyond a known end. In a cycle in
+which the current window sends the last flit that it needs from a row, it may
+also pull the row four beyond, which takes that entry. Pulls reserve no
+credits, and a port without credits fills both windows and then has nothing
+left to pull. A pull whose answer is not on the lane when due, four cycles
+after the pull was chosen, may be chosen again in that cycle.
+
+A shard row carries two flits and is sent in two cycles at full rate. A pulled
+row is on the lane four cycles after the pull is chosen, which is two rows, so
+a window of four rows plus the row four beyond leaves four cycles, enough to
+pull a refused row again before it is due. A result row carries one flit, so
+results that are pulled rather than written through leave no slack for a
+refused pull. The credit count starts at ``EG_CREDITS`` at the edge at which the port's local
+reset ends.
 
 Chunk end by error
 ------------------
@@ -413,16 +566,21 @@ all-gather, written through                6       9      3       latency run
 reduce final, written through              10      12     2       derived
 reduce final, held two cycles by window    12      12     0       latency run
 all-gather, pulled at the write edge       9       9      0       derived
+all-gather, high half written after the    9       9      0       derived
+low half, pulled at its write edge
 reduce final, pulled at the write edge     13      12     −1      derived
 =========================================  ======  =====  ======  ===========
 
 The latency run prints 6 cycles for all-gather and 12 for reduce as the worst
 values seen (``signoff run signoff/ccr.toml --only lock,design,bench``). A port
-without contention has picked the slot by the edge that writes its first row,
-so it takes every row at write-through. A row is pulled only when the port was
-busy with other slots, and a pulled result row then takes 13 cycles. No stage
-can be added on the reduce path, and at most one on the all-gather
-write-through path.
+without contention takes a shard slot in the cycle of its readiness event,
+before the edge that writes its first flit, so it takes every flit at
+write-through. A row is pulled only when the port was busy with other slots,
+and a pulled result row then takes 13 cycles. Each half of a shard row is
+readable from the edge after its own write, so a pulled flit never waits for
+the other flit of its row, and the admission never holds a shard flit in the
+window. No stage can be added on the reduce path, and at most one on the
+all-gather write-through path.
 
 Throughput
 ----------
@@ -433,14 +591,19 @@ banks accept four contributions per cycle at half the port rate, which is the
 target. There is no spare rate, so the workload must keep two ports on every
 bank.
 
-In all-gather the eight egress links need eight rows per cycle, and with seven
-targets per shard the ingress needs 8/7 flits per cycle. Each bank loads at
-most two lanes per cycle, one per SRAM, from a write or a pull read, so four
-banks match the demand exactly. Only a row taken from one lane by several
-ports in the same cycle adds margin.
+In all-gather the eight egress links need eight flits per cycle, and with seven
+targets per shard the ingress needs 8/7 flits per cycle. Each bank reads at
+most two rows per cycle, one per SRAM, and a shard row carries two flits, so
+the four banks can read 16 flits per cycle for ports that share no read, twice
+the demand. A port that sends a shard at full rate pulls one row every other
+cycle, and eight such ports need four reads per cycle of the eight available.
+Ports that take slots in the common order of section 3.6 reach the same rows at
+about the same time, so that one read often serves several of them, and
+write-through serves the ports that keep pace with the source.
 
 The figures measured by the workload run are given in the following table
-(``signoff run signoff/ccr.toml --only lock,design,bench``).
+(``signoff run signoff/ccr.toml --only lock,design,bench``), for the RTL before
+two flits per row and the common order.
 
 ===================  ========  ====  ======
 Figure               Measured  Goal  Status
@@ -449,11 +612,10 @@ Figure               Measured  Goal  Status
 ``gather_link_pct``  69.89     98    missed
 ===================  ========  ====  ======
 
-The all-gather goal is open. An egress slot choice that takes the oldest claim
-first, with exact 16-bit claim stamps, reached 85.8% to 87.7% in trial runs of
-the same testbench with every run passing. It cost about 26,000 cells per bank
-and was not taken. Slot choice alone peaked at 87.7% in those trials, so it
-cannot close the goal by itself. The loss has not yet been split by cause.
+With one flit per row, eight ports that pull their own rows need all eight
+read ports in every cycle, and that RTL used about half of them. Egress slot
+choices that took the oldest claim first reached at most 87.7% in trial runs,
+and they could not close the goal alone.
 
 Arithmetic
 ==========
@@ -680,28 +842,43 @@ East-west wires cross a macro column only on M6, because the macros block M1 to
 M4 and M5 and M7 run north-south. Each port's buffer head crosses column 0 once,
 at its own band, and fans out north to south in the bank strip. Each bank
 shares its two lanes between pull reads and write-through. The following table
-gives the M6 budget of one bank band over one macro, and the demand from the
-unit interfaces.
+gives the M6 budget of one bank band across each column, over the macro and in
+the gap of about 19.8 um between the macro's keep-outs and the band edges, and
+the demand from the unit interfaces.
 
 ==============================================  ========  ========
 Figure                                          Column 0  Column 1
 ==============================================  ========  ========
 M6 tracks over a macro (33.6 um at 64 nm)       525       525
 blocked by 46 via stacks, about 3 each          138       138
-left for signals                                387       387
-after the global router's 25% reduction         290       290
-demand                                          170       280
-share of the reduced tracks                     59%       97%
+left for signals over the macro                 387       387
+the same after the global router's 25% cut      290       290
+M6 tracks in the gap, after the 25% cut         232       232
+demand                                          170       388
+share of the cut tracks, macro and gap          33%       74%
 ==============================================  ========  ========
 
 Column 0 carries two ports' buffer heads (2 × 73 wires), their full flags back
-(2 × 4) and the bank's group-busy vector (16). Column 1 carries two lanes
-(2 × 58), the offers to eight ports (8 × 5), and the pulls (8 × 10) and done
-signals (8 × 5) addressed to the bank, with the bank field decoded in the
-egress region. Column 1 is nearly full over the macro. At the outline of the
-first synthesis each band also has a gap of about 19.8 um between its macro's
-keep-outs and the band edges, about 310 M6 tracks plus the M4 tracks there, so
-the reserve is larger than the plan assumed. Global-route congestion must
+(2 × 4) and the bank's group-busy vector (16). Column 1 carries the items in
+the following table, with the bank field of the egress signals decoded in the
+egress region.
+
+=====================================  =========  =====
+Item                                   Wires      Total
+=====================================  =========  =====
+lanes, 64 data bits and a 28-bit tag   2 × 92     184
+readiness events                       24         24
+search results                         20         20
+pulls (valid, slot, flit)              8 × 10     80
+takes (valid, slot)                    8 × 5      40
+done signals (valid, slot)             8 × 5      40
+total                                             388
+=====================================  =========  =====
+
+The lanes alone fit over the macro, within the plan's estimate of about 262 M6
+tracks there once the supply stacks land, and the other 204 wires cross in the
+gap, which also has M4 tracks. Column 1 thus needs part of the gap, which the
+plan's budget over the macro alone did not count. Global-route congestion must
 confirm the budget.
 
 Power grid and layers
@@ -817,7 +994,7 @@ Figure                             Value
 clock to read data at SS           240 ps (218 ps derated by 10%)
 setup at SS                        55 ps (50 ps derated by 10%)
 hold at FF                         50 ps, 55 ps derated, plus 8 ps of uncertainty
-timed inputs                       80 per macro, 640 in all, with the write masks tied
+timed inputs                       82 per macro, 656 in all, the two mask nets included
 hold buffers                       about two per timed input, 1,300 cells
 power                              1.2 mW per macro, set explicitly for the IR run
 =================================  ========================================================
@@ -935,14 +1112,11 @@ Known weaknesses
 
 The following weaknesses are known in the design as built and are open.
 
-1. Each SRAM's pull pick is round-robin over the ports that request, and a
-   port requests only now and then. A probe with another slot-choice timing saw
-   one port wait about 110 cycles for a row. No test covers this case.
-2. The parity checks of the lane tag and of the bank pipeline registers cannot
+1. The parity checks of the lane tag and of the bank pipeline registers cannot
    be reached from the pins, so they are untested.
-3. The clock-gate wrapper instantiates the RVT cell while LVT is the base
+2. The clock-gate wrapper instantiates the RVT cell while LVT is the base
    threshold (section 6.1).
-4. The scan chains end on existing ungated flops near the south edge instead
+3. The scan chains end on existing ungated flops near the south edge instead
    of dedicated registers beside the pins (section 6.1).
-5. The flow's constraints hold ``scan_en`` at 0, so hold in ``shift`` is not
+4. The flow's constraints hold ``scan_en`` at 0, so hold in ``shift`` is not
    repaired by the flow yet (section 6.3).
