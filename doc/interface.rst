@@ -297,18 +297,22 @@ A result chunk is followed directly by its trailer, a flit of its own with
 another flit of the chunk to be written.
 
 The links take chunks in one order common to all of them, the order in which
-the chunks became ready. A shard is ready at the fourth edge after the edge
-that sampled its first flit when the bank grants that flit at once (the edge
-that writes it into the bank), and a result at the grant edge of the
-contribution that completes the mask. Each link takes, among the ready chunks
-for it that it has not taken, the one that became ready first, and of two that
-became ready at one edge in different banks the one in the lower bank
-(``chunk mod NUM_BANKS``). A link chooses its next chunk while it sends the
-current one, among the chunks ready at that time. The order is exact
-while the chunks that a link chooses between became ready within 511 cycles of
-each other. Because the grant edges depend on the arbitration inside the
-banks, a testbench that does not model the banks must accept any order of
-chunks on a link.
+the chunks became ready. A chunk is ready at the edge after the grant edge of
+its first flit (a shard) or of the first flit of the contribution that
+completes the mask (a result). Without waiting in the bank a shard is thus
+ready at the fourth edge after the edge that sampled its first flit, the edge
+that writes that flit. Each link chooses its next chunk while it sends the
+current one, among the ready chunks for it that it knows and has not taken,
+and takes the one that became ready first. Of two chunks that became ready at
+one edge in different banks it takes the one in the lower bank
+(``chunk mod NUM_BANKS``). A link knows every ready chunk except the chunks of
+a bank in which it took a chunk in the last three cycles, whose list it is
+still reading, and the chunks announced while that list is read unless no
+older chunk of that bank is waiting for the link. The order is exact while the
+chunks that a link chooses between became ready within 511 cycles of each
+other. Because the grant edges depend on the arbitration inside the banks, a
+testbench that does not model the banks must accept any order of chunks on a
+link.
 
 Without contention the latency from the edge that samples a flit to the edge
 at which the partner samples the output is at most 9 cycles for an all-gather
@@ -318,11 +322,16 @@ result. The bounds hold under the following conditions:
 1. The link sends the flits of a chunk no faster than one every other cycle.
    The block takes a link's flits into a bank at most every other cycle, so a
    16-flit shard sent back to back gives 18 cycles for its last row.
-2. Contention includes two ranks' first flits for one reduce chunk sampled at
-   one edge. One of them waits for the other's ``last``, and the final
-   contribution can then take up to 14 cycles.
-3. Contention also includes an egress link without credits and an egress port
-   busy with other slots when the row is written.
+2. The first flit of the final reduce contribution is sampled no earlier than
+   the last flit of the contribution before it, and that contribution was
+   itself without contention, with its grants of one row at least three edges
+   apart. Two ranks' first flits for one reduce chunk sampled at one edge are
+   contention. One of them waits for the other's ``last``, and an *n*-flit
+   final contribution can then take up to 2\ *n* + 10 cycles.
+3. The egress port of the flit holds no other chunk with flits left to send in
+   the cycle after the grant edge of the chunk's first flit (or of the first
+   flit of the completing contribution), and no older ready chunk waits for
+   it. An egress link without credits is contention too.
 
 The bound holds for every flit of a shard, including a flit sent one or more
 cycles after the flit before it, because each flit is readable on its own.
@@ -357,20 +366,22 @@ accept each.
    * - a reduce row granted within two cycles of the same row
      - held until the earlier sum can be forwarded. Only latency is seen.
    * - a shard write and a reduce write-back on one SRAM in one cycle
-     - the shard write waits one cycle.
+     - the shard write waits until its SRAM takes no reduce write-back at the
+       edge after its grant.
    * - a reduce read and pull reads of one SRAM
      - the reduce read goes first and the pulls are repeated.
    * - pulls of several ports for different rows of one SRAM
-     - one is answered per cycle, a port refused before going first. A refused
-       port is answered within 32 cycles of its first refusal, counting only
-       the cycles that reduce reads and result writes leave to that SRAM.
+     - one is answered per cycle, and a port refused before goes first. A
+       refused port repeats its pull in every cycle, and its row reaches the
+       port at the latest two edges after the eighth cycle, from the one in
+       which its repeats reach the bank, that no reduce read, result write or
+       shard write takes from that SRAM.
    * - several ports pulling one row in one cycle
      - one read serves all of them.
    * - several ports waiting for the row being written
      - every port waiting for exactly that row takes it in that cycle.
    * - a pull answer and a written shard flit on one lane
-     - the pull answer is sent. A port that waits for the written flit reads
-       it later, so only its latency is seen.
+     - the written flit is sent and the pull is refused and repeated.
    * - a pull answer and a written result row on one lane
      - cannot occur, because the pull is not answered in that cycle.
    * - two ready chunks for one egress link
@@ -466,7 +477,8 @@ while ``rst_n`` is low, so gated state is reset too. At every such edge:
 5. ``ig_credit``, ``eg_valid``, ``mgmt_error`` and ``mgmt_idle`` load 0,
 6. ``ig_valid`` and ``eg_credit`` are ignored, so no transfer is accepted.
 
-The SRAM contents are kept, but no row is read before it is written again. The
+The SRAM contents are kept, but no half row is sent before it is written
+again. The
 link partners reset their credit counts at the same edge, the upstream to 8
 and the downstream to an empty buffer.
 

@@ -130,12 +130,10 @@ untaken              8       ports that want the slot and have not taken it
 stamp                10      the edge at which the slot became ready, modulo 1,024
 ===================  ======  ===========================================================
 
-A slot becomes ready to serve when its first egress row can be sent. A shard
-slot is ready at the edge that writes its first flit, one edge after the claim,
-and a reduce slot at the grant edge of the claim that completes its map. The
-grant that claims a shard slot, or completes a reduce slot's map, loads
-``untaken`` with the targets (the mask less the source) or with the destination
-alone, and ``stamp`` with the count of the edge at which the slot is ready.
+A slot becomes ready to serve one edge after the grant that claims it (a
+shard, whose first flit is written at that edge) or that completes its map (a
+reduce slot). That edge loads ``untaken`` with the targets (the mask less the
+source) or with the destination alone, and ``stamp`` with its own count.
 The closed flag and ``last_row`` are set by the grant of the flit with
 ``last``, or by the close marker of a chunk ended by an error (section 3.8).
 Each bank also keeps the order in which its slots became ready, as one bit for
@@ -269,63 +267,93 @@ Egress side of the bank
 -----------------------
 
 The egress ports take the slots that want them in the order in which the slots
-became ready (section 2.4). Within a bank this is the order of the bank's pair
-bits. Across banks it is the order of the stamps, compared modulo 1,024, so
-stamp *a* is older than stamp *b* when (*b* − *a*) mod 1,024 lies between 1 and
-511. Of two slots in different banks with equal stamps, the one in the lower
-bank comes first. The order is exact while the slots that a port chooses
-between became ready within 511 cycles of each other, and beyond that a
-younger slot may come first. That costs throughput only. Any order of ready
-slots is free of deadlock, because a ready slot receives its remaining rows
-from one link, in the chunk that the link has started, whatever the egress
-ports do. An order of claims is not, because a reduce slot claimed first can
-wait for flits that sit behind a slot that only the egress can free.
+became ready (section 2.4). At most one slot of a bank becomes ready at an
+edge, because a bank grants one flit per cycle, so within a bank the order is
+the order of the bank's pair bits. Across banks it is the order of the stamps,
+compared modulo 1,024. Stamp *a* is older than stamp *b* when
+(*b* − *a*) mod 1,024 lies between 1 and 511. Slots in different banks with
+equal stamps are ordered by bank, lower first, and so are two stamps 512
+apart. The order is exact while the slots that a port chooses between became
+ready within 511 cycles of each other, and beyond that a younger slot may come
+first. That costs throughput only. Any order of ready slots is free of
+deadlock, because a ready slot receives its remaining rows from one link, in
+the chunk that the link has started, whatever the egress ports do. An order of
+claims is not, because a reduce slot claimed first can wait for flits that sit
+behind a slot that only the egress can free.
 
 A bank announces each slot in the cycle after the grant edge that claims it (a
-shard) or completes its map (a result). This readiness event carries the slot,
-its kind, its stamp and the ports that want it, and it is formed from the grant
-register and from the slot table as written at that grant edge. For a shard it
-comes in the cycle before the first write, so a port that takes the slot at
-once receives the first row by write-through.
+shard) or completes its map (a result), and the slot is ready at the edge that
+ends that cycle. The announcement carries the fields in the following table.
+It is formed from the grant register and from the slot table as written at the
+grant edge, and the edge that ends the cycle loads the slot's ``untaken``,
+``stamp`` and pair bits from it. For a shard the announcement comes in the
+cycle before the first write, so a port that takes the slot at once receives
+the first flit by write-through.
 
-Every port keeps one offer for each bank, held beside the port. An offer is
-the oldest slot of that bank that wants the port and that the port has not
-taken, or it is empty, or it is unknown. The states and their changes are
-given in the following table.
+==========  ====  ===============================================================================
+Field       Bits  Meaning
+==========  ====  ===============================================================================
+valid       1     a slot is announced
+slot        4     the slot
+gather      1     shard slot, else result slot
+stamp       10    the edge that ends the cycle, modulo 1,024
+want        8     the targets of the shard, or the destination of the result
+older       8     per port, an older slot of this bank is ready and wants the port untaken
+==========  ====  ===============================================================================
 
-=================================================  ==========================================================
-Event in a cycle                                   Offer of port *q* for bank *b*, at the next edge
-=================================================  ==========================================================
-bank *b* announces a slot that wants *q*, and the  that slot, which *q* can already take in this cycle
-offer is empty
-bank *b* announces a slot that wants *q*, and the  unknown, with the announced slot kept as a candidate
-offer is unknown without a candidate
-*q* takes the offer                                unknown, and a take goes to bank *b*
-bank *b* returns a search result for *q*           the slot found, or else the candidate, or else empty
-=================================================  ==========================================================
+The ``older`` bit of port *q* is the OR over the bank's other slots of busy,
+ready and ``untaken`` bit *q*, leaving out a slot whose take by *q* reaches the
+bank in the same cycle. Every other ready slot of the bank is older than the
+one announced.
+
+Every port keeps one offer for each bank, held beside the port. An offer is a
+slot of that bank that wants the port and that the port has not taken, and no
+older such slot exists. An offer can also be empty (no such slot), or unknown
+while a search for the port runs in that bank, and an unknown offer can hold a
+candidate. The changes at each edge are given in the following table, in
+order of precedence, for port *q* and bank *b*. "Announced" means a slot of
+bank *b* that wants *q*, announced in the cycle that the edge ends.
+
+=========================================  ===============================================================
+Event in the cycle                         Offer at the edge
+=========================================  ===============================================================
+*q* takes a slot of bank *b*               unknown, with the announced slot as its candidate unless *q*
+                                           took that slot
+a search result of bank *b* for *q*        the slot found, else the offer it already holds, else the
+                                           candidate, else the slot announced, else empty
+a slot is announced, the offer is empty    that slot
+a slot is announced with ``older`` clear,  that slot, and the search goes on
+the offer is unknown
+a slot is announced with ``older`` set,    unknown, with that slot as its candidate
+the offer is unknown without a candidate
+=========================================  ===============================================================
 
 In every other case the offer keeps its value. A slot announced while the offer
-holds a slot is younger than that slot, and the search will find it later.
+holds a slot is younger than that slot, and a search will find it later.
 
-The take clears the port's bit of ``untaken`` at the edge after it reaches the
-bank. Each bank has one search unit, which serves the ports whose offer in that
-bank is unknown, round-robin, one port per cycle. From the pair bits it finds
-the oldest slot that is busy, ready and not taken by that port, leaving out
-the slot announced in the same cycle, and returns it, or none, on a result bus
-registered in the bank. The offer loads the result one edge later, so an offer
-is unknown for at least three cycles after its port takes a slot in that bank.
-A slot that becomes ready after the search has run is younger than any slot
-that the search can find, so the candidate is used only when the search finds
-none.
+Every take starts a search. The take is a register loaded with the port's
+window, the bank sees it in the following cycle, and the edge that ends that
+cycle clears the port's bit of ``untaken`` and marks the port for a search. Each bank has one search unit, which serves the
+marked ports round-robin, one port per cycle. From the pair bits it finds the
+oldest slot of the bank that is busy, ready and has the port's ``untaken`` bit,
+leaving out the slot announced in the same cycle and a slot whose take by that
+port reaches the bank in the same cycle, so a search never returns a slot that
+its port has taken. It returns the slot, or none, on a result bus registered in
+the bank, with the port number, and the port's offer loads it one edge later.
+An offer is therefore unknown for at least three cycles after the edge at which
+its port takes a slot in that bank. A slot that becomes ready after the cycle of a search is
+younger than any slot that the search can find, which is why the candidate and
+the announcement of the result cycle are used only when the search finds none.
+A take that reaches the bank while the port is still marked leaves it marked,
+and the port takes the later result as well.
 
 Each edge, lane *k* loads one of the following, in order of priority: the
-answer to a pull of SRAM *k* (a row, a trailer or an end answer), the result
-row written to SRAM *k* at that edge, the shard half written to SRAM *k* at
-that edge, or nothing. A pull is never picked when a result row will be written
-to its SRAM at the edge at which its answer loads the lane, so only a shard
-write-through can be displaced. A port that waited for that half pulls it. The
-lane carries the fields in the following table, from which the port rebuilds
-the sideband.
+result row written to SRAM *k* at that edge, the shard half written to SRAM *k*
+at that edge, the answer to a pull of SRAM *k* (a row, a trailer or an end
+answer), or nothing. A pull is not picked when a result row will be written to
+its SRAM at the edge of its answer. A pull answer that meets a shard
+write-through is dropped, and the pull counts as refused. The lane carries the
+fields in the following table, from which the port rebuilds the sideband.
 
 =====================  =======  ================================================================
 Lane field             Bits     Meaning
@@ -341,12 +369,16 @@ parity                 1        even parity over the fields above
 data                   64       the row, or the trailer word in bits 31:0
 =====================  =======  ================================================================
 
-A port names a pull by slot and flit index (0 to 15, or 16 for the trailer).
-The bank maps it to the row that holds the flit, row *f* of a result slot and
-row *f* div 2 of a shard slot. A pull takes three edges from the port's pull
-register to the lane. At the first edge the bank registers the pulls addressed
-to it, each with its verdict from the slot table as it then stands, as given in
-the following table.
+A half of a lane row that is not marked carries no flit, and no check covers
+it. No half is sent before it is written.
+
+A port names a pull by slot and flit index, 0 to 15 or 16 for the trailer of a
+result. The bank maps it to the row that holds the flit, row *f* of a result
+slot and row *f* div 2 of a shard slot. A pull takes three edges from the
+port's pull register to the lane. At the first edge the bank registers the
+pulls addressed to it, each with a verdict formed in the cycle before that edge
+from the slot table of that cycle, which holds every write up to the edge that
+starts the cycle. The verdicts are given in the following table.
 
 ===========  ===============================================================================
 Verdict      Condition, for a pull of flit *f*
@@ -360,24 +392,34 @@ none         otherwise, and the pull is not answered
 
 The SRAM is read at the second edge and the lane loads at the third. A verdict
 one cycle old is safe, because the written count only grows while a slot is
-busy and busy is checked again at the pick. It may miss a half written at the
-edge of the read, which the port then takes by write-through or pulls again.
-Trailer and end answers need no read and use the lane of the SRAM of their
-row.
+busy and busy is checked again at the pick. A flit written at the edge that
+registers the pull, or at the edge of the read, is missed by the verdict, and
+the port takes it by write-through or pulls it again.
 
-Each SRAM answers one pull per cycle, picked among the pulls of its rows with a
-verdict other than none, in a cycle in which no reduce read takes its read port
-and no result row is written to it at the edge of the answer. Every port that
-pulls the same row in that cycle is served by the one answer. The pick is
-round-robin in two classes, each with its own pointer. A port whose pull of a
-readable row of this SRAM was not served is waiting, and every waiting port
-goes before every other. A port stops waiting when its pull is served. Each
-time a waiting port is passed over for another waiting port, the waiting
-pointer moves past that port toward it, so it is passed over at most seven
-times in a row. A port pulls a refused row again four cycles after the first
-pull (section 3.7), so its row is read within 32 cycles of the first refusal,
-counting only the cycles that reduce reads and result writes leave to pulls
-of that SRAM.
+Each SRAM answers one pull per cycle. Its pick takes the pulls of its rows with
+a verdict other than none, and leaves out a pull of the row that the SRAM
+answered in the cycle before or that is on its lane, because that answer
+serves it. In a cycle in which a reduce read takes the read port only trailer
+and end answers, which need no read, can be picked. Every port that pulls the
+same row in the cycle of the pick is served by the one answer. The pick is
+round-robin in two classes, each with its own pointer. A port whose pull was
+refused is waiting, and waiting ports go before all others. A pull is refused
+when it is not picked and not served by the answer picked, or when its answer
+is dropped for a shard write-through. A port stops waiting when an answer that
+serves it reaches the lane, and only that moves the pointer of its class past
+it.
+
+A port repeats a refused pull in every cycle from the cycle in which its
+answer was due (section 3.7) until the row arrives, so its pull reaches the
+pick again four cycles after the refusal and then in every cycle. Every free
+cycle then delivers the row of one waiting port, and the waiting pointer passes
+every other waiting port at most once before it reaches a given one. A refused
+port's row is therefore on the lane two edges after the eighth free cycle from
+the one in which its repeats reach the pick, at the latest. A cycle is free
+when no reduce read takes the read port at the edge that ends it and no result
+row or shard flit is written to the SRAM at the edge after. In the all-gather
+workload, where no reduce reads occur, this is at most 14 cycles after the
+refusal plus the cycles whose shard writes take the lane.
 
 Egress port
 -----------
@@ -386,44 +428,53 @@ An egress port holds two slots, the one it is sending and the next, each with
 a receive window of four rows from its expected row on (rows 0 to 3 for the
 next slot). Entry *i* of a window holds the window's row that is *i* modulo 4,
 so lane *k* fills only the entries of its own row parity. An entry keeps each
-half with a valid bit and a ``last`` bit. A valid lane of the slot's bank that
-carries the slot and a row inside the window fills the halves that it carries,
-whether or not the port holds a credit.
+half with a valid bit and a ``last`` bit, and the port holds a flit when the
+valid bit of its half is set. A valid lane of the slot's bank that carries the
+slot and a row inside the window fills the halves that it carries, whether or
+not the port holds a credit.
 
 The port sends the flit at its expected flit index, which is the low or high
 half of row *f* div 2 for a shard and the low half of row *f* for a result. It
 takes the flit from the lane in the cycle in which the lane carries it, or from
 the window, and sends it when it holds a credit. The flit carries ``last`` when
 its half was marked last, or when the chunk's end is known and this is its last
-flit. When the end is known and the expected flit lies beyond it, the port
-sends nothing in that cycle and ends the data rows. A shard port then ends the
-slot. A result port goes on to the trailer in row 16, sends it and then ends
-the slot. At the end of a slot the port sends a done to the bank, and the next
-slot becomes the current one.
+flit. A shard port ends the slot in the cycle in which it sends the flit with
+``last``. A result port goes on from that flit to the trailer in row 16, sends
+it and ends the slot in that cycle. When the end becomes known only after the
+last flit was sent, from an end answer, the port sends nothing in one cycle and
+then ends the data rows. A shard has no flit 16, so a shard port whose expected
+flit is 16 ends the slot without a pull. At the end of a slot the port sends a
+done to the bank, and the next slot becomes the current one, so the next
+slot's first flit can be sent in the following cycle.
 
-A port with an empty window takes the oldest of its four offers, by stamp and
-lower bank first on equal stamps, and skips an offer that names the slot of
-one of its own windows. It sends a take to that bank at the edge at which the
-window is loaded. The take and the done are registers, at most one of each per
-cycle.
+A port with an empty window takes the oldest slot that it knows. These are its
+valid offers that do not name the slot of one of its own windows, and the
+slots announced in this cycle that want it with ``older`` clear. The port
+takes the first of them in bank order and replaces it by each later one that
+is older. It sends a take to that bank at the edge at which it loads the
+window. The take and the done are registers, at most one of each per cycle. A
+slot of a bank whose offer is unknown is not yet known to the port, so the
+common order holds among the slots that a port knows.
 
-A port pulls at most one row per cycle: the lowest row of the current window
-that it needs and neither holds nor has pulled in the last four cycles, or
-else the lowest such row of the next window. A row is needed while it holds a
-flit at or after the expected flit and not beyond a known end. In a cycle in
-which the current window sends the last flit that it needs from a row, it may
-also pull the row four beyond, which takes that entry. Pulls reserve no
-credits, and a port without credits fills both windows and then has nothing
-left to pull. A pull whose answer is not on the lane when due, four cycles
-after the pull was chosen, may be chosen again in that cycle.
+A port pulls at most one flit per cycle, naming the lowest flit of the current
+window that it needs and neither holds nor has pulled in the last three
+cycles, or else the lowest such flit of the next window. A flit is needed when
+it lies at or after the expected flit and not beyond a known end. A result's
+trailer is needed once the end of its data rows is known. A pull that was not
+answered when due, four cycles after the pull was chosen, is repeated in every
+cycle until its row arrives. When the current window holds, or takes from the
+lane, every flit that it still needs of its expected row, it may also pull the
+row four beyond, which will take that entry. Pulls reserve no credits, and a
+port without credits fills both windows and then has nothing left to pull.
 
-A shard row carries two flits and is sent in two cycles at full rate. A pulled
-row is on the lane four cycles after the pull is chosen, which is two rows, so
-a window of four rows plus the row four beyond leaves four cycles, enough to
-pull a refused row again before it is due. A result row carries one flit, so
-results that are pulled rather than written through leave no slack for a
-refused pull. The credit count starts at ``EG_CREDITS`` at the edge at which the port's local
-reset ends.
+A shard row carries two flits and is sent in two cycles at full rate. The row
+four beyond is pulled while the expected row is sent and is due eight cycles
+later, and a pulled row is on the lane four cycles after the pull is chosen.
+So one refused pull of each row is repeated in time, and a second refusal of
+the same row costs empty cycles. A result row carries one flit, so results
+that are pulled rather than written through leave no slack for a refused
+pull. The credit count starts at ``EG_CREDITS`` at the edge at which the
+port's local reset ends.
 
 Chunk end by error
 ------------------
@@ -436,6 +487,11 @@ chunk) with ``last`` at 0 and fresh parity, and its data is zero. The marker is
 never written to the SRAM. At the bank it releases the owner and closes the
 slot with last row equal to the index less one, which wraps to 15 for the
 seventeenth-flit case.
+
+Every release of a reduce slot writes the closed flag and ``last_row``, and
+every join clears the closed flag, so a result's length is that of the final
+contribution, also when an earlier contribution ended early. A slot is freed
+only after its destination's done, which follows the final owner's release.
 
 Group-table writes
 ------------------
@@ -838,25 +894,32 @@ Each link has 50 pins in a band of about 28 um, about one pin per 0.55 um.
 Track budget per band
 ---------------------
 
-East-west wires cross a macro column only on M6, because the macros block M1 to
-M4 and M5 and M7 run north-south. Each port's buffer head crosses column 0 once,
-at its own band, and fans out north to south in the bank strip. Each bank
-shares its two lanes between pull reads and write-through. The following table
-gives the M6 budget of one bank band across each column, over the macro and in
-the gap of about 19.8 um between the macro's keep-outs and the band edges, and
-the demand from the unit interfaces.
+East-west wires cross a macro column only on M6 over the macro, because the
+macros block M1 to M4 and M5 and M7 run north-south. In the gap of about
+19.8 um between a macro's keep-outs and the band edges they can also use M4.
+The gap holds about 73 cell rows, and each rail there takes a via stack under
+the M9 strap of its net over the column. Each port's buffer head crosses
+column 0 once, at its own band, and fans out north to south in the bank strip.
+Each bank shares its two lanes between pull reads and write-through. The
+following table gives the budget of one bank band across each column, with
+about 3 tracks blocked by each via stack and 25% of the rest kept back for the
+global router, and the demand from the unit interfaces.
 
-==============================================  ========  ========
-Figure                                          Column 0  Column 1
-==============================================  ========  ========
-M6 tracks over a macro (33.6 um at 64 nm)       525       525
-blocked by 46 via stacks, about 3 each          138       138
-left for signals over the macro                 387       387
-the same after the global router's 25% cut      290       290
-M6 tracks in the gap, after the 25% cut         232       232
-demand                                          170       388
-share of the cut tracks, macro and gap          33%       74%
-==============================================  ========  ========
+=================================================  ========  ========
+Figure                                             Column 0  Column 1
+=================================================  ========  ========
+M6 tracks over a macro (33.6 um at 64 nm)          525       525
+blocked by 46 SRAM supply stacks                   138       138
+M6 tracks over the macro, after the 25% cut        290       290
+M6 tracks in the gap (19.8 um at 64 nm)            309       309
+blocked by 73 rail stacks                          219       219
+M6 tracks in the gap, after the 25% cut            68        68
+M4 tracks in the gap (19.8 um at 48 nm)            412       412
+M4 tracks in the gap, less the stacks, after cut   145       145
+supply in all                                      503       503
+demand                                             170       396
+share of the supply                                34%       79%
+=================================================  ========  ========
 
 Column 0 carries two ports' buffer heads (2 × 73 wires), their full flags back
 (2 × 4) and the bank's group-busy vector (16). Column 1 carries the items in
@@ -867,19 +930,20 @@ egress region.
 Item                                   Wires      Total
 =====================================  =========  =====
 lanes, 64 data bits and a 28-bit tag   2 × 92     184
-readiness events                       24         24
+announcements                          32         32
 search results                         20         20
 pulls (valid, slot, flit)              8 × 10     80
 takes (valid, slot)                    8 × 5      40
 done signals (valid, slot)             8 × 5      40
-total                                             388
+total                                             396
 =====================================  =========  =====
 
-The lanes alone fit over the macro, within the plan's estimate of about 262 M6
-tracks there once the supply stacks land, and the other 204 wires cross in the
-gap, which also has M4 tracks. Column 1 thus needs part of the gap, which the
-plan's budget over the macro alone did not count. Global-route congestion must
-confirm the budget.
+The lanes alone fit over the macro (184 of 290 tracks), and the other wires
+need the gap, where M6 alone (68 tracks) is too little and M4 must carry the
+rest. Column 1 therefore depends on M4 in the gap, which the plan's budget over
+the macro alone did not count. Stacking only every other rail under the column
+straps would give the gap about 150 M6 tracks after the cut. Global-route
+congestion must confirm the budget.
 
 Power grid and layers
 ---------------------
@@ -972,14 +1036,11 @@ to the estimate of 50,000 placed cells. One bank copy is about 20,000 cells, so
 three banks (about 121,000 cells, estimate) are nearest, and five (about
 161,000, estimate) are farthest and above the size bar of 150,000.
 
-The bank count stays at four because of the all-gather requirement. Eight
-egress links busy every cycle need eight rows per cycle. A bank has two SRAM
-read ports and two lanes, and each lane carries one row per cycle, either the
-row written to its SRAM or a pull read of it. Three banks therefore give six
-rows per cycle, at most 6/8 = 75% of link cycles, unless several ports take
-one row from a lane in the same cycle. Such shared rows are rare. With eight
-lanes the workload run measures 69.89% (section 4.5), so they could not make
-up two missing lanes. Five banks are excluded by the size bar and by the rule
+The bank count stays at four because of the reduce rate. Each bank accepts
+one contribution per cycle, and the target of four contributions per cycle
+needs four banks. All-gather does not set the count, because a shard row
+carries two flits: three banks could read 12 flits per cycle against the 8
+that the links need. Five banks are excluded by the size bar and by the rule
 itself.
 
 SRAM figures
@@ -1105,7 +1166,8 @@ drains into one bank at most every other cycle, so the bounds hold only when a
 link sends a chunk's flits no faster than one every other cycle. A 16-flit
 shard sent back to back gives 18 cycles for its last row. Two ranks' first
 flits for one reduce chunk at one edge are contention, because one of them
-waits for the other's ``last``, and the final can then take up to 14 cycles.
+waits for the other's ``last``, and an *n*-flit final can then take up to
+2\ *n* + 10 cycles.
 
 Known weaknesses
 ----------------
