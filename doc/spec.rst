@@ -290,16 +290,17 @@ grant edge, and the edge that ends the cycle loads the slot's ``untaken``,
 cycle before the first write, so a port that takes the slot at once receives
 the first flit by write-through.
 
-==========  ====  ===============================================================================
-Field       Bits  Meaning
-==========  ====  ===============================================================================
-valid       1     a slot is announced
-slot        4     the slot
-gather      1     shard slot, else result slot
-stamp       10    the edge that ends the cycle, modulo 1,024
-want        8     the targets of the shard, or the destination of the result
-older       8     per port, an older slot of this bank is ready and wants the port untaken
-==========  ====  ===============================================================================
+===================  =======  ======================================================================
+Field                Bits     Meaning
+===================  =======  ======================================================================
+valid                1        a slot is announced
+slot                 4        the slot
+gather               1        shard slot, else result slot
+stamp                10       the edge that ends the cycle, modulo 1,024
+group, rank, chunk   4, 3, 5  sideband fields of the slot
+want                 8        the targets of the shard, or the destination of the result
+older                8        per port, an older slot of this bank is ready and wants the port untaken
+===================  =======  ======================================================================
 
 The ``older`` bit of port *q* is the OR over the bank's other slots of busy,
 ready and ``untaken`` bit *q*, leaving out a slot whose take by *q* reaches the
@@ -338,14 +339,18 @@ marked ports round-robin, one port per cycle. From the pair bits it finds the
 oldest slot of the bank that is busy, ready and has the port's ``untaken`` bit,
 leaving out the slot announced in the same cycle and a slot whose take by that
 port reaches the bank in the same cycle, so a search never returns a slot that
-its port has taken. It returns the slot, or none, on a result bus registered in
-the bank, with the port number, and the port's offer loads it one edge later.
+its port has taken. It returns the slot with its kind, stamp and sideband
+fields, or none, on a result bus registered in the bank, with the port number,
+and the port's offer loads it one edge later.
 An offer is therefore unknown for at least three cycles after the edge at which
 its port takes a slot in that bank. A slot that becomes ready after the cycle of a search is
 younger than any slot that the search can find, which is why the candidate and
 the announcement of the result cycle are used only when the search finds none.
 A take that reaches the bank while the port is still marked leaves it marked,
-and the port takes the later result as well.
+and the port takes the later result as well. A result that reaches the port in
+the cycle after it took a slot of that bank is ignored, because the search may
+have run before the bank saw the take. The take marks the port again, so a
+later result follows.
 
 Each edge, lane *k* loads one of the following, in order of priority: the
 result row written to SRAM *k* at that edge, the shard half written to SRAM *k*
@@ -353,7 +358,9 @@ at that edge, the answer to a pull of SRAM *k* (a row, a trailer or an end
 answer), or nothing. A pull is not picked when a result row will be written to
 its SRAM at the edge of its answer. A pull answer that meets a shard
 write-through is dropped, and the pull counts as refused. The lane carries the
-fields in the following table, from which the port rebuilds the sideband.
+fields in the following table. The port rebuilds the sideband from them and
+from the group, rank and chunk that came with the slot's announcement or
+search result.
 
 =====================  =======  ================================================================
 Lane field             Bits     Meaning
@@ -362,9 +369,9 @@ valid                  1        the lane carries a row or an answer
 slot                   4        slot of the bank
 row                    5        shard row 0 to 7, result row 0 to 15, 16 for the trailer
 op                     2        shard row, result row, trailer, or end answer
-low, high              1, 1     the halves that carry flits, or for an end answer the missing flit
+low, high              1, 1     the halves that carry flits, or for an end answer the first
+                                flit that does not exist
 last                   1        the higher half carried is the chunk's last flit
-group, rank, chunk     4, 3, 5  sideband fields of the slot
 parity                 1        even parity over the fields above
 data                   64       the row, or the trailer word in bits 31:0
 =====================  =======  ================================================================
@@ -385,7 +392,9 @@ Verdict      Condition, for a pull of flit *f*
 ===========  ===============================================================================
 readable     flit *f* is written. The answer carries every half of the row written so far, and
              ``last`` when the higher of them is the chunk's last flit.
-end          the chunk is closed, every flit is written and *f* lies beyond the last flit
+end          the chunk is closed, every flit is written and *f* lies beyond the last flit.
+             The answer names the first flit that does not exist, so the port learns the
+             exact end whatever flit beyond it was pulled.
 trailer      *f* is 16, and the result slot is closed with every row written
 none         otherwise, and the pull is not answered
 ===========  ===============================================================================
@@ -428,17 +437,20 @@ An egress port holds two slots, the one it is sending and the next, each with
 a receive window of four rows from its expected row on (rows 0 to 3 for the
 next slot). Entry *i* of a window holds the window's row that is *i* modulo 4,
 so lane *k* fills only the entries of its own row parity. An entry keeps each
-half with a valid bit and a ``last`` bit, and the port holds a flit when the
-valid bit of its half is set. A valid lane of the slot's bank that carries the
-slot and a row inside the window fills the halves that it carries, whether or
-not the port holds a credit.
+half with a valid bit, and the port holds a flit when the valid bit of its
+half is set. A valid lane of the slot's bank that carries the slot and a row
+inside the window fills the halves that it carries, whether or not the port
+holds a credit. The data of lane *k* is selected once per port, from the bank
+of the current window when its lane *k* carries a row of that window, else
+from the bank of the next window. A row of the next window that meets a row of
+the current window on the same lane is therefore dropped and pulled again. A
+lane row marked ``last``, or an end answer, gives the chunk's end.
 
 The port sends the flit at its expected flit index, which is the low or high
 half of row *f* div 2 for a shard and the low half of row *f* for a result. It
 takes the flit from the lane in the cycle in which the lane carries it, or from
 the window, and sends it when it holds a credit. The flit carries ``last`` when
-its half was marked last, or when the chunk's end is known and this is its last
-flit. A shard port ends the slot in the cycle in which it sends the flit with
+the chunk's end is known and this is its last flit. A shard port ends the slot in the cycle in which it sends the flit with
 ``last``. A result port goes on from that flit to the trailer in row 16, sends
 it and ends the slot in that cycle. When the end becomes known only after the
 last flit was sent, from an end answer, the port sends nothing in one cycle and
@@ -929,19 +941,19 @@ egress region.
 =====================================  =========  =====
 Item                                   Wires      Total
 =====================================  =========  =====
-lanes, 64 data bits and a 28-bit tag   2 × 92     184
-announcements                          32         32
-search results                         20         20
+lanes, 64 data bits and a 16-bit tag   2 × 80     160
+announcements                          44         44
+search results                         32         32
 pulls (valid, slot, flit)              8 × 10     80
 takes (valid, slot)                    8 × 5      40
 done signals (valid, slot)             8 × 5      40
 total                                             396
 =====================================  =========  =====
 
-The lanes alone fit over the macro (184 of 290 tracks), and the other wires
-need the gap, where M6 alone (68 tracks) is too little and M4 must carry the
-rest. Column 1 therefore depends on M4 in the gap, which the plan's budget over
-the macro alone did not count. Stacking only every other rail under the column
+The lanes (160 wires) and part of the other wires fit over the macro's 290
+tracks. At least 106 wires need the gap, where M6 gives 68 tracks, so M4 in the
+gap must carry at least 38. Column 1 therefore depends on M4 in the gap, which
+the plan's budget over the macro alone did not count. Stacking only every other rail under the column
 straps would give the gap about 150 M6 tracks after the cut. Global-route
 congestion must confirm the budget.
 

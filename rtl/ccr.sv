@@ -44,13 +44,12 @@ module ccr
   logic     [NUM_LINKS-1:0][NUM_BANKS-1:0]  link_req_full;
 
   // banks to egress
-  lane_t [NUM_BANKS-1:0][1:0]                bank_lane;
-  logic  [NUM_BANKS-1:0][NUM_LINKS-1:0]      bank_offer_valid;
-  logic  [NUM_BANKS-1:0][NUM_LINKS-1:0][3:0] bank_offer_slot;
-  logic  [NUM_LINKS-1:0][NUM_BANKS-1:0]      port_offer_valid;
-  logic  [NUM_LINKS-1:0][NUM_BANKS-1:0][3:0] port_offer_slot;
-  pull_t [NUM_LINKS-1:0]                     pull;
-  done_t [NUM_LINKS-1:0]                     done;
+  lane_t  [NUM_BANKS-1:0][1:0] bank_lane;
+  ready_t [NUM_BANKS-1:0]      bank_ready;
+  found_t [NUM_BANKS-1:0]      bank_found;
+  pull_t  [NUM_LINKS-1:0]      pull;
+  done_t  [NUM_LINKS-1:0]      take;
+  done_t  [NUM_LINKS-1:0]      done;
 
   // status
   logic [NUM_BANKS-1:0][NUM_GROUPS-1:0] bank_group_busy;
@@ -68,9 +67,7 @@ module ccr
   always_comb begin
     for (int p = 0; p < NUM_LINKS; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        link_req_full[p][b]    = bank_req_full[b][p];
-        port_offer_valid[p][b] = bank_offer_valid[b][p];
-        port_offer_slot[p][b]  = bank_offer_slot[b][p];
+        link_req_full[p][b] = bank_req_full[b][p];
       end
     end
   end
@@ -145,9 +142,10 @@ module ccr
       .head_valid     (head_valid),
       .req_full       (bank_req_full[b]),
       .lane           (bank_lane[b]),
-      .offer_valid    (bank_offer_valid[b]),
-      .offer_slot     (bank_offer_slot[b]),
+      .ready          (bank_ready[b]),
+      .found          (bank_found[b]),
       .pull           (pull),
+      .take           (take),
       .done           (done),
       .group_busy     (bank_group_busy[b]),
       .request_groups (bank_request_groups[b]),
@@ -170,9 +168,10 @@ module ccr
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .lanes       (bank_lane),
-      .offer_valid (port_offer_valid[q]),
-      .offer_slot  (port_offer_slot[q]),
+      .ready       (bank_ready),
+      .found       (bank_found),
       .pull        (pull[q]),
+      .take        (take[q]),
       .done        (done[q]),
       .link_valid  (eg_valid[q]),
       .link_data   (eg_data[32*q+:32]),

@@ -17,9 +17,10 @@ module ccr_bank
   input  logic [NUM_LINKS-1:0]          head_valid,
   output logic [NUM_LINKS-1:0]          req_full,
   output lane_t [1:0]                   lane,
-  output logic [NUM_LINKS-1:0]          offer_valid,
-  output logic [NUM_LINKS-1:0][3:0]     offer_slot,
+  output ready_t                        ready,
+  output found_t                        found,
   input  pull_t [NUM_LINKS-1:0]         pull,
+  input  done_t [NUM_LINKS-1:0]         take,
   input  done_t [NUM_LINKS-1:0]         done,
   output logic [NUM_GROUPS-1:0]         group_busy,
   output logic [NUM_GROUPS-1:0]         request_groups,
@@ -30,18 +31,6 @@ module ccr_bank
   localparam int         PORTS   = NUM_LINKS;
   localparam int         SLOTS   = NUM_SLOTS;
   localparam logic [2:0] BANK_ID = 3'(BANK);
-
-  // lowest set bit, as an index
-  function automatic logic [3:0] lowest_slot(input logic [SLOTS-1:0] value);
-    logic [3:0] index;
-    index = 4'd0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (value[s]) begin
-        index = 4'(s);
-      end
-    end
-    lowest_slot = index;
-  endfunction
 
   // one-hot slot select
   function automatic logic [SLOTS-1:0] slot_decode(input logic [3:0] slot);
@@ -61,24 +50,62 @@ module ccr_bank
     lower_or = spread;
   endfunction
 
+  // first set bit at or after the pointer, else the lowest, one-hot
+  function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] value, input logic [PORTS-1:0] pointer);
+    logic [PORTS-1:0] upper;
+    upper       = value & pointer;
+    round_robin = (|upper) ? (upper & ~lower_or(upper)) : (value & ~lower_or(value));
+  endfunction
+
+  function automatic logic [2:0] port_index(input logic [PORTS-1:0] onehot);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int q = 0; q < PORTS; q++) begin
+      index = index | (3'(q) & {3{onehot[q]}});
+    end
+    port_index = index;
+  endfunction
+
+  function automatic logic [3:0] slot_index(input logic [SLOTS-1:0] onehot);
+    logic [3:0] index;
+    index = 4'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      index = index | (4'(s) & {4{onehot[s]}});
+    end
+    slot_index = index;
+  endfunction
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Every flop and clock-gate enable of the bank takes its reset from here.
+  (* keep *) logic reset_local_n;
+
+  always_ff @(posedge clk) begin
+    reset_local_n <= rst_n;
+  end
+
   // ==========================================================================
   // Slot table state
   // ==========================================================================
 
   typedef struct packed {
-    logic            gather;
-    logic [3:0]      group;
-    logic [4:0]      chunk;
-    logic [2:0]      rank;
-    logic            owned;
-    logic            fresh;
-    logic            complete;
-    logic [7:0]      map;
-    logic [7:0][2:0] order;
-    logic [3:0]      count;
-    logic [4:0]      written;
-    logic            closed;
-    logic [3:0]      last_row;
+    logic                  gather;
+    logic [3:0]            group;
+    logic [4:0]            chunk;
+    logic [2:0]            rank;
+    logic                  owned;
+    logic                  fresh;
+    logic                  complete;
+    logic [7:0]            map;
+    logic [7:0][2:0]       order;
+    logic [3:0]            count;
+    logic [4:0]            written;
+    logic                  closed;
+    logic [3:0]            last_row;
+    logic [7:0]            untaken;
+    logic [STAMP_BITS-1:0] stamp;
   } slot_t;
 
   logic [SLOTS-1:0]  slot_busy;
@@ -163,7 +190,7 @@ module ccr_bank
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_local_n) begin
         request_valid[p] <= 1'b0;
       end else if (request_load[p]) begin
         request_valid[p] <= 1'b1;
@@ -175,7 +202,7 @@ module ccr_bank
     logic request_clk;
     ccr_clock_gate u_gate_request (
       .clk         (clk),
-      .enable      (request_load[p] | ~rst_n),
+      .enable      (request_load[p] | ~reset_local_n),
       .test_enable (scan_en),
       .gated_clk   (request_clk)
     );
@@ -203,7 +230,9 @@ module ccr_bank
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      request_row[p]    = {request[p].slot, request[p].index};
+      // The admission finds a flit's SRAM in row bit 0, and a shard flit's
+      // SRAM is index bit 1 since two flits share a row.
+      request_row[p]    = {request[p].slot, request[p].index[3:1], request[p].gather ? request[p].index[1] : request[p].index[0]};
       request_gather[p] = request[p].gather;
       request_first[p]  = request[p].first;
       request_close[p]  = request[p].close;
@@ -214,7 +243,7 @@ module ccr_bank
     .NUM_PORTS (PORTS)
   ) u_admit (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_local_n),
     .request_valid    (request_valid),
     .request_eligible (request_eligible),
     .request_row      (request_row),
@@ -225,7 +254,6 @@ module ccr_bank
     .grant            (grant),
     .grant_valid      (grant_valid)
   );
-
   // granted request, one-hot select
   request_t   granted;
   logic [2:0] granted_port;
@@ -261,26 +289,34 @@ module ccr_bank
     end
   end
 
-  // per slot: claimed, joined, released, freed at once, or touched by a candidate
+  // per slot: claimed, joined, released or freed at once
   logic [SLOTS-1:0] grant_claim;
   logic [SLOTS-1:0] grant_join;
   logic [SLOTS-1:0] grant_release;
   logic [SLOTS-1:0] grant_vanish;
-  logic [SLOTS-1:0] slot_touch;
   always_comb begin
     grant_claim   = '0;
     grant_join    = '0;
     grant_release = '0;
     grant_vanish  = '0;
-    slot_touch    = '0;
     for (int p = 0; p < PORTS; p++) begin
       grant_claim   = grant_claim | (port_select[p] & {SLOTS{grant[p] & port_claim[p]}});
       grant_join    = grant_join | (port_select[p] & {SLOTS{grant[p] & port_join[p]}});
       grant_release = grant_release | (port_select[p] & {SLOTS{grant[p] & port_release[p]}});
       grant_vanish  = grant_vanish | (port_select[p] & {SLOTS{grant[p] & port_vanish[p]}});
-      slot_touch    = slot_touch | (port_select[p] & {SLOTS{request_valid[p] & request_eligible[p] & (request[p].first | port_release[p])}});
     end
   end
+
+  // A request that can change its slot at a grant opens every slot's clock
+  // gate, so that the enable needs no slot decode.
+  logic             slot_touch;
+  logic [PORTS-1:0] request_touch;
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      request_touch[p] = request[p].first | request[p].last | request[p].close;
+    end
+  end
+  assign slot_touch = |(request_valid & request_touch);
 
   // ==========================================================================
   // Grant register
@@ -290,22 +326,25 @@ module ccr_bank
   logic [3:0]  grant_q_slot;
   logic [3:0]  grant_q_index;
   logic        grant_q_gather;
+  logic        grant_q_first;
   logic        grant_q_last;
   logic [31:0] grant_q_data;
   logic        grant_q_parity;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_local_n) begin
       grant_q_valid <= 1'b0;
     end else begin
       grant_q_valid <= grant_valid & ~granted.close;
     end
   end
 
+  // The gate opens whenever a request waits, since the grant itself comes too
+  // late in the cycle for an enable. An edge without a grant loads zeros.
   logic grant_clk;
   ccr_clock_gate u_gate_grant (
     .clk         (clk),
-    .enable      (grant_valid | ~rst_n),
+    .enable      ((|request_valid) | ~reset_local_n),
     .test_enable (scan_en),
     .gated_clk   (grant_clk)
   );
@@ -314,36 +353,38 @@ module ccr_bank
     grant_q_slot     <= granted.slot;
     grant_q_index    <= granted.index;
     grant_q_gather   <= granted.gather;
+    grant_q_first    <= granted.first;
     grant_q_last     <= granted.last;
     grant_q_data     <= granted.data;
-    grant_q_parity   <= ^{granted.slot, granted.index, granted.gather, granted.last};
+    grant_q_parity   <= ^{granted.slot, granted.index, granted.gather, granted.first, granted.last};
   end
 
   logic [7:0] grant_q_row;
   logic       grant_q_fail;
   assign grant_q_row  = {grant_q_slot, grant_q_index};
-  assign grant_q_fail = grant_q_valid & (grant_q_parity ^ (^{grant_q_slot, grant_q_index, grant_q_gather, grant_q_last}));
+  assign grant_q_fail = grant_q_valid & (grant_q_parity ^ (^{grant_q_slot, grant_q_index, grant_q_gather, grant_q_first, grant_q_last}));
 
   // The owner flags are read from the slot table after the grant edge has
   // written them, so a claim or join is seen by its own rows.
-  logic grant_q_fresh;
-  logic grant_q_complete;
+  logic             grant_q_fresh;
+  logic             grant_q_complete;
+  logic [SLOTS-1:0] grant_q_select;
   always_comb begin
-    logic [SLOTS-1:0] select;
-    select           = slot_decode(grant_q_slot);
+    grant_q_select   = slot_decode(grant_q_slot);
     grant_q_fresh    = 1'b0;
     grant_q_complete = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      grant_q_fresh    = grant_q_fresh | (slot_state[s].fresh & select[s]);
-      grant_q_complete = grant_q_complete | (slot_state[s].complete & select[s]);
+      grant_q_fresh    = grant_q_fresh | (slot_state[s].fresh & grant_q_select[s]);
+      grant_q_complete = grant_q_complete | (slot_state[s].complete & grant_q_select[s]);
     end
   end
 
-  // SRAM accesses of the grant
+  // SRAM accesses of the grant. Shard flits 2k and 2k+1 share row k, which
+  // lies in SRAM k mod 2.
   logic [1:0] gather_write;
   logic [1:0] reduce_read;
-  assign gather_write[0] = grant_q_valid & grant_q_gather & ~grant_q_index[0];
-  assign gather_write[1] = grant_q_valid & grant_q_gather & grant_q_index[0];
+  assign gather_write[0] = grant_q_valid & grant_q_gather & ~grant_q_index[1];
+  assign gather_write[1] = grant_q_valid & grant_q_gather & grant_q_index[1];
   assign reduce_read[0]  = grant_q_valid & ~grant_q_gather & ~grant_q_fresh & ~grant_q_index[0];
   assign reduce_read[1]  = grant_q_valid & ~grant_q_gather & ~grant_q_fresh & grant_q_index[0];
 
@@ -387,7 +428,7 @@ module ccr_bank
   assign forward_copy  = round_valid & (round_row == grant_q_row);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_local_n) begin
       read_valid    <= 1'b0;
       operand_valid <= 1'b0;
       add_valid     <= 1'b0;
@@ -403,7 +444,7 @@ module ccr_bank
   logic read_clk;
   ccr_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      ((grant_q_valid & ~grant_q_gather) | ~rst_n),
+    .enable      ((grant_q_valid & ~grant_q_gather) | ~reset_local_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -466,7 +507,7 @@ module ccr_bank
   for (genvar e = 0; e < 2; e++) begin : g_lane
     ccr_reduce_lane u_reduce_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_local_n),
       .scan_en       (scan_en),
       .operand_valid (read_valid),
       .partial       (partial_row[32*e+:32]),
@@ -491,7 +532,7 @@ module ccr_bank
   logic copy_clk;
   ccr_clock_gate u_gate_copy (
     .clk         (clk),
-    .enable      (round_valid | ~rst_n),
+    .enable      (round_valid | ~reset_local_n),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
@@ -499,92 +540,288 @@ module ccr_bank
   always_ff @(posedge copy_clk) begin
     copy_data <= round_value;
   end
+  // ==========================================================================
+  // Readiness announcements and takes
+  // ==========================================================================
+
+  // A slot is announced in the cycle after the grant that claims it (shard)
+  // or completes its map (result), and is ready at the edge that ends it.
+  logic                  event_valid;
+  logic                  event_open;
+  logic [SLOTS-1:0]      event_select;
+  logic [7:0]            event_want;
+  logic [STAMP_BITS-1:0] next_stamp;
+  assign event_open   = grant_q_valid & grant_q_first;
+  assign event_valid  = event_open & (grant_q_gather | grant_q_complete);
+  assign event_select = grant_q_select & {SLOTS{event_valid}};
+
+  logic [3:0] event_group;
+  logic [2:0] event_rank;
+  logic [4:0] event_chunk;
+  always_comb begin
+    logic [7:0] map;
+    map         = '0;
+    event_group = '0;
+    event_rank  = '0;
+    event_chunk = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      map         = map | (slot_state[s].map & {8{grant_q_select[s]}});
+      event_group = event_group | (slot_state[s].group & {4{grant_q_select[s]}});
+      event_rank  = event_rank | (slot_state[s].rank & {3{grant_q_select[s]}});
+      event_chunk = event_chunk | (slot_state[s].chunk & {5{grant_q_select[s]}});
+    end
+    event_want = grant_q_gather ? map : (8'd1 << event_rank);
+  end
+
+  // the stamp of the edge that ends the cycle
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      next_stamp <= '0;
+    end else begin
+      next_stamp <= next_stamp + STAMP_BITS'(1);
+    end
+  end
+
+  // takes of this bank's slots, per slot and port
+  logic [PORTS-1:0]            take_port;
+  logic [SLOTS-1:0][PORTS-1:0] take_hit;
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      take_port[q] = take[q].valid & (take[q].bank == BANK_ID);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        take_hit[s][q] = take_port[q] & (take[q].slot == 4'(s));
+      end
+    end
+  end
+
+  // Every other ready slot is older than the one announced. A slot whose
+  // take arrives now counts as taken.
+  logic [7:0] event_older;
+  always_comb begin
+    event_older = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      event_older = event_older | (slot_state[s].untaken & ~take_hit[s] & {8{~grant_q_select[s]}});
+    end
+  end
+
+  assign ready.valid  = event_valid;
+  assign ready.slot   = grant_q_slot;
+  assign ready.gather = grant_q_gather;
+  assign ready.stamp  = next_stamp;
+  assign ready.group  = event_group;
+  assign ready.rank   = event_rank;
+  assign ready.chunk  = event_chunk;
+  assign ready.want   = event_want;
+  assign ready.older  = event_older;
+
+  // ==========================================================================
+  // Readiness order: one bit per pair of slots
+  // ==========================================================================
+
+  // older[t][s] is set when slot t became ready before slot s.
+  logic [SLOTS-1:0][SLOTS-1:0] older;
+
+  logic pair_clk;
+  ccr_clock_gate u_gate_pair (
+    .clk         (clk),
+    .enable      (event_open | ~reset_local_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  for (genvar t = 0; t < SLOTS; t++) begin : g_pair_row
+    assign older[t][t] = 1'b0;
+    for (genvar s = t + 1; s < SLOTS; s++) begin : g_pair
+      logic earlier;
+      always_ff @(posedge pair_clk) begin
+        if (event_select[s]) begin
+          earlier <= 1'b1;
+        end else if (event_select[t]) begin
+          earlier <= 1'b0;
+        end
+      end
+      assign older[t][s] = earlier;
+      assign older[s][t] = ~earlier;
+    end
+  end
+
+  // ==========================================================================
+  // Search unit: the oldest ready slot that a port has not taken
+  // ==========================================================================
+
+  logic [PORTS-1:0] search_mark;
+  logic [PORTS-1:0] search_pointer;
+  logic [PORTS-1:0] search_pick;
+  logic [SLOTS-1:0] search_candidate;
+
+  assign search_pick = round_robin(search_mark, search_pointer);
+
+  // The slot announced now has no pair bits yet and is left to the
+  // announcement.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      search_candidate[s] = |(slot_state[s].untaken & ~take_hit[s] & search_pick) & ~event_select[s];
+    end
+  end
+
+  // slot s is the oldest candidate when no candidate t precedes it
+  logic [SLOTS-1:0][SLOTS-1:0] older_column;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int t = 0; t < SLOTS; t++) begin
+        older_column[s][t] = older[t][s];
+      end
+    end
+  end
+
+  logic [SLOTS-1:0] search_found;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      search_found[s] = search_candidate[s] & ~|(search_candidate & older_column[s]);
+    end
+  end
+
+  found_t found_next;
+  always_comb begin
+    found_next       = '0;
+    found_next.valid = |search_mark;
+    found_next.port  = port_index(search_pick);
+    found_next.found = |search_candidate;
+    found_next.slot  = slot_index(search_found);
+    for (int s = 0; s < SLOTS; s++) begin
+      found_next.gather = found_next.gather | (slot_state[s].gather & search_found[s]);
+      found_next.stamp  = found_next.stamp | (slot_state[s].stamp & {STAMP_BITS{search_found[s]}});
+      found_next.group  = found_next.group | (slot_state[s].group & {4{search_found[s]}});
+      found_next.rank   = found_next.rank | (slot_state[s].rank & {3{search_found[s]}});
+      found_next.chunk  = found_next.chunk | (slot_state[s].chunk & {5{search_found[s]}});
+    end
+  end
+
+  // A take marks its port, and wins over the clear of a search that ran
+  // before the take could be seen.
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      search_mark    <= '0;
+      search_pointer <= {PORTS{1'b1}};
+      found          <= '0;
+    end else begin
+      search_mark <= (search_mark & ~search_pick) | take_port;
+      if (|search_mark) begin
+        search_pointer <= lower_or(search_pick);
+      end
+      found <= found_next;
+    end
+  end
+
 
   // ==========================================================================
   // Pull reads
   // ==========================================================================
 
-  // pull status of each slot: rows readable, and whether the end is known
-  logic [SLOTS-1:0][4:0] slot_limit;
-  logic [SLOTS-1:0]      slot_answer;
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_limit[s]  = slot_state[s].written & {5{slot_busy[s]}};
-      slot_answer[s] = slot_busy[s] & slot_state[s].closed & (slot_state[s].gather | slot_state[s].complete) & (slot_state[s].written == ({1'b0, slot_state[s].last_row} + 5'd1));
-    end
-  end
-
-  // What each arriving pull can be answered with is judged from the slot
-  // table as it stands, and registered with the pull. A verdict one cycle
-  // old is safe: rows written only grow while a slot is busy, and busy is
-  // checked again at the pick.
-  logic [PORTS-1:0]      pull_readable_next;
-  logic [PORTS-1:0]      pull_trailer_next;
-  logic [PORTS-1:0]      pull_end_next;
-  logic [PORTS-1:0][1:0] pull_op_next;
-  always_comb begin
-    for (int q = 0; q < PORTS; q++) begin
-      logic [SLOTS-1:0] select;
-      logic [4:0]       limit;
-      logic             answer;
-      logic             gather;
-      select = slot_decode(pull[q].slot);
-      limit  = '0;
-      answer = 1'b0;
-      gather = 1'b0;
-      for (int s = 0; s < SLOTS; s++) begin
-        limit  = limit | (slot_limit[s] & {5{select[s]}});
-        answer = answer | (slot_answer[s] & select[s]);
-        gather = gather | (slot_state[s].gather & select[s]);
-      end
-      pull_readable_next[q] = ~pull[q].row[4] & (pull[q].row < limit);
-      pull_trailer_next[q]  = answer & ~gather & (pull[q].row == 5'(TRAILER_ROW));
-      pull_end_next[q]      = answer & (pull[q].row == limit) & ~pull_trailer_next[q];
-      if (pull_readable_next[q]) begin
-        pull_op_next[q] = gather ? OP_SHARD : OP_REDUCE;
-      end else if (pull_trailer_next[q]) begin
-        pull_op_next[q] = OP_TRAILER;
-      end else begin
-        pull_op_next[q] = OP_END;
-      end
-    end
-  end
-
+  // A pull names a flit, 16 for a result's trailer. The verdict is formed
+  // from the slot table as it stands and registered with the pull. A verdict
+  // one cycle old is safe: written flits only grow while a slot is busy, and
+  // busy is checked again at the pick.
   typedef struct packed {
     logic [3:0] slot;
     logic [4:0] row;
+    logic       upper;
     logic       readable;
     logic       trailer;
     logic       finish;
     logic [1:0] op;
+    logic       low;
+    logic       high;
+    logic       last;
     logic       parity;
   } pulled_t;
 
-  logic [PORTS-1:0]    pull_valid;
-  pulled_t [PORTS-1:0] pulled;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pull_valid <= '0;
-    end else begin
-      for (int q = 0; q < PORTS; q++) begin
-        pull_valid[q] <= pull[q].valid & (pull[q].bank == BANK_ID);
-      end
+  // Every flit of a closed slot is written when the answer flag is set, so
+  // the last flit is then the one before the written count.
+  logic [SLOTS-1:0] slot_answer;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_answer[s] = slot_busy[s] & slot_state[s].closed & (slot_state[s].gather | slot_state[s].complete)
+                     & (slot_state[s].written == ({1'b0, slot_state[s].last_row} + 5'd1));
     end
   end
 
   pulled_t [PORTS-1:0] pulled_next;
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
-      pulled_t entry;
+      logic [SLOTS-1:0] select;
+      logic             busy;
+      logic             gather;
+      logic             answer;
+      logic [4:0]       written;
+      logic [4:0]       flit;
+      logic [4:0]       low_flit;
+      logic [4:0]       high_flit;
+      logic             low_ok;
+      logic             high_ok;
+      pulled_t          entry;
+      select  = slot_decode(pull[q].slot);
+      busy    = |(slot_busy & select);
+      answer  = |(slot_answer & select);
+      gather  = 1'b0;
+      written = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        gather  = gather | (slot_state[s].gather & select[s]);
+        written = written | (slot_state[s].written & {5{select[s]}});
+      end
+      flit      = pull[q].flit;
+      low_flit  = gather ? {1'b0, flit[3:1], 1'b0} : {1'b0, flit[3:0]};
+      high_flit = {1'b0, flit[3:1], 1'b1};
+      low_ok    = low_flit < written;
+      high_ok   = gather & (high_flit < written);
+
+      entry          = '0;
       entry.slot     = pull[q].slot;
-      entry.row      = pull[q].row;
-      entry.readable = pull_readable_next[q];
-      entry.trailer  = pull_trailer_next[q];
-      entry.finish   = pull_end_next[q];
-      entry.op       = pull_op_next[q];
-      entry.parity   = ^{pull[q].slot, pull[q].row, pull_op_next[q], pull_readable_next[q]};
+      entry.upper    = gather & flit[0];
+      entry.readable = busy & ~flit[4] & ({1'b0, flit[3:0]} < written);
+      entry.trailer  = answer & ~gather & flit[4];
+      entry.finish   = answer & ~flit[4] & ({1'b0, flit[3:0]} >= written);
+      if (flit[4]) begin
+        entry.row = 5'(TRAILER_ROW);
+      end else if (gather) begin
+        entry.row = {2'b00, flit[3:1]};
+      end else begin
+        entry.row = {1'b0, flit[3:0]};
+      end
+      if (entry.readable) begin
+        entry.op   = gather ? OP_SHARD : OP_REDUCE;
+        entry.low  = low_ok;
+        entry.high = high_ok;
+        entry.last = answer & (((high_ok ? high_flit : low_flit) + 5'd1) == written);
+      end else if (entry.trailer) begin
+        entry.op   = OP_TRAILER;
+        entry.low  = 1'b1;
+        entry.last = 1'b1;
+      end else begin
+        // An end answer names the first flit that does not exist, whatever
+        // flit beyond it was pulled, so the port learns the exact end.
+        entry.op   = OP_END;
+        entry.row  = gather ? {1'b0, written[4:1]} : written;
+        entry.low  = ~gather | ~written[0];
+        entry.high = gather & written[0];
+      end
+      entry.parity   = ^{entry.slot, entry.row, entry.op, entry.readable, entry.low, entry.high, entry.last};
       pulled_next[q] = entry;
+    end
+  end
+
+  logic [PORTS-1:0]    pull_valid;
+  pulled_t [PORTS-1:0] pulled;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      pull_valid <= '0;
+    end else begin
+      for (int q = 0; q < PORTS; q++) begin
+        pull_valid[q] <= pull[q].valid & (pull[q].bank == BANK_ID);
+      end
     end
   end
 
@@ -600,78 +837,157 @@ module ccr_bank
     end
   end
 
-  // one pull per SRAM, reduce reads first, round robin over ports
+  // a result row written through to this SRAM's lane two edges on
+  logic [1:0] result_due;
+  assign result_due[0] = add_valid & add_complete & ~add_row[0];
+  assign result_due[1] = add_valid & add_complete & add_row[0];
+
+  // One answer per SRAM and cycle. Ports whose pull was refused wait, and
+  // waiting ports go first. Each class has its own round-robin pointer,
+  // moved only when an answer reaches the lane.
   logic [1:0]            answer_valid;
   logic [1:0][3:0]       answer_slot;
   logic [1:0][4:0]       answer_row;
   logic [1:0][1:0]       answer_op;
+  logic [1:0]            answer_low;
+  logic [1:0]            answer_high;
+  logic [1:0]            answer_last;
   logic [1:0]            answer_read;
   logic [1:0]            answer_parity;
+  logic [1:0][PORTS-1:0] answer_served;
+  logic [1:0][PORTS-1:0] answer_winner;
+  logic [1:0]            answer_waited;
+  logic [1:0]            answer_drop;
+  logic [1:0]            answer_delivered;
+  logic [1:0]            lane_answer;
   logic [1:0]            pull_read;
   logic [1:0][3:0]       pick_slot;
   logic [1:0][4:0]       pick_row;
-  logic [1:0][1:0]       pick_op;
-  logic [1:0]            pick_read;
-  logic [1:0]            pick_parity;
-  logic [1:0]            pick_valid;
-  logic [1:0][PORTS-1:0] pick;
-  logic [1:0][PORTS-1:0] pull_pointer;
+
+  // A write-through takes the lane from the answer. A result row never
+  // meets one, since the pick avoids it.
+  logic [1:0] write_through;
+  assign write_through[0]    = gather_write[0] | (round_valid & round_complete & ~round_row[0]);
+  assign write_through[1]    = gather_write[1] | (round_valid & round_complete & round_row[0]);
+  assign answer_drop[0]      = answer_valid[0] & write_through[0];
+  assign answer_drop[1]      = answer_valid[1] & write_through[1];
+  assign answer_delivered[0] = answer_valid[0] & ~write_through[0];
+  assign answer_delivered[1] = answer_valid[1] & ~write_through[1];
 
   for (genvar k = 0; k < 2; k++) begin : g_pick
-    logic [PORTS-1:0] want;
-    logic [PORTS-1:0] want_upper;
+    logic [PORTS-1:0] answerable;
+    logic [PORTS-1:0] covered;
+    logic [PORTS-1:0] duplicate;
+    logic [PORTS-1:0] wanted;
+    logic [PORTS-1:0] waiting;
+    logic [PORTS-1:0] waiting_wanted;
+    logic [PORTS-1:0] pick;
+    logic [PORTS-1:0] served;
+    logic [PORTS-1:0] refused;
+    logic [PORTS-1:0] pointer_wait;
+    logic [PORTS-1:0] pointer_all;
+    logic             pick_valid;
+    logic [1:0]       pick_op;
+    logic             pick_low;
+    logic             pick_high;
+    logic             pick_last;
+    logic             pick_read;
+    logic             pick_parity;
+
+    // An answer on its way or on the lane already serves a pull of its row.
     always_comb begin
       for (int q = 0; q < PORTS; q++) begin
-        want[q] = pull_valid[q] & pull_busy[q] & (pulled[q].row[0] == 1'(k)) & (pulled[q].trailer | pulled[q].finish | (pulled[q].readable & ~reduce_read[k]));
+        logic in_answer;
+        logic on_lane;
+        answerable[q] = pull_valid[q] & pull_busy[q] & (pulled[q].row[0] == 1'(k))
+                      & (pulled[q].readable | pulled[q].trailer | pulled[q].finish);
+        in_answer     = answer_delivered[k] & (answer_slot[k] == pulled[q].slot) & (answer_row[k] == pulled[q].row)
+                      & (pulled[q].upper ? answer_high[k] : answer_low[k]);
+        on_lane       = lane_answer[k] & (lane[k].slot == pulled[q].slot) & (lane[k].row == pulled[q].row)
+                      & (pulled[q].upper ? lane[k].high : lane[k].low);
+        duplicate[q]  = in_answer | on_lane;
+        wanted[q]     = answerable[q] & ~duplicate[q] & ~result_due[k] & ~(pulled[q].readable & reduce_read[k]);
       end
     end
-    assign want_upper    = want & pull_pointer[k];
-    assign pick[k]       = (|want_upper) ? (want_upper & ~lower_or(want_upper)) : (want & ~lower_or(want));
-    assign pick_valid[k] = |want;
+
+    assign waiting_wanted = wanted & waiting;
+    assign pick           = (|waiting_wanted) ? round_robin(waiting_wanted, pointer_wait) : round_robin(wanted, pointer_all);
+    assign pick_valid     = |wanted;
 
     always_comb begin
-      pick_slot[k]   = '0;
-      pick_row[k]    = '0;
-      pick_op[k]     = '0;
-      pick_read[k]   = 1'b0;
-      pick_parity[k] = 1'b0;
+      pick_slot[k] = '0;
+      pick_row[k]  = '0;
+      pick_op      = '0;
+      pick_low     = 1'b0;
+      pick_high    = 1'b0;
+      pick_last    = 1'b0;
+      pick_read    = 1'b0;
+      pick_parity  = 1'b0;
       for (int q = 0; q < PORTS; q++) begin
-        pick_slot[k]   = pick_slot[k] | (pulled[q].slot & {4{pick[k][q]}});
-        pick_row[k]    = pick_row[k] | (pulled[q].row & {5{pick[k][q]}});
-        pick_op[k]     = pick_op[k] | (pulled[q].op & {2{pick[k][q]}});
-        pick_read[k]   = pick_read[k] | (pulled[q].readable & pick[k][q]);
-        pick_parity[k] = pick_parity[k] | (pulled[q].parity & pick[k][q]);
+        pick_slot[k] = pick_slot[k] | (pulled[q].slot & {4{pick[q]}});
+        pick_row[k]  = pick_row[k] | (pulled[q].row & {5{pick[q]}});
+        pick_op      = pick_op | (pulled[q].op & {2{pick[q]}});
+        pick_low     = pick_low | (pulled[q].low & pick[q]);
+        pick_high    = pick_high | (pulled[q].high & pick[q]);
+        pick_last    = pick_last | (pulled[q].last & pick[q]);
+        pick_read    = pick_read | (pulled[q].readable & pick[q]);
+        pick_parity  = pick_parity | (pulled[q].parity & pick[q]);
       end
     end
-    assign pull_read[k] = pick_valid[k] & pick_read[k];
+    assign pull_read[k] = pick_valid & pick_read;
+
+    // every port whose flit the one answer carries is served by it
+    always_comb begin
+      for (int q = 0; q < PORTS; q++) begin
+        covered[q] = (pulled[q].slot == pick_slot[k]) & (pulled[q].row == pick_row[k])
+                   & (pulled[q].upper ? pick_high : pick_low);
+        served[q]  = pick_valid & wanted[q] & covered[q];
+        refused[q] = answerable[q] & ~duplicate[q] & ~served[q];
+      end
+    end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pull_pointer[k] <= {PORTS{1'b1}};
+      if (!reset_local_n) begin
+        waiting         <= '0;
+        pointer_wait    <= {PORTS{1'b1}};
+        pointer_all     <= {PORTS{1'b1}};
         answer_valid[k] <= 1'b0;
       end else begin
-        if (pick_valid[k]) begin
-          pull_pointer[k] <= lower_or(pick[k]);
+        waiting <= (waiting & ~(answer_served[k] & {PORTS{answer_delivered[k]}}))
+                 | refused | (answer_served[k] & {PORTS{answer_drop[k]}});
+        if (answer_delivered[k] && answer_waited[k]) begin
+          pointer_wait <= lower_or(answer_winner[k]);
         end
-        answer_valid[k] <= pick_valid[k];
+        if (answer_delivered[k] && !answer_waited[k]) begin
+          pointer_all <= lower_or(answer_winner[k]);
+        end
+        answer_valid[k] <= pick_valid;
       end
     end
 
     always_ff @(posedge clk) begin
       answer_slot[k]   <= pick_slot[k];
       answer_row[k]    <= pick_row[k];
-      answer_op[k]     <= pick_op[k];
-      answer_read[k]   <= pick_read[k];
-      answer_parity[k] <= pick_parity[k];
+      answer_op[k]     <= pick_op;
+      answer_low[k]    <= pick_low;
+      answer_high[k]   <= pick_high;
+      answer_last[k]   <= pick_last;
+      answer_read[k]   <= pick_read;
+      answer_parity[k] <= pick_parity;
+      answer_served[k] <= served;
+      answer_winner[k] <= pick;
+      answer_waited[k] <= |waiting_wanted;
     end
   end
 
   logic answer_fail;
-  assign answer_fail = (answer_valid[0] & (answer_parity[0] ^ (^{answer_slot[0], answer_row[0], answer_op[0], answer_read[0]})))
-                     | (answer_valid[1] & (answer_parity[1] ^ (^{answer_slot[1], answer_row[1], answer_op[1], answer_read[1]})));
+  assign answer_fail = (answer_valid[0] & (answer_parity[0] ^ (^{answer_slot[0], answer_row[0], answer_op[0], answer_read[0],
+                                                                 answer_low[0], answer_high[0], answer_last[0]})))
+                     | (answer_valid[1] & (answer_parity[1] ^ (^{answer_slot[1], answer_row[1], answer_op[1], answer_read[1],
+                                                                 answer_low[1], answer_high[1], answer_last[1]})));
 
   // ==========================================================================
-  // SRAMs: even rows in SRAM 0, odd rows in SRAM 1
+  // SRAMs: row r of a slot in SRAM r mod 2 at address {slot, r div 2}
   // ==========================================================================
 
   logic [1:0] result_write;
@@ -684,15 +1000,21 @@ module ccr_bank
     logic        write_enable;
     logic [6:0]  write_address;
     logic [63:0] write_data;
+    logic        write_low;
+    logic        write_high;
 
     // A reduce read has the read port, pulls take what is left.
-    assign read_enable   = reduce_read[k] | pull_read[k];
-    assign read_address  = reduce_read[k] ? grant_q_row[7:1] : {pick_slot[k], pick_row[k][3:1]};
+    assign read_enable  = reduce_read[k] | pull_read[k];
+    assign read_address = reduce_read[k] ? grant_q_row[7:1] : {pick_slot[k], pick_row[k][3:1]};
 
-    // Gather writes and write-backs never meet on one SRAM (held at admission).
+    // A shard flit is written alone into its half of row index div 2, with
+    // the flit in both halves. Shard writes and write-backs never meet on
+    // one SRAM (held at admission).
     assign write_enable  = gather_write[k] | result_write[k];
-    assign write_address = gather_write[k] ? grant_q_row[7:1] : round_row[7:1];
-    assign write_data    = gather_write[k] ? {32'd0, grant_q_data} : round_value;
+    assign write_address = gather_write[k] ? {grant_q_slot, 1'b0, grant_q_index[3:2]} : round_row[7:1];
+    assign write_data    = gather_write[k] ? {grant_q_data, grant_q_data} : round_value;
+    assign write_low     = ~gather_write[k] | ~grant_q_index[0];
+    assign write_high    = ~gather_write[k] | grant_q_index[0];
 
     ccr_sram u_sram (
       .clk           (clk),
@@ -701,7 +1023,9 @@ module ccr_bank
       .read_data     (sram_read_data[k]),
       .write_enable  (write_enable),
       .write_address (write_address),
-      .write_data    (write_data)
+      .write_data    (write_data),
+      .write_low     (write_low),
+      .write_high    (write_high)
     );
   end
 
@@ -718,39 +1042,19 @@ module ccr_bank
     logic [3:0]  next_slot;
     logic [4:0]  next_row;
     logic [1:0]  next_op;
+    logic        next_low;
+    logic        next_high;
     logic        next_last;
-    logic [31:0] next_data;
-    logic [3:0]  slot_group;
-    logic [2:0]  slot_rank;
-    logic [4:0]  slot_chunk;
-    logic        slot_closed;
-    logic [3:0]  slot_last_row;
+    logic [63:0] next_data;
     logic [27:0] trailer_word;
 
     always_comb begin
-      if (gather_write[k]) begin
-        next_slot = grant_q_slot;
-      end else if (result_through[k]) begin
+      if (result_through[k]) begin
         next_slot = round_row[7:4];
+      end else if (gather_write[k]) begin
+        next_slot = grant_q_slot;
       end else begin
         next_slot = answer_slot[k];
-      end
-    end
-
-    always_comb begin
-      logic [SLOTS-1:0] select;
-      select        = slot_decode(next_slot);
-      slot_group    = '0;
-      slot_rank     = '0;
-      slot_chunk    = '0;
-      slot_closed   = 1'b0;
-      slot_last_row = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_group    = slot_group | (slot_state[s].group & {4{select[s]}});
-        slot_rank     = slot_rank | (slot_state[s].rank & {3{select[s]}});
-        slot_chunk    = slot_chunk | (slot_state[s].chunk & {5{select[s]}});
-        slot_closed   = slot_closed | (slot_state[s].closed & select[s]);
-        slot_last_row = slot_last_row | (slot_state[s].last_row & {4{select[s]}});
       end
     end
 
@@ -774,26 +1078,33 @@ module ccr_bank
 
     always_comb begin
       next_valid = 1'b1;
-      if (gather_write[k]) begin
-        next_row  = {1'b0, grant_q_index};
-        next_op   = OP_SHARD;
-        next_last = grant_q_last;
-        next_data = grant_q_data;
-      end else if (result_through[k]) begin
+      if (result_through[k]) begin
         next_row  = {1'b0, round_row[3:0]};
         next_op   = OP_REDUCE;
+        next_low  = 1'b1;
+        next_high = 1'b0;
         next_last = round_last;
-        next_data = round_value[31:0];
+        next_data = round_value;
+      end else if (gather_write[k]) begin
+        next_row  = {2'b00, grant_q_index[3:1]};
+        next_op   = OP_SHARD;
+        next_low  = ~grant_q_index[0];
+        next_high = grant_q_index[0];
+        next_last = grant_q_last;
+        next_data = {grant_q_data, grant_q_data};
       end else begin
         next_valid = answer_valid[k];
         next_row   = answer_row[k];
         next_op    = answer_op[k];
+        next_low   = answer_low[k];
+        next_high  = answer_high[k];
+        next_last  = answer_last[k];
         if (answer_op[k] == OP_TRAILER) begin
-          next_last = 1'b1;
-          next_data = {4'd0, trailer_aligned};
+          next_data = {32'd0, 4'd0, trailer_aligned};
+        end else if (answer_read[k]) begin
+          next_data = sram_read_data[k];
         end else begin
-          next_last = slot_closed & (answer_row[k] == {1'b0, slot_last_row});
-          next_data = answer_read[k] ? sram_read_data[k][31:0] : 32'd0;
+          next_data = '0;
         end
       end
     end
@@ -806,73 +1117,46 @@ module ccr_bank
       next_tag.slot   = next_slot & {4{next_valid}};
       next_tag.row    = next_row & {5{next_valid}};
       next_tag.op     = next_op & {2{next_valid}};
-      next_tag.group  = slot_group & {4{next_valid}};
-      next_tag.rank   = slot_rank & {3{next_valid}};
-      next_tag.chunk  = slot_chunk & {5{next_valid}};
+      next_tag.low    = next_low & next_valid;
+      next_tag.high   = next_high & next_valid;
       next_tag.last   = next_last & next_valid;
       next_tag.parity = lane_parity(next_tag);
     end
 
-    logic       tag_valid;
-    logic [3:0] tag_slot;
-    logic [4:0] tag_row;
-    logic [1:0] tag_op;
-    logic [3:0] tag_group;
-    logic [2:0] tag_rank;
-    logic [4:0] tag_chunk;
-    logic       tag_last;
-    logic       tag_parity;
+    lane_t tag;
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        tag_valid  <= 1'b0;
-        tag_slot   <= 4'd0;
-        tag_row    <= 5'd0;
-        tag_op     <= 2'd0;
-        tag_group  <= 4'd0;
-        tag_rank   <= 3'd0;
-        tag_chunk  <= 5'd0;
-        tag_last   <= 1'b0;
-        tag_parity <= 1'b0;
+      if (!reset_local_n) begin
+        tag            <= '0;
+        lane_answer[k] <= 1'b0;
       end else begin
-        tag_valid  <= next_tag.valid;
-        tag_slot   <= next_tag.slot;
-        tag_row    <= next_tag.row;
-        tag_op     <= next_tag.op;
-        tag_group  <= next_tag.group;
-        tag_rank   <= next_tag.rank;
-        tag_chunk  <= next_tag.chunk;
-        tag_last   <= next_tag.last;
-        tag_parity <= next_tag.parity;
+        tag            <= next_tag;
+        lane_answer[k] <= answer_delivered[k];
       end
     end
 
     logic lane_clk;
     ccr_clock_gate u_gate_lane (
       .clk         (clk),
-      .enable      (next_valid | ~rst_n),
+      .enable      (next_valid | ~reset_local_n),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
 
-    logic [31:0] lane_data;
+    logic [63:0] lane_data;
     always_ff @(posedge lane_clk) begin
       lane_data <= next_data;
     end
 
-    assign lane[k].valid  = tag_valid;
-    assign lane[k].slot   = tag_slot;
-    assign lane[k].row    = tag_row;
-    assign lane[k].op     = tag_op;
-    assign lane[k].group  = tag_group;
-    assign lane[k].rank   = tag_rank;
-    assign lane[k].chunk  = tag_chunk;
-    assign lane[k].last   = tag_last;
-    assign lane[k].data   = lane_data;
-    assign lane[k].parity = tag_parity;
+    lane_t lane_out;
+    always_comb begin
+      lane_out      = tag;
+      lane_out.data = lane_data;
+    end
+    assign lane[k] = lane_out;
   end
 
   // ==========================================================================
-  // Slot table update: claims, releases, written rows, served ports
+  // Slot table update: claims, releases, written flits, takes, served ports
   // ==========================================================================
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -882,6 +1166,7 @@ module ccr_bank
     logic             busy_next;
     logic [PORTS-1:0] done_bits;
     logic             write_hit;
+    logic             announced;
 
     always_comb begin
       for (int q = 0; q < PORTS; q++) begin
@@ -890,6 +1175,7 @@ module ccr_bank
     end
 
     assign write_hit = (grant_q_valid & grant_q_gather & (grant_q_slot == 4'(s))) | (round_valid & round_complete & (round_row[7:4] == 4'(s)));
+    assign announced = event_select[s];
 
     always_comb begin
       next = state;
@@ -899,10 +1185,17 @@ module ccr_bank
         next.map = state.map & ~done_bits;
       end
 
-      // rows readable by the egress
+      // flits (shard) or rows (result) readable by the egress
       if (write_hit) begin
         next.written = state.written + 5'd1;
       end
+
+      // ready: the ports that want the slot, and the stamp of this edge
+      if (announced) begin
+        next.untaken = event_want;
+        next.stamp   = next_stamp;
+      end
+      next.untaken = next.untaken & ~take_hit[s];
 
       // claim of a free slot
       if (grant_claim[s]) begin
@@ -918,6 +1211,7 @@ module ccr_bank
         next.count    = 4'd1;
         next.written  = 5'd0;
         next.closed   = 1'b0;
+        next.untaken  = 8'd0;
       end
 
       // join of a reduce slot by the next rank
@@ -956,47 +1250,35 @@ module ccr_bank
       end
     end
 
+    // The gate opens for any request that may change a slot, and for the
+    // registered writes, takes, dones and announcement of this slot.
     logic slot_clk;
     ccr_clock_gate u_gate_slot (
       .clk         (clk),
-      .enable      (slot_touch[s] | (|done_bits) | write_hit | ~rst_n),
+      .enable      (slot_touch | (|done_bits) | (|take_hit[s]) | write_hit | (event_open & grant_q_select[s])
+                    | ~reset_local_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      if (!rst_n) begin
+      if (!reset_local_n) begin
         busy <= 1'b0;
       end else begin
         busy <= busy_next;
       end
     end
 
+    // Only the ports still to take a slot need a reset value.
     always_ff @(posedge slot_clk) begin
       state <= next;
+      if (!reset_local_n) begin
+        state.untaken <= '0;
+      end
     end
 
     assign slot_busy[s]  = busy;
     assign slot_state[s] = state;
-  end
-
-  // ==========================================================================
-  // Offers to the egress ports, lowest slot first
-  // ==========================================================================
-
-  for (genvar q = 0; q < PORTS; q++) begin : g_offer
-    logic [SLOTS-1:0] wants;
-    always_comb begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (slot_state[s].gather) begin
-          wants[s] = slot_busy[s] & slot_state[s].map[q];
-        end else begin
-          wants[s] = slot_busy[s] & slot_state[s].complete & (slot_state[s].rank == 3'(q));
-        end
-      end
-    end
-    assign offer_valid[q] = |wants;
-    assign offer_slot[q]  = lowest_slot(wants);
   end
 
   // ==========================================================================
@@ -1012,7 +1294,7 @@ module ccr_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_local_n) begin
       group_busy <= '0;
     end else begin
       group_busy <= group_busy_next;
@@ -1029,7 +1311,7 @@ module ccr_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_local_n) begin
       request_groups <= '0;
     end else begin
       request_groups <= request_groups_next;
@@ -1037,7 +1319,8 @@ module ccr_bank
   end
 
   assign idle = ~(|request_valid) & ~grant_q_valid & ~read_valid & ~operand_valid & ~add_valid & ~round_valid
-              & ~(|slot_busy) & ~(|pull_valid) & ~(|answer_valid) & ~lane[0].valid & ~lane[1].valid;
+              & ~(|slot_busy) & ~(|pull_valid) & ~(|answer_valid) & ~lane[0].valid & ~lane[1].valid
+              & ~(|search_mark) & ~found.valid;
 
   // Raw sideband and derived-field parity are checked as a request register
   // is read at its grant. Its bank field is implied by the register it is in.
@@ -1050,7 +1333,7 @@ module ccr_bank
   assign request_fail = grant_valid & ((^granted.side) | (derived_parity(checked) ^ granted.parity));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_local_n) begin
       error <= 2'b00;
     end else begin
       error[0] <= request_fail;

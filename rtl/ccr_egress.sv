@@ -1,5 +1,5 @@
 // ============================================================================
-// ccr_egress.sv : one egress port, slot service, pulls and credits
+// ccr_egress.sv : one egress port, slot order, pulls and credits
 // ============================================================================
 
 module ccr_egress
@@ -13,241 +13,371 @@ module ccr_egress
   input  logic                       rst_n,
   input  logic                       scan_en,
 
-  input  lane_t [NUM_BANKS-1:0][1:0] lanes,
-  input  logic  [NUM_BANKS-1:0]      offer_valid,
-  input  logic  [NUM_BANKS-1:0][3:0] offer_slot,
+  input  lane_t  [NUM_BANKS-1:0][1:0] lanes,
+  input  ready_t [NUM_BANKS-1:0]      ready,
+  input  found_t [NUM_BANKS-1:0]      found,
 
-  output pull_t                      pull,
-  output done_t                      done,
+  output pull_t                       pull,
+  output done_t                       take,
+  output done_t                       done,
 
-  output logic                       link_valid,
-  output logic  [31:0]               link_data,
-  output logic  [15:0]               link_side,
-  input  logic                       link_credit,
+  output logic                        link_valid,
+  output logic   [31:0]               link_data,
+  output logic   [15:0]               link_side,
+  input  logic                        link_credit,
 
-  output logic                       idle,
-  output logic                       error
+  output logic                        idle,
+  output logic                        error
 );
 
   localparam int CREDIT_BITS = $clog2(EG_CREDITS + 1);
 
-  // Four rows cover the three edges from pull to lane plus the row being
-  // sent, which is the least that keeps one row per cycle.
+  // Four rows of a window and the row four beyond cover the four cycles from
+  // pull to lane twice at two cycles a row, so one refusal costs nothing.
   localparam int WINDOW     = 4;
-  localparam int INDEX_BITS = $clog2(WINDOW);
+  localparam int INDEX_BITS = 2;
 
-  // The age of a pulled row is 1 in the cycle its answer is due on the lane.
-  localparam logic [2:0] PULL_AGE = 3'd4;
+  // Pulls chosen in the last three cycles are on their way; the fourth is
+  // due on the lane in this cycle.
+  localparam int PULL_STAGES = 4;
 
-  localparam logic [4:0] LAST_DATA_ROW = 5'(ROWS_PER_SLOT - 1);
+  localparam logic [4:0] TRAILER_FLIT = 5'(TRAILER_ROW);
+  localparam logic [4:0] LAST_FLIT    = 5'(ROWS_PER_SLOT - 1);
 
   // ==========================================================================
-  // Windows
+  // Local reset
+  // ==========================================================================
+
+  (* keep *) logic reset_local_n;
+
+  always_ff @(posedge clk) begin
+    reset_local_n <= rst_n;
+  end
+
+  // ==========================================================================
+  // State
   // ==========================================================================
 
   // Two windows take turns: the front window holds the slot being sent from
   // its expected row on, the other the first rows of the next slot. Entry i
-  // holds the window's row that is i modulo the window size, so lane k only
-  // ever fills entries of its own row parity.
+  // holds the window's row that is i modulo 4, so lane k only ever fills
+  // entries of its own row parity.
   typedef struct packed {
     logic       valid;
     logic [2:0] bank;
     logic [3:0] slot;
+    logic       gather;
     logic [3:0] group;
     logic [2:0] rank;
     logic [4:0] chunk;
-    logic       result;
     logic       end_known;
-    logic [4:0] end_row;
+    logic [4:0] end_flit;
   } slot_info_t;
 
   typedef struct packed {
-    logic       have;
-    logic [2:0] age;
-  } mark_t;
+    logic       valid;
+    logic       window;
+    logic [4:0] row;
+    logic [4:0] flit;
+    logic       again;
+  } pulled_t;
 
   typedef struct packed {
-    logic [1:0]  op;
-    logic        last;
-    logic [31:0] data;
-  } row_t;
+    logic [3:0]            slot;
+    logic                  gather;
+    logic [STAMP_BITS-1:0] stamp;
+    logic [3:0]            group;
+    logic [2:0]            rank;
+    logic [4:0]            chunk;
+  } known_t;
 
-  slot_info_t [1:0]             info;
-  mark_t      [1:0][WINDOW-1:0] mark;
-  row_t       [1:0][WINDOW-1:0] stored;
-  logic                         front;
-  logic       [4:0]             expected_row;
+  typedef struct packed {
+    logic   valid;
+    logic   search;
+    logic   candidate;
+    known_t known;
+  } offer_t;
 
-  logic [CREDIT_BITS-1:0] credit_count;
-  logic [2:0]             choice_start;
+  slot_info_t [1:0]                   info;
+  logic       [1:0][NUM_BANKS-1:0]    lane_select;
+  logic       [1:0][WINDOW-1:0]       have_low;
+  logic       [1:0][WINDOW-1:0]       have_high;
+  logic       [1:0][WINDOW-1:0][31:0] data_low;
+  logic       [1:0][WINDOW-1:0][31:0] data_high;
+  logic                               front;
+  logic       [4:0]                   expected;
+  pulled_t    [PULL_STAGES-1:0]       pipe;
+  logic       [1:0]                   again_valid;
+  logic       [1:0][4:0]              again_flit;
+  offer_t     [NUM_BANKS-1:0]         offer;
+  logic       [NUM_BANKS-1:0]         took_last;
+  logic       [CREDIT_BITS-1:0]       credit_count;
+
+  function automatic logic [4:0] row_of(input logic gather, input logic [4:0] flit);
+    row_of = gather ? {1'b0, flit[4:1]} : flit;
+  endfunction
+
+  // stamp a is older than stamp b
+  function automatic logic stamp_older(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
+    logic [STAMP_BITS-1:0] distance;
+    distance    = b - a;
+    stamp_older = (distance != '0) && !distance[STAMP_BITS-1];
+  endfunction
 
   // ==========================================================================
   // Lanes of each window's bank
   // ==========================================================================
 
-  // The bank of each window is also kept one-hot, since it selects some
-  // hundred lane bits.
-  logic  [1:0][NUM_BANKS-1:0] lane_select;
-  lane_t [1:0][1:0]           window_lane;
+  // Each window selects the tags of its bank's lanes. The data of lane k is
+  // selected once, for the front window when its lane k carries a row of
+  // it, else for the next window, so a row for the next window that meets
+  // one for the front window on the same lane is pulled again.
+  lane_t [1:0][1:0] window_lane;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       window_lane[w] = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        window_lane[w] = window_lane[w] | (lanes[b] & {$bits(lanes[b]){lane_select[w][b]}});
+        for (int k = 0; k < 2; k++) begin
+          lane_t tag;
+          tag      = lanes[b][k];
+          tag.data = '0;
+          window_lane[w][k] = window_lane[w][k] | (tag & {$bits(tag){lane_select[w][b]}});
+        end
       end
     end
   end
 
-  // a lane row lands in a window when it is for the window's slot and range
-  logic [1:0][WINDOW-1:0] hit;
-  slot_info_t [1:0]       info_seen;
+  // Each window's first row: the expected row for the front window, row 0 for
+  // the next one.
+  logic [1:0][4:0] base_row;
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      base_row[w] = (w == int'(front)) ? row_of(info[w].gather, expected) : 5'd0;
+    end
+  end
+
+  // A lane row inside a window fills the halves that it carries. An end
+  // answer or a row marked last tells where the chunk ends.
+  logic       [1:0][WINDOW-1:0] fill_low;
+  logic       [1:0][WINDOW-1:0] fill_high;
+  logic       [1:0][1:0]        lane_match;
+  slot_info_t [1:0]             info_seen;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      logic [4:0] base;
-      base         = (w == int'(front)) ? expected_row : 5'd0;
-      info_seen[w] = info[w];
-      for (int i = 0; i < WINDOW; i++) begin
-        logic       valid;
-        logic [3:0] slot;
-        logic [4:0] row;
-        logic [1:0] op;
-        logic       last;
+      for (int k = 0; k < 2; k++) begin
         logic [4:0] offset;
-        valid     = window_lane[w][i % 2].valid;
-        slot      = window_lane[w][i % 2].slot;
-        row       = window_lane[w][i % 2].row;
-        op        = window_lane[w][i % 2].op;
-        last      = window_lane[w][i % 2].last;
-        offset    = row - base;
-        hit[w][i] = info[w].valid && valid && (slot == info[w].slot) && (row[INDEX_BITS-1:0] == INDEX_BITS'(i))
-                 && (offset < 5'(WINDOW)) && !mark[w][i].have;
-        if (hit[w][i]) begin
-          info_seen[w].group = window_lane[w][i % 2].group;
-          info_seen[w].rank  = window_lane[w][i % 2].rank;
-          info_seen[w].chunk = window_lane[w][i % 2].chunk;
-          if ((op == OP_REDUCE) || (op == OP_TRAILER)) begin
-            info_seen[w].result = 1'b1;
+        offset           = window_lane[w][k].row - base_row[w];
+        lane_match[w][k] = info[w].valid && window_lane[w][k].valid && (window_lane[w][k].slot == info[w].slot)
+                        && (offset < 5'(WINDOW));
+      end
+    end
+  end
+
+  logic [1:0][NUM_BANKS-1:0] data_select;
+  logic [1:0][63:0]          lane_data;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      data_select[k] = lane_match[front][k] ? lane_select[front] : lane_select[!front];
+      lane_data[k]   = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        lane_data[k] = lane_data[k] | (lanes[b][k].data & {64{data_select[k][b]}});
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      info_seen[w] = info[w];
+      fill_low[w]  = '0;
+      fill_high[w] = '0;
+      for (int k = 0; k < 2; k++) begin
+        logic [4:0]            row;
+        logic [INDEX_BITS-1:0] index;
+        logic [4:0]            top_flit;
+        row      = window_lane[w][k].row;
+        index    = row[INDEX_BITS-1:0];
+        top_flit = info[w].gather ? {row[3:0], window_lane[w][k].high} : row;
+        if (lane_match[w][k]) begin
+          if ((window_lane[w][k].op != OP_END) && ((w == int'(front)) || !lane_match[front][k])) begin
+            fill_low[w][index]  = window_lane[w][k].low && !have_low[w][index];
+            fill_high[w][index] = window_lane[w][k].high && !have_high[w][index];
           end
-          if ((op == OP_END) || ((op != OP_TRAILER) && last)) begin
+          if (window_lane[w][k].op == OP_END) begin
             info_seen[w].end_known = 1'b1;
-            info_seen[w].end_row   = row;
+            info_seen[w].end_flit  = top_flit - 5'd1;
+          end else if ((window_lane[w][k].op != OP_TRAILER) && window_lane[w][k].last) begin
+            info_seen[w].end_known = 1'b1;
+            info_seen[w].end_flit  = top_flit;
           end
         end
       end
     end
   end
 
-  // Row payload is written only by its own lane, so each entry has a clock
-  // gate and no input select.
+  // Each half has its own clock gate, since a lane fills only the halves that
+  // it carries.
   for (genvar w = 0; w < 2; w++) begin : g_window
     for (genvar i = 0; i < WINDOW; i++) begin : g_entry
-      logic gated_clk;
-      row_t value;
+      logic low_clk;
+      logic high_clk;
 
-      ccr_clock_gate u_gate (
+      ccr_clock_gate u_gate_low (
         .clk         (clk),
-        .enable      (hit[w][i] || !rst_n),
+        .enable      (fill_low[w][i] | ~reset_local_n),
         .test_enable (scan_en),
-        .gated_clk   (gated_clk)
+        .gated_clk   (low_clk)
       );
 
-      always_ff @(posedge gated_clk) begin
-        value <= {window_lane[w][i % 2].op, window_lane[w][i % 2].last, window_lane[w][i % 2].data};
+      ccr_clock_gate u_gate_high (
+        .clk         (clk),
+        .enable      (fill_high[w][i] | ~reset_local_n),
+        .test_enable (scan_en),
+        .gated_clk   (high_clk)
+      );
+
+      logic [31:0] value_low;
+      logic [31:0] value_high;
+
+      always_ff @(posedge low_clk) begin
+        value_low <= lane_data[i % 2][31:0];
       end
 
-      assign stored[w][i] = value;
+      always_ff @(posedge high_clk) begin
+        value_high <= lane_data[i % 2][63:32];
+      end
+
+      assign data_low[w][i]  = value_low;
+      assign data_high[w][i] = value_high;
     end
   end
 
+  // halves held, with this cycle's lane rows
+  logic [1:0][WINDOW-1:0] held_low;
+  logic [1:0][WINDOW-1:0] held_high;
+  assign held_low  = have_low | fill_low;
+  assign held_high = have_high | fill_high;
+
   // ==========================================================================
-  // Send the expected row
+  // Send the expected flit
   // ==========================================================================
 
-  // The head row is taken straight from its lane in the cycle it arrives.
-  logic [INDEX_BITS-1:0] head_index;
-  logic                  head_hit;
-  logic                  head_have;
-  row_t                  head_stored;
-  row_t                  head_lane;
-  row_t                  head;
   logic                  front_valid;
-  logic                  front_result;
+  logic                  front_gather;
+  logic [4:0]            head_row;
+  logic                  head_upper;
+  logic [INDEX_BITS-1:0] head_index;
+  logic                  head_lane;
+  logic                  head_have;
+  logic                  head_trailer;
+  logic                  head_last;
+  logic [31:0]           head_data;
+  logic                  beyond;
 
-  assign head_index   = expected_row[INDEX_BITS-1:0];
   assign front_valid  = info[front].valid;
-  assign front_result = info_seen[front].result;
-  assign head_hit     = hit[front][head_index];
-  assign head_have    = head_hit || mark[front][head_index].have;
+  assign front_gather = info[front].gather;
+  assign head_row     = row_of(front_gather, expected);
+  assign head_upper   = front_gather & expected[0];
+  assign head_index   = head_row[INDEX_BITS-1:0];
+  assign head_trailer = !front_gather && (expected == TRAILER_FLIT);
 
+  // The head flit is taken straight from its lane in the cycle it arrives.
   always_comb begin
-    head_stored = '0;
-    head_lane   = '0;
-    for (int w = 0; w < 2; w++) begin
-      for (int i = 0; i < WINDOW; i++) begin
-        head_stored = head_stored | (stored[w][i] & {$bits(row_t){(w == int'(front)) && (i == int'(head_index))}});
-      end
-      for (int k = 0; k < 2; k++) begin
-        head_lane = head_lane | ({window_lane[w][k].op, window_lane[w][k].last, window_lane[w][k].data}
-                               & {$bits(row_t){(w == int'(front)) && (k == int'(head_index[0]))}});
-      end
+    logic [1:0]  op;
+    logic [4:0]  row;
+    logic        low;
+    logic        high;
+    logic [63:0] data;
+    op        = window_lane[front][head_index[0]].op;
+    row       = window_lane[front][head_index[0]].row;
+    low       = window_lane[front][head_index[0]].low;
+    high      = window_lane[front][head_index[0]].high;
+    data      = lane_data[head_index[0]];
+    head_lane = lane_match[front][head_index[0]] && (op != OP_END) && (row == head_row) && (head_upper ? high : low);
+    head_have = head_lane || (head_upper ? have_high[front][head_index] : have_low[front][head_index]);
+    if (head_lane) begin
+      head_data = head_upper ? data[63:32] : data[31:0];
+    end else begin
+      head_data = head_upper ? data_high[front][head_index] : data_low[front][head_index];
     end
-    head = head_hit ? head_lane : head_stored;
   end
+
+  // A shard has no flit 16, and a result's trailer follows its data rows.
+  assign beyond    = front_gather ? ((expected == TRAILER_FLIT)
+                                     || (info_seen[front].end_known && (expected > info_seen[front].end_flit)))
+                                  : (!head_trailer && info_seen[front].end_known && (expected > info_seen[front].end_flit));
+  assign head_last = head_trailer || (info_seen[front].end_known && (expected == info_seen[front].end_flit));
 
   logic send;
   logic skip;
   logic finish;
   logic jump;
 
-  assign send = front_valid && head_have && (head.op != OP_END) && (credit_count != '0);
-  assign skip = front_valid && head_have && (head.op == OP_END);
-
-  // A shard ends at its last row or an end answer. A result goes on to its
-  // trailer in row 16 after either.
-  assign finish = (send && (head.op == OP_TRAILER))
-               || (send && (head.op == OP_SHARD) && head.last)
-               || (skip && !front_result);
-  assign jump   = (send && (head.op == OP_REDUCE) && head.last)
-               || (skip && front_result);
+  assign send   = front_valid && head_have && !beyond && (credit_count != '0);
+  assign skip   = front_valid && beyond;
+  assign finish = (send && (head_trailer || (front_gather && head_last))) || (skip && front_gather);
+  assign jump   = (send && !front_gather && !head_trailer && head_last) || (skip && !front_gather);
 
   // ==========================================================================
-  // Slot choice, round robin over banks
+  // Offers and the slot to take
   // ==========================================================================
 
-  // Offers that name a window's slot or the slot just finished are stale.
-  logic [NUM_BANKS-1:0] candidate;
+  // The slot announced by each bank, as an offer
+  known_t [NUM_BANKS-1:0] announcement;
+  known_t [NUM_BANKS-1:0] result_slot;
+  logic   [NUM_BANKS-1:0] announced;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      candidate[b] = offer_valid[b];
-      for (int w = 0; w < 2; w++) begin
-        if (info[w].valid && (info[w].bank == 3'(b)) && (info[w].slot == offer_slot[b])) begin
-          candidate[b] = 1'b0;
-        end
-      end
-      if (done.valid && (done.bank == 3'(b)) && (done.slot == offer_slot[b])) begin
-        candidate[b] = 1'b0;
-      end
+      announced[b]           = ready[b].valid && ready[b].want[PORT];
+      announcement[b].slot   = ready[b].slot;
+      announcement[b].gather = ready[b].gather;
+      announcement[b].stamp  = ready[b].stamp;
+      announcement[b].group  = ready[b].group;
+      announcement[b].rank   = ready[b].rank;
+      announcement[b].chunk  = ready[b].chunk;
+      result_slot[b].slot    = found[b].slot;
+      result_slot[b].gather  = found[b].gather;
+      result_slot[b].stamp   = found[b].stamp;
+      result_slot[b].group   = found[b].group;
+      result_slot[b].rank    = found[b].rank;
+      result_slot[b].chunk   = found[b].chunk;
     end
   end
 
+  // Per bank the known slot is the offer, or else a slot announced now with
+  // no older slot of that bank waiting for this port.
+  logic   [NUM_BANKS-1:0] known;
+  logic   [NUM_BANKS-1:0] known_event;
+  known_t [NUM_BANKS-1:0] known_offer;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      known_event[b] = !offer[b].valid && announced[b] && !ready[b].older[PORT];
+      known[b]       = offer[b].valid || known_event[b];
+      known_offer[b] = offer[b].valid ? offer[b].known : announcement[b];
+    end
+  end
+
+  // the first in bank order, replaced by each later one that is older
   logic       pick_valid;
   logic [2:0] pick_bank;
-  logic [3:0] pick_slot;
+  logic       pick_event;
+  known_t     pick;
 
   always_comb begin
     pick_valid = 1'b0;
     pick_bank  = 3'd0;
-    pick_slot  = 4'd0;
-    for (int k = NUM_BANKS - 1; k >= 0; k--) begin
-      int b;
-      b = (int'(choice_start) + k) % NUM_BANKS;
-      if (candidate[b]) begin
+    pick_event = 1'b0;
+    pick       = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (known[b] && (!pick_valid || stamp_older(known_offer[b].stamp, pick.stamp))) begin
         pick_valid = 1'b1;
         pick_bank  = 3'(b);
-        pick_slot  = offer_slot[b];
+        pick_event = known_event[b];
+        pick       = known_offer[b];
       end
     end
   end
@@ -257,39 +387,42 @@ module ccr_egress
   // ==========================================================================
 
   slot_info_t [1:0]                info_new;
-  mark_t      [1:0][WINDOW-1:0]    mark_new;
   logic       [1:0][NUM_BANKS-1:0] lane_select_new;
+  logic       [1:0][WINDOW-1:0]    have_low_new;
+  logic       [1:0][WINDOW-1:0]    have_high_new;
   logic                            front_new;
   logic       [4:0]                expected_new;
   logic                            pick_used;
   logic                            target;
+  logic       [1:0]                window_loaded;
 
   always_comb begin
     info_new        = info_seen;
     lane_select_new = lane_select;
     front_new       = front;
-    expected_new    = expected_row;
+    expected_new    = expected;
     pick_used       = 1'b0;
     target          = !front;
+    window_loaded   = 2'b00;
+    have_low_new    = have_low | fill_low;
+    have_high_new   = have_high | fill_high;
 
-    for (int w = 0; w < 2; w++) begin
-      for (int i = 0; i < WINDOW; i++) begin
-        mark_new[w][i].have = mark[w][i].have || hit[w][i];
-        mark_new[w][i].age  = mark[w][i].age;
-      end
-    end
-
-    // the sent row's entry moves on to the row a window ahead
+    // A row is given up once its last needed flit leaves, and its entry then
+    // takes the row four beyond.
     if (send || skip) begin
-      mark_new[front][head_index] = '0;
-      expected_new               = expected_row + 5'd1;
+      expected_new = expected + 5'd1;
+      if (!front_gather || head_upper) begin
+        have_low_new[front][head_index]  = 1'b0;
+        have_high_new[front][head_index] = 1'b0;
+      end
     end
 
     // Rows between the last result row and the trailer are never sent.
     if (jump) begin
-      mark_new[front]           = '0;
-      info_new[front].end_known = 1'b0;
-      expected_new             = 5'(TRAILER_ROW);
+      have_low_new[front]            = '0;
+      have_high_new[front]           = '0;
+      info_new[front].end_known      = 1'b0;
+      expected_new                   = TRAILER_FLIT;
     end
 
     // The finished or idle window takes the new pick. With a next slot
@@ -303,14 +436,81 @@ module ccr_egress
         expected_new = 5'd0;
         target       = front;
       end
-      info_new[target]       = '0;
-      info_new[target].valid = pick_valid;
-      info_new[target].bank  = pick_bank;
-      info_new[target].slot  = pick_slot;
-      mark_new[target]       = '0;
-      pick_used              = pick_valid;
+      info_new[target]        = '0;
+      info_new[target].valid  = pick_valid;
+      info_new[target].bank   = pick_bank;
+      info_new[target].slot   = pick.slot;
+      info_new[target].gather = pick.gather;
+      info_new[target].group  = pick.group;
+      info_new[target].rank   = pick.rank;
+      info_new[target].chunk  = pick.chunk;
+      have_low_new[target]    = '0;
+      have_high_new[target]   = '0;
+      window_loaded[target]   = 1'b1;
+      pick_used               = pick_valid;
       for (int b = 0; b < NUM_BANKS; b++) begin
         lane_select_new[target][b] = pick_bank == 3'(b);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Offer update
+  // ==========================================================================
+
+  // A search result seen in the cycle after a take may have run before the
+  // bank saw the take, and may name the slot just taken. It is ignored: the
+  // take marks the port again, so a later result follows.
+  offer_t [NUM_BANKS-1:0] offer_new;
+  logic   [NUM_BANKS-1:0] took_now;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      took_now[b] = pick_used && (pick_bank == 3'(b));
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      offer_t current;
+      offer_t event_offer;
+      logic   took;
+      logic   result;
+      current            = offer[b];
+      event_offer        = current;
+      event_offer.known  = announcement[b];
+      took               = took_now[b];
+      result             = found[b].valid && (found[b].port == 3'(PORT)) && !took_last[b];
+      offer_new[b]       = current;
+
+      if (took) begin
+        // every take starts a search, and a slot announced meanwhile is kept
+        offer_new[b]           = event_offer;
+        offer_new[b].valid     = 1'b0;
+        offer_new[b].search    = 1'b1;
+        offer_new[b].candidate = announced[b] && !pick_event;
+      end else if (result) begin
+        offer_new[b].search    = 1'b0;
+        offer_new[b].candidate = 1'b0;
+        if (found[b].found) begin
+          offer_new[b].valid = 1'b1;
+          offer_new[b].known = result_slot[b];
+        end else if (!current.valid && current.candidate) begin
+          offer_new[b].valid = 1'b1;
+        end else if (!current.valid && announced[b]) begin
+          offer_new[b]        = event_offer;
+          offer_new[b].valid  = 1'b1;
+          offer_new[b].search = 1'b0;
+        end
+      end else if (announced[b] && !current.valid) begin
+        if (!current.search || !ready[b].older[PORT]) begin
+          offer_new[b]           = event_offer;
+          offer_new[b].valid     = 1'b1;
+          offer_new[b].candidate = 1'b0;
+        end else if (!current.candidate) begin
+          offer_new[b]           = event_offer;
+          offer_new[b].candidate = 1'b1;
+        end
       end
     end
   end
@@ -319,94 +519,114 @@ module ccr_egress
   // Pulls
   // ==========================================================================
 
-  // A row is pulled when it is needed, not held and not on its way. The
-  // choices below are worked out before this cycle's send is known, which
-  // then only selects among them, to keep the path from the lanes short.
-  // A slot picked in this cycle pulls from the next one.
-  function automatic logic row_needed(input logic result, input logic end_known, input logic [4:0] end_row,
-                                      input logic [4:0] row, input logic [4:0] expected);
-    if (row <= LAST_DATA_ROW) begin
-      row_needed = !end_known || (row <= end_row);
-    end else if (row == 5'(TRAILER_ROW)) begin
-      row_needed = result || (expected == 5'(TRAILER_ROW));
+  // A flit is pulled when it is needed, not held and its row is not on its
+  // way. The front window's choice is worked out both with and without this
+  // cycle's send, which then only selects, to keep the path from the lanes
+  // short.
+  function automatic logic flit_needed(input logic gather, input logic end_known, input logic [4:0] end_flit,
+                                       input logic [4:0] flit, input logic [4:0] first);
+    if (flit < first) begin
+      flit_needed = 1'b0;
+    end else if (flit <= LAST_FLIT) begin
+      flit_needed = !end_known || (flit <= end_flit);
+    end else if (flit == TRAILER_FLIT) begin
+      flit_needed = !gather && (end_known || (first == TRAILER_FLIT));
     end else begin
-      row_needed = 1'b0;
+      flit_needed = 1'b0;
     end
   endfunction
 
-  // lowest needed row from a base that is neither held nor on its way
-  function automatic logic [5:0] first_free(input logic valid, input logic result, input logic end_known,
-                                            input logic [4:0] end_row, input mark_t [WINDOW-1:0] marks,
-                                            input logic [WINDOW-1:0] arriving, input logic [4:0] base,
-                                            input logic head_sent);
+  function automatic logic on_way(input pulled_t [PULL_STAGES-1:0] stages, input logic window, input logic [4:0] row);
+    on_way = 1'b0;
+    for (int j = 0; j < PULL_STAGES - 1; j++) begin
+      if (stages[j].valid && !stages[j].again && (stages[j].window == window) && (stages[j].row == row)) begin
+        on_way = 1'b1;
+      end
+    end
+  endfunction
+
+  // lowest needed flit of rows base to base + count - 1 that is not held
+  function automatic logic [5:0] first_missing(input logic valid, input logic gather, input logic end_known,
+                                               input logic [4:0] end_flit, input logic [WINDOW-1:0] low,
+                                               input logic [WINDOW-1:0] high, input pulled_t [PULL_STAGES-1:0] stages,
+                                               input logic window, input logic [4:0] base, input logic [4:0] first,
+                                               input int count);
     logic [5:0] choice;
     choice = '0;
-    for (int j = WINDOW - 1; j >= 0; j--) begin
+    for (int j = WINDOW; j >= 0; j--) begin
       logic [4:0]            row;
       logic [INDEX_BITS-1:0] index;
-      logic                  free;
-      row   = base + 5'(j);
-      index = row[INDEX_BITS-1:0];
-      free  = !marks[index].have && !arriving[index] && (marks[index].age == 3'd0);
-      if (head_sent && (j == WINDOW - 1)) begin
-        free = 1'b1;
-      end
-      if (valid && free && row_needed(result, end_known, end_row, row, base)) begin
-        choice = {1'b1, row};
+      logic [4:0]            low_flit;
+      logic [4:0]            high_flit;
+      logic                  low_missing;
+      logic                  high_missing;
+      row          = base + 5'(j);
+      index        = row[INDEX_BITS-1:0];
+      low_flit     = gather ? {row[3:0], 1'b0} : row;
+      high_flit    = {row[3:0], 1'b1};
+      low_missing  = flit_needed(gather, end_known, end_flit, low_flit, first) && (j == WINDOW || !low[index]);
+      high_missing = gather && flit_needed(gather, end_known, end_flit, high_flit, first)
+                  && (j == WINDOW || !high[index]);
+      if (valid && (j < count) && (low_missing || high_missing) && !on_way(stages, window, row)) begin
+        choice = {1'b1, low_missing ? low_flit : high_flit};
       end
     end
-    first_free = choice;
+    first_missing = choice;
   endfunction
 
+  // The row four beyond may be pulled when the expected row is fully held and
+  // credits cover it, so its entry is free when the answer arrives.
+  logic       head_row_held;
+  logic       beyond_ok;
   logic [5:0] front_hold;
   logic [5:0] front_sent;
   logic [5:0] other_first;
 
-  assign front_hold   = first_free(info[front].valid, info[front].result, info[front].end_known, info[front].end_row,
-                                   mark[front], hit[front], expected_row, 1'b0);
-  assign front_sent   = first_free(info[front].valid, info[front].result, info[front].end_known, info[front].end_row,
-                                   mark[front], hit[front], expected_row + 5'd1, 1'b1);
-  assign other_first  = first_free(info[!front].valid, info[!front].result, info[!front].end_known, info[!front].end_row,
-                                   mark[!front], hit[!front], 5'd0, 1'b0);
-
-  // A pull that went unanswered, mostly one that lost its SRAM to another
-  // port, holds every pull for one cycle. The retry then falls five cycles
-  // after the first try, which moves the port to the other SRAM phase from
-  // the port that won.
-  logic [1:0] window_missed;
-  logic       missed;
-
   always_comb begin
-    window_missed = 2'b00;
+    logic low_need;
+    logic high_need;
+    low_need      = front_gather ? !expected[0] : 1'b1;
+    high_need     = front_gather && flit_needed(1'b1, info_seen[front].end_known, info_seen[front].end_flit,
+                                                {head_row[3:0], 1'b1}, expected);
+    head_row_held = (!low_need || held_low[front][head_index]) && (!high_need || held_high[front][head_index])
+                 && front_gather;
+    beyond_ok     = head_row_held && (credit_count >= CREDIT_BITS'(2));
+  end
+
+  assign front_hold  = first_missing(info[front].valid, front_gather, info_seen[front].end_known,
+                                     info_seen[front].end_flit, held_low[front], held_high[front], pipe,
+                                     front, head_row, expected, beyond_ok ? WINDOW + 1 : WINDOW);
+  assign front_sent  = first_missing(info[front].valid, front_gather, info_seen[front].end_known,
+                                     info_seen[front].end_flit, held_low[front], held_high[front], pipe,
+                                     front, head_row, expected + 5'd1, beyond_ok ? WINDOW + 1 : WINDOW);
+  assign other_first = first_missing(info[!front].valid, info[!front].gather, info_seen[!front].end_known,
+                                     info_seen[!front].end_flit, held_low[!front], held_high[!front], pipe,
+                                     !front, 5'd0, 5'd0, WINDOW);
+
+  // A pull not answered when due is repeated in every cycle until its row
+  // arrives, so that it meets a free read cycle of its SRAM.
+  logic [1:0] again_hit;
+  always_comb begin
     for (int w = 0; w < 2; w++) begin
-      for (int i = 0; i < WINDOW; i++) begin
-        if (info[w].valid && !mark[w][i].have && !hit[w][i] && (mark[w][i].age == 3'd1)) begin
-          window_missed[w] = 1'b1;
-        end
-      end
+      logic [INDEX_BITS-1:0] index;
+      index        = info[w].gather ? again_flit[w][2:1] : again_flit[w][1:0];
+      again_hit[w] = again_valid[w] && ((info[w].gather && again_flit[w][0]) ? held_high[w][index] : held_low[w][index]);
     end
   end
 
-  // a window given up in this cycle misses nothing
-  assign missed = window_missed[!front] || (window_missed[front] && !finish && !jump);
-
-  pull_t                        pull_new;
-  logic                         pull_window;
-  mark_t      [1:0][WINDOW-1:0] mark_next;
+  pull_t   pull_new;
+  pulled_t pulled_new;
 
   always_comb begin
     logic [5:0] choice;
     logic       other;
+    logic       window;
 
     choice = '0;
     other  = 1'b0;
-    if (!front_valid) begin
-      choice = '0;
-    end else if (finish) begin
+    if (!front_valid || finish || jump) begin
       choice = other_first;
       other  = 1'b1;
-    end else if (jump) begin
-      choice = {1'b1, 5'(TRAILER_ROW)};
     end else if (send && front_sent[5]) begin
       choice = front_sent;
     end else if (!send && front_hold[5]) begin
@@ -416,23 +636,45 @@ module ccr_egress
       other  = 1'b1;
     end
 
-    pull_window    = other ? !front : front;
-    pull_new.valid = choice[5] && !missed;
-    pull_new.bank  = info[pull_window].bank;
-    pull_new.slot  = info[pull_window].slot;
-    pull_new.row   = choice[4:0];
+    window         = other ? !front : front;
+    pull_new.valid = choice[5];
+    pull_new.bank  = info[window].bank;
+    pull_new.slot  = info[window].slot;
+    pull_new.flit  = choice[4:0];
 
-    // ages run down, and the pulled entry starts again
-    for (int w = 0; w < 2; w++) begin
-      for (int i = 0; i < WINDOW; i++) begin
-        mark_next[w][i] = mark_new[w][i];
-        if (mark_new[w][i].age != 3'd0) begin
-          mark_next[w][i].age = mark_new[w][i].age - 3'd1;
-        end
+    pulled_new.valid  = choice[5];
+    pulled_new.window = window;
+    pulled_new.flit   = choice[4:0];
+    pulled_new.row    = row_of(info[window].gather, choice[4:0]);
+    pulled_new.again  = again_valid[window] && (again_flit[window] == choice[4:0]);
+  end
+
+  // Pulls on their way. A window given a new slot forgets its old ones.
+  pulled_t [PULL_STAGES-1:0] pipe_next;
+  always_comb begin
+    pipe_next[0] = pulled_new;
+    for (int j = 1; j < PULL_STAGES; j++) begin
+      pipe_next[j] = pipe[j-1];
+    end
+    for (int j = 0; j < PULL_STAGES; j++) begin
+      if (window_loaded[pipe_next[j].window]) begin
+        pipe_next[j].valid = 1'b0;
       end
     end
-    if (pull_new.valid) begin
-      mark_next[pull_window][pull_new.row[INDEX_BITS-1:0]].age = PULL_AGE;
+  end
+
+  // a pull due now whose flit is not held was refused
+  logic [1:0] refused;
+  always_comb begin
+    logic                  window;
+    logic [INDEX_BITS-1:0] index;
+    logic                  held;
+    window  = pipe[PULL_STAGES-1].window;
+    index   = pipe[PULL_STAGES-1].row[INDEX_BITS-1:0];
+    held    = (info[window].gather && pipe[PULL_STAGES-1].flit[0]) ? held_high[window][index] : held_low[window][index];
+    refused = '0;
+    if (pipe[PULL_STAGES-1].valid && !held && info[window].valid) begin
+      refused[window] = 1'b1;
     end
   end
 
@@ -441,27 +683,47 @@ module ccr_egress
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_local_n) begin
       info         <= '0;
       lane_select  <= '0;
-      mark         <= '0;
-      front         <= 1'b0;
-      expected_row <= 5'd0;
-      choice_start <= 3'(PORT % NUM_BANKS);
+      have_low     <= '0;
+      have_high    <= '0;
+      front        <= 1'b0;
+      expected     <= 5'd0;
+      pipe         <= '0;
+      again_valid  <= '0;
+      again_flit   <= '0;
+      offer        <= '0;
+      took_last    <= '0;
       pull         <= '0;
+      take         <= '0;
       done         <= '0;
     end else begin
       info         <= info_new;
       lane_select  <= lane_select_new;
-      mark         <= mark_next;
-      front         <= front_new;
-      expected_row <= expected_new;
+      have_low     <= have_low_new;
+      have_high    <= have_high_new;
+      front        <= front_new;
+      expected     <= expected_new;
+      offer        <= offer_new;
+      took_last    <= took_now;
       pull         <= pull_new;
+      take.valid   <= pick_used;
+      take.bank    <= pick_bank;
+      take.slot    <= pick.slot;
       done.valid   <= finish;
       done.bank    <= info[front].bank;
       done.slot    <= info[front].slot;
-      if (pick_used) begin
-        choice_start <= (pick_bank == 3'(NUM_BANKS - 1)) ? 3'd0 : pick_bank + 3'd1;
+
+      pipe <= pipe_next;
+
+      for (int w = 0; w < 2; w++) begin
+        if (window_loaded[w] || again_hit[w]) begin
+          again_valid[w] <= 1'b0;
+        end else if (refused[w]) begin
+          again_valid[w] <= 1'b1;
+          again_flit[w]  <= pipe[PULL_STAGES-1].flit;
+        end
       end
     end
   end
@@ -470,8 +732,9 @@ module ccr_egress
   // Credits and output register
   // ==========================================================================
 
+  // The credits start at EG_CREDITS at the edge at which the local reset ends.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_local_n) begin
       credit_count <= CREDIT_BITS'(EG_CREDITS);
     end else begin
       credit_count <= credit_count + CREDIT_BITS'(link_credit) - CREDIT_BITS'(send);
@@ -479,18 +742,20 @@ module ccr_egress
   end
 
   // The sideband is rebuilt from the lane tag with fresh parity.
+  logic [1:0]  head_op;
   logic [15:1] side_fields;
 
-  assign side_fields = {head.op, info_seen[front].group, info_seen[front].rank, info_seen[front].chunk, head.last};
+  assign head_op     = head_trailer ? OP_TRAILER : (front_gather ? OP_SHARD : OP_REDUCE);
+  assign side_fields = {head_op, info_seen[front].group, info_seen[front].rank, info_seen[front].chunk, head_last};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_local_n) begin
       link_valid <= 1'b0;
       link_data  <= 32'd0;
       link_side  <= 16'd0;
     end else begin
       link_valid <= send;
-      link_data  <= send ? head.data : 32'd0;
+      link_data  <= send ? head_data : 32'd0;
       link_side  <= send ? {side_fields, ^side_fields} : 16'd0;
     end
   end
@@ -505,7 +770,7 @@ module ccr_egress
                   || (lane_parity(window_lane[front][1]) != window_lane[front][1].parity);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_local_n) begin
       error <= 1'b0;
     end else begin
       error <= info[front].valid && lane_fail;
@@ -515,6 +780,7 @@ module ccr_egress
   assign idle = !info[0].valid
              && !info[1].valid
              && !pull.valid
+             && !take.valid
              && !done.valid
              && !link_valid
              && (credit_count == CREDIT_BITS'(EG_CREDITS));

@@ -56,20 +56,46 @@ package ccr_pkg;
     logic [3:0]  slot;
     logic [4:0]  row;
     logic [1:0]  op;
-    logic [3:0]  group;
-    logic [2:0]  rank;
-    logic [4:0]  chunk;
+    logic        low;
+    logic        high;
     logic        last;
-    logic [31:0] data;
+    logic [63:0] data;
     logic        parity;
   } lane_t;
+
+  // ---------------------------------------------------------------- readiness order
+  localparam int STAMP_BITS = 10;
+
+  typedef struct packed {
+    logic                  valid;
+    logic [3:0]            slot;
+    logic                  gather;
+    logic [STAMP_BITS-1:0] stamp;
+    logic [3:0]            group;
+    logic [2:0]            rank;
+    logic [4:0]            chunk;
+    logic [7:0]            want;
+    logic [7:0]            older;
+  } ready_t;
+
+  typedef struct packed {
+    logic                  valid;
+    logic [2:0]            port;
+    logic                  found;
+    logic [3:0]            slot;
+    logic                  gather;
+    logic [STAMP_BITS-1:0] stamp;
+    logic [3:0]            group;
+    logic [2:0]            rank;
+    logic [4:0]            chunk;
+  } found_t;
 
   // ---------------------------------------------------------------- egress to bank
   typedef struct packed {
     logic       valid;
     logic [2:0] bank;
     logic [3:0] slot;
-    logic [4:0] row;
+    logic [4:0] flit;
   } pull_t;
 
   typedef struct packed {
@@ -85,8 +111,7 @@ package ccr_pkg;
   endfunction
 
   function automatic logic lane_parity(input lane_t lane);
-    lane_parity = ^{lane.valid, lane.slot, lane.row, lane.op, lane.group, lane.rank,
-                    lane.chunk, lane.last};
+    lane_parity = ^{lane.valid, lane.slot, lane.row, lane.op, lane.low, lane.high, lane.last};
   endfunction
 
 endpackage

@@ -9,10 +9,12 @@ module ccr_sram (
   output logic [63:0] read_data,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
-  input  logic [63:0] write_data
+  input  logic [63:0] write_data,
+  input  logic        write_low,
+  input  logic        write_high
 );
 
-  // Every write is a whole row, so the bit mask is tied high.
+  // The bit mask is driven as two nets, one per half row.
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
     .ren_in    (read_enable),
@@ -22,7 +24,7 @@ module ccr_sram (
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}})
+    .wmask_in  ({{32{write_high}}, {32{write_low}}})
   );
 
 endmodule
