@@ -80,11 +80,11 @@ at most one per cycle. The block does not check for surplus credits.
 Chunks
 ------
 
-A chunk is at most 16 flits, sent contiguously on one link in row order and
-closed by ``last``, on both ingress and egress. Flit *i* of a chunk is row *i*
-of its slot. All contributions to one chunk have the length of the first. A
-group-table write may be sent between the flits of a chunk and does not end or
-change that chunk.
+A chunk is at most 16 flits, sent contiguously on one link in order and
+closed by ``last``, on both ingress and egress. Flit *i* of a chunk is stored
+at place *i* of its slot (section 4). All contributions to one chunk have the
+length of the first. A group-table write may be sent between the flits of a
+chunk and does not end or change that chunk.
 
 Sender rules
 ------------
@@ -209,8 +209,10 @@ The chunk index selects bank ``chunk mod NUM_BANKS``. Within the bank, slot
 ``base + (chunk div NUM_BANKS)`` holds the chunk, and a chunk whose quotient is
 not below ``count`` is an error. Slots never alias within a collective, so a
 group that uses all 32 chunk indices needs 8 slots with four banks. Flit *i* of
-the chunk is row {slot, *i*} of the bank. Even rows lie in SRAM 0 of the bank
-and odd rows in SRAM 1, which matters only for the conflicts of section 9.
+a reduce chunk is row {slot, *i*} of the bank, and flit *i* of a shard is the
+low (even *i*) or high (odd *i*) half of row {slot, *i* div 2}. Even rows lie
+in SRAM 0 of the bank and odd rows in SRAM 1, which matters only for the
+conflicts of section 9.
 
 Each destination rank owns four consecutive chunk indices, so the result of
 chunk *c* goes to rank *c* div 4 on egress link *c* div 4. A shard goes to
@@ -331,19 +333,34 @@ The source rank sends its shard with op 1 into a free slot. Every other rank
 in the mask receives every row in order, with the source's ``last`` on the
 final row. The slot is freed when every target has been served, or at the
 source's ``last`` when the mask holds the source alone, which then sends
-nothing.
+nothing. A shard that is ended by an error reaches every target with the
+flits accepted before the error (section 10).
 
 Egress order
 ============
 
 Each egress link carries one slot's flits at a time, rows in order from row 0.
 A result chunk is followed directly by its trailer, a flit of its own with
-``last`` set. The order of chunks on
-a link is free. A row is sent only after it is written. Each port picks its
-next slot while the current one drains, round-robin over the banks from the
-bank after the last one it picked, and within a bank the lowest-numbered slot
-that wants the port. A bank's offer of the slot that the port is sending, the
-slot it has already picked, or the slot it has just finished is skipped.
+``last`` set. A flit is sent only after it is written, and never waits for
+another flit of the chunk to be written.
+
+The links take chunks in one order common to all of them, the order in which
+the chunks became ready. A chunk is ready at the edge after the grant edge of
+its first flit (a shard) or of the first flit of the contribution that
+completes the mask (a result). Without waiting in the bank a shard is thus
+ready at the fourth edge after the edge that sampled its first flit, the edge
+that writes that flit. Each link chooses its next chunk while it sends the
+current one, among the ready chunks for it that it knows and has not taken,
+and takes the one that became ready first. Of two chunks that became ready at
+one edge in different banks it takes the one in the lower bank
+(``chunk mod NUM_BANKS``). A link knows every ready chunk except the chunks of
+a bank in which it took a chunk in the last three cycles, whose list it is
+still reading, and the chunks announced while that list is read unless no
+older chunk of that bank is waiting for the link. The order is exact while the
+chunks that a link chooses between became ready within 511 cycles of each
+other. Because the grant edges depend on the arbitration inside the banks, a
+testbench that does not model the banks must accept any order of chunks on a
+link.
 
 Without contention the latency from the edge that samples a flit to the edge
 at which the partner samples the output is at most 9 cycles for an all-gather
@@ -353,11 +370,19 @@ result. The bounds hold under the following conditions:
 1. The link sends the flits of a chunk no faster than one every other cycle.
    The block takes a link's flits into a bank at most every other cycle, so a
    16-flit shard sent back to back gives 18 cycles for its last row.
-2. Contention includes two ranks' first flits for one reduce chunk sampled at
-   one edge. One of them waits for the other's ``last``, and the final
-   contribution can then take up to 14 cycles.
-3. Contention also includes an egress link without credits and an egress port
-   busy with other slots when the row is written.
+2. The first flit of the final reduce contribution is sampled no earlier than
+   the last flit of the contribution before it, and that contribution was
+   itself without contention, with its grants of one row at least three edges
+   apart. Two ranks' first flits for one reduce chunk sampled at one edge are
+   contention. One of them waits for the other's ``last``, and an *n*-flit
+   final contribution can then take up to 2\ *n* + 10 cycles.
+3. The egress port of the flit holds no other chunk with flits left to send in
+   the cycle after the grant edge of the chunk's first flit (or of the first
+   flit of the completing contribution), and no older ready chunk waits for
+   it. An egress link without credits is contention too.
+
+The bound holds for every flit of a shard, including a flit sent one or more
+cycles after the flit before it, because each flit is readable on its own.
 
 Conflicts
 =========
@@ -389,15 +414,27 @@ accept each.
    * - a reduce row granted within two cycles of the same row
      - held until the earlier sum can be forwarded. Only latency is seen.
    * - a shard write and a reduce write-back on one SRAM in one cycle
-     - the shard write waits one cycle.
+     - the shard write waits until its SRAM takes no reduce write-back at the
+       edge after its grant.
    * - a reduce read and pull reads of one SRAM
      - the reduce read goes first and the pulls are repeated.
+   * - pulls of several ports for different rows of one SRAM
+     - one is answered per cycle, and a port refused before goes first. A
+       refused port repeats its pull in every cycle, and its row reaches the
+       port at the latest two edges after the eighth cycle, from the one in
+       which its repeats reach the bank, that no reduce read, result write or
+       shard write takes from that SRAM.
    * - several ports pulling one row in one cycle
      - one read serves all of them.
    * - several ports waiting for the row being written
      - every port waiting for exactly that row takes it in that cycle.
-   * - a pull answer and a written row on one lane
-     - the written row is sent and the pull is repeated.
+   * - a pull answer and a written shard flit on one lane
+     - the written flit is sent and the pull is refused and repeated.
+   * - a pull answer and a written result row on one lane
+     - cannot occur, because the pull is not answered in that cycle.
+   * - two ready chunks for one egress link
+     - the one that became ready first is sent first, by the rule of
+       section 8.
    * - table writes pending on several links
      - the port takes them one at a time, round-robin from the link after
        the last one taken, and checks each against the table as the writes
@@ -530,7 +567,8 @@ The reset latency is therefore two edges in each direction. During reset:
 4. every egress port becomes idle,
 5. every clock gate is held open, so gated state is reset too.
 
-The SRAM contents are kept, but no row is read before it is written again.
+The SRAM contents are kept, but no half row is sent before it is written
+again.
 
 After reset every link returns ``IG_DEPTH`` credits on ``ig_credit``, one pulse
 a cycle, loaded at edges *H* + 2 to *H* + 9. A flit is never sampled while the
