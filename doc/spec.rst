@@ -172,25 +172,84 @@ column 0, slot-state select and compare).
 Admission
 ---------
 
-Bank admission is single-cycle by architecture and sets the clock. Slot
-eligibility is computed into the request register from registered slot state.
-A first flit is eligible when its slot is free, or for a reduce join under the
-conditions of section 2.2. Other rows are always eligible. In one cycle the
-admission masks a request when any of the following holds:
+Bank admission is single-cycle by architecture and sets the clock. In the
+cycle that ends at a grant edge the admission masks the requests, picks one
+unmasked port round-robin, and at the grant edge loads the grant register, the
+pointer, the window and the slot table. No timing exception covers this path.
+Its worst slack is reported per bank, and the instance is named ``u_admit`` in
+every bank.
+
+Slot eligibility is computed into the request register from registered slot
+state. A first flit is eligible when its slot is free, or for a reduce join
+under the conditions of section 2.2. Other flits are always eligible. A
+request is masked when any of the following holds:
 
 1. the register is empty or not eligible,
-2. it is a reduce row equal to a row granted for reduce in either of the two
-   previous cycles (the window),
-3. it is a first flit for the slot that the previous cycle's grant claimed with
-   a first flit, because the registered eligibility has not yet seen that
-   claim,
-4. it is a shard row whose SRAM has a reduce write-back due at the next edge.
+2. it is a reduce row equal to a reduce row granted at either of the two
+   edges before the grant edge (the window),
+3. it is a first flit for the slot of a first flit granted at the edge before
+   the grant edge, because the registered eligibility has not yet seen that
+   claim or join,
+4. it is a shard flit whose SRAM takes a reduce write-back at the edge after
+   the grant edge, which is the write-back of a reduce row granted four edges
+   earlier.
 
-It then picks one unmasked port round-robin, starting at the port after the
-last one granted, and loads the grant register, the pointer, the window and the
-slot table at the same edge. No timing exception covers this path. Its worst
-slack is reported per bank, and the instance is named ``u_admit`` in every
-bank.
+The window holds reduce rows only. A shard flit is written without a read and
+never waits for the window, and a close marker is masked by the first rule
+alone. The window ages at every edge, with an empty place for an edge that
+grants no reduce row. The pick starts at the port after the last one granted.
+
+Every mask is prepared at the edge that starts the admission cycle, from the
+flit that each request register holds from that edge on (the flit that it
+keeps or the flit that it loads), so that the cycle itself only selects and
+arbitrates. The prepared registers are given in the following table.
+
+=================  ====  =====================================================================
+Register           Bits  Loaded at the edge that starts the admission cycle
+=================  ====  =====================================================================
+``same_row``       28    for each pair of ports, 1 when both hold the same row (slot and index)
+``same_slot``      28    for each pair of ports, 1 when both hold the same slot
+``window_hit``     8     per port, a reduce row equal to the reduce row granted one edge before
+``write_hold``     8     per port, a shard flit whose SRAM has a reduce row entering the add stage
+``last_reduce``    8     the port granted at this edge with a reduce row, one-hot, else zero
+``last_first``     8     the port granted at this edge with a first flit, one-hot, else zero
+``window_row``     8     the row granted at this edge, for the next edge's ``window_hit``
+``window_valid``   1     the grant at this edge was a reduce row
+``ahead``          28    for each pair of ports *j* < *p*, 1 when *j* comes first in the order
+=================  ====  =====================================================================
+
+The newer row of the window needs no row register. A granted request register
+keeps its flit until its port refills it, at the earliest one edge after the
+grant edge, and is never loaded at its own grant edge. In the admission cycle
+after a grant the granted flit is therefore still in its register, and the
+pair registers compare it with every other port's flit. The masks of the
+admission cycle are then formed as shown in the following table, for the
+request of port *p*, where *q* runs over the other ports.
+
+===========  =========================================================================
+Mask         Formed in the admission cycle from registers
+===========  =========================================================================
+1            ``request_valid`` and the registered eligibility
+2, older     ``window_hit``
+2, newer     reduce row, and ``last_reduce`` of some *q* with ``same_row`` of *p* and *q*
+3            first flit, and ``last_first`` of some *q* with ``same_slot`` of *p* and *q*
+4            ``write_hold``
+===========  =========================================================================
+
+The pointer is kept as an order between every pair of ports. Port *p* is
+granted when it is ready and no ready port comes before it. After a grant to
+port *g*, a port *j* comes before a port *p* > *j* unless *j* ≤ *g* < *p*, and an
+edge without a grant keeps the order. Reset puts the lower port first. This is
+the order that starts at the port after the last one granted.
+
+These registers give exactly the masks and the order defined above, so the
+cycle behaviour of the admission does not depend on them. They cost about 125
+flip-flops and 64 compares of 4 or 8 bits per bank.
+
+The grant register's clock gate opens in every cycle in which a request
+register is full, because a gate's enable must come from registers through a
+few gates and the grant is late in its cycle. An edge that grants nothing then
+loads a cleared grant register, which is not valid.
 
 A port's request register is refilled one edge after the grant empties it,
 because the port sees the register's registered full flag. A port is therefore
@@ -199,10 +258,10 @@ granted at most every other cycle.
 Forwarding
 ----------
 
-A reduce grant at edge *g* reads at *g* + 1 and writes back at *g* + 5. The
-operand of a later grant to the same row at *g* + *k* comes from the sources in
-the following table. The SRAM returns the old word when a row is read and
-written at one edge.
+A reduce row granted at edge *g* is read at *g* + 1 and written back at
+*g* + 5. The operand of a later grant of the same row at *g* + *k* comes from
+the sources in the following table. The SRAM returns the old word when a row
+is read and written at one edge.
 
 ==========  ==============================================================
 *k*         Operand source
@@ -212,6 +271,12 @@ written at one edge.
 4           a register holding the last write-back
 5 or more   the SRAM, since the write-back landed at least one edge earlier
 ==========  ==============================================================
+
+The source is chosen in the cycle after the later grant edge, when the grant
+register's row is compared with the row in the add stage (*k* = 3) and the row
+in the round stage (*k* = 4), and the choice travels with the read to the
+operand register. Shard rows are never forwarded, because they are written
+without a read.
 
 SRAM ports
 ----------
@@ -389,14 +454,17 @@ Window depth
 ------------
 
 The reduce lane has three stages between the operand register and the
-write-back, so a dependent grant one or two cycles after its row's grant finds
-no value to forward. Forwarding at three and four cycles (section 3.4) covers
+write-back, so a dependent grant one or two edges after its row's grant finds
+no value to forward. Forwarding at three and four edges (section 3.4) covers
 the write-back edge itself, where the SRAM still returns the old word, and the
-edge after it. The window therefore holds the rows of the reduce grants of the
-last two cycles, and it advances every cycle, with an empty place for a cycle
-without a reduce grant. Without forwarding it would hold four cycles, and a
+edge after it. The window therefore holds the reduce rows granted at the last
+two edges, and it advances at every edge, with an empty place for an edge
+without a reduce grant. Without forwarding it would hold four edges, and a
 one-flit final contribution one cycle behind its predecessor would wait four
 cycles and take 14, beyond the bound of 12.
+
+Only the older row of the window is kept in a row register. The newer row is
+still in the request register that was granted (section 3.3).
 
 Latency
 -------
