@@ -466,6 +466,43 @@ cycles and take 14, beyond the bound of 12.
 Only the older row of the window is kept in a row register. The newer row is
 still in the request register that was granted (section 3.3).
 
+The admission also spaces the contributions to one reduce chunk, which bounds
+the latency of the final contribution. A flit sampled at edge *s* is granted at
+*s* + 3 without delay, and a final row granted at edge *g* is sampled by the
+partner at *g* + 7, so the final meets the bound of 12 cycles with at most two
+edges of delay. A first flit that joins is granted no earlier than two edges
+after the grant of the previous owner's last flit, at edge *L*, because its
+eligibility is loaded at the edge after that release. A row is granted no
+earlier than three edges after its previous grant, so for one-flit chunks the
+join waits until *L* + 3. Longer chunks lose nothing more to the window, since
+their rows are then at least four edges apart. The final's later flits, sent
+one every other cycle, keep the delay of its first flit.
+
+The reduce bound therefore holds when the contribution accepted before the
+final was itself granted without delay, and the final's first flit is sampled
+no earlier than that contribution's last flit (one edge later for one-flit
+chunks). A contribution meets no delay from the one before it when its first
+flit is sampled at least two edges after that contribution's last flit (three
+for one-flit chunks). Closer contributions are contention, and their delays
+add up along the chunk. The latency of the final row in some cases is given in
+the following table, counted from the edges of the RTL as grant edge plus 7,
+with no other traffic in the bank.
+
+=============================================  =======  ======================  ==========
+Case                                           Flits    Sampling edges          Cycles
+=============================================  =======  ======================  ==========
+first flit two edges after the previous last   2        1, 3 / 5, 7 / 9, 11     10
+final's first flit with the previous last      2        1, 3 / 3, 5             12
+final one edge after a one-flit contribution   1        1 / 2                   12
+final's first flit before the previous last    2        1, 3 / 2, 4             13
+first flits at one edge                        *n* ≥ 2  1, 3, ... / 1, 3, ...   2\ *n* + 10
+first flits at one edge                        1        1 / 1                   13
+four one-flit contributions                    1        1 / 3 / 5 / 7           13 or 15
+=============================================  =======  ======================  ==========
+
+The last case depends on the round-robin order of the two contributions that
+become eligible at one edge.
+
 Latency
 -------
 
