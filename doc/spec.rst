@@ -199,42 +199,47 @@ never waits for the window, and a close marker is masked by the first rule
 alone. The window ages at every edge, with an empty place for an edge that
 grants no reduce row. The pick starts at the port after the last one granted.
 
-Every mask is prepared at the edge that starts the admission cycle, from the
-flit that each request register holds from that edge on (the flit that it
-keeps or the flit that it loads), so that the cycle itself only selects and
-arbitrates. The prepared registers are given in the following table.
+Every mask but the eligibility is prepared at the edge that starts the
+admission cycle, from the flit that each request register holds from that edge
+on (the flit that it keeps or the flit that it loads), so that the cycle
+itself only selects and arbitrates. A register that is empty before that edge
+is prepared from the flit at its port's buffer head, whether or not that flit
+loads, because a register that stays empty is never granted and its prepared
+values are never used. Slot eligibility is chosen the same way, so neither
+waits for the head's valid bit and bank compare.
+
+Two conditions are formed in the cycle before that edge. A port's own hold is
+set for a reduce row equal to the reduce row granted at the edge before (the
+window's older row), and for a shard flit whose SRAM has a reduce row entering
+the add stage at that edge (mask 4). A pair hold is set for two ports that
+both hold reduce flits of the same row, or both hold first flits for the same
+slot. It holds either port when the other is granted at that edge (the
+window's newer row and mask 3).
+
+The newer row of the window and the slot of a first flit just granted need no
+register of their own. A granted request register keeps its flit until its
+port refills it, at the earliest one edge after the grant edge, and is never
+loaded at its own grant edge. In the cycle before the grant edge the granted
+flit is therefore in its register together with every other port's next flit,
+and the pair hold compares them.
+
+Masks 2 to 4 are judged at the end of that cycle, once its grant is known,
+and registered per port, so that the admission cycle only adds the
+eligibility. The registers of the admission are given in the following table.
 
 =================  ====  =====================================================================
 Register           Bits  Loaded at the edge that starts the admission cycle
 =================  ====  =====================================================================
-``same_row``       28    for each pair of ports, 1 when both hold the same row (slot and index)
-``same_slot``      28    for each pair of ports, 1 when both hold the same slot
-``window_hit``     8     per port, a reduce row equal to the reduce row granted one edge before
-``write_hold``     8     per port, a shard flit whose SRAM has a reduce row entering the add stage
-``last_reduce``    8     the port granted at this edge with a reduce row, one-hot, else zero
-``last_first``     8     the port granted at this edge with a first flit, one-hot, else zero
-``window_row``     8     the row granted at this edge, for the next edge's ``window_hit``
+``unheld``         8     per port, 1 when the port is full after the edge, its own hold is
+                         clear, and it is neither granted at the edge nor in a pair hold with
+                         the port granted there
+``window_row``     8     the row granted at this edge, for the next own hold
 ``window_valid``   1     the grant at this edge was a reduce row
 ``ahead``          28    for each pair of ports *j* < *p*, 1 when *j* comes first in the order
 =================  ====  =====================================================================
 
-The newer row of the window needs no row register. A granted request register
-keeps its flit until its port refills it, at the earliest one edge after the
-grant edge, and is never loaded at its own grant edge. In the admission cycle
-after a grant the granted flit is therefore still in its register, and the
-pair registers compare it with every other port's flit. The masks of the
-admission cycle are then formed as shown in the following table, for the
-request of port *p*, where *q* runs over the other ports.
-
-===========  =========================================================================
-Mask         Formed in the admission cycle from registers
-===========  =========================================================================
-1            ``request_valid`` and the registered eligibility
-2, older     ``window_hit``
-2, newer     reduce row, and ``last_reduce`` of some *q* with ``same_row`` of *p* and *q*
-3            first flit, and ``last_first`` of some *q* with ``same_slot`` of *p* and *q*
-4            ``write_hold``
-===========  =========================================================================
+In the admission cycle port *p* is ready when its registered eligibility and
+``unheld`` are both set.
 
 The pointer is kept as an order between every pair of ports. Port *p* is
 granted when it is ready and no ready port comes before it. After a grant to
@@ -243,8 +248,9 @@ edge without a grant keeps the order. Reset puts the lower port first. This is
 the order that starts at the port after the last one granted.
 
 These registers give exactly the masks and the order defined above, so the
-cycle behaviour of the admission does not depend on them. They cost about 125
-flip-flops and 64 compares of 4 or 8 bits per bank.
+cycle behaviour of the admission does not depend on them. The admission holds
+45 flip-flops and makes 56 compares of 4 bits and 8 compares of 8 bits per
+cycle.
 
 The grant register's clock gate opens in every cycle in which a request
 register is full, because a gate's enable must come from registers through a
