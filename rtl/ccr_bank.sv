@@ -106,25 +106,44 @@ module ccr_bank
   logic [PORTS-1:0] request_alone;
   logic [PORTS-1:0] request_load;
 
+  // what each register holds from the next edge on, when it is full then
+  logic [PORTS-1:0]      request_next_full;
+  logic [PORTS-1:0][7:0] request_next_row;
+  logic [PORTS-1:0]      request_next_gather;
+  logic [PORTS-1:0]      request_next_first;
+  logic [PORTS-1:0]      request_next_close;
+  logic [PORTS-1:0]      request_next_sram;
+
   assign req_full = request_valid;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_request
     assign request_load[p] = head_valid[p] & (head[p].bank == BANK_ID) & ~request_valid[p];
 
-    // the flit entering or held
+    // The flit held, or else the one at the buffer head. An empty register
+    // that does not load is never granted, so what is judged for it is unused,
+    // and the choice needs no head valid or bank compare.
     request_t   held;
     logic [3:0] slot;
     logic       first;
     logic       close;
     logic       gather;
+    logic [3:0] index;
     logic [3:0] group;
     logic [4:0] chunk;
-    assign slot   = request_load[p] ? head[p].slot : held.slot;
-    assign first  = request_load[p] ? head[p].first : held.first;
-    assign close  = request_load[p] ? head[p].close : held.close;
-    assign gather = request_load[p] ? head[p].gather : held.gather;
-    assign group  = request_load[p] ? head[p].side[13:10] : held.side[13:10];
-    assign chunk  = request_load[p] ? head[p].side[6:2] : held.side[6:2];
+    assign slot   = request_valid[p] ? held.slot : head[p].slot;
+    assign index  = request_valid[p] ? held.index : head[p].index;
+    assign first  = request_valid[p] ? held.first : head[p].first;
+    assign close  = request_valid[p] ? held.close : head[p].close;
+    assign gather = request_valid[p] ? held.gather : head[p].gather;
+    assign group  = request_valid[p] ? held.side[13:10] : head[p].side[13:10];
+    assign chunk  = request_valid[p] ? held.side[6:2] : head[p].side[6:2];
+
+    assign request_next_full[p]   = request_valid[p] | request_load[p];
+    assign request_next_row[p]    = {slot, index};
+    assign request_next_gather[p] = gather;
+    assign request_next_first[p]  = first;
+    assign request_next_close[p]  = close;
+    assign request_next_sram[p]   = index[0];
 
     // slot state of the candidate, one-hot select
     logic [SLOTS-1:0] select;
@@ -197,15 +216,13 @@ module ccr_bank
 
   logic [PORTS-1:0][7:0] request_row;
   logic [PORTS-1:0]      request_gather;
-  logic [PORTS-1:0]      request_first;
   logic [PORTS-1:0]      request_close;
-  logic [1:0]            writeback_due;
+  logic [1:0]            writeback_next;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       request_row[p]    = {request[p].slot, request[p].index};
       request_gather[p] = request[p].gather;
-      request_first[p]  = request[p].first;
       request_close[p]  = request[p].close;
     end
   end
@@ -215,13 +232,17 @@ module ccr_bank
   ) u_admit (
     .clk              (clk),
     .rst_n            (rst_n),
-    .request_valid    (request_valid),
     .request_eligible (request_eligible),
     .request_row      (request_row),
     .request_gather   (request_gather),
-    .request_first    (request_first),
     .request_close    (request_close),
-    .writeback_due    (writeback_due),
+    .next_full        (request_next_full),
+    .next_row         (request_next_row),
+    .next_gather      (request_next_gather),
+    .next_first       (request_next_first),
+    .next_close       (request_next_close),
+    .next_sram        (request_next_sram),
+    .writeback_next   (writeback_next),
     .grant            (grant),
     .grant_valid      (grant_valid)
   );
@@ -303,9 +324,11 @@ module ccr_bank
   end
 
   logic grant_clk;
+  // The grant comes too late for a gate's enable, so the register opens
+  // whenever a request is held, and loads zeros in a cycle without a grant.
   ccr_clock_gate u_gate_grant (
     .clk         (clk),
-    .enable      (grant_valid | ~rst_n),
+    .enable      ((|request_valid) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (grant_clk)
   );
@@ -443,9 +466,10 @@ module ccr_bank
   assign add_fail     = add_valid & (add_parity ^ (^{add_row, add_last, add_complete}));
   assign round_fail   = round_valid & (round_parity ^ (^{round_row, round_last, round_complete}));
 
-  // a write-back lands on this SRAM at the next edge
-  assign writeback_due[0] = add_valid & ~add_row[0];
-  assign writeback_due[1] = add_valid & add_row[0];
+  // A row in the operand stage is written back at the edge after a shard
+  // granted at the next edge would be written.
+  assign writeback_next[0] = operand_valid & ~operand_row[0];
+  assign writeback_next[1] = operand_valid & operand_row[0];
 
   // ==========================================================================
   // Reduce lanes, one per BF16 element
@@ -1039,15 +1063,20 @@ module ccr_bank
   assign idle = ~(|request_valid) & ~grant_q_valid & ~read_valid & ~operand_valid & ~add_valid & ~round_valid
               & ~(|slot_busy) & ~(|pull_valid) & ~(|answer_valid) & ~lane[0].valid & ~lane[1].valid;
 
-  // Raw sideband and derived-field parity are checked as a request register
-  // is read at its grant. Its bank field is implied by the register it is in.
-  request_t checked;
-  logic     request_fail;
+  // Raw sideband and derived-field parity are checked in every request
+  // register and reported for the one granted. Its bank field is implied by
+  // the register it is in.
+  logic [PORTS-1:0] request_broken;
+  logic             request_fail;
   always_comb begin
-    checked      = granted;
-    checked.bank = BANK_ID;
+    for (int p = 0; p < PORTS; p++) begin
+      request_t checked;
+      checked           = request[p];
+      checked.bank      = BANK_ID;
+      request_broken[p] = (^request[p].side) | (derived_parity(checked) ^ request[p].parity);
+    end
   end
-  assign request_fail = grant_valid & ((^granted.side) | (derived_parity(checked) ^ granted.parity));
+  assign request_fail = |(grant & request_broken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
