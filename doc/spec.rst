@@ -193,25 +193,90 @@ column 0, slot-state select and compare).
 Admission
 ---------
 
-Bank admission is single-cycle by architecture and sets the clock. Slot
-eligibility is computed into the request register from registered slot state.
-A first flit is eligible when its slot is free, or for a reduce join under the
-conditions of section 2.2. Other rows are always eligible. In one cycle the
-admission masks a request when any of the following holds:
+Bank admission is single-cycle by architecture and sets the clock. In the
+cycle that ends at a grant edge the admission masks the requests, picks one
+unmasked port round-robin, and at the grant edge loads the grant register, the
+pointer, the window and the slot table. No timing exception covers this path.
+Its worst slack is reported per bank, and the instance is named ``u_admit`` in
+every bank.
+
+Slot eligibility is computed into the request register from registered slot
+state. A first flit is eligible when its slot is free, or for a reduce join
+under the conditions of section 2.2. Other flits are always eligible. A
+request is masked when any of the following holds:
 
 1. the register is empty or not eligible,
-2. it is a reduce row equal to a row granted for reduce in either of the two
-   previous cycles (the window),
-3. it is a first flit for the slot that the previous cycle's grant claimed with
-   a first flit, because the registered eligibility has not yet seen that
-   claim,
-4. it is a shard row whose SRAM has a reduce write-back due at the next edge.
+2. it is a reduce row equal to a reduce row granted at either of the two
+   edges before the grant edge (the window),
+3. it is a first flit for the slot of a first flit granted at the edge before
+   the grant edge, because the registered eligibility has not yet seen that
+   claim or join,
+4. it is a shard flit whose SRAM takes a reduce write-back at the edge after
+   the grant edge, which is the write-back of a reduce row granted four edges
+   earlier.
 
-It then picks one unmasked port round-robin, starting at the port after the
-last one granted, and loads the grant register, the pointer, the window and the
-slot table at the same edge. No timing exception covers this path. Its worst
-slack is reported per bank, and the instance is named ``u_admit`` in every
-bank.
+The window holds reduce rows only. A shard flit is written without a read and
+never waits for the window, and a close marker is masked by the first rule
+alone. The window ages at every edge, with an empty place for an edge that
+grants no reduce row. The pick starts at the port after the last one granted.
+
+Every mask but the eligibility is prepared at the edge that starts the
+admission cycle, from the flit that each request register holds from that edge
+on (the flit that it keeps or the flit that it loads), so that the cycle
+itself only selects and arbitrates. A register that is empty before that edge
+is prepared from the flit at its port's buffer head, whether or not that flit
+loads, because a register that stays empty is never granted and its prepared
+values are never used. Slot eligibility is chosen the same way, so neither
+waits for the head's valid bit and bank compare.
+
+Two conditions are formed in the cycle before that edge. A port's own hold is
+set for a reduce row equal to the reduce row granted at the edge before (the
+window's older row), and for a shard flit whose SRAM has a reduce row entering
+the add stage at that edge (mask 4). A pair hold is set for two ports that
+both hold reduce flits of the same row, or both hold first flits for the same
+slot. It holds either port when the other is granted at that edge (the
+window's newer row and mask 3).
+
+The newer row of the window and the slot of a first flit just granted need no
+register of their own. A granted request register keeps its flit until its
+port refills it, at the earliest one edge after the grant edge, and is never
+loaded at its own grant edge. In the cycle before the grant edge the granted
+flit is therefore in its register together with every other port's next flit,
+and the pair hold compares them.
+
+Masks 2 to 4 are judged at the end of that cycle, once its grant is known,
+and registered per port, so that the admission cycle only adds the
+eligibility. The registers of the admission are given in the following table.
+
+=================  ====  =====================================================================
+Register           Bits  Loaded at the edge that starts the admission cycle
+=================  ====  =====================================================================
+``unheld``         8     per port, 1 when the port is full after the edge, its own hold is
+                         clear, and it is neither granted at the edge nor in a pair hold with
+                         the port granted there
+``window_row``     8     the row granted at this edge, for the next own hold
+``window_valid``   1     the grant at this edge was a reduce row
+``ahead``          28    for each pair of ports *j* < *p*, 1 when *j* comes first in the order
+=================  ====  =====================================================================
+
+In the admission cycle port *p* is ready when its registered eligibility and
+``unheld`` are both set.
+
+The pointer is kept as an order between every pair of ports. Port *p* is
+granted when it is ready and no ready port comes before it. After a grant to
+port *g*, a port *j* comes before a port *p* > *j* unless *j* ≤ *g* < *p*, and an
+edge without a grant keeps the order. Reset puts the lower port first. This is
+the order that starts at the port after the last one granted.
+
+These registers give exactly the masks and the order defined above, so the
+cycle behaviour of the admission does not depend on them. The admission holds
+45 flip-flops and makes 56 compares of 4 bits and 8 compares of 8 bits per
+cycle.
+
+The grant register's clock gate opens in every cycle in which a request
+register is full, because a gate's enable must come from registers through a
+few gates and the grant is late in its cycle. An edge that grants nothing then
+loads a cleared grant register, which is not valid.
 
 A port's request register is refilled one edge after the grant empties it,
 because the port sees the register's registered full flag. A port is therefore
@@ -220,10 +285,10 @@ granted at most every other cycle.
 Forwarding
 ----------
 
-A reduce grant at edge *g* reads at *g* + 1 and writes back at *g* + 5. The
-operand of a later grant to the same row at *g* + *k* comes from the sources in
-the following table. The SRAM returns the old word when a row is read and
-written at one edge.
+A reduce row granted at edge *g* is read at *g* + 1 and written back at
+*g* + 5. The operand of a later grant of the same row at *g* + *k* comes from
+the sources in the following table. The SRAM returns the old word when a row
+is read and written at one edge.
 
 ==========  ==============================================================
 *k*         Operand source
@@ -233,6 +298,12 @@ written at one edge.
 4           a register holding the last write-back
 5 or more   the SRAM, since the write-back landed at least one edge earlier
 ==========  ==============================================================
+
+The source is chosen in the cycle after the later grant edge, when the grant
+register's row is compared with the row in the add stage (*k* = 3) and the row
+in the round stage (*k* = 4), and the choice travels with the read to the
+operand register. Shard rows are never forwarded, because they are written
+without a read.
 
 SRAM ports
 ----------
@@ -682,14 +753,54 @@ Window depth
 ------------
 
 The reduce lane has three stages between the operand register and the
-write-back, so a dependent grant one or two cycles after its row's grant finds
-no value to forward. Forwarding at three and four cycles (section 3.4) covers
+write-back, so a dependent grant one or two edges after its row's grant finds
+no value to forward. Forwarding at three and four edges (section 3.4) covers
 the write-back edge itself, where the SRAM still returns the old word, and the
-edge after it. The window therefore holds the rows of the reduce grants of the
-last two cycles, and it advances every cycle, with an empty place for a cycle
-without a reduce grant. Without forwarding it would hold four cycles, and a
+edge after it. The window therefore holds the reduce rows granted at the last
+two edges, and it advances at every edge, with an empty place for an edge
+without a reduce grant. Without forwarding it would hold four edges, and a
 one-flit final contribution one cycle behind its predecessor would wait four
 cycles and take 14, beyond the bound of 12.
+
+Only the older row of the window is kept in a row register. The newer row is
+still in the request register that was granted (section 3.3).
+
+The admission also spaces the contributions to one reduce chunk, which bounds
+the latency of the final contribution. A flit sampled at edge *s* is granted at
+*s* + 3 without delay, and a final row granted at edge *g* is sampled by the
+partner at *g* + 7, so the final meets the bound of 12 cycles with at most two
+edges of delay. A first flit that joins is granted no earlier than two edges
+after the grant of the previous owner's last flit, at edge *L*, because its
+eligibility is loaded at the edge after that release. A row is granted no
+earlier than three edges after its previous grant, so for one-flit chunks the
+join waits until *L* + 3. Longer chunks lose nothing more to the window, since
+their rows are then at least four edges apart. The final's later flits, sent
+one every other cycle, keep the delay of its first flit.
+
+The reduce bound therefore holds when the contribution accepted before the
+final was itself granted without delay, and the final's first flit is sampled
+no earlier than that contribution's last flit (one edge later for one-flit
+chunks). A contribution meets no delay from the one before it when its first
+flit is sampled at least two edges after that contribution's last flit (three
+for one-flit chunks). Closer contributions are contention, and their delays
+add up along the chunk. The latency of the final row in some cases is given in
+the following table, counted from the edges of the RTL as grant edge plus 7,
+with no other traffic in the bank.
+
+=============================================  =======  ======================  ==========
+Case                                           Flits    Sampling edges          Cycles
+=============================================  =======  ======================  ==========
+first flit two edges after the previous last   2        1, 3 / 5, 7 / 9, 11     10
+final's first flit with the previous last      2        1, 3 / 3, 5             12
+final one edge after a one-flit contribution   1        1 / 2                   12
+final's first flit before the previous last    2        1, 3 / 2, 4             13
+first flits at one edge                        *n* ≥ 2  1, 3, ... / 1, 3, ...   2\ *n* + 10
+first flits at one edge                        1        1 / 1                   13
+four one-flit contributions                    1        1 / 3 / 5 / 7           13 or 15
+=============================================  =======  ======================  ==========
+
+The last case depends on the round-robin order of the two contributions that
+become eligible at one edge.
 
 Latency
 -------

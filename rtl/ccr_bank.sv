@@ -133,25 +133,44 @@ module ccr_bank
   logic [PORTS-1:0] request_alone;
   logic [PORTS-1:0] request_load;
 
+  // what each register holds from the next edge on, when it is full then
+  logic [PORTS-1:0]      request_next_full;
+  logic [PORTS-1:0][7:0] request_next_row;
+  logic [PORTS-1:0]      request_next_gather;
+  logic [PORTS-1:0]      request_next_first;
+  logic [PORTS-1:0]      request_next_close;
+  logic [PORTS-1:0]      request_next_sram;
+
   assign req_full = request_valid;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_request
     assign request_load[p] = head_valid[p] & (head[p].bank == BANK_ID) & ~request_valid[p];
 
-    // the flit entering or held
+    // The flit held, or else the one at the buffer head. An empty register
+    // that does not load is never granted, so what is judged for it is unused,
+    // and the choice needs no head valid or bank compare.
     request_t   held;
     logic [3:0] slot;
     logic       first;
     logic       close;
     logic       gather;
+    logic [3:0] index;
     logic [3:0] group;
     logic [4:0] chunk;
-    assign slot   = request_load[p] ? head[p].slot : held.slot;
-    assign first  = request_load[p] ? head[p].first : held.first;
-    assign close  = request_load[p] ? head[p].close : held.close;
-    assign gather = request_load[p] ? head[p].gather : held.gather;
-    assign group  = request_load[p] ? head[p].side[13:10] : held.side[13:10];
-    assign chunk  = request_load[p] ? head[p].side[6:2] : held.side[6:2];
+    assign slot   = request_valid[p] ? held.slot : head[p].slot;
+    assign index  = request_valid[p] ? held.index : head[p].index;
+    assign first  = request_valid[p] ? held.first : head[p].first;
+    assign close  = request_valid[p] ? held.close : head[p].close;
+    assign gather = request_valid[p] ? held.gather : head[p].gather;
+    assign group  = request_valid[p] ? held.side[13:10] : head[p].side[13:10];
+    assign chunk  = request_valid[p] ? held.side[6:2] : head[p].side[6:2];
+
+    assign request_next_full[p]   = request_valid[p] | request_load[p];
+    assign request_next_row[p]    = {slot, index};
+    assign request_next_gather[p] = gather;
+    assign request_next_first[p]  = first;
+    assign request_next_close[p]  = close;
+    assign request_next_sram[p]   = index[0];
 
     // slot state of the candidate, one-hot select
     logic [SLOTS-1:0] select;
@@ -224,9 +243,8 @@ module ccr_bank
 
   logic [PORTS-1:0][7:0] request_row;
   logic [PORTS-1:0]      request_gather;
-  logic [PORTS-1:0]      request_first;
   logic [PORTS-1:0]      request_close;
-  logic [1:0]            writeback_due;
+  logic [1:0]            writeback_next;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -234,7 +252,6 @@ module ccr_bank
       // SRAM is index bit 1 since two flits share a row.
       request_row[p]    = {request[p].slot, request[p].index[3:1], request[p].gather ? request[p].index[1] : request[p].index[0]};
       request_gather[p] = request[p].gather;
-      request_first[p]  = request[p].first;
       request_close[p]  = request[p].close;
     end
   end
@@ -244,16 +261,21 @@ module ccr_bank
   ) u_admit (
     .clk              (clk),
     .rst_n            (reset_local_n),
-    .request_valid    (request_valid),
     .request_eligible (request_eligible),
     .request_row      (request_row),
     .request_gather   (request_gather),
-    .request_first    (request_first),
     .request_close    (request_close),
-    .writeback_due    (writeback_due),
+    .next_full        (request_next_full),
+    .next_row         (request_next_row),
+    .next_gather      (request_next_gather),
+    .next_first       (request_next_first),
+    .next_close       (request_next_close),
+    .next_sram        (request_next_sram),
+    .writeback_next   (writeback_next),
     .grant            (grant),
     .grant_valid      (grant_valid)
   );
+
   // granted request, one-hot select
   request_t   granted;
   logic [2:0] granted_port;
@@ -342,6 +364,8 @@ module ccr_bank
   // The gate opens whenever a request waits, since the grant itself comes too
   // late in the cycle for an enable. An edge without a grant loads zeros.
   logic grant_clk;
+  // The grant comes too late for a gate's enable, so the register opens
+  // whenever a request is held, and loads zeros in a cycle without a grant.
   ccr_clock_gate u_gate_grant (
     .clk         (clk),
     .enable      ((|request_valid) | ~reset_local_n),
@@ -484,9 +508,10 @@ module ccr_bank
   assign add_fail     = add_valid & (add_parity ^ (^{add_row, add_last, add_complete}));
   assign round_fail   = round_valid & (round_parity ^ (^{round_row, round_last, round_complete}));
 
-  // a write-back lands on this SRAM at the next edge
-  assign writeback_due[0] = add_valid & ~add_row[0];
-  assign writeback_due[1] = add_valid & add_row[0];
+  // A row in the operand stage is written back at the edge after a shard
+  // granted at the next edge would be written.
+  assign writeback_next[0] = operand_valid & ~operand_row[0];
+  assign writeback_next[1] = operand_valid & operand_row[0];
 
   // ==========================================================================
   // Reduce lanes, one per BF16 element
@@ -1322,15 +1347,20 @@ module ccr_bank
               & ~(|slot_busy) & ~(|pull_valid) & ~(|answer_valid) & ~lane[0].valid & ~lane[1].valid
               & ~(|search_mark) & ~found.valid;
 
-  // Raw sideband and derived-field parity are checked as a request register
-  // is read at its grant. Its bank field is implied by the register it is in.
-  request_t checked;
-  logic     request_fail;
+  // Raw sideband and derived-field parity are checked in every request
+  // register and reported for the one granted. Its bank field is implied by
+  // the register it is in.
+  logic [PORTS-1:0] request_broken;
+  logic             request_fail;
   always_comb begin
-    checked      = granted;
-    checked.bank = BANK_ID;
+    for (int p = 0; p < PORTS; p++) begin
+      request_t checked;
+      checked           = request[p];
+      checked.bank      = BANK_ID;
+      request_broken[p] = (^request[p].side) | (derived_parity(checked) ^ request[p].parity);
+    end
   end
-  assign request_fail = grant_valid & ((^granted.side) | (derived_parity(checked) ^ granted.parity));
+  assign request_fail = |(grant & request_broken);
 
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
