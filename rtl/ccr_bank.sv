@@ -170,7 +170,7 @@ module ccr_bank
     assign request_next_gather[p] = gather;
     assign request_next_first[p]  = first;
     assign request_next_close[p]  = close;
-    assign request_next_sram[p]   = index[0];
+    assign request_next_sram[p]   = gather ? index[1] : index[0];
 
     // slot state of the candidate, one-hot select
     logic [SLOTS-1:0] select;
