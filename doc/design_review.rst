@@ -290,3 +290,190 @@ without a fix is open.
        inputs behind a coarse gate enable (466fb82).
      - all testbench runs, coverage and mutants on 466fb82. Its timing
        awaits the next layout run.
+
+Review of the changes after the first full pass
+===============================================
+
+The first full pass showed the table-write check over the period, the reset
+unable to reach the clock-gate enables within its budget, and the all-gather
+link figure at 70%. The plan was changed to a shared, pipelined table-write
+port, a registered reset with the ingress credits returned after it, clock-gate
+enables from registers, and shards packed two flits per row with an egress
+order by readiness. The cases in the following table were found by reading the
+requirements and the changed plan. Each was fixed in the plan before the
+specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A write of group 3 followed at once by the first flit of a group 3
+       chunk on the same link. The flit is decoded at buffer entry while the
+       write is still in the shared port's check, so it is dropped or decoded
+       with the old range.
+     - high
+     - Flits that enter a link's buffer while that link has a write pending
+       wait undecoded and are decoded in order at the buffer head once the
+       write has been applied or dropped.
+     - table run (data 1 to 3 edges behind a write, with the old entry
+       invalid, of the other operation, another mask or too short a range)
+   * - C2
+     - A 3-flit shard in packed rows with a port that joins after the first
+       write. A pull of the half-written row returns a stale high half, a
+       write-through of the high half is sent as the low flit, and a rule that
+       waits for both halves never releases the last row of an odd-length
+       shard.
+     - high
+     - The slot table counts written flits and records the length at ``last``
+       or at an error end. Every write-through and pull answer names its
+       half, and ``last`` follows from the length.
+     - hazard run (shards of 1, 2, 3 and 5 flits and error-ended shards of 1
+       and 3, with the target joining at 17 offsets)
+   * - C3
+     - A shard with a one-cycle gap between flits 2k and 2k+1 and a port that
+       pulls. Waiting for the whole row gives 10 cycles, and 11 if the window
+       holds flit 2k+1.
+     - high
+     - Rows are readable half by half, and shard writes stay out of the
+       read-modify-write window, which holds reduce rows only.
+     - latency run (1 to 4 idle cycles between flits 2k and 2k+1, every flit
+       within 9 cycles)
+   * - C4
+     - Reduce groups A (ranks 0, 1, 5) and B (ranks 0, 2, 5), chunk 0 in bank
+       0 for port 0, ranks 0 and 5 sending B, B, A. An egress order by claim
+       makes port 0 wait for slot A, which waits for flits behind B's second
+       collective, whose slot only port 0 can free.
+     - medium
+     - The common egress order is the order in which slots become ready to
+       serve, never the order of claim.
+     - reuse run (that case, completing without deadlock)
+   * - C5
+     - A reset in mid-traffic with 3 flits in an ingress buffer and 7 credits
+       owed downstream. A partner that is not reset with the block duplicates
+       credits on both links.
+     - medium
+     - Every link partner is reset by the same ``rst_n`` and leaves reset no
+       later than the block. The shortest ``rst_n`` pulse (8 edges) covers
+       the reset pipeline and the credit loop.
+     - reset run (that case, then exactly 12 egress flits per link to a
+       partner that returns no credit)
+
+The specification written from the changed plan was then read against the
+requirements alone, by working cycle-level cases through it and recomputing
+its budgets, before the RTL was written. The findings are given in the
+following table. Each was fixed in the specification before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Flits behind a table write are decoded at the buffer head at one every
+       three cycles, below the port rate of one every two, so the link never
+       catches up and a sustained workload that starts with a write on every
+       link runs at two thirds of the reduce rate.
+     - high
+     - Waiting flits are decoded in order at one a cycle from a copy
+       register, so the link catches up. The flit right behind a write reaches
+       its bank three cycles late, and the interface specification states
+       that the latency bounds do not hold for it.
+     - table run; the sustained case is listed under N1 in the testbench
+       section
+   * - N2
+     - An idle port that took a slot in a bank in the last three cycles
+       cannot take a new slot announced there, misses the write-through and
+       pulls, giving 11 to 17 cycles for a shard and about 19 for a result.
+     - high
+     - Each announcement carries, per wanted port, whether an older untaken
+       slot of that bank wants the port. A port with an empty window takes
+       the announced slot at once when none does.
+     - latency run
+   * - N3
+     - Another port's pull answer takes the lane and drops the write-through
+       that an idle port waits for, giving 10 to 12 cycles.
+     - high
+     - The shard write-through keeps the lane, and the displaced pull answer
+       counts as refused.
+     - hazard and starve runs
+   * - N4
+     - An announcement in the cycle of a search result is lost, and the slot
+       is never served or freed.
+     - medium
+     - An announcement in the result cycle counts as the candidate.
+     - workload, reuse and random runs
+   * - N5
+     - Two-flit contributions one edge apart give a 13-cycle final, and the
+       interface's "up to 14" for same-edge first flits is 2n + 10.
+     - medium
+     - The reduce bound's condition is stated from the admission's join
+       spacing, and same-edge first flits give 2n + 10 cycles.
+     - latency run
+   * - N6
+     - A refused pull repeated every four cycles locks in phase with one
+       contributor's reduce reads and is refused for about 256 cycles.
+     - medium
+     - Refused pulls are repeated every cycle, and the waiting pointer moves
+       only on delivered answers.
+     - starve run (``gather_pull_wait_cycles``)
+   * - N7
+     - The egress port sends nothing for one cycle after each slot's last
+       flit, which caps 16-flit shards at 94.1% of link cycles.
+     - high
+     - A slot ends in the cycle of its last flit, and the next slot's first
+       flit follows at once.
+     - workload run (``gather_link_pct``)
+   * - N8
+     - The row four beyond leaves three cycles, one too few, to repeat a
+       refused pull.
+     - low
+     - The row four beyond is pulled while the expected row is sent.
+     - workload run
+   * - N9
+     - The common order breaks for a shard and a result ready at one edge,
+       and for an older slot hidden behind an offer not yet known.
+     - low
+     - A result is ready one edge after its completing grant, as a shard,
+       and the order is defined among known slots.
+     - reuse run
+   * - N10
+     - A shard write can wait more than the one cycle stated.
+     - low
+     - The shard write waits until its SRAM takes no reduce write-back at the
+       edge after its grant.
+     - hazard run
+   * - N11
+     - The reason for four banks assumed one flit per row.
+     - low
+     - The bank count rests on the reduce rate, one contribution per bank per
+       cycle.
+     - none (document)
+   * - N12
+     - Four strap pairs about 28 um apart do not divide the 94.3 um between
+       the column centres within the 30 um limit.
+     - low
+     - The strap pitch is derived again with the power grid (section on the
+       power grid in the specification).
+     - IR drop of the next layout run
+   * - N13
+     - The column 1 track budget left out the rail via stacks in the gap
+       beside each macro.
+     - low
+     - The budget counts the stacks in the gap and the M4 tracks there.
+     - global-route congestion of the next layout run
+   * - N14
+     - An odd-length shard reads a row whose high half was never written,
+       contrary to the interface's reset rule.
+     - low
+     - No half row is sent before it is written.
+     - hazard run, four-state simulation
