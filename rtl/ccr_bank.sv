@@ -82,7 +82,7 @@ module ccr_bank
   // Every flop and clock-gate enable of the bank takes its reset from here.
   (* keep *) logic reset_local_n;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     reset_local_n <= rst_n;
   end
 

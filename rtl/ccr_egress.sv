@@ -50,7 +50,7 @@ module ccr_egress
 
   (* keep *) logic reset_local_n;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     reset_local_n <= rst_n;
   end
 
