@@ -771,18 +771,20 @@ module ccr_bank
         gather  = gather | (slot_state[s].gather & select[s]);
         written = written | (slot_state[s].written & {5{select[s]}});
       end
+      // The flit pulled is written when it lies below the count, and then so
+      // is the low half of its row.
       flit      = pull[q].flit;
       low_flit  = gather ? {1'b0, flit[3:1], 1'b0} : {1'b0, flit[3:0]};
       high_flit = {1'b0, flit[3:1], 1'b1};
-      low_ok    = low_flit < written;
+      low_ok    = {1'b0, flit[3:0]} < written;
       high_ok   = gather & (high_flit < written);
 
       entry          = '0;
       entry.slot     = pull[q].slot;
       entry.upper    = gather & flit[0];
-      entry.readable = busy & ~flit[4] & ({1'b0, flit[3:0]} < written);
+      entry.readable = busy & ~flit[4] & low_ok;
       entry.trailer  = answer & ~gather & flit[4];
-      entry.finish   = answer & ~flit[4] & ({1'b0, flit[3:0]} >= written);
+      entry.finish   = answer & ~flit[4] & ~low_ok;
       if (flit[4]) begin
         entry.row = 5'(TRAILER_ROW);
       end else if (gather) begin

@@ -523,52 +523,58 @@ module ccr_egress
   // way. The front window's choice is worked out both with and without this
   // cycle's send, which then only selects, to keep the path from the lanes
   // short.
-  function automatic logic flit_needed(input logic gather, input logic end_known, input logic [4:0] end_flit,
-                                       input logic [4:0] flit, input logic [4:0] first);
-    if (flit < first) begin
-      flit_needed = 1'b0;
-    end else if (flit <= LAST_FLIT) begin
-      flit_needed = !end_known || (flit <= end_flit);
-    end else if (flit == TRAILER_FLIT) begin
-      flit_needed = !gather && (end_known || (first == TRAILER_FLIT));
-    end else begin
-      flit_needed = 1'b0;
-    end
-  endfunction
 
-  function automatic logic on_way(input pulled_t [PULL_STAGES-1:0] stages, input logic window, input logic [4:0] row);
+  // Rows on their way lie within a few rows of the window, so three row bits
+  // tell them apart.
+  function automatic logic on_way(input pulled_t [PULL_STAGES-1:0] stages, input logic window, input logic [2:0] row);
     on_way = 1'b0;
     for (int j = 0; j < PULL_STAGES - 1; j++) begin
-      if (stages[j].valid && !stages[j].again && (stages[j].window == window) && (stages[j].row == row)) begin
+      if (stages[j].valid && !stages[j].again && (stages[j].window == window) && (stages[j].row[2:0] == row)) begin
         on_way = 1'b1;
       end
     end
   endfunction
 
-  // lowest needed flit of rows base to base + count - 1 that is not held
+  // Lowest needed flit of rows base to base + count - 1 that is not held.
+  // Flits are counted from the base row's first flit, so that every test
+  // against a row is a compare with a constant.
   function automatic logic [5:0] first_missing(input logic valid, input logic gather, input logic end_known,
                                                input logic [4:0] end_flit, input logic [WINDOW-1:0] low,
                                                input logic [WINDOW-1:0] high, input pulled_t [PULL_STAGES-1:0] stages,
                                                input logic window, input logic [4:0] base, input logic [4:0] first,
                                                input int count);
+    logic [5:0] base_flit;
+    logic [5:0] from;
+    logic [5:0] upto;
+    logic [5:0] data_end;
+    logic [5:0] trailer;
+    logic       trailer_ok;
     logic [5:0] choice;
-    choice = '0;
+    base_flit  = gather ? {base, 1'b0} : {1'b0, base};
+    from       = {1'b0, first} - base_flit;
+    upto       = {1'b0, end_flit} - base_flit;
+    data_end   = 6'(LAST_FLIT) - base_flit;
+    trailer    = 6'(TRAILER_FLIT) - base_flit;
+    trailer_ok = !gather && (end_known || (first == TRAILER_FLIT));
+    choice     = '0;
     for (int j = WINDOW; j >= 0; j--) begin
-      logic [4:0]            row;
+      logic [2:0]            row;
       logic [INDEX_BITS-1:0] index;
-      logic [4:0]            low_flit;
-      logic [4:0]            high_flit;
+      logic [5:0]            low_offset;
+      logic [5:0]            high_offset;
       logic                  low_missing;
       logic                  high_missing;
-      row          = base + 5'(j);
+      row          = base[2:0] + 3'(j);
       index        = row[INDEX_BITS-1:0];
-      low_flit     = gather ? {row[3:0], 1'b0} : row;
-      high_flit    = {row[3:0], 1'b1};
-      low_missing  = flit_needed(gather, end_known, end_flit, low_flit, first) && (j == WINDOW || !low[index]);
-      high_missing = gather && flit_needed(gather, end_known, end_flit, high_flit, first)
-                  && (j == WINDOW || !high[index]);
+      low_offset   = gather ? 6'(2 * j) : 6'(j);
+      high_offset  = 6'(2 * j + 1);
+      low_missing  = !from[5] && (low_offset >= from) && (j == WINDOW || !low[index])
+                  && ((!data_end[5] && (low_offset <= data_end) && (!end_known || (!upto[5] && (low_offset <= upto))))
+                      || (trailer_ok && (low_offset == trailer)));
+      high_missing = gather && !from[5] && (high_offset >= from) && (j == WINDOW || !high[index])
+                  && !data_end[5] && (high_offset <= data_end) && (!end_known || (!upto[5] && (high_offset <= upto)));
       if (valid && (j < count) && (low_missing || high_missing) && !on_way(stages, window, row)) begin
-        choice = {1'b1, low_missing ? low_flit : high_flit};
+        choice = {1'b1, low_missing ? 5'(base_flit + low_offset) : 5'(base_flit + high_offset)};
       end
     end
     first_missing = choice;
@@ -586,8 +592,7 @@ module ccr_egress
     logic low_need;
     logic high_need;
     low_need      = front_gather ? !expected[0] : 1'b1;
-    high_need     = front_gather && flit_needed(1'b1, info_seen[front].end_known, info_seen[front].end_flit,
-                                                {head_row[3:0], 1'b1}, expected);
+    high_need     = front_gather && (!info_seen[front].end_known || (info_seen[front].end_flit != {head_row[3:0], 1'b0}));
     head_row_held = (!low_need || held_low[front][head_index]) && (!high_need || held_high[front][head_index])
                  && front_gather;
     beyond_ok     = head_row_held && (credit_count >= CREDIT_BITS'(2));
