@@ -371,11 +371,11 @@ accept each.
    * - a reduce read and pull reads of one SRAM
      - the reduce read goes first and the pulls are repeated.
    * - pulls of several ports for different rows of one SRAM
-     - one is answered per cycle, and a port refused before goes first. A
-       refused port repeats its pull in every cycle, and its row reaches the
-       port at the latest two edges after the eighth cycle, from the one in
-       which its repeats reach the bank, that no reduce read, result write or
-       shard write takes from that SRAM.
+     - one is answered per cycle, and a port refused before goes first. While
+       a refused port's repeats reach the bank in every cycle, its row
+       reaches the port at the latest two edges after the eighth cycle, from
+       the one in which its repeats reach the bank, that no reduce read,
+       result write or shard write takes from that SRAM.
    * - several ports pulling one row in one cycle
      - one read serves all of them.
    * - several ports waiting for the row being written

@@ -418,17 +418,19 @@ is dropped for a shard write-through. A port stops waiting when an answer that
 serves it reaches the lane, and only that moves the pointer of its class past
 it.
 
-A port repeats a refused pull in every cycle from the cycle in which its
-answer was due (section 3.7) until the row arrives, so its pull reaches the
-pick again four cycles after the refusal and then in every cycle. Every free
-cycle then delivers the row of one waiting port, and the waiting pointer passes
-every other waiting port at most once before it reaches a given one. A refused
-port's row is therefore on the lane two edges after the eighth free cycle from
-the one in which its repeats reach the pick, at the latest. A cycle is free
-when no reduce read takes the read port at the edge that ends it and no result
-row or shard flit is written to the SRAM at the edge after. In the all-gather
-workload, where no reduce reads occur, this is at most 14 cycles after the
-refusal plus the cycles whose shard writes take the lane.
+A port repeats a pull that was not answered from the cycle in which its answer
+was due (section 3.7), so its pull reaches the pick again four cycles after a
+refusal. While a port's repeats reach the pick in every cycle, every free cycle
+delivers the row of one waiting port, and the waiting pointer passes every
+other waiting port at most once before it reaches that port. Its row is then on
+the lane two edges after the eighth free cycle from the one in which its
+repeats reach the pick, at the latest. A cycle is free when no reduce read
+takes the read port at the edge that ends it and no result row or shard flit
+is written to the SRAM at the edge after. Shard pulls in the all-gather phase
+of the workload run were answered within 8 cycles of their refusal. A port
+repeats only its latest pull without an answer in every cycle, and its other
+pulls every four cycles, which can fall in step with a reduce stream
+(section 10.4).
 
 Egress port
 -----------
@@ -473,11 +475,14 @@ window that it needs and neither holds nor has pulled in the last three
 cycles, or else the lowest such flit of the next window. A flit is needed when
 it lies at or after the expected flit and not beyond a known end. A result's
 trailer is needed once the end of its data rows is known. A pull that was not
-answered when due, four cycles after the pull was chosen, is repeated in every
-cycle until its row arrives. When the current window holds, or takes from the
-lane, every flit that it still needs of its expected row, it may also pull the
-row four beyond, which will take that entry. Pulls reserve no credits, and a
-port without credits fills both windows and then has nothing left to pull.
+answered when due, four cycles after the pull was chosen, is marked, and the
+window's marked pull is not counted as on its way, so it is repeated in every
+cycle in which it is the window's first choice until its row arrives. A later
+pull of the window without an answer takes the mark. When the current window
+is a shard that holds, or takes from the lane, every flit that it still needs
+of its expected row, and the port holds two credits, it may also pull the row
+four beyond, which will take that entry. Pulls reserve no credits, and a port
+without credits fills both windows and then has nothing left to pull.
 
 A shard row carries two flits and is sent in two cycles at full rate. The row
 four beyond is pulled while the expected row is sent and is due eight cycles
@@ -669,21 +674,37 @@ Ports that take slots in the common order of section 3.6 reach the same rows at
 about the same time, so that one read often serves several of them, and
 write-through serves the ports that keep pace with the source.
 
-The figures measured by the workload run are given in the following table
-(``signoff run signoff/ccr.toml --only lock,design,bench``), for the RTL before
-two flits per row and the common order.
+The figures measured by the workload run of ``make bench-local`` on the RTL of
+commit dce796c are given in the following table.
 
 ===================  ========  ====  ======
 Figure               Measured  Goal  Status
 ===================  ========  ====  ======
 ``reduce_bank_pct``  100       98    met
-``gather_link_pct``  69.89     98    missed
+``gather_link_pct``  98.35     98    met
 ===================  ========  ====  ======
 
-With one flit per row, eight ports that pull their own rows need all eight
-read ports in every cycle, and that RTL used about half of them. Egress slot
-choices that took the oldest claim first reached at most 87.7% in trial runs,
-and they could not close the goal alone.
+The following table splits the egress link cycles of the run's all-gather
+window by what each idle link waited for, before (commit 523bfd4, one flit per
+row, 2,871 cycles) and after (1,966 cycles). The split comes from a probe of
+the egress state outside the testbench's own checks.
+
+=========================================================  ======  =====
+Link cycles, share of the window                           Before  After
+=========================================================  ======  =====
+a flit sent                                                69.89   98.35
+a row written but not yet pulled or answered (read ports)  27.43   1.64
+no slot taken (slot choice)                                2.16    0
+a row not yet written                                      0.52    0
+no credit                                                  0       0
+=========================================================  ======  =====
+
+The remaining loss is links waiting for a pull that was refused and repeated
+(1.61 points) or still on its way (0.03). In the window 458 pulls lost the pick
+to another port's row on the same SRAM and 408 answers were dropped for a
+shard write-through of the next collective. A refusal costs link cycles only
+when the repeat comes too late for the row, because the window holds the
+four-cycle margin of section 3.7.
 
 Arithmetic
 ==========
@@ -1155,7 +1176,7 @@ random        random legal traffic against the model, seeds 1, 2 and 3
 ============  =========================================================================
 
 The figures that the runs print are given in the following table with the
-values of ``signoff run signoff/ccr.toml --only lock,design,bench``. Only the
+values of ``make bench-local`` on the RTL of commit dce796c. Only the
 workload run prints the throughput figures, each over a steady-state window of
 at least 1,000 cycles, and only the latency run prints the latency figures,
 each the worst value seen and counted as in section 3.2.
@@ -1164,13 +1185,15 @@ each the worst value seen and counted as in section 3.2.
 Printed line                               Run       Goal          Measured
 =========================================  ========  ============  ========
 ``FIGURE reduce_bank_pct``                 workload  at least 98   100
-``FIGURE gather_link_pct``                 workload  at least 98   69.89
+``FIGURE gather_link_pct``                 workload  at least 98   98.35
 ``FIGURE gather_latency_cycles``           latency   at most 9     6
 ``FIGURE reduce_latency_cycles``           latency   at most 12    12
 =========================================  ========  ============  ========
 
-The all-gather throughput goal is missed and open (section 4.5). The reduce
-latency meets its bound with no margin.
+Both throughput goals are met (section 4.5). The reduce latency meets its
+bound with no margin. The reset run fails on that RTL because it expects the
+outputs low one edge after ``rst_n``, before the units' local reset registers
+took a second edge.
 
 The testbench showed two gaps in the latency bounds as first written, and the
 *ccr interface specification*, section 8, now states both as conditions. A port
@@ -1194,3 +1217,13 @@ The following weaknesses are known in the design as built and are open.
    of dedicated registers beside the pins (section 6.1).
 4. The flow's constraints hold ``scan_en`` at 0, so hold in ``shift`` is not
    repaired by the flow yet (section 6.3).
+5. A port repeats in every cycle only the latest of its pulls without an
+   answer, and its other pulls every four cycles. In a bank with a steady
+   reduce stream such a pull of a result row can meet a reduce read at every
+   try. A probe of the workload run saw one result row wait 72 cycles after
+   its first refusal, and the reuse and random runs up to 28. Shard pulls of
+   the all-gather phase waited at most 8.
+6. Yosys merges the units' local reset registers into one when it flattens
+   the design, because ``(* keep *)`` on the variable marks the wire and not
+   the flop. The flow synthesizes the units as separate modules, where each
+   keeps its own register.
