@@ -1429,7 +1429,7 @@ free, and the output register and the partner take two more edges. The flit
 therefore arrives by *p* + 18, a wait of at most 17 cycles.
 
 The figures that the runs print are given in the following table with the
-values of ``make bench-local`` on the RTL of commit dce796c. Only the
+values of ``make bench-local`` on commit 60ec471. Only the
 workload run prints the throughput figures, each over a steady-state window of
 at least 1,000 cycles, only the starve run prints the pull wait, and only the
 latency run prints the latency figures, each the worst value seen and counted
