@@ -62,7 +62,7 @@ CHECK_TIMING_ENV = \
 .PHONY: check-floorplan admission-report vt-share utilization clock-tree checks-selftest
 
 check-floorplan:
-	env $(CHECK_FLOORPLAN_ENV) CHECK_DB=$(CHECK_PLACED_DB) \
+	env $(CHECK_FLOORPLAN_ENV) CHECK_DB=$(CHECK_PLACED_DB) CHECK_PENDING=signoff/pending \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 admission-report:

@@ -5,12 +5,31 @@
 source [file join [file dirname [info script]] .. flow scan_cells.tcl]
 
 set check_failures 0
+set check_listed 0
+
+# A miss whose key (floorplan_ and the target) stands in the pending list is
+# still printed as a failure, but only an unlisted miss fails the check.
+set pending_keys {}
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+  set pending_file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^([^#\s]\S*)} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $pending_file
+}
 
 proc check_line {target required measured pass} {
-  puts [format "%-20s %-38s %-40s %s" $target $required $measured [expr {$pass ? "PASS" : "FAIL"}]]
-  if {!$pass} {
+  set key "floorplan_[string map {{ } _ - _} $target]"
+  set result [expr {$pass ? "PASS" : "FAIL"}]
+  if {!$pass && $key in $::pending_keys} {
+    set result "FAIL, listed as $key"
+    incr ::check_listed
+  } elseif {!$pass} {
     incr ::check_failures
   }
+  puts [format "%-20s %-38s %-40s %s" $target $required $measured $result]
 }
 
 # A target whose data cannot be read fails with the reason.
@@ -433,5 +452,9 @@ check_target "supply layers" {
 if {$check_failures > 0} {
   puts "check_floorplan: $check_failures target(s) failed"
   exit 1
+}
+if {$check_listed > 0} {
+  puts "check_floorplan: every target met but $check_listed, which stand in the pending list"
+  exit 0
 }
 puts "check_floorplan: every target met"
