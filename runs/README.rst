@@ -28,6 +28,7 @@ this table give the cause and fix behind each run that decided something.
    pass-2       466fb82         DRT pass 6, stopped     -197.7    -135,495   -18.2   0         10,149  die 175.446 x 228.150 um, 162,481 cells, 64.0 %
    drt-trial    466fb82         DRT pass 5, trial       n/r       n/r        n/r     0         0       the pass-2 global route, new clock rule and rail stacks
    pass-3       466fb82         sign-off run            -213.9    -206,000   -20.8   0         0       die 175.446 x 228.150 um, 162,693 cells, 63.8 %
+   place-3      60ec471         placement, no repair    -491.3    -704,548   n/r     n/r       n/r     die 175.446 x 228.150 um, 187,482 cells, 73.5 %
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -38,6 +39,7 @@ the utilization (cells, taps and macros over the core).
 Records:
 
 * ``place-1.rst``: the first full-size synthesis and placement.
+* ``place-3.rst``: placement of the closure RTL batch, with its size, the egress paths and the admission slack per bank.
 * ``place-2.rst``: placement after the egress and offer changes, timing met
   within 3 ps.
 * ``sizing.rst``: cell counts per unit and the bank count.
