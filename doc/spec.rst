@@ -672,6 +672,10 @@ north    0
 =======  ====  ========  =======================================================
 
 Each link has 50 pins in a band of about 28 um, about one pin per 0.55 um.
+A pin shape is 256 nm deep and as wide as its layer's wire, 24 nm on M4 and
+M5 and 32 nm on M6 and M7, with its centre on a track. The kit's rules
+M6.W.3 and M7.W.3 forbid widths that are even multiples of the minimum on M6
+and M7, which the 64 nm pins of run pass-3 broke.
 
 Track budget per band
 ---------------------

@@ -126,6 +126,18 @@ foreach sram $srams {
 # Pins
 # ============================================================================
 
+# A pin is as wide as its layer's wire and 256 nm deep. The kit's deck
+# forbids even multiples of the minimum width on M6 and M7 (M6.W.3, M7.W.3),
+# which 64 nm pins broke.
+proc pin_size {layer edge} {
+  set tech  [ord::get_db_tech]
+  set width [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+  if {$edge eq "south"} {
+    return [list $width 0.256]
+  }
+  return [list 0.256 $width]
+}
+
 # Spread pins evenly over one edge between two positions along it, cycling
 # through the given layers.
 proc place_pin_row {pins edge layers from to} {
@@ -142,13 +154,8 @@ proc place_pin_row {pins edge layers from to} {
       east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
       south { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
     }
-    if {$edge eq "south"} {
-      set size {0.064 0.256}
-    } else {
-      set size {0.256 0.064}
-    }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size \
-      -force_to_die_boundary
+    place_pin -pin_name $pin -layer $layer -location $location \
+      -pin_size [pin_size $layer $edge] -force_to_die_boundary
     incr index
   }
 }
@@ -193,7 +200,7 @@ set gap    [expr {2 * $dbu}]
 set south_west [list rst_n scan_en {*}[bus_bits scan_in]]
 set south_east [list mgmt_error mgmt_idle {*}[bus_bits scan_out]]
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$middle / double($dbu)}] \
-  [expr {[$die yMin] / double($dbu)}]] -pin_size {0.064 0.256} -force_to_die_boundary
+  [expr {[$die yMin] / double($dbu)}]] -pin_size [pin_size M5 south] -force_to_die_boundary
 place_pin_row $south_west south {M5 M7} [expr {$middle - $core_w / 4}] [expr {$middle - $gap}]
 place_pin_row $south_east south {M5 M7} [expr {$middle + $gap}] [expr {$middle + $core_w / 4}]
 
