@@ -712,15 +712,133 @@ Power grid and layers
 ---------------------
 
 Signals route on M2 to M7 and the clock on M5 to M7. The standard-cell rails
-are on M1 and M2, and the straps form a mesh of horizontal M8 and vertical M9,
-with no straps on M3 to M7. Rails and the SRAMs' M4 supply stripes join the
-mesh through via stacks under the M9 straps. A rail's stack is two cuts
-wide, so the strap's column stays open to M3 between the stacks. A pair of M9 straps (VDD and VSS)
-is centred over each SRAM column, and the pitch divides the distance between
-the columns, which gives four pairs about 28 um apart and never more than
-30 um. The M8 straps use the same pitch. Each macro has 45 VDD and 45 VSS
-stripes, and only every other stripe of each net takes a stack (23 of each),
-to leave M6 tracks for section 7.4. The block's supply pins are its M9 straps.
+are 18 nm followpins on M1 and M2, joined by V1 arrays, and the straps form a
+mesh of horizontal M8 and vertical M9, with no straps on M3 to M7. Rails and
+the SRAMs' M4 supply stripes join M9 through via stacks under the M9 straps.
+The block's supply pins are its M9 straps, and the sign-off IR check feeds
+each net over them along their whole length. A cell's drop is therefore the
+drop along its rail to the nearest stack of its net plus the drop across that
+stack, and the M9 pitch, the stacks' spacing along the rails and their cuts
+are derived from these two terms.
+
+The resistances are given in the following table. Those of M1 to M7 and of
+the cuts are the platform's RC settings (ohms per micron at the minimum
+width) times the technology LEF's minimum width. M8 and M9 have none there,
+and the IR check takes 0.40 Ω per square for both.
+
+=================================  ==========================
+Element                            Resistance
+=================================  ==========================
+M1 rail, 18 nm                     1.268 Ω/sq, 70.4 Ω/um
+M2 rail, 18 nm                     0.832 Ω/sq, 46.2 Ω/um
+M1 and M2 rails together, *r*      27.9 Ω/um
+V2 or V3 cut                       17.2 Ω
+V4 or V5 cut                       11.8 Ω
+V6 or V7 cut                       8.2 Ω
+V8 cut                             6.3 Ω
+rail stack, M2 to M9, *Rs*         46.3 Ω
+=================================  ==========================
+
+A rail's stack has two cuts on each via layer, 0.114 um apart so that V6 and
+V8 keep their spacing, and a single V5 cut. The kit's generate rule for V5
+takes only a 24 nm M5 wire, so every stack gets one V5 cut whatever its
+width, and that cut is a quarter of *Rs*. At two cuts the stack's
+M3 pad is 0.15 um wide, and the strap's column stays open to M3 between the
+stacks. Full-width stacks closed it and left about 4,000 M3 shorts in
+detailed routing (run record pass-2).
+
+The current comes from run pass-3's workload at TT, 91.6 mW in all. The
+standard cells take 37.7 mW and the eight SRAMs 53.9 mW, because the IR
+check counts each SRAM at its Liberty's 5.5 mW plus the 1.2 mW of the
+targets, 6.7 mW. The cells draw 53.8 mA from 64,550 um of rail per net,
+0.83 uA/um on average. Clock and hold buffers crowd together, and the most
+heavily loaded 20 um of any rail carried 5.9 uA/um (8.3 uA/um over 10 um).
+The derivation takes a rail current *i* of 6 uA/um.
+
+Between two stacks of one net a distance *s* apart on a rail, the worst drop
+lies midway, and a rail that runs on a length *c* past its last stack adds
+the second term below::
+
+   drop = i (Rs s + r s^2 / 8)        rail end: + r i c^2 / 2
+
+Of the 21 mV (3%) allowed, the rails get 14 mV (2%) at 6 uA/um. The rest is
+left for denser spots than the derivation assumes and for the chip's feed to
+the straps, which the block's check does not see. That gives *s* of at most
+20 um. The following table gives the drop at 6 uA/um for some spacings, with
+two and with four cuts on each via layer but V5.
+
+===========  ==========  ==========
+Spacing      Two cuts    Four cuts
+===========  ==========  ==========
+15 um        8.9 mV      7.3 mV
+20 um        13.9 mV     11.9 mV
+25 um        20.0 mV     17.4 mV
+30 um        27.2 mV     24.1 mV
+===========  ==========  ==========
+
+The rail term dominates, so four cuts gain only 2 mV at 20 um and would close
+twice the M3 tracks under each stack. The stacks stay at two cuts, and the
+spacing is met by the M9 pitch.
+
+The rails stop at the SRAM columns' keep-outs, which split every rail at a
+macro's height into three spans. Each span has a VSS and VDD pair of M9
+straps (1.6 um wide, 1.0 um apart) 1 um inside either end, and further pairs
+between, evenly spaced at most 20 um apart. One more pair is centred over
+each SRAM column for the macros' stacks and for the rails that cross the
+column between macros. The following table gives the 13 pairs by the west
+edge of their VSS strap.
+
+==============  ======================  ===================================  =======
+Span            Extent (um)             Pairs (um)                           Spacing
+==============  ======================  ===================================  =======
+west            2.05 to 37.91           3.05, 17.88, 32.71                   14.8 um
+SRAM column 0                           42.04
+bank strip      50.33 to 131.49         51.33, 70.07, 88.81, 107.55, 126.29  18.7 um
+SRAM column 1                           135.62
+east            143.91 to 173.39        144.91, 156.55, 168.19               11.6 um
+==============  ======================  ===================================  =======
+
+A rail then runs on at most 4.4 um past its last stack, which adds 1.6 mV at
+6 uA/um. Run pass-3 had seven pairs 23.36 um apart, none near the span ends,
+so rails ran on up to 19.4 um past their last stack (31.5 mV at 6 uA/um), and
+its worst drops lay at those rail ends.
+
+The M8 straps are 80 nm wide, 20.52 um apart (38 row pairs) and centred
+midway between two rails. The rail stacks' M8 pads and V8 cuts beside them
+are then 75 nm and 95 nm away, against the 40 nm of M8.S.1 and the 57 nm of
+V8.S.1-2. Run pass-3 placed them 40 nm off the middle, 35 nm from the pads.
+The block is fed at its M9 straps, so M8 carries little current.
+
+Each macro has 45 VDD and 45 VSS stripes on M4, and every other stripe of
+each net takes a stack to the M9 strap above (23 of each), to leave M6
+tracks for section 7.5. An SRAM draws 9.6 mA from each net, 0.42 mA a stack.
+A stack with *n* cuts and the single V5 cut has 11.8 + 34.5 / *n* Ω, and its
+M7 pad is 0.114 (*n* - 1) + 0.054 um wide, which M7.W.2 limits to 0.64 um.
+Four cuts give a 0.40 um M7 pad and 20.4 Ω, 8.6 mV over the 23 stacks. Five
+would make the M5 pad 0.48 um, an even multiple of M5's 24 nm minimum, which
+M5.W.3 forbids. Run pass-3's stacks spanned the strap with 14 cuts and
+1.51 um M7 pads.
+
+The static drop of this grid was computed in run grid-trial by OpenROAD's
+``analyze_power_grid`` on pass-3's final database with the grid rebuilt by
+the flow's scripts, the cells' power from pass-3's sign-off power run, each
+SRAM at 6.7 mW, the resistances above and the M9 straps as the sources. On
+pass-3's own grid the same run gives pass-3's sign-off figures exactly. The
+results are given in the following table.
+
+=================  ================  ================  ==============================================
+Grid               VDD               VSS               Worst drop
+=================  ================  ================  ==============================================
+pass-3, 7 pairs    4.71% (32.9 mV)   6.89% (48.3 mV)   rail ends at the west edge (VDD) and west of
+                                                       SRAM column 1 (VSS); SRAMs 7.7 and 11.3 mV
+13 pairs           1.66% (11.6 mV)   1.71% (11.9 mV)   the SRAMs; the worst cell 9.2 mV (VDD) and
+                                                       10.2 mV (VSS)
+=================  ================  ================  ==============================================
+
+The worst drop now lies at the SRAMs, because the cells' drop has fallen
+below theirs. Each SRAM's 9.6 mA per net passes 23 stacks with a single V5
+cut each and the macro's own M4 stripes. Every stripe taking a stack would
+halve the stacks' part, at the cost of M6 tracks over the macros.
 
 Targets
 =======
