@@ -39,6 +39,13 @@ CHECK_FLOORPLAN_ENV = \
 
 CHECK_FAST_LIBS = $(shell $(CHECK_ORFS) print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
 
+# The specification's clock targets at SS and FF
+CLOCK_INSERTION_SS_PS  ?= 420
+CLOCK_INSERTION_FF_PS  ?= 280
+CLOCK_SPREAD_SS_PS     ?= 70
+CLOCK_SPREAD_FF_PS     ?= 60
+CLOCK_GATE_DISTANCE_UM ?= 25
+
 CHECK_CLOCK_ENV = \
   $(call check_settings,PLATFORM_DIR) \
   CHECK_CORNER=slow \
@@ -46,7 +53,10 @@ CHECK_CLOCK_ENV = \
   CHECK_SDCS="$(CURDIR)/constraints/ccr_func.sdc $(CURDIR)/constraints/ccr_func_mode.sdc" \
   CHECK_RC=$(CURDIR)/flow/setup.tcl \
   CHECK_SPEF=$(CHECK_SPEF) \
-  CHECK_REPORT=$(CHECK_WORK)/clock_tree_slow.txt
+  CHECK_REPORT=$(CHECK_WORK)/clock_tree_slow.txt \
+  CLOCK_INSERTION_PS=$(CLOCK_INSERTION_SS_PS) \
+  CLOCK_SPREAD_PS=$(CLOCK_SPREAD_SS_PS) \
+  CLOCK_GATE_DISTANCE_UM=$(CLOCK_GATE_DISTANCE_UM)
 
 CHECK_TIMING_ENV = \
   $(call check_settings,PLATFORM_DIR) \
@@ -76,12 +86,16 @@ vt-share:
 utilization:
 	env CHECK_DB=$(CHECK_LATEST_DB) $(CHECK_OPENROAD) scripts/utilization.tcl
 
+# Both corners run, so that a miss at SS still shows the figures at FF.
 clock-tree:
 	mkdir -p $(CHECK_WORK)
-	env $(CHECK_CLOCK_ENV) CHECK_DB=$(CHECK_LATEST_DB) $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	status=0; \
+	env $(CHECK_CLOCK_ENV) CHECK_DB=$(CHECK_LATEST_DB) $(CHECK_OPENROAD) scripts/clock_tree.tcl || status=1; \
 	env $(CHECK_CLOCK_ENV) CHECK_CORNER=fast CHECK_LIBS="$(CHECK_FAST_LIBS)" \
 	  CHECK_REPORT=$(CHECK_WORK)/clock_tree_fast.txt CHECK_DB=$(CHECK_LATEST_DB) \
-	  $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	  CLOCK_INSERTION_PS=$(CLOCK_INSERTION_FF_PS) CLOCK_SPREAD_PS=$(CLOCK_SPREAD_FF_PS) \
+	  $(CHECK_OPENROAD) scripts/clock_tree.tcl || status=1; \
+	exit $$status
 
 # ============================================================================
 # Self-test
@@ -103,7 +117,12 @@ CHECK_CASES := \
 
 # Cases that need a built clock tree, run by make signoff on the final database
 ROUTED_CASES := \
-  clock_tree_shared_leaf:clock_tree:CLOCK:LATEST
+  clock_tree_shared_leaf:clock_tree:CLOCK:LATEST \
+  clock_tree_delay_chain:clock_tree:CLOCK:LATEST \
+  clock_tree_second_root:clock_tree:CLOCK:LATEST \
+  clock_tree_gate_far:clock_tree:CLOCK:LATEST \
+  clock_tree_sram_late:clock_tree:CLOCK:LATEST \
+  clock_tree_leaf_late:clock_tree:CLOCK:LATEST
 
 define check_case
 .PHONY: selftest-$(1)

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl : insertion delay, skew and SRAM leaf drivers
+# clock_tree.tcl : tree shape, insertion delay, spread, gates, SRAM leaves
 # ============================================================================
 
 # One corner a run, with the final parasitics, as sign-off reads them: with
@@ -23,8 +23,89 @@ if {$::env(CHECK_SPEF) ne ""} {
 set corner $::env(CHECK_CORNER)
 
 set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
 set root     [$block findNet core_clk]
 set failures {}
+
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+proc clock_loads {net} {
+  set loads {}
+  if {$net eq "NULL"} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+# ============================================================================
+# Tree shape
+# ============================================================================
+
+# One tree: the pin drives a single root buffer, which branches at once. A
+# chain of buffers below the pin delays every register alike and is the
+# builder's padding between separate trees.
+set top [clock_loads $root]
+if {[llength $top] != 1 || ![is_buffer [lindex $top 0]]} {
+  lappend failures "tree: core_clk drives [llength $top] cells, one root buffer expected"
+} else {
+  set chain 0
+  set net [[[lindex $top 0] findITerm Y] getNet]
+  while {1} {
+    set loads [clock_loads $net]
+    if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} break
+    incr chain
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  if {$chain > 0} {
+    lappend failures "tree: $chain buffers in a chain below the root buffer before the first branch"
+  }
+}
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# Each gate lies beside the registers it clocks, within the limit of their
+# centre of gravity.
+set gate_limit $::env(CLOCK_GATE_DISTANCE_UM)
+set gate_worst 0.0
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gate_count
+  set xs {}
+  set ys {}
+  set queue [clock_loads [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue load]
+    if {[is_buffer $load]} {
+      lappend queue {*}[clock_loads [[$load findITerm Y] getNet]]
+    } elseif {[$load findITerm CLK] ne "NULL"} {
+      lassign [[$load findITerm CLK] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    lappend failures "gate: [$inst getName] clocks no register"
+    continue
+  }
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  set distance [expr {(abs($x - [tcl::mathop::+ {*}$xs] / double([llength $xs])) \
+                     + abs($y - [tcl::mathop::+ {*}$ys] / double([llength $ys]))) / $dbu}]
+  set gate_worst [expr {max($gate_worst, $distance)}]
+  if {$distance > $gate_limit} {
+    lappend failures [format "gate: [$inst getName] lies %.1f um from its registers' centre, limit %.1f um" \
+      $distance $gate_limit]
+  }
+}
 
 # ============================================================================
 # SRAM leaf drivers
@@ -46,7 +127,7 @@ foreach inst [$block getInsts] {
     }
     set sinks [expr {[llength [$net getITerms]] - 1}]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
       lappend failures "sram: $name is not driven by a buffer"
       continue
     }
@@ -56,7 +137,7 @@ foreach inst [$block getInsts] {
     set up [[[$driver getInst] findITerm A] getNet]
     while {$up ne "NULL" && $up ne $root} {
       set next [$up getFirstOutput]
-      if {$next eq "NULL" || ![string match BUF* [[[$next getInst] getMaster] getName]]} {
+      if {$next eq "NULL" || ![is_buffer [$next getInst]]} {
         lappend failures "sram: $name is fed through [expr {$next eq "NULL" ? "no driver" : [[$next getInst] getName]}]"
         break
       }
@@ -83,7 +164,7 @@ puts $report [format "%-6s %-10s %8s %8s %8s %8s" corner sinks min mean max spre
 set arrivals {}
 set missing 0
 foreach pin $register_pins {
-  if {[get_full_name $pin] in $sram_pins} continue
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || [string match *INF* $arrival]} {
     incr missing
@@ -113,8 +194,23 @@ foreach {label values} [list registers $arrivals srams $sram_arrivals] {
     $low $mean $high [expr {$high - $low}] [llength $values]]
   dict set figures $label [list $low $mean $high]
 }
+puts $report [format "%-6s %-10s %8.1f um worst of %d gates" $corner gates $gate_worst $gate_count]
 close $report
 puts [read [open $::env(CHECK_REPORT)]]
+
+# The specification's targets for this corner
+if {[dict exists $figures registers]} {
+  lassign [dict get $figures registers] low mean high
+  set insertion_limit $::env(CLOCK_INSERTION_PS)
+  set spread_limit    $::env(CLOCK_SPREAD_PS)
+  if {$high > $insertion_limit} {
+    lappend failures [format "clock: insertion delay %.1f ps at %s, limit %.1f ps" $high $corner $insertion_limit]
+  }
+  if {$high - $low > $spread_limit} {
+    lappend failures [format "clock: registers spread over %.1f ps at %s, limit %.1f ps" \
+      [expr {$high - $low}] $corner $spread_limit]
+  }
+}
 
 # The SRAMs are clocked within the registers' spread, or their hold budget
 # (about two buffers an input) no longer holds.
