@@ -109,7 +109,7 @@ export CCR_FLOW_SDCS          = $(PROJECT_DIR)/constraints/ccr_func.sdc \
 # The tree is built without rules, because repair after it fails on NDR
 # nets (ODB-0445); cts_post.tcl assigns the clock rule once repair is done.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -balance_levels -apply_ndr none
+                                -apply_ndr none
 
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0

@@ -1,6 +1,11 @@
 # ============================================================================
-# cts_pre.tcl : take the SRAM clock pins off the clock net
+# cts_pre.tcl : clock wire estimate, SRAM clock pins off the clock net
 # ============================================================================
+
+# The tree's trunk is routed on M5 up and down and M6 across, and the builder
+# spaces its buffers by this estimate. Against pass-3's extraction it put the
+# registers' mean arrival 13.8 ps late at SS, where M5 alone gave 18.5 ps.
+set_wire_rc -clock -layers {M5 M6}
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the flops. Their pins join the register tree afterwards, each
