@@ -502,20 +502,79 @@ bank pipeline registers and the entries of the egress receive windows. Every
 gate's enable is ORed with the inverted ``rst_n``, so a synchronous reset
 reaches every gated flop, and its test enable is ``scan_en``. The wrapper
 instantiates the kit's RVT clock gate (``ICGx1_ASAP7_75t_R``), so the flow
-loads the RVT library for that cell alone while LVT is the base. The 16 SRAM
-clock pins (``rclk`` and ``wclk`` of eight macros) are tree sinks, each on its
-own leaf driver, balanced with the flops. A clock pin of 25 fF on a leaf net
-would give about 108 ps of slew and 57 ps of skew, and every SRAM input would
-then fail hold at FF by about 45 ps. The tree routes on M5 to M7 with a
-non-default rule of double spacing at the default width, because these
-layers allow only the widths of their width tables. Its insertion delay is
-about 270 ps (estimate).
+loads the RVT library for that cell alone while LVT is the base.
 
-The tree builder makes one tree for the clock gates and one for the ungated
-registers, and balances them with delay buffers. The flow takes out the
-delay buffers at the top level of the netlist before timing repair, because
-they delay the clock of the ungated registers, which launch many of the
-failing paths into gated registers.
+The clock is distributed by one tree from the pin. Its sinks are the 284
+clock gates, the 3,647 ungated registers and the 16 SRAM clock pins (``rclk``
+and ``wclk`` of eight macros), and the 15,252 gated registers lie below the
+gates. The tree builder first builds the gates' tree: a root buffer at the
+centre of the gates' region, three trunk levels, and leaf buffers beside
+groups of up to four gates. Each gate is placed at the centre of its
+registers' region and drives them through a tree of two levels. The builder
+builds the ungated registers' tree in the same way and would join the two at
+the pin through delay buffers. The flow removes those delay buffers and
+instead hangs the ungated registers' tree, as the eight subtrees below its
+third trunk level, on nets of the gates' tree whose arrival brings the ungated
+registers' mean onto the gated registers' mean. Every register therefore
+shares the root and the trunk, and a path between the two kinds of register
+gets back the on-chip variation of the clock path they share.
+
+Each SRAM clock pin has a leaf buffer of its own, because a clock pin of 25 fF
+on a register leaf net would give about 108 ps of slew and 57 ps of skew, and
+every SRAM input would then fail hold at FF by about 45 ps. The buffer is fed
+from a nearby register leaf net, or a net into a register leaf buffer, that
+puts the pin at least 8 ps inside the registers' spread at SS and FF, and
+from a trunk net only where none does.
+
+The trunk routes on M5 vertically and M6 horizontally with a non-default rule
+of double spacing at the default width, because these layers allow only the
+widths of their width tables. Leaf nets route on M2 to M4. In pass-3's routed
+database M5 and M6 carry 91% of the trunk's wire and M2 to M4 carry 96% of
+the leaf nets' wire. Estimates before routing therefore give clock wires the
+resistance and capacitance of M5 and M6. On pass-3's final database this
+puts the registers' mean arrival 13.8 ps above the extracted one at SS and
+5.0 ps at FF, against 18.5 ps and 9.9 ps with M5 alone and 81.6 ps and
+80.4 ps with the kit's average for clock wires (51 ohm/um).
+
+The project's clock-tree check holds the targets in the following table at
+SS and FF, on the final database with its extracted parasitics.
+
+=====================================  ===========================================
+Target                                 Value
+=====================================  ===========================================
+root                                   one buffer at the pin, branching at once
+insertion delay, latest register       420 ps at SS, 280 ps at FF
+spread of the registers' arrivals      70 ps at SS, 60 ps at FF
+SRAM clock pins                        inside the registers' spread at each corner
+clock gate to its registers' centre    at most 25 um
+=====================================  ===========================================
+
+Every branch has eight cells below the pin and its ``BUFx4`` driver: the root,
+three trunk levels and the leaf buffer of a gate group, then either the gate
+and the two levels under it or three levels of the ungated registers' tree. On
+pass-3's placement (run cts-2, estimate) the pin takes at most 51 ps at SS
+with the late derate, the root 49 ps, a trunk level 40 ps, a gate group's leaf
+48 ps, the gate 36 ps and any level below it 44 ps. An ungated register's
+branch then takes at most 400 ps and a gated one's 392 ps. The target adds 5%
+for the spread of wire lengths, which gives 420 ps. At FF the cells take about
+two thirds of their SS delay, which gives 280 ps.
+
+A register path pays the clock twice: the spread between its launch and
+capture registers, and the variation (5% late on one, 5% early on the other)
+of the clock path that they do not share. At SS the tree may cost a path 10%
+of the period besides the 30 ps of uncertainty. Registers in different halves
+of the die share only the pin and the root, about 100 ps of 420 ps, so the
+unshared 320 ps cost 32 ps and the spread may take 70 ps. At FF only hold
+binds. A register that feeds the next one directly, as every scan link does,
+holds with about 30 ps to spare before any skew, because ``SDFHx1`` takes
+about 43 ps from clock to output at FF and its hold time and the hold
+uncertainty take 5 ps and 8 ps. A spread of 60 ps keeps every register within
+30 ps of the spread's middle.
+
+A gate within 25 um of its registers' centre lies inside the region that
+one register leaf buffer of the tree builder serves (clusters of at most
+50 um across), so the gate adds no wire that its registers' own tree would
+not need.
 
 Port budgets count from the mean clock arrival at the registers. The registers
 behind ``mgmt_error`` and ``mgmt_idle`` are placed beside their pins on a

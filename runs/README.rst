@@ -28,6 +28,7 @@ this table give the cause and fix behind each run that decided something.
    pass-2       466fb82         DRT pass 6, stopped     -197.7    -135,495   -18.2   0         10,149  die 175.446 x 228.150 um, 162,481 cells, 64.0 %
    drt-trial    466fb82         DRT pass 5, trial       n/r       n/r        n/r     0         0       the pass-2 global route, new clock rule and rail stacks
    pass-3       466fb82         sign-off run            -213.9    -206,000   -20.8   0         0       die 175.446 x 228.150 um, 162,693 cells, 63.8 %
+   cts-2        466fb82         tree and repair, trial  -137.3    -74,146    +3.9    n/r       n/r     the pass-3 placed database, one clock tree, 4 threads
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -52,3 +53,6 @@ Records:
 * ``pass-3.rst``: the third full pass, the first to finish routing and reach
   the GDS and the whole sign-off run, and the trial that took the tree's
   delay buffers out before repair.
+* ``cts-2.rst``: one clock tree on pass-3's placement, the ungated registers'
+  tree hung on the gates' tree, the clock wire estimate, and the full tree
+  stage against pass-3 and its trial.
