@@ -132,6 +132,26 @@ module ccr_tb;
   int          mon_stall[LINKS];
   chunk_t      completed[$];
 
+  // empty cycles between flits on links under watch, after a slot's last
+  // flit and inside a slot, leaving out intervals in which the link had no
+  // credit
+  bit          gap_watch[LINKS];
+  longint      gap_prev[LINKS];
+  bit          gap_prev_end[LINKS];
+  int          gap_between[LINKS];
+  int          gap_inside[LINKS];
+  int          gap_worst[LINKS];
+  string       gap_where[LINKS];
+
+  // records that each link must carry in this order
+  int          expect_order[LINKS][$];
+
+  // flits in and out during a directed case, printed at its first failure
+  bit          case_logging;
+  bit          case_dumped;
+  string       case_name;
+  string       case_log[$];
+
   // error and idle tracking
   bit     error_allowed;
   bit     error_seen;
@@ -173,7 +193,73 @@ module ccr_tb;
   function automatic void fail(input string text);
     failures++;
     $display("BENCH FAIL cycle %0d test %s: %s", cycle, test_name, text);
+    if (case_logging && !case_dumped) begin
+      case_dumped = 1;
+      $display("  case %s, flits at the pins (edge, link, sideband, data):", case_name);
+      foreach (case_log[i]) $display("    %s", case_log[i]);
+    end
     if (failures >= 12) finish_run();
+  endfunction
+
+  function automatic void log_flit(input string text);
+    if (!case_logging) return;
+    case_log.push_back(text);
+    if (case_log.size() > 600) void'(case_log.pop_front());
+  endfunction
+
+  function automatic void start_case(input string name);
+    case_log.delete();
+    case_name    = name;
+    case_logging = 1;
+    case_dumped  = 0;
+    traffic.label = name;
+  endfunction
+
+  function automatic void end_case();
+    case_logging  = 0;
+    traffic.label = "";
+  endfunction
+
+  // sampling and arrival edges of each row, as rank/sampled/seen
+  function automatic string row_edges(input Record r, input int rank, input chunk_t c);
+    string text;
+    text = "";
+    for (int i = 0; i < c.rows && i < r.length; i++) begin
+      text = {text, $sformatf(" %0d:%0d/%0d", i, r.sampled[rank][i], c.seen[i])};
+    end
+    return text;
+  endfunction
+
+  // The worst row against the record's bound and the figures the
+  // specification gives for its case.
+  function automatic void check_latency(input Record r, input int rank, input chunk_t c, input string kind);
+    int worst;
+    worst = 0;
+    for (int i = 0; i < c.rows && i < r.length; i++) begin
+      int latency;
+      latency = int'(c.seen[i] - r.sampled[rank][i]);
+      if (latency > worst) worst = latency;
+    end
+    if (worst > r.worst_seen) r.worst_seen = worst;
+    if (r.bound > 0 && worst > r.bound) begin
+      fail($sformatf("link %0d: %s %s: a row took %0d cycles, above %0d (row:sampled/seen%s)", c.port, r.label,
+                     kind, worst, r.bound, row_edges(r, rank, c)));
+    end
+    if (r.worst_allowed != 0 && (worst > 63 || !r.worst_allowed[worst])) begin
+      fail($sformatf("link %0d: %s %s: worst row %0d cycles, where the specification gives %0b (bit per cycle) (row:sampled/seen%s)",
+                     c.port, r.label, kind, worst, r.worst_allowed, row_edges(r, rank, c)));
+    end
+  endfunction
+
+  function automatic void check_order(input int port, input Record r);
+    int at;
+    at = -1;
+    foreach (expect_order[port][i]) if (expect_order[port][i] == r.id) at = i;
+    if (at < 0) return;
+    if (at != 0) begin
+      fail($sformatf("link %0d: %s: %s came %0d places early in the order of readiness", port, r.label, describe(r), at));
+    end
+    expect_order[port].delete(at);
   endfunction
 
   function automatic string describe(input Record r);
@@ -267,6 +353,8 @@ module ccr_tb;
       r.seen_by[c.port][i]    = c.seen[i];
       r.starved_by[c.port][i] = c.starved[i];
     end
+    check_latency(r, r.source, c, "shard");
+    check_order(c.port, r);
     shards_checked++;
     if (trace) begin
       $display("TRACE %0d link %0d shard group %0d chunk %0d source %0d rows %0d first row sent %0d seen %0d last row sent %0d seen %0d",
@@ -385,7 +473,10 @@ module ccr_tb;
         reduce_measured++;
         if (latency > reduce_latency_worst) reduce_latency_worst = latency;
       end
+      r.seen_by[c.port][i] = c.seen[i];
     end
+    check_latency(r, final_rank, c, "result");
+    check_order(c.port, r);
     results_checked++;
     if (trace) begin
       $display("TRACE %0d link %0d result group %0d chunk %0d order %08h rows %0d final row 0 sent %0d seen %0d last row sent %0d seen %0d",
@@ -530,6 +621,7 @@ module ccr_tb;
 
   function automatic void clear_expectations();
     traffic.outstanding.delete();
+    for (int p = 0; p < link_count; p++) expect_order[p].delete();
     traffic.building.delete();
     started_records = 0;
     for (int p = 0; p < link_count; p++) traffic.tx_queue[p].delete();
@@ -578,6 +670,22 @@ module ccr_tb;
     end
   endfunction
 
+  function automatic void watch_gap(input int q, input logic [15:0] side);
+    if (gap_watch[q] && gap_prev[q] >= 0 && credit_empty_edge[q] < gap_prev[q]) begin
+      int empty;
+      empty = int'(cycle - gap_prev[q] - 1);
+      if (empty > gap_worst[q]) gap_worst[q] = empty;
+      if (empty > 0) begin
+        if (gap_prev_end[q]) gap_between[q] += empty;
+        else gap_inside[q] += empty;
+        gap_where[q] = {gap_where[q], $sformatf(" %0d..%0d", gap_prev[q], cycle)};
+        if (gap_prev_end[q]) gap_where[q] = {gap_where[q], "(after a slot)"};
+      end
+    end
+    gap_prev[q]     = cycle;
+    gap_prev_end[q] = (side[15:14] == OP_TRAILER) || (side[15:14] == OP_SHARD && side[1]);
+  endfunction
+
   function automatic void collect_egress();
     if ($isunknown(eg_valid)) begin
       fail($sformatf("eg_valid unknown: %b", eg_valid));
@@ -591,7 +699,13 @@ module ccr_tb;
         ds_last_flit[q] = cycle;
         last_activity   = cycle;
         if (ds_outstanding[q] > EG_CREDITS) fail($sformatf("link %0d: egress flit sent without a credit", q));
+        if ($isunknown({eg_data[32*q +: 32], eg_side[16*q +: 16]})) begin
+          fail($sformatf("link %0d: egress flit with unknown bits, sideband %04h data %08h", q, eg_side[16*q +: 16],
+                         eg_data[32*q +: 32]));
+        end
         if (trace) $display("TRACE %0d out link %0d side %04h data %08h", cycle, q, eg_side[16*q +: 16], eg_data[32*q +: 32]);
+        log_flit($sformatf("%0d out %0d %04h %08h", cycle, q, eg_side[16*q +: 16], eg_data[32*q +: 32]));
+        watch_gap(q, eg_side[16*q +: 16]);
         monitor_flit(q, eg_data[32*q +: 32], eg_side[16*q +: 16]);
       end
     end
@@ -649,6 +763,7 @@ module ccr_tb;
         drive_data[32*p +: 32] = f.data;
         drive_side[16*p +: 16] = f.side;
         if (trace) $display("TRACE %0d in  link %0d side %04h data %08h", cycle + 1, p, f.side, f.data);
+        log_flit($sformatf("%0d in  %0d %04h %08h", cycle + 1, p, f.side, f.data));
         tx_credits[p]--;
         tx_sent_total[p]++;
         tx_last_edge[p] = cycle + 1;
@@ -1023,6 +1138,190 @@ module ccr_tb;
   // Tests
   // ==========================================================================
 
+  // ---------------------------------------------------------------- workload behind table writes
+  // Every link writes both groups and sends its contributions right behind
+  // its writes. The port takes one write every third edge, so the last link
+  // waits about 45 cycles for its second write. Each link must then catch up
+  // and keep its bank busy, which gives the reduce goal over the same window
+  // as the first phase.
+  task automatic reduce_behind_writes();
+    longint start;
+    longint finish;
+    longint from;
+    longint upto;
+    real    percent;
+
+    restart();
+    start = cycle;
+    for (int r = 0; r < link_count; r++) begin
+      traffic.table_write(r, 0, 8'hFF, 0, 0, 8, 0, 0);
+      traffic.table_write(r, 1, 8'hFF, 0, 8, 8, 0, 0);
+      for (int k = 0; k < 64; k++) begin
+        traffic.fill_payload(16, DATA_ORDER);
+        traffic.send_contribution(r, k / 32, (k + 5 * r) % 32, 16);
+      end
+    end
+    wait_tx_empty();
+    finish = cycle;
+    drain(0, 40000);
+    from = start + 100;
+    upto = finish - 100;
+    percent = window_percent(0, from, upto, BANKS);
+    $display("BENCH reduce behind table writes: window %0d to %0d, %0.2f %% of bank cycles", from, upto, percent);
+    if (upto - from < 1000) fail("reduce window behind table writes shorter than 1,000 cycles");
+    if (percent < real'(REDUCE_BANK_GOAL)) begin
+      fail($sformatf("reduce behind a table write on every link takes %0.2f %% of bank cycles, below %0d %%", percent,
+                     REDUCE_BANK_GOAL));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- empty cycles between slots
+  // Sends a slow 16-flit shard that keeps the port busy, one flit every 10
+  // cycles, while other chunks for that port are written.
+  function automatic Record slow_shard(input int link, input int group, input int chunk, input longint at);
+    Record r;
+    int    gap;
+    gap = traffic.flit_gap;
+    traffic.flit_gap = 10;
+    traffic.fill_payload(16, DATA_NORMAL);
+    traffic.send_shard(link, group, chunk, 16, at);
+    r = traffic.last_record;
+    traffic.flit_gap = gap;
+    return r;
+  endfunction
+
+  // Counts empty cycles on a link from the last flit of a record on.
+  task automatic watch_after(input Record r, input int port);
+    while (r.pending[port]) step(1);
+    gap_between[port] = 0;
+    gap_inside[port]  = 0;
+    gap_worst[port]   = 0;
+    gap_where[port]   = "";
+    gap_watch[port]   = 1;
+  endtask
+
+  // Reports the empty cycles counted on a link since watch_after, and fails
+  // when any followed a slot's last flit or, with strict set, lay inside a
+  // slot.
+  function automatic void report_gaps(input int q, input bit strict);
+    gap_watch[q] = 0;
+    $display("BENCH %s: link %0d left %0d empty cycles after slots and %0d inside them, worst %0d", case_name, q,
+             gap_between[q], gap_inside[q], gap_worst[q]);
+    if (gap_between[q] != 0 || (strict && gap_inside[q] != 0)) begin
+      fail($sformatf("link %0d: %s: %0d empty cycles after a slot's last flit and %0d inside slots, between edges%s",
+                     q, case_name, gap_between[q], gap_inside[q], gap_where[q]));
+    end
+  endfunction
+
+  // Port 4 is kept on a slow shard while shards of 8 and 16 flits and
+  // results of 8 and 16 rows for it are written, two of them at a time in one
+  // bank. It then sends them from its windows and pulls, and must send each
+  // slot's first flit in the cycle after the last flit of the slot before.
+  task automatic slots_from_windows();
+    Record slow;
+    int    chunks[8];
+    int    lengths[8];
+    chunks  = '{0, 4, 1, 6, 8, 5, 9, 2};
+    lengths = '{16, 8, 16, 8, 16, 8, 16, 16};
+    restart();
+    configure(2, 8'h12, 1, 0, 1);
+    configure(3, 8'h14, 1, 1, 3);
+    configure(4, 8'h90, 1, 4, 3);
+    configure(5, 8'h09, 0, 7, 5);
+    start_case("N7 slots one after another from the windows");
+    slow = slow_shard(1, 2, 3, cycle + 3);
+    step(4);
+    for (int k = 0; k < 8; k++) begin
+      traffic.fill_payload(lengths[k], DATA_NORMAL);
+      traffic.send_shard(k < 4 ? 2 : 7, k < 4 ? 3 : 4, chunks[k], lengths[k]);
+    end
+    for (int r = 0; r < 4; r += 3) begin
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(16 - 8 * k, DATA_ORDER);
+        traffic.send_contribution(r, 5, 16 + k, 16 - 8 * k);
+      end
+    end
+    watch_after(slow, 4);
+    wait_quiet();
+    report_gaps(4, 0);
+    end_case();
+    drain(0);
+  endtask
+
+  // Port 4 pulls three 16-flit shards of bank 0 at full rate while a middle
+  // reduce contribution of one flit reads one row of SRAM 0 there, at a sweep
+  // of edges. That read refuses at most one pull, once, and the row four
+  // beyond leaves time to repeat it, so the port must send without an empty
+  // cycle. Rank 5 completes the chunk once the shards have left.
+  task automatic pull_refused_once();
+    restart();
+    configure(2, 8'h12, 1, 0, 1);
+    configure(3, 8'h14, 1, 1, 3);
+    configure(5, 8'h29, 0, 4, 4);
+    for (int offset = 0; offset < 16; offset++) begin
+      Record  slow;
+      longint at;
+      start_case($sformatf("N8 one reduce read in bank 0 at %0d edges after the slow shard's last flit", offset - 4));
+      traffic.fill_payload(1, DATA_ORDER);
+      traffic.send_contribution(0, 5, 4, 1);
+      at = cycle + 3;
+      slow = slow_shard(1, 2, 3, at);
+      for (int k = 0; k < 3; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(2, 3, 4 * k, 16, at + 4);
+      end
+      traffic.fill_payload(1, DATA_ORDER);
+      traffic.send_contribution(3, 5, 4, 1, at + 15 * 10 + offset - 4);
+      traffic.fill_payload(1, DATA_ORDER);
+      traffic.send_contribution(5, 5, 4, 1, at + 15 * 10 + 120);
+      watch_after(slow, 4);
+      wait_quiet();
+      report_gaps(4, 1);
+      end_case();
+    end
+    drain(0);
+  endtask
+
+  // Ports 4 and 5 leave slow shards zero to seven cycles apart and then pull
+  // three 16-flit shards each, all in bank 0, so that they pull different rows
+  // of one SRAM at once. Every row is written and no reduce read takes a
+  // cycle, so each port's wait for its next flit is bounded by the fair pick
+  // as in the starve run.
+  task automatic two_ports_one_sram();
+    Record slow[2];
+    restart();
+    configure(2, 8'h12, 1, 0, 1);
+    configure(3, 8'h14, 1, 1, 3);
+    configure(6, 8'h28, 1, 4, 1);
+    configure(7, 8'h60, 1, 5, 3);
+    for (int offset = 0; offset < 8; offset++) begin
+      start_case($sformatf("N8 two ports pulling one SRAM, %0d cycles apart", offset));
+      slow[0] = slow_shard(1, 2, 3, cycle + 3);
+      slow[1] = slow_shard(3, 6, 3, cycle + 3 + offset);
+      step(4);
+      for (int k = 0; k < 3; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(2, 3, 4 * k, 16);
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(6, 7, 4 * k, 16);
+      end
+      fork
+        watch_after(slow[0], 4);
+        watch_after(slow[1], 5);
+      join
+      wait_quiet();
+      for (int q = 4; q < 6; q++) begin
+        report_gaps(q, 0);
+        if (gap_worst[q] > PULL_WAIT_BOUND) begin
+          fail($sformatf("link %0d: %s: waited %0d cycles for a flit, above %0d, between edges%s", q, case_name,
+                         gap_worst[q], PULL_WAIT_BOUND, gap_where[q]));
+        end
+      end
+      end_case();
+    end
+    drain(0);
+  endtask
+
   // ---------------------------------------------------------------- workload
   // Rank r takes chunk (k + 5r) mod 32 at step k, so every bank always has two
   // ranks on different chunks and a chunk is revisited at least two steps later.
@@ -1089,6 +1388,11 @@ module ccr_tb;
              cycle - start);
     if (upto - from < 1000) fail("gather window shorter than 1,000 cycles");
     $display("FIGURE gather_link_pct %0.2f", percent);
+
+    reduce_behind_writes();
+    slots_from_windows();
+    pull_refused_once();
+    two_ports_one_sram();
   endtask
 
   // ---------------------------------------------------------------- latency
@@ -1109,6 +1413,172 @@ module ccr_tb;
     traffic.last_record.order_expected[1] = second_rank;
     wait_quiet();
     step(4);
+  endtask
+
+  // ---------------------------------------------------------------- latency after a recent take
+  // Two one-flit shards in one bank, from two links two to ten edges apart,
+  // to idle targets. The ports that took the first shard are still reading
+  // that bank's list when the second is announced, and the search results
+  // for them fall in the cycles around that announcement. Each port must
+  // still take the second shard at once, and none may lose it.
+  task automatic latency_after_take();
+    configure(2, 8'h00, 0, 0, 0);
+    configure(3, 8'h00, 0, 0, 0);
+    configure(4, 8'hFF, 1, 0, 4);
+    configure(5, 8'h07, 1, 4, 4);
+    configure(6, 8'h24, 0, 8, 8);
+    for (int trial = 0; trial < 2 * 9 * BANKS; trial++) begin
+      int     spacing;
+      int     bank;
+      int     group;
+      int     first;
+      int     second;
+      longint at;
+      spacing = 2 + (trial / 2) % 9;
+      bank    = trial / 18;
+      group   = trial % 2 ? 4 : 5;
+      first   = group == 5 ? (spacing + bank) % 3 : (3 * bank + spacing) % LINKS;
+      second  = group == 5 ? (first + 1 + trial / 2 % 2) % 3 : (first + 1 + spacing % 7) % LINKS;
+      start_case($sformatf("N2 one-flit shards of links %0d and %0d, %0d edges apart in bank %0d, mask %02h", first,
+                           second, spacing, bank, traffic.model_mask[group]));
+      at = cycle + 3;
+      traffic.latency_bound = GATHER_PORT_BOUND;
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(first, group, bank, 1, at);
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(second, group, bank + (group == 5 ? 4 : 8), 1, at + spacing);
+      traffic.latency_bound = 0;
+      wait_quiet(300);
+      step(4);
+      end_case();
+    end
+
+    // A reduce final two to five edges after a one-flit shard to seven targets
+    // in its bank, whose destination is one of them. Rank 2's contribution is
+    // absorbed before.
+    for (int trial = 0; trial < 4 * 2 * BANKS; trial++) begin
+      int     delay;
+      int     length;
+      int     bank;
+      int     dest;
+      int     source;
+      longint at;
+      delay  = 2 + trial % 4;
+      length = 1 + (trial / 4) % 2;
+      bank   = trial / 8;
+      dest   = (bank + trial) % LINKS;
+      source = (dest + 1 + trial % 3) % LINKS;
+      if (source == 5) source = (source + 1) % LINKS;
+      if (source == dest) source = (source + 1) % LINKS;
+      start_case($sformatf("N2 %0d-flit reduce final %0d edges after a shard of link %0d in bank %0d, destination %0d",
+                           length, delay, source, bank, dest));
+      traffic.fill_payload(length, DATA_NORMAL);
+      traffic.send_contribution(2, 6, 4 * dest + bank, length, cycle + 2);
+      wait_link_home(2, 20);
+      at = cycle + 3;
+      traffic.latency_bound = GATHER_PORT_BOUND;
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(source, 4, bank + 4 * (trial % 4), 1, at);
+      traffic.latency_bound = REDUCE_PORT_BOUND;
+      traffic.fill_payload(length, DATA_NORMAL);
+      traffic.send_contribution(5, 6, 4 * dest + bank, length, at + delay);
+      force_order(2, 5);
+      traffic.latency_bound = 0;
+      wait_quiet(300);
+      step(4);
+      end_case();
+    end
+  endtask
+
+  // ---------------------------------------------------------------- announcement in a search result cycle
+  // Port 4 sends a slow shard of bank 1 and takes a one-flit shard of link 2
+  // in bank 0 as its next slot, which starts a search of bank 0 for it. A
+  // one-flit shard of link 7 for port 4 alone is announced in bank 0 one to
+  // six cycles later, among them the cycle in which the search result
+  // reaches the port. Both windows are in use, so only the port's offer can
+  // keep the new slot, which must be served.
+  task automatic announcement_in_result_cycle();
+    configure(4, 8'h00, 0, 0, 0);
+    configure(5, 8'h00, 0, 0, 0);
+    configure(9, 8'h12, 1, 0, 1);
+    configure(10, 8'h14, 1, 1, 1);
+    configure(11, 8'h90, 1, 2, 1);
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      longint at;
+      start_case($sformatf("N4 shard announced in bank 0 %0d edges after port 4's take there", spacing));
+      at = cycle + 3;
+      void'(slow_shard(1, 9, 1, at));
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(2, 10, 0, 1, at + 20);
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(7, 11, 0, 1, at + 20 + spacing);
+      wait_quiet(600);
+      step(4);
+      end_case();
+    end
+    for (int group = 9; group < 12; group++) configure(group, 8'h00, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------- reduce latency cases
+  // The cases of the specification's table of final-row latencies, counted
+  // as grant edge plus 7 with no other traffic in the bank. Contributions are
+  // sent one flit every other cycle from the given first-flit edges, and the
+  // worst row of the final must take exactly the cycles given there. Cases
+  // inside the conditions of the reduce bound must also meet it, and
+  // same-edge first flits must meet 2n + 10.
+  task automatic reduce_case(input string name, input int group, input int ranks[4], input int starts[4],
+                             input int count, input int length, input int chunk, input logic [63:0] allowed,
+                             input int bound, input int forced);
+    longint at;
+    Record  final_record;
+    start_case($sformatf("N5 %s, %0d-flit contributions, chunk %0d", name, length, chunk));
+    at = cycle + 3;
+    for (int k = 0; k < count; k++) begin
+      traffic.fill_payload(length, DATA_NORMAL);
+      traffic.send_contribution(ranks[k], group, chunk, length, at + starts[k]);
+    end
+    final_record = traffic.last_record;
+    final_record.worst_allowed = allowed;
+    final_record.bound         = bound;
+    if (forced > 0) begin
+      final_record.order_fixed = 1;
+      for (int k = 0; k < forced; k++) final_record.order_expected[k] = ranks[k];
+    end
+    wait_quiet(400);
+    $display("BENCH %s: worst row of the final %0d cycles", case_name, final_record.worst_seen);
+    step(4);
+    end_case();
+  endtask
+
+  task automatic latency_reduce_cases();
+    int pair[4];
+    int three[4];
+    int four[4];
+    pair  = '{2, 5, 0, 0};
+    three = '{1, 2, 5, 0};
+    four  = '{1, 2, 5, 6};
+    configure(7, 8'h26, 0, 0, 4);
+    configure(8, 8'h66, 0, 4, 4);
+    for (int side = 0; side < 2; side++) begin
+      int chunk;
+      chunk = side == 0 ? 1 : 14;
+      reduce_case("first flit two edges after the previous last", 7, three, '{0, 4, 8, 0}, 3, 2, chunk,
+                  64'd1 << 10, REDUCE_PORT_BOUND, 3);
+      reduce_case("final's first flit with the previous last", 6, pair, '{0, 2, 0, 0}, 2, 2, 4 * (side + 2) + chunk % 4,
+                  64'd1 << 12, REDUCE_PORT_BOUND, 2);
+      reduce_case("final one edge after a one-flit contribution", 6, pair, '{0, 1, 0, 0}, 2, 1, 4 * (side + 4) + 2,
+                  64'd1 << 12, REDUCE_PORT_BOUND, 2);
+      reduce_case("final's first flit one edge after the previous first", 6, pair, '{0, 1, 0, 0}, 2, 2,
+                  4 * (side + 6) + 3, 64'd1 << 13, 0, 2);
+      for (int n = 2; n <= 16; n++) begin
+        if (n > 3 && n < 16) continue;
+        reduce_case("first flits at one edge", 6, pair, '{0, 0, 0, 0}, 2, n, 4 * (side + 2 * n % 6) + n % 4,
+                    64'd1 << (2 * n + 10), 2 * n + 10, 0);
+      end
+      reduce_case("one-flit first flits at one edge", 6, pair, '{0, 0, 0, 0}, 2, 1, 4 * side + 1, 64'd1 << 13, 0, 0);
+      reduce_case("four one-flit contributions", 8, four, '{0, 2, 4, 6}, 4, 1, chunk,
+                  (64'd1 << 13) | (64'd1 << 15), 0, 0);
+    end
   endtask
 
   task automatic test_latency();
@@ -1181,6 +1651,10 @@ module ccr_tb;
       end
     end
     traffic.measure_latency = 0;
+    latency_after_take();
+    announcement_in_result_cycle();
+    latency_reduce_cases();
+    traffic.flit_gap = 0;
     drain(0);
 
     $display("BENCH latency rows measured: %0d shard, %0d result", gather_measured, reduce_measured);
@@ -1586,6 +2060,143 @@ module ccr_tb;
     drain(1);
   endtask
 
+  // ---------------------------------------------------------------- write-through against pull answers
+  // Port 2 is held on two 16-flit shards of link 6 while a third is written
+  // in bank 0, and then let go, so that it pulls all of that shard's rows
+  // from both SRAMs of bank 0. Link 0 writes a 16-flit shard for the idle
+  // port 1 into bank 0, one flit every other cycle, from a sweep of edges, so
+  // that its half-row writes meet port 2's pull answers on lane 0 and lane 1.
+  // Port 1 must take every flit by write-through within the bound.
+  task automatic write_through_against_pulls();
+    restart();
+    configure(9, 8'h44, 1, 0, 4);
+    configure(10, 8'h03, 1, 4, 4);
+    for (int offset = 0; offset < 32; offset++) begin
+      longint released;
+      ds_mode[2] = DS_HOLD;
+      for (int k = 0; k < 3; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(6, 9, k < 2 ? k + 1 : 4 * (offset % 4), 16);
+      end
+      wait_link_home(6, 4);
+      start_case($sformatf("N3 write-through of link 0 from %0d edges after port 2 is let go", 8 + offset));
+      released = cycle;
+      ds_mode[2] = DS_PROMPT;
+      traffic.flit_gap      = 2;
+      traffic.latency_bound = GATHER_PORT_BOUND;
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(0, 10, 4 * ((offset + 1) % 4), 16, released + 8 + offset);
+      traffic.flit_gap      = 0;
+      traffic.latency_bound = 0;
+      wait_quiet();
+      end_case();
+    end
+    drain(0);
+  endtask
+
+  // ---------------------------------------------------------------- shard write against two write-back streams
+  // Ranks 0 and 1 start 4-flit reduce chunks in bank 0 one edge apart, so rows
+  // of SRAM 0 are granted at consecutive edges and their write-backs land at
+  // consecutive edges. Link 2 starts a 4-flit shard in that bank at a sweep of
+  // edges. Its writes to SRAM 0 must wait until no write-back lands at the
+  // edge after their grant, and every row of all three chunks must arrive
+  // intact. Each rank then completes the other rank's chunk.
+  task automatic shard_against_write_backs();
+    restart();
+    configure(11, 8'h03, 0, 0, 4);
+    configure(12, 8'h24, 1, 4, 4);
+    traffic.flit_gap = 2;
+    for (int offset = 0; offset < 16; offset++) begin
+      longint at;
+      int     chunk_x;
+      int     chunk_y;
+      chunk_x = 4 * (offset % 4);
+      chunk_y = 4 * ((offset + 1) % 4);
+      start_case($sformatf("N10 shard %0d edges after two reduce streams in bank 0", offset));
+      at = cycle + 3;
+      traffic.fill_payload(4, DATA_ORDER);
+      traffic.send_contribution(0, 11, chunk_x, 4, at);
+      traffic.fill_payload(4, DATA_ORDER);
+      traffic.send_contribution(1, 11, chunk_y, 4, at + 1);
+      traffic.fill_payload(4, DATA_NORMAL);
+      traffic.send_shard(2, 12, chunk_x, 4, at + offset);
+      traffic.fill_payload(4, DATA_ORDER);
+      traffic.send_contribution(1, 11, chunk_x, 4);
+      force_order(0, 1);
+      traffic.fill_payload(4, DATA_ORDER);
+      traffic.send_contribution(0, 11, chunk_y, 4);
+      force_order(1, 0);
+      wait_quiet();
+      end_case();
+    end
+    traffic.flit_gap = 0;
+    drain(0);
+  endtask
+
+  // ---------------------------------------------------------------- odd-length shards after reset
+  // A 16-flit shard of link 5 fills a slot's rows for port 2, and after a
+  // reset shards of one, three and five flits reuse that slot. The SRAM keeps
+  // its contents through the reset, so the high half of the last row holds a
+  // flit of the old shard. Port 2 takes the new shard by write-through, or is
+  // held on two shards of link 6 and pulls it, alone or while port 6, held in
+  // the same way, pulls a 16-flit shard of link 7 from the same SRAMs, let go
+  // up to three cycles before or after port 2. Port 2 must send exactly the
+  // new flits, and never the old high half.
+  task automatic odd_shards_after_reset();
+    int lengths[3];
+    lengths = '{3, 1, 5};
+    for (int index = 0; index < 27; index++) begin
+      int length;
+      int mode;
+      length = lengths[index % 3];
+      mode   = index / 3;
+      restart();
+      configure(14, 8'h24, 1, 5, 1);
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(5, 14, 0, 16);
+      wait_quiet();
+      restart();
+      configure(12, 8'h44, 1, 3, 1);
+      configure(13, 8'hC0, 1, 4, 1);
+      configure(14, 8'h24, 1, 5, 1);
+      if (mode == 0) start_case($sformatf("N14 %0d-flit shard after reset over a 16-flit one, written through", length));
+      else if (mode == 1) start_case($sformatf("N14 %0d-flit shard after reset over a 16-flit one, pulled", length));
+      else start_case($sformatf("N14 %0d-flit shard after reset over a 16-flit one, pulled beside port 6 let go %0d cycles later",
+                                length, mode - 5));
+      if (mode > 0) begin
+        ds_mode[2] = DS_HOLD;
+        for (int k = 1; k < 3; k++) begin
+          traffic.fill_payload(16, DATA_NORMAL);
+          traffic.send_shard(6, 12, k, 16);
+        end
+      end
+      if (mode > 1) begin
+        ds_mode[6] = DS_HOLD;
+        for (int k = 1; k < 4; k++) begin
+          traffic.fill_payload(16, DATA_NORMAL);
+          traffic.send_shard(7, 13, k % 3, 16);
+        end
+      end
+      traffic.fill_payload(length, DATA_NORMAL);
+      traffic.send_shard(5, 14, 0, length);
+      wait_link_home(6, 0);
+      wait_link_home(7, 0);
+      wait_link_home(5, 10);
+      if (mode > 1 && mode < 5) begin
+        ds_mode[6] = DS_PROMPT;
+        step(5 - mode);
+      end
+      ds_mode[2] = DS_PROMPT;
+      if (mode >= 5) begin
+        step(mode - 5);
+        ds_mode[6] = DS_PROMPT;
+      end
+      wait_quiet();
+      end_case();
+    end
+    drain(0);
+  endtask
+
   // ---------------------------------------------------------------- hazard
   // Two or three ranks on one chunk start 0 to 5 cycles apart, so dependent rows
   // meet the window and both forwarding distances, and shards share the banks.
@@ -1650,6 +2261,84 @@ module ccr_tb;
     drain(0);
     $display("BENCH hazard: %0d reduce chunks, %0d shards", results_checked, shards);
     packed_rows_late_join();
+    write_through_against_pulls();
+    shard_against_write_backs();
+    odd_shards_after_reset();
+  endtask
+
+  // ---------------------------------------------------------------- order of readiness
+  // Port 4 is a target of one-flit shards from links 1, 5 and 6 and the
+  // destination of one-flit results of ranks 2 and 3, whose first
+  // contribution is absorbed before. With no other traffic each chunk is
+  // ready four edges after its first flit (the final's for a result), and the
+  // port must send them in that order, the lower bank first at one edge. A
+  // shard announced in a bank in the cycle in which the port's take of an
+  // older shard there reaches the bank is known to the port, so a later chunk
+  // of another bank must not overtake it.
+  task automatic readiness_case(input string name, input int kinds[3], input int banks[3], input int starts[3],
+                                input int count);
+    longint at;
+    int     links[3];
+    int     order[3];
+    links = '{1, 5, 6};
+    start_case($sformatf("N9 %s", name));
+    for (int k = 0; k < count; k++) begin
+      if (kinds[k] == 1) begin
+        traffic.fill_payload(1, DATA_NORMAL);
+        traffic.send_contribution(2, 5, 16 + banks[k], 1);
+      end
+    end
+    wait_link_home(2, 20);
+    at = cycle + 3;
+    for (int k = 0; k < count; k++) begin
+      traffic.fill_payload(1, DATA_NORMAL);
+      if (kinds[k] == 1) traffic.send_contribution(3, 5, 16 + banks[k], 1, at + starts[k]);
+      else traffic.send_shard(links[k], 2 + k, banks[k], 1, at + starts[k]);
+      order[k] = traffic.last_record.id;
+    end
+
+    // ready edge, then bank
+    for (int k = 0; k < count; k++) begin
+      int best;
+      best = -1;
+      for (int j = 0; j < count; j++) begin
+        bit placed;
+        placed = 0;
+        foreach (expect_order[4][i]) if (expect_order[4][i] == order[j]) placed = 1;
+        if (placed) continue;
+        if (best < 0 || starts[j] < starts[best] || (starts[j] == starts[best] && banks[j] < banks[best])) best = j;
+      end
+      expect_order[4].push_back(order[best]);
+    end
+    wait_quiet(300);
+    if (expect_order[4].size() != 0) fail($sformatf("link 4: %s: chunks expected in order were not all seen", name));
+    expect_order[4].delete();
+    step(4);
+    end_case();
+  endtask
+
+  task automatic readiness_order();
+    restart();
+    configure(2, 8'h12, 1, 0, 2);
+    configure(3, 8'h30, 1, 2, 2);
+    configure(4, 8'h50, 1, 4, 2);
+    configure(5, 8'h0C, 0, 6, 5);
+    for (int round = 0; round < 2; round++) begin
+      readiness_case("shard in bank 1, result in bank 0 one edge later", '{0, 1, 0}, '{1, 0, 0}, '{0, 1, 0}, 2);
+      readiness_case("shard in bank 1, result in bank 0 at one edge", '{0, 1, 0}, '{1, 0, 0}, '{0, 0, 0}, 2);
+      readiness_case("shard in bank 0, result in bank 1 at one edge", '{0, 1, 0}, '{0, 1, 0}, '{0, 0, 0}, 2);
+      readiness_case("result in bank 0, shard in bank 1 one edge later", '{1, 0, 0}, '{0, 1, 0}, '{0, 1, 0}, 2);
+      readiness_case("result in bank 2, shard in bank 3 one edge later", '{1, 0, 0}, '{2, 3, 0}, '{0, 1, 0}, 2);
+      for (int first = 1; first <= 2; first++) begin
+        for (int second = first + 1; second <= first + 2; second++) begin
+          readiness_case($sformatf("shards in bank 1 at 0 and %0d, and in bank 0 at %0d", first, second), '{0, 0, 0},
+                         '{1, 1, 0}, '{0, first, second}, 3);
+          readiness_case($sformatf("shards in bank 2 at 0 and %0d, and in bank 1 at %0d", first, second), '{0, 0, 0},
+                         '{2, 2, 1}, '{0, first, second}, 3);
+        end
+      end
+    end
+    drain(0);
   endtask
 
   // ---------------------------------------------------------------- reuse
@@ -1810,6 +2499,98 @@ module ccr_tb;
         end
       end
       wait_quiet();
+    end
+    drain(0);
+    readiness_order();
+  endtask
+
+  // ---------------------------------------------------------------- data behind a write
+  // Every row of a later shard, for every target, keeps the latency of the
+  // first row of the first shard behind the write.
+  function automatic int worst_row(input Record r);
+    int worst;
+    worst = 0;
+    for (int q = 0; q < link_count; q++) begin
+      if (!r.mask[q] || q == r.source) continue;
+      for (int i = 0; i < r.length; i++) begin
+        if (int'(r.seen_by[q][i] - r.sampled[r.source][i]) > worst) worst = int'(r.seen_by[q][i] - r.sampled[r.source][i]);
+      end
+    end
+    return worst;
+  endfunction
+
+  function automatic void check_kept_delay(input Record r, input Record first);
+    for (int q = 0; q < link_count; q++) begin
+      int first_latency;
+      if (!r.mask[q] || q == r.source) continue;
+      first_latency = int'(first.seen_by[q][0] - first.sampled[first.source][0]);
+      for (int i = 0; i < r.length; i++) begin
+        int latency;
+        latency = int'(r.seen_by[q][i] - r.sampled[r.source][i]);
+        if (latency > first_latency) begin
+          fail($sformatf("link %0d: %s: row %0d sampled at %0d took %0d cycles, more than the %0d of the first row behind the write",
+                         q, r.label, i, r.sampled[r.source][i], latency, first_latency));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // A table write is followed one to three edges later by two 16-flit shards
+  // of its group on the same link, one flit every other cycle. The flit after
+  // the write reaches its bank three cycles late and every later flit keeps
+  // that delay, so no row takes longer than the bound plus three cycles or
+  // longer than the first row. A third shard, sent after the link has been
+  // idle for ten cycles, meets the bound again, and its first row, which is
+  // the same flit without the write, must have been three cycles faster than
+  // the flit sampled at the edge after the write. The write either changes
+  // the entry or repeats it.
+  task automatic data_behind_write();
+    for (int index = 0; index < 6; index++) begin
+      longint at;
+      int     spacing;
+      Record  behind[2];
+      spacing = 1 + index % 3;
+      restart();
+      if (index >= 3) configure(3, 8'h07, 1, 4, 2);
+      if (index >= 3) start_case($sformatf("N1 shards %0d edges behind a write that repeats the entry", spacing));
+      else start_case($sformatf("N1 shards %0d edges behind a write", spacing));
+      traffic.flit_gap = 2;
+      at = cycle + 3;
+      traffic.table_write(0, 3, 8'h07, 1, 4, 2, at, 0);
+      traffic.latency_bound = GATHER_PORT_BOUND + WRITE_BEHIND_DELAY;
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(0, 3, 1 + 2 * k, 16, at + spacing);
+        traffic.tx_queue[0][traffic.tx_queue[0].size() - 16].gap = 2;
+        behind[k] = traffic.last_record;
+      end
+      traffic.latency_bound = 0;
+      wait_quiet();
+      for (int k = 0; k < 2; k++) check_kept_delay(behind[k], behind[0]);
+      step(10);
+      traffic.latency_bound = GATHER_PORT_BOUND;
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(0, 3, 1, 16, cycle + 2);
+      traffic.latency_bound = 0;
+      wait_quiet();
+      $display("BENCH %s: first row %0d cycles, worst rows %0d and %0d, %0d after the idle cycles", case_name,
+               int'(behind[0].seen_by[1][0] - behind[0].sampled[0][0]), worst_row(behind[0]), worst_row(behind[1]),
+               worst_row(traffic.last_record));
+      if (spacing == 1) begin
+        for (int q = 1; q < 3; q++) begin
+          int delay;
+          delay = int'((behind[0].seen_by[q][0] - behind[0].sampled[0][0])
+                       - (traffic.last_record.seen_by[q][0] - traffic.last_record.sampled[0][0]));
+          if (delay != WRITE_BEHIND_DELAY) begin
+            fail($sformatf("link %0d: %s: the flit sampled at edge %0d, right after the write, arrived at %0d, %0d cycles later than the same flit without the write (sampled %0d, seen %0d), where the interface gives %0d",
+                           q, case_name, behind[0].sampled[0][0], behind[0].seen_by[q][0], delay,
+                           traffic.last_record.sampled[0][0], traffic.last_record.seen_by[q][0], WRITE_BEHIND_DELAY));
+          end
+        end
+      end
+      traffic.flit_gap = 0;
+      end_case();
     end
     drain(0);
   endtask
@@ -2282,6 +3063,7 @@ module ccr_tb;
     traffic.fill_payload(2, DATA_NORMAL);
     traffic.send_shard(2, 3, 3, 2, at + 3);
     drain(1);
+    data_behind_write();
   endtask
 
   // ---------------------------------------------------------------- errors
@@ -2544,6 +3326,7 @@ module ccr_tb;
     drain(0);
     for (int q = 0; q < link_count; q++) ds_mode[q] = DS_PROMPT;
     pull_wait_phase();
+    pull_against_reduce_stream();
   endtask
 
   // Every egress link is held while each rank writes one 16-flit shard to every
@@ -2580,6 +3363,71 @@ module ccr_tb;
       fail($sformatf("a port waited %0d cycles for its next shard flit, above the bound of %0d", pull_wait_worst,
                      PULL_WAIT_BOUND));
     end
+  endtask
+
+  // ---------------------------------------------------------------- pulls against a reduce stream
+  // Port 3 is kept on a slow shard of link 7 while link 6 writes three 16-flit
+  // shards for it into bank 0, and it then pulls their rows while every rank
+  // streams a 16-flit contribution to one chunk of bank 0. Each contribution
+  // after the first reads every other row, one cycle in four of each SRAM,
+  // and the next one joins in the same phase. A pull refused in phase with
+  // those reads is repeated in every cycle, so each flit after the first of a
+  // shard must come within the bound of the fair pick over the cycles that
+  // the reads leave. The stream starts at eight edges relative to the slow
+  // shard's end.
+  task automatic pull_against_reduce_stream();
+    int worst;
+    int measured;
+    worst    = 0;
+    measured = 0;
+    restart();
+    configure(1, 8'hFF, 0, 0, 4);
+    configure(2, 8'h48, 1, 4, 4);
+    configure(3, 8'h88, 1, 8, 4);
+    for (int trial = 0; trial < 8; trial++) begin
+      Record  slow;
+      Record  pulled[3];
+      longint at;
+      bit     stalled;
+      start_case($sformatf("N6 port 3 pulling bank 0 during a reduce stream, phase %0d", trial));
+      at = cycle + 3;
+      slow = slow_shard(7, 3, 1, at);
+      for (int k = 0; k < 3; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(6, 2, 4 * k, 16, at + 4);
+        pulled[k] = traffic.last_record;
+      end
+      for (int r = 0; r < link_count; r++) begin
+        traffic.fill_payload(16, DATA_ORDER);
+        traffic.send_contribution(r, 1, 0, 16, at + 15 * 10 - 40 + trial);
+      end
+
+      // The wait is watched as it runs, because a port stalled for 100 edges
+      // would have its open shard closed by the monitor.
+      watch_after(slow, 3);
+      stalled = 0;
+      while (pulled[2].pending[3]) begin
+        if (!stalled && cycle - gap_prev[3] - 1 > PULL_REDUCE_WAIT_BOUND && credit_empty_edge[3] < gap_prev[3]) begin
+          fail($sformatf("link 3: %s: no flit for %0d cycles since edge %0d with rows of bank 0 still to send, above %0d",
+                         case_name, cycle - gap_prev[3] - 1, gap_prev[3], PULL_REDUCE_WAIT_BOUND));
+          stalled = 1;
+        end
+        step(1);
+      end
+      wait_quiet();
+      gap_watch[3] = 0;
+      measured += 48;
+      if (gap_worst[3] > worst) worst = gap_worst[3];
+      if (!stalled && gap_worst[3] > PULL_REDUCE_WAIT_BOUND) begin
+        fail($sformatf("link 3: %s: waited %0d cycles for a flit, above %0d, between edges%s", case_name, gap_worst[3],
+                       PULL_REDUCE_WAIT_BOUND, gap_where[3]));
+      end
+      end_case();
+    end
+    $display("BENCH pull wait beside a reduce stream: worst %0d cycles over %0d flits, bound %0d", worst, measured,
+             PULL_REDUCE_WAIT_BOUND);
+    if (measured == 0) fail("the pull wait beside a reduce stream was measured on no flit");
+    drain(0);
   endtask
 
   // ---------------------------------------------------------------- reset
@@ -2987,7 +3835,17 @@ module ccr_tb;
       mon_rows[p]          = 0;
       mon_stall[p]         = 0;
       credit_empty_edge[p] = -1;
+      gap_watch[p]         = 0;
+      gap_prev[p]          = -1;
+      gap_prev_end[p]      = 0;
+      gap_between[p]       = 0;
+      gap_inside[p]        = 0;
+      gap_worst[p]         = 0;
+      gap_where[p]         = "";
     end
+    case_logging         = 0;
+    case_dumped          = 0;
+    case_name            = "";
     port_reset();
     busy_history.push_back(0);
     accept_history.push_back(0);
@@ -3022,7 +3880,7 @@ module ccr_tb;
   initial begin wait (started); if (test_name == "workload") begin cycle_limit = 30000; test_workload(); end_run(); end end
   initial begin wait (started); if (test_name == "latency")  begin cycle_limit = 30000; test_latency();  end_run(); end end
   initial begin wait (started); if (test_name == "fp")       begin cycle_limit = 60000; test_fp();       end_run(); end end
-  initial begin wait (started); if (test_name == "hazard")   begin cycle_limit = 30000; test_hazard();   end_run(); end end
+  initial begin wait (started); if (test_name == "hazard")   begin cycle_limit = 60000; test_hazard();   end_run(); end end
   initial begin wait (started); if (test_name == "reuse")    begin cycle_limit = 30000; test_reuse();    end_run(); end end
   initial begin wait (started); if (test_name == "table")    begin cycle_limit = 30000; test_table();    end_run(); end end
   initial begin wait (started); if (test_name == "errors")   begin cycle_limit = 30000; test_errors();   end_run(); end end

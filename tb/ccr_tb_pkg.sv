@@ -24,6 +24,20 @@ package ccr_tb_pkg;
   localparam int PULL_FAIR_CYCLES  = 14;
   localparam int PULL_WAIT_BOUND   = PULL_REFUSE_EDGES + PULL_FAIR_CYCLES + 2 - 1;
 
+  // The same wait while one reduce contribution after the first streams
+  // through the bank. Its reads take one cycle in four from each SRAM, so 11
+  // cycles hold the eight free cycles of the fair pick instead of 8.
+  localparam int PULL_REDUCE_CYCLES     = 4 + 11 + 2;
+  localparam int PULL_REDUCE_WAIT_BOUND = PULL_REFUSE_EDGES + PULL_REDUCE_CYCLES + 2 - 1;
+
+  // A flit sampled right behind its link's table write, with the port free,
+  // reaches its bank this many cycles late, and the flits behind it keep
+  // that delay while the link sends at its port's rate.
+  localparam int WRITE_BEHIND_DELAY = 3;
+
+  // goal of the reduce throughput, in percent of bank cycles
+  localparam int REDUCE_BANK_GOAL = 98;
+
   // ---------------------------------------------------------------- reset
   // Edges from one that samples rst_n low to the one at which the units load
   // their reset values (mgmt_idle one edge sooner), and the shortest legal
@@ -292,6 +306,10 @@ package ccr_tb_pkg;
     bit          truncated;
     bit          vector_known[16][2];
     logic [15:0] vector_result[16][2];
+    int          bound;
+    logic [63:0] worst_allowed;
+    int          worst_seen;
+    string       label;
 
     function new(input int record_id);
       id           = record_id;
@@ -312,6 +330,10 @@ package ccr_tb_pkg;
       started      = 0;
       listed       = 0;
       truncated    = 0;
+      bound        = 0;
+      worst_allowed = '0;
+      worst_seen   = 0;
+      label        = "";
       for (int r = 0; r < 8; r++) begin
         order_expected[r] = 0;
         for (int i = 0; i < 16; i++) begin
@@ -386,6 +408,8 @@ package ccr_tb_pkg;
     logic [31:0] payload[16];
     bit          measure_latency;
     bit          measure_wait;
+    int          latency_bound;
+    string       label;
     int          flit_gap;
     int          bench_errors;
 
@@ -401,6 +425,8 @@ package ccr_tb_pkg;
       last_record     = null;
       measure_latency = 0;
       measure_wait    = 0;
+      latency_bound   = 0;
+      label           = "";
       flit_gap        = 0;
       bench_errors    = 0;
     endfunction
@@ -479,6 +505,8 @@ package ccr_tb_pkg;
       r.batch   = batch;
       r.measure = measure_latency;
       r.measure_wait = measure_wait;
+      r.bound   = latency_bound;
+      r.label   = label;
       records.push_back(r);
       if (r.pending != 0) begin
         outstanding.push_back(r);
@@ -540,6 +568,8 @@ package ccr_tb_pkg;
       end
       r.contributed[link] = 1'b1;
       r.measure           = r.measure | measure_latency;
+      if (latency_bound != 0) r.bound = latency_bound;
+      if (label != "") r.label = label;
       if (r.contributed == r.mask) building.delete(slot);
       last_record = r;
       for (int i = 0; i < length; i++) begin
