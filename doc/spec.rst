@@ -1349,19 +1349,27 @@ runs are listed in the following table.
 Run           Content
 ============  ===========================================================================
 workload      sustained reduce-scatter and all-gather, chunks spread evenly, power
-              activity
+              activity, sustained reduce right behind a table write on every link,
+              slots sent from the windows one after another, pulls beside one reduce
+              read, two ports pulling one SRAM
 latency       single chunks without contention, 16-flit and one-flit, shards with one to
-              four idle cycles between the two flits of a row
+              four idle cycles between the two flits of a row, shards and finals just
+              after a take in their bank, the final-row latency cases of section 4.3
 fp            special values, the check case, single-rank reduce and all-gather groups
 hazard        dependent rows at every grant distance, shard writes against write-backs,
-              short, odd-length and error-ended shards with a port that joins late
+              short, odd-length and error-ended shards with a port that joins late,
+              write-through against pull answers, odd-length shards over old rows
+              after reset
 reuse         slot reuse across collectives, a rank one collective behind, crossed
-              orders, two reduce groups that share ranks and a slot's bank and port
+              orders, two reduce groups that share ranks and a slot's bank and port,
+              the order of readiness at one port
 table         writes through the shared port, data right behind its own link's write,
-              data overtaking another link's write, writes dropped with data waiting
+              data overtaking another link's write, writes dropped with data waiting,
+              shards sent at the port's rate behind a write
 errors        every error case, parity injection, live-group rewrite, 17-flit chunk
 starve        one egress link held without credits for at least 200 cycles, then every
-              link held while all-gather shards are written and let go in turn
+              link held while all-gather shards are written and let go in turn, pulls
+              beside a stream of reduce contributions
 reset         reset in mid-traffic with credits owed on both sides and one bank idle,
               reset during table writes, the first flit and egress flit after reset
 random        random legal traffic against the model, seeds 1, 2 and 3
@@ -1389,7 +1397,9 @@ interface specification*, section 5).
 
 The egress order of the *ccr interface specification*, section 8, depends on
 arbitration inside the banks, so the testbench accepts any order of chunks on
-a link. The reuse run checks the case in which a port order by claim would
+a link, except in the order cases below, where no other traffic meets the
+chunks in their banks and each is ready four edges after its first flit. The
+reuse run checks the case in which a port order by claim would
 deadlock: groups A (ranks 0, 1 and 5) and B (ranks 0, 2 and 5) both use bank
 0 for port 0, rank 1 claims A's slot first, and ranks 0 and 5 send B, B and A.
 
@@ -1407,6 +1417,62 @@ latest, the row is then on the lane within 14 cycles because every cycle is
 free, and the output register and the partner take two more edges. The flit
 therefore arrives by *p* + 18, a wait of at most 17 cycles.
 
+Each row of the *ccr design review* from N1 to N10, and N14, has directed
+cases that check the outcome stated in this specification and the *ccr
+interface specification*. A case prints the flits at the pins, edge by edge,
+at its first failure. The cases are given in the following table.
+
+=====  ========  ===============================================  ===============================================
+Row    Run       Case                                             Check
+=====  ========  ===============================================  ===============================================
+N1     table     a write and two 16-flit shards of its group on   every row within 12 cycles and no later than
+                 the same link 1 to 3 edges later, one flit       the first row, the flit right after the write
+                 every other cycle, and a third shard after ten   3 cycles later than the third shard's first
+                 idle cycles                                      flit, the third shard within 9
+N1     workload  a write of both groups on every link, each       at least 98 % of bank cycles over the window
+                 link's contributions right behind it             of the first phase
+N2     latency   two one-flit shards in one bank from two links   every row within 9 cycles
+                 2 to 10 edges apart, groups of 3 and 8 ranks
+N2     latency   a reduce final of 1 or 2 flits 2 to 5 edges      the result within 12 cycles, the shard
+                 after a one-flit shard to seven targets in its   within 9
+                 bank, its destination among them
+N3     hazard    a port pulling a shard of bank 0 while another   every row of the idle port within 9 cycles
+                 link writes a shard there for an idle port, at
+                 32 offsets
+N4     latency   a shard for a port with both windows in use,     the shard served
+                 announced 1 to 6 edges after the port's take
+                 in that bank
+N5     latency   the cases of the table of section 4.3            the final's worst row as given there, within
+                                                                  12 cycles or 2\ *n* + 10 where that is the
+                                                                  bound
+N6     starve    a port pulling three shards of bank 0 while      each flit within 20 cycles of the flit before
+                 eight ranks stream 16-flit contributions to
+                 one chunk there, at eight phases
+N7     workload  a port that leaves a slow shard and sends eight  no empty cycle after a slot's last flit
+                 shards and two results from its windows
+N8     workload  a port pulling three 16-flit shards of bank 0    no empty cycle
+                 while one middle contribution reads a row
+                 there, at 16 offsets
+N8     workload  two ports pulling different rows of one SRAM,    each flit within 17 cycles of the flit before
+                 0 to 7 cycles apart
+N9     reuse     one-flit shards and results for one port in      the order of readiness, the lower bank first
+                 banks and at edges that fix their readiness      at one edge
+N10    hazard    a 4-flit shard at 16 offsets behind two reduce   every row intact
+                 streams on SRAM 0 of its bank
+N14    hazard    shards of 1, 3 and 5 flits after a reset over a  exactly the new flits, never the old high half
+                 16-flit shard in their slot, written through
+                 and pulled
+=====  ========  ===============================================  ===============================================
+
+The bound of 12 cycles for flits behind a write is the 9-cycle bound plus the
+three cycles that the *ccr interface specification*, section 5, adds for the
+flit after a write. The 20 cycles of the N6 case follow from the starve run's
+derivation of the pull wait. Each contribution after the first reads one row
+of each SRAM in four cycles, so 11 cycles hold the eight free cycles of the
+fair pick instead of 8, and the flit arrives by *p* + 2 + 4 + 11 + 2 + 2. The
+N8 case with two ports has every row written and no reduce read, so the
+starve run's bound of 17 cycles applies unchanged.
+
 The figures that the runs print are given in the following table with the
 values of ``signoff run signoff/ccr.toml --only lock,design,bench``. Only the
 workload run prints the throughput figures, each over a steady-state window of
@@ -1418,16 +1484,30 @@ as in section 3.2.
 Printed line                               Run       Goal          Measured
 =========================================  ========  ============  ========
 ``FIGURE reduce_bank_pct``                 workload  at least 98   100
-``FIGURE gather_link_pct``                 workload  at least 98   69.89
-``FIGURE gather_pull_wait_cycles``         starve    at most 17    open
+``FIGURE gather_link_pct``                 workload  at least 98   98.35
+``FIGURE gather_pull_wait_cycles``         starve    at most 17    4
 ``FIGURE gather_latency_cycles``           latency   at most 9     6
 ``FIGURE reduce_latency_cycles``           latency   at most 12    12
 =========================================  ========  ============  ========
 
-The measured values are those of the RTL before the registered reset, the
-shared table-write port and two flits per row, on which the present testbench
-fails at the first reset. The all-gather throughput goal is missed and open
-(section 4.5). The reduce latency meets its bound with no margin.
+The measured values are those of the RTL with the shared table-write port, the
+registered reset, two flits per row and the egress order by readiness
+(2cf65b1). Both
+throughput goals are met, and the reduce latency meets its bound with no
+margin. The starve run printed its pull wait before it failed in the N6 case.
+
+Two runs fail on that RTL, and their cases stay in as misses. In the table
+run the flit sampled at the edge after a write arrives 8 cycles after it was
+sampled, 2 cycles later than the same flit without the write, where the *ccr
+interface specification*, section 5, and section 4.1 give 3 cycles. In the
+starve run the port pulling bank 0 has two refused pulls in one window, one
+for each SRAM, while the contributions read rows of the two SRAMs in turn
+every other cycle. The port keeps one refused flit per window to repeat, so
+the two rows take turns and each is pulled again only every fourth cycle, in
+the phase of the reads of its SRAM. Every pull is then refused until the
+stream has passed, and the port sends nothing for up to 212 cycles against
+the bound of 20, in four of the eight phases. Section 3.6 repeats a refused
+pull in every cycle.
 
 The testbench showed two gaps in the latency bounds as first written, and the
 *ccr interface specification*, section 8, now states both as conditions. A port
