@@ -2562,7 +2562,7 @@ module ccr_tb;
       for (int k = 0; k < 2; k++) begin
         traffic.fill_payload(16, DATA_NORMAL);
         traffic.send_shard(0, 3, 1 + 2 * k, 16, at + spacing);
-        traffic.tx_queue[0][traffic.tx_queue[0].size() - 16].gap = 2;
+        if (k == 1) traffic.tx_queue[0][traffic.tx_queue[0].size() - 16].gap = 2;
         behind[k] = traffic.last_record;
       end
       traffic.latency_bound = 0;
