@@ -1496,18 +1496,14 @@ registered reset, two flits per row and the egress order by readiness
 throughput goals are met, and the reduce latency meets its bound with no
 margin. The starve run printed its pull wait before it failed in the N6 case.
 
-Two runs fail on that RTL, and their cases stay in as misses. In the table
-run the flit sampled at the edge after a write arrives 8 cycles after it was
-sampled, 2 cycles later than the same flit without the write, where the *ccr
-interface specification*, section 5, and section 4.1 give 3 cycles. In the
-starve run the port pulling bank 0 has two refused pulls in one window, one
-for each SRAM, while the contributions read rows of the two SRAMs in turn
-every other cycle. The port keeps one refused flit per window to repeat, so
-the two rows take turns and each is pulled again only every fourth cycle, in
-the phase of the reads of its SRAM. Every pull is then refused until the
-stream has passed, and the port sends nothing for up to 212 cycles against
-the bound of 20, in four of the eight phases. Section 3.6 repeats a refused
-pull in every cycle.
+The starve run fails on that RTL, and its case stays in as a miss. The port
+pulling bank 0 has two refused pulls in one window, one for each SRAM, while
+the contributions read rows of the two SRAMs in turn every other cycle. The
+port keeps one refused flit per window to repeat, so the two rows take turns
+and each is pulled again only every fourth cycle, in the phase of the reads
+of its SRAM. Every pull is then refused until the stream has passed, and the
+port sends nothing for up to 212 cycles against the bound of 20, in four of
+the eight phases. Section 3.6 repeats a refused pull in every cycle.
 
 The testbench showed two gaps in the latency bounds as first written, and the
 *ccr interface specification*, section 8, now states both as conditions. A port
