@@ -420,10 +420,10 @@ accept each.
      - the reduce read goes first and the pulls are repeated.
    * - pulls of several ports for different rows of one SRAM
      - one is answered per cycle, and a port refused before goes first. A
-       refused port repeats its pull in every cycle, and its row reaches the
-       port at the latest two edges after the eighth cycle, from the one in
-       which its repeats reach the bank, that no reduce read, result write or
-       shard write takes from that SRAM.
+       refused port repeats its pull every other cycle, two refused rows in
+       turn, and its row reaches the port at the latest two edges after the
+       eighth cycle that one of its repeats reaches at the bank and that no
+       reduce read, result write or shard write takes from that SRAM.
    * - several ports pulling one row in one cycle
      - one read serves all of them.
    * - several ports waiting for the row being written

@@ -489,17 +489,17 @@ is dropped for a shard write-through. A port stops waiting when an answer that
 serves it reaches the lane, and only that moves the pointer of its class past
 it.
 
-A port repeats a refused pull in every cycle from the cycle in which its
-answer was due (section 3.7) until the row arrives, so its pull reaches the
-pick again four cycles after the refusal and then in every cycle. Every free
-cycle then delivers the row of one waiting port, and the waiting pointer passes
-every other waiting port at most once before it reaches a given one. A refused
-port's row is therefore on the lane two edges after the eighth free cycle from
-the one in which its repeats reach the pick, at the latest. A cycle is free
-when no reduce read takes the read port at the edge that ends it and no result
-row or shard flit is written to the SRAM at the edge after. In the all-gather
-workload, where no reduce reads occur, this is at most 14 cycles after the
-refusal plus the cycles whose shard writes take the lane.
+A port repeats a refused pull in every other cycle from the cycle in which
+its answer was due (section 3.7) until the row arrives, so its pull reaches the
+pick again four cycles after the refusal and then in every other cycle. Every
+free cycle that a repeat reaches delivers the row of one waiting port, and the
+waiting pointer passes every other waiting port at most once before it reaches
+a given one. A refused port's row is therefore on the lane two edges after the
+eighth free cycle that its repeats reach, at the latest. A cycle is free when
+no reduce read takes the read port at the edge that ends it and no result row
+or shard flit is written to the SRAM at the edge after. In the all-gather
+workload, where no reduce reads occur, this is at most 21 cycles after the
+refusal plus two cycles for each repeat whose cycle a shard write takes.
 
 Egress port
 -----------
@@ -543,12 +543,17 @@ A port pulls at most one flit per cycle, naming the lowest flit of the current
 window that it needs and neither holds nor has pulled in the last three
 cycles, or else the lowest such flit of the next window. A flit is needed when
 it lies at or after the expected flit and not beyond a known end. A result's
-trailer is needed once the end of its data rows is known. A pull that was not
-answered when due, four cycles after the pull was chosen, is repeated in every
-cycle until its row arrives. When the current window holds, or takes from the
-lane, every flit that it still needs of its expected row, it may also pull the
-row four beyond, which will take that entry. Pulls reserve no credits, and a
-port without credits fills both windows and then has nothing left to pull.
+trailer is needed once the end of its data rows is known. A pull not answered
+when due, four cycles after it was chosen, counts as refused while its row is
+still inside the window, and the row then waits until a lane row fills its
+entry. A pull of a waiting row counts as pulled in the last cycle only, so the
+port repeats a waiting row every other cycle and pulls two waiting rows of a
+window in turn. A repeat in every cycle would reach the pick once more after
+the answer has left the lane, three cycles after the answered pull, and read
+the row a second time. When the current window holds, or takes from the lane,
+every flit that it still needs of its expected row, it may also pull the row
+four beyond, which will take that entry. Pulls reserve no credits, and a port
+without credits fills both windows and then has nothing left to pull.
 
 A shard row carries two flits and is sent in two cycles at full rate. The row
 four beyond is pulled while the expected row is sent and is due eight cycles

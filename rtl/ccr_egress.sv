@@ -79,7 +79,6 @@ module ccr_egress
     logic       window;
     logic [4:0] row;
     logic [4:0] flit;
-    logic       again;
   } pulled_t;
 
   typedef struct packed {
@@ -107,8 +106,7 @@ module ccr_egress
   logic                               front;
   logic       [4:0]                   expected;
   pulled_t    [PULL_STAGES-1:0]       pipe;
-  logic       [1:0]                   again_valid;
-  logic       [1:0][4:0]              again_flit;
+  logic       [1:0][WINDOW-1:0]       waiting;
   offer_t     [NUM_BANKS-1:0]         offer;
   logic       [NUM_BANKS-1:0]         took_last;
   logic       [CREDIT_BITS-1:0]       credit_count;
@@ -536,10 +534,12 @@ module ccr_egress
     end
   endfunction
 
-  function automatic logic on_way(input pulled_t [PULL_STAGES-1:0] stages, input logic window, input logic [4:0] row);
+  // A pull is on its way for three cycles, a pull of a waiting row for one.
+  function automatic logic on_way(input pulled_t [PULL_STAGES-1:0] stages, input logic window, input logic [4:0] row,
+                                  input logic waits);
     on_way = 1'b0;
     for (int j = 0; j < PULL_STAGES - 1; j++) begin
-      if (stages[j].valid && !stages[j].again && (stages[j].window == window) && (stages[j].row == row)) begin
+      if (stages[j].valid && (j == 0 || !waits) && (stages[j].window == window) && (stages[j].row == row)) begin
         on_way = 1'b1;
       end
     end
@@ -548,7 +548,8 @@ module ccr_egress
   // lowest needed flit of rows base to base + count - 1 that is not held
   function automatic logic [5:0] first_missing(input logic valid, input logic gather, input logic end_known,
                                                input logic [4:0] end_flit, input logic [WINDOW-1:0] low,
-                                               input logic [WINDOW-1:0] high, input pulled_t [PULL_STAGES-1:0] stages,
+                                               input logic [WINDOW-1:0] high, input logic [WINDOW-1:0] waits,
+                                               input pulled_t [PULL_STAGES-1:0] stages,
                                                input logic window, input logic [4:0] base, input logic [4:0] first,
                                                input int count);
     logic [5:0] choice;
@@ -567,7 +568,7 @@ module ccr_egress
       low_missing  = flit_needed(gather, end_known, end_flit, low_flit, first) && (j == WINDOW || !low[index]);
       high_missing = gather && flit_needed(gather, end_known, end_flit, high_flit, first)
                   && (j == WINDOW || !high[index]);
-      if (valid && (j < count) && (low_missing || high_missing) && !on_way(stages, window, row)) begin
+      if (valid && (j < count) && (low_missing || high_missing) && !on_way(stages, window, row, waits[index])) begin
         choice = {1'b1, low_missing ? low_flit : high_flit};
       end
     end
@@ -594,25 +595,14 @@ module ccr_egress
   end
 
   assign front_hold  = first_missing(info[front].valid, front_gather, info_seen[front].end_known,
-                                     info_seen[front].end_flit, held_low[front], held_high[front], pipe,
+                                     info_seen[front].end_flit, held_low[front], held_high[front], waiting[front], pipe,
                                      front, head_row, expected, beyond_ok ? WINDOW + 1 : WINDOW);
   assign front_sent  = first_missing(info[front].valid, front_gather, info_seen[front].end_known,
-                                     info_seen[front].end_flit, held_low[front], held_high[front], pipe,
+                                     info_seen[front].end_flit, held_low[front], held_high[front], waiting[front], pipe,
                                      front, head_row, expected + 5'd1, beyond_ok ? WINDOW + 1 : WINDOW);
   assign other_first = first_missing(info[!front].valid, info[!front].gather, info_seen[!front].end_known,
-                                     info_seen[!front].end_flit, held_low[!front], held_high[!front], pipe,
+                                     info_seen[!front].end_flit, held_low[!front], held_high[!front], waiting[!front], pipe,
                                      !front, 5'd0, 5'd0, WINDOW);
-
-  // A pull not answered when due is repeated in every cycle until its row
-  // arrives, so that it meets a free read cycle of its SRAM.
-  logic [1:0] again_hit;
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      logic [INDEX_BITS-1:0] index;
-      index        = info[w].gather ? again_flit[w][2:1] : again_flit[w][1:0];
-      again_hit[w] = again_valid[w] && ((info[w].gather && again_flit[w][0]) ? held_high[w][index] : held_low[w][index]);
-    end
-  end
 
   pull_t   pull_new;
   pulled_t pulled_new;
@@ -646,7 +636,6 @@ module ccr_egress
     pulled_new.window = window;
     pulled_new.flit   = choice[4:0];
     pulled_new.row    = row_of(info[window].gather, choice[4:0]);
-    pulled_new.again  = again_valid[window] && (again_flit[window] == choice[4:0]);
   end
 
   // Pulls on their way. A window given a new slot forgets its old ones.
@@ -663,18 +652,31 @@ module ccr_egress
     end
   end
 
-  // a pull due now whose flit is not held was refused
-  logic [1:0] refused;
+  // A pull due now whose flit is not held and whose row is still in its
+  // window was refused, and the row waits until a lane row fills its entry.
+  // A waiting row is pulled every other cycle. Every cycle would cost a second
+  // read of the row, from the pull chosen three cycles after the answered one,
+  // which reaches the pick after the answer has left the lane. Each row waits
+  // on its own, because two refused rows sharing one mark take turns every
+  // fourth cycle, in step with their SRAMs' reduce reads.
+  logic [1:0][WINDOW-1:0] waiting_new;
   always_comb begin
     logic                  window;
     logic [INDEX_BITS-1:0] index;
     logic                  held;
-    window  = pipe[PULL_STAGES-1].window;
-    index   = pipe[PULL_STAGES-1].row[INDEX_BITS-1:0];
-    held    = (info[window].gather && pipe[PULL_STAGES-1].flit[0]) ? held_high[window][index] : held_low[window][index];
-    refused = '0;
-    if (pipe[PULL_STAGES-1].valid && !held && info[window].valid) begin
-      refused[window] = 1'b1;
+    logic [4:0]            offset;
+    window      = pipe[PULL_STAGES-1].window;
+    index       = pipe[PULL_STAGES-1].row[INDEX_BITS-1:0];
+    held        = (info[window].gather && pipe[PULL_STAGES-1].flit[0]) ? held_high[window][index] : held_low[window][index];
+    offset      = pipe[PULL_STAGES-1].row - base_row[window];
+    waiting_new = waiting & ~(fill_low | fill_high);
+    for (int w = 0; w < 2; w++) begin
+      if (window_loaded[w]) begin
+        waiting_new[w] = '0;
+      end
+    end
+    if (pipe[PULL_STAGES-1].valid && !held && info[window].valid && (offset < 5'(WINDOW)) && !window_loaded[window]) begin
+      waiting_new[window][index] = 1'b1;
     end
   end
 
@@ -691,8 +693,7 @@ module ccr_egress
       front        <= 1'b0;
       expected     <= 5'd0;
       pipe         <= '0;
-      again_valid  <= '0;
-      again_flit   <= '0;
+      waiting      <= '0;
       offer        <= '0;
       took_last    <= '0;
       pull         <= '0;
@@ -715,16 +716,8 @@ module ccr_egress
       done.bank    <= info[front].bank;
       done.slot    <= info[front].slot;
 
-      pipe <= pipe_next;
-
-      for (int w = 0; w < 2; w++) begin
-        if (window_loaded[w] || again_hit[w]) begin
-          again_valid[w] <= 1'b0;
-        end else if (refused[w]) begin
-          again_valid[w] <= 1'b1;
-          again_flit[w]  <= pipe[PULL_STAGES-1].flit;
-        end
-      end
+      waiting      <= waiting_new;
+      pipe         <= pipe_next;
     end
   end
 
