@@ -489,19 +489,17 @@ is dropped for a shard write-through. A port stops waiting when an answer that
 serves it reaches the lane, and only that moves the pointer of its class past
 it.
 
-A port repeats a pull that was not answered from the cycle in which its answer
-was due (section 3.7), so its pull reaches the pick again four cycles after a
-refusal. While a port's repeats reach the pick in every cycle, every free cycle
-delivers the row of one waiting port, and the waiting pointer passes every
-other waiting port at most once before it reaches that port. Its row is then on
-the lane two edges after the eighth free cycle from the one in which its
-repeats reach the pick, at the latest. A cycle is free when no reduce read
-takes the read port at the edge that ends it and no result row or shard flit
-is written to the SRAM at the edge after. Shard pulls in the all-gather phase
-of the workload run were answered within 8 cycles of their refusal. A port
-repeats only its latest pull without an answer in every cycle, and its other
-pulls every four cycles, which can fall in step with a reduce stream
-(section 10.4).
+A port repeats a refused pull in every other cycle from the cycle in which
+its answer was due (section 3.7) until the row arrives, so its pull reaches the
+pick again four cycles after the refusal and then in every other cycle. Every
+free cycle that a repeat reaches delivers the row of one waiting port, and the
+waiting pointer passes every other waiting port at most once before it reaches
+a given one. A refused port's row is therefore on the lane two edges after the
+eighth free cycle that its repeats reach, at the latest. A cycle is free when
+no reduce read takes the read port at the edge that ends it and no result row
+or shard flit is written to the SRAM at the edge after. In the all-gather
+workload, where no reduce reads occur, this is at most 21 cycles after the
+refusal plus two cycles for each repeat whose cycle a shard write takes.
 
 Egress port
 -----------
@@ -545,13 +543,16 @@ A port pulls at most one flit per cycle, naming the lowest flit of the current
 window that it needs and neither holds nor has pulled in the last three
 cycles, or else the lowest such flit of the next window. A flit is needed when
 it lies at or after the expected flit and not beyond a known end. A result's
-trailer is needed once the end of its data rows is known. A pull that was not
-answered when due, four cycles after the pull was chosen, is marked, and the
-window's marked pull is not counted as on its way, so it is repeated in every
-cycle in which it is the window's first choice until its row arrives. A later
-pull of the window without an answer takes the mark. When the current window
-is a shard that holds, or takes from the lane, every flit that it still needs
-of its expected row, and the port holds two credits, it may also pull the row
+trailer is needed once the end of its data rows is known. A pull not answered
+when due, four cycles after it was chosen, counts as refused while its row is
+still inside the window, and the row then waits until a lane row fills its
+entry. A pull of a waiting row counts as pulled in the last cycle only, so the
+port repeats a waiting row every other cycle and pulls two waiting rows of a
+window in turn. A repeat in every cycle would reach the pick once more after
+the answer has left the lane, three cycles after the answered pull, and read
+the row a second time. When the current window is a shard that holds, or takes from the lane,
+every flit that it still needs of its expected row, and the port holds two
+credits, it may also pull the row
 four beyond, which will take that entry. Pulls reserve no credits, and a port
 without credits fills both windows and then has nothing left to pull.
 
@@ -1551,19 +1552,27 @@ runs are listed in the following table.
 Run           Content
 ============  ===========================================================================
 workload      sustained reduce-scatter and all-gather, chunks spread evenly, power
-              activity
+              activity, sustained reduce right behind a table write on every link,
+              slots sent from the windows one after another, pulls beside one reduce
+              read, two ports pulling one SRAM
 latency       single chunks without contention, 16-flit and one-flit, shards with one to
-              four idle cycles between the two flits of a row
+              four idle cycles between the two flits of a row, shards and finals just
+              after a take in their bank, the final-row latency cases of section 4.3
 fp            special values, the check case, single-rank reduce and all-gather groups
 hazard        dependent rows at every grant distance, shard writes against write-backs,
-              short, odd-length and error-ended shards with a port that joins late
+              short, odd-length and error-ended shards with a port that joins late,
+              write-through against pull answers, odd-length shards over old rows
+              after reset
 reuse         slot reuse across collectives, a rank one collective behind, crossed
-              orders, two reduce groups that share ranks and a slot's bank and port
+              orders, two reduce groups that share ranks and a slot's bank and port,
+              the order of readiness at one port
 table         writes through the shared port, data right behind its own link's write,
-              data overtaking another link's write, writes dropped with data waiting
+              data overtaking another link's write, writes dropped with data waiting,
+              shards sent at the port's rate behind a write
 errors        every error case, parity injection, live-group rewrite, 17-flit chunk
 starve        one egress link held without credits for at least 200 cycles, then every
-              link held while all-gather shards are written and let go in turn
+              link held while all-gather shards are written and let go in turn, pulls
+              beside a stream of reduce contributions
 reset         reset in mid-traffic with credits owed on both sides and one bank idle,
               reset during table writes, the first flit and egress flit after reset
 random        random legal traffic against the model, seeds 1, 2 and 3
@@ -1591,7 +1600,9 @@ interface specification*, section 5).
 
 The egress order of the *ccr interface specification*, section 8, depends on
 arbitration inside the banks, so the testbench accepts any order of chunks on
-a link. The reuse run checks the case in which a port order by claim would
+a link, except in the order cases below, where no other traffic meets the
+chunks in their banks and each is ready four edges after its first flit. The
+reuse run checks the case in which a port order by claim would
 deadlock: groups A (ranks 0, 1 and 5) and B (ranks 0, 2 and 5) both use bank
 0 for port 0, rank 1 claims A's slot first, and ranks 0 and 5 send B, B and A.
 
@@ -1608,6 +1619,62 @@ it. The pick refuses that pull in the cycle that ends at *p* + 2 at the
 latest, the row is then on the lane within 14 cycles because every cycle is
 free, and the output register and the partner take two more edges. The flit
 therefore arrives by *p* + 18, a wait of at most 17 cycles.
+
+Each row of the *ccr design review* from N1 to N10, and N14, has directed
+cases that check the outcome stated in this specification and the *ccr
+interface specification*. A case prints the flits at the pins, edge by edge,
+at its first failure. The cases are given in the following table.
+
+=====  ========  ===============================================  ===============================================
+Row    Run       Case                                             Check
+=====  ========  ===============================================  ===============================================
+N1     table     a write and two 16-flit shards of its group on   every row within 12 cycles and no later than
+                 the same link 1 to 3 edges later, one flit       the first row, the flit right after the write
+                 every other cycle, and a third shard after ten   3 cycles later than the third shard's first
+                 idle cycles                                      flit, the third shard within 9
+N1     workload  a write of both groups on every link, each       at least 98 % of bank cycles over the window
+                 link's contributions right behind it             of the first phase
+N2     latency   two one-flit shards in one bank from two links   every row within 9 cycles
+                 2 to 10 edges apart, groups of 3 and 8 ranks
+N2     latency   a reduce final of 1 or 2 flits 2 to 5 edges      the result within 12 cycles, the shard
+                 after a one-flit shard to seven targets in its   within 9
+                 bank, its destination among them
+N3     hazard    a port pulling a shard of bank 0 while another   every row of the idle port within 9 cycles
+                 link writes a shard there for an idle port, at
+                 32 offsets
+N4     latency   a shard for a port with both windows in use,     the shard served
+                 announced 1 to 6 edges after the port's take
+                 in that bank
+N5     latency   the cases of the table of section 4.3            the final's worst row as given there, within
+                                                                  12 cycles or 2\ *n* + 10 where that is the
+                                                                  bound
+N6     starve    a port pulling three shards of bank 0 while      each flit within 20 cycles of the flit before
+                 eight ranks stream 16-flit contributions to
+                 one chunk there, at eight phases
+N7     workload  a port that leaves a slow shard and sends eight  no empty cycle after a slot's last flit
+                 shards and two results from its windows
+N8     workload  a port pulling three 16-flit shards of bank 0    no empty cycle
+                 while one middle contribution reads a row
+                 there, at 16 offsets
+N8     workload  two ports pulling different rows of one SRAM,    each flit within 17 cycles of the flit before
+                 0 to 7 cycles apart
+N9     reuse     one-flit shards and results for one port in      the order of readiness, the lower bank first
+                 banks and at edges that fix their readiness      at one edge
+N10    hazard    a 4-flit shard at 16 offsets behind two reduce   every row intact
+                 streams on SRAM 0 of its bank
+N14    hazard    shards of 1, 3 and 5 flits after a reset over a  exactly the new flits, never the old high half
+                 16-flit shard in their slot, written through
+                 and pulled
+=====  ========  ===============================================  ===============================================
+
+The bound of 12 cycles for flits behind a write is the 9-cycle bound plus the
+three cycles that the *ccr interface specification*, section 5, adds for the
+flit after a write. The 20 cycles of the N6 case follow from the starve run's
+derivation of the pull wait. Each contribution after the first reads one row
+of each SRAM in four cycles, so 11 cycles hold the eight free cycles of the
+fair pick instead of 8, and the flit arrives by *p* + 2 + 4 + 11 + 2 + 2. The
+N8 case with two ports has every row written and no reduce read, so the
+starve run's bound of 17 cycles applies unchanged.
 
 The figures that the runs print are given in the following table with the
 values of ``make bench-local`` on commit 60ec471. Only the
