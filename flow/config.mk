@@ -111,6 +111,10 @@ export CCR_FLOW_SDCS          = $(PROJECT_DIR)/constraints/ccr_func.sdc \
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -balance_levels -apply_ndr none
 
+# Hold keeps 5 ps after the tree and again at global route, where the
+# estimate is closer to extraction. Ten ps after the tree took 5,938 more
+# buffers on pass-3's tree, whose median endpoint lost nothing from there to
+# sign-off.
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 

@@ -121,7 +121,13 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 150 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
 
+# Hold repair can end with endpoints still short (RSZ-0064). Pass-3's stopped
+# at -21.2 ps on a scan input, which a second call on the legalized database
+# repaired to +5.0 ps with 399 buffers.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
