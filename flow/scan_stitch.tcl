@@ -47,6 +47,25 @@ proc stitch_buffer_master {block} {
   return [[ord::get_db] findMaster [lindex $ranked 0]]
 }
 
+# A hop of more than 10 um between flops of a chain, such as the one into a
+# chain end by its pin or one across a macro, goes through a buffer beside
+# the driving flop, so that the flop's output sees one buffer input instead
+# of the long scan wire.
+proc stitch_hop {block master from to net} {
+  lassign [stitch_centre $from] from_x from_y
+  lassign [stitch_centre $to] to_x to_y
+  if {abs($from_x - $to_x) + abs($from_y - $to_y) <= 10 * [$block getDbUnitsPerMicron]} {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL scan_hop_buffer]]
+  $buffer setLocation {*}[$from getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block [$block makeNewNetName NULL scan_hop_net]]
+  [scan_input_pin $buffer] connect $net
+  [scan_output_pin $buffer] connect $output
+  return $output
+}
+
 proc stitch_buffer {block master bterm input output} {
   set core [$block getCoreArea]
   lassign [stitch_centre $bterm] x y
@@ -110,31 +129,48 @@ if {[llength $stitch_ends] < $chain_count} {
 }
 
 # ---------------------------------------------------------------- chain ends
-# The southmost ungated flops end the chains, matched west to east with the
-# scan_out pins. Ports not yet placed are taken in index order.
-set ends {}
+# Each scan_out pin, west to east, takes the nearest ungated flop still free
+# as its chain end, so that the end's scan output is a short wire. Pass-2 took
+# the southmost ungated flops, all in the south-west corner, whose scan wires
+# ran up to 170 um to their pins and slowed the flops' functional paths.
+# Ports not yet placed take the southmost flops in index order.
+set candidates {}
 foreach inst $stitch_ends {
-  lappend ends [list $inst {*}[stitch_centre $inst]]
-}
-set ends [lrange [lsort -integer -index 2 $ends] 0 [expr {$chain_count - 1}]]
-set ends [lsort -integer -index 1 $ends]
-
-set outputs {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set x $chain
-  if {$pins_placed} {
-    set x [lindex [stitch_centre [lindex $stitch_outputs $chain]] 0]
-  }
-  lappend outputs [list $chain $x]
+  lappend candidates [list $inst {*}[stitch_centre $inst]]
 }
 set stitch_last [dict create]
-foreach output [lsort -integer -index 1 $outputs] end $ends {
-  dict set stitch_last [lindex $output 0] [lindex $end 0]
+if {$pins_placed} {
+  set outputs {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend outputs [list $chain {*}[stitch_centre [lindex $stitch_outputs $chain]]]
+  }
+  foreach output [lsort -integer -index 1 $outputs] {
+    lassign $output chain pin_x pin_y
+    set nearest -1
+    set distance 0
+    for {set index 0} {$index < [llength $candidates]} {incr index} {
+      lassign [lindex $candidates $index] inst x y
+      set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest < 0 || $d < $distance} {
+        set nearest $index
+        set distance $d
+      }
+    }
+    dict set stitch_last $chain [lindex $candidates $nearest 0]
+    set candidates [lreplace $candidates $nearest $nearest]
+  }
+} else {
+  set ends [lrange [lsort -integer -index 2 $candidates] 0 [expr {$chain_count - 1}]]
+  set chain 0
+  foreach end [lsort -integer -index 1 $ends] {
+    dict set stitch_last $chain [lindex $end 0]
+    incr chain
+  }
 }
 
-# Global placement leaves the southmost ungated flops up to a few rows too far
-# north for the scan_out budget, so each chain end moves straight south into
-# the second row. Detailed placement legalizes it there.
+# A chain end can lie a few rows too far north for the scan_out budget, so it
+# moves straight south into the second row. Detailed placement legalizes it
+# there.
 set stitch_core [$stitch_block getCoreArea]
 set stitch_row_h [[[lindex [$stitch_block getRows] 0] getSite] getHeight]
 set stitch_end_y [expr {[$stitch_core yMin] + $stitch_row_h}]
@@ -246,9 +282,14 @@ dict for {chain flops} $stitch_chains {
     set net $port_net
   }
 
+  set previous ""
   foreach inst $flops {
+    if {$previous ne ""} {
+      set net [stitch_hop $stitch_block $buffer_master $previous $inst $net]
+    }
     stitch_connect [$inst findITerm SI] $net
     set net [stitch_output_net $inst]
+    set previous $inst
   }
   stitch_untie $scan_out $net $buffer_master
 
