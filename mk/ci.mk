@@ -14,9 +14,16 @@ signoff-early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(CI_PLACED_ODB) --out build/signoff/early
 
 # ---------------------------------------------------------------- continuous integration
-ci: model-test signoff-function flow-ci signoff-early check-floorplan checks-selftest
+# The function checks and the flow share nothing, so make -j2 ci runs them
+# side by side. The checks of the placed database follow the flow in order.
+ci: model-test signoff-function ci-flow
 
-.PHONY: signoff-function signoff-early ci
+ci-flow:
+	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory checks-selftest
+
+.PHONY: signoff-function signoff-early ci ci-flow
 
 # ---------------------------------------------------------------- full sign-off
 # Rebuilds the level to GDS, runs the project's own scripts on the final

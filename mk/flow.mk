@@ -137,7 +137,7 @@ flow-ci: $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
 
 place-report: $(FLOW_STAMPS)/place-$(PLACE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report \
-	  REPORT_DB=3_6_place_repair_timing.odb REPORT_DIR=$(FLOW_WORK)
+	  REPORT_DB=3_place.odb REPORT_DIR=$(FLOW_WORK)
 
 # The README's picture is copied from build/route.png by hand.
 route-picture: $(FLOW_STAMPS)/finish-$(FINISH_KEY)
