@@ -859,13 +859,14 @@ about the same time, so that one read often serves several of them, and
 write-through serves the ports that keep pace with the source.
 
 The figures measured by the workload run of ``make bench-local`` on the RTL of
-commit dce796c are given in the following table.
+commit e5d31ba are given in the following table. The loss split below was
+measured on commit dce796c, before the repeat of refused pulls per row.
 
 ===================  ========  ====  ======
 Figure               Measured  Goal  Status
 ===================  ========  ====  ======
 ``reduce_bank_pct``  100       98    met
-``gather_link_pct``  98.35     98    met
+``gather_link_pct``  98.37     98    met
 ===================  ========  ====  ======
 
 The following table splits the egress link cycles of the run's all-gather
@@ -1677,7 +1678,7 @@ N8 case with two ports has every row written and no reduce read, so the
 starve run's bound of 17 cycles applies unchanged.
 
 The figures that the runs print are given in the following table with the
-values of ``make bench-local`` on commit 60ec471. Only the
+values of ``make bench-local`` on commit e5d31ba. Only the
 workload run prints the throughput figures, each over a steady-state window of
 at least 1,000 cycles, only the starve run prints the pull wait, and only the
 latency run prints the latency figures, each the worst value seen and counted
@@ -1687,8 +1688,8 @@ as in section 3.2.
 Printed line                               Run       Goal          Measured
 =========================================  ========  ============  ========
 ``FIGURE reduce_bank_pct``                 workload  at least 98   100
-``FIGURE gather_link_pct``                 workload  at least 98   98.35
-``FIGURE gather_pull_wait_cycles``         starve    at most 17    4
+``FIGURE gather_link_pct``                 workload  at least 98   98.37
+``FIGURE gather_pull_wait_cycles``         starve    at most 17    2
 ``FIGURE gather_latency_cycles``           latency   at most 9     6
 ``FIGURE reduce_latency_cycles``           latency   at most 12    12
 =========================================  ========  ============  ========
