@@ -388,8 +388,9 @@ following table. Each was fixed in the specification before the RTL.
        register, so the link catches up. The flit right behind a write reaches
        its bank three cycles late, and the interface specification states
        that the latency bounds do not hold for it.
-     - table run; the sustained case is listed under N1 in the testbench
-       section
+     - table run (two 16-flit shards behind a write, every row within 12
+       cycles and the first exactly 3 late) and workload run (a write on
+       every link ahead of its contributions, 99.42% of bank cycles)
    * - N2
      - An idle port that took a slot in a bank in the last three cycles
        cannot take a new slot announced there, misses the write-through and
@@ -398,60 +399,69 @@ following table. Each was fixed in the specification before the RTL.
      - Each announcement carries, per wanted port, whether an older untaken
        slot of that bank wants the port. A port with an empty window takes
        the announced slot at once when none does.
-     - latency run
+     - latency run (two one-flit shards 2 to 10 edges apart, and a reduce
+       final 2 to 5 edges after a 7-target shard)
    * - N3
      - Another port's pull answer takes the lane and drops the write-through
        that an idle port waits for, giving 10 to 12 cycles.
      - high
      - The shard write-through keeps the lane, and the displaced pull answer
        counts as refused.
-     - hazard and starve runs
+     - hazard run (a port pulling SRAM 0 while a shard for an idle port is
+       written there, at 32 offsets)
    * - N4
      - An announcement in the cycle of a search result is lost, and the slot
        is never served or freed.
      - medium
      - An announcement in the result cycle counts as the candidate.
-     - workload, reuse and random runs
+     - latency run (a shard announced 1 to 6 edges after a take in its bank
+       while both windows are in use)
    * - N5
      - Two-flit contributions one edge apart give a 13-cycle final, and the
        interface's "up to 14" for same-edge first flits is 2n + 10.
      - medium
      - The reduce bound's condition is stated from the admission's join
        spacing, and same-edge first flits give 2n + 10 cycles.
-     - latency run
+     - latency run (every row of the specification's final-row latency table)
    * - N6
      - A refused pull repeated every four cycles locks in phase with one
        contributor's reduce reads and is refused for about 256 cycles.
      - medium
-     - Refused pulls are repeated every cycle, and the waiting pointer moves
-       only on delivered answers.
-     - starve run (``gather_pull_wait_cycles``)
+     - Each refused row waits on its own and is repeated every other cycle,
+       and the waiting pointer moves only on delivered answers. A first fix
+       kept one repeated flit per window, and the starve run's case failed
+       on it (212 silent cycles against 20) until this rule.
+     - starve run (8 ranks streaming into bank 0 while a port pulls there, each
+       flit within 20 cycles of the one before)
    * - N7
      - The egress port sends nothing for one cycle after each slot's last
        flit, which caps 16-flit shards at 94.1% of link cycles.
      - high
      - A slot ends in the cycle of its last flit, and the next slot's first
        flit follows at once.
-     - workload run (``gather_link_pct``)
+     - workload run (no empty cycle after a slot's last flit, and
+       ``gather_link_pct``)
    * - N8
      - The row four beyond leaves three cycles, one too few, to repeat a
        refused pull.
      - low
      - The row four beyond is pulled while the expected row is sent.
-     - workload run
+     - workload run (full-rate pulls beside a reduce read, and two ports
+       pulling one SRAM)
    * - N9
      - The common order breaks for a shard and a result ready at one edge,
        and for an older slot hidden behind an offer not yet known.
      - low
      - A result is ready one edge after its completing grant, as a shard,
        and the order is defined among known slots.
-     - reuse run
+     - reuse run (ready edges known, order of readiness, lower bank first
+       on ties)
    * - N10
      - A shard write can wait more than the one cycle stated.
      - low
      - The shard write waits until its SRAM takes no reduce write-back at the
        edge after its grant.
-     - hazard run
+     - hazard run (a 4-flit shard behind two write-back streams on one SRAM)
    * - N11
      - The reason for four banks assumed one flit per row.
      - low
@@ -476,4 +486,5 @@ following table. Each was fixed in the specification before the RTL.
        contrary to the interface's reset rule.
      - low
      - No half row is sent before it is written.
-     - hazard run, four-state simulation
+     - hazard run (1-, 3- and 5-flit shards after a reset over an old
+       16-flit shard in the same slot)
