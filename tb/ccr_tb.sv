@@ -3676,6 +3676,31 @@ module ccr_tb;
     wait_reset_done();
     check_first_flit(1);
     drain(1);
+    reset_busy_last_slot();
+  endtask
+
+  // ---------------------------------------------------------------- slot busy at reset
+  // Slot 15 of bank 3 holds a shard whose target returns no credits when the
+  // reset starts. After the reset the slot must be free for a new shard, and
+  // the block idle.
+  task automatic reset_busy_last_slot();
+    restart();
+    configure(3, 8'h03, 1, 15, 1);
+    ds_mode[1] = DS_HOLD;
+    traffic.fill_payload(16, DATA_NORMAL);
+    traffic.send_shard(0, 3, 3, 16);
+    while (ds_outstanding[1] < EG_CREDITS) step(1);
+    step(30);
+    reset_dut(RESET_MIN_PULSE);
+    wait_reset_done();
+    ds_mode[1] = DS_PROMPT;
+    wait_credits_home();
+    configure(3, 8'h03, 1, 15, 1);
+    start_case("a shard in slot 15 of bank 3 after a reset that found it busy");
+    traffic.fill_payload(4, DATA_NORMAL);
+    traffic.send_shard(0, 3, 3, 4);
+    drain(0, 400);
+    end_case();
   endtask
 
   // ---------------------------------------------------------------- random
