@@ -2264,6 +2264,30 @@ module ccr_tb;
     write_through_against_pulls();
     shard_against_write_backs();
     odd_shards_after_reset();
+    slow_shard_beside_full_slot();
+  endtask
+
+  // ---------------------------------------------------------------- pulls beside a full slot
+  // Slot 15 of bank 0 holds a written 16-flit shard for a link that returns
+  // no credits, while a slow shard is written into slot 0 of the bank. Port 3
+  // must send each flit of that shard only once it is written.
+  task automatic slow_shard_beside_full_slot();
+    restart();
+    configure(8, 8'h03, 1, 15, 1);
+    configure(9, 8'h0C, 1, 0, 1);
+    start_case("a slow shard in bank 0 beside a written 16-flit shard in slot 15");
+    ds_mode[1] = DS_HOLD;
+    traffic.fill_payload(16, DATA_NORMAL);
+    traffic.send_shard(0, 8, 0, 16);
+    while (ds_outstanding[1] < EG_CREDITS) step(1);
+    wait_link_home(0, 20);
+    traffic.flit_gap = 12;
+    traffic.fill_payload(6, DATA_NORMAL);
+    traffic.send_shard(2, 9, 0, 6);
+    traffic.flit_gap = 0;
+    wait_link_home(2, 40);
+    drain(0);
+    end_case();
   endtask
 
   // ---------------------------------------------------------------- order of readiness
