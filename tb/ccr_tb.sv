@@ -2567,6 +2567,109 @@ module ccr_tb;
     end
     drain(0);
     readiness_order();
+    round_robin_after_idle();
+    waiting_flit_last_entry();
+    readiness_during_search();
+  endtask
+
+  // ---------------------------------------------------------------- round robin across idle cycles
+  // Bank 0 grants port g, stays idle, and then sees first flits of two ports
+  // sampled at one edge. The port after g in round-robin order is granted
+  // first, so its shard is ready an edge earlier and port 2 sends it first.
+  task automatic round_robin_after_idle();
+    int cases[2][3];
+    cases = '{'{2, 0, 5}, '{5, 0, 7}};
+    restart();
+    configure(6, 8'hA5, 1, 0, 4);
+    foreach (cases[i]) begin
+      longint at;
+      int     order[2];
+      start_case($sformatf("bank 0 grants port %0d, idles, then ports %0d and %0d at one edge", cases[i][0],
+                           cases[i][1], cases[i][2]));
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(cases[i][0], 6, 0, 1);
+      wait_quiet(200);
+      step(10);
+
+      at = cycle + 3;
+      for (int k = 1; k <= 2; k++) begin
+        traffic.fill_payload(1, DATA_NORMAL);
+        traffic.send_shard(cases[i][k], 6, 4 * k, 1, at);
+        order[k - 1] = traffic.last_record.id;
+      end
+      expect_order[2].push_back(order[1]);
+      expect_order[2].push_back(order[0]);
+      wait_quiet(300);
+      if (expect_order[2].size() != 0) fail("link 2: shards expected in grant order were not all seen");
+      expect_order[2].delete();
+      step(4);
+      end_case();
+    end
+    drain(0);
+  endtask
+
+  // ---------------------------------------------------------------- readiness during a search
+  // Port 5 takes a shard of bank 2 as soon as it is ready, and two more
+  // shards of that bank become ready in the following cycles, while the port
+  // is still reading the bank's list. It must send them in order of
+  // readiness, each once. The shards rotate over every slot of the bank.
+  task automatic readiness_during_search();
+    int bases[6];
+    int sources[3];
+    bases   = '{0, 3, 6, 9, 12, 13};
+    sources = '{0, 6, 7};
+    foreach (bases[b]) begin
+      restart();
+      configure(11, 8'hE1, 1, bases[b], 3);
+      for (int rotation = 0; rotation < 2; rotation++) begin
+        for (int i = 0; i < 12; i++) begin
+          longint at;
+          int     order[3];
+          int     first;
+          int     second;
+          first  = 1 + i / 2;
+          second = first + 1 + i % 2;
+          start_case($sformatf("N9 shards of bank 2 from slot %0d sampled %0d and %0d edges after the one port 5 takes",
+                               bases[b], first, second));
+          at = cycle + 3;
+          for (int k = 0; k < 3; k++) begin
+            traffic.fill_payload(k == 0 ? 4 : 2, DATA_NORMAL);
+            traffic.send_shard(sources[k], 11, 2 + 4 * ((k + rotation) % 3), k == 0 ? 4 : 2,
+                               at + (k == 0 ? 0 : (k == 1 ? first : second)));
+            order[k] = traffic.last_record.id;
+          end
+          for (int k = 0; k < 3; k++) expect_order[5].push_back(order[k]);
+          wait_quiet(300);
+          if (expect_order[5].size() != 0) fail("link 5: shards expected in order of readiness were not all seen");
+          expect_order[5].delete();
+          step(4);
+          end_case();
+        end
+      end
+    end
+    drain(0);
+  endtask
+
+  // ---------------------------------------------------------------- waiting flit in the last entry
+  // Fifteen flits fill buffer entries 0 to 7 and 0 to 6 of link 4, so the
+  // first flit behind a write that repeats the group's entry waits for decode
+  // in entry 7, which still holds the decoded fields of an older chunk's last
+  // flit.
+  task automatic waiting_flit_last_entry();
+    restart();
+    configure(9, 8'h30, 1, 8, 4);
+    start_case("flits waiting for decode in entry 7 of link 4");
+    traffic.fill_payload(8, DATA_NORMAL);
+    traffic.send_shard(4, 9, 0, 8);
+    traffic.fill_payload(7, DATA_NORMAL);
+    traffic.send_shard(4, 9, 1, 7);
+    wait_quiet(300);
+    traffic.table_write(4, 9, 8'h30, 1, 8, 4, 0, 0);
+    traffic.fill_payload(3, DATA_NORMAL);
+    traffic.send_shard(4, 9, 6, 3);
+    wait_quiet(300);
+    end_case();
+    drain(0);
   endtask
 
   // ---------------------------------------------------------------- data behind a write
