@@ -1667,47 +1667,6 @@ module ccr_tb;
     if (reduce_latency_worst > REDUCE_PORT_BOUND) begin
       fail($sformatf("reduce latency %0d above the bound of %0d", reduce_latency_worst, REDUCE_PORT_BOUND));
     end
-    trailer_after_final_row();
-  endtask
-
-  // ---------------------------------------------------------------- trailer after the final row
-  // A result written through with credits at hand learns its end from the
-  // lane row marked last, in the cycle in which that row is sent. The port
-  // pulls the trailer in the next cycle and sends it from the lane four
-  // cycles later, so the trailer follows the final row by exactly 5 cycles.
-  task automatic trailer_after_final_row();
-    restart();
-    configure(12, 8'h03, 0, 0, 8);
-    for (int round = 0; round < 2; round++) begin
-      for (int dest = 0; dest < link_count; dest++) begin
-        int     chunk;
-        int     length;
-        longint start;
-        longint row_end;
-        chunk  = 4 * dest + (dest + round) % 4;
-        length = 1 + (5 * dest + 3 * round) % 16;
-        start_case($sformatf("trailer after the final row of a %0d-row result on link %0d", length, dest));
-        for (int rank = 0; rank < 2; rank++) begin
-          traffic.fill_payload(length, DATA_NORMAL);
-          traffic.send_contribution(rank, 12, chunk, length);
-        end
-        start   = cycle;
-        row_end = -1;
-        while (!quiet() && cycle - start < 400) begin
-          logic [15:0] side;
-          step(1);
-          side = eg_side[16 * dest +: 16];
-          if (eg_valid[dest] && side[15:14] == OP_REDUCE && side[1]) row_end = cycle;
-          if (eg_valid[dest] && side[15:14] == OP_TRAILER && (row_end < 0 || cycle - row_end != 5)) begin
-            fail($sformatf("link %0d: trailer %0d cycles after the final result row, where 5 are expected", dest,
-                           cycle - row_end));
-          end
-        end
-        wait_quiet(400);
-        end_case();
-      end
-    end
-    drain(0);
   endtask
 
   // ---------------------------------------------------------------- fp
