@@ -1677,6 +1677,23 @@ fair pick instead of 8, and the flit arrives by *p* + 2 + 4 + 11 + 2 + 2. The
 N8 case with two ports has every row written and no reduce read, so the
 starve run's bound of 17 cycles applies unchanged.
 
+The bounds of 17 and 20 cycles above were derived when a refused pull was
+repeated in every cycle. With a waiting row repeated every other cycle
+(section 3.7) the derivation gives about seven cycles more; the runs measure
+at most 2 cycles in the starve run and stay within both bounds, and the
+bounds are not yet derived again.
+
+Further cases were added for mutants that the testbench did not catch, each
+shown to fail on its mutant. The reset run resets the block while slot 15 of
+bank 3 is busy, and checks that ``mgmt_idle`` rises and the next shard for
+that slot completes. The hazard run keeps a written 16-flit shard in slot 15
+of bank 0 for a link without credits while a slow shard goes through slot 0
+of the same bank. The reuse run has a port take a bank-2 shard while two more
+become ready 1 to 8 edges later in every slot, the first flit behind a
+repeated table write waiting in entry 7 of link 4, and a grant, an idle cycle
+and two first flits at one edge in bank 0, which must be granted in
+round-robin order.
+
 The figures that the runs print are given in the following table with the
 values of ``make bench-local`` on commit e5d31ba. Only the
 workload run prints the throughput figures, each over a steady-state window of
