@@ -3,33 +3,42 @@
 -- ============================================================================
 
 -- Slot 0 holds a reduce chunk that ranks 0 and 1 contribute and port 1
--- receives. Slot 1 holds a shard that rank 1 sends and port 0 receives. Row
--- {slot, index} lies in SRAM index at address slot. One rule is one clock
--- edge, and every register loads from the copy o of the state before it.
+-- receives. Slot 1 holds a shard that rank 1 sends and port 0 receives.
+-- Reduce row i holds flit i. Shard row k holds flits 2k (low half) and 2k+1
+-- (high half). Row r lies in SRAM r mod 2 at address slot. One rule is one
+-- clock edge, and every register loads from the copy o of the state before it.
 
 const
   PORTS       : 2;
   SLOTS       : 2;
   ROWS        : 2;
+  FLITS       : 3;
   ROUNDS      : 4;
   VERSIONS    : 4;
   REDUCE_SLOT : 0;
   GATHER_SLOT : 1;
+  TRAILER     : 4;
 
 type
   port_t     : 0..PORTS-1;
   position_t : 0..PORTS-1;
   count_t    : 0..PORTS;
   slot_t     : 0..SLOTS-1;
-  index_t    : 0..ROWS-1;
-  rows_t     : 0..ROWS;
+  sram_t     : 0..1;
+  half_t     : 0..1;
+  row_t      : 0..ROWS-1;
+  flit_t     : 0..FLITS-1;
+  place_t    : 0..2 * ROWS - 1;
+  length_t   : 0..FLITS;
+  wanted_t   : 0..TRAILER;
   version_t  : 0..VERSIONS-1;
   round_t    : 0..ROUNDS-1;
 
+  -- index: the flit index, which for a reduce chunk is also its row
   request_t : record
     valid    : boolean;
     slot     : slot_t;
-    index    : index_t;
+    index    : flit_t;
     last     : boolean;
     round    : round_t;
     eligible : boolean;
@@ -40,7 +49,7 @@ type
     valid       : boolean;
     port        : port_t;
     slot        : slot_t;
-    index       : index_t;
+    index       : flit_t;
     last        : boolean;
     owner_first : boolean;
     final       : boolean;
@@ -49,24 +58,37 @@ type
 
   stage_t : record
     valid : boolean;
-    index : index_t;
+    index : row_t;
     last  : boolean;
     final : boolean;
     value : version_t;
   end;
 
-  -- row ROWS on a lane or in a pull is the trailer
+  -- A lane row with the halves that carry flits. Row TRAILER is the trailer.
+  -- last: the higher half carried is the chunk's last flit. flit: the flit
+  -- that each half really holds.
   lane_t : record
     valid : boolean;
     slot  : slot_t;
-    row   : rows_t;
+    row   : wanted_t;
+    half  : array [half_t] of boolean;
+    value : array [half_t] of version_t;
+    flit  : array [half_t] of place_t;
     last  : boolean;
-    value : version_t;
   end;
 
+  -- a pull names a flit; the bank's register holds it with its verdict
   pull_t : record
     valid : boolean;
-    row   : rows_t;
+    flit  : wanted_t;
+  end;
+
+  verdict_t : record
+    valid : boolean;
+    slot  : slot_t;
+    row   : wanted_t;
+    half  : array [half_t] of boolean;
+    last  : boolean;
   end;
 
   slot_state_t : record
@@ -79,22 +101,27 @@ type
     order       : array [position_t] of port_t;
     count       : count_t;
     final       : boolean;
-    written     : rows_t;
+    written     : length_t;
     closed      : boolean;
-    length      : rows_t;
+    length      : length_t;
   end;
 
   egress_state_t : enum { IDLE, SERVING, DONE };
 
+  -- one-row receive window
   egress_t : record
-    state : egress_state_t;
-    row   : rows_t;
+    state     : egress_state_t;
+    flit      : wanted_t;
+    held      : array [half_t] of boolean;
+    value     : array [half_t] of version_t;
+    end_known : boolean;
+    end_flit  : flit_t;
   end;
 
   source_t : record
     round : round_t;
     item  : 0..1;
-    index : index_t;
+    index : flit_t;
   end;
 
   bank_t : record
@@ -105,18 +132,21 @@ type
     operand : stage_t;
     add     : stage_t;
     round   : stage_t;
-    last_wb : lane_t;
-    rdata   : array [index_t] of version_t;
-    answer  : array [index_t] of lane_t;
+    last_wb : stage_t;
     pull    : array [port_t] of pull_t;
-    pull_rr : array [index_t] of port_t;
-    lane    : array [index_t] of lane_t;
+    verdict : array [port_t] of verdict_t;
+    answer  : array [sram_t] of verdict_t;
+    rdata   : array [sram_t] of array [half_t] of version_t;
+    rflit   : array [sram_t] of array [half_t] of place_t;
+    pull_rr : array [sram_t] of port_t;
+    lane    : array [sram_t] of lane_t;
     slot    : array [slot_t] of slot_state_t;
-    mem     : array [index_t] of array [slot_t] of version_t;
+    mem     : array [sram_t] of array [slot_t] of array [half_t] of version_t;
+    mflit   : array [sram_t] of array [slot_t] of array [half_t] of place_t;
     egress  : array [port_t] of egress_t;
     source  : array [port_t] of source_t;
-    ghost   : array [slot_t] of array [index_t] of version_t;
-    summed  : array [index_t] of count_t;
+    ghost   : array [slot_t] of array [flit_t] of version_t;
+    summed  : array [row_t] of count_t;
   end;
 
 var
@@ -128,8 +158,9 @@ var
 -- ============================================================================
 
 -- Rank 0 sends one reduce chunk a round. Rank 1 sends a reduce chunk and a
--- shard, the shard first in odd rounds. Reduce chunks have two rows in rounds
--- 0 and 1 and one row in rounds 2 and 3, shards two rows in even rounds.
+-- shard, the shard first in odd rounds. Reduce chunks have two flits in
+-- rounds 0 and 1 and one in rounds 2 and 3, shards three flits in even rounds
+-- and two in odd rounds.
 function source_slot(p : port_t; s : source_t) : slot_t;
 begin
   if p = 1 & ((s.item = 1) = (s.round % 2 = 0)) then
@@ -139,16 +170,16 @@ begin
   end;
 end;
 
-function chunk_length(slot : slot_t; round : round_t) : rows_t;
+function chunk_length(slot : slot_t; round : round_t) : length_t;
 begin
   if slot = REDUCE_SLOT then
     if round < 2 then return 2; else return 1; end;
   else
-    if round % 2 = 0 then return 2; else return 1; end;
+    if round % 2 = 0 then return 3; else return 2; end;
   end;
 end;
 
-function source_row(p : port_t; s : source_t) : request_t;
+function source_flit(p : port_t; s : source_t) : request_t;
 var r : request_t;
 begin
   undefine r;
@@ -177,8 +208,40 @@ end;
 
 
 -- ============================================================================
--- Slots and egress ports
+-- Rows, slots and egress ports
 -- ============================================================================
+
+function row_of(slot : slot_t; flit : wanted_t) : wanted_t;
+begin
+  if slot = GATHER_SLOT & flit < FLITS then
+    return flit / 2;
+  else
+    return flit;
+  end;
+end;
+
+function half_of(slot : slot_t; flit : wanted_t) : half_t;
+begin
+  if slot = GATHER_SLOT & flit < FLITS then
+    return flit % 2;
+  else
+    return 0;
+  end;
+end;
+
+function row_flit(slot : slot_t; row : wanted_t; x : half_t) : place_t;
+begin
+  if slot = GATHER_SLOT then
+    return 2 * row + x;
+  else
+    return row;
+  end;
+end;
+
+function sram_of(row : wanted_t) : sram_t;
+begin
+  return row % 2;
+end;
 
 function eligible(p : port_t; r : request_t; s : slot_state_t) : boolean;
 begin
@@ -211,15 +274,42 @@ begin
   end;
 end;
 
-function readable(s : slot_t; row : rows_t; t : slot_state_t) : boolean;
+-- Verdict of a pull of one flit from the slot table of the cycle. The answer
+-- carries every half of the row written so far.
+function judge(s : slot_t; flit : wanted_t; t : slot_state_t) : verdict_t;
+var v : verdict_t; row : wanted_t; top : length_t;
 begin
+  undefine v;
+  v.valid := false;
   if !t.busy then
-    return false;
-  elsif row < ROWS then
-    return row < t.written;
-  else
-    return s = REDUCE_SLOT & t.final & t.closed & t.written = t.length;
+    return v;
   end;
+  row := row_of(s, flit);
+  if flit = TRAILER then
+    if s = REDUCE_SLOT & t.final & t.closed & t.written = t.length then
+      v.valid := true;
+      v.half[0] := false;
+      v.half[1] := false;
+      v.last := true;
+    end;
+  elsif flit < t.written then
+    v.valid := true;
+    if s = GATHER_SLOT then
+      v.half[0] := 2 * row < t.written;
+      v.half[1] := 2 * row + 1 < t.written;
+      if v.half[1] then top := 2 * row + 1; else top := 2 * row; end;
+    else
+      v.half[0] := true;
+      v.half[1] := false;
+      top := row;
+    end;
+    v.last := t.closed & top + 1 = t.length;
+  end;
+  if v.valid then
+    v.slot := s;
+    v.row := row;
+  end;
+  return v;
 end;
 
 function next_version(v : version_t) : version_t;
@@ -232,8 +322,9 @@ end;
 -- Admission
 -- ============================================================================
 
--- The window is the rows of the reduce grants in the grant and read stages,
--- so it holds the two previous cycles whether or not they granted.
+-- The window holds the rows of the reduce grants at the two previous edges,
+-- so it ages every cycle whether or not a cycle grants. Shard flits are never
+-- held by it.
 function masked(p : port_t; var o : bank_t) : boolean;
 begin
   alias r : o.request[p] do
@@ -254,7 +345,8 @@ begin
     if r.index = 0 & o.grant.valid & o.grant.index = 0 & o.grant.slot = r.slot then
       return true;
     end;
-    if r.slot = GATHER_SLOT & o.add.valid & o.add.index = r.index then
+    if r.slot = GATHER_SLOT & o.add.valid
+       & o.add.index = sram_of(row_of(GATHER_SLOT, r.index)) then
       return true;
     end;
     return false;
@@ -271,6 +363,7 @@ startstate "reset"
   for p : port_t do
     b.request[p].valid := false;
     b.pull[p].valid := false;
+    b.verdict[p].valid := false;
     b.egress[p].state := IDLE;
     b.source[p].round := 0;
     b.source[p].item := 0;
@@ -283,18 +376,25 @@ startstate "reset"
   b.add.valid := false;
   b.round.valid := false;
   b.last_wb.valid := false;
-  for k : index_t do
+  for k : sram_t do
     b.answer[k].valid := false;
     b.lane[k].valid := false;
     b.pull_rr[k] := 0;
-    b.summed[k] := 0;
     for s : slot_t do
-      b.mem[k][s] := 0;
-      b.ghost[s][k] := 0;
+      for h : half_t do
+        b.mem[k][s][h] := 0;
+        b.mflit[k][s][h] := row_flit(s, k, h);
+      end;
     end;
+  end;
+  for i : row_t do
+    b.summed[i] := 0;
   end;
   for s : slot_t do
     b.slot[s].busy := false;
+    for i : flit_t do
+      b.ghost[s][i] := 0;
+    end;
   end;
 end;
 
@@ -304,10 +404,10 @@ end;
 -- ============================================================================
 
 -- arrive: the link offers its next flit to an empty request register.
--- accept: the egress port has a credit for a matching lane.
+-- accept: the egress port has a credit.
 ruleset arrive0 : boolean; arrive1 : boolean; accept0 : boolean; accept1 : boolean do
 rule "clock"
-  true
+  (accept0 -> b.egress[0].state = SERVING) & (accept1 -> b.egress[1].state = SERVING)
 ==>
 var
   o           : bank_t;
@@ -317,12 +417,17 @@ var
   winner      : port_t;
   r           : request_t;
   g           : grant_t;
-  wt          : array [index_t] of lane_t;
+  wt          : array [sram_t] of lane_t;
   operand     : version_t;
   reduce_read : boolean;
+  result_due  : boolean;
   picked      : boolean;
   q           : port_t;
-  row         : rows_t;
+  f           : wanted_t;
+  row         : wanted_t;
+  h           : half_t;
+  have        : boolean;
+  next        : wanted_t;
 begin
   o := b;
   arrive[0] := arrive0;
@@ -341,7 +446,7 @@ begin
     winner := 1 - o.pointer;
   end;
 
-  -- done from egress frees or marks the slot
+  -- done from egress frees the slot
   for p : port_t do
     if o.egress[p].state = DONE then
       alias s : b.slot[served_slot(p)] do
@@ -349,13 +454,13 @@ begin
           error "done for a slot that does not serve the port";
         end;
         if !s.closed | s.written != s.length then
-          error "slot freed before its rows were written";
+          error "slot freed before its flits were written";
         end;
         undefine s;
         s.busy := false;
       end;
+      undefine b.egress[p];
       b.egress[p].state := IDLE;
-      undefine b.egress[p].row;
     end;
   end;
 
@@ -404,7 +509,7 @@ begin
           s.final := forall p : port_t do s.map[p] endforall;
         end;
       elsif !o.slot[r.slot].busy | !o.slot[r.slot].owner_valid | o.slot[r.slot].owner != winner then
-        error "row from a rank that does not own the slot";
+        error "flit from a rank that does not own the slot";
       end;
 
       if r.slot = REDUCE_SLOT then
@@ -437,38 +542,56 @@ begin
   end;
   b.grant := g;
 
-  -- SRAM writes: shard from the grant stage, write-back from the round stage
-  for k : index_t do
+  -- SRAM writes: a shard half from the grant stage, a write-back from the
+  -- round stage. Each is loaded into its SRAM's lane as the write-through.
+  for k : sram_t do
     undefine wt[k];
     wt[k].valid := false;
   end;
   if o.grant.valid & o.grant.slot = GATHER_SLOT then
-    b.mem[o.grant.index][GATHER_SLOT] := o.grant.value;
-    b.slot[GATHER_SLOT].written := b.slot[GATHER_SLOT].written + 1;
-    wt[o.grant.index].valid := true;
-    wt[o.grant.index].slot := GATHER_SLOT;
-    wt[o.grant.index].row := o.grant.index;
-    wt[o.grant.index].last := o.grant.last;
-    wt[o.grant.index].value := o.grant.value;
+    row := row_of(GATHER_SLOT, o.grant.index);
+    h := half_of(GATHER_SLOT, o.grant.index);
+    alias w : wt[sram_of(row)] do
+      b.mem[sram_of(row)][GATHER_SLOT][h] := o.grant.value;
+      b.mflit[sram_of(row)][GATHER_SLOT][h] := o.grant.index;
+      b.slot[GATHER_SLOT].written := b.slot[GATHER_SLOT].written + 1;
+      if o.grant.index + 1 != b.slot[GATHER_SLOT].written then
+        error "shard flits written out of order";
+      end;
+      w.valid := true;
+      w.slot := GATHER_SLOT;
+      w.row := row;
+      w.half[h] := true;
+      w.half[1 - h] := false;
+      w.value[h] := o.grant.value;
+      w.flit[h] := o.grant.index;
+      w.last := o.grant.last;
+    end;
   end;
   undefine b.last_wb;
   b.last_wb.valid := false;
   if o.round.valid then
-    if o.grant.valid & o.grant.slot = GATHER_SLOT & o.grant.index = o.round.index then
+    if o.grant.valid & o.grant.slot = GATHER_SLOT
+       & sram_of(row_of(GATHER_SLOT, o.grant.index)) = o.round.index then
       error "shard write and write-back on one SRAM write port";
     end;
-    b.mem[o.round.index][REDUCE_SLOT] := o.round.value;
-    b.last_wb.valid := true;
-    b.last_wb.slot := REDUCE_SLOT;
-    b.last_wb.row := o.round.index;
-    b.last_wb.value := o.round.value;
+    for x : half_t do
+      b.mem[o.round.index][REDUCE_SLOT][x] := o.round.value;
+      b.mflit[o.round.index][REDUCE_SLOT][x] := o.round.index;
+    end;
+    b.last_wb := o.round;
     if o.round.final then
       b.slot[REDUCE_SLOT].written := b.slot[REDUCE_SLOT].written + 1;
-      wt[o.round.index].valid := true;
-      wt[o.round.index].slot := REDUCE_SLOT;
-      wt[o.round.index].row := o.round.index;
-      wt[o.round.index].last := o.round.last;
-      wt[o.round.index].value := o.round.value;
+      alias w : wt[o.round.index] do
+        w.valid := true;
+        w.slot := REDUCE_SLOT;
+        w.row := o.round.index;
+        w.half[0] := true;
+        w.half[1] := false;
+        w.value[0] := o.round.value;
+        w.flit[0] := o.round.index;
+        w.last := o.round.last;
+      end;
     end;
   end;
 
@@ -484,10 +607,10 @@ begin
     if !o.read.owner_first then
       if o.round.valid & o.round.index = o.read.index then
         operand := o.round.value;
-      elsif o.last_wb.valid & o.last_wb.row = o.read.index then
+      elsif o.last_wb.valid & o.last_wb.index = o.read.index then
         operand := o.last_wb.value;
       else
-        operand := o.rdata[o.read.index];
+        operand := o.rdata[o.read.index][0];
       end;
       if next_version(operand) != o.read.value then
         error "operand is not the last written value";
@@ -502,34 +625,42 @@ begin
   b.add := o.operand;
   b.round := o.add;
 
+  -- pulls: the bank registers each port's pull with its verdict
+  for p : port_t do
+    undefine b.verdict[p];
+    b.verdict[p].valid := false;
+    if o.pull[p].valid then
+      b.verdict[p] := judge(served_slot(p), o.pull[p].flit, o.slot[served_slot(p)]);
+    end;
+  end;
+
   -- SRAM reads: the reduce read has the port, pulls take what is left. A
-  -- trailer answer needs no read and uses lane 0.
-  for k : index_t do
+  -- trailer answer needs no read. No pull is picked for the edge at which a
+  -- result row is written to its SRAM.
+  for k : sram_t do
     undefine b.rdata[k];
+    undefine b.rflit[k];
     undefine b.answer[k];
     b.answer[k].valid := false;
     reduce_read := o.grant.valid & o.grant.slot = REDUCE_SLOT & o.grant.index = k
                    & !o.grant.owner_first;
+    result_due := o.add.valid & o.add.final & o.add.index = k;
     if reduce_read then
-      b.rdata[k] := o.mem[k][REDUCE_SLOT];
+      b.rdata[k][0] := o.mem[k][REDUCE_SLOT][0];
     end;
     picked := false;
     for i : port_t do
       q := (o.pull_rr[k] + i) % PORTS;
-      if !picked & o.pull[q].valid then
-        row := o.pull[q].row;
-        if ((row = k & !reduce_read) | (row = ROWS & k = 0))
-           & readable(served_slot(q), row, o.slot[served_slot(q)]) then
+      alias x : o.verdict[q] do
+        if !picked & x.valid & !result_due & o.slot[x.slot].busy
+           & ((x.row < TRAILER & sram_of(x.row) = k & !reduce_read)
+              | (x.row = TRAILER & k = 0)) then
           picked := true;
           b.pull_rr[k] := 1 - q;
-          b.answer[k].valid := true;
-          b.answer[k].slot := served_slot(q);
-          b.answer[k].row := row;
-          alias t : o.slot[served_slot(q)] do
-            b.answer[k].last := row = ROWS | (t.closed & row + 1 = t.length);
-          end;
-          if row < ROWS then
-            b.rdata[k] := o.mem[k][served_slot(q)];
+          b.answer[k] := x;
+          if x.row < TRAILER then
+            b.rdata[k] := o.mem[k][x.slot];
+            b.rflit[k] := o.mflit[k][x.slot];
           end;
         end;
       end;
@@ -537,53 +668,124 @@ begin
   end;
 
   -- lanes: write-through first, then a pull answer, else empty
-  for k : index_t do
+  for k : sram_t do
     if wt[k].valid then
       b.lane[k] := wt[k];
     elsif o.answer[k].valid then
-      b.lane[k] := o.answer[k];
-      if o.answer[k].row < ROWS then
-        b.lane[k].value := o.rdata[k];
-      end;
+      alias a : o.answer[k] do alias l : b.lane[k] do
+        undefine l;
+        l.valid := true;
+        l.slot := a.slot;
+        l.row := a.row;
+        l.half := a.half;
+        l.last := a.last;
+        for x : half_t do
+          if a.half[x] then
+            l.value[x] := o.rdata[k][x];
+            l.flit[x] := o.rflit[k][x];
+          end;
+        end;
+      end; end;
     else
       undefine b.lane[k];
       b.lane[k].valid := false;
     end;
   end;
 
-  -- egress ports: take the expected row, or choose a slot
+  -- egress ports: take the expected flit from a lane or the window, or
+  -- choose a slot
   for p : port_t do
-    alias e : b.egress[p] do
-      if o.egress[p].state = SERVING then
-        for k : index_t do
-          alias l : o.lane[k] do
-            if accept[p] & l.valid & l.slot = served_slot(p) & l.row = o.egress[p].row then
-              if l.row < ROWS then
-                if l.value != o.ghost[l.slot][l.row] then
-                  error "egress took a row that is not the last written value";
+    alias e : b.egress[p] do alias oe : o.egress[p] do
+      if oe.state = SERVING then
+        f := oe.flit;
+        row := row_of(served_slot(p), f);
+        h := half_of(served_slot(p), f);
+
+        -- lanes of the slot fill the window for the expected row
+        if f < TRAILER then
+          for k : sram_t do
+            alias l : o.lane[k] do
+              if l.valid & l.slot = served_slot(p) & l.row = row then
+                if l.last then
+                  e.end_known := true;
+                  if l.half[1] then
+                    e.end_flit := 2 * l.row + 1;
+                  elsif served_slot(p) = GATHER_SLOT then
+                    e.end_flit := 2 * l.row;
+                  else
+                    e.end_flit := l.row;
+                  end;
                 end;
-              elsif o.slot[REDUCE_SLOT].count != PORTS then
-                error "trailer before every rank arrived";
+                for x : half_t do
+                  if l.half[x] then
+                    if l.flit[x] != row_flit(served_slot(p), row, x) then
+                      error "lane half carries another flit than it names";
+                    end;
+                    e.held[x] := true;
+                    e.value[x] := l.value[x];
+                  end;
+                end;
               end;
-              if l.row = ROWS | (p = 0 & l.last) then
-                e.state := DONE;
-              elsif l.last then
-                e.row := ROWS;
-              else
-                e.row := l.row + 1;
+            end;
+          end;
+          have := e.held[h];
+        else
+          have := exists k : sram_t do
+                    o.lane[k].valid & o.lane[k].slot = REDUCE_SLOT & o.lane[k].row = TRAILER
+                  endexists;
+        end;
+
+        if accept[p] & have then
+          if f < TRAILER then
+            if e.value[h] != o.ghost[served_slot(p)][f] then
+              error "egress sent a flit that is not the last written value";
+            end;
+            if f >= o.slot[served_slot(p)].written then
+              error "egress sent a flit before it was written";
+            end;
+          elsif o.slot[REDUCE_SLOT].count != PORTS then
+            error "trailer before every rank arrived";
+          end;
+
+          -- the slot ends with the flit that carries last
+          if f = TRAILER | (served_slot(p) = GATHER_SLOT & e.end_known & f = e.end_flit) then
+            if !o.slot[served_slot(p)].closed | e.end_flit + 1 != o.slot[served_slot(p)].length then
+              error "egress port ended the slot before its last flit";
+            end;
+            undefine e;
+            e.state := DONE;
+          else
+            if e.end_known & f = e.end_flit then
+              next := TRAILER;
+            else
+              next := f + 1;
+            end;
+            e.flit := next;
+            if row_of(served_slot(p), next) != row then
+              for x : half_t do
+                e.held[x] := false;
+                undefine e.value[x];
               end;
             end;
           end;
         end;
-      elsif o.egress[p].state = IDLE & offered(p, o.slot[served_slot(p)]) then
+      elsif oe.state = IDLE & offered(p, o.slot[served_slot(p)]) then
         e.state := SERVING;
-        e.row := 0;
+        e.flit := 0;
+        e.end_known := false;
+        for x : half_t do e.held[x] := false; end;
       end;
-    end;
+    end; end;
+
+    -- the port pulls its expected flit until it holds it
     undefine b.pull[p];
-    b.pull[p].valid := o.egress[p].state = SERVING;
-    if b.pull[p].valid then
-      b.pull[p].row := o.egress[p].row;
+    b.pull[p].valid := false;
+    if b.egress[p].state = SERVING then
+      f := b.egress[p].flit;
+      if f = TRAILER | !b.egress[p].held[half_of(served_slot(p), f)] then
+        b.pull[p].valid := true;
+        b.pull[p].flit := f;
+      end;
     end;
   end;
 
@@ -596,7 +798,7 @@ begin
       elsif o.request[p].valid then
         t.eligible := eligible(p, t, o.slot[t.slot]);
       elsif arrive[p] then
-        t := source_row(p, o.source[p]);
+        t := source_flit(p, o.source[p]);
         t.eligible := eligible(p, t, o.slot[t.slot]);
         advance(p, b.source[p]);
       end;
