@@ -9,7 +9,7 @@ NUM_BANKS = 4
 NUM_LINKS = 8
 NUM_GROUPS = 16
 NUM_SLOTS = 16
-ROWS_PER_SLOT = 16
+FLITS_PER_CHUNK = 16
 
 OP_REDUCE = 0
 OP_SHARD = 1
@@ -284,9 +284,16 @@ def trailer_word(order):
 
 @dataclass(frozen=True)
 class Address:
+    """Row {slot, row of the slot} of a bank, and the half of a shard flit.
+
+    half is None for a reduce or result row, which is written whole, and 0
+    (low, bits 31:0) or 1 (high, bits 63:32) for a shard flit.
+    """
+
     bank: int
     slot: int
     row: int
+    half: int = None
 
     @property
     def sram(self):
@@ -302,10 +309,44 @@ def chunk_in_range(entry, chunk, num_banks=NUM_BANKS):
 
 
 def locate(entry, chunk, index, num_banks=NUM_BANKS):
+    """Place of flit index of a chunk. A shard packs two flits to a row."""
     if not chunk_in_range(entry, chunk, num_banks):
         raise ValueError(f"chunk {chunk} is outside the group's {entry.count} slots")
     slot = entry.base + chunk // num_banks
+    if entry.gather:
+        return Address(chunk % num_banks, slot, slot << 4 | index >> 1, index & 1)
     return Address(chunk % num_banks, slot, slot << 4 | index)
+
+
+def pack_shard(flits):
+    """SRAM rows of a shard: flit 2k in the low half of row k, 2k + 1 in the high.
+
+    Each row is (word, halves), where bit 0 of halves marks a written low half
+    and bit 1 a written high half. The last row of an odd-length shard has its
+    low half alone.
+    """
+    rows = []
+    for low in range(0, len(flits), 2):
+        word = flits[low] & 0xFFFFFFFF
+        halves = 1
+        if low + 1 < len(flits):
+            word |= (flits[low + 1] & 0xFFFFFFFF) << 32
+            halves = 3
+        rows.append((word, halves))
+    return rows
+
+
+def unpack_shard(rows, length):
+    """Flits of a shard of the given length, taken half by half from its rows."""
+    flits = []
+    for index in range(length):
+        if index >> 1 >= len(rows):
+            raise ValueError(f"flit {index} lies beyond the rows written")
+        word, halves = rows[index >> 1]
+        if not halves >> (index & 1) & 1:
+            raise ValueError(f"flit {index} lies in a half that was not written")
+        flits.append(word >> 32 * (index & 1) & 0xFFFFFFFF)
+    return flits
 
 
 def destination(chunk):
@@ -334,8 +375,8 @@ def reduce_chunk(entry, group, chunk, contributions):
     if len(set(ranks)) != len(ranks) or sum(1 << rank for rank in ranks) != entry.mask:
         raise ValueError("contributions must come from every rank of the mask once")
     lengths = {len(rows) for _, rows in contributions}
-    if len(lengths) != 1 or not 1 <= lengths.pop() <= ROWS_PER_SLOT:
-        raise ValueError("contributions must have one length of 1 to 16 rows")
+    if len(lengths) != 1 or not 1 <= lengths.pop() <= FLITS_PER_CHUNK:
+        raise ValueError("contributions must have one length of 1 to 16 flits")
 
     target = destination(chunk)
     columns = list(zip(*(rows for _, rows in contributions)))
@@ -351,14 +392,18 @@ def reduce_chunk(entry, group, chunk, contributions):
     return flits
 
 
-def gather_shard(entry, group, chunk, source, rows):
-    """Flits that each target port receives for one shard."""
+def gather_shard(entry, group, chunk, source, words):
+    """Flits that each target port receives for one shard.
+
+    The shard is stored two flits to a row (pack_shard), which changes neither
+    the flits nor their order.
+    """
     if not entry.gather or not entry.mask >> source & 1:
         raise ValueError("source is not a rank of a valid all-gather group")
-    if not 1 <= len(rows) <= ROWS_PER_SLOT:
-        raise ValueError("a shard has 1 to 16 rows")
-    flits = [Flit(make_side(OP_SHARD, group, source, chunk, index == len(rows) - 1), data)
-             for index, data in enumerate(rows)]
+    if not 1 <= len(words) <= FLITS_PER_CHUNK:
+        raise ValueError("a shard has 1 to 16 flits")
+    flits = [Flit(make_side(OP_SHARD, group, source, chunk, index == len(words) - 1), data)
+             for index, data in enumerate(words)]
     return {port: list(flits) for port in range(NUM_LINKS)
             if entry.mask >> port & 1 and port != source}
 
@@ -367,30 +412,74 @@ def gather_shard(entry, group, chunk, source, rows):
 # Decode
 # ============================================================================
 
-def decoding_groups(sides):
-    """Groups of the data flits (op 0 or 1) sampled on any link in one cycle.
+def decoding_groups(sides, pending=()):
+    """Groups of the data flits (op 0 or 1) in the links' input registers.
 
-    They count as in use whether or not decode accepts them.
+    sides maps a link to the sideband in its input register. A flit counts as
+    in use whether or not decode accepts it, unless its link has a table write
+    pending, because such a flit is decoded only after that write.
     """
     groups = set()
-    for side in sides:
+    for link, side in sides.items():
         fields = Side.unpack(side)
-        if fields.op in (OP_REDUCE, OP_SHARD):
+        if link not in pending and fields.op in (OP_REDUCE, OP_SHARD):
             groups.add(fields.group)
     return groups
 
 
-def groups_in_use(links, busy_groups=(), sides=()):
-    """Groups that a table write of another entry value must not change."""
-    groups = set(busy_groups) | decoding_groups(sides)
+def groups_in_use(links, busy_groups=(), sides=None):
+    """Groups that a table write of another entry value must not change.
+
+    busy_groups holds the groups of claimed slots and of request registers.
+    The check takes the union over both of its cycles.
+    """
+    pending = {link.number for link in links if link.pending}
+    groups = set(busy_groups) | decoding_groups(sides or {}, pending)
     for link in links:
         groups |= link.held_groups
     return groups
+
+
+# ============================================================================
+# Shared table-write port
+# ============================================================================
+
+# Edges from sampling a write to the port's take without a wait, from the
+# take to the apply or drop, and between two takes.
+WRITE_TAKE = 2
+WRITE_CHECK = 2
+WRITE_PERIOD = 3
+
+
+def write_edges(sampled, writes_ahead=0):
+    """Edges of a write: taken, applied or dropped, and mgmt_error if dropped.
+
+    writes_ahead is the number of other links' writes that the port takes
+    first.
+    """
+    taken = sampled + WRITE_TAKE + WRITE_PERIOD * writes_ahead
+    return taken, taken + WRITE_CHECK, taken + WRITE_CHECK + 1
+
+
+@dataclass
+class WritePort:
+    """One write at a time, round-robin from the link after the last one taken."""
+
+    last: int = NUM_LINKS - 1
+
+    def take(self, pending):
+        for step in range(1, NUM_LINKS + 1):
+            link = (self.last + step) % NUM_LINKS
+            if link in pending:
+                self.last = link
+                return link
+        return None
 
 class Outcome(Enum):
     ACCEPT_FIRST = "first flit accepted"
     ACCEPT = "flit accepted"
     TABLE_WRITE = "table write sent to the group table"
+    WAITING = "behind a table write, waits in the buffer for decode"
     PARITY = "parity error, dropped"
     INVALID_GROUP = "group entry invalid, dropped"
     WRONG_OPERATION = "operation differs from the group's, dropped"
@@ -402,7 +491,8 @@ class Outcome(Enum):
 
     @property
     def error(self):
-        return self not in (Outcome.ACCEPT_FIRST, Outcome.ACCEPT, Outcome.TABLE_WRITE)
+        return self not in (Outcome.ACCEPT_FIRST, Outcome.ACCEPT, Outcome.TABLE_WRITE,
+                            Outcome.WAITING)
 
 
 @dataclass
@@ -423,25 +513,23 @@ class GroupTable:
         current = self.entries[group]
         return current.valid and current == entry
 
-    def write_error(self, group, entry, in_use=(), earlier_writes=()):
+    def write_error(self, group, entry, in_use=()):
         """True if a table write is dropped.
 
-        in_use holds the groups with a claimed slot or with a chunk between
-        decode and slot claim on any link, including data flits decoded in
-        the same cycle. earlier_writes holds the (group, entry) pairs written
-        by lower-numbered links in the same cycle, accepted or not.
+        The port checks one write at a time, so the table holds every write
+        taken before it. in_use holds the groups in use in either cycle of
+        the check (groups_in_use).
         """
         if self.repeats(group, entry):
             return False
-        if group in in_use:
+        if self.entries[group].valid and group in in_use:
             return True
         if not entry.valid:
             return False
         if entry.count == 0 or entry.base + entry.count > NUM_SLOTS:
             return True
-        others = list(enumerate(self.entries)) + list(earlier_writes)
         return any(index != group and set(other.slots) & set(entry.slots)
-                   for index, other in others)
+                   for index, other in enumerate(self.entries))
 
     def write(self, group, entry, **state):
         error = self.write_error(group, entry, **state)
@@ -452,21 +540,55 @@ class GroupTable:
 
 @dataclass
 class Link:
+    """Decode of one link, with its write pending and the flits behind it."""
+
     number: int
     open: OpenChunk = None
     unclaimed: list = field(default_factory=list)
+    pending: bool = False
+    waiting: list = field(default_factory=list)
 
     @property
     def held_groups(self):
-        """Groups of this link's chunks that are decoded but have not claimed a slot."""
+        """Groups that this link's decoded and waiting flits hold in use.
+
+        Flits that wait behind a pending write count only once it has left
+        the port.
+        """
         groups = set(self.unclaimed)
         if self.open is not None:
             groups.add(self.open.group)
+        if not self.pending:
+            groups |= decoding_groups(dict(enumerate(side for side, _ in self.waiting)))
         return groups
 
     def claim(self, group):
         """The first flit of a chunk of this group has claimed or joined its slot."""
         self.unclaimed.remove(group)
+
+    def sample(self, side, data, table, num_banks=NUM_BANKS):
+        """A flit in the input register: decoded at entry, or kept to wait.
+
+        A link with a write pending, or with flits that wait, keeps every flit
+        that passes parity undecoded, in order.
+        """
+        if not Side.unpack(side).parity_ok:
+            return Outcome.PARITY
+        if self.pending or self.waiting:
+            self.waiting.append((side, data))
+            return Outcome.WAITING
+        return self.decode(side, data, table, num_banks)
+
+    def write_done(self):
+        """The port has applied or dropped the link's write."""
+        self.pending = False
+
+    def decode_waiting(self, table, num_banks=NUM_BANKS):
+        """Decode the oldest waiting flit against the table as it now stands."""
+        if self.pending or not self.waiting:
+            return None
+        side, data = self.waiting.pop(0)
+        return self.decode(side, data, table, num_banks)
 
     def decode(self, side, data, table, num_banks=NUM_BANKS):
         """Classify one flit at decode and update the link's open chunk."""
@@ -474,6 +596,7 @@ class Link:
         if not fields.parity_ok:
             return Outcome.PARITY
         if fields.op == OP_TABLE:
+            self.pending = True
             return Outcome.TABLE_WRITE
         if self.open is not None:
             return self._continue(fields)
@@ -500,7 +623,7 @@ class Link:
         chunk = self.open
         matches = (fields.op == chunk.op and fields.group == chunk.group
                    and fields.chunk == chunk.chunk and fields.rank == self.number)
-        if not matches or chunk.flits >= ROWS_PER_SLOT:
+        if not matches or chunk.flits >= FLITS_PER_CHUNK:
             self.open = None
             return Outcome.CLOSE
         chunk.flits += 1

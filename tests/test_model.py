@@ -303,6 +303,45 @@ def test_addressing():
     with pytest.raises(ValueError):
         m.locate(entry, 6, 0, num_banks=3)
     assert [m.destination(chunk) for chunk in (0, 3, 4, 13, 31)] == [0, 0, 1, 3, 7]
+    assert first.half is None and later.half is None
+
+
+def test_shard_addressing_two_flits_per_row():
+    entry = m.GroupEntry(0x0F, True, 3, 2)
+    places = [m.locate(entry, 5, index) for index in range(16)]
+    assert [(place.row, place.half) for place in places[:5]] == [
+        (0x40, 0), (0x40, 1), (0x41, 0), (0x41, 1), (0x42, 0)]
+    assert [place.sram for place in places[:8]] == [0, 0, 1, 1, 0, 0, 1, 1]
+    assert [place.sram_address for place in places[::2]] == [0x20, 0x20, 0x21, 0x21,
+                                                             0x22, 0x22, 0x23, 0x23]
+    assert places[15].row == 0x47 and places[15].half == 1
+    assert {place.bank for place in places} == {1}
+
+
+@pytest.mark.parametrize("length", range(1, 17))
+def test_packed_shard_gives_the_same_flits(length):
+    words = [0x01000000 * index + 0x5A5A for index in range(length)]
+    rows = m.pack_shard(words)
+    assert len(rows) == (length + 1) // 2
+    assert all(halves == 3 for _, halves in rows[:length // 2])
+    assert rows[-1][1] == (1 if length % 2 else 3)
+    assert m.unpack_shard(rows, length) == words
+
+    entry = m.GroupEntry(0b0111, True, 0, 4)
+    received = m.gather_shard(entry, 2, 4, 1, words)
+    for flits in received.values():
+        assert [flit.data for flit in flits] == m.unpack_shard(rows, length)
+        assert [m.Side.unpack(flit.side).last for flit in flits] == [False] * (length - 1) + [True]
+
+
+def test_unwritten_half_is_never_a_flit():
+    # a 3-flit shard while its third flit is not yet written: row 1 has no half
+    rows = m.pack_shard([0x11, 0x22])
+    assert m.unpack_shard(rows, 2) == [0x11, 0x22]
+    with pytest.raises(ValueError):
+        m.unpack_shard(rows, 3)
+    with pytest.raises(ValueError):
+        m.unpack_shard([(0x11, 1)], 2)
 
 
 # ============================================================================
@@ -366,9 +405,9 @@ def test_gather_targets():
         m.gather_shard(entry, 4, 9, 0, [0])
     with pytest.raises(ValueError):
         m.gather_shard(m.GroupEntry(0xFF, False, 0, 1), 0, 0, 0, [0])
-    for rows in ([], [0] * 17):
+    for words in ([], [0] * 17):
         with pytest.raises(ValueError):
-            m.gather_shard(entry, 4, 9, 2, rows)
+            m.gather_shard(entry, 4, 9, 2, words)
 
 
 # ============================================================================
@@ -456,8 +495,9 @@ def test_decode_keeps_entry_of_open_chunk(table):
     (3, m.GroupEntry(0x0F, False, 2, 1), {}, True),
     (1, m.GroupEntry(0x0F, False, 0, 2), {}, False),
     (3, m.GroupEntry(0x00, False, 0, 0), {}, False),
-    (3, m.GroupEntry(0x0F, False, 4, 4), {"in_use": {3}}, True),
-    (3, m.GroupEntry(0x00, False, 0, 0), {"in_use": {3}}, True),
+    (1, m.GroupEntry(0b0011, False, 4, 4), {"in_use": {1}}, True),
+    (3, m.GroupEntry(0x0F, False, 4, 4), {"in_use": {3}}, False),
+    (3, m.GroupEntry(0x00, False, 0, 0), {"in_use": {3}}, False),
     (1, m.GroupEntry(0b0011, False, 0, 2), {"in_use": {1}}, False),
     (1, m.GroupEntry(0b0111, False, 0, 2), {"in_use": {1}}, True),
     (1, m.GroupEntry(0b0011, True, 0, 2), {"in_use": {1}}, True),
@@ -465,10 +505,6 @@ def test_decode_keeps_entry_of_open_chunk(table):
     (1, m.GroupEntry(0b0011, False, 0, 1), {"in_use": {1}}, True),
     (1, m.GroupEntry(0x00, False, 0, 2), {"in_use": {1}}, True),
     (3, m.GroupEntry(0x00, False, 5, 1), {}, False),
-    (3, m.GroupEntry(0x0F, False, 4, 4),
-     {"earlier_writes": [(4, m.GroupEntry(0x01, False, 7, 1))]}, True),
-    (3, m.GroupEntry(0x0F, False, 4, 4),
-     {"earlier_writes": [(3, m.GroupEntry(0x01, False, 7, 1))]}, False),
 ])
 def test_table_write(table, group, entry, state, error):
     before = table.entries[group]
@@ -516,10 +552,101 @@ def test_buffered_one_flit_chunk_holds_its_group():
 
 
 def test_same_cycle_data_holds_its_group(table):
-    sides = [m.make_side(3, 1, 0, 0, False), m.make_side(0, 1, 1, 0, True), m.make_side(2, 4, 2, 0, True)]
+    sides = {0: m.make_side(3, 1, 0, 0, False), 1: m.make_side(0, 1, 1, 0, True),
+             2: m.make_side(2, 4, 2, 0, True)}
     assert m.decoding_groups(sides) == {1}
     assert table.write(1, m.GroupEntry(0, False, 0, 0), in_use=m.groups_in_use([], sides=sides)) is True
     assert table.write(1, m.GroupEntry(0b0011, False, 0, 2), in_use=m.groups_in_use([], sides=sides)) is False
+
+
+# ============================================================================
+# Shared table-write port
+# ============================================================================
+
+def test_write_port_round_robin():
+    port = m.WritePort()
+    assert port.take({3, 5}) == 3
+    assert port.take({3, 5}) == 5
+    assert port.take({0, 3, 5}) == 0
+    assert port.take({7}) == 7
+    assert port.take(set()) is None
+    assert port.take({1, 7}) == 1
+
+
+def test_write_edges():
+    assert m.write_edges(10) == (12, 14, 15)
+    assert m.write_edges(10, writes_ahead=1) == (15, 17, 18)
+    assert m.write_edges(10, writes_ahead=7) == (33, 35, 36)
+
+
+def test_flit_behind_its_links_write_sees_the_new_entry():
+    # review C1: the write of group 3, then at once a first flit of group 3
+    table = m.GroupTable()
+    link = m.Link(0)
+    entry = m.GroupEntry(0b0011, False, 4, 2)
+    write = m.make_side(3, 3, 0, 0, False)
+    first = m.make_side(0, 3, 0, 0, True)
+    assert link.sample(write, entry.pack(), table) is m.Outcome.TABLE_WRITE
+    assert link.pending
+    assert link.sample(first, 0, table) is m.Outcome.WAITING
+    assert link.decode_waiting(table) is None
+
+    assert table.write(3, entry, in_use=m.groups_in_use([link])) is False
+    link.write_done()
+    assert link.decode_waiting(table) is m.Outcome.ACCEPT_FIRST
+    assert link.waiting == []
+
+
+def test_flit_behind_a_dropped_write_sees_the_old_entry():
+    table = m.GroupTable()
+    old = m.GroupEntry(0b0011, False, 0, 2)
+    table.entries[3] = old
+    holder, writer = m.Link(1), m.Link(0)
+    assert holder.sample(m.make_side(0, 3, 1, 0, False), 0, table) is m.Outcome.ACCEPT_FIRST
+    assert writer.sample(m.make_side(3, 3, 0, 0, False), 0, table) is m.Outcome.TABLE_WRITE
+    assert writer.sample(m.make_side(0, 3, 0, 1, True), 0, table) is m.Outcome.WAITING
+
+    links = [holder, writer]
+    assert m.groups_in_use(links) == {3}
+    assert table.write(3, m.GroupEntry(0b0011, False, 4, 2), in_use=m.groups_in_use(links)) is True
+    writer.write_done()
+    assert table.entries[3] == old
+    assert writer.decode_waiting(table) is m.Outcome.ACCEPT_FIRST
+
+
+def test_flits_of_a_link_with_a_write_pending_are_not_in_use():
+    table = m.GroupTable()
+    table.entries[2] = m.GroupEntry(0b0011, False, 0, 2)
+    link = m.Link(1)
+    link.sample(m.make_side(3, 2, 1, 0, False), 0, table)
+    link.sample(m.make_side(0, 2, 1, 0, True), 0, table)
+    assert link.held_groups == set()
+    assert m.groups_in_use([link], sides={1: m.make_side(0, 2, 1, 1, True)}) == set()
+    link.write_done()
+    assert link.held_groups == {2}
+    assert m.groups_in_use([link], sides={1: m.make_side(0, 2, 1, 1, True)}) == {2}
+
+
+def test_waiting_flits_decode_in_order_and_parity_drops_at_once():
+    table = m.GroupTable()
+    table.entries[2] = m.GroupEntry(0b0011, False, 0, 2)
+    link = m.Link(0)
+    link.sample(m.make_side(3, 2, 0, 0, False), 0, table)
+    bad = m.make_side(0, 2, 0, 0, False) ^ 0x0100
+    assert link.sample(bad, 0, table) is m.Outcome.PARITY
+    assert link.sample(m.make_side(0, 2, 0, 0, False), 0, table) is m.Outcome.WAITING
+    assert link.sample(m.make_side(3, 5, 0, 0, False), 0, table) is m.Outcome.WAITING
+    assert link.sample(m.make_side(0, 2, 0, 0, True), 0, table) is m.Outcome.WAITING
+    link.write_done()
+
+    # a waiting table write becomes the pending write, and the flit behind it waits
+    assert link.decode_waiting(table) is m.Outcome.ACCEPT_FIRST
+    assert link.decode_waiting(table) is m.Outcome.TABLE_WRITE
+    assert link.decode_waiting(table) is None
+    link.write_done()
+    assert link.decode_waiting(table) is m.Outcome.ACCEPT
+    assert link.open is None
+    assert link.sample(m.make_side(0, 2, 0, 1, True), 0, table) is m.Outcome.ACCEPT_FIRST
 
 
 # ============================================================================
