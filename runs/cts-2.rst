@@ -55,7 +55,7 @@ Tree                   Trees at   Delay      Clock      Registers at SS   Regist
 =====================  =========  =========  =========  ================  ================  ==========  ===========  =========
 pass-3                 2          21         2,485      357.5 to 418.5    222.1 to 262.4    -225.1      -133,574     1,872
 e1                     2          10         2,474      318.7 to 416.5    206.1 to 259.4    -242.6      -166,622     2,343
-cts-2                  1          10         2,466   361.3 to 414.3              222.7 to 267.2              -214.4       -115,375        1,602
+cts-2                  1          10         2,466      361.3 to 414.3    222.7 to 267.2    -214.4      -115,375     1,602
 =====================  =========  =========  =========  ================  ================  ==========  ===========  =========
 
 The remaining 10 delay buffers sit inside units, between a gate group's
