@@ -1734,15 +1734,20 @@ The following weaknesses are known in the design as built and are open.
    threshold (section 6.1).
 3. The scan chains end on existing ungated flops near the south edge instead
    of dedicated registers beside the pins (section 6.1).
-4. The flow's constraints hold ``scan_en`` at 0, so hold in ``shift`` is not
-   repaired by the flow yet (section 6.3).
-5. A port repeats in every cycle only the latest of its pulls without an
-   answer, and its other pulls every four cycles. In a bank with a steady
-   reduce stream such a pull of a result row can meet a reduce read at every
-   try. A probe of the workload run saw one result row wait 72 cycles after
-   its first refusal, and the reuse and random runs up to 28. Shard pulls of
-   the all-gather phase waited at most 8.
-6. Yosys merges the units' local reset registers into one when it flattens
-   the design, because ``(* keep *)`` on the variable marks the wire and not
-   the flop. The flow synthesizes the units as separate modules, where each
-   keeps its own register.
+4. A refused row is repeated every other cycle (section 3.7), and the bounds
+   on the pull wait in the testbench section were derived for a repeat in
+   every cycle. A probe with every egress port pulling two shards of one
+   bank at once (four all-gather groups pairing link *q* with link *q* + 4)
+   saw links wait 22 to 30 cycles for a row, against the starve run's bound
+   of 17. The bound for the present rule is not derived yet, and the probe is
+   not a run of the testbench.
+5. The specification does not state when a result's trailer follows its last
+   row. On the merged RTL a written-through result's trailer came 5 cycles
+   after its last row on most links and 7 on link 1 in the latency run.
+6. The local reset registers carry ``(* keep *)`` on their processes, so a
+   flattened synthesis keeps one per unit. Without it on the process Yosys
+   merges them when it flattens the design.
+7. The egress takes about 1,290 ps of logic from a port's take, through the
+   bank's announcement, to the port's next offer (run place-3), so the
+   design misses setup by 491.3 ps at placement until a register stage cuts
+   that round trip.
