@@ -70,8 +70,8 @@ from the current commit.
 | Clock insertion at SS | targets of the specification's clock plan; SRAM pins within the registers' spread | one tree, registers 361.3 to 414.3 ps at SS and 222.7 to 267.2 ps at FF on pass-3's placement (cts-2, before routing); pass-3's routed tree had two trees and its SRAM pins 6.4 ps late | cts-2, `make clock-tree` |
 | Scan | 16 chains within one flop | 16 chains of 1,181 to 1,182 flops; shift simulation passes on the final netlist | pass-3, `make check-floorplan`, `make scan-shift` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock M5 to M7, supply straps M8 and M9 | `make check-floorplan` |
-| Coverage | 90 % of lines and branches | 100 % (919 lines, 265 branches) | pass-3, `signoff run` coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 (466fb82) | pass-3, `signoff run` mutants |
+| Coverage | 90 % of lines and branches | 99.85 % of lines, 99.73 % of branches (closure RTL batch) | `make signoff-function` (coverage) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open, in `signoff/pending`), 16 of 20 (closure RTL batch) | `make signoff-function` (mutants) |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
