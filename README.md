@@ -98,7 +98,7 @@ does not measure. Each one is seen to fail on a bad input by
 | `make admission-report` | worst setup slack per bank through the admission logic | +78.3, +76.3, +77.9, +72.1 ps on place-3's placed database (ideal clocks); -110.4, -67.0, -79.1, -97.7 ps on pass-3's final database (extracted); reported, no bar |
 | `make vt-share` | SLVT share of cells | 12.11 % on pass-3's final database, met |
 | `make utilization` | cells and macros over the core | 63.84 % on pass-3's final database |
-| `make clock-tree` | one tree from the pin, insertion delay and spread per corner against the clock plan's targets, SRAM clock pins on leaf buffers of their own inside the registers' spread, gates near their registers | fails on pass-3's final database (extracted): the latest SRAM pin is 0.9 ps later than the latest register at SS (398.8 against 397.9 ps) and at FF (264.7 against 263.8 ps); registers spread 327.4 to 397.9 ps at SS and 211.1 to 263.8 ps at FF, each SRAM pin on its own leaf buffer |
+| `make clock-tree` | one tree from the pin, insertion delay and spread per corner against the clock plan's targets, SRAM clock pins on leaf buffers of their own inside the registers' spread, gates near their registers | fails on pass-3's final database (extracted): two trees at the pin, and the SRAM pins 6.4 ps after the latest register at SS and 4.5 ps at FF (the earlier check counted 8 SRAM pins as registers and read 0.9 ps); passes at both corners on cts-2's tree-stage database (before routing) |
 | `make scan-shift` | shifts through every chain of the final netlist | passes on pass-3's final netlist (16 chains, 18,899 flops, 2,428 shift cycles) |
 | `make four-state` | no control output unknown after reset, Icarus on the RTL written out by Yosys | passes on 466fb82: 18 control outputs known from the first cycle after reset |
 
