@@ -955,54 +955,87 @@ Reference model
 
 The specification and a Python reference model come first. The model takes
 the acceptance order from each trailer and must match every result bit for
-bit, with the arithmetic of section 5.
+bit, with the arithmetic of section 5. It also gives the place of every flit
+(bank, slot, row, and for a shard flit the half of its row), and it packs and
+unpacks a shard two flits to a row. Packing changes neither the flits that a
+target receives nor their order, and reduce rows are not packed, so no result
+or trailer changes with it. Its decode follows section 3.9: flits sampled
+behind a pending table write wait and are decoded in order after the write,
+and the shared port takes one write at a time, round-robin, and applies or
+drops it two edges after the take. A write is checked against the groups in
+use in either cycle of its check, leaving out the input registers and waiting
+flits of links with a write pending. ``make model-test`` runs its 131 tests,
+which compare the arithmetic with exact fractions and check addressing,
+packing, the collectives, decode and the table-write outcomes of the *ccr
+interface specification*, section 5.
 
 Protocol models
 ---------------
 
-Two small Murphi models run under ``make model``, outside CI. The slot model
-covers two links, one bank, two slots, two-row chunks, one credit per link and
-a one-bit chunk index, so that slot reuse occurs. The bank pipeline model steps
-admission, window, forwarding, read, add, write-back, write-through and pull
-reads cycle by cycle for one bank with a reduce slot and a shard slot. Both
-check slot ownership, sum order, that every operand and every row sent is the
-last value written, and freedom from deadlock. The slot model can also hold
-two groups of one chunk each, which every rank sends in one common order. Both
-pass under ``make model`` (809,526 and 86,296 states, 16 s and 54 s with rumur
-on three threads). Without the common order the slot model deadlocks with two
-groups in crossed orders (*CCR protocol models*, counterexample 14).
+Two Murphi models run under ``make model``, outside CI, and both step every
+register at each clock edge while the link partners and egress credits choose
+freely at each edge. The slot model covers two links, one bank, three slots and
+two group-table entries: ingress decode with one buffer entry and one credit,
+the shared table-write port with both check stages and the in-use vector, flits
+that wait behind a pending write, slot claims, joins and reuse with a one-bit
+collective tag, readiness, offers, the search unit and takes, and egress ports
+with two slot windows. Its start states are one reduce or all-gather group,
+two groups in crossed orders, two reduce groups that share rank 0 (the
+smallest form of review case C4), table writes before each collective, table
+writes of two groups, and three shards for one port. The bank pipeline model
+steps admission, window, forwarding, read, add, write-back, half-row shard
+writes, write-through, pull verdicts, reads and lanes for one bank with a
+reduce slot and a shard slot whose shards end in a low or a high half. Both
+check slot ownership, sum order, that every operand and every flit sent is
+the last value written, and freedom from deadlock. The slot model also checks
+that no group is rewritten while a chunk decoded against its old entry is live,
+that no flit is decoded before its link's earlier writes have left the port,
+that two valid entries never share a slot, and that a port takes each ready
+slot once. Both pass under ``make model`` (1,222,500 and 233,926 states, 204 s
+and 137 s with rumur on four threads).
 
-Each hold, bypass and slot rule was removed in turn from a copy, and every
-removal but one gave a counterexample, 13 in all, numbered as in *CCR
-protocol models*, section 5. With every rule in place, the hazard run replays
-counterexamples 1 to 5, 7 and 8 and the reuse run replays 9 to 13. Counterexample 6, a shard
-served twice, is caught in every run by the scoreboard, which fails on a shard
-that it does not expect. The models fixed the following rules, which this specification states
-in section 3:
+``make model-mutants`` removes each rule of the models in turn and expects the
+counterexample that *CCR protocol models*, section 5, numbers. Every one of
+its 22 removals fails as expected. The cases that the testbench must replay
+with every rule in place are these: the hazard run counterexamples 1 to 5, 7,
+8, 18 and 23 to 27, the reuse run 9 to 13 and 15 to 17, and the table run 19
+to 22. Counterexample 6, a shard served twice, is caught in every run by the
+scoreboard, which fails on a shard that it does not expect. Counterexample 14
+is traffic that breaks the common order and is not replayed. The models fixed
+or confirmed the following rules, which this specification states in
+sections 3 and 4:
 
-1. The window ages every cycle, whether or not the cycle grants. A window that
-   moves only on reduce grants deadlocks when a shard follows a reduce chunk.
+1. The window holds the reduce rows granted at the two previous edges and ages
+   every cycle, and shard flits never wait for it.
 2. Slot eligibility is recomputed from the registered slot table at every
    edge, not only when the request register loads.
-3. The hold of a first flit whose slot the previous grant claimed never acts
-   alone in the models, because the window already holds row 0 of a shared
-   reduce chunk. It is kept for two shards with one chunk index, and its
-   removal gave no counterexample.
-4. A port never acts on the offer of a slot whose done it has just signalled,
-   because the bank has not seen the done. The models wait one cycle after a
-   done, and the RTL skips only the offer that names that slot, which covers
-   the same case.
-5. A pull answer that meets a write-through is dropped, and a port ignores any
-   answer for a row it does not expect.
-6. A result slot stays claimed until its destination's done, after the
+3. The first-flit hold and the window's newer row each hold a reduce first
+   flit one edge behind a claim, so neither removal alone gives a
+   counterexample, and removing both does.
+4. The egress order is the order of readiness. An order of claims deadlocks a
+   rank that shares two groups.
+5. A search result that finds nothing loads the slot announced in its cycle,
+   and a search leaves out a slot whose take by its port reaches the bank in
+   its cycle.
+6. The second table-write check sees the input registers of links without a
+   pending write, the in-use vector counts the head moved at the last edge,
+   the port takes a write only after the previous one has left its second
+   stage, and flits behind a pending write are decoded after it.
+7. A pull verdict marks only the halves written, a write-through names its
+   half, a row is readable half by half, ``last`` follows from the recorded
+   length, and mask 4 takes a shard flit's SRAM from bit 1 of its index.
+8. A result slot stays claimed until its destination's done, after the
    trailer.
 
-The models leave out group-table writes, parity, decode errors and close
-markers, the ingress buffer beyond one entry, more than one bank, end answers,
-trailer contents beyond the order, and latency. Each model port follows one
-slot with one pull in flight, while the built port holds two slots with a
-four-row window each. The pipeline model has no shard slot that two sources
-use. Neither model needed cutting to run within five minutes.
+The models leave out parity, decode errors other than an unconfigured group,
+close markers, reset, latency and more than one bank. The slot model has no
+data path, window or write-port hold, and its links have one credit with a
+credit loop of one edge. The pipeline model gives each port one slot with a
+one-row window, pulls the expected flit in every cycle instead of following
+the pull spacing, and has no end answers and no waiting class in the pull
+pick. The rule that ignores a search result in the cycle after a take is not
+exercised at this size. Neither model needed cutting to run within five
+minutes.
 
 Testbench
 ---------
