@@ -111,7 +111,10 @@ toward the outline (184,281 cells, 67.38% at the start). The flow's grid,
 pins, tree, global-route repair, chain ends and ECO scripts have been tried
 on pass-3's databases only; the next `make signoff` rebuilds every stage on
 the new RTL. A refused pull in the reduce phase can wait longer than in the
-all-gather phase (the specification's known weaknesses). CI took 43 minutes
+all-gather phase (the specification's known weaknesses). The protocol
+models' counterexamples 15 to 27 (`murphi/README.rst`) are not yet replayed in
+the testbench, and the all-module mutant draw catches 25 of 30 against 26.
+CI took 43 minutes
 for the last landing; it now runs the function checks beside the flow.
 
 ## Tools
