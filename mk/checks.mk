@@ -23,7 +23,7 @@ SCAN_END_MAX_UM ?= 15
 
 # Settings are read from the flow itself, platform defaults included, and
 # passed to each check as environment variables.
-CHECK_ORFS = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+CHECK_ORFS = $(MAKE) -j1 --no-print-directory -s -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
 check_settings = $(shell $(CHECK_ORFS) $(addprefix print-,$(1)) | sed -E 's/^([A-Z0-9_]+): (.*)$$/\1="\2"/')
 

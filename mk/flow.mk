@@ -9,7 +9,11 @@ FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/ccr/base
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/ccr/base
 FLOW_STAMPS   := $(FLOW_WORK)/stamps
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's do- targets of one call share no dependencies, so under the
+# job server of a parallel top make (CI's make -j2) they ran side by side:
+# do-3_2_place_iop read 3_1_place_gp_skip_io.odb before it was written, and CI
+# failed. Each stage is one multi-threaded tool run, so the flow runs -j1.
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
 # ============================================================================

@@ -40,7 +40,7 @@ HANDOFF_VIEWS      := ccr.gds ccr.lef ccr.v $(foreach mode,$(HANDOFF_MODES),ccr_
 # ============================================================================
 
 # The SRAM has a typical view only, which every corner loads.
-HANDOFF_ORFS = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+HANDOFF_ORFS = $(MAKE) -j1 --no-print-directory -s -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
 handoff_libs = $(shell $(HANDOFF_ORFS) print-$(1) print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
 

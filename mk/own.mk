@@ -5,7 +5,7 @@
 OWN_WORK     := $(CURDIR)/build/ownsim
 OWN_RESULTS  ?= $(CURDIR)/build/flow/results/asap7/ccr/base
 OWN_THREADS  ?= 3
-OWN_ORFS      = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+OWN_ORFS      = $(MAKE) -j1 --no-print-directory -s -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
 
 # ============================================================================
