@@ -622,24 +622,50 @@ module ccr_bank
   end
 
   // Every other ready slot is older than the one announced. A slot whose
-  // take arrives now counts as taken.
-  logic [7:0] event_older;
+  // take arrives now counts as taken, which the port itself applies: per
+  // port the bank counts the other slots that it has not taken, up to two,
+  // from registers alone, and a port whose take reaches this bank now reads
+  // the second count, since the slot it takes is one of those counted. The
+  // take thus no longer makes a round trip from the port through the bank
+  // within a cycle (run place-3: take to offer, about 1,290 ps of logic).
+  logic [SLOTS-1:0][7:0] older_slot;
   always_comb begin
-    event_older = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      event_older = event_older | (slot_state[s].untaken & ~take_hit[s] & {8{~grant_q_select[s]}});
+      older_slot[s] = slot_state[s].untaken & {8{~grant_q_select[s]}};
     end
   end
 
-  assign ready.valid  = event_valid;
-  assign ready.slot   = grant_q_slot;
-  assign ready.gather = grant_q_gather;
-  assign ready.stamp  = next_stamp;
-  assign ready.group  = event_group;
-  assign ready.rank   = event_rank;
-  assign ready.chunk  = event_chunk;
-  assign ready.want   = event_want;
-  assign ready.older  = event_older;
+  // at least one (event_older) and at least two (event_older_two), as a
+  // balanced tree
+  logic [7:0] event_older;
+  logic [7:0] event_older_two;
+  always_comb begin
+    logic [SLOTS-1:0][7:0] one;
+    logic [SLOTS-1:0][7:0] two;
+    for (int s = 0; s < SLOTS; s++) begin
+      one[s] = older_slot[s];
+      two[s] = '0;
+    end
+    for (int width = SLOTS / 2; width >= 1; width = width / 2) begin
+      for (int s = 0; s < width; s++) begin
+        two[s] = two[2*s] | two[2*s+1] | (one[2*s] & one[2*s+1]);
+        one[s] = one[2*s] | one[2*s+1];
+      end
+    end
+    event_older     = one[0];
+    event_older_two = two[0];
+  end
+
+  assign ready.valid     = event_valid;
+  assign ready.slot      = grant_q_slot;
+  assign ready.gather    = grant_q_gather;
+  assign ready.stamp     = next_stamp;
+  assign ready.group     = event_group;
+  assign ready.rank      = event_rank;
+  assign ready.chunk     = event_chunk;
+  assign ready.want      = event_want;
+  assign ready.older     = event_older;
+  assign ready.older_two = event_older_two;
 
   // ==========================================================================
   // Readiness order: one bit per pair of slots

@@ -345,6 +345,17 @@ module ccr_egress
     end
   end
 
+  // A slot of a bank is older than the one it announces when the bank counts
+  // one such slot, or two while this port's take of one of them reaches the
+  // bank now (took_last is that take).
+  logic [NUM_BANKS-1:0] older;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      older[b] = took_last[b] ? ready[b].older_two[PORT] : ready[b].older[PORT];
+    end
+  end
+
   // Per bank the known slot is the offer, or else a slot announced now with
   // no older slot of that bank waiting for this port.
   logic   [NUM_BANKS-1:0] known;
@@ -353,30 +364,46 @@ module ccr_egress
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      known_event[b] = !offer[b].valid && announced[b] && !ready[b].older[PORT];
+      known_event[b] = !offer[b].valid && announced[b] && !older[b];
       known[b]       = offer[b].valid || known_event[b];
       known_offer[b] = offer[b].valid ? offer[b].known : announcement[b];
     end
   end
 
-  // the first in bank order, replaced by each later one that is older
-  logic       pick_valid;
-  logic [2:0] pick_bank;
-  logic       pick_event;
-  known_t     pick;
+  // The first in bank order, replaced by each later one that is older. The
+  // stamps are compared pairwise ahead of the known bits, which come last,
+  // so the pick is a few gates behind them.
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] stamp_before;
 
   always_comb begin
-    pick_valid = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int c = 0; c < NUM_BANKS; c++) begin
+        stamp_before[b][c] = stamp_older(known_offer[b].stamp, known_offer[c].stamp);
+      end
+    end
+  end
+
+  logic                 pick_valid;
+  logic [NUM_BANKS-1:0] pick_select;
+  logic [2:0]           pick_bank;
+  logic                 pick_event;
+  known_t               pick;
+
+  always_comb begin
+    pick_valid  = 1'b0;
+    pick_select = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (known[b] && (!pick_valid || |(pick_select & stamp_before[b]))) begin
+        pick_valid  = 1'b1;
+        pick_select = NUM_BANKS'(1) << b;
+      end
+    end
     pick_bank  = 3'd0;
-    pick_event = 1'b0;
+    pick_event = |(pick_select & known_event);
     pick       = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (known[b] && (!pick_valid || stamp_older(known_offer[b].stamp, pick.stamp))) begin
-        pick_valid = 1'b1;
-        pick_bank  = 3'(b);
-        pick_event = known_event[b];
-        pick       = known_offer[b];
-      end
+      pick_bank = pick_bank | (3'(b) & {3{pick_select[b]}});
+      pick      = pick | (known_offer[b] & {$bits(known_t){pick_select[b]}});
     end
   end
 
@@ -464,7 +491,7 @@ module ccr_egress
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      took_now[b] = pick_used && (pick_bank == 3'(b));
+      took_now[b] = pick_used && pick_select[b];
     end
   end
 
@@ -501,7 +528,7 @@ module ccr_egress
           offer_new[b].search = 1'b0;
         end
       end else if (announced[b] && !current.valid) begin
-        if (!current.search || !ready[b].older[PORT]) begin
+        if (!current.search || !older[b]) begin
           offer_new[b]           = event_offer;
           offer_new[b].valid     = 1'b1;
           offer_new[b].candidate = 1'b0;

@@ -76,6 +76,7 @@ package ccr_pkg;
     logic [4:0]            chunk;
     logic [7:0]            want;
     logic [7:0]            older;
+    logic [7:0]            older_two;
   } ready_t;
 
   typedef struct packed {
