@@ -370,13 +370,22 @@ gather               1        shard slot, else result slot
 stamp                10       the edge that ends the cycle, modulo 1,024
 group, rank, chunk   4, 3, 5  sideband fields of the slot
 want                 8        the targets of the shard, or the destination of the result
-older                8        per port, an older slot of this bank is ready and wants the port untaken
+older                8        per port, at least one other slot of this bank is ready and wants the port untaken
+older_two            8        per port, at least two such slots
 ===================  =======  ======================================================================
 
-The ``older`` bit of port *q* is the OR over the bank's other slots of busy,
-ready and ``untaken`` bit *q*, leaving out a slot whose take by *q* reaches the
-bank in the same cycle. Every other ready slot of the bank is older than the
-one announced.
+A slot is older than the one announced, for port *q*, when it is another slot
+of the bank that is busy and ready with ``untaken`` bit *q* set, leaving out a
+slot whose take by *q* reaches the bank in the same cycle. Every other ready
+slot of the bank is older than the one announced. The bank forms both counts
+from its registers alone, and the port chooses between them: it reads
+``older_two`` in the cycle in which its take of a slot of that bank reaches
+the bank, since the slot that it takes is one of those counted, and ``older``
+otherwise. That equals the rule above because a port takes only a slot that
+it has not taken, and never the slot announced in the same cycle (the
+testbench checks both at every edge). The take thus makes no round trip from
+the port through the bank and back within one cycle; run place-3 missed
+setup by 491.3 ps on that round trip.
 
 Every port keeps one offer for each bank, held beside the port. An offer is a
 slot of that bank that wants the port and that the port has not taken, and no
@@ -1528,13 +1537,15 @@ check slot ownership, sum order, that every operand and every flit sent is
 the last value written, and freedom from deadlock. The slot model also checks
 that no group is rewritten while a chunk decoded against its old entry is live,
 that no flit is decoded before its link's earlier writes have left the port,
-that two valid entries never share a slot, and that a port takes each ready
-slot once. Both pass under ``make model`` (1,222,500 and 233,926 states, 204 s
-and 137 s with rumur on four threads).
+that two valid entries never share a slot, that a port takes each ready
+slot once, and that a take names a slot that its port has not taken and that
+is not announced with it, on which a bank's second older count relies. Both
+pass under ``make model`` (1,222,500 and 233,926 states, 234 s and 137 s with
+rumur on four threads).
 
 ``make model-mutants`` removes each rule of the models in turn and expects the
 counterexample that *CCR protocol models*, section 5, numbers. Every one of
-its 22 removals fails as expected. The cases that the testbench must replay
+its 23 removals fails as expected. The cases that the testbench must replay
 with every rule in place are these: the hazard run counterexamples 1 to 5, 7,
 8, 18 and 23 to 27, the reuse run 9 to 13 and 15 to 17, and the table run 19
 to 22. Counterexample 6, a shard served twice, is caught in every run by the

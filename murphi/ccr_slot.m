@@ -1297,6 +1297,17 @@ invariant "a final slot has every rank of the mask"
       forall r : rank_t do s.slot[t].map[r] = mask[s.slot[t].group][r] endforall
   endforall;
 
+-- The bank counts per port up to two older slots, and a port whose take
+-- reaches the bank reads the second count (specification, egress side of the
+-- bank). That equals older_wants only while each take names a busy slot that
+-- the port has not taken and that is not the slot announced with it.
+invariant "a take names a slot that the port has not taken, other than the slot announced"
+  forall q : rank_t do
+    s.port[q].take ->
+      (s.slot[s.port[q].take_slot].busy & s.slot[s.port[q].take_slot].untaken[q]
+       & !(s.grant.valid & s.grant.announce & s.grant.slot = s.port[q].take_slot))
+  endforall;
+
 liveness "every link, slot and port can drain"
   failed
   | (forall r : rank_t do

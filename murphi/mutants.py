@@ -27,6 +27,9 @@ MUTANTS = [
     ("search_finds_taken", "ccr_slot", "port took a slot that does not want it",
      "         & !take_of(o, q, t);", "         ;"),
 
+    ("take_of_taken", "ccr_slot", "a take names a slot that the port has not taken, other than the slot announced",
+     "        t.untaken[p] := wants(o, o.grant.slot, p);", "        t.untaken[p] := false;"),
+
     ("first_flit_hold", "ccr_slot", "first flit joined a slot that is owned or complete",
      "           | (q.row = 0 & o.grant.valid & o.grant.first & o.grant.slot = q.slot);",
      "           ;"),
