@@ -382,8 +382,8 @@ from its registers alone, and the port chooses between them: it reads
 ``older_two`` in the cycle in which its take of a slot of that bank reaches
 the bank, since the slot that it takes is one of those counted, and ``older``
 otherwise. That equals the rule above because a port takes only a slot that
-it has not taken, and never the slot announced in the same cycle (the
-testbench checks both at every edge). The take thus makes no round trip from
+it has not taken, and never the slot announced in the same cycle, which
+the slot model checks as an invariant (see Protocol models). The take thus makes no round trip from
 the port through the bank and back within one cycle; run place-3 missed
 setup by 491.3 ps on that round trip.
 
