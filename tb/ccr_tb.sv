@@ -3454,6 +3454,7 @@ module ccr_tb;
     for (int q = 0; q < link_count; q++) ds_mode[q] = DS_PROMPT;
     pull_wait_phase();
     pull_against_reduce_stream();
+    one_bank_pulls();
   endtask
 
   // Every egress link is held while each rank writes one 16-flit shard to every
@@ -3496,12 +3497,10 @@ module ccr_tb;
   // Port 3 is kept on a slow shard of link 7 while link 6 writes three 16-flit
   // shards for it into bank 0, and it then pulls their rows while every rank
   // streams a 16-flit contribution to one chunk of bank 0. Each contribution
-  // after the first reads every other row, one cycle in four of each SRAM,
-  // and the next one joins in the same phase. A pull refused in phase with
-  // those reads is repeated in every cycle, so each flit after the first of a
-  // shard must come within the bound of the fair pick over the cycles that
-  // the reads leave. The stream starts at eight edges relative to the slow
-  // shard's end.
+  // after the first reads every other row, one cycle in four of each SRAM.
+  // Port 3 is the only port pulling in bank 0 until the final contribution
+  // starts, which the case checks, so the reads alone delay its pulls. The
+  // stream starts at eight edges relative to the slow shard's end.
   task automatic pull_against_reduce_stream();
     int worst;
     int measured;
@@ -3514,8 +3513,10 @@ module ccr_tb;
     for (int trial = 0; trial < 8; trial++) begin
       Record  slow;
       Record  pulled[3];
+      Record  stream;
       longint at;
       bit     stalled;
+      int     unsent;
       start_case($sformatf("N6 port 3 pulling bank 0 during a reduce stream, phase %0d", trial));
       at = cycle + 3;
       slow = slow_shard(7, 3, 1, at);
@@ -3528,6 +3529,7 @@ module ccr_tb;
         traffic.fill_payload(16, DATA_ORDER);
         traffic.send_contribution(r, 1, 0, 16, at + 15 * 10 - 40 + trial);
       end
+      stream = traffic.last_record;
 
       // The wait is watched as it runs, because a port stalled for 100 edges
       // would have its open shard closed by the monitor.
@@ -3540,6 +3542,15 @@ module ccr_tb;
           stalled = 1;
         end
         step(1);
+      end
+
+      // Two ranks that have not yet sent their last flit leave the final
+      // contribution ungranted, so no result row is written or pulled yet.
+      unsent = 0;
+      for (int r = 0; r < link_count; r++) if (stream.sampled[r][15] < 0) unsent++;
+      if (unsent < 2) begin
+        fail($sformatf("link 3: %s: only %0d ranks still to send their last flit when port 3 finished, so the final may have started",
+                       case_name, unsent));
       end
       wait_quiet();
       gap_watch[3] = 0;
@@ -3554,6 +3565,98 @@ module ccr_tb;
     $display("BENCH pull wait beside a reduce stream: worst %0d cycles over %0d flits, bound %0d", worst, measured,
              PULL_REDUCE_WAIT_BOUND);
     if (measured == 0) fail("the pull wait beside a reduce stream was measured on no flit");
+    drain(0);
+  endtask
+
+  // ---------------------------------------------------------------- every port pulling one bank
+  // Four all-gather groups pair link q with link q + 4. Every link first sends
+  // a 16-flit shard in bank 1, on which its partner's held port spends its
+  // credits, and then two 16-flit shards in bank 0. Once every row is written
+  // the ports are let go, each at its own edge of the release pattern, and
+  // each pulls rows 4 to 7 of its first bank-0 shard and every row of its
+  // second, so that all eight ports pull the two SRAMs of bank 0 together.
+  // Every row is written and no reduce read takes a cycle, so the fair pick
+  // bounds each port's wait for its next flit as in the starve run.
+  task automatic one_bank_pulls();
+    int let_go[8][LINKS];
+    int worst;
+    int measured;
+    let_go  = '{'{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 5, 2, 7, 4, 1, 6, 3}, '{0, 10, 4, 14, 8, 2, 12, 6},
+                '{0, 25, 10, 35, 20, 5, 30, 15}, '{3, 1, 2, 2, 3, 3, 2, 2}, '{1, 0, 0, 1, 0, 1, 3, 1},
+                '{1, 3, 2, 0, 1, 2, 0, 1}, '{0, 2, 1, 3, 3, 0, 2, 1}};
+    worst    = 0;
+    measured = 0;
+    restart();
+    for (int q = 0; q < 4; q++) configure(8 + q, (8'd1 << q) | (8'd1 << (q + 4)), 1, 4 * q, 4);
+    foreach (let_go[trial]) begin
+      Record shards[LINKS][2];
+      string where;
+      int    trial_worst;
+      int    last_edge;
+      start_case($sformatf("every port pulling bank 0, release pattern %0d", trial));
+      for (int q = 0; q < link_count; q++) ds_mode[q] = DS_HOLD;
+      for (int r = 0; r < link_count; r++) begin
+        int first;
+        first = (r < 4) ? 0 : 8;
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(r, 8 + r % 4, first + 1, 16);
+        for (int k = 0; k < 2; k++) begin
+          traffic.fill_payload(16, DATA_NORMAL);
+          traffic.send_shard(r, 8 + r % 4, first + 4 * k, 16);
+          shards[r][k] = traffic.last_record;
+        end
+      end
+      wait_tx_empty();
+      for (int p = 0; p < link_count; p++) while (tx_credits[p] != IG_CREDITS) step(1);
+      step(20);
+      for (int q = 0; q < link_count; q++) begin
+        if (ds_outstanding[q] != EG_CREDITS) begin
+          fail($sformatf("%s: link %0d kept %0d credits while held", case_name, q, EG_CREDITS - ds_outstanding[q]));
+        end
+      end
+
+      // release
+      last_edge = 0;
+      foreach (let_go[trial][q]) if (let_go[trial][q] > last_edge) last_edge = let_go[trial][q];
+      for (int edge_count = 0; edge_count <= last_edge; edge_count++) begin
+        for (int q = 0; q < link_count; q++) if (let_go[trial][q] == edge_count) ds_mode[q] = DS_PROMPT;
+        step(1);
+      end
+      wait_quiet();
+
+      // each target's wait for every flit after the first, beyond the cycle
+      // after the flit before, in cycles in which it held a credit
+      trial_worst = 0;
+      where       = "";
+      for (int r = 0; r < link_count; r++) begin
+        int q;
+        q = (r + 4) % LINKS;
+        for (int k = 0; k < 2; k++) begin
+          for (int i = 1; i < 16; i++) begin
+            int wait_cycles;
+            if (shards[r][k].starved_by[q][i]) continue;
+            wait_cycles = int'(shards[r][k].seen_by[q][i] - shards[r][k].seen_by[q][i-1] - 1);
+            measured++;
+            if (wait_cycles > trial_worst) begin
+              trial_worst = wait_cycles;
+              where = $sformatf("link %0d, flit %0d of chunk %0d, edges %0d to %0d", q, i, shards[r][k].chunk,
+                                shards[r][k].seen_by[q][i-1], shards[r][k].seen_by[q][i]);
+            end
+            if (wait_cycles > PULL_WAIT_BOUND) begin
+              fail($sformatf("%s: link %0d waited %0d cycles for flit %0d of chunk %0d, above %0d, edges %0d to %0d",
+                             case_name, q, wait_cycles, i, shards[r][k].chunk, PULL_WAIT_BOUND,
+                             shards[r][k].seen_by[q][i-1], shards[r][k].seen_by[q][i]));
+            end
+          end
+        end
+      end
+      $display("BENCH %s: worst wait %0d cycles (%s)", case_name, trial_worst, where);
+      if (trial_worst > worst) worst = trial_worst;
+      end_case();
+    end
+    $display("BENCH pull wait with every port pulling bank 0: worst %0d cycles over %0d flits, bound %0d", worst,
+             measured, PULL_WAIT_BOUND);
+    if (measured == 0) fail("the pull wait with every port pulling bank 0 was measured on no flit");
     drain(0);
   endtask
 

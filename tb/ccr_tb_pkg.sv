@@ -13,22 +13,23 @@ package ccr_tb_pkg;
   localparam int GATHER_PORT_BOUND = 9;
   localparam int REDUCE_PORT_BOUND = 12;
 
-  // A port's wait for the next flit of a shard whose flits are all written,
-  // beyond the cycle after the flit before it, with no reduce traffic. The
-  // port has chosen a pull of the flit by the edge p at which the partner
-  // samples the flit before it. The pick can refuse that pull in the cycle
-  // that ends at p + 2, the row is then on the lane at most 14 cycles later
-  // because every cycle is free for pulls, and the output register and the
-  // partner take two more edges, so the flit arrives by p + 18.
-  localparam int PULL_REFUSE_EDGES = 2;
-  localparam int PULL_FAIR_CYCLES  = 14;
-  localparam int PULL_WAIT_BOUND   = PULL_REFUSE_EDGES + PULL_FAIR_CYCLES + 2 - 1;
+  // A port's wait for its next shard flit, beyond the cycle after the flit
+  // before. Counted in edges from the partner's sample of the flit before:
+  // the pick that first refuses the next row ends at most one edge later, a
+  // repeat in the waiting class comes at most six edges after the refusal,
+  // and a picked row reaches the partner three edges after its pick.
+  localparam int PULL_FIRST_PICK = 1;
+  localparam int PULL_REPEAT     = 6;
+  localparam int PULL_TO_PARTNER = 3;
 
-  // The same wait while one reduce contribution after the first streams
-  // through the bank. Its reads take one cycle in four from each SRAM, so 11
-  // cycles hold the eight free cycles of the fair pick instead of 8.
-  localparam int PULL_REDUCE_CYCLES     = 4 + 11 + 2;
-  localparam int PULL_REDUCE_WAIT_BOUND = PULL_REFUSE_EDGES + PULL_REDUCE_CYCLES + 2 - 1;
+  // With every row written and no reduce read, up to seven other waiting
+  // ports are served before it, one at each of its repeats, which come every
+  // other cycle.
+  localparam int PULL_WAIT_BOUND = PULL_FIRST_PICK + PULL_REPEAT + 2 * (LINKS - 1) + PULL_TO_PARTNER - 1;
+
+  // The only port pulling in a bank with one reduce stream: the stream's
+  // reads take at most every other repeat.
+  localparam int PULL_REDUCE_WAIT_BOUND = PULL_FIRST_PICK + PULL_REPEAT + PULL_TO_PARTNER - 1;
 
   // A flit sampled right behind its link's table write, with the port free,
   // reaches its bank this many cycles late, and the flits behind it keep
