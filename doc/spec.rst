@@ -489,17 +489,21 @@ is dropped for a shard write-through. A port stops waiting when an answer that
 serves it reaches the lane, and only that moves the pointer of its class past
 it.
 
-A port repeats a refused pull in every other cycle from the cycle in which
-its answer was due (section 3.7) until the row arrives, so its pull reaches the
-pick again four cycles after the refusal and then in every other cycle. Every
-free cycle that a repeat reaches delivers the row of one waiting port, and the
-waiting pointer passes every other waiting port at most once before it reaches
-a given one. A refused port's row is therefore on the lane two edges after the
-eighth free cycle that its repeats reach, at the latest. A cycle is free when
-no reduce read takes the read port at the edge that ends it and no result row
-or shard flit is written to the SRAM at the edge after. In the all-gather
-workload, where no reduce reads occur, this is at most 21 cycles after the
-refusal plus two cycles for each repeat whose cycle a shard write takes.
+A port repeats a refused pull in every other cycle from the cycle in which its
+answer was due (section 3.7) until the row arrives, so its pull reaches the
+pick again four cycles after the refusal and then in every other cycle. The
+waiting mark belongs to the port and not to the row, so an answer to another of
+its rows of that SRAM also ends it, and the next refusal sets it again. The
+waiting pointer seen by a pick was set by the last waiting-class answer
+delivered from a pick at least two cycles earlier. A cycle is free when no
+reduce read takes the read port at the edge that ends it and no result row or
+shard flit is written to the SRAM at the edge after. While the port is waiting
+and every cycle that its repeats reach is free, the pointer seen by each repeat
+was set at the port's previous repeat, and it passes every other waiting port
+at most once before it reaches the port. The pointer set by a pick in a cycle
+between two repeats is seen by a later repeat only when the repeat after that
+pick met a cycle that is not free, and it can then lie past the port. The waits
+that follow from these rules are derived in section 10.3.
 
 Egress port
 -----------
@@ -1606,7 +1610,8 @@ table         writes through the shared port, data right behind its own link's w
 errors        every error case, parity injection, live-group rewrite, 17-flit chunk
 starve        one egress link held without credits for at least 200 cycles, then every
               link held while all-gather shards are written and let go in turn, pulls
-              beside a stream of reduce contributions
+              beside a stream of reduce contributions, every port pulling two shards of
+              one bank at once
 reset         reset in mid-traffic with credits owed on both sides and one bank idle,
               reset during table writes, the first flit and egress flit after reset
 random        random legal traffic against the model, seeds 1, 2 and 3
@@ -1640,19 +1645,49 @@ reuse run checks the case in which a port order by claim would
 deadlock: groups A (ranks 0, 1 and 5) and B (ranks 0, 2 and 5) both use bank
 0 for port 0, rank 1 claims A's slot first, and ranks 0 and 5 send B, B and A.
 
-The fair pull pick of section 3.6 bounds a refused pull in cycles that no
-reduce read, result write or shard write takes from the SRAM, so a bound in
-cycles holds only once every shard is written. The starve run therefore holds
-every egress link while each rank writes one 16-flit shard to every bank for
-all other ranks, and then lets the links go five cycles apart, so that every
+The starve run measures the wait of a port for its next shard flit. Every
+egress link is held while each rank writes one 16-flit shard to every bank for
+all other ranks, and the links are then let go five cycles apart, so that every
 port pulls nearly all of its flits. For every flit after the first of a chunk
-it measures the wait of each target beyond the cycle after its previous flit,
-leaving out cycles in which the port held no credit. The port has chosen a
-pull of the flit by the edge *p* at which its partner samples the flit before
-it. The pick refuses that pull in the cycle that ends at *p* + 2 at the
-latest, the row is then on the lane within 14 cycles because every cycle is
-free, and the output register and the partner take two more edges. The flit
-therefore arrives by *p* + 18, a wait of at most 17 cycles.
+the run measures the wait of each target beyond the cycle after its previous
+flit, and leaves out a flit before which the port held no credit at some edge.
+The bound on this wait follows from the rules of sections 3.6 and 3.7, counted
+from the edge *p* at which the partner samples the flit before.
+
+The port sends that flit in the cycle that ends at *p* − 1, and in that cycle
+at the latest it chooses a pull of the row that holds the next flit, unless the
+row is held, on its way or waiting already. A row on its way or waiting already
+is picked no later than one first chosen in that cycle. The pull register loads
+at *p* − 1 and the bank registers the pull at *p*, so the pick that first
+refuses the row ends at *p* + 1 at the latest. A row picked in the cycle that
+ends at *e* is on the lane in the cycle that ends at *e* + 2, when the port
+sends it, and the partner samples it at *e* + 3. The repeats reach the pick in
+the cycles that end 4, 6, 8 and more edges after the refusing pick ends. An
+answer to another row of the same port can end its waiting mark before the
+first repeat, which the pick then takes as a new pull. A refusal of that repeat
+sets the mark again, so the port is waiting at every repeat from the second on,
+six edges after the first refusal.
+
+With every shard written and no reduce traffic in the bank, every cycle is
+free, and each repeat of a waiting port is a waiting-class pick whose answer is
+delivered. The pointer that each repeat sees therefore passes every other
+waiting port at most once (section 3.6), so at most seven repeats serve another
+port first. The row is picked by the cycle that ends at *p* + 1 + 6 + 2 × 7 =
+*p* + 21 and sampled by *p* + 24, so the wait is at most 23 cycles. This bound
+does not assume that the first repeat goes to the waiting class, and no run has
+reached it.
+
+The starve run also has every egress port pull two shards of one bank at once.
+Four all-gather groups pair link *q* with link *q* + 4, and every link writes a
+16-flit shard in bank 1 and then two in bank 0. The partner's port spends its
+credits on the bank-1 shard and is held there until every row is written, and
+the ports are then let go in eight patterns of release edges. Each port pulls
+12 of its 16 bank-0 rows, all eight ports together, and every flit's wait is
+checked against 23 cycles. The case prints the worst wait of each pattern, 14
+cycles at most over 1,920 flits in the starve run of ``make bench-local`` on
+commit 4b63b45. In a copy of the RTL outside the repository the case failed
+with waits of up to 40 cycles when the waiting pointer never moved, and up to
+38 when the pick had no waiting class.
 
 Each row of the *ccr design review* from N1 to N10, and N14, has directed
 cases that check the outcome stated in this specification and the *ccr
@@ -1682,7 +1717,7 @@ N4     latency   a shard for a port with both windows in use,     the shard serv
 N5     latency   the cases of the table of section 4.3            the final's worst row as given there, within
                                                                   12 cycles or 2\ *n* + 10 where that is the
                                                                   bound
-N6     starve    a port pulling three shards of bank 0 while      each flit within 20 cycles of the flit before
+N6     starve    a port pulling three shards of bank 0 while      each flit within 9 cycles of the flit before
                  eight ranks stream 16-flit contributions to
                  one chunk there, at eight phases
 N7     workload  a port that leaves a slow shard and sends eight  no empty cycle after a slot's last flit
@@ -1690,7 +1725,7 @@ N7     workload  a port that leaves a slow shard and sends eight  no empty cycle
 N8     workload  a port pulling three 16-flit shards of bank 0    no empty cycle
                  while one middle contribution reads a row
                  there, at 16 offsets
-N8     workload  two ports pulling different rows of one SRAM,    each flit within 17 cycles of the flit before
+N8     workload  two ports pulling different rows of one SRAM,    each flit within 23 cycles of the flit before
                  0 to 7 cycles apart
 N9     reuse     one-flit shards and results for one port in      the order of readiness, the lower bank first
                  banks and at edges that fix their readiness      at one edge
@@ -1703,18 +1738,19 @@ N14    hazard    shards of 1, 3 and 5 flits after a reset over a  exactly the ne
 
 The bound of 12 cycles for flits behind a write is the 9-cycle bound plus the
 three cycles that the *ccr interface specification*, section 5, adds for the
-flit after a write. The 20 cycles of the N6 case follow from the starve run's
-derivation of the pull wait. Each contribution after the first reads one row
-of each SRAM in four cycles, so 11 cycles hold the eight free cycles of the
-fair pick instead of 8, and the flit arrives by *p* + 2 + 4 + 11 + 2 + 2. The
-N8 case with two ports has every row written and no reduce read, so the
-starve run's bound of 17 cycles applies unchanged.
+flit after a write. The N8 case with two ports has every row written and no
+reduce read, so the starve run's bound of 23 cycles applies.
 
-The bounds of 17 and 20 cycles above were derived when a refused pull was
-repeated in every cycle. With a waiting row repeated every other cycle
-(section 3.7) the derivation gives about seven cycles more; the runs measure
-at most 2 cycles in the starve run and stay within both bounds, and the
-bounds are not yet derived again.
+In the N6 case port 3 is the only port that pulls in bank 0 while the reduce
+stream runs. The case checks that at least two ranks have yet to send their
+last flit when port 3 sends its last shard flit, so the final contribution has
+not been granted and no result row is written or pulled. Each contribution
+after the first reads every other row, and a link is granted at most every
+other cycle, so reads of one SRAM are at least four cycles apart within a
+contribution and at least three at a change of owner. Reads in cycles of one
+parity are therefore at least four cycles apart, and of two consecutive repeats
+at most one meets a read. The row is picked by the second repeat, six edges
+after the first refusal, and the wait is at most 1 + 6 + 3 − 1 = 9 cycles.
 
 Further cases were added for mutants that the testbench did not catch, each
 shown to fail on its mutant. The reset run resets the block while slot 15 of
@@ -1739,7 +1775,7 @@ Printed line                               Run       Goal          Measured
 =========================================  ========  ============  ========
 ``FIGURE reduce_bank_pct``                 workload  at least 98   100
 ``FIGURE gather_link_pct``                 workload  at least 98   98.37
-``FIGURE gather_pull_wait_cycles``         starve    at most 17    2
+``FIGURE gather_pull_wait_cycles``         starve    at most 23    2
 ``FIGURE gather_latency_cycles``           latency   at most 9     6
 ``FIGURE reduce_latency_cycles``           latency   at most 12    12
 =========================================  ========  ============  ========
@@ -1767,13 +1803,17 @@ The following weaknesses are known in the design as built and are open.
    threshold (section 6.1).
 3. The scan chains end on existing ungated flops near the south edge instead
    of dedicated registers beside the pins (section 6.1).
-4. A refused row is repeated every other cycle (section 3.7), and the bounds
-   on the pull wait in the testbench section were derived for a repeat in
-   every cycle. A probe with every egress port pulling two shards of one
-   bank at once (four all-gather groups pairing link *q* with link *q* + 4)
-   saw links wait 22 to 30 cycles for a row, against the starve run's bound
-   of 17. The bound for the present rule is not derived yet, and the probe is
-   not a run of the testbench.
+4. The pull wait is derived only with every row written and no reduce read, and
+   for a single port pulling beside one reduce stream (section 10.3). Elsewhere
+   a pick between two repeats can move the waiting pointer past a waiting port
+   (section 3.6), and no bound is derived. The bound of 23 cycles also allows
+   the first repeat to fall outside the waiting class, so it counts to the
+   ninth repeat, one more than the eighth free cycle that the *ccr interface
+   specification*, section 9, gives for pulls of several ports on one SRAM. A
+   probe with every egress port pulling two shards of one bank at once saw
+   links wait 22 to 30 cycles. The probe is not a run of the testbench, and the
+   starve run's case with the same groups and every row written measures at
+   most 14 cycles against 23.
 5. The specification does not state when a result's trailer follows its last
    row. On the merged RTL a written-through result's trailer came 5 cycles
    after its last row on most links and 7 on link 1 in the latency run.
