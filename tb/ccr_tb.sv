@@ -3549,7 +3549,7 @@ module ccr_tb;
       unsent = 0;
       for (int r = 0; r < link_count; r++) if (stream.sampled[r][15] < 0) unsent++;
       if (unsent < 2) begin
-        fail($sformatf("link 3: %s: only %0d ranks still to send their last flit when port 3 finished, so the final may have started",
+        fail($sformatf("link 3: %s: %0d ranks still to send their last flit when port 3 finished, so the final may have begun",
                        case_name, unsent));
       end
       wait_quiet();
