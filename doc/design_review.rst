@@ -250,16 +250,20 @@ without a fix is open.
        that cycle, and a port requests only now and then. A probe with another
        slot-choice timing saw one port wait about 110 cycles for a row.
      - medium
-     - None yet, open.
-     - no test
+     - Fixed in the closure batch: the pull pick is fair, with per-row
+       waiting marks, and the wait is derived at most 23 cycles while every
+       row is written (*ccr specification*, testbench section).
+     - starve run, including every port pulling one bank
    * - R3
      - The workload run measures ``gather_link_pct`` at 69.89 against the goal
        of 98. An oldest-claim-first slot choice with 16-bit claim stamps
        reached 85.8 to 87.7 with every run passing, at about 26,000 cells per
        bank.
      - high
-     - None yet, open. The slot-choice trial was not taken because of its
-       size, and slot choice alone peaked at 87.7.
+     - Fixed in the closure batch: shards packed two flits per row and
+       readable half by half, and egress in one order of readiness. The
+       workload run gives 98.37 (``make bench-local``, commit e5d31ba and
+       later).
      - workload run
    * - R4
      - A 16-flit shard sent back to back gives 18 cycles for its last row,

@@ -393,13 +393,14 @@ The weaknesses that an integrator must allow for are the following.
 3. The block does not check for surplus egress credits. A partner that is
    not reset with the block keeps credits for entries that the reset
    emptied, and the link then counts them twice.
-4. The egress links are busy 69.89% of cycles in the all-gather workload,
-   against the goal of 98% (bench ``workload``).
-5. Each SRAM's pull pick is round-robin over the ports that request, and one
-   port was seen waiting about 110 cycles for a row. No test covers this.
-6. The parity checks of the lane tags and the bank pipeline registers cannot
+4. A refused pull waits for its row at most 23 cycles while every row is
+   written and no reduce read meets it, as derived in the *ccr
+   specification*'s testbench section and held by the starve run (worst
+   measured 14 cycles with every port pulling one bank). No bound is derived
+   while reduce reads or shard writes meet several pulling ports.
+5. The parity checks of the lane tags and the bank pipeline registers cannot
    be reached from the pins, so they are untested.
-7. The scan chains end on functional flops near the south edge rather than
+6. The scan chains end on functional flops near the south edge rather than
    on registers beside the pins, and the link outputs carry scan data during
    shift.
 
