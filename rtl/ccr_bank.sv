@@ -621,6 +621,18 @@ module ccr_bank
     end
   end
 
+  // The port's reading of the second count below holds only while every take
+  // names a slot that the port has not taken and that is not announced in the
+  // same cycle.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PORTS; q++) begin
+      if (reset_local_n && take_port[q]) begin
+        assert (slot_state[take[q].slot].untaken[q]);
+        assert (!(event_valid && (grant_q_slot == take[q].slot)));
+      end
+    end
+  end
+
   // Every other ready slot is older than the one announced. A slot whose
   // take arrives now counts as taken, which the port itself applies: per
   // port the bank counts the other slots that it has not taken, up to two,

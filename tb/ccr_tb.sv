@@ -3918,36 +3918,6 @@ module ccr_tb;
   endtask
 
   // ==========================================================================
-  // The take that a bank's second count stands for
-  // ==========================================================================
-
-  // Each bank counts per port up to two ready slots, other than the one it
-  // announces, that the port has not taken, and a port whose take reaches the
-  // bank reads the second count (specification, egress side of the bank).
-  // That equals the first count with the taken slot left out only while
-  // every take names a slot that the port has not taken and that is not the
-  // slot announced in the same cycle; this check holds that at every edge of
-  // every test.
-  for (genvar b = 0; b < 4; b++) begin : g_take_check
-    for (genvar q = 0; q < LINKS; q++) begin : g_port
-      always @(posedge core_clk) begin
-        if (dut.g_bank[b].u_bank.reset_local_n
-            && dut.g_egress[q].u_egress.take.valid && (dut.g_egress[q].u_egress.take.bank == 3'(b))) begin
-          if (!dut.g_bank[b].u_bank.slot_state[dut.g_egress[q].u_egress.take.slot].untaken[q]) begin
-            fail($sformatf("bank %0d: take of slot %0d by port %0d, which had taken it or was not wanted",
-                           b, dut.g_egress[q].u_egress.take.slot, q));
-          end
-          if (dut.g_bank[b].u_bank.event_valid
-              && (dut.g_bank[b].u_bank.grant_q_slot == dut.g_egress[q].u_egress.take.slot)) begin
-            fail($sformatf("bank %0d: take of slot %0d by port %0d in the cycle of its announcement",
-                           b, dut.g_egress[q].u_egress.take.slot, q));
-          end
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
   // Partners at each edge
   // ==========================================================================
 
