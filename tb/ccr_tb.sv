@@ -1855,10 +1855,17 @@ module ccr_tb;
     configure(4, 8'h03, 0, 0, 4);
     configure(5, 8'h03, 1, 4, 4);
     traffic.flit_gap = 2;
-    for (int index = 0; index < 9; index++) begin
+    for (int index = 0; index < 10; index++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         t = cycle + 4;
         case (index)
+
+          // first flit one edge behind a claim, rows at the link's rate
+          9: begin
+            contribute_at(1, bank + 12, 2, t);
+            contribute_at(0, bank + 12, 2, t + 1);
+            force_order(1, 0);
+          end
 
           // two sources' shards for one slot at one edge
           8: begin
@@ -1998,6 +2005,99 @@ module ccr_tb;
         end
       endcase
       wait_quiet();
+    end
+    drain(0);
+  endtask
+
+  // Traces of the egress order. Group 4 reduces ranks 0 and 1, group 6
+  // reduces rank 0 alone and group 5 gathers both, so chunk 0 of groups 4 and
+  // 6 and chunks 0, 4 and 8 of group 5 lie in bank 0, and every result goes
+  // to port 0. Each trace is shifted by a few edges around the model's
+  // timing.
+  task automatic model_traces_egress();
+    longint t;
+    int     order[3];
+    restart();
+    configure(4, 8'h03, 0, 0, 4);
+    configure(5, 8'h03, 1, 4, 4);
+    configure(6, 8'h01, 0, 8, 4);
+
+    // Rank 1 claims A before B is claimed, complete, and rank 0 sends the
+    // next B before its A. Port 0 must send B, the next B, then A.
+    for (int shift = 0; shift < 4; shift++) begin
+      start_case($sformatf("egress order by readiness, rank 0 %0d edges late", shift));
+      t = cycle + 4;
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(1, 4, 0, 2, t);
+      traffic.tx_queue[1][traffic.tx_queue[1].size()-1].gap = 4;
+      order[2] = traffic.last_record.id;
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(2, DATA_ORDER);
+        traffic.send_contribution(0, 6, 0, 2, t + 1 + shift + 6 * k);
+        if (k == 0) traffic.tx_queue[0][traffic.tx_queue[0].size()-1].gap = 3;
+        order[k] = traffic.last_record.id;
+      end
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(0, 4, 0, 2);
+      force_order(1, 0);
+      for (int k = 0; k < 3; k++) expect_order[0].push_back(order[k]);
+      wait_quiet(400);
+      if (expect_order[0].size() != 0) fail("link 0: results expected in order of readiness were not all seen");
+      expect_order[0].delete();
+      end_case();
+    end
+
+    // Port 1 holds shard A without credits and takes shard B, which starts a
+    // search of bank 0. Shard C is announced one to six edges after the take,
+    // so once in the cycle of the empty search result, with both windows in
+    // use. Port 1 must send A, B and C once credits return.
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      start_case($sformatf("announcement in a search result cycle, %0d edges after the take", spacing));
+      ds_mode[1] = DS_HOLD;
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(0, 5, 0, 16);
+      order[0] = traffic.last_record.id;
+      while (ds_outstanding[1] < EG_CREDITS) step(1);
+      wait_link_home(0, 4);
+      t = cycle + 3;
+      for (int k = 1; k < 3; k++) begin
+        traffic.fill_payload(1, DATA_NORMAL);
+        traffic.send_shard(0, 5, 4 * k, 1, k == 1 ? t : t + spacing);
+        order[k] = traffic.last_record.id;
+      end
+      for (int k = 0; k < 3; k++) expect_order[1].push_back(order[k]);
+      step(40);
+      ds_mode[1] = DS_PROMPT;
+      wait_quiet(400);
+      if (expect_order[1].size() != 0) fail("link 1: shards expected in order of readiness were not all seen");
+      expect_order[1].delete();
+      end_case();
+    end
+
+    // Rank 1 completes A an edge before rank 0 claims B, so port 0 takes A
+    // and B at consecutive edges, and the search started by the take of A
+    // runs while the take of B reaches the bank. Each result and trailer
+    // must be sent once, A first.
+    for (int shift = 0; shift < 6; shift++) begin
+      start_case($sformatf("search during a take, B sampled %0d edges after rank 0's A", 4 + shift));
+      t = cycle + 4;
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(0, 4, 0, 2, t);
+      traffic.tx_queue[0][traffic.tx_queue[0].size()-1].gap = 3;
+      order[0] = traffic.last_record.id;
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(0, 6, 0, 2, t + 4 + shift);
+      traffic.tx_queue[0][traffic.tx_queue[0].size()-1].gap = 4;
+      order[1] = traffic.last_record.id;
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(1, 4, 0, 2, t + 4);
+      traffic.tx_queue[1][traffic.tx_queue[1].size()-1].gap = 3;
+      force_order(0, 1);
+      for (int k = 0; k < 2; k++) expect_order[0].push_back(order[k]);
+      wait_quiet(400);
+      if (expect_order[0].size() != 0) fail("link 0: results expected in order of readiness were not all seen");
+      expect_order[0].delete();
+      end_case();
     end
     drain(0);
   endtask
@@ -2372,6 +2472,7 @@ module ccr_tb;
     reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
     model_traces_slots();
+    model_traces_egress();
     restart();
 
     // back-to-back collectives in lockstep on one slot per bank
@@ -2722,9 +2823,65 @@ module ccr_tb;
     drain(0);
   endtask
 
+  // ---------------------------------------------------------------- traces of the table port
+  // Traces of the table-write port from an idle port after reset, each write
+  // sampled at the edge that the model gives. Group 3 reduces one-flit chunks
+  // in slots 0 to 3, so a chunk decoded against another range would never
+  // complete.
+  task automatic model_traces_table();
+    for (int index = 0; index < 4; index++) begin
+      longint t;
+      restart();
+      check_port_exact();
+      t = cycle + 3;
+      case (index)
+
+        // link 0 rewrites the range while link 1's first flit is in its
+        // input register (one edge after the take) or its head has just moved
+        // to the request register (both sampled at one edge)
+        0, 1: begin
+          start_case(index == 0 ? "rewrite with a first flit in the input register"
+                                : "rewrite with a one-flit chunk at its request register");
+          traffic.table_write(1, 3, 8'h03, 0, 0, 4, t, 0);
+          traffic.table_write(0, 3, 8'h03, 0, 8, 4, t + 3 + index, 1);
+          traffic.fill_payload(1, DATA_ORDER);
+          traffic.send_contribution(1, 3, 1, 1, index == 0 ? t + 6 : t + 4);
+        end
+
+        // a first flit two edges behind its own link's write, table empty
+        2: begin
+          start_case("first flit right behind its link's write");
+          traffic.table_write(1, 3, 8'h02, 0, 0, 4, t, 0);
+          traffic.fill_payload(1, DATA_ORDER);
+          traffic.send_contribution(1, 3, 1, 1, t + 2);
+        end
+
+        // a second write of slot 0 sampled while the first is taken
+        default: begin
+          start_case("two writes with one slot");
+          traffic.table_write(1, 1, 8'h02, 0, 0, 1, t, 0);
+          traffic.table_write(0, 0, 8'h01, 0, 0, 1, t + 2, 1);
+        end
+      endcase
+      wait_tx_empty();
+      wait_table_idle();
+      step(2);
+      if (index < 2) begin
+        traffic.fill_payload(1, DATA_ORDER);
+        traffic.send_contribution(0, 3, 1, 1);
+      end else if (index == 3) begin
+        traffic.fill_payload(1, DATA_ORDER);
+        traffic.send_contribution(1, 1, 0, 1);
+      end
+      drain(index != 2);
+      end_case();
+    end
+  endtask
+
   // ---------------------------------------------------------------- table
   task automatic test_table();
     longint at;
+    model_traces_table();
     for (int index = 0; index < 11; index++) begin
       bit expect_error;
       expect_error = (index >= 5);
