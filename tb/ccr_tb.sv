@@ -1282,6 +1282,53 @@ module ccr_tb;
     drain(0);
   endtask
 
+  // Each port in turn sends a slow shard, holds a 2-flit shard in its next
+  // window and has a written 16-flit shard of bank b among its offers. When
+  // the slow shard ends, the short shard needs no pull, so the port pulls
+  // rows 0 to 3 of the 16-flit shard in consecutive cycles, and rows 2 and 3
+  // reach the pick while the answers of rows 0 and 1 are on the lanes.
+  // Nothing else reads the bank, so every pull is answered four cycles after
+  // it is chosen, and the port must send the 16-flit shard without an empty
+  // cycle.
+  task automatic pulls_from_written_slot();
+    restart();
+    for (int trial = 0; trial < LINKS * BANKS; trial++) begin
+      Record  slow;
+      int     port;
+      int     bank;
+      int     slow_source;
+      int     source;
+      port        = trial / BANKS;
+      bank        = trial % BANKS;
+      slow_source = (port + 1) % LINKS;
+      source      = (port + 2) % LINKS;
+      if (bank == 0) begin
+        configure(2, (8'd1 << port) | (8'd1 << slow_source), 1, 0, 1);
+        configure(3, (8'd1 << port) | (8'd1 << source), 1, 1, 3);
+      end
+      start_case($sformatf("port %0d pulls a written shard of bank %0d from its first row", port, bank));
+      traffic.flit_gap = 5;
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(slow_source, 2, (bank + 3) % BANKS, 16, cycle + 3);
+      slow = traffic.last_record;
+      traffic.flit_gap = 0;
+      step(4);
+      traffic.fill_payload(2, DATA_NORMAL);
+      traffic.send_shard(source, 3, BANKS + (bank + 1) % BANKS, 2);
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(source, 3, bank, 16);
+      watch_after(slow, port);
+      wait_quiet();
+      gap_watch[port] = 0;
+      if (gap_inside[port] != 0) begin
+        fail($sformatf("link %0d: %s: %0d empty cycles inside a slot, between edges%s", port, case_name,
+                       gap_inside[port], gap_where[port]));
+      end
+      end_case();
+    end
+    drain(0);
+  endtask
+
   // Ports 4 and 5 leave slow shards zero to seven cycles apart and then pull
   // three 16-flit shards each, all in bank 0, so that they pull different rows
   // of one SRAM at once. Every row is written and no reduce read takes a
@@ -1392,6 +1439,7 @@ module ccr_tb;
     reduce_behind_writes();
     slots_from_windows();
     pull_refused_once();
+    pulls_from_written_slot();
     two_ports_one_sram();
   endtask
 
