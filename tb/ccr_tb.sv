@@ -1282,47 +1282,61 @@ module ccr_tb;
     drain(0);
   endtask
 
-  // Each port in turn sends a slow shard, holds a 2-flit shard in its next
-  // window and has a written 16-flit shard of bank b among its offers. When
-  // the slow shard ends, the short shard needs no pull, so the port pulls
-  // rows 0 to 3 of the 16-flit shard in consecutive cycles, and rows 2 and 3
-  // reach the pick while the answers of rows 0 and 1 are on the lanes.
-  // Nothing else reads the bank, so every pull is answered four cycles after
-  // it is chosen, and the port must send the 16-flit shard without an empty
-  // cycle.
+  // Ports x and y each send a slow shard, hold a 2-flit shard in the next
+  // window and find one written 16-flit shard of bank b, which targets both,
+  // among their offers. Port y's slow shard ends two cycles after port x's.
+  // The short shards need no pull, so each port pulls rows 0 to 3 of the
+  // 16-flit shard in consecutive cycles, port y two cycles behind port x,
+  // and each pull of port y finds the row it names on the lane. Port x's
+  // pulls of rows 2 and 3 reach the pick while the answers of rows 0 and 1
+  // are on the lanes. Nothing else reads the bank, so every pull of port x
+  // is answered four cycles after it is chosen, every row serves port y as
+  // well, and neither port may leave an empty cycle inside the shard.
   task automatic pulls_from_written_slot();
     restart();
     for (int trial = 0; trial < LINKS * BANKS; trial++) begin
-      Record  slow;
-      int     port;
-      int     bank;
-      int     slow_source;
-      int     source;
-      port        = trial / BANKS;
-      bank        = trial % BANKS;
-      slow_source = (port + 1) % LINKS;
-      source      = (port + 2) % LINKS;
+      Record slow[2];
+      int    ports[2];
+      int    sources[3];
+      int    bank;
+      bank     = trial % BANKS;
+      ports[1] = trial / BANKS;
+      ports[0] = (ports[1] + 3) % LINKS;
+      for (int k = 0; k < 3; k++) sources[k] = (ports[1] + 4 + k) % LINKS;
       if (bank == 0) begin
-        configure(2, (8'd1 << port) | (8'd1 << slow_source), 1, 0, 1);
-        configure(3, (8'd1 << port) | (8'd1 << source), 1, 1, 3);
+        for (int k = 0; k < 2; k++) begin
+          configure(2 + k, (8'd1 << ports[k]) | (8'd1 << sources[k]), 1, k, 1);
+          configure(4 + k, (8'd1 << ports[k]) | (8'd1 << sources[2]), 1, 2 + k, 1);
+        end
+        configure(6, (8'd1 << ports[0]) | (8'd1 << ports[1]) | (8'd1 << sources[2]), 1, 4, 1);
       end
-      start_case($sformatf("port %0d pulls a written shard of bank %0d from its first row", port, bank));
+      start_case($sformatf("ports %0d and %0d pull a written shard of bank %0d from its first row", ports[0], ports[1],
+                           bank));
       traffic.flit_gap = 5;
-      traffic.fill_payload(16, DATA_NORMAL);
-      traffic.send_shard(slow_source, 2, (bank + 3) % BANKS, 16, cycle + 3);
-      slow = traffic.last_record;
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(sources[k], 2 + k, (bank + 3) % BANKS, 16, cycle + 3 + 2 * k);
+        slow[k] = traffic.last_record;
+      end
       traffic.flit_gap = 0;
       step(4);
-      traffic.fill_payload(2, DATA_NORMAL);
-      traffic.send_shard(source, 3, BANKS + (bank + 1) % BANKS, 2);
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(2, DATA_NORMAL);
+        traffic.send_shard(sources[2], 4 + k, (bank + 1 + k) % BANKS, 2);
+      end
       traffic.fill_payload(16, DATA_NORMAL);
-      traffic.send_shard(source, 3, bank, 16);
-      watch_after(slow, port);
+      traffic.send_shard(sources[2], 6, bank, 16);
+      fork
+        watch_after(slow[0], ports[0]);
+        watch_after(slow[1], ports[1]);
+      join
       wait_quiet();
-      gap_watch[port] = 0;
-      if (gap_inside[port] != 0) begin
-        fail($sformatf("link %0d: %s: %0d empty cycles inside a slot, between edges%s", port, case_name,
-                       gap_inside[port], gap_where[port]));
+      for (int k = 0; k < 2; k++) begin
+        gap_watch[ports[k]] = 0;
+        if (gap_inside[ports[k]] != 0) begin
+          fail($sformatf("link %0d: %s: %0d empty cycles inside a slot, between edges%s", ports[k], case_name,
+                         gap_inside[ports[k]], gap_where[ports[k]]));
+        end
       end
       end_case();
     end
