@@ -2689,9 +2689,70 @@ module ccr_tb;
     end
     drain(0);
     readiness_order();
+    results_found_by_search();
     round_robin_after_idle();
     waiting_flit_last_entry();
     readiness_during_search();
+  endtask
+
+  // ---------------------------------------------------------------- results found by a search
+  // Port p keeps a slow shard in its current window and a short shard in its
+  // next one, and its offer of bank b holds a written shard W, when a
+  // one-flit result of a single-rank group for port p is announced in slot s
+  // of bank b with no other request in the bank. Only a search after the
+  // port takes W can find the result, which must be sent after W. Every slot
+  // of every bank is tried, port p being s mod 4.
+  task automatic results_found_by_search();
+    restart();
+    for (int trial = 0; trial < BANKS * 16; trial++) begin
+      int     bank;
+      int     slot;
+      int     port;
+      int     base;
+      int     free[3];
+      int     order[4];
+      int     count;
+      slot = trial / BANKS;
+      bank = trial % BANKS;
+      port = slot % 4;
+      base = slot - port;
+      count = 0;
+      for (int f = 0; f < 16 && count < 3; f++) begin
+        if (f < base || f > slot) begin
+          free[count] = f;
+          count++;
+        end
+      end
+      if (bank == 0) begin
+        for (int g = 0; g < 4; g++) configure(g, 8'h00, 0, 0, 0);
+        for (int g = 0; g < 3; g++) configure(g, (8'd1 << port) | (8'd1 << ((port + 1 + g) % LINKS)), 1, free[g], 1);
+        configure(3, 8'd1 << ((port + 4) % LINKS), 0, base, port + 1);
+      end
+      start_case($sformatf("result for port %0d in slot %0d of bank %0d found by a search", port, slot, bank));
+      traffic.flit_gap = 3;
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard((port + 1) % LINKS, 0, (bank + 3) % BANKS, 16, cycle + 3);
+      order[0] = traffic.last_record.id;
+      traffic.flit_gap = 0;
+      step(4);
+      traffic.fill_payload(2, DATA_NORMAL);
+      traffic.send_shard((port + 2) % LINKS, 1, (bank + 1) % BANKS, 2);
+      order[1] = traffic.last_record.id;
+      wait_link_home((port + 2) % LINKS, 4);
+      traffic.fill_payload(2, DATA_NORMAL);
+      traffic.send_shard((port + 3) % LINKS, 2, bank, 2);
+      order[2] = traffic.last_record.id;
+      wait_link_home((port + 3) % LINKS, 4);
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_contribution((port + 4) % LINKS, 3, 4 * port + bank, 1);
+      order[3] = traffic.last_record.id;
+      for (int k = 0; k < 4; k++) expect_order[port].push_back(order[k]);
+      wait_quiet(400);
+      if (expect_order[port].size() != 0) fail($sformatf("link %0d: chunks expected in order were not all seen", port));
+      expect_order[port].delete();
+      end_case();
+    end
+    drain(0);
   endtask
 
   // ---------------------------------------------------------------- round robin across idle cycles
