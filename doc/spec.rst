@@ -1534,12 +1534,13 @@ and 137 s with rumur on four threads).
 
 ``make model-mutants`` removes each rule of the models in turn and expects the
 counterexample that *CCR protocol models*, section 5, numbers. Every one of
-its 22 removals fails as expected. The cases that the testbench must replay
-with every rule in place are these: the hazard run counterexamples 1 to 5, 7,
-8, 18 and 23 to 27, the reuse run 9 to 13 and 15 to 17, and the table run 19
-to 22. Counterexample 6, a shard served twice, is caught in every run by the
-scoreboard, which fails on a shard that it does not expect. Counterexample 14
-is traffic that breaks the common order and is not replayed. The models fixed
+its 22 removals fails as expected. The testbench replays the counterexamples
+with every rule in place, in the hazard run 1 to 5, 7, 8, 18 and 23 to 27, in
+the reuse run 9 to 13 and 15 to 17, in the table run 19 to 22, and 16 in the
+latency run as well (section 10.3 lists the cases). Counterexample 6, a shard
+served twice, is caught in every run by the scoreboard, which fails on a
+shard that it does not expect. Counterexample 14 is traffic that breaks the
+common order and is not replayed. The models fixed
 or confirmed the following rules, which this specification states in
 sections 3 and 4:
 
@@ -1588,7 +1589,8 @@ Run           Content
 workload      sustained reduce-scatter and all-gather, chunks spread evenly, power
               activity, sustained reduce right behind a table write on every link,
               slots sent from the windows one after another, pulls beside one reduce
-              read, two ports pulling one SRAM
+              read, two ports pulling one SRAM, two ports pulling one written shard
+              from its first row
 latency       single chunks without contention, 16-flit and one-flit, shards with one to
               four idle cycles between the two flits of a row, shards and finals just
               after a take in their bank, the final-row latency cases of section 4.3
@@ -1599,10 +1601,12 @@ hazard        dependent rows at every grant distance, shard writes against write
               after reset
 reuse         slot reuse across collectives, a rank one collective behind, crossed
               orders, two reduce groups that share ranks and a slot's bank and port,
-              the order of readiness at one port
+              the order of readiness at one port, results found by a search in every
+              slot
 table         writes through the shared port, data right behind its own link's write,
               data overtaking another link's write, writes dropped with data waiting,
-              shards sent at the port's rate behind a write
+              shards sent at the port's rate behind a write, rewrites of a group
+              during its first flit's decode
 errors        every error case, parity injection, live-group rewrite, 17-flit chunk
 starve        one egress link held without credits for at least 200 cycles, then every
               link held while all-gather shards are written and let go in turn, pulls
@@ -1727,6 +1731,56 @@ repeated table write waiting in entry 7 of link 4, and a grant, an idle cycle
 and two first flits at one edge in bank 0, which must be granted in
 round-robin order.
 
+The workload run has each port pull a written 16-flit shard from its first
+row, two cycles behind another port that pulls the same shard, with nothing
+else in the bank. Both ports pull rows 0 to 3 in consecutive cycles, so each
+row named by the later port is on the lane, and neither port may leave an
+empty cycle inside the shard (mutants 12 and 20 of the all-module draw on
+commit 400f590). The reuse run announces a one-flit result in
+every slot of every bank while its port holds two slots and an offer of that
+bank, so that only a search finds it, and the result must follow the
+offered slot (mutant 108 of the control draw).
+
+The counterexamples of the protocol models (*CCR protocol models*, section 5)
+are replayed by the cases in the following table. Each case for 15 to 27
+was seen to fail in a scratch copy of the RTL with the model's rule removed,
+the rule of 18 being the admission's pair hold, which holds both the first
+flit behind a claim and the window's newer row.
+
+=====  ===============  ==========================================================================
+Trace  Run              Case
+=====  ===============  ==========================================================================
+1, 2   hazard           one-flit contributions of ranks 1 and 0, two and three edges apart
+3      hazard           rank 0's first flit four edges after rank 1's row 0
+4      hazard           a shard flit four edges behind a 2-flit contribution of its link
+5      hazard           ranks 1 and 0 one edge apart, rank 1's row 1 twelve edges after row 0
+6      every run        the scoreboard, which fails on a shard that it does not expect
+7      hazard           a missed shard row pulled against the read of a joining contribution
+8      hazard           a contribution and a shard of rank 1 ahead of rank 0's contribution
+9-13   reuse            a rank a collective ahead, a shard source a collective ahead, a
+                        single-rank result held to its trailer, a shard for its one target, two
+                        ranks releasing chunk 0
+15     reuse            the trace's groups, B, the next B and A in that order at port 0, rank 0
+                        up to three edges late, and review case C4
+16     reuse, latency   a third shard announced 1 to 6 edges after a take by a port with both
+                        windows in use and no credits, and the N4 case
+17     reuse            two results taken at consecutive edges, each sent once
+18     hazard           ranks 1 and 0 one edge apart, rank 1's row 1 late or at the link's rate
+19     table            a rewrite of another range one edge after its take, with the first flit
+                        of a chunk of the old range in its input register, and the sweep of an
+                        invalidating write against one-flit chunks
+20     table            the same rewrite sampled with a one-flit chunk, and the same sweep
+21     table            a first flit two edges behind its link's write after reset, and the
+                        skewed setup of group 3
+22     table            a second write of slot 0 two edges after the first, and two writes of
+                        overlapping ranges at one edge
+23     hazard           port 2 joining late over shards of 1 to 5 flits (review C2 and C3)
+24     hazard           a 2-flit shard written through to an idle port
+25     hazard           port 2 joining late over shards of 1 to 5 flits
+26     hazard           a 4-flit result pulled after the final's last grant
+27     hazard           the N10 case
+=====  ===============  ==========================================================================
+
 The figures that the runs print are given in the following table with the
 values of ``make bench-local`` on commit e5d31ba. Only the
 workload run prints the throughput figures, each over a steady-state window of
@@ -1784,3 +1838,21 @@ The following weaknesses are known in the design as built and are open.
    bank's announcement, to the port's next offer (run place-3), so the
    design misses setup by 491.3 ps at placement until a register stage cuts
    that round trip.
+8. The mutant check of the function sign-off on commit bcb82d7 catches 27 of
+   30 in the all-module draw and 17 of 20 in the control draw, which meets
+   both bars, and six mutants survive. Survivors 5 and 6 are argued
+   equivalent, not proven. Survivor 5 disables bank 1's request-parity check,
+   which no pin can reach because the ingress drops a flit that fails parity
+   (item 1). Survivor 6 lets a close marker of port 4 hold a reduce row of the
+   same row in bank 3's pair hold. A close marker names a slot that its port
+   owns, so no other port has a later row there, and another port's first
+   flit for that slot is held in that cycle by the registered eligibility
+   anyway. Survivors 23 and 101 change which of two pulls of one SRAM is
+   answered first (in bank 1 port 0 goes first among waiting ports, in bank 3
+   the pointer of the other class restarts at port 0 after a cycle without an
+   answer). This shows at the pins only as the cycle of a row, and no case
+   derives the expected order. Survivor 102 brings egress 1 to a result's
+   trailer one cycle later, a cycle that the specification does not state
+   (item 5). Survivor 103 changes only the slot that egress 2 keeps as the
+   candidate during a search, which is used only when the search then finds
+   nothing, and the coverage check reports that branch as never reached.

@@ -71,7 +71,7 @@ from the current commit.
 | Scan | 16 chains within one flop | 16 chains of 1,181 to 1,182 flops; shift simulation passes on the final netlist | pass-3, `make check-floorplan`, `make scan-shift` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock M5 to M7, supply straps M8 and M9 | `make check-floorplan` |
 | Coverage | 90 % of lines and branches | 99.85 % of lines, 99.73 % of branches (closure RTL batch) | `make signoff-function` (coverage) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open, in `signoff/pending`), 16 of 20 (closure RTL batch) | `make signoff-function` (mutants) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 (bcb82d7) | `make signoff-function` (mutants) |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -111,9 +111,9 @@ toward the outline (184,281 cells, 67.38% at the start). The flow's grid,
 pins, tree, global-route repair, chain ends and ECO scripts have been tried
 on pass-3's databases only; the next `make signoff` rebuilds every stage on
 the new RTL. A refused pull in the reduce phase can wait longer than in the
-all-gather phase (the specification's known weaknesses). The protocol
-models' counterexamples 15 to 27 (`murphi/README.rst`) are not yet replayed in
-the testbench, and the all-module mutant draw catches 25 of 30 against 26.
+all-gather phase (the specification's known weaknesses). The testbench
+replays every counterexample of the protocol models except 14, which breaks
+the common order (the specification's testbench section lists the cases).
 CI took 43 minutes
 for the last landing; it now runs the function checks beside the flow.
 
