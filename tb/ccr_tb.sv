@@ -1282,6 +1282,67 @@ module ccr_tb;
     drain(0);
   endtask
 
+  // Ports x and y each send a slow shard, hold a 2-flit shard in the next
+  // window and find one written 16-flit shard of bank b, which targets both,
+  // among their offers. Port y's slow shard ends two cycles after port x's.
+  // The short shards need no pull, so each port pulls rows 0 to 3 of the
+  // 16-flit shard in consecutive cycles, port y two cycles behind port x,
+  // and each pull of port y finds the row it names on the lane. Port x's
+  // pulls of rows 2 and 3 reach the pick while the answers of rows 0 and 1
+  // are on the lanes. Nothing else reads the bank, so every pull of port x
+  // is answered four cycles after it is chosen, every row serves port y as
+  // well, and neither port may leave an empty cycle inside the shard.
+  task automatic pulls_from_written_slot();
+    restart();
+    for (int trial = 0; trial < LINKS * BANKS; trial++) begin
+      Record slow[2];
+      int    ports[2];
+      int    sources[3];
+      int    bank;
+      bank     = trial % BANKS;
+      ports[1] = trial / BANKS;
+      ports[0] = (ports[1] + 3) % LINKS;
+      for (int k = 0; k < 3; k++) sources[k] = (ports[1] + 4 + k) % LINKS;
+      if (bank == 0) begin
+        for (int k = 0; k < 2; k++) begin
+          configure(2 + k, (8'd1 << ports[k]) | (8'd1 << sources[k]), 1, k, 1);
+          configure(4 + k, (8'd1 << ports[k]) | (8'd1 << sources[2]), 1, 2 + k, 1);
+        end
+        configure(6, (8'd1 << ports[0]) | (8'd1 << ports[1]) | (8'd1 << sources[2]), 1, 4, 1);
+      end
+      start_case($sformatf("ports %0d and %0d pull a written shard of bank %0d from its first row", ports[0], ports[1],
+                           bank));
+      traffic.flit_gap = 5;
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(sources[k], 2 + k, (bank + 3) % BANKS, 16, cycle + 3 + 2 * k);
+        slow[k] = traffic.last_record;
+      end
+      traffic.flit_gap = 0;
+      step(4);
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(2, DATA_NORMAL);
+        traffic.send_shard(sources[2], 4 + k, (bank + 1 + k) % BANKS, 2);
+      end
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(sources[2], 6, bank, 16);
+      fork
+        watch_after(slow[0], ports[0]);
+        watch_after(slow[1], ports[1]);
+      join
+      wait_quiet();
+      for (int k = 0; k < 2; k++) begin
+        gap_watch[ports[k]] = 0;
+        if (gap_inside[ports[k]] != 0) begin
+          fail($sformatf("link %0d: %s: %0d empty cycles inside a slot, between edges%s", ports[k], case_name,
+                         gap_inside[ports[k]], gap_where[ports[k]]));
+        end
+      end
+      end_case();
+    end
+    drain(0);
+  endtask
+
   // Ports 4 and 5 leave slow shards zero to seven cycles apart and then pull
   // three 16-flit shards each, all in bank 0, so that they pull different rows
   // of one SRAM at once. Every row is written and no reduce read takes a
@@ -1392,6 +1453,7 @@ module ccr_tb;
     reduce_behind_writes();
     slots_from_windows();
     pull_refused_once();
+    pulls_from_written_slot();
     two_ports_one_sram();
   endtask
 
@@ -1855,10 +1917,17 @@ module ccr_tb;
     configure(4, 8'h03, 0, 0, 4);
     configure(5, 8'h03, 1, 4, 4);
     traffic.flit_gap = 2;
-    for (int index = 0; index < 9; index++) begin
+    for (int index = 0; index < 10; index++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         t = cycle + 4;
         case (index)
+
+          // first flit one edge behind a claim, rows at the link's rate
+          9: begin
+            contribute_at(1, bank + 12, 2, t);
+            contribute_at(0, bank + 12, 2, t + 1);
+            force_order(1, 0);
+          end
 
           // two sources' shards for one slot at one edge
           8: begin
@@ -1998,6 +2067,99 @@ module ccr_tb;
         end
       endcase
       wait_quiet();
+    end
+    drain(0);
+  endtask
+
+  // Traces of the egress order. Group 4 reduces ranks 0 and 1, group 6
+  // reduces rank 0 alone and group 5 gathers both, so chunk 0 of groups 4 and
+  // 6 and chunks 0, 4 and 8 of group 5 lie in bank 0, and every result goes
+  // to port 0. Each trace is shifted by a few edges around the model's
+  // timing.
+  task automatic model_traces_egress();
+    longint t;
+    int     order[3];
+    restart();
+    configure(4, 8'h03, 0, 0, 4);
+    configure(5, 8'h03, 1, 4, 4);
+    configure(6, 8'h01, 0, 8, 4);
+
+    // Rank 1 claims A before B is claimed, complete, and rank 0 sends the
+    // next B before its A. Port 0 must send B, the next B, then A.
+    for (int shift = 0; shift < 4; shift++) begin
+      start_case($sformatf("egress order by readiness, rank 0 %0d edges late", shift));
+      t = cycle + 4;
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(1, 4, 0, 2, t);
+      traffic.tx_queue[1][traffic.tx_queue[1].size()-1].gap = 4;
+      order[2] = traffic.last_record.id;
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(2, DATA_ORDER);
+        traffic.send_contribution(0, 6, 0, 2, t + 1 + shift + 6 * k);
+        if (k == 0) traffic.tx_queue[0][traffic.tx_queue[0].size()-1].gap = 3;
+        order[k] = traffic.last_record.id;
+      end
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(0, 4, 0, 2);
+      force_order(1, 0);
+      for (int k = 0; k < 3; k++) expect_order[0].push_back(order[k]);
+      wait_quiet(400);
+      if (expect_order[0].size() != 0) fail("link 0: results expected in order of readiness were not all seen");
+      expect_order[0].delete();
+      end_case();
+    end
+
+    // Port 1 holds shard A without credits and takes shard B, which starts a
+    // search of bank 0. Shard C is announced one to six edges after the take,
+    // so once in the cycle of the empty search result, with both windows in
+    // use. Port 1 must send A, B and C once credits return.
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      start_case($sformatf("announcement in a search result cycle, %0d edges after the take", spacing));
+      ds_mode[1] = DS_HOLD;
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(0, 5, 0, 16);
+      order[0] = traffic.last_record.id;
+      while (ds_outstanding[1] < EG_CREDITS) step(1);
+      wait_link_home(0, 4);
+      t = cycle + 3;
+      for (int k = 1; k < 3; k++) begin
+        traffic.fill_payload(1, DATA_NORMAL);
+        traffic.send_shard(0, 5, 4 * k, 1, k == 1 ? t : t + spacing);
+        order[k] = traffic.last_record.id;
+      end
+      for (int k = 0; k < 3; k++) expect_order[1].push_back(order[k]);
+      step(40);
+      ds_mode[1] = DS_PROMPT;
+      wait_quiet(400);
+      if (expect_order[1].size() != 0) fail("link 1: shards expected in order of readiness were not all seen");
+      expect_order[1].delete();
+      end_case();
+    end
+
+    // Rank 1 completes A an edge before rank 0 claims B, so port 0 takes A
+    // and B at consecutive edges, and the search started by the take of A
+    // runs while the take of B reaches the bank. Each result and trailer
+    // must be sent once, A first.
+    for (int shift = 0; shift < 6; shift++) begin
+      start_case($sformatf("search during a take, B sampled %0d edges after rank 0's A", 4 + shift));
+      t = cycle + 4;
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(0, 4, 0, 2, t);
+      traffic.tx_queue[0][traffic.tx_queue[0].size()-1].gap = 3;
+      order[0] = traffic.last_record.id;
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(0, 6, 0, 2, t + 4 + shift);
+      traffic.tx_queue[0][traffic.tx_queue[0].size()-1].gap = 4;
+      order[1] = traffic.last_record.id;
+      traffic.fill_payload(2, DATA_ORDER);
+      traffic.send_contribution(1, 4, 0, 2, t + 4);
+      traffic.tx_queue[1][traffic.tx_queue[1].size()-1].gap = 3;
+      force_order(0, 1);
+      for (int k = 0; k < 2; k++) expect_order[0].push_back(order[k]);
+      wait_quiet(400);
+      if (expect_order[0].size() != 0) fail("link 0: results expected in order of readiness were not all seen");
+      expect_order[0].delete();
+      end_case();
     end
     drain(0);
   endtask
@@ -2372,6 +2534,7 @@ module ccr_tb;
     reset_dut(RESET_MIN_PULSE);
     wait_reset_done();
     model_traces_slots();
+    model_traces_egress();
     restart();
 
     // back-to-back collectives in lockstep on one slot per bank
@@ -2526,9 +2689,70 @@ module ccr_tb;
     end
     drain(0);
     readiness_order();
+    results_found_by_search();
     round_robin_after_idle();
     waiting_flit_last_entry();
     readiness_during_search();
+  endtask
+
+  // ---------------------------------------------------------------- results found by a search
+  // Port p keeps a slow shard in its current window and a short shard in its
+  // next one, and its offer of bank b holds a written shard W, when a
+  // one-flit result of a single-rank group for port p is announced in slot s
+  // of bank b with no other request in the bank. Only a search after the
+  // port takes W can find the result, which must be sent after W. Every slot
+  // of every bank is tried, port p being s mod 4.
+  task automatic results_found_by_search();
+    restart();
+    for (int trial = 0; trial < BANKS * 16; trial++) begin
+      int     bank;
+      int     slot;
+      int     port;
+      int     base;
+      int     free[3];
+      int     order[4];
+      int     count;
+      slot = trial / BANKS;
+      bank = trial % BANKS;
+      port = slot % 4;
+      base = slot - port;
+      count = 0;
+      for (int f = 0; f < 16 && count < 3; f++) begin
+        if (f < base || f > slot) begin
+          free[count] = f;
+          count++;
+        end
+      end
+      if (bank == 0) begin
+        for (int g = 0; g < 4; g++) configure(g, 8'h00, 0, 0, 0);
+        for (int g = 0; g < 3; g++) configure(g, (8'd1 << port) | (8'd1 << ((port + 1 + g) % LINKS)), 1, free[g], 1);
+        configure(3, 8'd1 << ((port + 4) % LINKS), 0, base, port + 1);
+      end
+      start_case($sformatf("result for port %0d in slot %0d of bank %0d found by a search", port, slot, bank));
+      traffic.flit_gap = 3;
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard((port + 1) % LINKS, 0, (bank + 3) % BANKS, 16, cycle + 3);
+      order[0] = traffic.last_record.id;
+      traffic.flit_gap = 0;
+      step(4);
+      traffic.fill_payload(2, DATA_NORMAL);
+      traffic.send_shard((port + 2) % LINKS, 1, (bank + 1) % BANKS, 2);
+      order[1] = traffic.last_record.id;
+      wait_link_home((port + 2) % LINKS, 4);
+      traffic.fill_payload(2, DATA_NORMAL);
+      traffic.send_shard((port + 3) % LINKS, 2, bank, 2);
+      order[2] = traffic.last_record.id;
+      wait_link_home((port + 3) % LINKS, 4);
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_contribution((port + 4) % LINKS, 3, 4 * port + bank, 1);
+      order[3] = traffic.last_record.id;
+      for (int k = 0; k < 4; k++) expect_order[port].push_back(order[k]);
+      wait_quiet(400);
+      if (expect_order[port].size() != 0) fail($sformatf("link %0d: chunks expected in order were not all seen", port));
+      expect_order[port].delete();
+      end_case();
+    end
+    drain(0);
   endtask
 
   // ---------------------------------------------------------------- round robin across idle cycles
@@ -2722,9 +2946,65 @@ module ccr_tb;
     drain(0);
   endtask
 
+  // ---------------------------------------------------------------- traces of the table port
+  // Traces of the table-write port from an idle port after reset, each write
+  // sampled at the edge that the model gives. Group 3 reduces one-flit chunks
+  // in slots 0 to 3, so a chunk decoded against another range would never
+  // complete.
+  task automatic model_traces_table();
+    for (int index = 0; index < 4; index++) begin
+      longint t;
+      restart();
+      check_port_exact();
+      t = cycle + 3;
+      case (index)
+
+        // link 0 rewrites the range while link 1's first flit is in its
+        // input register (one edge after the take) or its head has just moved
+        // to the request register (both sampled at one edge)
+        0, 1: begin
+          start_case(index == 0 ? "rewrite with a first flit in the input register"
+                                : "rewrite with a one-flit chunk at its request register");
+          traffic.table_write(1, 3, 8'h03, 0, 0, 4, t, 0);
+          traffic.table_write(0, 3, 8'h03, 0, 8, 4, t + 3 + index, 1);
+          traffic.fill_payload(1, DATA_ORDER);
+          traffic.send_contribution(1, 3, 1, 1, index == 0 ? t + 6 : t + 4);
+        end
+
+        // a first flit two edges behind its own link's write, table empty
+        2: begin
+          start_case("first flit right behind its link's write");
+          traffic.table_write(1, 3, 8'h02, 0, 0, 4, t, 0);
+          traffic.fill_payload(1, DATA_ORDER);
+          traffic.send_contribution(1, 3, 1, 1, t + 2);
+        end
+
+        // a second write of slot 0 sampled while the first is taken
+        default: begin
+          start_case("two writes with one slot");
+          traffic.table_write(1, 1, 8'h02, 0, 0, 1, t, 0);
+          traffic.table_write(0, 0, 8'h01, 0, 0, 1, t + 2, 1);
+        end
+      endcase
+      wait_tx_empty();
+      wait_table_idle();
+      step(2);
+      if (index < 2) begin
+        traffic.fill_payload(1, DATA_ORDER);
+        traffic.send_contribution(0, 3, 1, 1);
+      end else if (index == 3) begin
+        traffic.fill_payload(1, DATA_ORDER);
+        traffic.send_contribution(1, 1, 0, 1);
+      end
+      drain(index != 2);
+      end_case();
+    end
+  endtask
+
   // ---------------------------------------------------------------- table
   task automatic test_table();
     longint at;
+    model_traces_table();
     for (int index = 0; index < 11; index++) begin
       bit expect_error;
       expect_error = (index >= 5);
