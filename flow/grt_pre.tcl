@@ -2,13 +2,23 @@
 # grt_pre.tcl : clock rule on the trunk, repair at global route
 # ============================================================================
 
-# The double-width rule stays on clock nets that feed only clock buffers and
-# gates. Leaf nets, which reach 18,955 flop and 16 SRAM pins from M5 to M7,
-# take the default rule: with the rule on them, global routing still had
-# overflow after 30 extra passes and began dropping the rule from trunk nets.
+# The double-spacing rule stays on the main tree's trunk nets only, those
+# that come from the clock pin and feed only clock buffers and gates. Leaf
+# nets take the default rule: with the rule on them, global routing still had
+# overflow after 30 extra passes. The trunks below the clock gates lose it
+# as well: on pass-4's tree (80 % utilization) global routing dropped the rule
+# from those trunks one net per ten extra passes for over an hour, while the
+# same tree with no clock rule at all routed globally with 62 overflows after
+# three passes.
 set leaf_nets 0
+set gated_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
+  if {![string match "*core_clk*" [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr gated_nets
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[[$iterm getInst] getMaster] getName]
@@ -19,7 +29,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-utl::info FLW 751 "Clock rule taken off $leaf_nets leaf nets"
+utl::info FLW 751 "Clock rule taken off $leaf_nets leaf nets and $gated_nets nets below clock gates"
 
 # ============================================================================
 # Repair on global-route parasitics
