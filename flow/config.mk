@@ -137,6 +137,31 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ============================================================================
+# ECO
+# ============================================================================
+
+# The routed database is repaired in sign-off's two modes at SS, TT and FF,
+# on parasitics extracted from it (flow/eco.tcl).
+export ECO_MODES            = func shift
+export ECO_FUNC_SDCS        = $(PROJECT_DIR)/constraints/ccr_func.sdc \
+                              $(PROJECT_DIR)/constraints/ccr_func_mode.sdc
+export ECO_SHIFT_SDCS       = $(PROJECT_DIR)/constraints/ccr_shift.sdc
+
+# Hold keeps 5 ps at every corner, as in the flow's own repairs. Slew and
+# capacitance keep 10% as at global route: a repaired net is judged on its
+# placement estimate until it is routed again.
+export ECO_HOLD_MARGIN      = 5
+export ECO_SETUP_MARGIN     = 0
+export ECO_SLEW_MARGIN      = 10
+export ECO_CAP_MARGIN       = 10
+
+# Setup takes threshold swaps only, at most 150 as after the tree. A hold
+# endpoint that repair leaves short gets up to four delay cells.
+export ECO_SETUP_ITERATIONS = 150
+export ECO_DELAY_CELL       = BUFx2_ASAP7_75t_L
+export ECO_DELAY_ROUNDS     = 4
+
+# ============================================================================
 # Finishing
 # ============================================================================
 

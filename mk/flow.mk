@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan and placement of ccr
+# flow.mk : ccr implementation stages, synthesis to GDS
 # ============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -23,7 +23,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage is redone when the content of its inputs changes, never for a date.
 # Each key covers the stage's own inputs, its section of the settings and the
 # key of the stage before it.
-config_section = awk '/^\# $(1)$$/{on=1; next} /^\# (Design and kit|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/{on=0} on' flow/config.mk
+config_section = awk '/^\# $(1)$$/{on=1; next} /^\# (Design and kit|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO|Finishing)$$/{on=0} on' flow/config.mk
 stage_key = $(shell (echo $(1); $(call config_section,$(2)); sha1sum $(3)) | sha1sum | cut -c1-16)
 
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/setup.tcl \
@@ -34,6 +34,8 @@ GLOBAL_INPUTS    := flow/place.tcl flow/supplies.tcl $(wildcard flow/scan_stitch
 
 CTS_INPUTS       := constraints/ccr_func.sdc constraints/ccr_flow.sdc flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS     := flow/grt_pre.tcl
+ECO_INPUTS       := constraints/ccr_func.sdc constraints/ccr_func_mode.sdc constraints/ccr_shift.sdc \
+                    flow/eco.tcl flow/eco_scenes.tcl flow/eco_report.tcl
 FINISH_INPUTS    :=
 
 # Timing repair after placement is left out (0): on the frozen RTL its first
@@ -53,13 +55,14 @@ PLACE_KEY        := $(call stage_key,$(GLOBAL_KEY) $(PLACE_REPAIR_TNS),Placement
 CTS_KEY          := $(call stage_key,$(PLACE_KEY),Clock tree,$(CTS_INPUTS))
 GRT_KEY          := $(call stage_key,$(CTS_KEY),Routing,$(ROUTE_INPUTS))
 ROUTE_KEY        := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),Routing,)
-FINISH_KEY       := $(call stage_key,$(ROUTE_KEY),Finishing,$(FINISH_INPUTS))
+ECO_KEY          := $(call stage_key,$(ROUTE_KEY),ECO,$(ECO_INPUTS))
+FINISH_KEY       := $(call stage_key,$(ECO_KEY),Finishing,$(FINISH_INPUTS))
 
 # ============================================================================
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan place cts grt route finish flow-ci place-report route-picture
+.PHONY: synth floorplan place cts grt route eco finish flow-ci place-report route-picture
 
 synth:     $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -67,6 +70,7 @@ place:     $(FLOW_STAMPS)/place-$(PLACE_KEY)
 cts:       $(FLOW_STAMPS)/cts-$(CTS_KEY)
 grt:       $(FLOW_STAMPS)/grt-$(GRT_KEY)
 route:     $(FLOW_STAMPS)/route-$(ROUTE_KEY)
+eco:       $(FLOW_STAMPS)/eco-$(ECO_KEY)
 finish:    $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 
 $(FLOW_STAMPS)/synth-$(SYNTH_KEY):
@@ -95,7 +99,7 @@ $(FLOW_STAMPS)/global-$(GLOBAL_KEY): $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY)
 # which the stock flow leaves aside.
 $(FLOW_STAMPS)/place-$(PLACE_KEY): $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
 	rm -f $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* \
-	  $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
+	  $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/finish-*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	if [ $(PLACE_REPAIR_TNS) -gt 0 ]; then \
 	  $(ORFS) do-3_6_place_repair_timing TNS_END_PERCENT=$(PLACE_REPAIR_TNS) && \
@@ -104,24 +108,45 @@ $(FLOW_STAMPS)/place-$(PLACE_KEY): $(FLOW_STAMPS)/global-$(GLOBAL_KEY)
 	touch $@
 
 $(FLOW_STAMPS)/cts-$(CTS_KEY): $(FLOW_STAMPS)/place-$(PLACE_KEY)
-	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
+	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* \
+	  $(FLOW_STAMPS)/finish-*
 	$(ORFS) clean_cts clean_route clean_finish
 	$(ORFS) do-cts
 	touch $@
 
 $(FLOW_STAMPS)/grt-$(GRT_KEY): $(FLOW_STAMPS)/cts-$(CTS_KEY)
-	rm -f $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
+	rm -f $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/finish-*
 	$(ORFS) clean_route clean_finish
 	$(ORFS) do-5_1_grt
 	touch $@
 
 $(FLOW_STAMPS)/route-$(ROUTE_KEY): $(FLOW_STAMPS)/grt-$(GRT_KEY)
-	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/finish-*
 	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(FLOW_STAMPS)/finish-$(FINISH_KEY): $(FLOW_STAMPS)/route-$(ROUTE_KEY)
+# The ECO runs in three sessions: extraction and timing of the routed
+# database, repair and routing, then extraction and timing of the result.
+# OpenRCX rewrites the wires of the database in its session, so no session
+# that extracts writes a database. The finish stage reads 5_route.odb, which
+# the ECO's database replaces, while a new ECO starts again from the route
+# stage's own 5_3_fillcell.odb.
+define eco_steps
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+	  ECO_DB=5_3_fillcell.odb ECO_STEP=before
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_DB=5_3_fillcell.odb $(2)
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+	  ECO_DB=5_4_eco.odb ECO_STEP=after
+	cp $(3)/5_4_eco.odb $(3)/5_route.odb
+endef
+
+$(FLOW_STAMPS)/eco-$(ECO_KEY): $(FLOW_STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/finish-*
+	$(call eco_steps,$(ORFS),NUM_CORES=$(ROUTE_CORES),$(FLOW_RESULTS))
+	touch $@
+
+$(FLOW_STAMPS)/finish-$(FINISH_KEY): $(FLOW_STAMPS)/eco-$(ECO_KEY)
 	rm -f $(FLOW_STAMPS)/finish-*
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -155,3 +180,4 @@ outline: $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
 	  openroad -no_init -exit -threads 1 flow/outline.tcl | tee $(FLOW_REPORTS)/outline.txt
 
 .PHONY: outline
+
