@@ -181,3 +181,28 @@ outline: $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
 
 .PHONY: outline
 
+# ============================================================================
+# ECO trial
+# ============================================================================
+
+# The stock gcd example, routed with hold left short, is finished and
+# checked by the kit's DRC deck once before the ECO stage and once after it.
+# The first figures are kept under the names *_before_eco.
+TRIAL_WORK    := $(CURDIR)/build/eco_trial
+TRIAL_RESULTS := $(TRIAL_WORK)/results/asap7/gcd_eco/base
+TRIAL_REPORTS := $(TRIAL_WORK)/reports/asap7/gcd_eco/base
+TRIAL         := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/tests/cases/eco_trial/config.mk WORK_HOME=$(TRIAL_WORK)
+
+eco-trial:
+	rm -rf $(TRIAL_WORK)
+	$(TRIAL) route
+	$(TRIAL) do-finish do-gds
+	$(TRIAL) drc
+	cp $(TRIAL_REPORTS)/6_drc.lyrdb $(TRIAL_REPORTS)/6_drc_before_eco.lyrdb
+	cp $(TRIAL_REPORTS)/6_drc_count.rpt $(TRIAL_REPORTS)/6_drc_count_before_eco.rpt
+	$(call eco_steps,$(TRIAL),,$(TRIAL_RESULTS))
+	$(TRIAL) do-finish do-gds
+	$(TRIAL) drc
+
+.PHONY: eco-trial
