@@ -58,3 +58,5 @@ Records:
 * ``cts-2.rst``: one clock tree on pass-3's placement, the ungated registers'
   tree hung on the gates' tree, the clock wire estimate, and the full tree
   stage against pass-3 and its trial.
+* ``eco-trial.rst``: the ECO stage after routing, tried on the flow's small
+  ``gcd`` example and not yet on ccr.

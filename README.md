@@ -35,7 +35,11 @@ tried on pass-3's databases: the static drop falls to 1.66% (VDD) and 1.71%
 (VSS) with no mark of the five DRC rules (`runs/grid-trial.rst`), and one
 clock tree from the pin gains 42 ps of setup after the tree and meets hold at
 FF (`runs/cts-2.rst`). Global route now repairs slew, capacitance and hold,
-and the scan chains end on the flop nearest each `scan_out` pin.
+and the scan chains end on the flop nearest each `scan_out` pin. An ECO stage
+between routing and finishing repairs slew, hold at SS, TT and FF in both
+modes, and setup by threshold swaps on the extracted routed database, and
+routes the changed nets again; so far it has run on a small trial design only
+(`runs/eco-trial.rst`).
 
 ## Targets and results
 
@@ -108,9 +112,9 @@ Every known miss stands in `signoff/pending` with its figure. The next RTL
 change must cut the egress round trip from a take to the next offer
 (place-3, -491.3 ps) with a register stage, and bring the design's size back
 toward the outline (184,281 cells, 67.38% at the start). The flow's grid,
-pins, tree, global-route repair, chain ends and ECO scripts have been tried
-on pass-3's databases only; the next `make signoff` rebuilds every stage on
-the new RTL. A refused pull in the reduce phase can wait longer than in the
+pins, tree, global-route repair and chain ends have been tried on pass-3's
+databases only, and the ECO stage on the trial design only; the next `make
+signoff` rebuilds every stage on the new RTL. A refused pull in the reduce phase can wait longer than in the
 all-gather phase (the specification's known weaknesses). The protocol
 models' counterexamples 15 to 27 (`murphi/README.rst`) are not yet replayed in
 the testbench, and the all-module mutant draw catches 25 of 30 against 26.
@@ -134,7 +138,8 @@ pytest, and for `make model` the Debian package `rumur`.
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist without physical cells, SPEF, a stand-alone SDC for each mode with the port delays as numbers, Liberty at SS, TT and FF (each corner in a session of its own, inputs without driving cells), the admission report, and the read-back of the LEF and Liberty against the block's own timing (`make read-back`); tried on pass-3's final database and SPEF |
 | `make bench-local` | builds the testbench with Verilator and runs all twelve runs |
 | `make model`, `make model-test` | the two Murphi models (outside CI), and the reference model's tests |
-| `make synth`, `make outline`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, each redone when its inputs' content changes; `make outline` prints the frozen outline's derivation |
+| `make synth`, `make outline`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stages, each redone when its inputs' content changes; `make outline` prints the frozen outline's derivation; `make eco` repairs the routed database and routes the changed nets again |
+| `make eco-trial` | the ECO stage on the flow's `gcd` example in `build/eco_trial`, finished and checked by the kit's DRC deck before and after it |
 | `make route-picture` | the picture of the routed GDS in `build/route.png`, from which `runs/route.png` is copied |
 | `make check-floorplan`, `make admission-report`, `make vt-share`, `make utilization`, `make clock-tree` | the own checks on the latest database |
 | `make scan-shift`, `make four-state` | the scan shift simulation on the final netlist and the four-state simulation of the RTL |
