@@ -126,11 +126,26 @@ With the functional clock at 760 ps the worst path missed setup by 26.6 ps,
 and threshold swaps found no move: the path is SLVT apart from three
 HAxp5 cells, whose SLVT twin the platform's ``*xp*`` rule bars.
 
+A session on ccr's tree-stage database
+======================================
+
+The ECO's session set-up (``flow/eco_scenes.tcl``) was also tried on ccr's
+own tree-stage database of the new RTL (``4_cts.odb`` of the main build,
+stage keys of 400f590, copied), with placement estimates in place of a SPEF
+and 4 threads. Both modes' SDCs read without error, and the session timed
+six scenes: setup -83.1 ps at SS in ``func`` (2,218 endpoints), hold -3.7 ps
+at FF on 13 scan inputs in both modes (the flow's global-route repair comes
+after this stage), and 11 slew pins at SS. Loading took 47 s, the estimates
+109 s, a first timing pass 136 s, the functional SDC 208 s, the shift SDC
+420 s and the summary 81 s, 17 minutes in all, with 9.3 GB at peak. Each of
+the ECO's three sessions pays that set-up once.
+
 Unchecked
 =========
 
-* The ccr route has not gone through the stage. Its size (about 160,000
-  cells, six scenes with a SPEF each), memory and run time are unknown.
+* The ccr route has not gone through the stage. Memory with six SPEF
+  annotations at its size, and the time of its extraction, checker and
+  routing, are unknown.
 * The retry after DRT-1231 and the antenna loop did not run (no such stop,
   no antenna violation).
 * Sign-off's own DRC and timing were not run on the trial, and the single-mode
