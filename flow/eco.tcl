@@ -12,8 +12,11 @@ set setup_iterations $::env(ECO_SETUP_ITERATIONS)
 set delay_cell       $::env(ECO_DELAY_CELL)
 set delay_rounds     $::env(ECO_DELAY_ROUNDS)
 
-# The parasitics extracted by eco_report.tcl from this same database
-read_parasitics $results/5_4_eco_before.spef
+# The parasitics extracted by eco_report.tcl from this same database. Six
+# scenes of full networks come on top of the router's own memory (22 to
+# 26 GB in pass-3), so each net is kept as its reduced model, which read
+# the trial's worst setup 0.3 ps apart and its hold the same.
+read_parasitics $results/5_4_eco_before.spef -reduce
 read_constraints
 
 # ============================================================================

@@ -58,9 +58,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 # It is read for each scene, since one read_spef annotates only one.
-proc read_parasitics {spef} {
+proc read_parasitics {spef args} {
   foreach scene $::scenes {
-    read_spef -corner $scene $spef
+    read_spef {*}$args -corner $scene $spef
   }
 }
 

@@ -23,8 +23,10 @@ their port budgets against the registers' mean clock arrival, as ccr's do.
 Timing
 ======
 
-The ECO repairs on the SPEF of the routed database and is judged on a
-fresh extraction of its result, each read for every scene. The stage's
+The ECO repairs on the SPEF of the routed database, read for every scene
+as reduced models, and is judged on a fresh extraction of its result, read
+in full. On the routed database the reduced models read the worst setup
+0.3 ps apart from the full networks and every other figure the same. The stage's
 reports (``5_4_eco_before.rpt``, ``5_4_eco_after.rpt``) give these worst
 slacks and violating endpoints, with a hold margin of 5 ps.
 
@@ -76,8 +78,8 @@ Run time
 ========
 
 At 4 threads the three sessions took 31 s (extraction and timing, timed
-again on a copy), 124 s (repair and routing, 77 s of it in the router) and
-38 s, and the whole ``make eco-trial`` 14.5 minutes.
+again on a copy), 132 s (repair and routing, 84 s of it in the router) and
+36 s, and the whole ``make eco-trial`` 15.1 minutes.
 
 Findings on the way
 ===================
