@@ -8,8 +8,8 @@ eco-trial: the ECO stage on gcd
 =======================================
 
 This is a small-design trial. The ECO stage between route and finish
-(``flow/eco.tcl``, ``flow/eco_scenes.tcl``, ``flow/eco_report.tcl``, commit
-ebeee0c) was run on the flow's own ``gcd`` example, not on ``ccr``, whose
+(``flow/eco.tcl``, ``flow/eco_scenes.tcl``, ``flow/eco_report.tcl``, as of
+53cb353) was run on the flow's own ``gcd`` example, not on ``ccr``, whose
 route of the new RTL has not gone through it. ``make eco-trial`` (commit
 e503cb5) routed ``gcd`` on ASAP7 with 4 threads, LVT and SLVT, corners slow
 and fast, a clock of 800 ps and the flow's hold repair held off by a margin
