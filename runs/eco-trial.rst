@@ -26,9 +26,9 @@ Timing
 The ECO repairs on the SPEF of the routed database, read for every scene
 as reduced models, and is judged on a fresh extraction of its result, read
 in full. On the routed database the reduced models read the worst setup
-0.3 ps apart from the full networks and every other figure the same. The stage's
-reports (``5_4_eco_before.rpt``, ``5_4_eco_after.rpt``) give these worst
-slacks and violating endpoints, with a hold margin of 5 ps.
+0.3 ps apart from the full networks and every other figure the same. The
+stage's reports (``5_4_eco_before.rpt``, ``5_4_eco_after.rpt``) give these
+worst slacks and violating endpoints, with a hold margin of 5 ps.
 
 ==========  ================  ================  ==============  =============
 Scene       Setup (ps)        Hold (ps)         Hold endpoints  Slew pins
@@ -66,9 +66,9 @@ The router took the 134 changed nets in four passes (56, 12, 14 and 0
 violations). The router's checker, run on each database before extraction,
 read 8 markers in the route stage's own database and none in the ECO's. The
 kit's deck read 44 violations before the ECO and 39 after it, none of them
-new: the 39 stand at the same places in both (22 GATE.S.1, 4 LIG.S.4-5, 4 V1.S.4,
-4 with an empty rule name, 2 V4.M5.AUX.2, 2 V5.M6.AUX.2, 1 V2.M3.AUX.2), and
-the five that went are M4.S.5 (4) and M1.S.6 (1) on rerouted nets.
+new: the 39 stand at the same places in both (22 GATE.S.1, 4 LIG.S.4-5,
+4 V1.S.4, 4 with an empty rule name, 2 V4.M5.AUX.2, 2 V5.M6.AUX.2,
+1 V2.M3.AUX.2), and the five that went are M4.S.5 (4) and M1.S.6 (1).
 
 Seven nets whose pins did not change were routed anew as well, since the
 router rips up neighbours to clear its markers. Two of them are the clock
