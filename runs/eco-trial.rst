@@ -118,7 +118,9 @@ it is cleared before each mode.
 Probes of the leftover and setup paths
 ======================================
 
-Three probes ran on copies of the trial's routed database. With the
+Three probes ran on copies of the routed database of an earlier run of the
+trial, identical to the final one up to the ECO, whose session still read
+full parasitic networks. With the
 ``repair_timing`` hold passes taken out of a copy of ``eco.tcl``, the
 leftover step alone inserted 61 delay cells by ``insert_buffer``, and after
 routing and extraction hold read +5.5 ps at FF in both modes. With a setup
@@ -145,9 +147,11 @@ the ECO's three sessions pays that set-up once.
 Unchecked
 =========
 
-* The ccr route has not gone through the stage. Memory with six SPEF
-  annotations at its size, and the time of its extraction, checker and
-  routing, are unknown.
+* The ccr route has not gone through the stage. At its size the memory of
+  the ECO session (six reduced SPEF annotations beside the router), and the
+  time of its extraction, checker and routing, are unknown.
+* The trial design has no scan chains, so ccr's scan inputs and scan-enable
+  slew were met only in the tree-stage session above, not repaired.
 * The retry after DRT-1231 and the antenna loop did not run (no such stop,
   no antenna violation).
 * Sign-off's own DRC and timing were not run on the trial, and the single-mode
