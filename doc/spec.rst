@@ -979,7 +979,11 @@ from a trunk net only where none does.
 
 The trunk routes on M5 vertically and M6 horizontally with a non-default rule
 of double spacing at the default width, because these layers allow only the
-widths of their width tables. Leaf nets route on M2 to M4. In pass-3's routed
+widths of their width tables. The rule holds on the main tree's trunk from
+the clock pin only. The trunks below the clock gates take the default rule,
+because with the rule on them global routing of pass-4's tree (80% of the
+core) dropped it one net per ten extra passes and had not ended after an
+hour. Leaf nets route on M2 to M4. In pass-3's routed
 database M5 and M6 carry 91% of the trunk's wire and M2 to M4 carry 96% of
 the leaf nets' wire. Estimates before routing therefore give clock wires the
 resistance and capacitance of M5 and M6. On pass-3's final database this

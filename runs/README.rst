@@ -31,6 +31,7 @@ this table give the cause and fix behind each run that decided something.
    cts-2        466fb82         tree and repair, trial  -137.3    -74,146    +3.9    n/r       n/r     the pass-3 placed database, one clock tree, 4 threads
    place-3      60ec471         placement, no repair    -491.3    -704,548   n/r     n/r       n/r     die 175.446 x 228.150 um, 187,482 cells, 73.5 %
    place-4      400f590         placement, no repair    -79.8     -49,158    n/r     n/r       n/r     die 175.446 x 228.150 um, 182,440 cells, 73.05 %
+   pass-4       400f590         global route            -83.1     -79,581    -2.5    0         n/r     die 175.446 x 228.150 um, 80.00 % after the tree
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -44,6 +45,8 @@ Records:
 * ``place-3.rst``: placement of the closure RTL batch, with its size, the egress paths and the admission slack per bank.
 * ``place-4.rst``: placement after the egress take path change, from
   -491.3 to -79.8 ps.
+* ``pass-4.rst``: the closure RTL through the tree and global route, the
+  hold buffers, the clock rule at global route and the one-hot grant trial.
 * ``place-2.rst``: placement after the egress and offer changes, timing met
   within 3 ps.
 * ``sizing.rst``: cell counts per unit and the bank count.

@@ -26,6 +26,8 @@ resize, detailed placement  9.1 min     timing repair after placement left out
 clock tree and repair       70.9 min    setup repair 5 % and 150 steps, hold twice
 global route, first try     stopped     pin access 30.8 min, then over 60 min of extra
                                         passes dropping the clock rule net by net
+global route, second try    stopped     pin access 33.7 min, routing 8.5 min (0 overflow),
+                                        slew repair 3.8 min, hold repair stopped
 ==========================  ==========  ==================================================
 
 Tree
@@ -46,8 +48,10 @@ pass-4, after both hold passes  -83.1       -79,581      n/a        -2.5        
 The first hold pass inserted 11,040 buffers and stopped at -49.7 ps on a scan
 input of bank 3 (``RSZ-0064``), with -17,055 ps left. The second, on the
 legalized database, met the 5 ps margin with 3,370 more, and legalization
-then left -2.5 ps. Most hold endpoints are scan inputs, which only the
-``shift`` mode times; they cost about 3.5 % of the core in buffers.
+then left -2.5 ps. The buffers cost about 3.5 % of the core. Of the 11,066
+pins that their chains feed in ``4_cts.odb``, 9,441 are scan inputs, which
+only the ``shift`` mode times, 402 flop data inputs, 76 SRAM inputs and 1,147
+gate inputs (an odb count of the cells named ``hold*``).
 
 An OpenSTA session on ``4_cts.odb`` in ``func`` (propagated clocks, placement
 parasitics, SS) gives these worst registers (count and worst slack)::
@@ -96,8 +100,31 @@ passes, at most two on any edge, 46.09 % of the resources and 1.93 m of wire
 The overflows lie beside SRAM column 0 (x 24 to 28 um, y 103 to 117 um), where
 the group table's busy and request vectors cross the banks, and at the east
 edge beside egress ports 5 to 7. The flow now keeps the clock rule only on
-the main tree's trunk from the clock pin (commit 12b9524), and global
-routing runs again on the same tree.
+the main tree's trunk from the clock pin (commit 12b9524), which took it off
+406 leaf nets and 3,016 nets below the clock gates.
+
+With that rule, ``make grt`` on the same tree ran pin access for 33.7
+minutes and routed globally with no overflow in 8.5 minutes, at 46.29 % of
+the resources and 1.94 m of wire (pass-3: 35.18 %, 1.48 m)::
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2      883269     526929   59.66 %     0
+   M3      1337715    887095   66.31 %     0
+   M4      1016272    432682   42.58 %     0
+   M5      1025148    472190   46.06 %     0
+   M6      732825     189217   25.82 %     0
+   M7      719534     137421   19.10 %     0
+
+Repair on the global routes then fixed 27 slew violations (38 buffers, 12
+cells resized) and found 1,677 hold endpoints, the worst -23.7 ps, on
+global-route parasitics where the tree stage's placement estimate had
+left -2.5 ps. Hold repair brought them to -4.0 ps (TNS -7.2 ps, worst on a
+scan input of bank 2, ``req_full[6]``) with about 330 buffers, and then kept
+inserting buffers for more than 1,400 steps over 15 minutes with no change
+in either figure. The stage was stopped there, so no global-route database
+was written. Endpoints that repair cannot move are the ECO stage's case for
+delay cells placed by ``insert_buffer -load_pins``, and the repair at this
+stage needs a bound on its steps.
 
 Not taken
 =========

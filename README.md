@@ -24,11 +24,17 @@ registered reset with the ingress credits returned after it, clock-gate
 enables from registers, registered admission masks, and all-gather shards
 packed two flits per row with an egress order by readiness and a fair pull
 pick. Every testbench run passes on it and the all-gather link figure is
-98.37%. Run place-3 placed it in the frozen outline: the admission slack is
-+72.1 to +78.3 ps per bank with ideal clocks, but the design grew to 184,281
-cells (67.38% start utilization against 53%), and the egress misses setup by
-491.3 ps on the round trip from a port's take to its next offer, which needs
-a register stage in the RTL. No routed run has this RTL yet.
+98.37%. Run place-3 placed it in the frozen outline and missed setup by
+491.3 ps on the round trip from an egress port's take through the bank to
+its next offer. The bank now counts older slots per port from its registers
+and the port applies its own take (400f590), with the same testbench figures,
+and run place-4 gives -79.8 ps with ideal clocks and admission slack of +78.5
+to +120.3 ps per bank. Run pass-4 took that placement through the tree:
+-83.1 ps at SS, hold met to -2.5 ps after 14,410 hold buffers, and 80.00%
+utilization, since the design grew to 183,717 cells (67.40% at the start
+against 53%). With the clock rule kept on the main tree's trunk only,
+global routing of that tree has no overflow at 46.29% of the resources.
+No detailed route has this RTL yet.
 
 Beside it, the flow's supply grid, pin shapes and clock tree were redone and
 tried on pass-3's databases: the static drop falls to 1.66% (VDD) and 1.71%
@@ -51,13 +57,13 @@ from the current commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, setup at SS | 1,000 ps, no negative slack | WNS -213.9 ps, 3,980 of 38,718 endpoints fail, -206 ns in all | pass-3, `signoff run` slack |
+| Clock, func, setup at SS | 1,000 ps, no negative slack | WNS -213.9 ps, 3,980 of 38,718 endpoints fail, -206 ns in all (pass-3); -83.1 ps, -79.6 ns in all after the tree, placement parasitics (pass-4) | pass-3, `signoff run` slack; pass-4 |
 | Setup at TT | no negative slack | WNS -35.7 ps (`rst_n` to a clock-gate enable), 28 endpoints | pass-3, `signoff run` slack |
 | Hold at FF, func and shift | no negative slack | WNS -20.8 ps on scan inputs, 149 endpoints | pass-3, `signoff run` slack |
-| Admission worst slack per bank | reported | -110.4, -67.0, -79.1, -97.7 ps (pass-3, extracted); +78.3, +76.3, +77.9, +72.1 ps (place-3, ideal clocks) | pass-3 and place-3, `make admission-report` |
+| Admission worst slack per bank | reported | -110.4, -67.0, -79.1, -97.7 ps (pass-3, extracted); +78.5, +113.6, +120.3, +105.5 ps (place-4, ideal clocks); +8.6, +23.8, +53.4, +42.2 ps (pass-4 after the tree) | pass-3, place-4 and pass-4, `make admission-report` |
 | Slew | 320 ps | 43 pins at 334.7 ps at SS, all on one scan-enable net of bank 3 | pass-3, `signoff run` electrical |
 | Static IR drop | <= 3 % | VDD 4.71 %, VSS 6.89 % (pass-3); 1.66 % and 1.71 % with the new grid on pass-3's database (grid-trial, `analyze_power_grid`) | pass-3, `signoff run` ir; grid-trial |
-| Global-route overflow | none | 0, 35.18 % of resources used | pass-3 |
+| Global-route overflow | none | 0, 35.18 % of resources used (pass-3); 0, 46.29 % (pass-4, clock rule on the main trunk only) | pass-3, pass-4 |
 | Detailed routing | no violation | 0 after 9 passes (95 min, 14 threads) | pass-3 |
 | DRC | no rule beyond a stock block's | 5 rules: M6.W.3 (108), M8.S.1 (62), V8.S.1-2 (32), M7.W.2 (8), M7.W.3 (4), on 83 of 414 windows (pass-3); none of them with the new grid and pins on pass-3's tree database (grid-trial, not routed) | pass-3, `signoff run` drc; grid-trial |
 | LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | pass-3, `signoff run` lvs |
@@ -67,8 +73,8 @@ from the current commit.
 | Reduce throughput per bank | >= 98 % | 100 % | bench `workload` |
 | Power | reported | 91.6 mW (workload activity, TT) | pass-3, `signoff run` power |
 | Egress links busy in all-gather | >= 98 % | 98.37 % | bench `workload` |
-| Cells | 145,000 planned (the estimate of about 50,000, corrected by the first synthesis at four banks); setting 290,000 | 184,281 synthesized, 187,482 placed (place-3); 143,633 and 162,693 final in pass-3 | place-3, pass-3 |
-| Utilization | 53 % at the start | 67.38 % at the start, 73.5 % placed (place-3, open); 53.27 % and 63.84 % routed in pass-3 | place-3, pass-3, `make check-floorplan`, `make utilization` |
+| Cells | 145,000 planned (the estimate of about 50,000, corrected by the first synthesis at four banks); setting 290,000 | 183,717 synthesized, 182,440 placed (place-4); 143,633 and 162,693 final in pass-3 | place-4, pass-3 |
+| Utilization | 53 % at the start | 67.40 % at the start, 73.05 % placed, 80.00 % after the tree (place-4 and pass-4, open); 53.27 % and 63.84 % routed in pass-3 | place-4, pass-4, pass-3, `make check-floorplan`, `make utilization` |
 | Outline, north-south / east-west | 1.3 | 1.300 (die 175.446 x 228.150 um, frozen) | `make outline`, `make check-floorplan` |
 | SLVT share | <= 32 % | 12.11 % | pass-3, `make vt-share` |
 | Clock insertion at SS | targets of the specification's clock plan; SRAM pins within the registers' spread | one tree, registers 361.3 to 414.3 ps at SS and 222.7 to 267.2 ps at FF on pass-3's placement (cts-2, before routing); pass-3's routed tree had two trees and its SRAM pins 6.4 ps late | cts-2, `make clock-tree` |
@@ -88,7 +94,8 @@ specification section on the outline), a locked goal of at most 40,028.1.
 Two changes have followed: 466fb82 (review row R6), which pass-3 took through
 the whole flow, and the closure RTL batch of this revision, whose reasons are
 in its commits and in the review's rows C1 to C5 and N1 to N14. The outline
-stays frozen, so the batch's larger design starts at 67.38% (place-3).
+stays frozen, so the batch's larger design starts at 67.40% (place-4). The
+egress take path change of 400f590 follows it, and keeps its behaviour.
 
 ## Own scripts
 
@@ -98,29 +105,31 @@ does not measure. Each one is seen to fail on a bad input by
 
 | Script | Checks | Last result |
 |---|---|---|
-| `make check-floorplan` | outline, utilization, keep-outs, pin sides and layers, macro orientation, scan chains, routing layers | all met on place-3's placed database but the start utilization (67.38 % against 53 %), which stands in `signoff/pending`; a miss listed there is printed as a failure and does not fail the make target |
-| `make admission-report` | worst setup slack per bank through the admission logic | +78.3, +76.3, +77.9, +72.1 ps on place-3's placed database (ideal clocks); -110.4, -67.0, -79.1, -97.7 ps on pass-3's final database (extracted); reported, no bar |
+| `make check-floorplan` | outline, utilization, keep-outs, pin sides and layers, macro orientation, scan chains, routing layers | all met on place-4's placed database but the start utilization (67.40 % against 53 %), which stands in `signoff/pending`; a miss listed there is printed as a failure and does not fail the make target |
+| `make admission-report` | worst setup slack per bank through the admission logic | +78.5, +113.6, +120.3, +105.5 ps on place-4's placed database (ideal clocks); +8.6, +23.8, +53.4, +42.2 ps on pass-4's tree database; -110.4, -67.0, -79.1, -97.7 ps on pass-3's final database (extracted); reported, no bar |
 | `make vt-share` | SLVT share of cells | 12.11 % on pass-3's final database, met |
-| `make utilization` | cells and macros over the core | 63.84 % on pass-3's final database |
-| `make clock-tree` | one tree from the pin, insertion delay and spread per corner against the clock plan's targets, SRAM clock pins on leaf buffers of their own inside the registers' spread, gates near their registers | fails on pass-3's final database (extracted): two trees at the pin, and the SRAM pins 6.4 ps after the latest register at SS and 4.5 ps at FF (the earlier check counted 8 SRAM pins as registers and read 0.9 ps); passes at both corners on cts-2's tree-stage database (before routing) |
+| `make utilization` | cells and macros over the core | 63.84 % on pass-3's final database; 80.00 % on pass-4's tree database |
+| `make clock-tree` | one tree from the pin, insertion delay and spread per corner against the clock plan's targets, SRAM clock pins on leaf buffers of their own inside the registers' spread, gates near their registers | fails on pass-3's final database (extracted): two trees at the pin, and the SRAM pins 6.4 ps after the latest register at SS and 4.5 ps at FF (the earlier check counted 8 SRAM pins as registers and read 0.9 ps); passes at both corners on cts-2's tree-stage database (before routing); fails on pass-4's tree database, 430.9 ps at SS against 420 and 285.3 ps at FF against 280, one SRAM pin 3.3 ps early at SS |
 | `make scan-shift` | shifts through every chain of the final netlist | passes on pass-3's final netlist (16 chains, 18,899 flops, 2,428 shift cycles) |
 | `make four-state` | no control output unknown after reset, Icarus on the RTL written out by Yosys | passes on 466fb82: 18 control outputs known from the first cycle after reset |
 
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure. The next RTL
-change must cut the egress round trip from a take to the next offer
-(place-3, -491.3 ps) with a register stage, and bring the design's size back
-toward the outline (184,281 cells, 67.38% at the start). The flow's grid,
-pins, tree, global-route repair and chain ends have been tried on pass-3's
-databases only, and the ECO stage on the trial design only; the next `make
-signoff` rebuilds every stage on the new RTL. A refused pull in the reduce
-phase can wait longer than in the all-gather phase (the specification's known
+Every known miss stands in `signoff/pending` with its figure. After the
+tree, setup misses by 83.1 ps on lane paths from the banks across SRAM
+column 1 into the egress ports, on the grant-to-offer path and in the reduce
+lanes' alignment (`runs/pass-4.rst`). The design starts at 67.40% of the
+frozen outline and reaches 80.00% after the tree, 3.5 points of it in hold
+buffers on scan inputs, which is the main risk for detailed routing. The
+clock tree of the larger design misses its insertion targets by 10.9 ps at SS
+and 5.3 ps at FF. The flow's grid, pins and chain ends have been tried on
+pass-3's databases only, and the ECO stage on the trial design only
+(`runs/eco-trial.rst`). A refused pull has no derived bound while reduce
+reads or shard writes meet several pulling ports (the specification's known
 weaknesses). The testbench replays every counterexample of the protocol
 models except 14, which breaks the common order (the specification's
-testbench section lists the cases).
-CI took 43 minutes
-for the last landing; it now runs the function checks beside the flow.
+testbench section lists the cases). CI took 71 minutes on this machine with
+other runs beside it (CI_TIME).
 
 ## Tools
 
