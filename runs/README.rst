@@ -31,7 +31,7 @@ this table give the cause and fix behind each run that decided something.
    cts-2        466fb82         tree and repair, trial  -137.3    -74,146    +3.9    n/r       n/r     the pass-3 placed database, one clock tree, 4 threads
    place-3      60ec471         placement, no repair    -491.3    -704,548   n/r     n/r       n/r     die 175.446 x 228.150 um, 187,482 cells, 73.5 %
    place-4      400f590         placement, no repair    -79.8     -49,158    n/r     n/r       n/r     die 175.446 x 228.150 um, 182,440 cells, 73.05 %
-   pass-4       400f590         global route            -83.1     -79,581    -2.5    0         n/r     die 175.446 x 228.150 um, 80.00 % after the tree
+   pass-4       400f590         global route, stopped   -153.7    -161,744   -4.0    0         n/r     die 175.446 x 228.150 um, 80.00 % after the tree
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations

@@ -126,6 +126,24 @@ was written. Endpoints that repair cannot move are the ECO stage's case for
 delay cells placed by ``insert_buffer -load_pins``, and the repair at this
 stage needs a bound on its steps.
 
+An OpenSTA session that routed ``4_cts.odb`` globally with the same rule and
+timed ``func`` at SS on global-route parasitics, before any repair at this
+stage, gives WNS -153.7 ps and TNS -161,744 ps, against -83.1 ps and
+-79,581 ps with the tree stage's placement estimate. The worst registers are
+these (count and worst slack)::
+
+   g_egress[*].u_egress/link_data[*]                       206   -153.7
+   g_egress[*].u_egress/offer[*]                           920   -137.9
+   g_egress[*].u_egress/info[*]                            320   -117.8
+   g_egress[*].u_egress/g_window[*] value_low/high         499   -106.3
+   g_bank[*].u_bank/g_request[*].u_gate_request (enable)     5   -105.7
+   g_egress[*].u_egress/take[*]                             41    -97.9
+   g_bank[*].u_bank/g_lane[*].u_reduce_lane/align_shift     40    -91.2
+
+The global routes add about 70 ps to the lane and announcement wires that
+cross SRAM column 1 between the banks and the egress ports, so those paths
+need a change in the RTL or the floorplan before detailed routing.
+
 Not taken
 =========
 

@@ -62,6 +62,10 @@ at 1,020.6 ps. The pipe and window paths start at the lane registers. These
 are the paths that timing repair after the tree must close; the admission
 now clears its aim of +80 ps in banks 1 to 3, and bank 0 is 1.5 ps under it.
 
+The placed database is pictured in ``place-4.png``, written by ``make
+place-report``: ingress on the west, banks and the two SRAM columns in the
+middle, egress on the east.
+
 Not run
 =======
 

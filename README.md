@@ -33,8 +33,11 @@ to +120.3 ps per bank. Run pass-4 took that placement through the tree:
 -83.1 ps at SS, hold met to -2.5 ps after 14,410 hold buffers, and 80.00%
 utilization, since the design grew to 183,717 cells (67.40% at the start
 against 53%). With the clock rule kept on the main tree's trunk only,
-global routing of that tree has no overflow at 46.29% of the resources.
-No detailed route has this RTL yet.
+global routing of that tree has no overflow at 46.29% of the resources,
+but on global-route parasitics setup misses by 153.7 ps on the lane and
+announcement wires between the banks and the egress ports, and hold repair
+there stopped making progress at -4.0 ps. No detailed route has this RTL
+yet.
 
 Beside it, the flow's supply grid, pin shapes and clock tree were redone and
 tried on pass-3's databases: the static drop falls to 1.66% (VDD) and 1.71%
@@ -57,7 +60,7 @@ from the current commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, setup at SS | 1,000 ps, no negative slack | WNS -213.9 ps, 3,980 of 38,718 endpoints fail, -206 ns in all (pass-3); -83.1 ps, -79.6 ns in all after the tree, placement parasitics (pass-4) | pass-3, `signoff run` slack; pass-4 |
+| Clock, func, setup at SS | 1,000 ps, no negative slack | WNS -213.9 ps, 3,980 of 38,718 endpoints fail, -206 ns in all (pass-3); -83.1 ps after the tree with placement parasitics and -153.7 ps, -161.7 ns in all on global-route parasitics (pass-4) | pass-3, `signoff run` slack; pass-4 |
 | Setup at TT | no negative slack | WNS -35.7 ps (`rst_n` to a clock-gate enable), 28 endpoints | pass-3, `signoff run` slack |
 | Hold at FF, func and shift | no negative slack | WNS -20.8 ps on scan inputs, 149 endpoints | pass-3, `signoff run` slack |
 | Admission worst slack per bank | reported | -110.4, -67.0, -79.1, -97.7 ps (pass-3, extracted); +78.5, +113.6, +120.3, +105.5 ps (place-4, ideal clocks); +8.6, +23.8, +53.4, +42.2 ps (pass-4 after the tree) | pass-3, place-4 and pass-4, `make admission-report` |
@@ -115,10 +118,12 @@ does not measure. Each one is seen to fail on a bad input by
 
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure. After the
-tree, setup misses by 83.1 ps on lane paths from the banks across SRAM
-column 1 into the egress ports, on the grant-to-offer path and in the reduce
-lanes' alignment (`runs/pass-4.rst`). The design starts at 67.40% of the
+Every known miss stands in `signoff/pending` with its figure. On global-route
+parasitics setup misses by 153.7 ps (83.1 ps after the tree with placement
+estimates) on lane paths from the banks across SRAM column 1 into the egress
+ports, on the grant-to-offer path and in the reduce lanes' alignment
+(`runs/pass-4.rst`), and the next RTL or floorplan change must shorten
+them. Hold repair at global route stops making progress at -4.0 ps. The design starts at 67.40% of the
 frozen outline and reaches 80.00% after the tree, 3.5 points of it in hold
 buffers on scan inputs, which is the main risk for detailed routing. The
 clock tree of the larger design misses its insertion targets by 10.9 ps at SS
