@@ -133,8 +133,9 @@ pass-3's databases only, and the ECO stage on the trial design only
 reads or shard writes meet several pulling ports (the specification's known
 weaknesses). The testbench replays every counterexample of the protocol
 models except 14, which breaks the common order (the specification's
-testbench section lists the cases). CI took 71 minutes on this machine with
-other runs beside it (CI_TIME).
+testbench section lists the cases). A clean clone of f74fdcf ran `.ci/run`
+in 73 minutes with other runs on the machine, 31 of them in global
+placement and 11 in the mutants.
 
 ## Tools
 
