@@ -176,10 +176,10 @@ Edge  All-gather shard                                  Reduce contribution
 1     input register                                    input register
 2     buffer entry with bank, slot and row decoded      same
 3     request register at the bank, slot eligibility    same
-4     grant register, slot table update                 same
+4     grant register, announcement, slot table write    same
 5     SRAM write, lane register (write-through)         SRAM read
-6     output register                                   operand register, exponent compare
-7     downstream samples (6 cycles)                     add
+6     output register                                   operand register, magnitude compare
+7     downstream samples (6 cycles)                     order, align and add
 8                                                       normalize and round
 9                                                       write-back, lane register (write-through)
 10                                                      output register
@@ -276,7 +276,11 @@ cycle.
 The grant register's clock gate opens in every cycle in which a request
 register is full, because a gate's enable must come from registers through a
 few gates and the grant is late in its cycle. An edge that grants nothing then
-loads a cleared grant register, which is not valid.
+loads a cleared grant register, which is not valid. A request register's gate
+likewise opens in every cycle in which the register is empty, rather than only
+when it loads, because the buffer head that decides the load arrives late
+across SRAM column 0. An empty register that does not load then holds the
+buffer head's contents, and it is never granted.
 
 A port's request register is refilled one edge after the grant empties it,
 because the port sees the register's registered full flag. A port is therefore
@@ -355,11 +359,18 @@ behind a slot that only the egress can free.
 A bank announces each slot in the cycle after the grant edge that claims it (a
 shard) or completes its map (a result), and the slot is ready at the edge that
 ends that cycle. The announcement carries the fields in the following table.
-It is formed from the grant register and from the slot table as written at the
-grant edge, and the edge that ends the cycle loads the slot's ``untaken``,
-``stamp`` and pair bits from it. For a shard the announcement comes in the
-cycle before the first write, so a port that takes the slot at once receives
-the first flit by write-through.
+Its fields leave the bank from registers, because the announcement crosses
+SRAM column 1 to every egress port. They are loaded at the grant edge from the
+granted request and from values formed for each port ahead of the grant (its
+slot's map for ``valid``, and the untaken counts). The result equals the slot
+table as written at that edge, since the edge changes the granted slot only
+through the grant and the other slots' ``untaken`` bits only through the
+announcement and takes of that cycle. Assertions in the bank compare the two
+in every testbench run. The fields other than ``valid`` are significant only
+while it is set. The edge that ends the cycle loads the slot's ``untaken``,
+``stamp`` and pair bits from the announcement. For a shard the announcement
+comes in the cycle before the first write, so a port that takes the slot at
+once receives the first flit by write-through.
 
 ===================  =======  ======================================================================
 Field                Bits     Meaning

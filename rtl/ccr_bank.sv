@@ -218,10 +218,13 @@ module ccr_bank
       end
     end
 
+    // The register is clocked in every cycle in which it is empty, so that
+    // the enable comes from a register. An empty register that loads nothing
+    // then holds whatever the buffer head shows, and it is never granted.
     logic request_clk;
     ccr_clock_gate u_gate_request (
       .clk         (clk),
-      .enable      (request_load[p] | ~reset_local_n),
+      .enable      (~request_valid[p] | ~reset_local_n),
       .test_enable (scan_en),
       .gated_clk   (request_clk)
     );
@@ -341,6 +344,84 @@ module ccr_bank
   assign slot_touch = |(request_valid & request_touch);
 
   // ==========================================================================
+  // Announcement of each port's grant, formed ahead of the grant
+  // ==========================================================================
+
+  // Ports still to take each slot after this edge. A claim at the edge also
+  // clears its own slot, which the announcement leaves out anyway.
+  logic [SLOTS-1:0][7:0]       untaken_after;
+  logic [PORTS-1:0]            take_port;
+  logic [SLOTS-1:0][PORTS-1:0] take_hit;
+  logic [SLOTS-1:0]            event_select;
+  logic [7:0]                  event_want;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      untaken_after[s] = (event_select[s] ? event_want : slot_state[s].untaken) & ~take_hit[s];
+    end
+  end
+
+  // per port, slots with its untaken bit after this edge: one, two, three
+  logic [7:0] untaken_one;
+  logic [7:0] untaken_two;
+  logic [7:0] untaken_three;
+  always_comb begin
+    logic [SLOTS-1:0][7:0] one;
+    logic [SLOTS-1:0][7:0] two;
+    logic [SLOTS-1:0][7:0] three;
+    for (int s = 0; s < SLOTS; s++) begin
+      one[s]   = untaken_after[s];
+      two[s]   = '0;
+      three[s] = '0;
+    end
+    for (int width = SLOTS / 2; width >= 1; width = width / 2) begin
+      for (int s = 0; s < width; s++) begin
+        three[s] = three[2*s] | three[2*s+1] | (two[2*s] & one[2*s+1]) | (one[2*s] & two[2*s+1]);
+        two[s]   = two[2*s] | two[2*s+1] | (one[2*s] & one[2*s+1]);
+        one[s]   = one[2*s] | one[2*s+1];
+      end
+    end
+    untaken_one   = one[0];
+    untaken_two   = two[0];
+    untaken_three = three[0];
+  end
+
+  // Whether each port's grant announces its slot, and the counts that the
+  // announcement would carry, formed ahead of the grant.
+  logic [PORTS-1:0]      port_event;
+  logic [PORTS-1:0][7:0] port_older;
+  logic [PORTS-1:0][7:0] port_older_two;
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [7:0] map;
+      logic [7:0] own_untaken;
+      logic       complete;
+      map         = '0;
+      own_untaken = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        map         = map | (slot_state[s].map & {8{port_select[p][s]}});
+        own_untaken = own_untaken | (untaken_after[s] & {8{port_select[p][s]}});
+      end
+      complete          = port_join[p] ? ((request[p].mask & ~map) == (8'd1 << p)) : request_sole[p];
+      port_event[p]     = request[p].first & ~request[p].close & (request[p].gather | complete);
+      port_older[p]     = (own_untaken & untaken_two) | (~own_untaken & untaken_one);
+      port_older_two[p] = (own_untaken & untaken_three) | (~own_untaken & untaken_two);
+    end
+  end
+
+  logic       granted_event;
+  logic [7:0] granted_older;
+  logic [7:0] granted_older_two;
+  always_comb begin
+    granted_older     = '0;
+    granted_older_two = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      granted_older     = granted_older | (port_older[p] & {8{grant[p]}});
+      granted_older_two = granted_older_two | (port_older_two[p] & {8{grant[p]}});
+    end
+  end
+  assign granted_event = |(grant & port_event);
+
+  // ==========================================================================
   // Grant register
   // ==========================================================================
 
@@ -381,6 +462,35 @@ module ccr_bank
     grant_q_last     <= granted.last;
     grant_q_data     <= granted.data;
     grant_q_parity   <= ^{granted.slot, granted.index, granted.gather, granted.first, granted.last};
+  end
+
+  // The announcement of the grant, loaded at the grant edge. A claim writes
+  // the slot's tag from the request, and a join is granted only into a slot
+  // with the request's own tag, so the group, chunk and rank come from the
+  // granted request. A reduce slot's rank is chunk div 4 from its claim.
+  logic       announce_valid;
+  logic [3:0] announce_group;
+  logic [2:0] announce_rank;
+  logic [4:0] announce_chunk;
+  logic [7:0] announce_want;
+  logic [7:0] announce_older;
+  logic [7:0] announce_older_two;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      announce_valid <= 1'b0;
+    end else begin
+      announce_valid <= granted_event;
+    end
+  end
+
+  always_ff @(posedge grant_clk) begin
+    announce_group     <= granted.side[13:10];
+    announce_rank      <= granted.gather ? granted_port : granted.side[6:4];
+    announce_chunk     <= granted.side[6:2];
+    announce_want      <= granted.gather ? (granted.mask & ~grant) : (8'd1 << granted.side[6:4]);
+    announce_older     <= granted_older;
+    announce_older_two <= granted_older_two;
   end
 
   logic [7:0] grant_q_row;
@@ -573,30 +683,11 @@ module ccr_bank
   // or completes its map (result), and is ready at the edge that ends it.
   logic                  event_valid;
   logic                  event_open;
-  logic [SLOTS-1:0]      event_select;
-  logic [7:0]            event_want;
   logic [STAMP_BITS-1:0] next_stamp;
   assign event_open   = grant_q_valid & grant_q_first;
-  assign event_valid  = event_open & (grant_q_gather | grant_q_complete);
+  assign event_valid  = announce_valid;
   assign event_select = grant_q_select & {SLOTS{event_valid}};
-
-  logic [3:0] event_group;
-  logic [2:0] event_rank;
-  logic [4:0] event_chunk;
-  always_comb begin
-    logic [7:0] map;
-    map         = '0;
-    event_group = '0;
-    event_rank  = '0;
-    event_chunk = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      map         = map | (slot_state[s].map & {8{grant_q_select[s]}});
-      event_group = event_group | (slot_state[s].group & {4{grant_q_select[s]}});
-      event_rank  = event_rank | (slot_state[s].rank & {3{grant_q_select[s]}});
-      event_chunk = event_chunk | (slot_state[s].chunk & {5{grant_q_select[s]}});
-    end
-    event_want = grant_q_gather ? map : (8'd1 << event_rank);
-  end
+  assign event_want   = announce_want;
 
   // the stamp of the edge that ends the cycle
   always_ff @(posedge clk) begin
@@ -608,8 +699,6 @@ module ccr_bank
   end
 
   // takes of this bank's slots, per slot and port
-  logic [PORTS-1:0]            take_port;
-  logic [SLOTS-1:0][PORTS-1:0] take_hit;
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
       take_port[q] = take[q].valid & (take[q].bank == BANK_ID);
@@ -640,22 +729,28 @@ module ccr_bank
   // the second count, since the slot it takes is one of those counted. The
   // take thus no longer makes a round trip from the port through the bank
   // within a cycle (run place-3: take to offer, about 1,290 ps of logic).
-  logic [SLOTS-1:0][7:0] older_slot;
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      older_slot[s] = slot_state[s].untaken & {8{~grant_q_select[s]}};
-    end
-  end
+  assign ready.valid     = event_valid;
+  assign ready.slot      = grant_q_slot;
+  assign ready.gather    = grant_q_gather;
+  assign ready.stamp     = next_stamp;
+  assign ready.group     = announce_group;
+  assign ready.rank      = announce_rank;
+  assign ready.chunk     = announce_chunk;
+  assign ready.want      = announce_want;
+  assign ready.older     = announce_older;
+  assign ready.older_two = announce_older_two;
 
-  // at least one (event_older) and at least two (event_older_two), as a
-  // balanced tree
-  logic [7:0] event_older;
-  logic [7:0] event_older_two;
+  // The announcement is loaded at the grant edge that also writes the slot
+  // table read below. That edge changes the granted slot only through the
+  // grant, and the other slots' untaken bits only as untaken_after does, so
+  // the assertions hold in every announcement cycle.
+  logic [7:0] table_older;
+  logic [7:0] table_older_two;
   always_comb begin
     logic [SLOTS-1:0][7:0] one;
     logic [SLOTS-1:0][7:0] two;
     for (int s = 0; s < SLOTS; s++) begin
-      one[s] = older_slot[s];
+      one[s] = slot_state[s].untaken & {8{~grant_q_select[s]}};
       two[s] = '0;
     end
     for (int width = SLOTS / 2; width >= 1; width = width / 2) begin
@@ -664,20 +759,23 @@ module ccr_bank
         one[s] = one[2*s] | one[2*s+1];
       end
     end
-    event_older     = one[0];
-    event_older_two = two[0];
+    table_older     = one[0];
+    table_older_two = two[0];
   end
 
-  assign ready.valid     = event_valid;
-  assign ready.slot      = grant_q_slot;
-  assign ready.gather    = grant_q_gather;
-  assign ready.stamp     = next_stamp;
-  assign ready.group     = event_group;
-  assign ready.rank      = event_rank;
-  assign ready.chunk     = event_chunk;
-  assign ready.want      = event_want;
-  assign ready.older     = event_older;
-  assign ready.older_two = event_older_two;
+  always_ff @(posedge clk) begin
+    if (reset_local_n) begin
+      assert (event_valid == (event_open & (grant_q_gather | grant_q_complete)));
+      if (event_valid) begin
+        assert (announce_group == slot_state[grant_q_slot].group);
+        assert (announce_rank == slot_state[grant_q_slot].rank);
+        assert (announce_chunk == slot_state[grant_q_slot].chunk);
+        assert (announce_want == (grant_q_gather ? slot_state[grant_q_slot].map : (8'd1 << slot_state[grant_q_slot].rank)));
+        assert (announce_older == table_older);
+        assert (announce_older_two == table_older_two);
+      end
+    end
+  end
 
   // ==========================================================================
   // Readiness order: one bit per pair of slots
@@ -1256,11 +1354,10 @@ module ccr_bank
       end
 
       // ready: the ports that want the slot, and the stamp of this edge
+      next.untaken = untaken_after[s];
       if (announced) begin
-        next.untaken = event_want;
-        next.stamp   = next_stamp;
+        next.stamp = next_stamp;
       end
-      next.untaken = next.untaken & ~take_hit[s];
 
       // claim of a free slot
       if (grant_claim[s]) begin

@@ -16,7 +16,7 @@ module ccr_reduce_lane (
 );
 
   // ==========================================================================
-  // Operand stage: unpack, classify, order by magnitude
+  // Operand stage: unpack, classify, compare magnitudes
   // ==========================================================================
 
   // A missing partial is taken as -0, which leaves every contribution exact.
@@ -56,25 +56,33 @@ module ccr_reduce_lane (
   assign a_significand = a_zero ? 24'd0 : {1'b1, augend[22:0]};
   assign b_significand = b_zero ? 24'd0 : {1'b1, contribution[6:0], 16'd0};
 
+  // The shift follows from the exponents alone, which are equal whenever
+  // the order needs the fractions too. The magnitude compare only picks the
+  // larger operand, and the add stage applies that choice. Its low 16 bits
+  // are left out, because the contribution's are zero.
   logic       a_larger;
+  logic       exponent_order;
   logic [7:0] a_minus_b;
   logic [7:0] b_minus_a;
-  assign a_larger  = (augend[30:0] >= {contribution[14:0], 16'd0});
-  assign a_minus_b = a_exponent - b_exponent;
-  assign b_minus_a = b_exponent - a_exponent;
+  assign a_larger       = (augend[30:16] >= contribution[14:0]);
+  assign exponent_order = (a_exponent >= b_exponent);
+  assign a_minus_b      = a_exponent - b_exponent;
+  assign b_minus_a      = b_exponent - a_exponent;
 
   logic [7:0] distance;
   logic [4:0] shift;
-  assign distance = a_larger ? a_minus_b : b_minus_a;
+  assign distance = exponent_order ? a_minus_b : b_minus_a;
   assign shift    = (|distance[7:5]) ? 5'd31 : distance[4:0];
 
   // operand register
   logic        operand_stage_valid;
-  logic [23:0] large_significand;
-  logic [23:0] small_significand;
+  logic [23:0] operand_a_significand;
+  logic [7:0]  operand_b_significand;
+  logic        operand_a_larger;
   logic [7:0]  large_exponent;
   logic [4:0]  align_shift;
-  logic        operand_sign;
+  logic        operand_a_sign;
+  logic        operand_b_sign;
   logic        operand_subtract;
   logic        operand_zero_sign;
   logic        operand_nan;
@@ -99,22 +107,34 @@ module ccr_reduce_lane (
   end
 
   always_ff @(posedge operand_clk) begin
-    large_significand <= a_larger ? a_significand : b_significand;
-    small_significand <= a_larger ? b_significand : a_significand;
-    large_exponent    <= a_larger ? a_exponent : b_exponent;
-    align_shift       <= shift;
-    operand_sign      <= a_larger ? a_sign : b_sign;
-    operand_subtract  <= a_sign ^ b_sign;
-    operand_zero_sign <= a_sign & b_sign;
-    operand_nan       <= a_nan | b_nan | (a_inf & b_inf & (a_sign ^ b_sign));
-    operand_inf       <= a_inf | b_inf;
-    operand_inf_sign  <= a_inf ? a_sign : b_sign;
-    operand_bf16      <= round_bf16;
+    operand_a_significand <= a_significand;
+    operand_b_significand <= b_significand[23:16];
+    operand_a_larger      <= a_larger;
+    large_exponent        <= exponent_order ? a_exponent : b_exponent;
+    align_shift           <= shift;
+    operand_a_sign        <= a_sign;
+    operand_b_sign        <= b_sign;
+    operand_subtract      <= a_sign ^ b_sign;
+    operand_zero_sign     <= a_sign & b_sign;
+    operand_nan           <= a_nan | b_nan | (a_inf & b_inf & (a_sign ^ b_sign));
+    operand_inf           <= a_inf | b_inf;
+    operand_inf_sign      <= a_inf ? a_sign : b_sign;
+    operand_bf16          <= round_bf16;
   end
 
   // ==========================================================================
-  // Add stage: align the smaller operand, add or subtract
+  // Add stage: order, align the smaller operand, add or subtract
   // ==========================================================================
+
+  // larger and smaller operand
+  logic [23:0] b_significand_wide;
+  logic [23:0] large_significand;
+  logic [23:0] small_significand;
+  logic        operand_sign;
+  assign b_significand_wide = {operand_b_significand, 16'd0};
+  assign large_significand  = operand_a_larger ? operand_a_significand : b_significand_wide;
+  assign small_significand  = operand_a_larger ? b_significand_wide : operand_a_significand;
+  assign operand_sign       = operand_a_larger ? operand_a_sign : operand_b_sign;
 
   // Bits shifted out of the smaller operand collapse into one sticky bit.
   logic [25:0] small_wide;
