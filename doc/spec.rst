@@ -471,6 +471,16 @@ data                   64       the row, or the trailer word in bits 31:0
 A half of a lane row that is not marked carries no flit, and no check covers
 it. No half is sent before it is written.
 
+Each port keeps its own copy of every bank's lane tag register (the fields
+above but the data), loaded at every edge from the tag that the bank's
+register loads and reset with it, so the two are equal in every cycle after
+reset. The port's window and send logic reads its copy, and only the lane
+data crosses SRAM column 1 in the cycle that uses it. In run pass-4 the
+tag took about 180 ps from the bank's register to the first egress gate,
+ahead of some 20 gate levels. The copies add 16 flops per lane and port
+(1,024 in all). An assertion in the port compares its copy with the bank's
+lane tag in every cycle.
+
 A port names a pull by slot and flit index, 0 to 15 or 16 for the trailer of a
 result. The bank maps it to the row that holds the flit, row *f* of a result
 slot and row *f* div 2 of a shard slot. A pull takes three edges from the

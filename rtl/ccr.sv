@@ -59,7 +59,8 @@ module ccr
   logic     [NUM_LINKS-1:0][NUM_BANKS-1:0]  link_req_full;
 
   // banks to egress
-  lane_t  [NUM_BANKS-1:0][1:0] bank_lane;
+  lane_t     [NUM_BANKS-1:0][1:0] bank_lane;
+  lane_tag_t [NUM_BANKS-1:0][1:0] bank_lane_tag_next;
   ready_t [NUM_BANKS-1:0]      bank_ready;
   found_t [NUM_BANKS-1:0]      bank_found;
   pull_t  [NUM_LINKS-1:0]      pull;
@@ -163,6 +164,7 @@ module ccr
       .head_valid     (head_valid),
       .req_full       (bank_req_full[b]),
       .lane           (bank_lane[b]),
+      .lane_tag_next  (bank_lane_tag_next[b]),
       .ready          (bank_ready[b]),
       .found          (bank_found[b]),
       .pull           (pull),
@@ -185,21 +187,22 @@ module ccr
       .NUM_BANKS  (NUM_BANKS),
       .EG_CREDITS (EG_CREDITS)
     ) u_egress (
-      .clk         (core_clk),
-      .rst_n       (reset_pin_n),
-      .scan_en     (scan_en),
-      .lanes       (bank_lane),
-      .ready       (bank_ready),
-      .found       (bank_found),
-      .pull        (pull[q]),
-      .take        (take[q]),
-      .done        (done[q]),
-      .link_valid  (eg_valid[q]),
-      .link_data   (eg_data[32*q+:32]),
-      .link_side   (eg_side[16*q+:16]),
-      .link_credit (eg_credit[q]),
-      .idle        (egress_idle[q]),
-      .error       (egress_error[q])
+      .clk            (core_clk),
+      .rst_n          (reset_pin_n),
+      .scan_en        (scan_en),
+      .lanes          (bank_lane),
+      .lane_tags_next (bank_lane_tag_next),
+      .ready          (bank_ready),
+      .found          (bank_found),
+      .pull           (pull[q]),
+      .take           (take[q]),
+      .done           (done[q]),
+      .link_valid     (eg_valid[q]),
+      .link_data      (eg_data[32*q+:32]),
+      .link_side      (eg_side[16*q+:16]),
+      .link_credit    (eg_credit[q]),
+      .idle           (egress_idle[q]),
+      .error          (egress_error[q])
     );
   end
 

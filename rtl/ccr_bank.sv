@@ -17,6 +17,7 @@ module ccr_bank
   input  logic [NUM_LINKS-1:0]          head_valid,
   output logic [NUM_LINKS-1:0]          req_full,
   output lane_t [1:0]                   lane,
+  output lane_tag_t [1:0]               lane_tag_next,
   output ready_t                        ready,
   output found_t                        found,
   input  pull_t [NUM_LINKS-1:0]         pull,
@@ -1285,6 +1286,10 @@ module ccr_bank
       next_tag.last   = next_last & next_valid;
       next_tag.parity = lane_parity(next_tag);
     end
+
+    assign lane_tag_next[k] = '{valid: next_tag.valid, slot: next_tag.slot, row: next_tag.row, op: next_tag.op,
+                                low: next_tag.low, high: next_tag.high, last: next_tag.last,
+                                parity: next_tag.parity};
 
     lane_t tag;
     always_ff @(posedge clk) begin

@@ -14,6 +14,7 @@ module ccr_egress
   input  logic                       scan_en,
 
   input  lane_t  [NUM_BANKS-1:0][1:0] lanes,
+  input  lane_tag_t [NUM_BANKS-1:0][1:0] lane_tags_next,
   input  ready_t [NUM_BANKS-1:0]      ready,
   input  found_t [NUM_BANKS-1:0]      found,
 
@@ -123,6 +124,39 @@ module ccr_egress
   endfunction
 
   // ==========================================================================
+  // Lane tags
+  // ==========================================================================
+
+  // Each port keeps its own copy of every bank's lane tag register, loaded
+  // from the bank's next tag, so that the tags that steer this port are
+  // local. Only the lane data then crosses SRAM column 1 in the cycle that
+  // uses it (run pass-4: about 180 ps from a bank's tag register to the
+  // first egress gate, ahead of some 20 gate levels). The copy resets and
+  // loads exactly as the bank's own register, which the assertion holds.
+  lane_tag_t [NUM_BANKS-1:0][1:0] lane_tags;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      lane_tags <= '0;
+    end else begin
+      lane_tags <= lane_tags_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (reset_local_n) begin
+          assert ({lane_tags[b][k].valid, lane_tags[b][k].slot, lane_tags[b][k].row, lane_tags[b][k].op,
+                   lane_tags[b][k].low, lane_tags[b][k].high, lane_tags[b][k].last, lane_tags[b][k].parity}
+                  == {lanes[b][k].valid, lanes[b][k].slot, lanes[b][k].row, lanes[b][k].op,
+                      lanes[b][k].low, lanes[b][k].high, lanes[b][k].last, lanes[b][k].parity});
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Lanes of each window's bank
   // ==========================================================================
 
@@ -138,8 +172,15 @@ module ccr_egress
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int k = 0; k < 2; k++) begin
           lane_t tag;
-          tag      = lanes[b][k];
-          tag.data = '0;
+          tag        = '0;
+          tag.valid  = lane_tags[b][k].valid;
+          tag.slot   = lane_tags[b][k].slot;
+          tag.row    = lane_tags[b][k].row;
+          tag.op     = lane_tags[b][k].op;
+          tag.low    = lane_tags[b][k].low;
+          tag.high   = lane_tags[b][k].high;
+          tag.last   = lane_tags[b][k].last;
+          tag.parity = lane_tags[b][k].parity;
           window_lane[w][k] = window_lane[w][k] | (tag & {$bits(tag){lane_select[w][b]}});
         end
       end

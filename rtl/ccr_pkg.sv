@@ -63,6 +63,17 @@ package ccr_pkg;
     logic        parity;
   } lane_t;
 
+  typedef struct packed {
+    logic        valid;
+    logic [3:0]  slot;
+    logic [4:0]  row;
+    logic [1:0]  op;
+    logic        low;
+    logic        high;
+    logic        last;
+    logic        parity;
+  } lane_tag_t;
+
   // ---------------------------------------------------------------- readiness order
   localparam int STAMP_BITS = 10;
 
