@@ -431,6 +431,15 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+# The chains were stitched before the tree existed, so most links joined
+# flops on different leaves, and each such link pays the skew and the
+# unshared clock path as hold. They are re-ordered leaf by leaf before repair.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# ============================================================================
 # Repair on the built tree
 # ============================================================================
 

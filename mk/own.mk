@@ -32,12 +32,14 @@ $(OWN_CELLS): flow/config.mk
 
 # Before 6_final.v exists, the development netlist and the chain records
 # copied with it by scan-netlist are used, since a new flow run replaces the
-# records in the results folder before its database.
-SCAN_NETLIST ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.v) $(OWN_WORK)/3_6_place.v)
+# records in the results folder before its database. The tree stage re-orders
+# the chains and rewrites the records, so the development netlist is the
+# tree's.
+SCAN_NETLIST ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.v) $(OWN_WORK)/4_cts.v)
 SCAN_CHAINS  ?= $(if $(filter $(OWN_WORK)/%,$(SCAN_NETLIST)),$(OWN_WORK),$(OWN_RESULTS))/scan_chains.tsv
 SCAN_ORDER   ?= $(dir $(SCAN_CHAINS))scan_order.tsv
 SCAN_WORK    ?= $(OWN_WORK)/scan/$(basename $(notdir $(SCAN_NETLIST)))
-SCAN_DEV_DB  ?= $(OWN_RESULTS)/3_6_place_repair_timing.odb
+SCAN_DEV_DB  ?= $(OWN_RESULTS)/4_cts.odb
 
 scan_shift_run = python3 scripts/scan_shift.py --netlist $(1) --chains $(2) --order $(3) --work $(4) \
                  --cache $(OWN_WORK)/scan/builds --testbench tb/own/scan_shift_tb.sv \
@@ -50,7 +52,7 @@ scan-shift: $(OWN_CELLS)
 
 scan-netlist:
 	mkdir -p $(OWN_WORK)
-	echo "read_db $(SCAN_DEV_DB); write_verilog $(OWN_WORK)/3_6_place.v" > $(OWN_WORK)/write_netlist.tcl
+	echo "read_db $(SCAN_DEV_DB); write_verilog $(OWN_WORK)/4_cts.v" > $(OWN_WORK)/write_netlist.tcl
 	openroad -exit -no_init -threads $(OWN_THREADS) $(OWN_WORK)/write_netlist.tcl
 	cp $(OWN_RESULTS)/scan_chains.tsv $(OWN_RESULTS)/scan_order.tsv $(OWN_WORK)/
 
