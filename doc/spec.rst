@@ -1024,7 +1024,9 @@ binds. A register that feeds the next one directly, as every scan link does,
 holds with about 30 ps to spare before any skew, because ``SDFHx1`` takes
 about 43 ps from clock to output at FF and its hold time and the hold
 uncertainty take 5 ps and 8 ps. A spread of 60 ps keeps every register within
-30 ps of the spread's middle.
+30 ps of the spread's middle. Between two registers on one leaf the skew and
+the unshared variation are only a few picoseconds, so the scan chains are
+re-ordered by leaf once the tree is built (section 6.4).
 
 A gate within 25 um of its registers' centre lies inside the region that
 one register leaf buffer of the tree builder serves (clusters of at most
@@ -1094,12 +1096,49 @@ by the case analysis of its own file and times it at 10,000 ps in ``shift``.
 Scan
 ----
 
-Scan is mux-D full scan with 16 chains, balanced within one flop and stitched
-in placement order. The flow's own odb script swaps flops for scan flops and
-stitches the chains, because the flow's scan replacement fails on ASAP7. The
-chains run from ``scan_in`` to ``scan_out`` on the south edge. ``scan_out`` is
-tied low in the RTL. With the 18,667 flops of the first synthesis each chain
-holds about 1,170, and a load takes about 11.7 us at 100 MHz.
+Scan is mux-D full scan with 16 chains, balanced within one flop. The flow's
+own odb script swaps flops for scan flops and stitches the chains, because
+the flow's scan replacement fails on ASAP7. The chains run from ``scan_in``
+to ``scan_out`` on the south edge. ``scan_out`` is tied low in the RTL. With
+the 26,364 flops of the closure RTL (run pass-4) each chain holds 1,647 or
+1,648, and a load takes about 16.5 us at 100 MHz.
+
+The chains are stitched at the end of global placement. Each ``scan_out``
+pin takes the nearest ungated flop as its chain end, and no chain ends on a
+flop whose D comes from an input port or that drives an output port. The
+other flops are cut west to east into stripes of equal count, one for each
+chain, and a chain climbs one half of its stripe and comes down the other.
+A link longer than 10 um goes through a buffer beside its driving flop.
+Every scan flop (``SDFHx1``) has only an inverted output, so a chain of odd
+length inverts.
+
+The stitch comes before the clock tree, so most links join flops on
+different leaves of the tree. Such a link pays the skew between the two
+leaves and the variation of the clock path that they do not share, so hold
+repair after the tree has to delay many of them. Once the tree is built, and before any repair, the tree stage re-orders the chains
+by clock leaf. The chain ends stay in place. The other flops are grouped by
+the net on their clock pin, the groups are cut west to east by their centres
+into stripes of each chain's own length, and a group on a cut is split by x.
+A chain visits its groups up one half of its stripe and down the other, and
+within a group the flops follow nearest first. A flop can therefore move to
+another chain, but every chain keeps its length and so its polarity. The
+tree stage then rewrites the chain records (``scan_chains.tsv`` and
+``scan_order.tsv``), which the chain check and the shift simulation read.
+
+The following table gives the chains before and after the re-order in run
+cts-3, whose tree is the same as pass-4's. The last row counts the scan
+inputs fed by hold buffers after the tree stage's repair, in pass-4 for the
+stitched chains.
+
+=====================================  ==========  ==========
+Figure                                 Stitched    Re-ordered
+=====================================  ==========  ==========
+links between flops                    26,348      26,348
+links across clock leaves              20,662      2,535
+scan wire                              49.1 mm     81.4 mm
+buffers on links over 10 um            191         1,191
+scan inputs fed by hold buffers        9,441       977
+=====================================  ==========  ==========
 
 Floorplan
 =========

@@ -32,6 +32,7 @@ this table give the cause and fix behind each run that decided something.
    place-3      60ec471         placement, no repair    -491.3    -704,548   n/r     n/r       n/r     die 175.446 x 228.150 um, 187,482 cells, 73.5 %
    place-4      400f590         placement, no repair    -79.8     -49,158    n/r     n/r       n/r     die 175.446 x 228.150 um, 182,440 cells, 73.05 %
    pass-4       400f590         global route, stopped   -153.7    -161,744   -4.0    0         n/r     die 175.446 x 228.150 um, 80.00 % after the tree
+   cts-3        400f590         tree and repair         -71.8     -73,210    +5.0    n/r       n/r     the place-4 database, scan chains by clock leaf, 78.28 %, 4 threads
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -47,6 +48,8 @@ Records:
   -491.3 to -79.8 ps.
 * ``pass-4.rst``: the closure RTL through the tree and global route, the
   hold buffers, the clock rule at global route and the one-hot grant trial.
+* ``cts-3.rst``: pass-4's tree stage with the scan chains re-ordered by
+  clock leaf, from 14,410 hold buffers to 4,353.
 * ``place-2.rst``: placement after the egress and offer changes, timing met
   within 3 ps.
 * ``sizing.rst``: cell counts per unit and the bank count.
