@@ -22,8 +22,10 @@ exists, so consecutive flops of a chain mostly sit on different clock
 leaves. A link between two leaves pays their skew and the on-chip variation
 of the clock path that they do not share. On pass-4's tree, repair put hold
 buffers in front of 9,441 scan inputs, which only the ``shift`` mode times.
-Scan inputs took two thirds of pass-4's 14,410 hold buffers, and the first
-hold pass stopped at -49.7 ps on one of them (``RSZ-0064``).
+The trial below removed 11,692 buffers from the scan links of pass-4's tree
+database, at most 191 of them hop buffers, so at least 11,501 of pass-4's
+14,410 hold buffers served scan inputs alone. Pass-4's first hold pass also
+stopped at -49.7 ps on a scan input (``RSZ-0064``).
 
 Fix
 ===
@@ -39,8 +41,7 @@ its stripe and down the other, with the flops of a group nearest first.
 Every chain keeps its length, and so its polarity. The scan inputs are then
 reconnected, a hop over 10 um gets a buffer beside its driving flop as in
 the stitcher, buffers left driving nothing are removed, and the chain
-records in the results folder are written again.
-Because no earlier database matches the new records, ``make scan-netlist``
+records in the results folder are written again. Because no earlier database matches the new records, ``make scan-netlist``
 now writes the development netlist from ``4_cts.odb``.
 
 The stage's log gives these lines::
@@ -61,12 +62,13 @@ Results
 
 The following table compares the tree stage with pass-4's. Timing is the
 stage's own, with propagated clocks and placement parasitics, setup at SS
-and hold at FF.
+and hold at FF. The scan figures of pass-4 are those of the stitched chains,
+as cts-3 measured them on the same tree before the re-order.
 
 =================================  ==================  ==================
 Figure                             pass-4              cts-3
 =================================  ==================  ==================
-scan links across clock leaves     20,662 (stitched)   2,535
+scan links across clock leaves     20,662              2,535
 scan wire                          49,110 um           81,359 um
 scan hop buffers                   191                 1,191
 setup WNS before repair            -153.7 ps           -150.9 ps
@@ -97,8 +99,10 @@ gate inputs                  1,147       1,171
 ===========================  ==========  ==========
 
 The worst setup endpoints are the egress ``offer`` and ``pipe`` registers as
-in pass-4. The setup figures after the stage differ by more than the
-re-order explains, and their cause was not analysed.
+in pass-4. Setup after the stage is 11.3 ps better than pass-4's, although
+setup repair ended 3.8 ps worse. Pass-4 lost 15.1 ps in its two hold passes
+and their legalization, and cts-3 lost none there. The paths were not
+compared one by one.
 
 Checks
 ======
@@ -124,8 +128,8 @@ Open
 The scan wire grew by 32 mm, about 2.7 % of the stage's legalized HPWL, and
 1,000 hop buffers were added, because the flops of one leaf lie among those
 of other leaves. The HPWL as a whole fell by 96 mm with the hold buffers that
-were not inserted. Global routing has not run on this tree, so its effect on
-congestion is not measured. The count of late captures uses a 10 ps
+were not inserted. Global routing has not run on this tree, so the effect
+on congestion is not measured. The count of late captures uses a 10 ps
 threshold as a diagnostic only. ``make checks-selftest`` was not run,
-because neither the check scripts nor their cases changed. Global routing,
-the admission report and the later stages have not run on this database.
+because neither the check scripts nor their cases changed. The admission
+report and the stages after the tree have not run on this database.
