@@ -122,6 +122,16 @@ records, and ``make scan-shift`` passes on it::
 
    SCAN SHIFT PASS: 16 chains, 26364 flops, lengths 1647 to 1648, 3360 shift cycles, 32 stage snapshots, build 487 s, run 32.6 s
 
+``make own-selftest`` cannot run before a routed database, because it also
+runs the read-back self-test of the hand-off views. Its two scan cases were
+therefore run by hand on this netlist and its records, with the commands of
+``mk/own.mk``. The check failed on both spoiled inputs. The swapped order
+printed its expected line, but the spoiled netlist printed ``chain 3:
+measured length 1647 inverted 1, recorded 1648 inverted 0`` where the case
+expects the opposite polarity. The case was written for pass-3's 18,899
+flops, where chain 3 held an odd number, and it misses in the same way on
+the stitched chains of pass-4, whose lengths are the same.
+
 Open
 ====
 
