@@ -129,8 +129,8 @@ therefore run by hand on this netlist and its records, with the commands of
 printed its expected line, but the spoiled netlist printed ``chain 3:
 measured length 1647 inverted 1, recorded 1648 inverted 0`` where the case
 expects the opposite polarity. The case was written for pass-3's 18,899
-flops, where chain 3 held an odd number, and it misses in the same way on
-the stitched chains of pass-4, whose lengths are the same.
+flops, where chain 3 held an odd number. By its lengths, which the re-order
+keeps, pass-4's stitched netlist would miss it in the same way (not run).
 
 Open
 ====
