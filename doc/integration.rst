@@ -284,10 +284,14 @@ write.
 Scan
 ====
 
-The block has 16 mux-D scan chains, stitched in placement order from
-``scan_in[k]`` to ``scan_out[k]``. The chains of run pass-3 are given in the
-following table. An inverted chain delivers each bit at ``scan_out``
-complemented, because the kit's scan flop has only an inverted output.
+The block has 16 mux-D scan chains from ``scan_in[k]`` to ``scan_out[k]``.
+They are stitched in placement order and, once the clock tree is built,
+re-ordered so that consecutive flops share a clock leaf where they can. The
+chains of run pass-3 (stitched in placement order only) are given in the
+following table. The closure RTL has 26,364 flops in chains of 1,647 and
+1,648 (run cts-3), and the table will be brought to the closing run. An
+inverted chain delivers each bit at ``scan_out`` complemented, because the
+kit's scan flop has only an inverted output.
 
 ==========  ======  ========  ===================================
 Chains      Flops   Inverted  Ports
