@@ -35,18 +35,21 @@ utl::info FLW 751 "Clock rule taken off $leaf_nets leaf nets and $gated_nets net
 # Repair on global-route parasitics
 # ============================================================================
 
-# Slew, capacitance and hold are repaired once the nets have routes. Pass-3
+# Slew and capacitance are repaired once the nets have routes. Pass-3
 # skipped this stage's repair and reached sign-off with 43 scan-enable pins at
-# 334.7 ps against the 320 ps slew limit at SS and with hold 20.8 ps short at
-# FF. Slew is repaired to 10% under the limit, which covers the rise from
-# global routes to extraction.
+# 334.7 ps against the 320 ps slew limit at SS. Slew is repaired to 10% under
+# the limit, which covers the rise from global routes to extraction.
 set ::env(SKIP_INCREMENTAL_REPAIR) 0
 set ::env(SLEW_MARGIN)             10
 set ::env(CAP_MARGIN)              10
 
 # The stock flow calls this procedure after the first incremental route.
 # Setup is left to the tree stage, because a setup pass over all endpoints
-# took 45 minutes at this size.
+# took 45 minutes at this size. Hold is left to the ECO stage, which repairs
+# it on extracted parasitics at every corner. On pass-4's tree, hold repair
+# here took hold from -23.7 to -4.0 ps in 170 steps and then added buffers
+# for over 1,400 steps with no change in the worst or total slack, and it
+# ran on past bounds of 2 passes and of 400 steps alike (run pass-4).
 proc repair_timing_helper {args} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  utl::info FLW 752 "Hold repair is left to the ECO stage"
 }
