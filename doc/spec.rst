@@ -1952,11 +1952,13 @@ The following weaknesses are known in the design as built and are open.
 6. The local reset registers carry ``(* keep *)`` on their processes, so a
    flattened synthesis keeps one per unit. Without it on the process Yosys
    merges them when it flattens the design.
-7. The egress takes about 1,290 ps of logic from a port's take, through the
-   bank's announcement, to the port's next offer (run place-3), so the
-   design misses setup by 491.3 ps at placement until a register stage cuts
-   that round trip.
-8. The mutant check of the function sign-off on commit bcb82d7 catches 27 of
+7. Every bank's lanes reach every egress port in the cycle that uses them,
+   so a lane of bank 0 travels about 130 um north to south to port 7 (run
+   pass-4). The lane tags are therefore copied into each port one edge
+   early and only the lane data crosses in that cycle. No stage can be added
+   on the reduce path, whose worst case meets its bound of 12 cycles with no
+   margin.
+8. The mutant check of the function sign-off on commit b5c5ea4 catches 27 of
    30 in the all-module draw and 17 of 20 in the control draw, which meets
    both bars, and six mutants survive. Survivors 5 and 6 are argued
    equivalent, not proven. Survivor 5 disables bank 1's request-parity check,
@@ -1965,8 +1967,8 @@ The following weaknesses are known in the design as built and are open.
    same row in bank 3's pair hold. A close marker names a slot that its port
    owns, so no other port has a later row there, and another port's first
    flit for that slot is held in that cycle by the registered eligibility
-   anyway. Survivors 23 and 101 change which of two pulls of one SRAM is
-   answered first (in bank 1 port 0 goes first among waiting ports, in bank 3
+   anyway. Survivors 24 (23 on bcb82d7) and 101 change which of two pulls of one
+   SRAM is answered first (in bank 1 port 0 goes first among waiting ports, in bank 3
    the pointer of the other class restarts at port 0 after a cycle without an
    answer). This shows at the pins only as the cycle of a row, and no case
    derives the expected order. Survivor 102 brings egress 1 to a result's
