@@ -372,6 +372,12 @@ while it is set. The edge that ends the cycle loads the slot's ``untaken``,
 comes in the cycle before the first write, so a port that takes the slot at
 once receives the first flit by write-through.
 
+Every bank's stamp counter leaves reset at the same edge and counts every
+cycle, so all of them hold the same value. Each egress port keeps a counter of
+its own that does the same, and it stamps an announcement from its own
+counter rather than from the bank's ``stamp`` field. An assertion in the port
+compares the two in every cycle.
+
 ===================  =======  ======================================================================
 Field                Bits     Meaning
 ===================  =======  ======================================================================

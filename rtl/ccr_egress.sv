@@ -363,6 +363,28 @@ module ccr_egress
   // Offers and the slot to take
   // ==========================================================================
 
+  // Every bank's stamp counter leaves reset at the same edge as this copy
+  // and counts every cycle, so the two are equal, which the assertion holds.
+  // Announcements take the copy's stamp, which keeps the banks' counters out
+  // of the pick (run place-5: -11.6 ps from a bank's counter to the offers).
+  logic [STAMP_BITS-1:0] stamp_now;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      stamp_now <= '0;
+    end else begin
+      stamp_now <= stamp_now + STAMP_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (reset_local_n) begin
+        assert (ready[b].stamp == stamp_now);
+      end
+    end
+  end
+
   // The slot announced by each bank, as an offer
   known_t [NUM_BANKS-1:0] announcement;
   known_t [NUM_BANKS-1:0] result_slot;
@@ -373,7 +395,7 @@ module ccr_egress
       announced[b]           = ready[b].valid && ready[b].want[PORT];
       announcement[b].slot   = ready[b].slot;
       announcement[b].gather = ready[b].gather;
-      announcement[b].stamp  = ready[b].stamp;
+      announcement[b].stamp  = stamp_now;
       announcement[b].group  = ready[b].group;
       announcement[b].rank   = ready[b].rank;
       announcement[b].chunk  = ready[b].chunk;
