@@ -3,9 +3,9 @@
    place-5.rst : placement with registered announcements and local lane tags
    ==========================================================================
 
-==================================================================
+====================================================================
 place-5: placement with registered announcements and local lane tags
-==================================================================
+====================================================================
 
 Run pass-4 missed setup by 153.7 ps on global-route parasitics. Its worst
 paths started at two kinds of bank register and crossed SRAM column 1 into
