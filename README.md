@@ -26,25 +26,26 @@ packed two flits per row with an egress order by readiness and a fair pull
 pick. Every testbench run passes on it and the all-gather link figure is
 98.37%. Run place-3 placed it in the frozen outline and missed setup by
 491.3 ps on the round trip from an egress port's take through the bank to
-its next offer. The bank now counts older slots per port from its registers
-and the port applies its own take (400f590), with the same testbench figures,
-and run place-4 gives -79.8 ps with ideal clocks and admission slack of +78.5
-to +120.3 ps per bank. Run pass-4 took that placement through the tree:
--83.1 ps at SS, hold met to -2.5 ps after 14,410 hold buffers, and 80.00%
-utilization, since the design grew to 183,717 cells (67.40% at the start
-against 53%). With the clock rule kept on the main tree's trunk only,
-global routing of that tree has no overflow at 46.29% of the resources,
-but on global-route parasitics setup misses by 153.7 ps on the lane and
-announcement wires between the banks and the egress ports, and hold repair
-there stopped making progress at -4.0 ps. No detailed route has this RTL
-yet.
+its next offer, which 400f590 removed (place-4: -79.8 ps). Run pass-4 then
+missed by 153.7 ps on global-route parasitics, because every bank's lane
+tags and announcements crossed SRAM column 1 to every egress port ahead of
+about 20 gate levels. The bank now loads its announcement into registers at
+the grant edge, each egress port keeps its own copy of every bank's lane tag
+register, and the scan chains are re-ordered by clock leaf once the tree is
+built. Run place-5 gives -11.6 ps with ideal clocks and admission slack of
++87.3 to +122.9 ps per bank, and run pass-5 took it through the tree at
+-10.2 ps with hold met and 4,919 hold buffers (14,410 in pass-4). On
+global-route parasitics setup misses by 54.5 ps, most of it the tree's
+spread of 77.9 ps between launch and capture registers. The design has
+193,844 cells, 70.74% of the frozen outline at the start against 53%. No
+detailed route has the closure RTL yet.
 
 Beside it, the flow's supply grid, pin shapes and clock tree were redone and
 tried on pass-3's databases: the static drop falls to 1.66% (VDD) and 1.71%
 (VSS) with no mark of the five DRC rules (`runs/grid-trial.rst`), and one
 clock tree from the pin gains 42 ps of setup after the tree and meets hold at
-FF (`runs/cts-2.rst`). Global route now repairs slew, capacitance and hold,
-and the scan chains end on the flop nearest each `scan_out` pin. An ECO stage
+FF (`runs/cts-2.rst`). Global route now repairs slew and capacitance, hold
+is left to the ECO stage, and the scan chains end on the flop nearest each `scan_out` pin. An ECO stage
 between routing and finishing repairs slew, hold at SS, TT and FF in both
 modes, and setup by threshold swaps on the extracted routed database, and
 routes the changed nets again; so far it has run on a small trial design only
@@ -55,15 +56,15 @@ routes the changed nets again; so far it has run on a small trial design only
 The following table gives each target of the specification against the
 figure measured, with the run that gave it. Layout figures are from run
 pass-3 on the RTL of 466fb82, with extracted parasitics unless noted, or
-from runs place-3, cts-2 and grid-trial where named, and testbench figures
-from the current commit.
+from runs place-5, pass-5, cts-2 and grid-trial where named, and testbench
+figures from the current commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, setup at SS | 1,000 ps, no negative slack | WNS -213.9 ps, 3,980 of 38,718 endpoints fail, -206 ns in all (pass-3); -83.1 ps after the tree with placement parasitics and -153.7 ps, -161.7 ns in all on global-route parasitics (pass-4) | pass-3, `signoff run` slack; pass-4 |
+| Clock, func, setup at SS | 1,000 ps, no negative slack | WNS -213.9 ps, 3,980 of 38,718 endpoints fail, -206 ns in all (pass-3); -153.7 ps on global-route parasitics (pass-4); -11.6 ps at placement with ideal clocks (place-5), -10.2 ps after the tree, and -54.5 ps, -21.6 ns in all on global-route parasitics (pass-5) | pass-3, `signoff run` slack; pass-4; place-5; pass-5 |
 | Setup at TT | no negative slack | WNS -35.7 ps (`rst_n` to a clock-gate enable), 28 endpoints | pass-3, `signoff run` slack |
 | Hold at FF, func and shift | no negative slack | WNS -20.8 ps on scan inputs, 149 endpoints | pass-3, `signoff run` slack |
-| Admission worst slack per bank | reported | -110.4, -67.0, -79.1, -97.7 ps (pass-3, extracted); +78.5, +113.6, +120.3, +105.5 ps (place-4, ideal clocks); +8.6, +23.8, +53.4, +42.2 ps (pass-4 after the tree) | pass-3, place-4 and pass-4, `make admission-report` |
+| Admission worst slack per bank | reported | -110.4, -67.0, -79.1, -97.7 ps (pass-3, extracted); +119.5, +122.9, +90.0, +87.3 ps (place-5, ideal clocks); +22.3, +31.4, +23.8, +21.1 ps (pass-5 after the tree) | pass-3, place-5 and pass-5, `make admission-report` |
 | Slew | 320 ps | 43 pins at 334.7 ps at SS, all on one scan-enable net of bank 3 | pass-3, `signoff run` electrical |
 | Static IR drop | <= 3 % | VDD 4.71 %, VSS 6.89 % (pass-3); 1.66 % and 1.71 % with the new grid on pass-3's database (grid-trial, `analyze_power_grid`) | pass-3, `signoff run` ir; grid-trial |
 | Global-route overflow | none | 0, 35.18 % of resources used (pass-3); 0, 46.29 % (pass-4, clock rule on the main trunk only) | pass-3, pass-4 |
@@ -76,15 +77,15 @@ from the current commit.
 | Reduce throughput per bank | >= 98 % | 100 % | bench `workload` |
 | Power | reported | 91.6 mW (workload activity, TT) | pass-3, `signoff run` power |
 | Egress links busy in all-gather | >= 98 % | 98.37 % | bench `workload` |
-| Cells | 145,000 planned (the estimate of about 50,000, corrected by the first synthesis at four banks); setting 290,000 | 183,717 synthesized, 182,440 placed (place-4); 143,633 and 162,693 final in pass-3 | place-4, pass-3 |
-| Utilization | 53 % at the start | 67.40 % at the start, 73.05 % placed, 80.00 % after the tree (place-4 and pass-4, open); 53.27 % and 63.84 % routed in pass-3 | place-4, pass-4, pass-3, `make check-floorplan`, `make utilization` |
+| Cells | 145,000 planned (the estimate of about 50,000, corrected by the first synthesis at four banks); setting 290,000 | 193,844 synthesized, 186,161 placed (place-5); 143,633 and 162,693 final in pass-3 | place-5, pass-3 |
+| Utilization | 53 % at the start | 70.74 % at the start, 75.19 % placed, 80.64 % after the tree (place-5 and pass-5, open); 53.27 % and 63.84 % routed in pass-3 | place-5, pass-5, pass-3, `make check-floorplan`, `make utilization` |
 | Outline, north-south / east-west | 1.3 | 1.300 (die 175.446 x 228.150 um, frozen) | `make outline`, `make check-floorplan` |
 | SLVT share | <= 32 % | 12.11 % | pass-3, `make vt-share` |
-| Clock insertion at SS | targets of the specification's clock plan; SRAM pins within the registers' spread | one tree, registers 361.3 to 414.3 ps at SS and 222.7 to 267.2 ps at FF on pass-3's placement (cts-2, before routing); pass-3's routed tree had two trees and its SRAM pins 6.4 ps late | cts-2, `make clock-tree` |
-| Scan | 16 chains within one flop | 16 chains of 1,181 to 1,182 flops; shift simulation passes on the final netlist | pass-3, `make check-floorplan`, `make scan-shift` |
+| Clock insertion at SS | targets of the specification's clock plan; SRAM pins within the registers' spread | one tree, registers 364.9 to 442.8 ps at SS (limit 420, spread 77.9 against 70) and 226.6 to 287.2 ps at FF (limit 280, spread 60.6 against 60), SRAM pins inside the spread (pass-5, before routing, open); pass-3's routed tree had two trees and its SRAM pins 6.4 ps late | pass-5, pass-3, `make clock-tree` |
+| Scan | 16 chains within one flop | 16 chains of 1,181 to 1,182 flops; shift simulation passes on the final netlist (pass-3); chains re-ordered by clock leaf after the tree, 1,647 and 1,648 flops, shift simulation passes on the tree netlist (cts-3) | pass-3, cts-3, `make check-floorplan`, `make scan-shift` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock M5 to M7, supply straps M8 and M9 | `make check-floorplan` |
-| Coverage | 90 % of lines and branches | 99.85 % of lines, 99.73 % of branches (closure RTL batch) | `make signoff-function` (coverage) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 (bcb82d7) | `make signoff-function` (mutants) |
+| Coverage | 90 % of lines and branches | 99.86 % of lines, 99.74 % of branches (e9a4bbe) | `make signoff-function` (coverage) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (e9a4bbe) | `make signoff-function` (mutants) |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -108,26 +109,27 @@ does not measure. Each one is seen to fail on a bad input by
 
 | Script | Checks | Last result |
 |---|---|---|
-| `make check-floorplan` | outline, utilization, keep-outs, pin sides and layers, macro orientation, scan chains, routing layers | all met on place-4's placed database but the start utilization (67.40 % against 53 %), which stands in `signoff/pending`; a miss listed there is printed as a failure and does not fail the make target |
-| `make admission-report` | worst setup slack per bank through the admission logic | +78.5, +113.6, +120.3, +105.5 ps on place-4's placed database (ideal clocks); +8.6, +23.8, +53.4, +42.2 ps on pass-4's tree database; -110.4, -67.0, -79.1, -97.7 ps on pass-3's final database (extracted); reported, no bar |
+| `make check-floorplan` | outline, utilization, keep-outs, pin sides and layers, macro orientation, scan chains, routing layers | all met on place-5's placed database but the start utilization (70.74 % against 53 %), which stands in `signoff/pending`; a miss listed there is printed as a failure and does not fail the make target |
+| `make admission-report` | worst setup slack per bank through the admission logic | +119.5, +122.9, +90.0, +87.3 ps on place-5's placed database (ideal clocks); +22.3, +31.4, +23.8, +21.1 ps on pass-5's tree database; -110.4, -67.0, -79.1, -97.7 ps on pass-3's final database (extracted); reported, no bar |
 | `make vt-share` | SLVT share of cells | 12.11 % on pass-3's final database, met |
-| `make utilization` | cells and macros over the core | 63.84 % on pass-3's final database; 80.00 % on pass-4's tree database |
-| `make clock-tree` | one tree from the pin, insertion delay and spread per corner against the clock plan's targets, SRAM clock pins on leaf buffers of their own inside the registers' spread, gates near their registers | fails on pass-3's final database (extracted): two trees at the pin, and the SRAM pins 6.4 ps after the latest register at SS and 4.5 ps at FF (the earlier check counted 8 SRAM pins as registers and read 0.9 ps); passes at both corners on cts-2's tree-stage database (before routing); fails on pass-4's tree database, 430.9 ps at SS against 420 and 285.3 ps at FF against 280, one SRAM pin 3.3 ps early at SS |
-| `make scan-shift` | shifts through every chain of the final netlist | passes on pass-3's final netlist (16 chains, 18,899 flops, 2,428 shift cycles) |
+| `make utilization` | cells and macros over the core | 63.84 % on pass-3's final database; 80.64 % on pass-5's tree database |
+| `make clock-tree` | one tree from the pin, insertion delay and spread per corner against the clock plan's targets, SRAM clock pins on leaf buffers of their own inside the registers' spread, gates near their registers | fails on pass-3's final database (extracted): two trees at the pin, and the SRAM pins 6.4 ps after the latest register at SS and 4.5 ps at FF (the earlier check counted 8 SRAM pins as registers and read 0.9 ps); passes at both corners on cts-2's tree-stage database (before routing); fails on pass-5's tree database, 442.8 ps at SS against 420 with a spread of 77.9 ps against 70, and 287.2 ps at FF against 280 with 60.6 ps against 60 |
+| `make scan-shift` | shifts through every chain of the final netlist | passes on pass-3's final netlist (16 chains, 18,899 flops, 2,428 shift cycles) and on cts-3's tree netlist with the chains re-ordered by clock leaf (26,364 flops) |
 | `make four-state` | no control output unknown after reset, Icarus on the RTL written out by Yosys | passes on 466fb82: 18 control outputs known from the first cycle after reset |
 
 ## Open items
 
 Every known miss stands in `signoff/pending` with its figure. On global-route
-parasitics setup misses by 153.7 ps (83.1 ps after the tree with placement
-estimates) on lane paths from the banks across SRAM column 1 into the egress
-ports, on the grant-to-offer path and in the reduce lanes' alignment
-(`runs/pass-4.rst`), and the next RTL or floorplan change must shorten
-them. Hold repair at global route stops making progress at -4.0 ps. The design starts at 67.40% of the
-frozen outline and reaches 80.00% after the tree, 3.5 points of it in hold
-buffers on scan inputs, which is the main risk for detailed routing. The
-clock tree of the larger design misses its insertion targets by 10.9 ps at SS
-and 5.3 ps at FF. The flow's grid, pins and chain ends have been tried on
+parasitics setup misses by 54.5 ps (10.2 ps after the tree with placement
+estimates), and the worst paths lose 55 to 64 ps to the tree's spread
+between launch and capture registers (`runs/pass-5.rst`), so the clock tree
+comes next: it misses its insertion targets by 22.8 ps at SS and 7.2 ps at
+FF and its spread targets by 7.9 and 0.6 ps. Hold is left to the ECO stage,
+because repair at global route ran on without end past every bound tried.
+The design starts at 70.74% of the frozen outline and reaches 80.64% after
+the tree, which is the main risk for detailed routing. The stamp counter
+mutant 107 survives since the ports stamp announcements from their own
+counter (e9a4bbe). The flow's grid, pins and chain ends have been tried on
 pass-3's databases only, and the ECO stage on the trial design only
 (`runs/eco-trial.rst`). A refused pull has no derived bound while reduce
 reads or shard writes meet several pulling ports (the specification's known
@@ -135,7 +137,8 @@ weaknesses). The testbench replays every counterexample of the protocol
 models except 14, which breaks the common order (the specification's
 testbench section lists the cases). A clean clone of f74fdcf ran `.ci/run`
 in 73 minutes with other runs on the machine, 31 of them in global
-placement and 11 in the mutants.
+placement and 11 in the mutants; CI on the closure RTL of this revision
+has not been timed.
 
 ## Tools
 
