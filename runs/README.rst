@@ -34,6 +34,7 @@ this table give the cause and fix behind each run that decided something.
    pass-4       400f590         global route, stopped   -153.7    -161,744   -4.0    0         n/r     die 175.446 x 228.150 um, 80.00 % after the tree
    cts-3        400f590         tree and repair         -71.8     -73,210    +5.0    n/r       n/r     the place-4 database, scan chains by clock leaf, 78.28 %, 4 threads
    place-5      472768b         placement, no repair    -11.6     -238.4     n/r     n/r       n/r     die 175.446 x 228.150 um, 186,161 cells, 75.19 %, 4 threads
+   pass-5       472768b         global route            -54.5     -21,562    -21.4   0         n/r     die 175.446 x 228.150 um, 80.64 % after the tree
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -51,6 +52,9 @@ Records:
   hold buffers, the clock rule at global route and the one-hot grant trial.
 * ``place-5.rst``: placement with the bank's announcement in registers and
   the lane tags copied into each egress port, from -79.8 to -11.6 ps.
+* ``pass-5.rst``: place-5 through the tree and global route, the scan
+  chains by clock leaf, hold left to the ECO stage, and the clock spread
+  that now sets the worst paths.
 * ``cts-3.rst``: pass-4's tree stage with the scan chains re-ordered by
   clock leaf, from 14,410 hold buffers to 4,353.
 * ``place-2.rst``: placement after the egress and offer changes, timing met
