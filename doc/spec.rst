@@ -1690,7 +1690,7 @@ hazard        dependent rows at every grant distance, shard writes against write
 reuse         slot reuse across collectives, a rank one collective behind, crossed
               orders, two reduce groups that share ranks and a slot's bank and port,
               the order of readiness at one port, results found by a search in every
-              slot
+              slot, a shard found by a search against a younger shard of another bank
 table         writes through the shared port, data right behind its own link's write,
               data overtaking another link's write, writes dropped with data waiting,
               shards sent at the port's rate behind a write, rewrites of a group
@@ -1817,6 +1817,9 @@ N8     workload  two ports pulling different rows of one SRAM,    each flit with
                  0 to 7 cycles apart
 N9     reuse     one-flit shards and results for one port in      the order of readiness, the lower bank first
                  banks and at edges that fix their readiness      at one edge
+N9     reuse     a one-flit shard of bank 1 that port 4 can only  the found shard first, with its ready edge in
+                 reach by a search, and one of bank 0 or 2 ready  each 64-cycle phase modulo 1,024
+                 8 edges later
 N10    hazard    a 4-flit shard at 16 offsets behind two reduce   every row intact
                  streams on SRAM 0 of its bank
 N14    hazard    shards of 1, 3 and 5 flits after a reset over a  exactly the new flits, never the old high half
@@ -1860,6 +1863,15 @@ commit 400f590). The reuse run announces a one-flit result in
 every slot of every bank while its port holds two slots and an offer of that
 bank, so that only a search finds it, and the result must follow the
 offered slot (mutant 108 of the control draw).
+
+The reuse run also has port 4 take a one-flit shard of bank 1 while a second
+one there waits for the search after that take, and a younger shard of bank 0
+or 2 is offered. The found shard must be sent first. Mutant 107 of the
+control draw holds bit 7 of bank 1's stamp counter at 1, so for part of every
+1,024 cycles bank 1 stores stamps 128 to 512 cycles too young and the younger
+shard would go first. The trials therefore place the found shard's ready edge
+in every 64-cycle phase modulo 1,024. In a scratch copy of the RTL with that
+bit held at 1, 8 of the 16 trials failed.
 
 The counterexamples of the protocol models (*CCR protocol models*, section 5)
 are replayed by the cases in the following table. Each case for 15 to 27

@@ -2693,6 +2693,7 @@ module ccr_tb;
     round_robin_after_idle();
     waiting_flit_last_entry();
     readiness_during_search();
+    search_result_beside_other_bank();
   endtask
 
   // ---------------------------------------------------------------- results found by a search
@@ -2829,6 +2830,60 @@ module ccr_tb;
           end_case();
         end
       end
+    end
+    drain(0);
+  endtask
+
+  // ---------------------------------------------------------------- search result beside another bank
+  // Port 4 sends a slow shard of bank 3 and holds an 8-flit shard of bank 2
+  // in its next window while one-flit shards X and A become ready in bank 1,
+  // 8 edges apart, and B 8 edges after A in bank 0 or 2. The port takes X,
+  // the search after that take is the only way to A, and A must then go
+  // before the younger B. Each trial starts 192 cycles after the one before
+  // modulo 1,024, so 16 trials place A in every 64-cycle phase of the stamp.
+  task automatic search_result_beside_other_bank();
+    longint origin;
+    restart();
+    origin = cycle;
+    configure(8, 8'h11, 1, 0, 1);
+    configure(9, 8'h12, 1, 1, 1);
+    configure(10, 8'h14, 1, 2, 1);
+    configure(11, 8'h18, 1, 3, 1);
+    configure(12, 8'h30, 1, 4, 1);
+    for (int trial = 0; trial < 16; trial++) begin
+      longint at;
+      int     bank;
+      int     phase;
+      int     order[5];
+      bank  = 2 * (trial % 2);
+      phase = (192 * (trial + 1)) % 1024;
+      while ((cycle - origin) % 1024 != phase) step(1);
+      start_case($sformatf("shard of bank 1 found by a search against bank %0d at phase %0d", bank, phase));
+
+      at = cycle + 3;
+      traffic.flit_gap = 3;
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard(0, 8, 3, 16, at);
+      order[0] = traffic.last_record.id;
+      traffic.flit_gap = 0;
+      traffic.fill_payload(8, DATA_NORMAL);
+      traffic.send_shard(1, 9, 2, 8, at + 2);
+      order[1] = traffic.last_record.id;
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(2, 10, 1, 1, at + 16);
+      order[2] = traffic.last_record.id;
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(3, 11, 1, 1, at + 24);
+      order[3] = traffic.last_record.id;
+      traffic.fill_payload(1, DATA_NORMAL);
+      traffic.send_shard(5, 12, bank, 1, at + 32);
+      order[4] = traffic.last_record.id;
+
+      for (int k = 0; k < 5; k++) expect_order[4].push_back(order[k]);
+      wait_quiet(300);
+      if (expect_order[4].size() != 0) fail("link 4: shards expected in order of readiness were not all seen");
+      expect_order[4].delete();
+      end_case();
     end
     drain(0);
   endtask
