@@ -1871,7 +1871,9 @@ control draw holds bit 7 of bank 1's stamp counter at 1, so for part of every
 1,024 cycles bank 1 stores stamps 128 to 512 cycles too young and the younger
 shard would go first. The trials therefore place the found shard's ready edge
 in every 64-cycle phase modulo 1,024. In a scratch copy of the RTL with that
-bit held at 1, 8 of the 16 trials failed.
+bit held at 1, 8 of the 16 trials failed, and the mutant check of the function
+sign-off on commit 0e088df reports mutant 107 caught by the same 8 failures of
+the reuse run.
 
 The counterexamples of the protocol models (*CCR protocol models*, section 5)
 are replayed by the cases in the following table. Each case for 15 to 27
