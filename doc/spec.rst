@@ -1978,9 +1978,11 @@ The following weaknesses are known in the design as built and are open.
    early and only the lane data crosses in that cycle. No stage can be added
    on the reduce path, whose worst case meets its bound of 12 cycles with no
    margin.
-8. The mutant check of the function sign-off on commit b5c5ea4 catches 27 of
+8. The mutant check of the function sign-off on commit 0e088df catches 27 of
    30 in the all-module draw and 17 of 20 in the control draw, which meets
-   both bars, and six mutants survive. Survivors 5 and 6 are argued
+   both bars, and six mutants survive. Mutant 107 (bank 1's stamp counter),
+   which survived once the ports stamped announcements from their own
+   counters, is caught by the reuse run's search case. Survivors 5 and 6 are argued
    equivalent, not proven. Survivor 5 disables bank 1's request-parity check,
    which no pin can reach because the ingress drops a flit that fails parity
    (item 1). Survivor 6 lets a close marker of port 4 hold a reduce row of the

@@ -85,7 +85,7 @@ figures from the current commit.
 | Scan | 16 chains within one flop | 16 chains of 1,181 to 1,182 flops; shift simulation passes on the final netlist (pass-3); chains re-ordered by clock leaf after the tree, 1,647 and 1,648 flops, shift simulation passes on the tree netlist (cts-3) | pass-3, cts-3, `make check-floorplan`, `make scan-shift` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock M5 to M7, supply straps M8 and M9 | `make check-floorplan` |
 | Coverage | 90 % of lines and branches | 99.86 % of lines, 99.74 % of branches (e9a4bbe) | `make signoff-function` (coverage) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (e9a4bbe) | `make signoff-function` (mutants) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 (0e088df) | `make signoff-function` (mutants) |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -127,9 +127,7 @@ comes next: it misses its insertion targets by 22.8 ps at SS and 7.2 ps at
 FF and its spread targets by 7.9 and 0.6 ps. Hold is left to the ECO stage,
 because repair at global route ran on without end past every bound tried.
 The design starts at 70.74% of the frozen outline and reaches 80.64% after
-the tree, which is the main risk for detailed routing. The stamp counter
-mutant 107 survives since the ports stamp announcements from their own
-counter (e9a4bbe). The flow's grid, pins and chain ends have been tried on
+the tree, which is the main risk for detailed routing. The flow's grid, pins and chain ends have been tried on
 pass-3's databases only, and the ECO stage on the trial design only
 (`runs/eco-trial.rst`). A refused pull has no derived bound while reduce
 reads or shard writes meet several pulling ports (the specification's known
