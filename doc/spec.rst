@@ -1127,8 +1127,8 @@ Scan is mux-D full scan with 16 chains, balanced within one flop. The flow's
 own odb script swaps flops for scan flops and stitches the chains, because
 the flow's scan replacement fails on ASAP7. The chains run from ``scan_in``
 to ``scan_out`` on the south edge. ``scan_out`` is tied low in the RTL. With
-the 26,364 flops of the closure RTL (run pass-4) each chain holds 1,647 or
-1,648, and a load takes about 16.5 us at 100 MHz.
+the 27,392 scan flops of run pass-5's RTL each chain holds 1,712, and a load
+takes about 17.1 us at 100 MHz.
 
 The chains are stitched at the end of global placement. Each ``scan_out``
 pin takes the nearest ungated flop as its chain end, and no chain ends on a
