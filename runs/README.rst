@@ -35,6 +35,7 @@ this table give the cause and fix behind each run that decided something.
    cts-3        400f590         tree and repair         -71.8     -73,210    +5.0    n/r       n/r     the place-4 database, scan chains by clock leaf, 78.28 %, 4 threads
    place-5      472768b         placement, no repair    -11.6     -238.4     n/r     n/r       n/r     die 175.446 x 228.150 um, 186,161 cells, 75.19 %, 4 threads
    pass-5       472768b         global route            -54.5     -21,562    -21.4   0         n/r     die 175.446 x 228.150 um, 80.64 % after the tree
+   place-6      e9a4bbe         placement, no repair    -38.1     -1,981.6   n/r     n/r       n/r     die 175.446 x 228.150 um, 194,706 synthesized cells
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -52,6 +53,8 @@ Records:
   hold buffers, the clock rule at global route and the one-hot grant trial.
 * ``place-5.rst``: placement with the bank's announcement in registers and
   the lane tags copied into each egress port, from -79.8 to -11.6 ps.
+* ``place-6.rst``: placement with the ports' own stamp counters, at 8
+  threads, -38.1 ps with the worst paths from the port's ``front`` register.
 * ``pass-5.rst``: place-5 through the tree and global route, the scan
   chains by clock leaf, hold left to the ECO stage, and the clock spread
   that now sets the worst paths.
