@@ -36,7 +36,9 @@ built. Run place-5 gives -11.6 ps with ideal clocks and admission slack of
 +87.3 to +122.9 ps per bank, and run pass-5 took it through the tree at
 -10.2 ps with hold met and 4,919 hold buffers (14,410 in pass-4). On
 global-route parasitics setup misses by 54.5 ps, most of it the tree's
-spread of 77.9 ps between launch and capture registers. The design has
+spread of 77.9 ps between launch and capture registers. The ports' own stamp
+counters of e9a4bbe, placed at 8 threads, give -38.1 ps (place-6), with the
+worst paths now from each port's `front` register to its offers. The design has
 193,844 cells, 70.74% of the frozen outline at the start against 53%. No
 detailed route has the closure RTL yet.
 
