@@ -606,6 +606,30 @@ that are pulled rather than written through leave no slack for a refused
 pull. The credit count starts at ``EG_CREDITS`` at the edge at which the
 port's local reset ends.
 
+The port keeps the control state of its two windows by role, front and next.
+This state is the slot and its bank select, the held halves, the waiting
+rows and the window named by each pull on its way. When the windows swap it
+moves to the other role. The window data is not moved. Each half stays in
+the set of entry registers that its lane filled, and ``front_set`` names the
+set of the front window. No select by a window pointer then lies ahead of the
+send decision, the window update and the take. In run place-6 the worst
+paths ran from the former pointer register through about 21 levels to the
+offers (-38.1 ps).
+
+Two registers repeat state that the port also holds elsewhere, so that the
+lane compares need no adder and the clock-gate enables see a small load. They
+are given in the following table. An assertion in the port compares each with
+the value that it repeats in every cycle after reset. The copy of
+``front_set`` toggles from its own output and carries the keep attribute, so
+synthesis keeps it apart from ``front_set``.
+
+==================  ======  ===============================================  ==============================
+Register            Bits    Equal to                                         Used by
+==================  ======  ===============================================  ==============================
+``front_rows``      4 x 5   expected row of the front window plus 0 to 3     lane compares, head lane
+``fill_front_set``  1       ``front_set``                                    fill selects of the clock gates
+==================  ======  ===============================================  ==============================
+
 Chunk end by error
 ------------------
 

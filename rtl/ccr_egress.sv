@@ -60,9 +60,18 @@ module ccr_egress
   // ==========================================================================
 
   // Two windows take turns: the front window holds the slot being sent from
-  // its expected row on, the other the first rows of the next slot. Entry i
-  // holds the window's row that is i modulo 4, so lane k only ever fills
-  // entries of its own row parity.
+  // its expected row on, the next window the first rows of the following
+  // slot. Entry i holds the window's row that is i modulo 4, so lane k only
+  // ever fills entries of its own row parity.
+  //
+  // Window control state is kept by role and moves across when the windows
+  // swap, so no select by a pointer register lies ahead of the send decision.
+  // In run place-6 such a pointer reached the offers through 21 levels. The
+  // window data stays in the entry set that the lane filled, and front_set
+  // names the set of the front window.
+  localparam int FRONT = 0;
+  localparam int NEXT  = 1;
+
   typedef struct packed {
     logic       valid;
     logic [2:0] bank;
@@ -104,7 +113,7 @@ module ccr_egress
   logic       [1:0][WINDOW-1:0]       have_high;
   logic       [1:0][WINDOW-1:0][31:0] data_low;
   logic       [1:0][WINDOW-1:0][31:0] data_high;
-  logic                               front;
+  logic                               front_set;
   logic       [4:0]                   expected;
   pulled_t    [PULL_STAGES-1:0]       pipe;
   logic       [1:0][WINDOW-1:0]       waiting;
@@ -187,12 +196,26 @@ module ccr_egress
     end
   end
 
-  // Each window's first row: the expected row for the front window, row 0 for
-  // the next one.
-  logic [1:0][4:0] base_row;
+  // Rows of each window, from the expected row for the front window and from
+  // row 0 for the next one. The front window's rows are registers of their
+  // own, loaded with the rows of the expected flit's next value, so that no
+  // adder lies ahead of the lane compares. The assertion holds them equal to
+  // the rows worked out from the expected flit.
+  logic [1:0][WINDOW-1:0][4:0] window_rows;
+  logic [WINDOW-1:0][4:0]      front_rows;
+
   always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      base_row[w] = (w == int'(front)) ? row_of(info[w].gather, expected) : 5'd0;
+    for (int j = 0; j < WINDOW; j++) begin
+      window_rows[FRONT][j] = front_rows[j];
+      window_rows[NEXT][j]  = 5'(j);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < WINDOW; j++) begin
+      if (reset_local_n) begin
+        assert (front_rows[j] == row_of(info[FRONT].gather, expected) + 5'(j));
+      end
     end
   end
 
@@ -206,10 +229,13 @@ module ccr_egress
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       for (int k = 0; k < 2; k++) begin
-        logic [4:0] offset;
-        offset           = window_lane[w][k].row - base_row[w];
+        logic in_window;
+        in_window = 1'b0;
+        for (int j = 0; j < WINDOW; j++) begin
+          in_window = in_window | (window_lane[w][k].row == window_rows[w][j]);
+        end
         lane_match[w][k] = info[w].valid && window_lane[w][k].valid && (window_lane[w][k].slot == info[w].slot)
-                        && (offset < 5'(WINDOW));
+                        && in_window;
       end
     end
   end
@@ -219,7 +245,7 @@ module ccr_egress
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      data_select[k] = lane_match[front][k] ? lane_select[front] : lane_select[!front];
+      data_select[k] = lane_match[FRONT][k] ? lane_select[FRONT] : lane_select[NEXT];
       lane_data[k]   = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         lane_data[k] = lane_data[k] | (lanes[b][k].data & {64{data_select[k][b]}});
@@ -240,7 +266,7 @@ module ccr_egress
         index    = row[INDEX_BITS-1:0];
         top_flit = info[w].gather ? {row[3:0], window_lane[w][k].high} : row;
         if (lane_match[w][k]) begin
-          if ((window_lane[w][k].op != OP_END) && ((w == int'(front)) || !lane_match[front][k])) begin
+          if ((window_lane[w][k].op != OP_END) && ((w == FRONT) || !lane_match[FRONT][k])) begin
             fill_low[w][index]  = window_lane[w][k].low && !have_low[w][index];
             fill_high[w][index] = window_lane[w][k].high && !have_high[w][index];
           end
@@ -256,6 +282,24 @@ module ccr_egress
     end
   end
 
+  // Fills by entry set. The clock-gate enables take their own copy of
+  // front_set, kept apart from the one that selects the head data so that
+  // its load stays small. The assertion holds the two equal.
+  (* keep *) logic fill_front_set;
+
+  always_ff @(posedge clk) begin
+    if (reset_local_n) begin
+      assert (fill_front_set == front_set);
+    end
+  end
+
+  logic [1:0][WINDOW-1:0] set_fill_low;
+  logic [1:0][WINDOW-1:0] set_fill_high;
+  assign set_fill_low[0]  = fill_front_set ? fill_low[NEXT] : fill_low[FRONT];
+  assign set_fill_low[1]  = fill_front_set ? fill_low[FRONT] : fill_low[NEXT];
+  assign set_fill_high[0] = fill_front_set ? fill_high[NEXT] : fill_high[FRONT];
+  assign set_fill_high[1] = fill_front_set ? fill_high[FRONT] : fill_high[NEXT];
+
   // Each half has its own clock gate, since a lane fills only the halves that
   // it carries.
   for (genvar w = 0; w < 2; w++) begin : g_window
@@ -265,14 +309,14 @@ module ccr_egress
 
       ccr_clock_gate u_gate_low (
         .clk         (clk),
-        .enable      (fill_low[w][i] | ~reset_local_n),
+        .enable      (set_fill_low[w][i] | ~reset_local_n),
         .test_enable (scan_en),
         .gated_clk   (low_clk)
       );
 
       ccr_clock_gate u_gate_high (
         .clk         (clk),
-        .enable      (fill_high[w][i] | ~reset_local_n),
+        .enable      (set_fill_high[w][i] | ~reset_local_n),
         .test_enable (scan_en),
         .gated_clk   (high_clk)
       );
@@ -315,39 +359,75 @@ module ccr_egress
   logic [31:0]           head_data;
   logic                  beyond;
 
-  assign front_valid  = info[front].valid;
-  assign front_gather = info[front].gather;
+  assign front_valid  = info[FRONT].valid;
+  assign front_gather = info[FRONT].gather;
   assign head_row     = row_of(front_gather, expected);
   assign head_upper   = front_gather & expected[0];
   assign head_index   = head_row[INDEX_BITS-1:0];
   assign head_trailer = !front_gather && (expected == TRAILER_FLIT);
 
   // The head flit is taken straight from its lane in the cycle it arrives.
+  // Both lanes are tested and the head row's lane is selected last.
+  logic [1:0] lane_head;
+
   always_comb begin
-    logic [1:0]  op;
-    logic [4:0]  row;
-    logic        low;
-    logic        high;
-    logic [63:0] data;
-    op        = window_lane[front][head_index[0]].op;
-    row       = window_lane[front][head_index[0]].row;
-    low       = window_lane[front][head_index[0]].low;
-    high      = window_lane[front][head_index[0]].high;
-    data      = lane_data[head_index[0]];
-    head_lane = lane_match[front][head_index[0]] && (op != OP_END) && (row == head_row) && (head_upper ? high : low);
-    head_have = head_lane || (head_upper ? have_high[front][head_index] : have_low[front][head_index]);
-    if (head_lane) begin
-      head_data = head_upper ? data[63:32] : data[31:0];
-    end else begin
-      head_data = head_upper ? data_high[front][head_index] : data_low[front][head_index];
+    for (int k = 0; k < 2; k++) begin
+      lane_head[k] = front_valid && window_lane[FRONT][k].valid && (window_lane[FRONT][k].slot == info[FRONT].slot)
+                  && (window_lane[FRONT][k].op != OP_END) && (window_lane[FRONT][k].row == front_rows[0])
+                  && (head_upper ? window_lane[FRONT][k].high : window_lane[FRONT][k].low);
     end
   end
 
+  always_comb begin
+    logic [63:0] data;
+    data      = lane_data[head_index[0]];
+    head_lane = lane_head[head_index[0]];
+    head_have = head_lane || (head_upper ? have_high[FRONT][head_index] : have_low[FRONT][head_index]);
+    if (head_lane) begin
+      head_data = head_upper ? data[63:32] : data[31:0];
+    end else begin
+      head_data = head_upper ? data_high[front_set][head_index] : data_low[front_set][head_index];
+    end
+  end
+
+  // Chunk end against the expected flit. Each lane's end is compared with
+  // the expected flit beside the stored end, and the latest end known is
+  // selected last. An end answer names the flit after the last one.
+  logic [4:0] expected_next;
+  logic [1:0] end_here;
+  logic [1:0] end_past;
+  logic [1:0] end_at;
+  logic       stored_past;
+  logic       stored_at;
+  logic       known_past;
+  logic       known_at;
+
+  assign expected_next = expected + 5'd1;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [4:0] top_flit;
+      top_flit = front_gather ? {window_lane[FRONT][k].row[3:0], window_lane[FRONT][k].high} : window_lane[FRONT][k].row;
+      if (window_lane[FRONT][k].op == OP_END) begin
+        end_here[k] = lane_match[FRONT][k];
+        end_past[k] = (top_flit != 5'd0) && (expected >= top_flit);
+        end_at[k]   = expected_next == top_flit;
+      end else begin
+        end_here[k] = lane_match[FRONT][k] && (window_lane[FRONT][k].op != OP_TRAILER) && window_lane[FRONT][k].last;
+        end_past[k] = expected > top_flit;
+        end_at[k]   = expected == top_flit;
+      end
+    end
+  end
+
+  assign stored_past = info[FRONT].end_known && (expected > info[FRONT].end_flit);
+  assign stored_at   = info[FRONT].end_known && (expected == info[FRONT].end_flit);
+  assign known_past  = end_here[1] ? end_past[1] : (end_here[0] ? end_past[0] : stored_past);
+  assign known_at    = end_here[1] ? end_at[1] : (end_here[0] ? end_at[0] : stored_at);
+
   // A shard has no flit 16, and a result's trailer follows its data rows.
-  assign beyond    = front_gather ? ((expected == TRAILER_FLIT)
-                                     || (info_seen[front].end_known && (expected > info_seen[front].end_flit)))
-                                  : (!head_trailer && info_seen[front].end_known && (expected > info_seen[front].end_flit));
-  assign head_last = head_trailer || (info_seen[front].end_known && (expected == info_seen[front].end_flit));
+  assign beyond    = front_gather ? ((expected == TRAILER_FLIT) || known_past) : (!head_trailer && known_past);
+  assign head_last = head_trailer || known_at;
 
   logic send;
   logic skip;
@@ -478,67 +558,112 @@ module ccr_egress
   logic       [1:0][NUM_BANKS-1:0] lane_select_new;
   logic       [1:0][WINDOW-1:0]    have_low_new;
   logic       [1:0][WINDOW-1:0]    have_high_new;
-  logic                            front_new;
   logic       [4:0]                expected_new;
+  logic       [WINDOW-1:0][4:0]    front_rows_new;
+  logic                            load_pick;
   logic                            pick_used;
-  logic                            target;
+  logic                            swap;
   logic       [1:0]                window_loaded;
+  slot_info_t                      pick_info;
+  logic       [NUM_BANKS-1:0]      pick_lanes;
+
+  // The finished or idle window takes the new pick. With a next slot
+  // waiting, the windows swap and the old front takes the pick as the next
+  // window. Loads are named by the role that a window has before the swap.
+  assign load_pick            = finish || !info[FRONT].valid || !info[NEXT].valid;
+  assign swap                 = finish && info[NEXT].valid;
+  assign window_loaded[FRONT] = finish || !info[FRONT].valid;
+  assign window_loaded[NEXT]  = load_pick && !window_loaded[FRONT];
+  assign pick_used            = load_pick && pick_valid;
 
   always_comb begin
-    info_new        = info_seen;
-    lane_select_new = lane_select;
-    front_new       = front;
-    expected_new    = expected;
-    pick_used       = 1'b0;
-    target          = !front;
-    window_loaded   = 2'b00;
-    have_low_new    = have_low | fill_low;
-    have_high_new   = have_high | fill_high;
+    pick_info        = '0;
+    pick_info.valid  = pick_valid;
+    pick_info.bank   = pick_bank;
+    pick_info.slot   = pick.slot;
+    pick_info.gather = pick.gather;
+    pick_info.group  = pick.group;
+    pick_info.rank   = pick.rank;
+    pick_info.chunk  = pick.chunk;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      pick_lanes[b] = pick_bank == 3'(b);
+    end
+  end
+
+  always_comb begin
+    slot_info_t             front_info;
+    logic [WINDOW-1:0]      front_low;
+    logic [WINDOW-1:0]      front_high;
+
+    front_info   = info_seen[FRONT];
+    front_low    = held_low[FRONT];
+    front_high   = held_high[FRONT];
+    expected_new = expected;
 
     // A row is given up once its last needed flit leaves, and its entry then
     // takes the row four beyond.
     if (send || skip) begin
-      expected_new = expected + 5'd1;
+      expected_new = expected_next;
       if (!front_gather || head_upper) begin
-        have_low_new[front][head_index]  = 1'b0;
-        have_high_new[front][head_index] = 1'b0;
+        front_low[head_index]  = 1'b0;
+        front_high[head_index] = 1'b0;
       end
     end
 
     // Rows between the last result row and the trailer are never sent.
     if (jump) begin
-      have_low_new[front]            = '0;
-      have_high_new[front]           = '0;
-      info_new[front].end_known      = 1'b0;
-      expected_new                   = TRAILER_FLIT;
+      front_low            = '0;
+      front_high           = '0;
+      front_info.end_known = 1'b0;
+      expected_new         = TRAILER_FLIT;
     end
 
-    // The finished or idle window takes the new pick. With a next slot
-    // waiting, the windows swap and the old front takes the pick.
-    if (finish || !info[front].valid || !info[!front].valid) begin
-      if (finish && info[!front].valid) begin
-        front_new    = !front;
-        expected_new = 5'd0;
-        target       = front;
-      end else if (finish || !info[front].valid) begin
-        expected_new = 5'd0;
-        target       = front;
+    if (window_loaded[FRONT]) begin
+      expected_new = 5'd0;
+    end
+
+    // rows of the new expected flit
+    for (int j = 0; j < WINDOW; j++) begin
+      if (window_loaded[FRONT]) begin
+        front_rows_new[j] = 5'(j);
+      end else if (jump) begin
+        front_rows_new[j] = TRAILER_FLIT + 5'(j);
+      end else if (send || skip) begin
+        front_rows_new[j] = row_of(front_gather, expected_next) + 5'(j);
+      end else begin
+        front_rows_new[j] = front_rows[j];
       end
-      info_new[target]        = '0;
-      info_new[target].valid  = pick_valid;
-      info_new[target].bank   = pick_bank;
-      info_new[target].slot   = pick.slot;
-      info_new[target].gather = pick.gather;
-      info_new[target].group  = pick.group;
-      info_new[target].rank   = pick.rank;
-      info_new[target].chunk  = pick.chunk;
-      have_low_new[target]    = '0;
-      have_high_new[target]   = '0;
-      window_loaded[target]   = 1'b1;
-      pick_used               = pick_valid;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        lane_select_new[target][b] = pick_bank == 3'(b);
-      end
+    end
+
+    // front role
+    if (swap) begin
+      info_new[FRONT]        = info_seen[NEXT];
+      have_low_new[FRONT]    = held_low[NEXT];
+      have_high_new[FRONT]   = held_high[NEXT];
+      lane_select_new[FRONT] = lane_select[NEXT];
+    end else if (window_loaded[FRONT]) begin
+      info_new[FRONT]        = pick_info;
+      have_low_new[FRONT]    = '0;
+      have_high_new[FRONT]   = '0;
+      lane_select_new[FRONT] = pick_lanes;
+    end else begin
+      info_new[FRONT]        = front_info;
+      have_low_new[FRONT]    = front_low;
+      have_high_new[FRONT]   = front_high;
+      lane_select_new[FRONT] = lane_select[FRONT];
+    end
+
+    // next role
+    if (swap || window_loaded[NEXT]) begin
+      info_new[NEXT]        = pick_info;
+      have_low_new[NEXT]    = '0;
+      have_high_new[NEXT]   = '0;
+      lane_select_new[NEXT] = pick_lanes;
+    end else begin
+      info_new[NEXT]        = info_seen[NEXT];
+      have_low_new[NEXT]    = held_low[NEXT];
+      have_high_new[NEXT]   = held_high[NEXT];
+      lane_select_new[NEXT] = lane_select[NEXT];
     end
   end
 
@@ -549,57 +674,61 @@ module ccr_egress
   // A search result seen in the cycle after a take may have run before the
   // bank saw the take, and may name the slot just taken. It is ignored: the
   // take marks the port again, so a later result follows.
+  // Both outcomes are formed ahead of the take, which waits for the send
+  // decision and then only selects.
+  offer_t [NUM_BANKS-1:0] offer_taken;
+  offer_t [NUM_BANKS-1:0] offer_kept;
   offer_t [NUM_BANKS-1:0] offer_new;
   logic   [NUM_BANKS-1:0] took_now;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
+      offer_t current;
+      offer_t event_offer;
+      logic   result;
+      current           = offer[b];
+      event_offer       = current;
+      event_offer.known = announcement[b];
+      result            = found[b].valid && (found[b].port == 3'(PORT)) && !took_last[b];
+
+      // every take starts a search, and a slot announced meanwhile is kept
+      offer_taken[b]           = event_offer;
+      offer_taken[b].valid     = 1'b0;
+      offer_taken[b].search    = 1'b1;
+      offer_taken[b].candidate = announced[b] && !pick_event;
+
+      offer_kept[b] = current;
+      if (result) begin
+        offer_kept[b].search    = 1'b0;
+        offer_kept[b].candidate = 1'b0;
+        if (found[b].found) begin
+          offer_kept[b].valid = 1'b1;
+          offer_kept[b].known = result_slot[b];
+        end else if (!current.valid && current.candidate) begin
+          offer_kept[b].valid = 1'b1;
+        end else if (!current.valid && announced[b]) begin
+          offer_kept[b]        = event_offer;
+          offer_kept[b].valid  = 1'b1;
+          offer_kept[b].search = 1'b0;
+        end
+      end else if (announced[b] && !current.valid) begin
+        if (!current.search || !older[b]) begin
+          offer_kept[b]           = event_offer;
+          offer_kept[b].valid     = 1'b1;
+          offer_kept[b].candidate = 1'b0;
+        end else if (!current.candidate) begin
+          offer_kept[b]           = event_offer;
+          offer_kept[b].candidate = 1'b1;
+        end
+      end
+
       took_now[b] = pick_used && pick_select[b];
     end
   end
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      offer_t current;
-      offer_t event_offer;
-      logic   took;
-      logic   result;
-      current            = offer[b];
-      event_offer        = current;
-      event_offer.known  = announcement[b];
-      took               = took_now[b];
-      result             = found[b].valid && (found[b].port == 3'(PORT)) && !took_last[b];
-      offer_new[b]       = current;
-
-      if (took) begin
-        // every take starts a search, and a slot announced meanwhile is kept
-        offer_new[b]           = event_offer;
-        offer_new[b].valid     = 1'b0;
-        offer_new[b].search    = 1'b1;
-        offer_new[b].candidate = announced[b] && !pick_event;
-      end else if (result) begin
-        offer_new[b].search    = 1'b0;
-        offer_new[b].candidate = 1'b0;
-        if (found[b].found) begin
-          offer_new[b].valid = 1'b1;
-          offer_new[b].known = result_slot[b];
-        end else if (!current.valid && current.candidate) begin
-          offer_new[b].valid = 1'b1;
-        end else if (!current.valid && announced[b]) begin
-          offer_new[b]        = event_offer;
-          offer_new[b].valid  = 1'b1;
-          offer_new[b].search = 1'b0;
-        end
-      end else if (announced[b] && !current.valid) begin
-        if (!current.search || !older[b]) begin
-          offer_new[b]           = event_offer;
-          offer_new[b].valid     = 1'b1;
-          offer_new[b].candidate = 1'b0;
-        end else if (!current.candidate) begin
-          offer_new[b]           = event_offer;
-          offer_new[b].candidate = 1'b1;
-        end
-      end
+      offer_new[b] = took_now[b] ? offer_taken[b] : offer_kept[b];
     end
   end
 
@@ -683,21 +812,21 @@ module ccr_egress
     logic low_need;
     logic high_need;
     low_need      = front_gather ? !expected[0] : 1'b1;
-    high_need     = front_gather && (!info_seen[front].end_known || (info_seen[front].end_flit != {head_row[3:0], 1'b0}));
-    head_row_held = (!low_need || held_low[front][head_index]) && (!high_need || held_high[front][head_index])
+    high_need     = front_gather && (!info_seen[FRONT].end_known || (info_seen[FRONT].end_flit != {head_row[3:0], 1'b0}));
+    head_row_held = (!low_need || held_low[FRONT][head_index]) && (!high_need || held_high[FRONT][head_index])
                  && front_gather;
     beyond_ok     = head_row_held && (credit_count >= CREDIT_BITS'(2));
   end
 
-  assign front_hold  = first_missing(info[front].valid, front_gather, info_seen[front].end_known,
-                                     info_seen[front].end_flit, held_low[front], held_high[front], waiting[front], pipe,
-                                     front, head_row, expected, beyond_ok ? WINDOW + 1 : WINDOW);
-  assign front_sent  = first_missing(info[front].valid, front_gather, info_seen[front].end_known,
-                                     info_seen[front].end_flit, held_low[front], held_high[front], waiting[front], pipe,
-                                     front, head_row, expected + 5'd1, beyond_ok ? WINDOW + 1 : WINDOW);
-  assign other_first = first_missing(info[!front].valid, info[!front].gather, info_seen[!front].end_known,
-                                     info_seen[!front].end_flit, held_low[!front], held_high[!front], waiting[!front], pipe,
-                                     !front, 5'd0, 5'd0, WINDOW);
+  assign front_hold  = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
+                                     info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT], waiting[FRONT], pipe,
+                                     1'(FRONT), head_row, expected, beyond_ok ? WINDOW + 1 : WINDOW);
+  assign front_sent  = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
+                                     info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT], waiting[FRONT], pipe,
+                                     1'(FRONT), head_row, expected_next, beyond_ok ? WINDOW + 1 : WINDOW);
+  assign other_first = first_missing(info[NEXT].valid, info[NEXT].gather, info_seen[NEXT].end_known,
+                                     info_seen[NEXT].end_flit, held_low[NEXT], held_high[NEXT], waiting[NEXT], pipe,
+                                     1'(NEXT), 5'd0, 5'd0, WINDOW);
 
   pull_t   pull_new;
   pulled_t pulled_new;
@@ -721,7 +850,7 @@ module ccr_egress
       other  = 1'b1;
     end
 
-    window         = other ? !front : front;
+    window         = other;
     pull_new.valid = choice[5];
     pull_new.bank  = info[window].bank;
     pull_new.slot  = info[window].slot;
@@ -733,7 +862,8 @@ module ccr_egress
     pulled_new.row    = row_of(info[window].gather, choice[4:0]);
   end
 
-  // Pulls on their way. A window given a new slot forgets its old ones.
+  // Pulls on their way. A window given a new slot forgets its old ones, and
+  // the others follow their window's role across a swap.
   pulled_t [PULL_STAGES-1:0] pipe_next;
   always_comb begin
     pipe_next[0] = pulled_new;
@@ -744,6 +874,7 @@ module ccr_egress
       if (window_loaded[pipe_next[j].window]) begin
         pipe_next[j].valid = 1'b0;
       end
+      pipe_next[j].window = pipe_next[j].window ^ swap;
     end
   end
 
@@ -756,23 +887,29 @@ module ccr_egress
   // fourth cycle, in step with their SRAMs' reduce reads.
   logic [1:0][WINDOW-1:0] waiting_new;
   always_comb begin
-    logic                  window;
-    logic [INDEX_BITS-1:0] index;
-    logic                  held;
-    logic [4:0]            offset;
-    window      = pipe[PULL_STAGES-1].window;
-    index       = pipe[PULL_STAGES-1].row[INDEX_BITS-1:0];
-    held        = (info[window].gather && pipe[PULL_STAGES-1].flit[0]) ? held_high[window][index] : held_low[window][index];
-    offset      = pipe[PULL_STAGES-1].row - base_row[window];
-    waiting_new = waiting & ~(fill_low | fill_high);
+    logic                   window;
+    logic [INDEX_BITS-1:0]  index;
+    logic                   held;
+    logic                   in_window;
+    logic [1:0][WINDOW-1:0] waiting_kept;
+    window = pipe[PULL_STAGES-1].window;
+    index  = pipe[PULL_STAGES-1].row[INDEX_BITS-1:0];
+    held   = (info[window].gather && pipe[PULL_STAGES-1].flit[0]) ? held_high[window][index] : held_low[window][index];
+    in_window = 1'b0;
+    for (int j = 0; j < WINDOW; j++) begin
+      in_window = in_window | (pipe[PULL_STAGES-1].row == window_rows[window][j]);
+    end
+    waiting_kept = waiting & ~(fill_low | fill_high);
     for (int w = 0; w < 2; w++) begin
       if (window_loaded[w]) begin
-        waiting_new[w] = '0;
+        waiting_kept[w] = '0;
       end
     end
-    if (pipe[PULL_STAGES-1].valid && !held && info[window].valid && (offset < 5'(WINDOW)) && !window_loaded[window]) begin
-      waiting_new[window][index] = 1'b1;
+    if (pipe[PULL_STAGES-1].valid && !held && info[window].valid && in_window && !window_loaded[window]) begin
+      waiting_kept[window][index] = 1'b1;
     end
+    waiting_new[FRONT] = swap ? waiting_kept[NEXT] : waiting_kept[FRONT];
+    waiting_new[NEXT]  = swap ? waiting_kept[FRONT] : waiting_kept[NEXT];
   end
 
   // ==========================================================================
@@ -785,8 +922,9 @@ module ccr_egress
       lane_select  <= '0;
       have_low     <= '0;
       have_high    <= '0;
-      front        <= 1'b0;
+      front_set    <= 1'b0;
       expected     <= 5'd0;
+      front_rows   <= {5'd3, 5'd2, 5'd1, 5'd0};
       pipe         <= '0;
       waiting      <= '0;
       offer        <= '0;
@@ -799,8 +937,9 @@ module ccr_egress
       lane_select  <= lane_select_new;
       have_low     <= have_low_new;
       have_high    <= have_high_new;
-      front        <= front_new;
+      front_set    <= front_set ^ swap;
       expected     <= expected_new;
+      front_rows   <= front_rows_new;
       offer        <= offer_new;
       took_last    <= took_now;
       pull         <= pull_new;
@@ -808,11 +947,19 @@ module ccr_egress
       take.bank    <= pick_bank;
       take.slot    <= pick.slot;
       done.valid   <= finish;
-      done.bank    <= info[front].bank;
-      done.slot    <= info[front].slot;
+      done.bank    <= info[FRONT].bank;
+      done.slot    <= info[FRONT].slot;
 
       waiting      <= waiting_new;
       pipe         <= pipe_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      fill_front_set <= 1'b0;
+    end else begin
+      fill_front_set <= fill_front_set ^ swap;
     end
   end
 
@@ -834,7 +981,7 @@ module ccr_egress
   logic [15:1] side_fields;
 
   assign head_op     = head_trailer ? OP_TRAILER : (front_gather ? OP_SHARD : OP_REDUCE);
-  assign side_fields = {head_op, info_seen[front].group, info_seen[front].rank, info_seen[front].chunk, head_last};
+  assign side_fields = {head_op, info_seen[FRONT].group, info_seen[FRONT].rank, info_seen[FRONT].chunk, head_last};
 
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
@@ -854,14 +1001,14 @@ module ccr_egress
 
   logic lane_fail;
 
-  assign lane_fail = (lane_parity(window_lane[front][0]) != window_lane[front][0].parity)
-                  || (lane_parity(window_lane[front][1]) != window_lane[front][1].parity);
+  assign lane_fail = (lane_parity(window_lane[FRONT][0]) != window_lane[FRONT][0].parity)
+                  || (lane_parity(window_lane[FRONT][1]) != window_lane[FRONT][1].parity);
 
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
       error <= 1'b0;
     end else begin
-      error <= info[front].valid && lane_fail;
+      error <= info[FRONT].valid && lane_fail;
     end
   end
 
