@@ -2022,3 +2022,19 @@ The following weaknesses are known in the design as built and are open.
    (item 5). Survivor 103 changes only the slot that egress 2 keeps as the
    candidate during a search, which is used only when the search then finds
    nothing, and the coverage check reports that branch as never reached.
+9. On commit 261fb12, whose egress ports keep the window state by role, the
+   same check catches 26 of 30 in the all-module draw and 17 of 20 in the
+   control draw, which meets both bars, and seven mutants survive. Survivors
+   5, 6, 25, 103 and 104 are survivors 5, 6, 24, 101 and 102 of item 8, and
+   survivor 103 of item 8 is no longer drawn. Two survivors are new to the
+   draw. Survivor 2 inverts a bit of one constant in the next value of
+   ``front_rows`` in egress 1. After each send or skip one row of the front
+   window then falls outside the lane compare, and a lane row for it is
+   dropped until the window has moved on, so the row is pulled again. This
+   shows at the pins only as the cycle of a flit, and no run bounds that
+   cycle for rows that a port pulls. Survivor 108 holds ``!older[b]`` at 1 in
+   the offer update of egress 4. A slot that a bank announces while the port
+   searches that bank then becomes an offer at once, even while the bank
+   counts an older slot that waits for the port, and the port can take the
+   newer slot first against the common order. No case has a bank announce a
+   slot for a searching port while an older slot of that bank waits for it.
