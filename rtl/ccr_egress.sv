@@ -514,15 +514,32 @@ module ccr_egress
   end
 
   // The first in bank order, replaced by each later one that is older. The
-  // stamps are compared pairwise ahead of the known bits, which come last,
-  // so the pick is a few gates behind them.
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] stamp_before;
+  // stamps are compared pairwise ahead of the known bits, and the pick is
+  // worked out for every set of known banks, so the known bits, which come
+  // from the announcements, only select among the results.
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]    stamp_before;
+  logic [2**NUM_BANKS-1:0][NUM_BANKS-1:0] pick_among;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int c = 0; c < NUM_BANKS; c++) begin
         stamp_before[b][c] = stamp_older(known_offer[b].stamp, known_offer[c].stamp);
       end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < 2**NUM_BANKS; v++) begin
+      logic [NUM_BANKS-1:0] banks;
+      logic [NUM_BANKS-1:0] choice;
+      banks  = NUM_BANKS'(v);
+      choice = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (banks[b] && ((choice == '0) || |(choice & stamp_before[b]))) begin
+          choice = NUM_BANKS'(1) << b;
+        end
+      end
+      pick_among[v] = choice;
     end
   end
 
@@ -533,14 +550,8 @@ module ccr_egress
   known_t               pick;
 
   always_comb begin
-    pick_valid  = 1'b0;
-    pick_select = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (known[b] && (!pick_valid || |(pick_select & stamp_before[b]))) begin
-        pick_valid  = 1'b1;
-        pick_select = NUM_BANKS'(1) << b;
-      end
-    end
+    pick_valid  = |known;
+    pick_select = pick_among[known];
     pick_bank  = 3'd0;
     pick_event = |(pick_select & known_event);
     pick       = '0;
