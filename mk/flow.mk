@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS := constraints/ccr_func.sdc constraints/ccr_flow.sdc flow/floor
 GLOBAL_INPUTS    := flow/place.tcl flow/supplies.tcl $(wildcard flow/scan_stitch.tcl)
 
 CTS_INPUTS       := constraints/ccr_func.sdc constraints/ccr_flow.sdc flow/cts_pre.tcl flow/cts_post.tcl \
-                    flow/scan_reorder.tcl
+                    flow/clock_balance.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS     := flow/grt_pre.tcl
 ECO_INPUTS       := constraints/ccr_func.sdc constraints/ccr_func_mode.sdc constraints/ccr_shift.sdc \
                     flow/eco.tcl flow/eco_scenes.tcl flow/eco_report.tcl
