@@ -1021,6 +1021,18 @@ registers' mean onto the gated registers' mean. Every register therefore
 shares the root and the trunk, and a path between the two kinds of register
 gets back the on-chip variation of the clock path they share.
 
+The builder's leaf wires differ in length, and some gated registers sit one
+level deeper than the rest, so its groups still arrive over a wide band
+(run pass-5: 364.9 to 442.8 ps at SS). A group is the set of registers below
+one clock gate or one register leaf buffer. Every group whose mean arrival
+lies more than 10 ps from the mean of all registers, at SS or FF, is re-hung
+on the tree net within 30 um that brings its mean closest. The choice also
+weighs a tenth of the clock path that the group stops sharing with its old
+neighbours. A net that drives registers takes no group, a leaf below a
+clock gate stays below that gate, and a net takes at most two new groups a
+round. Four rounds are made, and each one first measures the moves of the
+round before and takes back those whose group came out further off.
+
 Each SRAM clock pin has a leaf buffer of its own, because a clock pin of 25 fF
 on a register leaf net would give about 108 ps of slew and 57 ps of skew, and
 every SRAM input would then fail hold at FF by about 45 ps. The buffer is fed
