@@ -1030,8 +1030,11 @@ on the tree net within 30 um that brings its mean closest. The choice also
 weighs a tenth of the clock path that the group stops sharing with its old
 neighbours. A net that drives registers takes no group, a leaf below a
 clock gate stays below that gate, and a net takes at most two new groups a
-round. Four rounds are made, and each one first measures the moves of the
-round before and takes back those whose group came out further off.
+round. Two rounds of moves are made, and the second and a last measure
+each take back the moves before them whose group came out further off. On
+pass-5's tree database this took the spread from 77.9 to 52.0 ps at SS and
+from 60.6 to 50.7 ps at FF. Further rounds widened it again, because the
+loads they add delay the groups left in place.
 
 Each SRAM clock pin has a leaf buffer of its own, because a clock pin of 25 fF
 on a register leaf net would give about 108 ps of slew and 57 ps of skew, and

@@ -85,7 +85,7 @@ proc balance_stub {corner} {
 # rose from 36 to 133 ps at SS.
 set balance_limit  10.0
 set balance_reach  30.0
-set balance_rounds 5
+set balance_rounds 3
 
 proc balance_error {mean target} {
   set error 0.0
@@ -103,6 +103,9 @@ proc balance_measure {} {
 
 # A move is predicted from the nets' arrivals, and each round measures the
 # last round's moves and takes back any whose group came out further off.
+# Two rounds of moves and a last measure: on pass-5's tree a third and
+# fourth round widened the spread again, from 52.0 to 58.0 and 56.4 ps at
+# SS, as the added loads delayed the groups left in place.
 set last_moves {}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set flops  [balance_measure]
