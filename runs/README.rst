@@ -36,6 +36,7 @@ this table give the cause and fix behind each run that decided something.
    place-5      472768b         placement, no repair    -11.6     -238.4     n/r     n/r       n/r     die 175.446 x 228.150 um, 186,161 cells, 75.19 %, 4 threads
    pass-5       472768b         global route            -54.5     -21,562    -21.4   0         n/r     die 175.446 x 228.150 um, 80.64 % after the tree
    place-6      e9a4bbe         placement, no repair    -38.1     -1,981.6   n/r     n/r       n/r     die 175.446 x 228.150 um, 194,706 synthesized cells
+   place-7      7c0a68e         placement, no repair    +17.3     0          n/r     n/r       n/r     die 175.446 x 228.150 um, 193,139 synthesized cells, 75.24 %, 5 threads
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -55,6 +56,8 @@ Records:
   the lane tags copied into each egress port, from -79.8 to -11.6 ps.
 * ``place-6.rst``: placement with the ports' own stamp counters, at 8
   threads, -38.1 ps with the worst paths from the port's ``front`` register.
+* ``place-7.rst``: placement with the egress window control kept by role,
+  from -38.1 to +17.3 ps.
 * ``pass-5.rst``: place-5 through the tree and global route, the scan
   chains by clock leaf, hold left to the ECO stage, and the clock spread
   that now sets the worst paths.
