@@ -2694,6 +2694,56 @@ module ccr_tb;
     waiting_flit_last_entry();
     readiness_during_search();
     search_result_beside_other_bank();
+    announcement_during_search();
+  endtask
+
+  // ---------------------------------------------------------------- slot announced during a search
+  // Port p sends a slow shard F of bank c and holds a one-flit shard N of
+  // bank d in its next window while one-flit shards A and X become ready in
+  // bank b, so its offer of bank b holds A and X waits behind it. The port
+  // takes A as it sends F's last flit, N leaves in the next cycle, and Y
+  // becomes ready in bank b at a sweep of edges around the take. A Y
+  // announced while the port still reads bank b's list is not yet known to
+  // it, because X waits for the port there, so X must be sent before Y.
+  task automatic announcement_during_search();
+    restart();
+    for (int trial = 0; trial < LINKS * 8; trial++) begin
+      longint at;
+      int     port;
+      int     offset;
+      int     banks[5];
+      int     order[5];
+      int     lengths[5];
+      longint starts[5];
+      port   = trial / 8;
+      offset = trial % 8 - 2;
+      banks  = '{(port + 3) % BANKS, (port + 1) % BANKS, port % BANKS, port % BANKS, port % BANKS};
+      if (offset == -2) begin
+        for (int k = 0; k < 5; k++) configure(8 + k, (8'd1 << port) | (8'd1 << ((port + 1 + k) % LINKS)), 1, k, 1);
+      end
+      start_case($sformatf("port %0d takes a shard of bank %0d, another is sampled %0d edges after its slow shard's end",
+                           port, banks[2], offset));
+
+      at      = cycle + 3;
+      lengths = '{6, 1, 1, 1, 1};
+      starts  = '{at, at + 2, at + 5, at + 7, at + 15 + offset};
+      for (int k = 0; k < 5; k++) begin
+        traffic.flit_gap = (k == 0) ? 3 : 0;
+        traffic.fill_payload(lengths[k], DATA_NORMAL);
+        traffic.send_shard((port + 1 + k) % LINKS, 8 + k, banks[k], lengths[k], starts[k]);
+        order[k] = traffic.last_record.id;
+      end
+      traffic.flit_gap = 0;
+
+      for (int k = 0; k < 5; k++) expect_order[port].push_back(order[k]);
+      wait_quiet(300);
+      if (expect_order[port].size() != 0) begin
+        fail($sformatf("link %0d: shards expected in order of readiness were not all seen", port));
+      end
+      expect_order[port].delete();
+      end_case();
+    end
+    drain(0);
   endtask
 
   // ---------------------------------------------------------------- results found by a search
@@ -3790,6 +3840,69 @@ module ccr_tb;
     pull_wait_phase();
     pull_against_reduce_stream();
     one_bank_pulls();
+    result_rows_after_stall();
+  endtask
+
+  // ---------------------------------------------------------------- result rows after a credit stall
+  function automatic string seen_list(input Record r, input int port, input int first);
+    string text;
+    text = "";
+    for (int i = first; i < r.length; i++) text = {text, $sformatf(" %0d", r.seen_by[port][i])};
+    return text;
+  endfunction
+
+  // Port q sends a filler shard and the first rows of a 16-row result, and
+  // its partner then holds every credit until the result is written and the
+  // port has filled its window. Once credits return, one a cycle, the port
+  // sends the four rows that it holds in consecutive cycles. A later row
+  // enters the window when the row four before it is sent, is pulled in the
+  // next cycle and reaches the lane four cycles after that. Row i must
+  // therefore leave by the cycle after row i - 1 or five cycles after row
+  // i - 4, whichever is later. The release is swept over four cycles.
+  task automatic result_rows_after_stall();
+    restart();
+    for (int trial = 0; trial < LINKS * 8; trial++) begin
+      Record result;
+      int    port;
+      int    rank;
+      int    bank;
+      int    sent;
+      int    delay;
+      port  = trial / 8;
+      sent  = 2 + 5 * ((trial % 8) / 4);
+      delay = trial % 4;
+      rank  = (port + 5) % LINKS;
+      bank  = (port + trial) % BANKS;
+      if (trial % 8 == 0) begin
+        configure(8, (8'd1 << port) | (8'd1 << ((port + 2) % LINKS)), 1, 0, 1);
+        configure(9, 8'd1 << rank, 0, 1, 8);
+      end
+      start_case($sformatf("port %0d held after %0d result rows, released %0d cycles late", port, sent, delay));
+
+      ds_mode[port] = DS_HOLD;
+      traffic.fill_payload(EG_CREDITS - sent, DATA_NORMAL);
+      traffic.send_shard((port + 2) % LINKS, 8, (bank + 1) % BANKS, EG_CREDITS - sent, cycle + 3);
+      traffic.fill_payload(16, DATA_ORDER);
+      traffic.send_contribution(rank, 9, 4 * port + bank, 16, cycle + 5);
+      result = traffic.last_record;
+      while (ds_outstanding[port] != EG_CREDITS || !link_home(rank)) step(1);
+      step(30 + delay);
+      ds_mode[port] = DS_PROMPT;
+
+      wait_quiet(300);
+      for (int i = sent + 1; i < 16; i++) begin
+        longint latest;
+        latest = result.seen_by[port][i - 1] + 1;
+        if (i >= 4 && result.seen_by[port][i - 4] + 5 > latest) latest = result.seen_by[port][i - 4] + 5;
+        if (result.seen_by[port][i] > latest) begin
+          fail($sformatf("link %0d: %s: result row %0d seen at %0d, after %0d (rows from %0d seen at%s)", port,
+                         case_name, i, result.seen_by[port][i], latest, sent, seen_list(result, port, sent)));
+          break;
+        end
+      end
+      end_case();
+    end
+    drain(0);
   endtask
 
   // Every egress link is held while each rank writes one 16-flit shard to every
