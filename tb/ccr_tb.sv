@@ -2702,23 +2702,26 @@ module ccr_tb;
   // bank d in its next window while one-flit shards A and X become ready in
   // bank b, so its offer of bank b holds A and X waits behind it. The port
   // takes A as it sends F's last flit, N leaves in the next cycle, and Y
-  // becomes ready in bank b at a sweep of edges around the take. A Y
-  // announced while the port still reads bank b's list is not yet known to
-  // it, because X waits for the port there, so X must be sent before Y.
+  // becomes ready in bank b at four edges around the take. A Y announced
+  // while the port still reads bank b's list is not yet known to it, because
+  // X waits for the port there, so X must be sent before Y. Every bank is
+  // tried as bank b for every port.
   task automatic announcement_during_search();
     restart();
-    for (int trial = 0; trial < LINKS * 8; trial++) begin
+    for (int trial = 0; trial < LINKS * BANKS * 4; trial++) begin
       longint at;
       int     port;
+      int     bank;
       int     offset;
       int     banks[5];
       int     order[5];
       int     lengths[5];
       longint starts[5];
-      port   = trial / 8;
-      offset = trial % 8 - 2;
-      banks  = '{(port + 3) % BANKS, (port + 1) % BANKS, port % BANKS, port % BANKS, port % BANKS};
-      if (offset == -2) begin
+      port   = trial / (BANKS * 4);
+      bank   = (trial / 4) % BANKS;
+      offset = 1 + trial % 4;
+      banks  = '{(bank + 3) % BANKS, (bank + 1) % BANKS, bank, bank, bank};
+      if (trial % (BANKS * 4) == 0) begin
         for (int k = 0; k < 5; k++) configure(8 + k, (8'd1 << port) | (8'd1 << ((port + 1 + k) % LINKS)), 1, k, 1);
       end
       start_case($sformatf("port %0d takes a shard of bank %0d, another is sampled %0d edges after its slow shard's end",
