@@ -1714,7 +1714,8 @@ hazard        dependent rows at every grant distance, shard writes against write
 reuse         slot reuse across collectives, a rank one collective behind, crossed
               orders, two reduce groups that share ranks and a slot's bank and port,
               the order of readiness at one port, results found by a search in every
-              slot, a shard found by a search against a younger shard of another bank
+              slot, a shard found by a search against a younger shard of another bank,
+              a shard announced while its port reads the bank's list
 table         writes through the shared port, data right behind its own link's write,
               data overtaking another link's write, writes dropped with data waiting,
               shards sent at the port's rate behind a write, rewrites of a group
@@ -1723,7 +1724,7 @@ errors        every error case, parity injection, live-group rewrite, 17-flit ch
 starve        one egress link held without credits for at least 200 cycles, then every
               link held while all-gather shards are written and let go in turn, pulls
               beside a stream of reduce contributions, every port pulling two shards of
-              one bank at once
+              one bank at once, result rows pulled after a credit stall
 reset         reset in mid-traffic with credits owed on both sides and one bank idle,
               reset during table writes, the first flit and egress flit after reset
 random        random legal traffic against the model, seeds 1, 2 and 3
@@ -1886,7 +1887,8 @@ empty cycle inside the shard (mutants 12 and 20 of the all-module draw on
 commit 400f590). The reuse run announces a one-flit result in
 every slot of every bank while its port holds two slots and an offer of that
 bank, so that only a search finds it, and the result must follow the
-offered slot (mutant 108 of the control draw).
+offered slot (mutant 108 of the control draw on commit 400f590, a
+clock-gate term of bank 3).
 
 The reuse run also has port 4 take a one-flit shard of bank 1 while a second
 one there waits for the search after that take, and a younger shard of bank 0
@@ -1898,6 +1900,42 @@ in every 64-cycle phase modulo 1,024. In a scratch copy of the RTL with that
 bit held at 1, 8 of the 16 trials failed, and the mutant check of the function
 sign-off on commit 0e088df reports mutant 107 caught by the same 8 failures of
 the reuse run.
+
+The starve run holds each port's partner once the port has sent a filler
+shard and 2 or 7 rows of a 16-row result, until the result is written and the
+port's window is full, and then returns credits from one of four successive
+edges. The port sends the four rows that it holds in consecutive cycles. A
+later row enters the window when the row four before it is sent, is pulled in
+the next cycle and is on the lane four cycles after that. Row *i* must
+therefore be sampled no later than one cycle after row *i* − 1 or five cycles
+after row *i* − 4, whichever is later. Mutant 2 of the all-module draw on
+commit 7c0a68e compares the front window's row three beyond the expected row
+as the row one beyond in egress 1, so a row that reaches that place during
+the stall is dropped and pulled again. In a scratch copy of the RTL with that
+change, port 1 failed at one of the four release edges for both stall points,
+and the mutant check of the function sign-off on commit 4c9f955 reports
+mutant 2 caught by the starve run.
+
+The reuse run has every port send a slow 6-flit shard F of bank *c* while it
+holds a one-flit shard N of bank *d* in its next window, and one-flit shards
+A and X become ready in bank *b*, so that its offer of bank *b* holds A and X
+waits behind it. The port takes A as it sends F's last flit, and a one-flit
+shard Y of bank *b* is sampled 1 to 4 edges after F's last flit. Every bank
+is tried as bank *b* for every port. A Y announced while the port reads bank
+*b*'s list after the take is not yet known to the port, because the older X
+waits for it (*ccr interface specification*, section 8), so X must be sent
+before Y at every edge. Mutant 108 of the control draw on commit 7c0a68e
+holds ``!older[b]`` at 1 in the offer update of egress 4, which makes such an
+announcement the port's offer at once. In a scratch copy of the RTL with the
+term held at 1 for every bank of egress 4, the first form of the case, which
+tried bank 0 alone for port 4, failed with Y sent before X when Y was sampled
+2 or 3 edges after F's last flit. The sign-off's mutant check on commit
+4c9f955 still reported mutant 108 as a survivor, and the reuse run passed on
+its mutated build with that mutant on, so the mutant changes one bank's part
+of the offer update only. With every bank tried, the mutant check of the
+function sign-off on commit cc51261 reports mutant 108 caught by the reuse
+run, which sent Y first in bank 1 when Y was sampled 2 or 3 edges after F's
+last flit.
 
 The counterexamples of the protocol models (*CCR protocol models*, section 5)
 are replayed by the cases in the following table. Each case for 15 to 27
@@ -2002,39 +2040,21 @@ The following weaknesses are known in the design as built and are open.
    early and only the lane data crosses in that cycle. No stage can be added
    on the reduce path, whose worst case meets its bound of 12 cycles with no
    margin.
-8. The mutant check of the function sign-off on commit 0e088df catches 27 of
-   30 in the all-module draw and 17 of 20 in the control draw, which meets
-   both bars, and six mutants survive. Mutant 107 (bank 1's stamp counter),
-   which survived once the ports stamped announcements from their own
-   counters, is caught by the reuse run's search case. Survivors 5 and 6 are argued
-   equivalent, not proven. Survivor 5 disables bank 1's request-parity check,
-   which no pin can reach because the ingress drops a flit that fails parity
-   (item 1). Survivor 6 lets a close marker of port 4 hold a reduce row of the
-   same row in bank 3's pair hold. A close marker names a slot that its port
-   owns, so no other port has a later row there, and another port's first
-   flit for that slot is held in that cycle by the registered eligibility
-   anyway. Survivors 24 (23 on bcb82d7) and 101 change which of two pulls of one
-   SRAM is answered first (in bank 1 port 0 goes first among waiting ports, in bank 3
-   the pointer of the other class restarts at port 0 after a cycle without an
-   answer). This shows at the pins only as the cycle of a row, and no case
-   derives the expected order. Survivor 102 brings egress 1 to a result's
-   trailer one cycle later, a cycle that the specification does not state
-   (item 5). Survivor 103 changes only the slot that egress 2 keeps as the
-   candidate during a search, which is used only when the search then finds
-   nothing, and the coverage check reports that branch as never reached.
-9. On commit 261fb12, whose egress ports keep the window state by role, the
-   same check catches 26 of 30 in the all-module draw and 17 of 20 in the
-   control draw, which meets both bars, and seven mutants survive. Survivors
-   5, 6, 25, 103 and 104 are survivors 5, 6, 24, 101 and 102 of item 8, and
-   survivor 103 of item 8 is no longer drawn. Two survivors are new to the
-   draw. Survivor 2 inverts a bit of one constant in the next value of
-   ``front_rows`` in egress 1. After each send or skip one row of the front
-   window then falls outside the lane compare, and a lane row for it is
-   dropped until the window has moved on, so the row is pulled again. This
-   shows at the pins only as the cycle of a flit, and no run bounds that
-   cycle for rows that a port pulls. Survivor 108 holds ``!older[b]`` at 1 in
-   the offer update of egress 4. A slot that a bank announces while the port
-   searches that bank then becomes an offer at once, even while the bank
-   counts an older slot that waits for the port, and the port can take the
-   newer slot first against the common order. No case has a bank announce a
-   slot for a searching port while an older slot of that bank waits for it.
+8. The mutant check of the function sign-off on commit cc51261, on the RTL
+   of commit 7c0a68e, catches 27 of 30 in the all-module draw and 18 of 20
+   in the control draw, which meets both bars, and five mutants survive.
+   Survivors 5 and 6 are argued equivalent, not proven. Survivor 5 disables
+   bank 1's request-parity check, which no pin can reach because the ingress
+   drops a flit that fails parity (item 1). Survivor 6 lets a close marker
+   of port 4 hold a reduce row of the same row in bank 3's pair hold. A
+   close marker names a slot that its port owns, so no other port has a
+   later row there, and another port's first flit for that slot is held in
+   that cycle by the registered eligibility anyway. Survivors 25 and 103
+   change which of two pulls of one SRAM is answered first (in bank 1 port 0
+   goes first among waiting ports, in bank 3 the pointer of the other class
+   restarts at port 0 after a cycle without an answer). This shows at the
+   pins only as the cycle of a row, and no case derives the expected order.
+   Survivor 104 brings egress 1 to a result's trailer one cycle later, a
+   cycle that the specification does not state (item 5). Mutants 2 and 108,
+   which survived on commit 7c0a68e, are caught by the starve run's
+   credit-stall case and the reuse run's search-time case (section 10.3).
