@@ -86,8 +86,8 @@ figures from the current commit.
 | Clock insertion at SS | targets of the specification's clock plan; SRAM pins within the registers' spread | one tree, registers 364.9 to 442.8 ps at SS (limit 420, spread 77.9 against 70) and 226.6 to 287.2 ps at FF (limit 280, spread 60.6 against 60), SRAM pins inside the spread (pass-5, before routing, open); pass-3's routed tree had two trees and its SRAM pins 6.4 ps late | pass-5, pass-3, `make clock-tree` |
 | Scan | 16 chains within one flop | 16 chains of 1,181 to 1,182 flops; shift simulation passes on the final netlist (pass-3); chains re-ordered by clock leaf after the tree, 1,647 and 1,648 flops, shift simulation passes on the tree netlist (cts-3) | pass-3, cts-3, `make check-floorplan`, `make scan-shift` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock M5 to M7, supply straps M8 and M9 | `make check-floorplan` |
-| Coverage | 90 % of lines and branches | 99.86 % of lines, 99.74 % of branches (e9a4bbe) | `make signoff-function` (coverage) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 (0e088df) | `make signoff-function` (mutants) |
+| Coverage | 90 % of lines and branches | 99.87 % of lines, 99.76 % of branches (cc51261) | `make signoff-function` (coverage) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 (cc51261) | `make signoff-function` (mutants) |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
