@@ -37,6 +37,7 @@ this table give the cause and fix behind each run that decided something.
    pass-5       472768b         global route            -54.5     -21,562    -21.4   0         n/r     die 175.446 x 228.150 um, 80.64 % after the tree
    place-6      e9a4bbe         placement, no repair    -38.1     -1,981.6   n/r     n/r       n/r     die 175.446 x 228.150 um, 194,706 synthesized cells
    place-7      7c0a68e         placement, no repair    +17.3     0          n/r     n/r       n/r     die 175.446 x 228.150 um, 193,139 synthesized cells, 75.24 %, 5 threads
+   cts-4        7c0a68e         tree and repair         +2.5      0          +4.9    n/r       n/r     the place-7 database, leaf groups re-hung, 80.61 %, 5 threads
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -58,6 +59,8 @@ Records:
   threads, -38.1 ps with the worst paths from the port's ``front`` register.
 * ``place-7.rst``: placement with the egress window control kept by role,
   from -38.1 to +17.3 ps.
+* ``cts-4.rst``: place-7 through the tree stage with the leaf groups
+  re-hung onto the mean arrival, setup and hold met at the stage.
 * ``pass-5.rst``: place-5 through the tree and global route, the scan
   chains by clock leaf, hold left to the ECO stage, and the clock spread
   that now sets the worst paths.

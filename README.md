@@ -83,7 +83,7 @@ figures from the current commit.
 | Utilization | 53 % at the start | 70.74 % at the start, 75.19 % placed, 80.64 % after the tree (place-5 and pass-5, open); 53.27 % and 63.84 % routed in pass-3 | place-5, pass-5, pass-3, `make check-floorplan`, `make utilization` |
 | Outline, north-south / east-west | 1.3 | 1.300 (die 175.446 x 228.150 um, frozen) | `make outline`, `make check-floorplan` |
 | SLVT share | <= 32 % | 12.11 % | pass-3, `make vt-share` |
-| Clock insertion at SS | targets of the specification's clock plan; SRAM pins within the registers' spread | one tree, registers 364.9 to 442.8 ps at SS (limit 420, spread 77.9 against 70) and 226.6 to 287.2 ps at FF (limit 280, spread 60.6 against 60), SRAM pins inside the spread (pass-5, before routing, open); pass-3's routed tree had two trees and its SRAM pins 6.4 ps late | pass-5, pass-3, `make clock-tree` |
+| Clock insertion at SS | targets of the specification's clock plan; SRAM pins within the registers' spread | one tree, registers 373.8 to 435.5 ps at SS (limit 420, spread 61.7 against 70) and 234.2 to 294.8 ps at FF (limit 280, spread 60.6 against 60), SRAM pins inside the spread (cts-4, before routing, open); pass-5's tree spread over 77.9 ps at SS; pass-3's routed tree had two trees and its SRAM pins 6.4 ps late | cts-4, pass-5, pass-3, `make clock-tree` |
 | Scan | 16 chains within one flop | 16 chains of 1,181 to 1,182 flops; shift simulation passes on the final netlist (pass-3); chains re-ordered by clock leaf after the tree, 1,647 and 1,648 flops, shift simulation passes on the tree netlist (cts-3) | pass-3, cts-3, `make check-floorplan`, `make scan-shift` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock M5 to M7, supply straps M8 and M9 | `make check-floorplan` |
 | Coverage | 90 % of lines and branches | 99.87 % of lines, 99.76 % of branches (cc51261) | `make signoff-function` (coverage) |
