@@ -34,10 +34,10 @@ this table give the cause and fix behind each run that decided something.
    pass-4       400f590         global route, stopped   -153.7    -161,744   -4.0    0         n/r     die 175.446 x 228.150 um, 80.00 % after the tree
    cts-3        400f590         tree and repair         -71.8     -73,210    +5.0    n/r       n/r     the place-4 database, scan chains by clock leaf, 78.28 %, 4 threads
    place-5      472768b         placement, no repair    -11.6     -238.4     n/r     n/r       n/r     die 175.446 x 228.150 um, 186,161 cells, 75.19 %, 4 threads
-   pass-5       472768b         global route            -54.5     -21,562    -21.4   0         n/r     die 175.446 x 228.150 um, 80.64 % after the tree
+   pass-5       472768b         routed, no ECO          -54.5     -21,562    -21.4   0         0       die 175.446 x 228.150 um, 80.64 % after the tree; timing on global-route parasitics
    place-6      e9a4bbe         placement, no repair    -38.1     -1,981.6   n/r     n/r       n/r     die 175.446 x 228.150 um, 194,706 synthesized cells
    place-7      7c0a68e         placement, no repair    +17.3     0          n/r     n/r       n/r     die 175.446 x 228.150 um, 193,139 synthesized cells, 75.24 %, 5 threads
-   cts-4        7c0a68e         tree and repair         +2.5      0          +4.9    n/r       n/r     the place-7 database, leaf groups re-hung, 80.61 %, 5 threads
+   cts-4        7c0a68e         global route            -38.4     n/r        n/r     0         n/r     the place-7 database, leaf groups re-hung, hold +4.9 ps and 80.61 % after the tree, 5 threads
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -60,7 +60,8 @@ Records:
 * ``place-7.rst``: placement with the egress window control kept by role,
   from -38.1 to +17.3 ps.
 * ``cts-4.rst``: place-7 through the tree stage with the leaf groups
-  re-hung onto the mean arrival, setup and hold met at the stage.
+  re-hung onto the mean arrival, setup and hold met at the stage, and
+  global route at -38.4 ps.
 * ``pass-5.rst``: place-5 through the tree and global route, the scan
   chains by clock leaf, hold left to the ECO stage, and the clock spread
   that now sets the worst paths.

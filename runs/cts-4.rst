@@ -98,3 +98,21 @@ targets were derived for 18,899 registers, and the design now has 27,616
 register clock pins. On pass-3 the estimate put the mean 13.8 ps later at
 SS than extraction did, so the insertion figure is to be judged again on
 the routed database.
+
+Global route
+============
+
+``make grt`` on the same build (5 threads) ran pin access and global
+routing in 59.8 minutes and routed with no overflow after two extra passes,
+at 45.64 % of the resources and 1.92 m of wire (pass-5: 45.85 %, 1.94 m).
+Slew repair on the global routes fixed 4 violations with 11 buffers, and
+hold repair is left to the ECO stage. The stage's closing line gives the
+worst setup slack on global-route parasitics after its repair, against the
+same line of pass-5::
+
+   pass-5  [INFO FLW-0009] Clock core_clk slack -57.048
+   cts-4   [INFO FLW-0009] Clock core_clk slack -38.357
+
+The setup figure is the only one taken on global-route parasitics in this
+run. The paths behind it, hold at that stage and the clock-tree check on
+routed parasitics have not been read, and detailed routing has not started.

@@ -106,14 +106,34 @@ Slew repair on the global routes fixed 6 violations with 7 buffers. Hold
 repair at this stage is left out, so the hold figure above (-21.4 ps on
 global-route parasitics) is the ECO stage's to close.
 
+Detailed route and finish
+=========================
+
+The next session took the same build on from ``5_1_grt.odb`` with
+``make route`` at 10 threads, the flow of 2058179, while a placement, a tree
+stage and a global route shared the machine. Detailed routing ended with no
+violation after 20 passes, in 4 h 25 min (pass-3: 9 passes, 95 min at 14
+threads), with a peak of 29.9 GB. The violations after each pass were::
+
+   133,797  37,625  34,121  3,618  1,047  426  216  148  128  83
+   39  38  35  35  7  7  1  1  1  0
+
+The routed database holds 1.55 m of wire and 2.69 million vias. The ECO
+stage was stopped as it began, because it and a sign-off run could not both
+end before the session's stop, and the finish stage (fill, extraction, the
+final report and the GDS) ran on the routed database as it was, without
+hold repair. The flow's final report gives a static drop of 6.56 % on VDD
+and 5.87 % on VSS, with its own current estimate and sources, which are not
+those of the sign-off IR check.
+
 Not run
 =======
 
-Detailed routing, the ECO stage, the finish and the sign-off run have not
-run on this RTL. The route of pass-4's tree was started twice this session
+The ECO stage has not run on this RTL, and the whole sign-off run has not
+run on it. The route of pass-4's tree was started twice this session
 and stopped both times in the hold repair at global route, which ran past
 ``-max_passes 2`` (over 1,300 steps) and past ``-max_iterations 400`` (over
 860 steps) with the worst hold slack fixed at -3.96 ps; that led to leaving
 hold to the ECO stage. The stamp change of e9a4bbe, which takes the banks'
 stamp counters off the offer paths that set place-5's figure, has passed
-the testbench and the function checks but has not been placed.
+the testbench and the function checks, and was placed in run place-6.
