@@ -63,14 +63,14 @@ figures from the current commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func, setup at SS | 1,000 ps, no negative slack | WNS -213.9 ps, 3,980 of 38,718 endpoints fail, -206 ns in all (pass-3); -153.7 ps on global-route parasitics (pass-4); -11.6 ps at placement with ideal clocks (place-5), -10.2 ps after the tree, and -54.5 ps, -21.6 ns in all on global-route parasitics (pass-5); +17.3 ps at placement (place-7) and +2.5 ps after the tree with hold +4.9 ps (cts-4), not routed | pass-3, `signoff run` slack; pass-4; place-5; pass-5; place-7; cts-4 |
+| Clock, func, setup at SS | 1,000 ps, no negative slack | WNS -213.9 ps, 3,980 of 38,718 endpoints fail, -206 ns in all (pass-3); -153.7 ps on global-route parasitics (pass-4); -11.6 ps at placement with ideal clocks (place-5), -10.2 ps after the tree, and -54.5 ps, -21.6 ns in all on global-route parasitics (pass-5); +17.3 ps at placement (place-7), +2.5 ps after the tree with hold +4.9 ps, and -38.4 ps at the end of the global-route stage (cts-4), not detail-routed | pass-3, `signoff run` slack; pass-4; place-5; pass-5; place-7; cts-4 |
 | Setup at TT | no negative slack | WNS -35.7 ps (`rst_n` to a clock-gate enable), 28 endpoints | pass-3, `signoff run` slack |
 | Hold at FF, func and shift | no negative slack | WNS -20.8 ps on scan inputs, 149 endpoints | pass-3, `signoff run` slack |
 | Admission worst slack per bank | reported | -110.4, -67.0, -79.1, -97.7 ps (pass-3, extracted); +119.5, +122.9, +90.0, +87.3 ps (place-5, ideal clocks); +22.3, +31.4, +23.8, +21.1 ps (pass-5 after the tree); +51.1, +58.3, +76.6, +73.3 ps (place-7) and +41.9, +34.9, +9.5, +14.3 ps (cts-4 after the tree) | pass-3, place-5, pass-5, place-7 and cts-4, `make admission-report` |
 | Slew | 320 ps | 43 pins at 334.7 ps at SS, all on one scan-enable net of bank 3 | pass-3, `signoff run` electrical |
 | Static IR drop | <= 3 % | VDD 4.71 %, VSS 6.89 % (pass-3); 1.66 % and 1.71 % with the new grid on pass-3's database (grid-trial, `analyze_power_grid`) | pass-3, `signoff run` ir; grid-trial |
-| Global-route overflow | none | 0, 35.18 % of resources used (pass-3); 0, 46.29 % (pass-4, clock rule on the main trunk only) | pass-3, pass-4 |
-| Detailed routing | no violation | 0 after 9 passes (95 min, 14 threads) | pass-3 |
+| Global-route overflow | none | 0, 35.18 % of resources used (pass-3); 0, 46.29 % (pass-4, clock rule on the main trunk only); 0, 45.64 % (cts-4) | pass-3, pass-4 |
+| Detailed routing | no violation | 0 after 9 passes (95 min, 14 threads, pass-3); 0 after 20 passes (4 h 25 min, 10 threads, pass-5 on RTL 472768b) | pass-3, pass-5 |
 | DRC | no rule beyond a stock block's | 5 rules: M6.W.3 (108), M8.S.1 (62), V8.S.1-2 (32), M7.W.2 (8), M7.W.3 (4), on 83 of 414 windows (pass-3); none of them with the new grid and pins on pass-3's tree database (grid-trial, not routed) | pass-3, `signoff run` drc; grid-trial |
 | LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | pass-3, `signoff run` lvs |
 | Gate-level simulation | testbench passes | passed, 24 items | pass-3, `signoff run` gatesim |
