@@ -126,6 +126,14 @@ hold repair. The flow's final report gives a static drop of 6.56 % on VDD
 and 5.87 % on VSS, with its own current estimate and sources, which are not
 those of the sign-off IR check.
 
+``signoff run --only`` on the finished database (two runs side by side, 5
+jobs each, version 1.6d) passed placement (4 of 4 items), grid (7 of 7) and
+macros (7 of 7), and gave antenna N/A because the kit has no antenna
+rules. Routing, DRC (17 of 83 windows done after 13 minutes), parasitics,
+slack, clocks, electrical, power and IR had not finished when the session
+stopped, so the IR, DRC and electrical rows of the pending list still
+carry pass-3's figures.
+
 Not run
 =======
 
