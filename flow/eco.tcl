@@ -246,20 +246,45 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # A router run on a routed block can stop on a pin without an access point
 # (DRT-1231) on a net that was not touched. That net is routed again too.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
+# The error that the router returns names only the message; the pins are
+# read from this session's log, where the router wrote them.
+proc access_pin_nets {block} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file readable $log]} {
+    utl::error FLW 766 "DRT-1231 without a readable log $log to name its pins"
   }
+  set file [open $log]
+  set text [read $file]
+  close $file
   set nets {}
-  foreach word [regexp -all -inline {[^\s()',]+/[^\s()',]+} $message] {
-    set iterm [$block findITerm $word]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+  foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {"\\" ""} $name]]
+    }
+    if {$iterm eq "NULL"} {
+      utl::error FLW 767 "DRT-1231 names pin $name, which the database does not have"
+    }
+    if {[$iterm getNet] ne "NULL"} {
       lappend nets [$iterm getNet]
     }
   }
-  if {[llength $nets] == 0} {
+  lsort -unique $nets
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  if {$attempt >= 5 || ![string match *DRT-1231* $message]} {
     error $message
+  }
+  set nets {}
+  foreach net [access_pin_nets $block] {
+    if {$net ni $touched} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "$message: no new net to route again"
   }
   utl::warn FLW 763 "Routing again after DRT-1231 with [llength $nets] more nets"
   global_route -start_incremental
