@@ -103,6 +103,34 @@ recovery looked for the pins in the router's error, which carries only the
 message id, found none and stopped. Since 7c68df9 it reads the pins from the
 session's log.
 
+Worst setup paths
+=================
+
+An OpenSTA session on ``5_3_fillcell.odb`` with the same SPEF
+(``flow/eco_scenes.tcl`` in ``func`` alone, a scratch script not in the
+repository) grouped the failing endpoints at SS by launch and capture
+register (count, worst slack)::
+
+   g_egress[*].u_egress/lane_select  -> link_data          45   -59.7
+   g_egress[*].u_egress/lane_select  -> offer             371   -51.0
+   g_bank[*].u_bank/answer_slot      -> lane_data          10   -42.4
+   g_egress[*].u_egress/take         -> g_bank[*] found    51   -40.3
+   g_egress[*].u_egress/lane_select  -> pipe               10   -37.5
+   g_bank[*].u_bank/grant_q_valid    -> g_pick[*].waiting   8   -37.4
+   g_egress[*].u_egress/lane_select  -> pull               32   -34.1
+   g_ingress[*].u_ingress/read_ptr   -> request_eligible   15   -31.2
+
+The worst path, in egress port 0, launches at 377.0 ps and captures at
+321.2 ps after the edge, 34.7 ps of it given back as reconvergence
+pessimism, so the clock costs about 21 ps; the rest is 985 ps of logic in
+14 stages. Two drivers are weak for their load on extracted wires: a
+``BUFx2`` from placement driving 31 pins with a 169.4 ps slew (93.1 ps), and
+an ``AO221x1`` with a 142.1 ps slew (73.4 ps). The tree stage repaired to
++3.0 ps on placement estimates, and extraction added about 60 ps on these
+paths, so the tree stage's repair needs that much margin, or the ECO needs
+sizing as well as threshold swaps; the ECO's threshold swaps alone left
+setup unmet.
+
 What is still open
 ==================
 
@@ -110,5 +138,6 @@ What is still open
   sign-off run (a later session can take the same build folder on: the
   stages are keyed by content).
 * Setup at SS: -59.7 ps extracted, which threshold swaps in the ECO do not
-  reach; its paths have not yet been read.
+  reach: a setup margin of about 60 ps at the tree stage's repair, or sizing
+  in the ECO, has not been tried.
 * The 1,649 checker markers on the routed database.
