@@ -101,7 +101,11 @@ the ECO had not touched
 ``g_egress[5].u_egress/g_window[0].g_entry[3].value_low[10]`` D). The stage's
 recovery looked for the pins in the router's error, which carries only the
 message id, found none and stopped. Since 7c68df9 it reads the pins from the
-session's log.
+session's log. In the second attempt (same repair: 425 hold buffers, 1,187
+threshold swaps, 862 nets to route again) the router stopped on the same two
+pins, and the stage found their nets in the log and routed them again
+(FLW-0763, 2 more nets); the session had not ended when this record was
+written.
 
 Worst setup paths
 =================
