@@ -118,6 +118,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
+# Setup margins of the bounded setup repairs after the tree and at global
+# route: what run closing-1 lost from each stage's estimate to extraction
+# at SS (62.7 ps after the tree, 10.3 ps after global route).
+export CTS_SETUP_MARGIN       = 60
+export GRT_SETUP_MARGIN       = 10
+
 # ============================================================================
 # Routing
 # ============================================================================

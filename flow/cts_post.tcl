@@ -453,9 +453,13 @@ estimate_parasitics -placement
 # Setup repair takes the worst 5% of violating endpoints and at most 150
 # steps: after the tree the clock gates' enables lose about 150 ps to the
 # gates' early clock, which sizing cannot recover, and a full pass over some
-# 3,400 endpoints would run for hours.
+# 3,400 endpoints would run for hours. The repair keeps a setup margin
+# (CTS_SETUP_MARGIN): in run closing-1 the worst setup slack went from
+# +3.0 ps here to -49.4 ps at global route and -59.7 ps at SS on extracted
+# parasitics, because the placement estimate misses the routed wires.
 repair_design_helper
-repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 150 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 5 -max_iterations 150 \
+  -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 estimate_parasitics -placement

@@ -50,6 +50,12 @@ set ::env(CAP_MARGIN)              10
 # here took hold from -23.7 to -4.0 ps in 170 steps and then added buffers
 # for over 1,400 steps with no change in the worst or total slack, and it
 # ran on past bounds of 2 passes and of 400 steps alike (run pass-4).
+#
+# Setup is repaired here once more, bounded as after the tree, on the global
+# routes' parasitics: run closing-1 lost 52 ps of setup from the tree
+# stage's placement estimate to this stage, and 10 ps more to extraction.
 proc repair_timing_helper {args} {
   utl::info FLW 752 "Hold repair is left to the ECO stage"
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 5 -max_iterations 150 \
+    -skip_last_gasp -verbose
 }
