@@ -1006,10 +1006,11 @@ enable is ``scan_en``. The wrapper
 instantiates the kit's RVT clock gate (``ICGx1_ASAP7_75t_R``), so the flow
 loads the RVT library for that cell alone while LVT is the base.
 
-The clock is distributed by one tree from the pin. Its sinks are the 284
-clock gates, the 3,647 ungated registers and the 16 SRAM clock pins (``rclk``
-and ``wclk`` of eight macros), and the 15,252 gated registers lie below the
-gates. The tree builder first builds the gates' tree: a root buffer at the
+The clock is distributed by one tree from the pin. Its sinks are the 416
+clock gates, the 7,560 ungated registers and the 16 SRAM clock pins (``rclk``
+and ``wclk`` of eight macros), and the 20,056 gated registers lie below the
+gates (run closing-2's tree; the plan was derived for 284 gates and 18,899
+registers). The tree builder first builds the gates' tree: a root buffer at the
 centre of the gates' region, three trunk levels, and leaf buffers beside
 groups of up to four gates. Each gate is placed at the centre of its
 registers' region and drives them through a tree of two levels. The builder
@@ -1070,7 +1071,8 @@ SRAM clock pins                        inside the registers' spread at each corn
 clock gate to its registers' centre    at most 25 um
 =====================================  ===========================================
 
-Every branch has eight cells below the pin and its ``BUFx4`` driver: the root,
+Every branch has eight cells below the pin and its ``BUFx4`` driver (in run
+closing-2's tree every register but 390 gated ones, which have nine): the root,
 three trunk levels and the leaf buffer of a gate group, then either the gate
 and the two levels under it or three levels of the ungated registers' tree. On
 pass-3's placement (run cts-2, estimate) the pin takes at most 51 ps at SS
