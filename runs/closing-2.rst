@@ -83,3 +83,28 @@ The tree stage's repair stops where sizing can no longer shorten the egress
 paths from ``lane_select`` (closing-1's worst extracted group), so the
 margin there buys little, while the repair on global-route parasitics
 reaches the paths that the routes make long.
+
+Detailed route
+==============
+
+Detailed routing started at 20:30 UTC with 14 threads and peaked near
+30 GB. The violations after each finished pass were::
+
+   closing-2   132,703  37,340  34,898  3,894
+   closing-1   131,716  36,834  33,529  3,660
+
+Pass 0 took about 80 minutes and pass 2 about 50, against 75 minutes for
+all 17 passes of closing-1. The session stopped in pass 4, which ended the
+run.
+
+What is still open
+==================
+
+* Detailed routing, the ECO stage, the finish stage, the own checks and the
+  sign-off run. The stages are keyed by content, so a clean clone of a
+  later commit that leaves the flow's inputs as in 515dd39 takes the same
+  build folder on from the stage that did not end.
+* Setup on extracted parasitics: the -6.4 ps at global route has not been
+  measured after detailed routing (closing-1 lost 10.3 ps there).
+* The clock tree's insertion targets, judged by the own check on the final
+  database only.
