@@ -39,7 +39,7 @@ this table give the cause and fix behind each run that decided something.
    place-7      7c0a68e         placement, no repair    +17.3     0          n/r     n/r       n/r     die 175.446 x 228.150 um, 193,139 synthesized cells, 75.24 %, 5 threads
    cts-4        7c0a68e         global route            -38.4     n/r        n/r     0         n/r     the place-7 database, leaf groups re-hung, hold +4.9 ps and 80.61 % after the tree, 5 threads
    closing-1    7c0a68e         routed, ECO unfinished  -59.7     n/r        -20.3   0         0       clean clone of 92d3ac8, extracted before the ECO, 937 setup endpoints at SS
-   closing-2    7c0a68e         DRT pass 4, stopped     -6.4      n/r        n/r     0         3,894   clean clone of 515dd39, setup repair with margin after the tree and at global route
+   closing-2    7c0a68e         routed, ECO unfinished  -32.9     n/r        -25.8   0         0       clean clone of 515dd39 (route stage on 5d1f999), extracted before the ECO, 272 setup endpoints at SS
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -69,7 +69,9 @@ Records:
   ECO, and the ECO stage's stop on DRT-1231.
 * ``closing-2.rst``: the second closing run, with setup repaired with a
   margin after the tree and again at global route, from -49.4 to -6.4 ps
-  at the end of the global-route stage.
+  at the end of the global-route stage, routed with no violation in
+  3 h 17 min and -32.9 ps at SS extracted before the ECO, now in the banks'
+  admission logic.
 * ``pass-5.rst``: place-5 through the tree and global route, the scan
   chains by clock leaf, hold left to the ECO stage, and the clock spread
   that now sets the worst paths.

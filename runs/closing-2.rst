@@ -87,24 +87,101 @@ reaches the paths that the routes make long.
 Detailed route
 ==============
 
-Detailed routing started at 20:30 UTC with 14 threads and peaked near
-30 GB. The violations after each finished pass were::
+Detailed routing ran twice. The first attempt started at 20:30 UTC on
+2026-12-22 and was ended in its pass 4 by the session's stop. The second
+started the route stage again from its start at 00:52 UTC on 2026-12-23, on
+the same build folder and a clean clone of 5d1f999, whose commits after
+515dd39 change records and documents only, so every stage up to global
+route was taken from the build folder by its content key. With 14 threads
+and nothing else on the machine it took 3 h 17 min (11,838 s, peak
+30.8 GB) and ended with no violation after 17 passes. The violations after
+each pass were::
 
-   closing-2   132,703  37,340  34,898  3,894
-   closing-1   131,716  36,834  33,529  3,660
+   closing-2   132,703  37,340  34,898  3,894  1,196  368  199  114  51
+               31  8  8  1  1  1  1  0
+   closing-1   131,716  36,834  33,529  3,660    946  376  249  183  118
+               88  19  15  15  1  1  1  0
 
-Pass 0 took about 80 minutes and pass 2 about 50, against 75 minutes for
-all 17 passes of closing-1. The session stopped in pass 4, which ended the
-run.
+The first four passes repeat the first attempt's counts exactly. Pass 0
+took about 40 minutes, passes 1 and 2 about 45 and 40. The antenna check
+after routing found no net or pin violation.
+
+The router's own checker, run again on ``5_3_fillcell.odb`` by the ECO's
+first session, reads 1,673 markers where the router ended with none (951
+end-of-line keep-out, 278 corner spacing, 193 end-of-line spacing, 192
+metal spacing, 59 minimum width; 827 of them on M3), the same kinds and
+about the same count as closing-1's 1,649. Their cause has not been found;
+sign-off's routing and DRC checks have not yet run on this database.
+
+Extracted timing before the ECO
+===============================
+
+The ECO's first session extracted ``5_3_fillcell.odb`` and timed it in
+every scene (``5_4_eco_before.rpt``)::
+
+   scene       setup ps   viol   hold ps   viol   slew    cap fanout
+   func_ss        -32.9    272     -20.3      2     64      0      0
+   func_tt        211.7      0     -21.6      6     51      0      0
+   func_ff        315.1      0     -25.8    151     81      0      0
+   shift_ss      8018.2      0     -20.3      2     64      0      0
+   shift_tt      8423.3      0     -21.6      8     51      0      0
+   shift_ff      8616.6      0     -25.8    176     81      0      0
+
+Setup at SS misses by 32.9 ps on 272 endpoints (closing-1: 59.7 ps on 937).
+So the run lost 26.5 ps from the end of its global-route stage to the
+extracted routes, against closing-1's 10.3 ps: the repair at global route
+brought the worst paths up to its estimate, and the routes then made those
+paths longer again. The slew column counts pins near their limit that
+``report_check_types`` lists; no slew or capacitance limit is broken (the
+sign-off electrical check has not yet run).
+
+An OpenSTA session on ``5_3_fillcell.odb`` with the same SPEF (a scratch
+script that sources ``flow/eco_scenes.tcl`` in ``func`` alone, not in the
+repository) grouped the failing endpoints at SS by launch and capture
+register (count, worst slack in ps)::
+
+   g_bank[*].u_bank/request_eligible  -> g_slot[*].state        153  -32.9
+   g_egress[*].u_egress/expected      -> link_data               10  -32.7
+   g_bank[*].u_bank/g_slot[*].busy    -> g_slot[*].state         49  -32.4
+   g_egress[*].u_egress/lane_select   -> link_data                9  -26.8
+   g_ingress[*].u_ingress/read_ptr    -> request_eligible         2  -20.6
+   g_bank[*].u_bank/g_request[*].held -> g_slot[*].state         25  -17.6
+   g_egress[*].u_egress/take          -> g_bank[*] found         13  -13.8
+   g_bank[*].u_bank/grant_q_valid     -> SRAM macro pins          3  -10.0
+   g_egress[*].u_egress/front_gather  -> link_data                2   -9.0
+   g_egress[*].u_egress/lane_select   -> pull, pipe               4   -5.5
+   g_bank[*].u_bank/g_slot[*].busy    -> busy                     1   -4.1
+   g_bank[*].u_bank/answer_slot       -> lane_data                1   -1.6
+
+Closing-1's largest group, ``lane_select`` to ``offer`` (371 endpoints,
+-51.0 ps), is gone, and the worst paths now run through each bank's
+admission logic (``u_admit``) into the slot state. The worst, in bank 1,
+launches at 391.7 ps and captures at 319.1 ps after the edge, 14.5 ps of the
+difference given back as reconvergence pessimism. Its logic is 926 ps in
+16 stages, most of them low threshold (``_L``) cells, with two weak drivers
+for their load on extracted wires: an ``INVx6`` of ``u_admit`` driving 39
+pins (115.2 ps slew) and the ``INVx4`` after it driving 16 pins at 36.8 fF
+(132.4 ps slew, 112.3 ps). The second path, in egress port 7, runs from
+``expected`` through two placement buffers on 45 and 74 pins (110.8 ps) to
+``link_data``.
+
+ECO stage
+=========
+
+The ECO repaired 12 slew nets with 5 buffers and then hold on 419
+endpoints at the three corners of both modes.
 
 What is still open
 ==================
 
-* Detailed routing, the ECO stage, the finish stage, the own checks and the
-  sign-off run. The stages are keyed by content, so a clean clone of a
-  later commit that leaves the flow's inputs as in 515dd39 takes the same
-  build folder on from the stage that did not end.
-* Setup on extracted parasitics: the -6.4 ps at global route has not been
-  measured after detailed routing (closing-1 lost 10.3 ps there).
+* The rest of the ECO stage (setup by threshold swaps, its detailed route
+  and its extraction), the finish stage, the own checks and the sign-off
+  run. The stages are keyed by content, so a clean clone of a later commit
+  that leaves the flow's inputs as in 515dd39 takes the same build folder
+  on; the ECO stage then starts again from its first session.
+* Setup at SS: -32.9 ps on 272 endpoints before the ECO, most of them in
+  the banks' admission logic. The extracted admission report of this run
+  has not been made.
+* The 1,673 checker markers on the routed database.
 * The clock tree's insertion targets, judged by the own check on the final
   database only.
