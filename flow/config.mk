@@ -164,6 +164,14 @@ export ECO_CAP_MARGIN       = 10
 # Setup takes threshold swaps only, at most 150 as after the tree. A hold
 # endpoint that repair leaves short gets up to four delay cells.
 export ECO_SETUP_ITERATIONS = 150
+
+# Share of the violating setup endpoints that the swaps work on. At 5 % in
+# closing-2, 393 swaps on the worst 13 of 272 endpoints left four endpoints
+# and -5.5 ps in the ECO session's timing (from -32.9 ps) and stopped with
+# RSZ-0062. The worst left, an egress pull register, read -5.5 ps before the
+# ECO and was outside the 13. A swap keeps every route, so all violating
+# endpoints are worked on.
+export ECO_SETUP_TNS        = 100
 export ECO_DELAY_CELL       = BUFx2_ASAP7_75t_L
 export ECO_DELAY_ROUNDS     = 4
 

@@ -9,6 +9,7 @@ set start [clock seconds]
 set hold_margin      $::env(ECO_HOLD_MARGIN)
 set setup_margin     $::env(ECO_SETUP_MARGIN)
 set setup_iterations $::env(ECO_SETUP_ITERATIONS)
+set setup_tns        $::env(ECO_SETUP_TNS)
 set delay_cell       $::env(ECO_DELAY_CELL)
 set delay_rounds     $::env(ECO_DELAY_ROUNDS)
 
@@ -123,7 +124,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbo
 # path from -20.3 to -40.8 ps instead, as each changed net passed from
 # extracted to estimated parasitics. Hold is repaired again after the swaps.
 if {$setup_iterations > 0} {
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 5 \
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns $setup_tns \
     -max_iterations $setup_iterations -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
