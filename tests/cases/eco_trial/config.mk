@@ -39,5 +39,6 @@ export ECO_SETUP_MARGIN     = 0
 export ECO_SLEW_MARGIN      = 10
 export ECO_CAP_MARGIN       = 10
 export ECO_SETUP_ITERATIONS = 20
+export ECO_SETUP_TNS        = 100
 export ECO_DELAY_CELL       = BUFx2_ASAP7_75t_L
 export ECO_DELAY_ROUNDS     = 4
