@@ -168,8 +168,26 @@ pins (115.2 ps slew) and the ``INVx4`` after it driving 16 pins at 36.8 fF
 ECO stage
 =========
 
-The ECO repaired 12 slew nets with 5 buffers and then hold on 419
-endpoints at the three corners of both modes.
+The ECO session (``5_4_eco.log``) read the SPEF of the first session, so
+unchanged nets keep their extracted parasitics and a new or changed net
+takes its placement estimate. It repaired 12 slew nets with 5 buffers, then
+hold on 419 endpoints at the three corners of both modes with 518 hold
+buffers (worst hold +5.0 ps in the session's timing). The setup repair by
+threshold swaps worked on the worst 13 of the 272 endpoints (5 %), swapped
+393 cells and ended at::
+
+   final | ... 393 swapped | WNS -5.535 | TNS -13.7 | 4 endpoints | g_egress[1].u_egress/pull[8]
+
+with RSZ-0062. The worst endpoint left read -5.5 ps before the ECO and was
+not among the 13 repaired. The hold repair after the swaps found nothing,
+and no delay cell was needed. Legalization moved the new cells by at most
+19.3 um, and 1,043 nets were routed again by the incremental global route
+then the detailed router, which was still running when this record was
+written.
+
+Since fb9efc9 the swaps work on every violating endpoint
+(``ECO_SETUP_TNS``), since a swap keeps every route; that setting changes
+the ECO stage's key, so it takes effect when the stage runs again.
 
 What is still open
 ==================
