@@ -182,8 +182,17 @@ with RSZ-0062. The worst endpoint left read -5.5 ps before the ECO and was
 not among the 13 repaired. The hold repair after the swaps found nothing,
 and no delay cell was needed. Legalization moved the new cells by at most
 19.3 um, and 1,043 nets were routed again by the incremental global route
-then the detailed router, which was still running when this record was
-written.
+then the detailed router. Its pin access took about 20 minutes, and 16
+minutes into its first pass, at 30 % with 3,778 violations, it stopped with
+DRT-1231 on a pin that the ECO had not touched::
+
+   [ERROR DRT-1231] Pin g_egress\[6\].u_egress/g_window\[1\].g_entry\[3\].value_high\[7\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0763] Routing again after DRT-1231 with 1 more nets
+
+The stage's recovery read the pin from its log and started the router again
+with that net's wires removed as well. The second attempt was in its pin
+access when the session stopped, so the ECO has no routed database or
+extracted timing yet.
 
 Since fb9efc9 the swaps work on every violating endpoint
 (``ECO_SETUP_TNS``), since a swap keeps every route; that setting changes
@@ -192,14 +201,14 @@ the ECO stage's key, so it takes effect when the stage runs again.
 What is still open
 ==================
 
-* The rest of the ECO stage (setup by threshold swaps, its detailed route
-  and its extraction), the finish stage, the own checks and the sign-off
-  run. The stages are keyed by content, so a clean clone of a later commit
+* The rest of the ECO stage (its detailed route and extraction), the
+  finish stage, the own checks and the sign-off run. The stages are keyed by content, so a clean clone of a later commit
   that leaves the flow's inputs as in 515dd39 takes the same build folder
   on; the ECO stage then starts again from its first session.
 * Setup at SS: -32.9 ps on 272 endpoints before the ECO, most of them in
-  the banks' admission logic. The extracted admission report of this run
-  has not been made.
+  the banks' admission logic, and -5.5 ps on 4 endpoints in the ECO
+  session's timing after its swaps, not yet extracted. The extracted
+  admission report of this run has not been made.
 * The 1,673 checker markers on the routed database.
 * The clock tree's insertion targets, judged by the own check on the final
   database only.
