@@ -169,8 +169,9 @@ export ECO_SETUP_ITERATIONS = 150
 # closing-2, 393 swaps on the worst 13 of 272 endpoints left four endpoints
 # and -5.5 ps in the ECO session's timing (from -32.9 ps) and stopped with
 # RSZ-0062. The worst left, an egress pull register, read -5.5 ps before the
-# ECO and was outside the 13. A swap keeps every route, so all violating
-# endpoints are worked on.
+# ECO and was outside the 13. At 100 % the same database took 57 swaps to
+# the same -5.5 ps on the same four endpoints, so the swaps work on every
+# violating endpoint, which changes fewer cells.
 export ECO_SETUP_TNS        = 100
 export ECO_DELAY_CELL       = BUFx2_ASAP7_75t_L
 export ECO_DELAY_ROUNDS     = 4

@@ -95,6 +95,7 @@ set masters {}
 set signatures {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -233,6 +234,93 @@ foreach net [$block getNets] {
   lappend touched $net
 }
 utl::info FLW 762 "[llength $touched] nets to route again"
+
+# The router picks its pin access for each group of abutting cells in a row
+# at once. A cell that the ECO adds, resizes or moves can change the access
+# of its neighbours in the group, and an unchanged net whose wire ends on
+# the old access then stops the router with DRT-1231 (closing-2, twice on
+# one scan-enable pin beside new cells). A router run that stops so has
+# already taken every wire off, so the next attempt in the session routes
+# the whole block from the start (closing-2: 133,586 violations after its
+# first pass, as many as the route stage's). The nets of every cell in a
+# group with a changed cell are therefore routed again from the start.
+proc group_nets {block masters locations} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set groups 0
+  set nets {}
+  dict for {y cells} $rows {
+    set group {}
+    set changed 0
+    set right -1
+    foreach cell [concat [lsort -integer -index 0 $cells] [list {-1 -1 {}}]] {
+      lassign $cell left cell_right inst
+      if {$inst eq "" || $left > $right} {
+        if {$changed} {
+          incr groups
+          foreach member $group {
+            foreach iterm [$member getITerms] {
+              set net [$iterm getNet]
+              if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+              }
+            }
+          }
+        }
+        set group {}
+        set changed 0
+      }
+      if {$inst eq ""} break
+      lappend group $inst
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
+          [dict get $locations $name] ne [$inst getLocation]} {
+        set changed 1
+      }
+      set right [expr {max($right, $cell_right)}]
+    }
+  }
+  list $groups [dict values $nets]
+}
+
+set touched_names {}
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+lassign [group_nets $block $masters $locations] groups group_nets
+set neighbours 0
+foreach net $group_nets {
+  if {[dict exists $touched_names [$net getName]] || [terminal_count $net] < 2} continue
+  lappend touched $net
+  dict set touched_names [$net getName] 1
+  incr neighbours
+}
+utl::info FLW 770 "$neighbours more nets of unchanged cells in $groups groups with a changed cell"
+
+# Nets that an earlier session of this ECO named in DRT-1231
+set access_file $reports/5_4_eco_access_nets.txt
+if {[file readable $access_file]} {
+  set channel [open $access_file]
+  set names [lsort -unique [split [string trim [read $channel]] "\n"]]
+  close $channel
+  set added 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 771 "$access_file names net $name, which the database does not have"
+    }
+    if {![dict exists $touched_names $name]} {
+      lappend touched $net
+      dict set touched_names $name 1
+      incr added
+    }
+  }
+  utl::info FLW 772 "$added more nets named in DRT-1231 by an earlier session"
+}
 reroute $touched
 
 # The route stage's arguments
@@ -246,9 +334,11 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # A router run on a routed block can stop on a pin without an access point
-# (DRT-1231) on a net that was not touched. That net is routed again too.
-# The error that the router returns names only the message; the pins are
-# read from this session's log, where the router wrote them.
+# (DRT-1231). Its wires are then gone, so the session does not try again:
+# it adds the pins' nets to a list and stops, and the make recipe starts the
+# session once more, which routes those nets again from the start. The
+# error that the router returns names only the message; the pins are read
+# from this session's log, where the router wrote them.
 proc access_pin_nets {block} {
   set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
   if {![file readable $log]} {
@@ -267,30 +357,29 @@ proc access_pin_nets {block} {
       utl::error FLW 767 "DRT-1231 names pin $name, which the database does not have"
     }
     if {[$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
+      lappend nets [[$iterm getNet] getName]
     }
   }
   lsort -unique $nets
 }
 
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  if {$attempt >= 5 || ![string match *DRT-1231* $message]} {
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
   set nets {}
-  foreach net [access_pin_nets $block] {
-    if {$net ni $touched} {
-      lappend nets $net
+  foreach name [access_pin_nets $block] {
+    if {![dict exists $touched_names $name]} {
+      lappend nets $name
     }
   }
   if {[llength $nets] == 0} {
     error "$message: no new net to route again"
   }
-  utl::warn FLW 763 "Routing again after DRT-1231 with [llength $nets] more nets"
-  global_route -start_incremental
-  reroute $nets
-  set touched [lsort -unique [concat $touched $nets]]
+  set channel [open $access_file a]
+  puts $channel [join $nets "\n"]
+  close $channel
+  utl::error FLW 763 "DRT-1231 on [llength $nets] nets not routed again, listed in $access_file for the next session"
 }
 
 # Diodes for antenna violations on the new routes

@@ -132,11 +132,18 @@ $(FLOW_STAMPS)/route-$(ROUTE_KEY): $(FLOW_STAMPS)/grt-$(GRT_KEY)
 # OpenRCX rewrites the wires of the database in its session, so no session
 # that extracts writes a database. The finish stage reads 5_route.odb, which
 # the ECO's database replaces, while a new ECO starts again from the route
-# stage's own 5_3_fillcell.odb.
+# stage's own 5_3_fillcell.odb. A repair session that the router stops with
+# DRT-1231 lists the pins' nets (flow/eco.tcl) and is started again, at
+# most three times, while the list grows.
 define eco_steps
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 	  ECO_DB=5_3_fillcell.odb ECO_STEP=before
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_DB=5_3_fillcell.odb $(2)
+	rm -f $(4)/5_4_eco_access_nets.txt; \
+	for attempt in 1 2 3; do \
+	  listed=$$(cat $(4)/5_4_eco_access_nets.txt 2>/dev/null | wc -l); \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_DB=5_3_fillcell.odb $(2) && break; \
+	  test $$(cat $(4)/5_4_eco_access_nets.txt 2>/dev/null | wc -l) -gt $$listed -a $$attempt -lt 3 || exit 1; \
+	done
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
 	  ECO_DB=5_4_eco.odb ECO_STEP=after
 	cp $(3)/5_4_eco.odb $(3)/5_route.odb
@@ -144,7 +151,7 @@ endef
 
 $(FLOW_STAMPS)/eco-$(ECO_KEY): $(FLOW_STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/finish-*
-	$(call eco_steps,$(ORFS),NUM_CORES=$(ROUTE_CORES),$(FLOW_RESULTS))
+	$(call eco_steps,$(ORFS),NUM_CORES=$(ROUTE_CORES),$(FLOW_RESULTS),$(FLOW_REPORTS))
 	touch $@
 
 $(FLOW_STAMPS)/finish-$(FINISH_KEY): $(FLOW_STAMPS)/eco-$(ECO_KEY)
@@ -202,7 +209,7 @@ eco-trial:
 	$(TRIAL) drc
 	cp $(TRIAL_REPORTS)/6_drc.lyrdb $(TRIAL_REPORTS)/6_drc_before_eco.lyrdb
 	cp $(TRIAL_REPORTS)/6_drc_count.rpt $(TRIAL_REPORTS)/6_drc_count_before_eco.rpt
-	$(call eco_steps,$(TRIAL),,$(TRIAL_RESULTS))
+	$(call eco_steps,$(TRIAL),,$(TRIAL_RESULTS),$(TRIAL_REPORTS))
 	$(TRIAL) do-finish do-gds
 	$(TRIAL) drc
 
