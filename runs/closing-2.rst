@@ -198,11 +198,46 @@ Since fb9efc9 the swaps work on every violating endpoint
 (``ECO_SETUP_TNS``), since a swap keeps every route; that setting changes
 the ECO stage's key, so it takes effect when the stage runs again.
 
+ECO stage, second start
+=======================
+
+The ECO stage ran again from its first session on 2026-12-23 (clean clone
+of 342ebe4, same build folder; the route stage was taken by its key). The
+first session repeated its figures exactly (-32.9 ps, 272 endpoints, 1,673
+checker markers). With the swaps on every violating endpoint the repair
+session swapped 57 cells instead of 393 and ended at the same -5.535 ps on
+the same four endpoints (worst ``g_egress[1].u_egress/pull[8]``), with the
+same 5 slew buffers and 518 hold buffers, and 1,038 nets to route again.
+
+Its detailed route stopped again at the start of its first pass with
+DRT-1231 on the same scan-enable pin of egress port 6, and the recovery
+started the router again. That second attempt was no longer incremental:
+its first pass ended with 133,586 violations (the route stage's first pass:
+132,703) at 40.6 GB, so the stopped attempt had already taken every wire off
+the database and the router was routing the whole block again. At the times
+of this machine that is more than three hours, beyond the session, so the run
+was stopped in its second pass. The ECO stage therefore has still no routed
+database, and closing-2 has no final database and no verdict.
+
+The router chooses pin access for each group of abutting cells in a row at
+once, so a cell that the ECO adds, resizes or moves can change the access of
+an unchanged neighbour, whose old wire then ends on no access point. Since
+this record the ECO session also routes again every net of each cell in a
+group with a changed cell (closing-2: 4,487 more nets in 484 groups), and
+a session that the router still stops with DRT-1231 lists the pins' nets and
+stops; the make recipe starts the session again, at most three times while
+the list grows, and the new session routes those nets from the start. On
+the trial design the stage ran to its end with the change (134 nets and 79
+more in 59 groups; the kit's DRC deck read 44 violations before the ECO and
+41 after it). On closing-2's database the repair session with the change was
+in its detailed route's pin access when this session landed, so whether it
+avoids DRT-1231 there is not known.
+
 What is still open
 ==================
 
-* The rest of the ECO stage (its detailed route and extraction), the
-  finish stage, the own checks and the sign-off run. The stages are keyed by content, so a clean clone of a later commit
+* The ECO stage with the change above (its detailed route and extraction),
+  the finish stage, the own checks and the sign-off run. The stages are keyed by content, so a clean clone of a later commit
   that leaves the flow's inputs as in 515dd39 takes the same build folder
   on; the ECO stage then starts again from its first session.
 * Setup at SS: -32.9 ps on 272 endpoints before the ECO, most of them in
