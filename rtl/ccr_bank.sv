@@ -87,6 +87,24 @@ module ccr_bank
     reset_local_n <= rst_n;
   end
 
+  // Shift loads the gated registers outside their enables, so the copies that
+  // the assertions compare may differ from the edge after scan_en is sampled
+  // high until the next reset, which must follow shift (interface
+  // specification, section 11). checks_on holds the assertions off there and
+  // drives no logic.
+  logic shift_seen;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      shift_seen <= 1'b0;
+    end else if (scan_en) begin
+      shift_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_local_n && !shift_seen;
+
   // ==========================================================================
   // Slot table state
   // ==========================================================================
@@ -716,7 +734,7 @@ module ccr_bank
   // same cycle.
   always_ff @(posedge clk) begin
     for (int q = 0; q < PORTS; q++) begin
-      if (reset_local_n && take_port[q]) begin
+      if (checks_on && take_port[q]) begin
         assert (slot_state[take[q].slot].untaken[q]);
         assert (!(event_valid && (grant_q_slot == take[q].slot)));
       end
@@ -765,7 +783,7 @@ module ccr_bank
   end
 
   always_ff @(posedge clk) begin
-    if (reset_local_n) begin
+    if (checks_on) begin
       assert (event_valid == (event_open & (grant_q_gather | grant_q_complete)));
       if (event_valid) begin
         assert (announce_group == slot_state[grant_q_slot].group);

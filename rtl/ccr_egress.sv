@@ -55,6 +55,24 @@ module ccr_egress
     reset_local_n <= rst_n;
   end
 
+  // Shift loads the gated registers outside their enables, so the copies that
+  // the assertions compare may differ from the edge after scan_en is sampled
+  // high until the next reset, which must follow shift (interface
+  // specification, section 11). checks_on holds the assertions off there and
+  // drives no logic.
+  logic shift_seen;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      shift_seen <= 1'b0;
+    end else if (scan_en) begin
+      shift_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_local_n && !shift_seen;
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -155,7 +173,7 @@ module ccr_egress
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int k = 0; k < 2; k++) begin
-        if (reset_local_n) begin
+        if (checks_on) begin
           assert ({lane_tags[b][k].valid, lane_tags[b][k].slot, lane_tags[b][k].row, lane_tags[b][k].op,
                    lane_tags[b][k].low, lane_tags[b][k].high, lane_tags[b][k].last, lane_tags[b][k].parity}
                   == {lanes[b][k].valid, lanes[b][k].slot, lanes[b][k].row, lanes[b][k].op,
@@ -213,7 +231,7 @@ module ccr_egress
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < WINDOW; j++) begin
-      if (reset_local_n) begin
+      if (checks_on) begin
         assert (front_rows[j] == row_of(info[FRONT].gather, expected) + 5'(j));
       end
     end
@@ -288,7 +306,7 @@ module ccr_egress
   (* keep *) logic fill_front_set;
 
   always_ff @(posedge clk) begin
-    if (reset_local_n) begin
+    if (checks_on) begin
       assert (fill_front_set == front_set);
     end
   end
@@ -459,7 +477,7 @@ module ccr_egress
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (reset_local_n) begin
+      if (checks_on) begin
         assert (ready[b].stamp == stamp_now);
       end
     end
@@ -812,9 +830,20 @@ module ccr_egress
   endfunction
 
   // The row four beyond may be pulled when the expected row is fully held and
-  // credits cover it, so its entry is free when the answer arrives.
+  // the credits of this cycle and the next cover its two halves: the port
+  // holds two credits, or one while a credit pulse returns in this cycle. The
+  // halves then leave in this cycle and the next, so the entry is free two
+  // cycles before the answer arrives. With as many credits as the loop is
+  // long, a port that sends every cycle holds one credit and receives one, so
+  // the look-ahead keeps pace with the returning credits. The credit pulse
+  // only selects between the two finished searches.
   logic       head_row_held;
+  logic       credits_cover;
   logic       beyond_ok;
+  logic [5:0] front_hold_window;
+  logic [5:0] front_hold_beyond;
+  logic [5:0] front_sent_window;
+  logic [5:0] front_sent_beyond;
   logic [5:0] front_hold;
   logic [5:0] front_sent;
   logic [5:0] other_first;
@@ -826,15 +855,24 @@ module ccr_egress
     high_need     = front_gather && (!info_seen[FRONT].end_known || (info_seen[FRONT].end_flit != {head_row[3:0], 1'b0}));
     head_row_held = (!low_need || held_low[FRONT][head_index]) && (!high_need || held_high[FRONT][head_index])
                  && front_gather;
-    beyond_ok     = head_row_held && (credit_count >= CREDIT_BITS'(2));
+    credits_cover = (credit_count >= CREDIT_BITS'(2)) || ((credit_count == CREDIT_BITS'(1)) && link_credit);
+    beyond_ok     = head_row_held && credits_cover;
   end
 
-  assign front_hold  = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
-                                     info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT], waiting[FRONT], pipe,
-                                     1'(FRONT), head_row, expected, beyond_ok ? WINDOW + 1 : WINDOW);
-  assign front_sent  = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
-                                     info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT], waiting[FRONT], pipe,
-                                     1'(FRONT), head_row, expected_next, beyond_ok ? WINDOW + 1 : WINDOW);
+  assign front_hold_window = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
+                                           info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT],
+                                           waiting[FRONT], pipe, 1'(FRONT), head_row, expected, WINDOW);
+  assign front_hold_beyond = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
+                                           info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT],
+                                           waiting[FRONT], pipe, 1'(FRONT), head_row, expected, WINDOW + 1);
+  assign front_sent_window = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
+                                           info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT],
+                                           waiting[FRONT], pipe, 1'(FRONT), head_row, expected_next, WINDOW);
+  assign front_sent_beyond = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
+                                           info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT],
+                                           waiting[FRONT], pipe, 1'(FRONT), head_row, expected_next, WINDOW + 1);
+  assign front_hold  = beyond_ok ? front_hold_beyond : front_hold_window;
+  assign front_sent  = beyond_ok ? front_sent_beyond : front_sent_window;
   assign other_first = first_missing(info[NEXT].valid, info[NEXT].gather, info_seen[NEXT].end_known,
                                      info_seen[NEXT].end_flit, held_low[NEXT], held_high[NEXT], waiting[NEXT], pipe,
                                      1'(NEXT), 5'd0, 5'd0, WINDOW);
