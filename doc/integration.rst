@@ -382,6 +382,13 @@ Liberty views' port figures contain no SRAM delay, but the SRAM clock pins
 are sinks of the tree whose insertion delay the views carry. The SRAMs'
 1.2 mW each in the static drop run is also the specification's estimate.
 
+The macro that replaces the model must meet one requirement on a read and a
+write at one edge. A read at the edge of a masked write to the same word
+returns the stored value of every bit that the write leaves unchanged. The
+bits written may read any value, because the block never uses them. Shard
+data carries no parity, so a macro that breaks this sends wrong data to every
+port that pulls the row, without an error.
+
 Known weaknesses of the specification
 =====================================
 
@@ -392,8 +399,8 @@ The weaknesses that an integrator must allow for are the following.
    such as contributions to one chunk of unequal length, gets an undefined
    result.
 2. Ranks whose groups overlap in more than one group must send their
-   collectives in one common order. Crossed orders stop both links without
-   an error.
+   collectives in one common order. Crossed orders can stop both links
+   without an error.
 3. The block does not check for surplus egress credits. A partner that is
    not reset with the block keeps credits for entries that the reset
    emptied, and the link then counts them twice.

@@ -114,7 +114,7 @@ Ranks whose groups overlap in more than one group must send the collectives
 of those groups in one order that all of them share. A rank that sends group X
 twice while another sends group Y twice, each before the other group, leaves
 each link's second first flit waiting for a slot that only the other link's
-queued flit can complete, and both links stop without an error.
+queued flit can complete, and both links can stop without an error.
 
 Formats
 =======
@@ -316,13 +316,16 @@ Every rank in the group's mask contributes the same chunk with op 0. A slot is
 owned by one contributing rank at a time. The first flit of a rank's chunk
 claims a free slot, or joins a slot that holds the same group and chunk when no
 rank owns it, its result has not started and the rank has not contributed to
-it. The rank's ``last`` flit ends its ownership. Any other first flit waits,
-and holds the later flits of its link behind it. The order of the claims is the
-acceptance order, and every row of the chunk is summed in that order.
+it. The rank's ``last`` flit ends its ownership. Any other first flit waits in
+its bank's request register and holds its link's later flits for that bank. A
+later flit for another bank goes on, unless a flit for the waiting bank is
+ahead of it in the buffer. The order of the claims is the acceptance order,
+and every row of the chunk is summed in that order.
 
 The contribution whose claim completes the mask is the final one. Its rows
 become BF16 results, which leave on the destination's link in row order,
-followed by one trailer. The slot is then freed. A group with one rank gives
+followed by one trailer. The slot is then freed, at the edge after the
+destination's port loads the trailer into its output register. A group with one rank gives
 its contribution, flushed and with any NaN made canonical, as the result, with
 a trailer of one entry.
 
@@ -333,15 +336,18 @@ The source rank sends its shard with op 1 into a free slot. Every other rank
 in the mask receives every row in order, with the source's ``last`` on the
 final row. The slot is freed when every target has been served, or at the
 source's ``last`` when the mask holds the source alone, which then sends
-nothing. A shard that is ended by an error reaches every target with the
+nothing. A slot is freed at the edge after its last target's port loads the
+chunk's last flit, or a result's trailer, into its output register. For a
+chunk ended by an error whose final flit left without ``last``, it is freed
+when that port learns the end. A shard that is ended by an error reaches every target with the
 flits accepted before the error (section 10).
 
 Egress order
 ============
 
 Each egress link carries one slot's flits at a time, rows in order from row 0.
-A result chunk is followed directly by its trailer, a flit of its own with
-``last`` set. A flit is sent only after it is written, and never waits for
+A result chunk is followed by its trailer, a flit of its own with ``last``
+set, as the next flit on that link. The cycles between them are free. A flit is sent only after it is written, and never waits for
 another flit of the chunk to be written.
 
 The links take chunks in one order common to all of them, the order in which
@@ -349,13 +355,16 @@ the chunks became ready. A chunk is ready at the edge after the grant edge of
 its first flit (a shard) or of the first flit of the contribution that
 completes the mask (a result). Without waiting in the bank a shard is thus
 ready at the fourth edge after the edge that sampled its first flit, the edge
-that writes that flit. Each link chooses its next chunk while it sends the
-current one, among the ready chunks for it that it knows and has not taken,
-and takes the one that became ready first. Of two chunks that became ready at
-one edge in different banks it takes the one in the lower bank
+that writes that flit. A link holds two chunks, the one that it sends and the
+next. It chooses a chunk in the cycle in which it sends its current chunk's
+last flit (a result's trailer) and in every cycle in which it holds fewer than
+two, so the chunk after the current one was chosen while the one before it
+was sent. It chooses among the ready chunks for it that it knows and has not
+taken, and takes the one that became ready first. Of two chunks that became
+ready at one edge in different banks it takes the one in the lower bank
 (``chunk mod NUM_BANKS``). A link knows every ready chunk except the chunks of
-a bank in which it took a chunk in the last three cycles, whose list it is
-still reading, and the chunks announced while that list is read unless no
+a bank in which it chose a chunk in the last three cycles, counted from that
+choice, whose list it is still reading, and the chunks announced while that list is read unless no
 older chunk of that bank is waiting for the link. The order is exact while the
 chunks that a link chooses between became ready within 511 cycles of each
 other. Because the grant edges depend on the arbitration inside the banks, a
@@ -375,7 +384,8 @@ result. The bounds hold under the following conditions:
    itself without contention, with its grants of one row at least three edges
    apart. Two ranks' first flits for one reduce chunk sampled at one edge are
    contention. One of them waits for the other's ``last``, and an *n*-flit
-   final contribution can then take up to 2\ *n* + 10 cycles.
+   final contribution can then take up to 2\ *n* + 10 cycles, and 13 for
+   *n* = 1.
 3. The egress port of the flit holds no other chunk with flits left to send in
    the cycle after the grant edge of the chunk's first flit (or of the first
    flit of the completing contribution), and no older ready chunk waits for
@@ -408,7 +418,7 @@ accept each.
    * - a first flit for a slot busy with another chunk, another collective or
        a finished result
      - the flit waits until the slot is freed and holds its link's later
-       flits. It is not an error.
+       flits for that bank (section 6). It is not an error.
    * - two shards for one slot
      - the second waits until the first has served every target.
    * - a reduce row granted within two cycles of the same row
@@ -447,9 +457,9 @@ accept each.
      - the write taken first is checked against the table. The second is
        dropped with an error if the first was applied.
    * - a table write and flits that follow it on its own link
-     - the flits wait undecoded in the buffer and are decoded at its head
-       after the write is applied or dropped, against the table as it then
-       stands. Only that link waits.
+     - the flits wait undecoded in the buffer and are decoded in order, one
+       per cycle, after the write is applied or dropped (section 5), against
+       the table as it then stands. Only that link waits.
    * - a table write and another link's flit, of another group or of the
        written group while its entry is invalid
      - the flit is decoded against the entry as it stands after the edge

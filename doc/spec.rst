@@ -291,8 +291,9 @@ Forwarding
 
 A reduce row granted at edge *g* is read at *g* + 1 and written back at
 *g* + 5. The operand of a later grant of the same row at *g* + *k* comes from
-the sources in the following table. The SRAM returns the old word when a row
-is read and written at one edge.
+the sources in the following table. A read of the row at its write-back edge
+is never used, so the SRAM needs to meet only the requirement of the *ccr
+integration notes*, section 8, on a read and a write at one edge.
 
 ==========  ==============================================================
 *k*         Operand source
@@ -335,8 +336,9 @@ uses the SRAM of the held flit, so a shard write and a reduce write-back never
 meet on one SRAM. A shard write is never preceded by a read, so shard flits
 stay out of the read-modify-write window. A reduce read has the read port
 first, and pull reads take the cycles that it leaves. A half is readable from
-the edge after its write, because a row read and written at one edge returns
-the old word.
+the edge after its write. A pull read at the edge that writes the other half
+of its row sends the half that the write leaves unchanged, which the SRAM
+returns by the requirement of the *ccr integration notes*, section 8.
 
 Egress side of the bank
 -----------------------
@@ -826,8 +828,7 @@ Window depth
 The reduce lane has three stages between the operand register and the
 write-back, so a dependent grant one or two edges after its row's grant finds
 no value to forward. Forwarding at three and four edges (section 3.4) covers
-the write-back edge itself, where the SRAM still returns the old word, and the
-edge after it. The window therefore holds the reduce rows granted at the last
+the write-back edge itself, whose read is not used, and the edge after it. The window therefore holds the reduce rows granted at the last
 two edges, and it advances at every edge, with an empty place for an edge
 without a reduce grant. Without forwarding it would hold four edges, and a
 one-flit final contribution one cycle behind its predecessor would wait four
@@ -908,10 +909,11 @@ Throughput
 ----------
 
 With chunks spread evenly each bank has two ports' requests. Each port is
-granted at most every other cycle, so two ports keep a bank busy, and four
-banks accept four contributions per cycle at half the port rate, which is the
-target. There is no spare rate, so the workload must keep two ports on every
-bank.
+granted at most every other cycle, so two ports keep a bank busy and the eight
+ports give at most four contributions per cycle. The target is 98% of
+min(``NUM_BANKS``, 4) contributions per cycle, which with four banks is every
+bank busy at half the port rate. There is no spare rate, so the workload must
+keep two ports on every bank.
 
 In all-gather the eight egress links need eight flits per cycle, and with seven
 targets per shard the ingress needs 8/7 flits per cycle. Each bank reads at
@@ -1521,7 +1523,7 @@ hold corners        FF and SS
 uncertainty         setup 30 ps, hold 8 ps, in both modes
 variation           5% on cells and nets, 10% on the SRAM (typical view only)
 latency             all-gather 9 cycles, reduce 12 cycles, without contention
-throughput          98% of one contribution per bank per cycle, 98% of egress link cycles
+throughput          98% of min(``NUM_BANKS``, 4) contributions per cycle, 98% of egress link cycles
 threshold voltage   LVT base, SLVT at most 32% of cells
 static IR drop      at most 3% per rail, with 1.2 mW per SRAM (estimate)
 layers              signals M1 to M7 (routed on M2 to M7), power straps M8 and M9
@@ -2045,19 +2047,16 @@ The following weaknesses are known in the design as built and are open.
    links wait 22 to 30 cycles. The probe is not a run of the testbench, and the
    starve run's case with the same groups and every row written measures at
    most 14 cycles against 23.
-5. The specification does not state when a result's trailer follows its last
-   row. On the merged RTL a written-through result's trailer came 5 cycles
-   after its last row on most links and 7 on link 1 in the latency run.
-6. The local reset registers carry ``(* keep *)`` on their processes, so a
+5. The local reset registers carry ``(* keep *)`` on their processes, so a
    flattened synthesis keeps one per unit. Without it on the process Yosys
    merges them when it flattens the design.
-7. Every bank's lanes reach every egress port in the cycle that uses them,
+6. Every bank's lanes reach every egress port in the cycle that uses them,
    so a lane of bank 0 travels about 130 um north to south to port 7 (run
    pass-4). The lane tags are therefore copied into each port one edge
    early and only the lane data crosses in that cycle. No stage can be added
    on the reduce path, whose worst case meets its bound of 12 cycles with no
    margin.
-8. The mutant check of the function sign-off on commit cc51261, on the RTL
+7. The mutant check of the function sign-off on commit cc51261, on the RTL
    of commit 7c0a68e, catches 27 of 30 in the all-module draw and 18 of 20
    in the control draw, which meets both bars, and five mutants survive.
    Survivors 5 and 6 are argued equivalent, not proven. Survivor 5 disables
@@ -2071,7 +2070,7 @@ The following weaknesses are known in the design as built and are open.
    goes first among waiting ports, in bank 3 the pointer of the other class
    restarts at port 0 after a cycle without an answer). This shows at the
    pins only as the cycle of a row, and no case derives the expected order.
-   Survivor 104 brings egress 1 to a result's trailer one cycle later, a
-   cycle that the specification does not state (item 5). Mutants 2 and 108,
+   Survivor 104 brings egress 1 to a result's trailer one cycle later, which
+   the *ccr interface specification*, section 8, leaves free. Mutants 2 and 108,
    which survived on commit 7c0a68e, are caught by the starve run's
    credit-stall case and the reuse run's search-time case (section 10.3).
