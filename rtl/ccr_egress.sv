@@ -833,19 +833,14 @@ module ccr_egress
   // the credits of this cycle and the next cover its two halves: the port
   // holds two credits, or one while a credit pulse returns in this cycle. The
   // halves then leave in this cycle and the next, so the entry is free two
-  // cycles before the answer arrives. With as many credits as the loop is
-  // long, a port that sends every cycle holds one credit and receives one, so
-  // the look-ahead keeps pace with the returning credits. The credit pulse
-  // only selects between the two finished searches.
+  // cycles before the answer arrives.
   logic       head_row_held;
-  logic       credits_cover;
-  logic       beyond_ok;
+  logic       credit_two;
+  logic       credit_one;
   logic [5:0] front_hold_window;
   logic [5:0] front_hold_beyond;
   logic [5:0] front_sent_window;
   logic [5:0] front_sent_beyond;
-  logic [5:0] front_hold;
-  logic [5:0] front_sent;
   logic [5:0] other_first;
 
   always_comb begin
@@ -855,9 +850,10 @@ module ccr_egress
     high_need     = front_gather && (!info_seen[FRONT].end_known || (info_seen[FRONT].end_flit != {head_row[3:0], 1'b0}));
     head_row_held = (!low_need || held_low[FRONT][head_index]) && (!high_need || held_high[FRONT][head_index])
                  && front_gather;
-    credits_cover = (credit_count >= CREDIT_BITS'(2)) || ((credit_count == CREDIT_BITS'(1)) && link_credit);
-    beyond_ok     = head_row_held && credits_cover;
   end
+
+  assign credit_two = credit_count >= CREDIT_BITS'(2);
+  assign credit_one = credit_count == CREDIT_BITS'(1);
 
   assign front_hold_window = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
                                            info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT],
@@ -871,34 +867,39 @@ module ccr_egress
   assign front_sent_beyond = first_missing(info[FRONT].valid, front_gather, info_seen[FRONT].end_known,
                                            info_seen[FRONT].end_flit, held_low[FRONT], held_high[FRONT],
                                            waiting[FRONT], pipe, 1'(FRONT), head_row, expected_next, WINDOW + 1);
-  assign front_hold  = beyond_ok ? front_hold_beyond : front_hold_window;
-  assign front_sent  = beyond_ok ? front_sent_beyond : front_sent_window;
   assign other_first = first_missing(info[NEXT].valid, info[NEXT].gather, info_seen[NEXT].end_known,
                                      info_seen[NEXT].end_flit, held_low[NEXT], held_high[NEXT], waiting[NEXT], pipe,
                                      1'(NEXT), 5'd0, 5'd0, WINDOW);
+
+  // The credit pulse comes from the port late in the cycle. The choice among
+  // the finished searches is a module of its own, which synthesis keeps, so
+  // that the pulse stays a few gates from the pull register.
+  logic [5:0] choice;
+  logic       other;
+
+  ccr_egress_pull_choice u_pull_choice (
+    .front_valid   (front_valid),
+    .finish        (finish),
+    .jump          (jump),
+    .send          (send),
+    .head_row_held (head_row_held),
+    .credit_two    (credit_two),
+    .credit_one    (credit_one),
+    .link_credit   (link_credit),
+    .hold_window   (front_hold_window),
+    .hold_beyond   (front_hold_beyond),
+    .sent_window   (front_sent_window),
+    .sent_beyond   (front_sent_beyond),
+    .other_first   (other_first),
+    .choice        (choice),
+    .other         (other)
+  );
 
   pull_t   pull_new;
   pulled_t pulled_new;
 
   always_comb begin
-    logic [5:0] choice;
-    logic       other;
-    logic       window;
-
-    choice = '0;
-    other  = 1'b0;
-    if (!front_valid || finish || jump) begin
-      choice = other_first;
-      other  = 1'b1;
-    end else if (send && front_sent[5]) begin
-      choice = front_sent;
-    end else if (!send && front_hold[5]) begin
-      choice = front_hold;
-    end else begin
-      choice = other_first;
-      other  = 1'b1;
-    end
-
+    logic window;
     window         = other;
     pull_new.valid = choice[5];
     pull_new.bank  = info[window].bank;
@@ -1068,5 +1069,51 @@ module ccr_egress
              && !done.valid
              && !link_valid
              && (credit_count == CREDIT_BITS'(EG_CREDITS));
+
+endmodule
+
+// ============================================================================
+// Pull choice of one egress port
+// ============================================================================
+
+module ccr_egress_pull_choice (
+  input  logic       front_valid,
+  input  logic       finish,
+  input  logic       jump,
+  input  logic       send,
+  input  logic       head_row_held,
+  input  logic       credit_two,
+  input  logic       credit_one,
+  input  logic       link_credit,
+  input  logic [5:0] hold_window,
+  input  logic [5:0] hold_beyond,
+  input  logic [5:0] sent_window,
+  input  logic [5:0] sent_beyond,
+  input  logic [5:0] other_first,
+  output logic [5:0] choice,
+  output logic       other
+);
+
+  logic       beyond_ok;
+  logic [5:0] front_hold;
+  logic [5:0] front_sent;
+
+  assign beyond_ok  = head_row_held && (credit_two || (credit_one && link_credit));
+  assign front_hold = beyond_ok ? hold_beyond : hold_window;
+  assign front_sent = beyond_ok ? sent_beyond : sent_window;
+
+  always_comb begin
+    choice = other_first;
+    other  = 1'b1;
+    if (front_valid && !finish && !jump) begin
+      if (send && front_sent[5]) begin
+        choice = front_sent;
+        other  = 1'b0;
+      end else if (!send && front_hold[5]) begin
+        choice = front_hold;
+        other  = 1'b0;
+      end
+    end
+  end
 
 endmodule
