@@ -25,7 +25,23 @@ module ccr_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // The sign-off bench defines neither value, so the design keeps its own
+  // defaults there.
+`ifdef TB_NUM_BANKS
+  `define TB_OVERRIDE
+`endif
+`ifdef TB_EG_CREDITS
+  `define TB_OVERRIDE
+`endif
+
+`ifdef TB_OVERRIDE
+  ccr #(
+    .NUM_BANKS  (BANKS),
+    .EG_CREDITS (EG_CREDITS)
+  ) dut (
+`else
   ccr dut (
+`endif
     .ig_valid   (ig_valid),
     .ig_data    (ig_data),
     .ig_side    (ig_side),
@@ -3654,7 +3670,7 @@ module ccr_tb;
           3: traffic.send_raw(3, make_side(OP_SHARD, 13, 3, 0, 1'b1), 32'h7777_8888, 0, 1);
           4: traffic.send_raw(0, make_side(OP_REDUCE, 1, 0, 0, 1'b1), 32'h9999_AAAA, 0, 1);
           5: traffic.send_raw(1, make_side(OP_SHARD, 2, 1, 0, 1'b1), 32'hBBBB_CCCC, 0, 1);
-          6: traffic.send_raw(2, make_side(OP_SHARD, 1, 2, 8, 1'b1), 32'hDDDD_EEEE, 0, 1);
+          6: traffic.send_raw(2, make_side(OP_SHARD, 1, 2, 2 * BANKS, 1'b1), 32'hDDDD_EEEE, 0, 1);
           default: traffic.send_raw(3, make_side(OP_TRAILER, 1, 3, 0, 1'b1), 32'h0F0F_F0F0, 0, 1);
         endcase
         traffic.fill_payload(2, DATA_NORMAL);

@@ -5,10 +5,20 @@
 package ccr_tb_pkg;
 
   // ---------------------------------------------------------------- sizes
+  // BANKS and EG_CREDITS are the design's defaults unless TB_NUM_BANKS or
+  // TB_EG_CREDITS is defined, and the bench then passes both to the design.
   localparam int LINKS       = 8;
+`ifdef TB_NUM_BANKS
+  localparam int BANKS       = `TB_NUM_BANKS;
+`else
   localparam int BANKS       = 4;
+`endif
   localparam int IG_CREDITS  = 8;
+`ifdef TB_EG_CREDITS
+  localparam int EG_CREDITS  = `TB_EG_CREDITS;
+`else
   localparam int EG_CREDITS  = 12;
+`endif
   localparam int MAX_ROWS    = 16;
   localparam int GATHER_PORT_BOUND = 9;
   localparam int REDUCE_PORT_BOUND = 12;
