@@ -6,7 +6,7 @@ BENCH_DIR    := build/bench
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 BENCH_MODELS := tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 BENCH_TB     := tb/ccr_tb_pkg.sv tb/ccr_tb.sv
-BENCH_TESTS  ?= workload latency fp hazard reuse table errors starve reset random:1 random:2 random:3
+BENCH_TESTS  ?= workload latency fp hazard reuse table errors starve reset random:1 random:2 random:3 gather
 BENCH_PERIOD ?= 1.0
 BENCH_SEED   ?= 1
 
@@ -16,7 +16,7 @@ BENCH_SEED   ?= 1
 # the default -Os and still runs its short list in well under a minute.
 PARAMS_DIR   := build/bench-params
 PARAMS_FLAGS := +define+TB_NUM_BANKS=5 +define+TB_EG_CREDITS=8 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
-PARAMS_TESTS ?= reset errors random:1
+PARAMS_TESTS ?= gather reset errors random:1
 
 # ---------------------------------------------------------------- builds
 # $(1) folder, $(2) further Verilator options

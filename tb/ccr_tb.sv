@@ -99,15 +99,19 @@ module ccr_tb;
   longint first_egress_edge[LINKS];
   longint tx_last_edge[LINKS];
 
-  // downstream link partners
-  int     ds_outstanding[LINKS];
-  int     ds_mode[LINKS];
-  int     ds_return_pct[LINKS];
-  longint ds_last_flit[LINKS];
+  // downstream link partners: bit k of ds_taken_recent is a flit taken k
+  // edges ago
+  int          ds_outstanding[LINKS];
+  int          ds_mode[LINKS];
+  int          ds_return_pct[LINKS];
+  longint      ds_last_flit[LINKS];
+  logic [31:0] ds_taken_recent[LINKS];
+  int          loop_credit_edge;
 
   localparam int DS_PROMPT = 0;
   localparam int DS_RANDOM = 1;
   localparam int DS_HOLD   = 2;
+  localparam int DS_LOOP   = 3;
 
   // shared table-write port, stepped at every edge: the edge from which each
   // link's pending write can be taken, whether the check must drop it, writes
@@ -659,6 +663,7 @@ module ccr_tb;
       first_egress_edge[p] = -1;
       for (int k = 0; k < 3; k++) tx_sent_lag[p][k] = 0;
       ds_outstanding[p]    = 0;
+      ds_taken_recent[p]   = '0;
       mon_open[p]          = 0;
       mon_trailer_due[p]   = 0;
     end
@@ -708,6 +713,7 @@ module ccr_tb;
       return;
     end
     for (int q = 0; q < link_count; q++) begin
+      ds_taken_recent[q] = {ds_taken_recent[q][30:0], eg_valid[q]};
       if (ds_outstanding[q] >= EG_CREDITS) credit_empty_edge[q] = cycle;
       if (eg_valid[q]) begin
         if (first_egress_edge[q] < 0) first_egress_edge[q] = cycle;
@@ -815,6 +821,10 @@ module ccr_tb;
     end
   endfunction
 
+  // The pulse driven here is sampled by the block at the next edge. A flit
+  // collected at this edge was loaded into the output register at the edge
+  // before, so a pulse from bit k of ds_taken_recent reaches the block k + 2
+  // edges after that load.
   function automatic void drive_credits(input bit next_reset, input bit noise);
     for (int q = 0; q < link_count; q++) begin
       bit pulse;
@@ -825,6 +835,7 @@ module ccr_tb;
         case (ds_mode[q])
           DS_PROMPT: pulse = 1;
           DS_RANDOM: pulse = ($urandom_range(99) < ds_return_pct[q]);
+          DS_LOOP:   pulse = ds_taken_recent[q][loop_credit_edge - 2];
           default:   pulse = 0;
         endcase
         if (pulse) ds_outstanding[q]--;
@@ -4400,6 +4411,55 @@ module ccr_tb;
     end_case();
   endtask
 
+  // ---------------------------------------------------------------- all-gather at the credit loop
+  // Every link sources four 16-flit shards per collective, chunks p, p + 8,
+  // p + 16 and p + 24, in eight collectives alternating between two groups,
+  // each flit as soon as it holds a credit. Every egress partner follows the
+  // loop table, so with EG_CREDITS as long as the loop a port must pull
+  // ahead at the rate credits return to keep its link busy.
+  task automatic test_gather();
+    int     count;
+    longint first;
+    longint from;
+    longint upto;
+    real    percent;
+
+    restart();
+    count = (32 + BANKS - 1) / BANKS;
+    configure(9, 8'hFF, 1, 0, count);
+    configure(10, 8'hFF, 1, count, count);
+    for (int q = 0; q < link_count; q++) ds_mode[q] = DS_LOOP;
+    for (int collective = 0; collective < 8; collective++) begin
+      for (int r = 0; r < link_count; r++) begin
+        for (int k = 0; k < 4; k++) begin
+          traffic.fill_payload(16, DATA_NORMAL);
+          traffic.send_shard(r, 9 + collective % 2, r + 8 * k, 16, 0, collective);
+        end
+      end
+    end
+    drain(0, 40000);
+
+    // from 300 cycles after the first egress flit to 100 cycles before the
+    // first link runs out of work
+    first = first_egress_edge[0];
+    upto  = ds_last_flit[0];
+    for (int q = 1; q < link_count; q++) begin
+      if (first_egress_edge[q] < first) first = first_egress_edge[q];
+      if (ds_last_flit[q] < upto) upto = ds_last_flit[q];
+    end
+    from = first + 300;
+    upto = upto - 100;
+    percent = window_percent(1, from, upto, LINKS);
+    $display("BENCH gather at the credit loop: %0d banks, %0d credits, pulse sampled %0d edges after the load, window %0d to %0d",
+             BANKS, EG_CREDITS, loop_credit_edge, from, upto);
+    if (upto - from < 1000) fail("gather window shorter than 1,000 cycles");
+    $display("FIGURE gather_link_pct %0.2f", percent);
+    if (percent < real'(GATHER_LINK_GOAL)) begin
+      fail($sformatf("egress links busy in %0.2f %% of cycles with the partner of the credit loop, below %0d %%",
+                     percent, GATHER_LINK_GOAL));
+    end
+  endtask
+
   // ---------------------------------------------------------------- random
   task automatic random_phase(inout int groups[$]);
     int         slot;
@@ -4552,6 +4612,7 @@ module ccr_tb;
       ds_mode[p]           = DS_PROMPT;
       ds_return_pct[p]     = 50;
       ds_last_flit[p]      = 0;
+      ds_taken_recent[p]   = '0;
       mon_open[p]          = 0;
       mon_trailer_due[p]   = 0;
       mon_rows[p]          = 0;
@@ -4589,10 +4650,15 @@ module ccr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("credit_edge=%d", loop_credit_edge)) loop_credit_edge = LOOP_CREDIT_EDGE;
 
     if (!(test_name inside {"workload", "latency", "fp", "hazard", "reuse", "table", "errors", "starve", "reset",
-                            "random"})) begin
+                            "random", "gather"})) begin
       fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    if (loop_credit_edge < 2 || loop_credit_edge > 33) begin
+      fail($sformatf("credit_edge %0d outside 2 to 33", loop_credit_edge));
       finish_run();
     end
     started = 1;
@@ -4609,5 +4675,6 @@ module ccr_tb;
   initial begin wait (started); if (test_name == "starve")   begin cycle_limit = 30000; test_starve();   end_run(); end end
   initial begin wait (started); if (test_name == "reset")    begin cycle_limit = 30000; test_reset();    end_run(); end end
   initial begin wait (started); if (test_name == "random")   begin cycle_limit = 60000; test_random();   end_run(); end end
+  initial begin wait (started); if (test_name == "gather")   begin cycle_limit = 30000; test_gather();   end_run(); end end
 
 endmodule

@@ -46,8 +46,15 @@ package ccr_tb_pkg;
   // that delay while the link sends at its port's rate.
   localparam int WRITE_BEHIND_DELAY = 3;
 
-  // goal of the reduce throughput, in percent of bank cycles
+  // goals of the throughput, in percent of bank and egress link cycles
   localparam int REDUCE_BANK_GOAL = 98;
+  localparam int GATHER_LINK_GOAL = 98;
+
+  // ---------------------------------------------------------------- egress credit loop
+  // A partner of the loop table takes each flit at once, and the block samples
+  // its credit pulse this many edges after the edge that loads the flit into
+  // the output register. +credit_edge=N moves it.
+  localparam int LOOP_CREDIT_EDGE = 7;
 
   // ---------------------------------------------------------------- reset
   // Edges from one that samples rst_n low to the one at which the units load
