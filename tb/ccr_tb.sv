@@ -113,6 +113,13 @@ module ccr_tb;
   localparam int DS_HOLD   = 2;
   localparam int DS_LOOP   = 3;
 
+  // scan shift: edges of scan_en still to drive, links held from shift until
+  // the reset after it, and outputs ignored from the first edge that samples
+  // scan_en high to the first that samples rst_n low
+  int     shift_request;
+  bit     shift_held;
+  bit     shift_seen;
+
   // shared table-write port, stepped at every edge: the edge from which each
   // link's pending write can be taken, whether the check must drop it, writes
   // waiting for decode behind it, and the edge at which its last write leaves
@@ -192,6 +199,7 @@ module ccr_tb;
 
   // the partners' outputs for the next edge
   logic         drive_reset_n;
+  logic         drive_scan_en;
   logic [7:0]   drive_valid;
   logic [255:0] drive_data;
   logic [127:0] drive_side;
@@ -769,12 +777,12 @@ module ccr_tb;
     end
   endfunction
 
-  function automatic void drive_ingress(input bit next_reset, input bit noise);
+  function automatic void drive_ingress(input bit hold, input bit noise);
     for (int p = 0; p < link_count; p++) begin
       flit_t f;
       bit    send;
       send = 0;
-      if (!next_reset && tx_credits[p] > 0 && traffic.tx_queue[p].size() != 0) begin
+      if (!hold && tx_credits[p] > 0 && traffic.tx_queue[p].size() != 0) begin
         if (traffic.tx_queue[p][0].not_before <= cycle + 1 && tx_last_edge[p] + traffic.tx_queue[p][0].gap <= cycle + 1) begin
           send = (tx_throttle[p] == 0) || ($urandom_range(99) >= tx_throttle[p]);
         end
@@ -825,12 +833,12 @@ module ccr_tb;
   // collected at this edge was loaded into the output register at the edge
   // before, so a pulse from bit k of ds_taken_recent reaches the block k + 2
   // edges after that load.
-  function automatic void drive_credits(input bit next_reset, input bit noise);
+  function automatic void drive_credits(input bit hold, input bit noise);
     for (int q = 0; q < link_count; q++) begin
       bit pulse;
       pulse = 0;
       if (noise) pulse = 1'($urandom_range(1));
-      else if (next_reset) pulse = 0;
+      else if (hold) pulse = 0;
       else if (ds_outstanding[q] > 0) begin
         case (ds_mode[q])
           DS_PROMPT: pulse = 1;
@@ -971,6 +979,8 @@ module ccr_tb;
 
     pin_low        = (rst_n !== 1'b1);
     pin_low_recent = {pin_low_recent[30:0], pin_low};
+    if (scan_en === 1'b1) shift_seen = 1;
+    if (pin_low) shift_seen = 0;
 
     // mgmt_error holds until the block's own reset acts, RESET_DELAY edges
     // after the pin's
@@ -983,9 +993,9 @@ module ccr_tb;
       pin_low_edge      = cycle;
       reset_idle_failed = 0;
     end
-    if (pin_low_recent[RESET_DELAY + 1]) error_held = 0;
+    if (pin_low_recent[RESET_DELAY + 1] || shift_seen) error_held = 0;
     else if (!pin_low && error_seen) error_held = 1;
-    if (pin_low_recent[IDLE_RESET_DELAY + 1] || reset_acted) check_reset_idle();
+    if ((pin_low_recent[IDLE_RESET_DELAY + 1] || reset_acted) && !shift_seen) check_reset_idle();
     port_step();
 
     if (pin_low_recent[RESET_DELAY + 1]) begin
@@ -998,7 +1008,7 @@ module ccr_tb;
     if (pin_low) begin
       partner_reset();
       pin_release_edge = cycle;
-    end else if (reset_acted) begin
+    end else if (reset_acted && !shift_seen) begin
       check_reset_credits();
       collect_credits();
       accept_history[cycle] = count_ones(ig_credit);
@@ -1016,7 +1026,7 @@ module ccr_tb;
     // An open shard whose link has had credits but no row for 100 edges ended
     // without last, which is legal only for a chunk ended by an error.
     for (int q = 0; q < link_count; q++) begin
-      if (!mon_open[q] || eg_valid[q] || ds_outstanding[q] >= EG_CREDITS) mon_stall[q] = 0;
+      if (!mon_open[q] || eg_valid[q] || ds_outstanding[q] >= EG_CREDITS || shift_seen) mon_stall[q] = 0;
       else mon_stall[q]++;
       if (mon_stall[q] > 100 && mon_op[q] == OP_SHARD) close_chunk(q, 0);
     end
@@ -1033,16 +1043,20 @@ module ccr_tb;
       finish_run();
     end
 
-    // reset for the next edge, then the partners' outputs, with noise where the
-    // block is in reset at that edge
+    // shift and reset for the next edge, then the partners' outputs, with
+    // noise where the block is in reset at that edge
+    drive_scan_en = (shift_request > 0);
+    if (shift_request > 0) shift_request--;
+    if (drive_scan_en) shift_held = 1;
     next_reset = (reset_request > 0);
     if (reset_request > 0) reset_request--;
+    if (next_reset) shift_held = 0;
     if (next_reset && !reset_driven) clear_expectations();
     reset_driven     = next_reset;
     drive_reset_n    = !next_reset;
     block_reset_next = (RESET_DELAY == 0) ? next_reset : pin_low_recent[RESET_DELAY - 1];
-    drive_ingress(next_reset, block_reset_next);
-    drive_credits(next_reset, block_reset_next);
+    drive_ingress(next_reset || shift_held, block_reset_next);
+    drive_credits(next_reset || shift_held, block_reset_next);
   endfunction
 
   // ==========================================================================
@@ -4385,6 +4399,7 @@ module ccr_tb;
     check_first_flit(1);
     drain(1);
     reset_busy_last_slot();
+    shift_in_traffic();
   endtask
 
   // ---------------------------------------------------------------- slot busy at reset
@@ -4409,6 +4424,93 @@ module ccr_tb;
     traffic.send_shard(0, 3, 3, 4);
     drain(0, 400);
     end_case();
+  endtask
+
+  // ---------------------------------------------------------------- scan shift in mid-traffic
+  // Short chunks have one or two flits, so that shift finds many first
+  // flits on their way to claim slots.
+  function automatic int traffic_length(input bit short);
+    if (short) return $urandom_range(2, 1);
+    return $urandom_range(3) == 0 ? 16 : $urandom_range(15, 1);
+  endfunction
+
+  // Every link contributes to a few chunks of the reduce group, which has
+  // four slots per bank, and sources three shards of the all-gather group,
+  // which has eight, each link in its own order.
+  task automatic mixed_traffic(input int reduce_group, input int gather_group, input bit short);
+    item_t items[LINKS][$];
+    int    chunks[$];
+    int    picked;
+    for (int c = 0; c < 4 * BANKS && c < 32; c++) chunks.push_back(c);
+    chunks.shuffle();
+    picked = $urandom_range(6, 3);
+    for (int u = 0; u < picked; u++) begin
+      item_t item;
+      item.group  = reduce_group;
+      item.chunk  = chunks[u];
+      item.length = traffic_length(short);
+      item.gather = 0;
+      for (int p = 0; p < link_count; p++) items[p].push_back(item);
+    end
+    chunks.delete();
+    for (int c = 0; c < 8 * BANKS && c < 32; c++) chunks.push_back(c);
+    chunks.shuffle();
+    for (int u = 0; u < 3 * LINKS && u < chunks.size(); u++) begin
+      item_t item;
+      item.group  = gather_group;
+      item.chunk  = chunks[u];
+      item.length = traffic_length(short);
+      item.gather = 1;
+      items[u % LINKS].push_back(item);
+    end
+    for (int p = 0; p < link_count; p++) begin
+      items[p].shuffle();
+      foreach (items[p][i]) begin
+        traffic.fill_payload(items[p][i].length, $urandom_range(1) ? DATA_ORDER : DATA_NORMAL);
+        if (items[p][i].gather) traffic.send_shard(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
+        else traffic.send_contribution(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
+      end
+    end
+  endtask
+
+  // Raises scan_en for the given edges with ig_valid and eg_credit low, then
+  // starts a shortest reset gap edges after scan_en falls.
+  task automatic scan_shift(input int edges, input int gap);
+    shift_request = edges;
+    while (shift_request != 0) step(1);
+    step(gap);
+    reset_dut(RESET_MIN_PULSE);
+  endtask
+
+  // Shift at a random edge of mixed traffic, for a random number of edges.
+  // The flits in flight are forgotten at the reset that follows, which must
+  // leave the block as after any other reset: the first flit goes with the
+  // first credit, and new traffic in the same slots is checked in full.
+  task automatic shift_in_traffic();
+    restart();
+    configure(12, 8'hFF, 0, 0, 4);
+    configure(13, 8'hFF, 1, 4, 8);
+    for (int round = 0; round < SHIFT_ROUNDS; round++) begin
+      int edges;
+      int gap;
+      mixed_traffic(12, 13, 1);
+      step($urandom_range(SHIFT_LATEST_START, 2));
+      if (traffic.outstanding.size() == 0) fail("bench: no traffic in flight when shift starts");
+      edges = $urandom_range(SHIFT_MAX_EDGES, SHIFT_MIN_EDGES);
+      gap   = $urandom_range(SHIFT_RESET_GAP);
+      $display("BENCH shift round %0d: scan_en high at edges %0d to %0d, rst_n low from edge %0d, %0d records in flight",
+               round, cycle + 2, cycle + 1 + edges, cycle + 2 + edges + gap, traffic.outstanding.size());
+      scan_shift(edges, gap);
+      for (int p = 0; p < link_count; p++) begin
+        traffic.table_write(p, 12, 8'hFF, 0, 0, 4, 0, 0);
+        traffic.table_write(p, 13, 8'hFF, 1, 4, 8, 0, 0);
+      end
+      wait_reset_done();
+      for (int p = 0; p < link_count; p++) check_first_flit(p);
+      wait_table_idle();
+      mixed_traffic(12, 13, 0);
+      drain(0);
+    end
   endtask
 
   // ---------------------------------------------------------------- all-gather at the credit loop
@@ -4555,6 +4657,7 @@ module ccr_tb;
   always @(posedge core_clk) begin
     clock_edge();
     rst_n     <= drive_reset_n;
+    scan_en   <= drive_scan_en;
     ig_valid  <= drive_valid;
     ig_data   <= drive_data;
     ig_side   <= drive_side;
@@ -4576,6 +4679,9 @@ module ccr_tb;
     last_activity        = 0;
     reset_request        = 0;
     reset_driven         = 0;
+    shift_request        = 0;
+    shift_held           = 0;
+    shift_seen           = 0;
     reset_acted          = 0;
     pin_low_recent       = '0;
     pin_release_edge     = -100;
@@ -4635,6 +4741,7 @@ module ccr_tb;
 
     // reset is applied from the first edge
     drive_reset_n = 1'b0;
+    drive_scan_en = 1'b0;
     drive_valid   = '0;
     drive_data    = '0;
     drive_side    = '0;

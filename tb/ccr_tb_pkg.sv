@@ -56,6 +56,16 @@ package ccr_tb_pkg;
   // the output register. +credit_edge=N moves it.
   localparam int LOOP_CREDIT_EDGE = 7;
 
+  // ---------------------------------------------------------------- scan shift
+  // Each round queues traffic, raises scan_en 2 to SHIFT_LATEST_START edges
+  // later for SHIFT_MIN_EDGES to SHIFT_MAX_EDGES edges, and pulls rst_n low
+  // 0 to SHIFT_RESET_GAP edges after scan_en falls.
+  localparam int SHIFT_ROUNDS       = 12;
+  localparam int SHIFT_LATEST_START = 30;
+  localparam int SHIFT_MIN_EDGES    = 20;
+  localparam int SHIFT_MAX_EDGES    = 300;
+  localparam int SHIFT_RESET_GAP    = 3;
+
   // ---------------------------------------------------------------- reset
   // Edges from one that samples rst_n low to the one at which the units load
   // their reset values (mgmt_idle one edge sooner), and the shortest legal
