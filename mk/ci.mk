@@ -16,7 +16,9 @@ signoff-early: flow-ci
 # ---------------------------------------------------------------- continuous integration
 # The function checks and the flow share nothing, so make -j2 ci runs them
 # side by side. The checks of the placed database follow the flow in order.
-ci: model-test signoff-function ci-flow
+# The testbench's second parameter set comes last, so that it waits for the
+# function checks instead of holding back the flow.
+ci: model-test signoff-function ci-flow bench-params
 
 ci-flow:
 	$(MAKE) --no-print-directory signoff-early
