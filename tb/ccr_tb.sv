@@ -1384,6 +1384,47 @@ module ccr_tb;
     drain(0);
   endtask
 
+  // Port q holds a shard A of 7, 5 or 3 flits in its next window, written
+  // through while a slow shard keeps the port busy, and is offered a written
+  // 16-flit shard B of another bank. When the slow shard ends, A is sent from
+  // the window and B is taken at the same edge. A needs no pull, so B's row 0
+  // is pulled in the first cycle of A's send and is on the lane four cycles
+  // later. B's first flit must follow A's last flit after 4 - L empty cycles
+  // for an L-flit A, none from four flits on, and B must have no empty cycle
+  // inside. A port that pulled flits beyond A's known end would reach B late.
+  task automatic pulls_after_held_shard();
+    restart();
+    for (int trial = 0; trial < 3 * LINKS; trial++) begin
+      Record slow;
+      int    port;
+      int    length;
+      int    expected;
+      port     = trial % LINKS;
+      length   = 7 - 2 * (trial / LINKS);
+      expected = length < 4 ? 4 - length : 0;
+      configure(2, (8'd1 << port) | (8'd1 << ((port + 1) % LINKS)), 1, 0, 1);
+      configure(3, (8'd1 << port) | (8'd1 << ((port + 2) % LINKS)), 1, 1, 1);
+      configure(4, (8'd1 << port) | (8'd1 << ((port + 3) % LINKS)), 1, 2, 1);
+      start_case($sformatf("a written shard after a held %0d-flit shard at port %0d", length, port));
+      slow = slow_shard((port + 1) % LINKS, 2, 3, cycle + 3);
+      step(4);
+      traffic.fill_payload(length, DATA_NORMAL);
+      traffic.send_shard((port + 2) % LINKS, 3, 1, length);
+      step(30);
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard((port + 3) % LINKS, 4, 0, 16);
+      watch_after(slow, port);
+      wait_quiet();
+      gap_watch[port] = 0;
+      if (gap_between[port] != expected || gap_inside[port] != 0) begin
+        fail($sformatf("link %0d: %s: %0d empty cycles after slots (expected %0d) and %0d inside them, between edges%s",
+                       port, case_name, gap_between[port], expected, gap_inside[port], gap_where[port]));
+      end
+      end_case();
+    end
+    drain(0);
+  endtask
+
   // Ports 4 and 5 leave slow shards zero to seven cycles apart and then pull
   // three 16-flit shards each, all in bank 0, so that they pull different rows
   // of one SRAM at once. Every row is written and no reduce read takes a
@@ -1495,6 +1536,7 @@ module ccr_tb;
     slots_from_windows();
     pull_refused_once();
     pulls_from_written_slot();
+    pulls_after_held_shard();
     two_ports_one_sram();
   endtask
 
