@@ -25,7 +25,23 @@ module ccr_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // The sign-off bench defines neither value, so the design keeps its own
+  // defaults there.
+`ifdef TB_NUM_BANKS
+  `define TB_OVERRIDE
+`endif
+`ifdef TB_EG_CREDITS
+  `define TB_OVERRIDE
+`endif
+
+`ifdef TB_OVERRIDE
+  ccr #(
+    .NUM_BANKS  (BANKS),
+    .EG_CREDITS (EG_CREDITS)
+  ) dut (
+`else
   ccr dut (
+`endif
     .ig_valid   (ig_valid),
     .ig_data    (ig_data),
     .ig_side    (ig_side),
@@ -83,15 +99,26 @@ module ccr_tb;
   longint first_egress_edge[LINKS];
   longint tx_last_edge[LINKS];
 
-  // downstream link partners
-  int     ds_outstanding[LINKS];
-  int     ds_mode[LINKS];
-  int     ds_return_pct[LINKS];
-  longint ds_last_flit[LINKS];
+  // downstream link partners: bit k of ds_taken_recent is a flit taken k
+  // edges ago
+  int          ds_outstanding[LINKS];
+  int          ds_mode[LINKS];
+  int          ds_return_pct[LINKS];
+  longint      ds_last_flit[LINKS];
+  logic [31:0] ds_taken_recent[LINKS];
+  int          loop_credit_edge;
 
   localparam int DS_PROMPT = 0;
   localparam int DS_RANDOM = 1;
   localparam int DS_HOLD   = 2;
+  localparam int DS_LOOP   = 3;
+
+  // scan shift: edges of scan_en still to drive, links held from shift until
+  // the reset after it, and outputs ignored from the first edge that samples
+  // scan_en high to the first that samples rst_n low
+  int     shift_request;
+  bit     shift_held;
+  bit     shift_seen;
 
   // shared table-write port, stepped at every edge: the edge from which each
   // link's pending write can be taken, whether the check must drop it, writes
@@ -172,6 +199,7 @@ module ccr_tb;
 
   // the partners' outputs for the next edge
   logic         drive_reset_n;
+  logic         drive_scan_en;
   logic [7:0]   drive_valid;
   logic [255:0] drive_data;
   logic [127:0] drive_side;
@@ -643,6 +671,7 @@ module ccr_tb;
       first_egress_edge[p] = -1;
       for (int k = 0; k < 3; k++) tx_sent_lag[p][k] = 0;
       ds_outstanding[p]    = 0;
+      ds_taken_recent[p]   = '0;
       mon_open[p]          = 0;
       mon_trailer_due[p]   = 0;
     end
@@ -692,6 +721,7 @@ module ccr_tb;
       return;
     end
     for (int q = 0; q < link_count; q++) begin
+      ds_taken_recent[q] = {ds_taken_recent[q][30:0], eg_valid[q]};
       if (ds_outstanding[q] >= EG_CREDITS) credit_empty_edge[q] = cycle;
       if (eg_valid[q]) begin
         if (first_egress_edge[q] < 0) first_egress_edge[q] = cycle;
@@ -747,12 +777,12 @@ module ccr_tb;
     end
   endfunction
 
-  function automatic void drive_ingress(input bit next_reset, input bit noise);
+  function automatic void drive_ingress(input bit hold, input bit noise);
     for (int p = 0; p < link_count; p++) begin
       flit_t f;
       bit    send;
       send = 0;
-      if (!next_reset && tx_credits[p] > 0 && traffic.tx_queue[p].size() != 0) begin
+      if (!hold && tx_credits[p] > 0 && traffic.tx_queue[p].size() != 0) begin
         if (traffic.tx_queue[p][0].not_before <= cycle + 1 && tx_last_edge[p] + traffic.tx_queue[p][0].gap <= cycle + 1) begin
           send = (tx_throttle[p] == 0) || ($urandom_range(99) >= tx_throttle[p]);
         end
@@ -799,16 +829,21 @@ module ccr_tb;
     end
   endfunction
 
-  function automatic void drive_credits(input bit next_reset, input bit noise);
+  // The pulse driven here is sampled by the block at the next edge. A flit
+  // collected at this edge was loaded into the output register at the edge
+  // before, so a pulse from bit k of ds_taken_recent reaches the block k + 2
+  // edges after that load.
+  function automatic void drive_credits(input bit hold, input bit noise);
     for (int q = 0; q < link_count; q++) begin
       bit pulse;
       pulse = 0;
       if (noise) pulse = 1'($urandom_range(1));
-      else if (next_reset) pulse = 0;
+      else if (hold) pulse = 0;
       else if (ds_outstanding[q] > 0) begin
         case (ds_mode[q])
           DS_PROMPT: pulse = 1;
           DS_RANDOM: pulse = ($urandom_range(99) < ds_return_pct[q]);
+          DS_LOOP:   pulse = ds_taken_recent[q][loop_credit_edge - 2];
           default:   pulse = 0;
         endcase
         if (pulse) ds_outstanding[q]--;
@@ -944,6 +979,8 @@ module ccr_tb;
 
     pin_low        = (rst_n !== 1'b1);
     pin_low_recent = {pin_low_recent[30:0], pin_low};
+    if (scan_en === 1'b1) shift_seen = 1;
+    if (pin_low) shift_seen = 0;
 
     // mgmt_error holds until the block's own reset acts, RESET_DELAY edges
     // after the pin's
@@ -956,9 +993,9 @@ module ccr_tb;
       pin_low_edge      = cycle;
       reset_idle_failed = 0;
     end
-    if (pin_low_recent[RESET_DELAY + 1]) error_held = 0;
+    if (pin_low_recent[RESET_DELAY + 1] || shift_seen) error_held = 0;
     else if (!pin_low && error_seen) error_held = 1;
-    if (pin_low_recent[IDLE_RESET_DELAY + 1] || reset_acted) check_reset_idle();
+    if ((pin_low_recent[IDLE_RESET_DELAY + 1] || reset_acted) && !shift_seen) check_reset_idle();
     port_step();
 
     if (pin_low_recent[RESET_DELAY + 1]) begin
@@ -971,7 +1008,7 @@ module ccr_tb;
     if (pin_low) begin
       partner_reset();
       pin_release_edge = cycle;
-    end else if (reset_acted) begin
+    end else if (reset_acted && !shift_seen) begin
       check_reset_credits();
       collect_credits();
       accept_history[cycle] = count_ones(ig_credit);
@@ -989,7 +1026,7 @@ module ccr_tb;
     // An open shard whose link has had credits but no row for 100 edges ended
     // without last, which is legal only for a chunk ended by an error.
     for (int q = 0; q < link_count; q++) begin
-      if (!mon_open[q] || eg_valid[q] || ds_outstanding[q] >= EG_CREDITS) mon_stall[q] = 0;
+      if (!mon_open[q] || eg_valid[q] || ds_outstanding[q] >= EG_CREDITS || shift_seen) mon_stall[q] = 0;
       else mon_stall[q]++;
       if (mon_stall[q] > 100 && mon_op[q] == OP_SHARD) close_chunk(q, 0);
     end
@@ -1006,16 +1043,20 @@ module ccr_tb;
       finish_run();
     end
 
-    // reset for the next edge, then the partners' outputs, with noise where the
-    // block is in reset at that edge
+    // shift and reset for the next edge, then the partners' outputs, with
+    // noise where the block is in reset at that edge
+    drive_scan_en = (shift_request > 0);
+    if (shift_request > 0) shift_request--;
+    if (drive_scan_en) shift_held = 1;
     next_reset = (reset_request > 0);
     if (reset_request > 0) reset_request--;
+    if (next_reset) shift_held = 0;
     if (next_reset && !reset_driven) clear_expectations();
     reset_driven     = next_reset;
     drive_reset_n    = !next_reset;
     block_reset_next = (RESET_DELAY == 0) ? next_reset : pin_low_recent[RESET_DELAY - 1];
-    drive_ingress(next_reset, block_reset_next);
-    drive_credits(next_reset, block_reset_next);
+    drive_ingress(next_reset || shift_held, block_reset_next);
+    drive_credits(next_reset || shift_held, block_reset_next);
   endfunction
 
   // ==========================================================================
@@ -1343,6 +1384,47 @@ module ccr_tb;
     drain(0);
   endtask
 
+  // Port q holds a shard A of 7, 5 or 3 flits in its next window, written
+  // through while a slow shard keeps the port busy, and is offered a written
+  // 16-flit shard B of another bank. When the slow shard ends, A is sent from
+  // the window and B is taken at the same edge. A needs no pull, so B's row 0
+  // is pulled in the first cycle of A's send and is on the lane four cycles
+  // later. B's first flit must follow A's last flit after 4 - L empty cycles
+  // for an L-flit A, none from four flits on, and B must have no empty cycle
+  // inside. A port that pulled flits beyond A's known end would reach B late.
+  task automatic pulls_after_held_shard();
+    restart();
+    for (int trial = 0; trial < 3 * LINKS; trial++) begin
+      Record slow;
+      int    port;
+      int    length;
+      int    expected;
+      port     = trial % LINKS;
+      length   = 7 - 2 * (trial / LINKS);
+      expected = length < 4 ? 4 - length : 0;
+      configure(2, (8'd1 << port) | (8'd1 << ((port + 1) % LINKS)), 1, 0, 1);
+      configure(3, (8'd1 << port) | (8'd1 << ((port + 2) % LINKS)), 1, 1, 1);
+      configure(4, (8'd1 << port) | (8'd1 << ((port + 3) % LINKS)), 1, 2, 1);
+      start_case($sformatf("a written shard after a held %0d-flit shard at port %0d", length, port));
+      slow = slow_shard((port + 1) % LINKS, 2, 3, cycle + 3);
+      step(4);
+      traffic.fill_payload(length, DATA_NORMAL);
+      traffic.send_shard((port + 2) % LINKS, 3, 1, length);
+      step(30);
+      traffic.fill_payload(16, DATA_NORMAL);
+      traffic.send_shard((port + 3) % LINKS, 4, 0, 16);
+      watch_after(slow, port);
+      wait_quiet();
+      gap_watch[port] = 0;
+      if (gap_between[port] != expected || gap_inside[port] != 0) begin
+        fail($sformatf("link %0d: %s: %0d empty cycles after slots (expected %0d) and %0d inside them, between edges%s",
+                       port, case_name, gap_between[port], expected, gap_inside[port], gap_where[port]));
+      end
+      end_case();
+    end
+    drain(0);
+  endtask
+
   // Ports 4 and 5 leave slow shards zero to seven cycles apart and then pull
   // three 16-flit shards each, all in bank 0, so that they pull different rows
   // of one SRAM at once. Every row is written and no reduce read takes a
@@ -1454,6 +1536,7 @@ module ccr_tb;
     slots_from_windows();
     pull_refused_once();
     pulls_from_written_slot();
+    pulls_after_held_shard();
     two_ports_one_sram();
   endtask
 
@@ -3654,7 +3737,7 @@ module ccr_tb;
           3: traffic.send_raw(3, make_side(OP_SHARD, 13, 3, 0, 1'b1), 32'h7777_8888, 0, 1);
           4: traffic.send_raw(0, make_side(OP_REDUCE, 1, 0, 0, 1'b1), 32'h9999_AAAA, 0, 1);
           5: traffic.send_raw(1, make_side(OP_SHARD, 2, 1, 0, 1'b1), 32'hBBBB_CCCC, 0, 1);
-          6: traffic.send_raw(2, make_side(OP_SHARD, 1, 2, 8, 1'b1), 32'hDDDD_EEEE, 0, 1);
+          6: traffic.send_raw(2, make_side(OP_SHARD, 1, 2, 2 * BANKS, 1'b1), 32'hDDDD_EEEE, 0, 1);
           default: traffic.send_raw(3, make_side(OP_TRAILER, 1, 3, 0, 1'b1), 32'h0F0F_F0F0, 0, 1);
         endcase
         traffic.fill_payload(2, DATA_NORMAL);
@@ -4358,6 +4441,7 @@ module ccr_tb;
     check_first_flit(1);
     drain(1);
     reset_busy_last_slot();
+    shift_in_traffic();
   endtask
 
   // ---------------------------------------------------------------- slot busy at reset
@@ -4382,6 +4466,142 @@ module ccr_tb;
     traffic.send_shard(0, 3, 3, 4);
     drain(0, 400);
     end_case();
+  endtask
+
+  // ---------------------------------------------------------------- scan shift in mid-traffic
+  // Short chunks have one or two flits, so that shift finds many first
+  // flits on their way to claim slots.
+  function automatic int traffic_length(input bit short);
+    if (short) return $urandom_range(2, 1);
+    return $urandom_range(3) == 0 ? 16 : $urandom_range(15, 1);
+  endfunction
+
+  // Every link contributes to a few chunks of the reduce group, which has
+  // four slots per bank, and sources three shards of the all-gather group,
+  // which has eight, each link in its own order.
+  task automatic mixed_traffic(input int reduce_group, input int gather_group, input bit short);
+    item_t items[LINKS][$];
+    int    chunks[$];
+    int    picked;
+    for (int c = 0; c < 4 * BANKS && c < 32; c++) chunks.push_back(c);
+    chunks.shuffle();
+    picked = $urandom_range(6, 3);
+    for (int u = 0; u < picked; u++) begin
+      item_t item;
+      item.group  = reduce_group;
+      item.chunk  = chunks[u];
+      item.length = traffic_length(short);
+      item.gather = 0;
+      for (int p = 0; p < link_count; p++) items[p].push_back(item);
+    end
+    chunks.delete();
+    for (int c = 0; c < 8 * BANKS && c < 32; c++) chunks.push_back(c);
+    chunks.shuffle();
+    for (int u = 0; u < 3 * LINKS && u < chunks.size(); u++) begin
+      item_t item;
+      item.group  = gather_group;
+      item.chunk  = chunks[u];
+      item.length = traffic_length(short);
+      item.gather = 1;
+      items[u % LINKS].push_back(item);
+    end
+    for (int p = 0; p < link_count; p++) begin
+      items[p].shuffle();
+      foreach (items[p][i]) begin
+        traffic.fill_payload(items[p][i].length, $urandom_range(1) ? DATA_ORDER : DATA_NORMAL);
+        if (items[p][i].gather) traffic.send_shard(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
+        else traffic.send_contribution(p, items[p][i].group, items[p][i].chunk, items[p][i].length);
+      end
+    end
+  endtask
+
+  // Raises scan_en for the given edges with ig_valid and eg_credit low, then
+  // starts a shortest reset gap edges after scan_en falls.
+  task automatic scan_shift(input int edges, input int gap);
+    shift_request = edges;
+    while (shift_request != 0) step(1);
+    step(gap);
+    reset_dut(RESET_MIN_PULSE);
+  endtask
+
+  // Shift at a random edge of mixed traffic, for a random number of edges.
+  // The flits in flight are forgotten at the reset that follows, which must
+  // leave the block as after any other reset: the first flit goes with the
+  // first credit, and new traffic in the same slots is checked in full.
+  task automatic shift_in_traffic();
+    restart();
+    configure(12, 8'hFF, 0, 0, 4);
+    configure(13, 8'hFF, 1, 4, 8);
+    for (int round = 0; round < SHIFT_ROUNDS; round++) begin
+      int edges;
+      int gap;
+      mixed_traffic(12, 13, 1);
+      step($urandom_range(SHIFT_LATEST_START, 2));
+      if (traffic.outstanding.size() == 0) fail("bench: no traffic in flight when shift starts");
+      edges = $urandom_range(SHIFT_MAX_EDGES, SHIFT_MIN_EDGES);
+      gap   = $urandom_range(SHIFT_RESET_GAP);
+      $display("BENCH shift round %0d: scan_en high at edges %0d to %0d, rst_n low from edge %0d, %0d records in flight",
+               round, cycle + 2, cycle + 1 + edges, cycle + 2 + edges + gap, traffic.outstanding.size());
+      scan_shift(edges, gap);
+      for (int p = 0; p < link_count; p++) begin
+        traffic.table_write(p, 12, 8'hFF, 0, 0, 4, 0, 0);
+        traffic.table_write(p, 13, 8'hFF, 1, 4, 8, 0, 0);
+      end
+      wait_reset_done();
+      for (int p = 0; p < link_count; p++) check_first_flit(p);
+      wait_table_idle();
+      mixed_traffic(12, 13, 0);
+      drain(0);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- all-gather at the credit loop
+  // Every link sources four 16-flit shards per collective, chunks p, p + 8,
+  // p + 16 and p + 24, in eight collectives alternating between two groups,
+  // each flit as soon as it holds a credit. Every egress partner follows the
+  // loop table, so with EG_CREDITS as long as the loop a port must pull
+  // ahead at the rate credits return to keep its link busy.
+  task automatic test_gather();
+    int     count;
+    longint first;
+    longint from;
+    longint upto;
+    real    percent;
+
+    restart();
+    count = (32 + BANKS - 1) / BANKS;
+    configure(9, 8'hFF, 1, 0, count);
+    configure(10, 8'hFF, 1, count, count);
+    for (int q = 0; q < link_count; q++) ds_mode[q] = DS_LOOP;
+    for (int collective = 0; collective < 8; collective++) begin
+      for (int r = 0; r < link_count; r++) begin
+        for (int k = 0; k < 4; k++) begin
+          traffic.fill_payload(16, DATA_NORMAL);
+          traffic.send_shard(r, 9 + collective % 2, r + 8 * k, 16, 0, collective);
+        end
+      end
+    end
+    drain(0, 40000);
+
+    // from 300 cycles after the first egress flit to 100 cycles before the
+    // first link runs out of work
+    first = first_egress_edge[0];
+    upto  = ds_last_flit[0];
+    for (int q = 1; q < link_count; q++) begin
+      if (first_egress_edge[q] < first) first = first_egress_edge[q];
+      if (ds_last_flit[q] < upto) upto = ds_last_flit[q];
+    end
+    from = first + 300;
+    upto = upto - 100;
+    percent = window_percent(1, from, upto, LINKS);
+    $display("BENCH gather at the credit loop: %0d banks, %0d credits, pulse sampled %0d edges after the load, window %0d to %0d",
+             BANKS, EG_CREDITS, loop_credit_edge, from, upto);
+    if (upto - from < 1000) fail("gather window shorter than 1,000 cycles");
+    $display("FIGURE gather_link_pct %0.2f", percent);
+    if (percent < real'(GATHER_LINK_GOAL)) begin
+      fail($sformatf("egress links busy in %0.2f %% of cycles with the partner of the credit loop, below %0d %%",
+                     percent, GATHER_LINK_GOAL));
+    end
   endtask
 
   // ---------------------------------------------------------------- random
@@ -4479,6 +4699,7 @@ module ccr_tb;
   always @(posedge core_clk) begin
     clock_edge();
     rst_n     <= drive_reset_n;
+    scan_en   <= drive_scan_en;
     ig_valid  <= drive_valid;
     ig_data   <= drive_data;
     ig_side   <= drive_side;
@@ -4500,6 +4721,9 @@ module ccr_tb;
     last_activity        = 0;
     reset_request        = 0;
     reset_driven         = 0;
+    shift_request        = 0;
+    shift_held           = 0;
+    shift_seen           = 0;
     reset_acted          = 0;
     pin_low_recent       = '0;
     pin_release_edge     = -100;
@@ -4536,6 +4760,7 @@ module ccr_tb;
       ds_mode[p]           = DS_PROMPT;
       ds_return_pct[p]     = 50;
       ds_last_flit[p]      = 0;
+      ds_taken_recent[p]   = '0;
       mon_open[p]          = 0;
       mon_trailer_due[p]   = 0;
       mon_rows[p]          = 0;
@@ -4558,6 +4783,7 @@ module ccr_tb;
 
     // reset is applied from the first edge
     drive_reset_n = 1'b0;
+    drive_scan_en = 1'b0;
     drive_valid   = '0;
     drive_data    = '0;
     drive_side    = '0;
@@ -4573,10 +4799,15 @@ module ccr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("credit_edge=%d", loop_credit_edge)) loop_credit_edge = LOOP_CREDIT_EDGE;
 
     if (!(test_name inside {"workload", "latency", "fp", "hazard", "reuse", "table", "errors", "starve", "reset",
-                            "random"})) begin
+                            "random", "gather"})) begin
       fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    if (loop_credit_edge < 2 || loop_credit_edge > 33) begin
+      fail($sformatf("credit_edge %0d outside 2 to 33", loop_credit_edge));
       finish_run();
     end
     started = 1;
@@ -4593,5 +4824,6 @@ module ccr_tb;
   initial begin wait (started); if (test_name == "starve")   begin cycle_limit = 30000; test_starve();   end_run(); end end
   initial begin wait (started); if (test_name == "reset")    begin cycle_limit = 30000; test_reset();    end_run(); end end
   initial begin wait (started); if (test_name == "random")   begin cycle_limit = 60000; test_random();   end_run(); end end
+  initial begin wait (started); if (test_name == "gather")   begin cycle_limit = 30000; test_gather();   end_run(); end end
 
 endmodule

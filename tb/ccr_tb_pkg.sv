@@ -5,10 +5,20 @@
 package ccr_tb_pkg;
 
   // ---------------------------------------------------------------- sizes
+  // BANKS and EG_CREDITS are the design's defaults unless TB_NUM_BANKS or
+  // TB_EG_CREDITS is defined, and the bench then passes both to the design.
   localparam int LINKS       = 8;
+`ifdef TB_NUM_BANKS
+  localparam int BANKS       = `TB_NUM_BANKS;
+`else
   localparam int BANKS       = 4;
+`endif
   localparam int IG_CREDITS  = 8;
+`ifdef TB_EG_CREDITS
+  localparam int EG_CREDITS  = `TB_EG_CREDITS;
+`else
   localparam int EG_CREDITS  = 12;
+`endif
   localparam int MAX_ROWS    = 16;
   localparam int GATHER_PORT_BOUND = 9;
   localparam int REDUCE_PORT_BOUND = 12;
@@ -36,8 +46,25 @@ package ccr_tb_pkg;
   // that delay while the link sends at its port's rate.
   localparam int WRITE_BEHIND_DELAY = 3;
 
-  // goal of the reduce throughput, in percent of bank cycles
+  // goals of the throughput, in percent of bank and egress link cycles
   localparam int REDUCE_BANK_GOAL = 98;
+  localparam int GATHER_LINK_GOAL = 98;
+
+  // ---------------------------------------------------------------- egress credit loop
+  // A partner of the loop table takes each flit at once, and the block samples
+  // its credit pulse this many edges after the edge that loads the flit into
+  // the output register. +credit_edge=N moves it.
+  localparam int LOOP_CREDIT_EDGE = 7;
+
+  // ---------------------------------------------------------------- scan shift
+  // Each round queues traffic, raises scan_en 2 to SHIFT_LATEST_START edges
+  // later for SHIFT_MIN_EDGES to SHIFT_MAX_EDGES edges, and pulls rst_n low
+  // 0 to SHIFT_RESET_GAP edges after scan_en falls.
+  localparam int SHIFT_ROUNDS       = 12;
+  localparam int SHIFT_LATEST_START = 30;
+  localparam int SHIFT_MIN_EDGES    = 20;
+  localparam int SHIFT_MAX_EDGES    = 300;
+  localparam int SHIFT_RESET_GAP    = 3;
 
   // ---------------------------------------------------------------- reset
   // Edges from one that samples rst_n low to the one at which the units load
