@@ -614,7 +614,9 @@ block ignores ``eg_credit`` until *H* + 1.
 
 During scan shift the link outputs carry scan data. The partners ignore the
 links while ``scan_en`` is high, and a reset must follow shift before
-functional traffic.
+functional traffic. The outputs carry no meaning from the first edge that
+samples ``scan_en`` high until that reset, including the edges between the
+fall of ``scan_en`` and the fall of ``rst_n``.
 
 Management and scan
 ===================

@@ -593,11 +593,16 @@ entry. A pull of a waiting row counts as pulled in the last cycle only, so the
 port repeats a waiting row every other cycle and pulls two waiting rows of a
 window in turn. A repeat in every cycle would reach the pick once more after
 the answer has left the lane, three cycles after the answered pull, and read
-the row a second time. When the current window is a shard that holds, or takes from the lane,
-every flit that it still needs of its expected row, and the port holds two
-credits, it may also pull the row
-four beyond, which will take that entry. Pulls reserve no credits, and a port
-without credits fills both windows and then has nothing left to pull.
+the row a second time. When the current window is a shard that holds, or
+takes from the lane, every flit that it still needs of its expected row, and
+the port holds two credits, or one while a credit pulse returns in that
+cycle, it may also pull the row four beyond, which will take that entry. The
+expected row then leaves in that cycle and the next, so its entry is free
+before the answer arrives. With ``EG_CREDITS`` equal to the credit loop of
+section 4.2, a port that sends in every cycle holds one credit and receives
+one, so the look-ahead keeps pace with the returning credits. Pulls reserve
+no credits, and a port without credits fills both windows and then has
+nothing left to pull.
 
 A shard row carries two flits and is sent in two cycles at full rate. The row
 four beyond is pulled while the expected row is sent and is due eight cycles
@@ -935,6 +940,21 @@ Figure               Measured  Goal  Status
 ``reduce_bank_pct``  100       98    met
 ``gather_link_pct``  98.37     98    met
 ===================  ========  ====  ======
+
+The gather run of section 10.3 measures ``gather_link_pct`` with the partner
+of the credit loop of section 4.2. Its figures on the RTL of commit 1e76079,
+from ``make bench-local`` and ``make bench-params`` on commit 38663a0, are
+given in the following table. Eight credits cover a loop of eight edges, so
+the run at the eighth edge, a loop of nine, stays below the goal.
+
+==========  ==========  ===========  ========  ====  ======
+Banks       Credits     Credit edge  Measured  Goal  Status
+==========  ==========  ===========  ========  ====  ======
+4           12          7            99.89     98    met
+5           8           6            98.78     98    met
+5           8           7            98.78     98    met
+5           8           8            88.55     98    missed
+==========  ==========  ===========  ========  ====  ======
 
 The following table splits the egress link cycles of the run's all-gather
 window by what each idle link waited for, before (commit 523bfd4, one flit per
@@ -1721,7 +1741,10 @@ workload      sustained reduce-scatter and all-gather, chunks spread evenly, pow
               activity, sustained reduce right behind a table write on every link,
               slots sent from the windows one after another, pulls beside one reduce
               read, two ports pulling one SRAM, two ports pulling one written shard
-              from its first row
+              from its first row, a written shard pulled behind a held shard at every
+              port
+gather        all-gather with the downstream partner of the egress credit loop
+              (section 4.2), 8 collectives of two alternating groups
 latency       single chunks without contention, 16-flit and one-flit, shards with one to
               four idle cycles between the two flits of a row, shards and finals just
               after a take in their bank, the final-row latency cases of section 4.3
@@ -1745,7 +1768,8 @@ starve        one egress link held without credits for at least 200 cycles, then
               beside a stream of reduce contributions, every port pulling two shards of
               one bank at once, result rows pulled after a credit stall
 reset         reset in mid-traffic with credits owed on both sides and one bank idle,
-              reset during table writes, the first flit and egress flit after reset
+              reset during table writes, the first flit and egress flit after reset,
+              twelve rounds of scan shift in mid-traffic, each followed by a reset
 random        random legal traffic against the model, seeds 1, 2 and 3
 ============  ===========================================================================
 
@@ -1761,6 +1785,36 @@ while the block is in reset. Every run uses the shortest ``rst_n`` pulse of 8 ed
 The reset run stops traffic with three flits in one ingress buffer and seven
 flits held by one downstream partner and checks that each egress link then
 sends exactly ``EG_CREDITS`` flits to a partner that returns none.
+
+The reset run ends with twelve rounds of scan shift in mid-traffic, with
+every assertion of the RTL enabled. Each round sends reduce contributions and
+all-gather shards of one or two flits on every link, raises ``scan_en`` 2 to
+30 edges later for 20 to 300 edges with ``ig_valid`` and ``eg_credit`` low,
+and holds ``rst_n`` low for 8 edges from 0 to 3 edges after ``scan_en``
+falls. The testbench ignores every output from the first edge that samples
+``scan_en`` high to the first that samples ``rst_n`` low, and drops the
+traffic in flight at that reset. After the reset each link's first flit must
+leave with the first credit, and new traffic in the same slots must arrive in
+full.
+
+The gather run measures the egress link figure against the credit loop of
+section 4.2. Every downstream partner takes each flit at once and returns one
+credit pulse for it, which the block samples at the seventh edge after the
+edge that loads the flit into the output register (``+credit_edge`` moves
+that edge). Every link writes two all-gather groups with mask 0xFF, group 9
+on slots 0 to 6 and group 10 on slots 7 to 13, and then sends eight
+collectives that alternate between them. Rank *p* sources chunks *p*,
+*p* + 8, *p* + 16 and *p* + 24 as 16-flit shards as fast as its credits
+allow. The run prints ``gather_link_pct`` over the window from 300 cycles
+after the first egress flit to 100 cycles before the first link runs out of
+work, and fails below 98.
+
+``make bench-local`` runs the sign-off bench's twelve runs and the gather run.
+``make bench-params`` builds the testbench with ``NUM_BANKS`` = 5 and
+``EG_CREDITS`` = 8 and runs the gather, reset and errors runs and random
+seed 1, and CI runs it. It stands outside the sign-off bench, which overrides
+no parameter. The workload, latency, reuse and starve runs place chunks in
+banks for four banks and are not run at five.
 
 The testbench steps a model of the shared table-write port, with its
 round-robin pointer and one write taken in three cycles, to know which of the
