@@ -871,28 +871,41 @@ module ccr_egress
                                      info_seen[NEXT].end_flit, held_low[NEXT], held_high[NEXT], waiting[NEXT], pipe,
                                      1'(NEXT), 5'd0, 5'd0, WINDOW);
 
-  // The credit pulse comes from the port late in the cycle. The choice among
-  // the finished searches is a module of its own, which synthesis keeps, so
-  // that the pulse stays a few gates from the pull register.
+  // The pull is chosen twice, without and with the row four beyond, and the
+  // credits select between the two. The credit pulse comes from the port late
+  // in the cycle, so that select is a module of its own, which synthesis
+  // keeps after both choices.
+  function automatic logic [6:0] pick_pull(input logic front_open, input logic sending, input logic [5:0] hold,
+                                           input logic [5:0] sent, input logic [5:0] other_row);
+    pick_pull = {1'b1, other_row};
+    if (front_open) begin
+      if (sending && sent[5]) begin
+        pick_pull = {1'b0, sent};
+      end else if (!sending && hold[5]) begin
+        pick_pull = {1'b0, hold};
+      end
+    end
+  endfunction
+
+  logic       front_open;
+  logic [6:0] pick_window;
+  logic [6:0] pick_beyond;
   logic [5:0] choice;
   logic       other;
 
+  assign front_open  = front_valid && !finish && !jump;
+  assign pick_window = pick_pull(front_open, send, front_hold_window, front_sent_window, other_first);
+  assign pick_beyond = pick_pull(front_open, send, head_row_held ? front_hold_beyond : front_hold_window,
+                                 head_row_held ? front_sent_beyond : front_sent_window, other_first);
+
   ccr_egress_pull_choice u_pull_choice (
-    .front_valid   (front_valid),
-    .finish        (finish),
-    .jump          (jump),
-    .send          (send),
-    .head_row_held (head_row_held),
-    .credit_two    (credit_two),
-    .credit_one    (credit_one),
-    .link_credit   (link_credit),
-    .hold_window   (front_hold_window),
-    .hold_beyond   (front_hold_beyond),
-    .sent_window   (front_sent_window),
-    .sent_beyond   (front_sent_beyond),
-    .other_first   (other_first),
-    .choice        (choice),
-    .other         (other)
+    .credit_two  (credit_two),
+    .credit_one  (credit_one),
+    .link_credit (link_credit),
+    .pick_window (pick_window),
+    .pick_beyond (pick_beyond),
+    .choice      (choice),
+    .other       (other)
   );
 
   pull_t   pull_new;
@@ -1077,43 +1090,18 @@ endmodule
 // ============================================================================
 
 module ccr_egress_pull_choice (
-  input  logic       front_valid,
-  input  logic       finish,
-  input  logic       jump,
-  input  logic       send,
-  input  logic       head_row_held,
   input  logic       credit_two,
   input  logic       credit_one,
   input  logic       link_credit,
-  input  logic [5:0] hold_window,
-  input  logic [5:0] hold_beyond,
-  input  logic [5:0] sent_window,
-  input  logic [5:0] sent_beyond,
-  input  logic [5:0] other_first,
+  input  logic [6:0] pick_window,
+  input  logic [6:0] pick_beyond,
   output logic [5:0] choice,
   output logic       other
 );
 
-  logic       beyond_ok;
-  logic [5:0] front_hold;
-  logic [5:0] front_sent;
+  logic credits_cover;
 
-  assign beyond_ok  = head_row_held && (credit_two || (credit_one && link_credit));
-  assign front_hold = beyond_ok ? hold_beyond : hold_window;
-  assign front_sent = beyond_ok ? sent_beyond : sent_window;
-
-  always_comb begin
-    choice = other_first;
-    other  = 1'b1;
-    if (front_valid && !finish && !jump) begin
-      if (send && front_sent[5]) begin
-        choice = front_sent;
-        other  = 1'b0;
-      end else if (!send && front_hold[5]) begin
-        choice = front_hold;
-        other  = 1'b0;
-      end
-    end
-  end
+  assign credits_cover   = credit_two || (credit_one && link_credit);
+  assign {other, choice} = credits_cover ? pick_beyond : pick_window;
 
 endmodule
