@@ -1323,6 +1323,68 @@ module ccr_tb;
     drain(0);
   endtask
 
+  // Port 1 pulls three 16-flit shards of bank 0 at full rate while middle
+  // one-flit contributions to two chunks there read row 0 of their slots,
+  // both on SRAM 0, four edges apart, swept over the three shards' stream. A
+  // row of SRAM 0 can thus be refused at its first pick and at its first
+  // repeat, and the second repeat, two cycles later, is picked. With credits
+  // to spare the port chooses each row while it sends the first flit of the
+  // row four before it, so that row's flit sampled at s gives a pull on the
+  // lane in the cycle that ends at s + 3, or s + 9 after two refusals. Each
+  // later flit must be sampled one edge after the flit before it, and a row's
+  // first flit may come later only up to s + 10.
+  task automatic pull_refused_twice();
+    restart();
+    configure(2, 8'h42, 1, 0, 1);
+    configure(3, 8'h82, 1, 1, 3);
+    configure(5, 8'h25, 0, 4, 4);
+    for (int offset = 0; offset < 48; offset++) begin
+      Record  slow;
+      Record  shards[3];
+      longint at;
+      start_case($sformatf("two reduce reads in bank 0 from %0d edges after the slow shard's last flit at port 1",
+                           offset - 4));
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(1, DATA_ORDER);
+        traffic.send_contribution(5, 5, 8 * k, 1);
+      end
+      at = cycle + 3;
+      slow = slow_shard(6, 2, 3, at);
+      for (int k = 0; k < 3; k++) begin
+        traffic.fill_payload(16, DATA_NORMAL);
+        traffic.send_shard(7, 3, 4 * k, 16, at + 4);
+        shards[k] = traffic.last_record;
+      end
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(1, DATA_ORDER);
+        traffic.send_contribution(2 * k, 5, 8 * k, 1, at + 15 * 10 + offset - 4 + 4 * k);
+      end
+      for (int k = 0; k < 2; k++) begin
+        traffic.fill_payload(1, DATA_ORDER);
+        traffic.send_contribution(2 - 2 * k, 5, 8 * k, 1, at + 15 * 10 + 120);
+      end
+      watch_after(slow, 1);
+      wait_quiet();
+      report_gaps(1, 0);
+
+      // rows 4 to 7 of each shard
+      for (int k = 0; k < 3; k++) begin
+        for (int f = 8; f < 16; f++) begin
+          longint latest;
+          latest = shards[k].seen_by[1][f - 1] + 1;
+          if (f % 2 == 0 && shards[k].seen_by[1][f - 8] + 10 > latest) latest = shards[k].seen_by[1][f - 8] + 10;
+          if (shards[k].seen_by[1][f] > latest) begin
+            fail($sformatf("link 1: %s: flit %0d of shard %0d seen at %0d, after %0d (flits seen at%s)", case_name, f,
+                           k, shards[k].seen_by[1][f], latest, seen_list(shards[k], 1, 0)));
+            break;
+          end
+        end
+      end
+      end_case();
+    end
+    drain(0);
+  endtask
+
   // Ports x and y each send a slow shard, hold a 2-flit shard in the next
   // window and find one written 16-flit shard of bank b, which targets both,
   // among their offers. Port y's slow shard ends two cycles after port x's.
@@ -1535,6 +1597,7 @@ module ccr_tb;
     reduce_behind_writes();
     slots_from_windows();
     pull_refused_once();
+    pull_refused_twice();
     pulls_from_written_slot();
     pulls_after_held_shard();
     two_ports_one_sram();
@@ -4814,7 +4877,7 @@ module ccr_tb;
   end
 
   // Each run has its own process, so that each compiles to a function of its own.
-  initial begin wait (started); if (test_name == "workload") begin cycle_limit = 30000; test_workload(); end_run(); end end
+  initial begin wait (started); if (test_name == "workload") begin cycle_limit = 60000; test_workload(); end_run(); end end
   initial begin wait (started); if (test_name == "latency")  begin cycle_limit = 30000; test_latency();  end_run(); end end
   initial begin wait (started); if (test_name == "fp")       begin cycle_limit = 60000; test_fp();       end_run(); end end
   initial begin wait (started); if (test_name == "hazard")   begin cycle_limit = 60000; test_hazard();   end_run(); end end
