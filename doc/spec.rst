@@ -1742,7 +1742,8 @@ workload      sustained reduce-scatter and all-gather, chunks spread evenly, pow
               slots sent from the windows one after another, pulls beside one reduce
               read, two ports pulling one SRAM, two ports pulling one written shard
               from its first row, a written shard pulled behind a held shard at every
-              port
+              port, a shard row refused at its first pick and its first repeat at
+              port 1
 gather        all-gather with the downstream partner of the egress credit loop
               (section 4.2), 8 collectives of two alternating groups
 latency       single chunks without contention, 16-flit and one-flit, shards with one to
@@ -1796,6 +1797,15 @@ falls. The testbench ignores every output from the first edge that samples
 traffic in flight at that reset. After the reset each link's first flit must
 leave with the first credit, and new traffic in the same slots must arrive in
 full.
+
+In the workload run's case of a row refused twice, port 1 pulls three
+16-flit shards of bank 0 at full rate while one-flit contributions to two
+reduce chunks there read SRAM 0 four edges apart, at 48 offsets. Every flit
+of rows 4 to 7 must follow the flit before it by one cycle, and a row's first
+flit may come no later than ten cycles after the first flit of the row four
+before it: the row four beyond is chosen while that flit is sent, is on the
+lane four cycles after its choice, and is repeated every other cycle
+(sections 3.6 and 3.7).
 
 The gather run measures the egress link figure against the credit loop of
 section 4.2. Every downstream partner takes each flit at once and returns one
