@@ -2120,8 +2120,8 @@ The following weaknesses are known in the design as built and are open.
    early and only the lane data crosses in that cycle. No stage can be added
    on the reduce path, whose worst case meets its bound of 12 cycles with no
    margin.
-7. The mutant check of the function sign-off on commit cc51261, on the RTL
-   of commit 7c0a68e, catches 27 of 30 in the all-module draw and 18 of 20
+7. The mutant check of the function sign-off on commit 73447ce, on the RTL
+   of commit af31dfa, catches 27 of 30 in the all-module draw and 18 of 20
    in the control draw, which meets both bars, and five mutants survive.
    Survivors 5 and 6 are argued equivalent, not proven. Survivor 5 disables
    bank 1's request-parity check, which no pin can reach because the ingress
@@ -2129,7 +2129,7 @@ The following weaknesses are known in the design as built and are open.
    of port 4 hold a reduce row of the same row in bank 3's pair hold. A
    close marker names a slot that its port owns, so no other port has a
    later row there, and another port's first flit for that slot is held in
-   that cycle by the registered eligibility anyway. Survivors 25 and 103
+   that cycle by the registered eligibility anyway. Survivors 27 and 103
    change which of two pulls of one SRAM is answered first (in bank 1 port 0
    goes first among waiting ports, in bank 3 the pointer of the other class
    restarts at port 0 after a cycle without an answer). This shows at the
@@ -2137,4 +2137,7 @@ The following weaknesses are known in the design as built and are open.
    Survivor 104 brings egress 1 to a result's trailer one cycle later, which
    the *ccr interface specification*, section 8, leaves free. Mutants 2 and 108,
    which survived on commit 7c0a68e, are caught by the starve run's
-   credit-stall case and the reuse run's search-time case (section 10.3).
+   credit-stall case and the reuse run's search-time case, and mutant 20 of
+   the draw on commit 38663a0 (a wrong row in port 1's search with the row
+   four beyond) by the workload run's case of a row refused twice
+   (section 10.3).
