@@ -68,6 +68,7 @@ floorplan                   3.1 min
 global placement            27.6 min    8 threads
 resize, detailed placement  6.8 min
 clock tree and repair       34.6 min    8 threads (closing-2: 37.7 min)
+global route                50.7 min    closing-2: 45.0 min
 ==========================  ==========  ==============================
 
 Tree stage
@@ -91,12 +92,33 @@ ends at::
 
 against +21.2 ps and +4.9 ps at the same point of closing-2.
 
+Global route
+============
+
+Global routing ended with no overflow at 45.70 % of the resources and
+1.93 m of wire (closing-2: 45.62 %, 1.92 m). The slew and capacitance repair
+added 12 buffers on 8 nets. On the global routes' parasitics setup read
+-30.3 ps on 468 endpoints (worst ``g_bank[3].u_bank`` lane data; closing-2:
+-51.0 ps on 221), and the stage's setup repair (767 cells resized, 45
+buffers) ended with RSZ-0062 at -3.8 ps in its own timing on
+``g_egress[4].u_egress/pipe[7]``. The stage ends at::
+
+   [INFO FLW-0009] Clock core_clk slack -6.584
+
+against -6.4 ps at the same point of closing-2.
+
+Detailed routing started at 03:22 UTC and was stopped after a few minutes,
+because at closing-2's 3 h 17 min it could not end within the session, and
+CI needed the cores.
+
 What is still open
 ==================
 
-* The tree, global route, detailed route, ECO stage, finish stage, own
-  checks and sign-off of af31dfa. At this machine's speed detailed routing
-  alone took 3 h 17 min in closing-2, so the run cannot reach sign-off
-  within one session; it was stopped by the session's end.
+* The detailed route, ECO stage, finish stage, own checks and sign-off of
+  af31dfa. At this machine's speed detailed routing alone took 3 h 17 min
+  in closing-2, so the run cannot reach sign-off within one session. The
+  stages are keyed by content, so a clean clone of a later commit that
+  leaves RTL, constraints and flow as in af31dfa takes the build folder
+  on from global route, if that folder is still there.
 * Setup, hold, clock tree, IR, DRC and electrical figures therefore stand as
   in closing-2 and pass-3 (``signoff/pending``).
