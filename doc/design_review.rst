@@ -294,6 +294,38 @@ without a fix is open.
        inputs behind a coarse gate enable (466fb82).
      - all testbench runs, coverage and mutants on 466fb82. Its timing
        awaits the next layout run.
+   * - R7
+     - With ``EG_CREDITS`` = 8, the credit loop's length, a port that sends
+       in every cycle never holds two credits, so it never pulls the row four
+       beyond, and each row not taken by write-through arrives after the link
+       has gone idle. The gather run with 5 banks and the partner of the
+       *ccr specification*, section 4.2, gave 95.72% of link cycles against
+       98.
+     - high
+     - The row four beyond may be pulled while the expected row is fully
+       held and the port holds two credits, or one while a credit pulse
+       returns in that cycle (*ccr specification*, section 3.7). The halves
+       of the expected row then leave in that cycle and the next, and the
+       answer reaches the lane four cycles after the pull is chosen, so the
+       entry is free before the answer arrives. A bar of one credit alone
+       would let an answer overwrite a half that waits for a credit when the
+       partner stalls, and was not taken.
+     - gather run at 5 banks and 8 credits (``make bench-params``, 98.78%
+       on af31dfa), with the scoreboard comparing every egress flit in that
+       run and in the random run at those parameters; the workload case of a
+       written shard pulled behind a held shard
+   * - R8
+     - In scan shift the clock-gate test enable loads the slot table and the
+       egress copies outside their functional enables, so the bank's and the
+       egress port's assertions on copies stopped the simulation from eight
+       edges after ``scan_en`` rose, before the reset that must follow shift.
+     - medium
+     - The assertions are held off from the edge after ``scan_en`` is sampled
+       high until the local reset ends (*ccr interface specification*,
+       section 11, states that the outputs mean nothing in that time). The
+       flag has no fanout into logic.
+     - reset run, which ends with twelve rounds of scan shift in mid-traffic,
+       each followed by a reset and checked traffic, at both parameter sets
 
 Review of the changes after the first full pass
 ===============================================
