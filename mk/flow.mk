@@ -134,14 +134,20 @@ $(FLOW_STAMPS)/route-$(ROUTE_KEY): $(FLOW_STAMPS)/grt-$(GRT_KEY)
 # the ECO's database replaces, while a new ECO starts again from the route
 # stage's own 5_3_fillcell.odb. A repair session that the router stops with
 # DRT-1231 lists the pins' nets (flow/eco.tcl) and is started again, at
-# most three times, while the list grows.
+# most three times, while the list grows. The list is also kept under the
+# stage's key (fifth argument), so a stage started again on the same routed
+# database and ECO inputs begins with the nets that an earlier start found:
+# each start of the repair session costs about 50 minutes before its router
+# reaches the pin (closing-3).
 define eco_steps
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 	  ECO_DB=5_3_fillcell.odb ECO_STEP=before
 	rm -f $(4)/5_4_eco_access_nets.txt; \
+	if [ -n "$(5)" ] && [ -s "$(5)" ]; then cp $(5) $(4)/5_4_eco_access_nets.txt; fi; \
 	for attempt in 1 2 3; do \
 	  listed=$$(cat $(4)/5_4_eco_access_nets.txt 2>/dev/null | wc -l); \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_DB=5_3_fillcell.odb $(2) && break; \
+	  if [ -n "$(5)" ] && [ -s $(4)/5_4_eco_access_nets.txt ]; then cp $(4)/5_4_eco_access_nets.txt $(5); fi; \
 	  test $$(cat $(4)/5_4_eco_access_nets.txt 2>/dev/null | wc -l) -gt $$listed -a $$attempt -lt 3 || exit 1; \
 	done
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
@@ -151,7 +157,7 @@ endef
 
 $(FLOW_STAMPS)/eco-$(ECO_KEY): $(FLOW_STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/finish-*
-	$(call eco_steps,$(ORFS),NUM_CORES=$(ROUTE_CORES),$(FLOW_RESULTS),$(FLOW_REPORTS))
+	$(call eco_steps,$(ORFS),NUM_CORES=$(ROUTE_CORES),$(FLOW_RESULTS),$(FLOW_REPORTS),$(FLOW_STAMPS)/access-$(ECO_KEY).txt)
 	touch $@
 
 $(FLOW_STAMPS)/finish-$(FINISH_KEY): $(FLOW_STAMPS)/eco-$(ECO_KEY)
