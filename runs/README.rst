@@ -40,7 +40,7 @@ this table give the cause and fix behind each run that decided something.
    cts-4        7c0a68e         global route            -38.4     n/r        n/r     0         n/r     the place-7 database, leaf groups re-hung, hold +4.9 ps and 80.61 % after the tree, 5 threads
    closing-1    7c0a68e         routed, ECO unfinished  -59.7     n/r        -20.3   0         0       clean clone of 92d3ac8, extracted before the ECO, 937 setup endpoints at SS
    closing-2    7c0a68e         routed, ECO unfinished  -32.9     n/r        -25.8   0         0       clean clone of 515dd39 (route stage on 5d1f999), extracted before the ECO, 272 setup endpoints at SS
-   closing-3    af31dfa         global route            -6.6      n/r        n/r     0         n/r     clean clone of af31dfa, 185,216 placed cells, 74.6 %, +2.9 ps at placement, +8.0 ps and hold +5.0 ps after the tree
+   closing-3    af31dfa         routed, ECO unfinished  -45.4     n/r        -24.4   0         0       clean clone of af31dfa (route stage on 865a3a7), extracted before the ECO, 212 setup endpoints at SS; -6.6 ps at global route
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations

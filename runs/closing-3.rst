@@ -111,14 +111,120 @@ Detailed routing started at 03:22 UTC and was stopped after a few minutes,
 because at closing-2's 3 h 17 min it could not end within the session, and
 CI needed the cores.
 
+Detailed route
+==============
+
+The route stage ran on 2026-12-24 from 05:05 UTC in a clean clone of
+865a3a7 on the same build folder. Its commits after af31dfa change records
+and documents only, so every stage up to global route was taken by its
+content key. With 14 threads and nothing else on the machine detailed
+routing took 3 h 13 min (11,598 s, peak 31.1 GB) and ended with no
+violation after 14 passes. The violations after each pass were::
+
+   closing-3   131,128  37,454  34,655  3,105    878  402  134   95   39
+                    36      10      10      2      0
+   closing-2   132,703  37,340  34,898  3,894  1,196  368  199  114   51
+                    31       8       8      1      1    1    1    0
+
+The routed block has 1.54 m of wire and 2.68 M vias (closing-1: 1.54 m,
+2.67 M). The antenna check after routing found no net or pin violation.
+
+The ECO stage's first session ran the router's own checker on
+``5_3_fillcell.odb`` and read 1,707 markers where the router ended with none
+(993 end-of-line keep-out, 269 corner spacing, 205 metal spacing, 186
+end-of-line spacing, 54 minimum width), the same kinds as closing-2's 1,673
+and closing-1's 1,649. Their cause is still not found.
+
+Extracted timing before the ECO
+===============================
+
+The ECO's first session extracted ``5_3_fillcell.odb`` and timed it in
+every scene (``5_4_eco_before.rpt``)::
+
+   scene       setup ps   viol   hold ps   viol   slew    cap fanout
+   func_ss        -45.4    212     -10.8      2     18      0      0
+   func_tt        207.4      0     -17.5      5      0      0      0
+   func_ff        291.5      0     -24.4     39      7      0      0
+   shift_ss      8219.0      0     -10.8      2     18      0      0
+   shift_tt      8550.5      0     -17.5      5      0      0      0
+   shift_ff      8704.7      0     -24.4     39      7      0      0
+
+Setup at SS misses by 45.4 ps on 212 endpoints (closing-2: 32.9 ps on 272),
+so the run lost 38.8 ps from the end of its global-route stage (-6.6 ps) to
+the extracted routes (closing-2: 26.5 ps). Hold misses on far fewer
+endpoints at FF than in closing-2 (39 against 151).
+
+An OpenSTA session on the same database and SPEF (a scratch script that
+sources ``flow/eco_scenes.tcl`` with ``func`` alone, not in the repository)
+grouped the failing endpoints at SS by launch and capture register (count,
+worst slack in ps)::
+
+   g_ingress[*].u_ingress/read_ptr     -> u_admit/unheld           5  -45.4
+   g_bank[*].u_bank/g_slot[*].busy     -> g_slot[*].state         21  -33.0
+   g_egress[*].u_egress/take           -> g_bank[*] found         46  -32.5
+   g_ingress[*].u_ingress/read_ptr     -> request_eligible        11  -30.2
+   g_bank[*].u_bank/g_request[*].held  -> g_slot[*].state         26  -29.3
+   g_egress[*].u_egress/front_gather   -> link_data                2  -21.7
+   g_bank[*].u_bank/request_eligible   -> g_slot[*].state         81  -19.8
+   g_bank[*].u_bank/grant_q_gather     -> g_pick[*].waiting        5  -10.6
+   seven more groups of 1 to 5 endpoints                          15  -9.4 to -0.6
+
+Each of the three worst paths loses 55 to 70 ps to the clock: the launching
+register is clocked at 388.5 to 405.3 ps and the capturing one at 322.7 to
+333.9 ps, less 10 to 25 ps of reconvergence pessimism given back. The worst
+path crosses from ingress link 3 into bank 3's admission logic, and one
+``AND4x1`` in the bank drives 26.2 fF of wire at 295 ps of slew (136.7 ps).
+The second runs from a slot's ``busy`` register through a ``BUFx5`` on 17
+pins and an ``INVx1`` on 10 pins (108.8 ps) to the slot state. The third
+runs from egress port 3's ``take`` to bank 3's search through 18 cells.
+
+ECO stage
+=========
+
+The ECO stage started at 08:21 UTC, right after the route stage. Its first
+session (extraction, checker and timing above) took 31 minutes. The repair
+session (``5_4_eco.log``) repaired 24 slew and capacitance nets with 11
+buffers and hold on 295 endpoints with 311 hold buffers (worst hold +5.0 ps
+in the session's timing). The threshold swaps on all 212 violating
+endpoints changed 54 cells and ended at::
+
+   final | 0 | 54 | 0 | 0 | 0 | +0.0% | 0.105 | 0.0 | 0.0 | 0 | g_bank[1].u_bank/g_pick[1].waiting[5]
+
+in the session's own timing, which keeps each unchanged net's extracted
+parasitics as a reduced model and takes the placement estimate for a
+changed net. Hold needed no delay cell after the swaps. The session routed
+630 nets again, and 3,670 more nets of unchanged cells in 367 groups with a
+changed cell. Pin access took 24.6 minutes (peak 13.8 GB), and the router
+then stopped before its first pass::
+
+   [ERROR DRT-1231] Pin g_bank\[3\].u_bank/g_slot\[13\].state\[66\]$_SDFFE_PP0P_/SE does not have access point
+   [ERROR FLW-0763] DRT-1231 on 1 nets not routed again, listed in .../5_4_eco_access_nets.txt for the next session
+
+As in closing-2 it is the scan-enable pin of a flop that the ECO did not
+change, and its net (``g_bank[3].u_bank/net27687``) was not among the nets
+routed again. The recipe started the repair session a second time at
+10:11 UTC with that net added. That session repeats the repairs exactly and
+had not reached its router when this record was written for the landing,
+so closing-3 has no ECO database, no extracted figure after the ECO, no
+final database and no verdict yet.
+
+Each start of the repair session costs about 50 minutes before the router
+reaches the pins. Since this record the recipe keeps the list of such nets
+under the stage's key as well (``mk/flow.mk``), so a later start of the ECO
+stage on the same routed database begins with the nets that this one found.
+
 What is still open
 ==================
 
-* The detailed route, ECO stage, finish stage, own checks and sign-off of
-  af31dfa. At this machine's speed detailed routing alone took 3 h 17 min
-  in closing-2, so the run cannot reach sign-off within one session. The
-  stages are keyed by content, so a clean clone of a later commit that
-  leaves RTL, constraints and flow as in af31dfa takes the build folder
-  on from global route, if that folder is still there.
-* Setup, hold, clock tree, IR, DRC and electrical figures therefore stand as
-  in closing-2 and pass-3 (``signoff/pending``).
+* The ECO stage of af31dfa (its detailed route after DRT-1231, extraction
+  and timing), the finish stage, the own checks and the sign-off run. The
+  route stage's database and the ECO's first-session SPEF stand in the
+  build folder; a clean clone of a later commit that leaves RTL,
+  constraints and flow inputs as in af31dfa takes it on from the ECO stage.
+* Setup at SS: -45.4 ps on 212 endpoints on extracted parasitics before
+  the ECO, each of the worst paths losing 55 to 70 ps to the clock between
+  an ingress or egress unit and a bank. The swaps reach +0.1 ps only in the
+  ECO session's own timing.
+* The 1,707 checker markers on the routed database.
+* The clock tree's insertion targets, judged by the own check on the final
+  database only.
