@@ -293,7 +293,7 @@ A reduce row granted at edge *g* is read at *g* + 1 and written back at
 *g* + 5. The operand of a later grant of the same row at *g* + *k* comes from
 the sources in the following table. A read of the row at its write-back edge
 is never used, so the SRAM needs to meet only the requirement of the *ccr
-integration notes*, section 8, on a read and a write at one edge.
+integration notes*, section 9, on a read and a write at one edge.
 
 ==========  ==============================================================
 *k*         Operand source
@@ -338,7 +338,7 @@ stay out of the read-modify-write window. A reduce read has the read port
 first, and pull reads take the cycles that it leaves. A half is readable from
 the edge after its write. A pull read at the edge that writes the other half
 of its row sends the half that the write leaves unchanged, which the SRAM
-returns by the requirement of the *ccr integration notes*, section 8.
+returns by the requirement of the *ccr integration notes*, section 9.
 
 Egress side of the bank
 -----------------------
