@@ -9,6 +9,7 @@
     "rtl/ccr_bank.sv",
     "rtl/ccr_group_table.sv",
     "rtl/ccr_ingress.sv",
+    "rtl/ccr_egress_pull_choice.sv",
     "rtl/ccr_egress.sv",
     "rtl/ccr_error.sv",
     "rtl/ccr.sv"
