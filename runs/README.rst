@@ -12,7 +12,7 @@ threads (14 for detailed routing) and seed 1. Setup figures are at the slow
 corner (SS) in ``func`` and hold figures at the fast corner (FF), from the
 last stage reached: ideal clocks and placement parasitics before the tree,
 propagated clocks after it, and from the sign-off run's extracted timing
-for pass-3. The overflow of place-2 comes from a trial global
+for pass-3 and closing-3. The overflow of place-2 comes from a trial global
 route of its placed database, described in its record. The records beside
 this table give the cause and fix behind each run that decided something.
 
@@ -40,7 +40,7 @@ this table give the cause and fix behind each run that decided something.
    cts-4        7c0a68e         global route            -38.4     n/r        n/r     0         n/r     the place-7 database, leaf groups re-hung, hold +4.9 ps and 80.61 % after the tree, 5 threads
    closing-1    7c0a68e         routed, ECO unfinished  -59.7     n/r        -20.3   0         0       clean clone of 92d3ac8, extracted before the ECO, 937 setup endpoints at SS
    closing-2    7c0a68e         routed, ECO unfinished  -32.9     n/r        -25.8   0         0       clean clone of 515dd39 (route stage on 5d1f999), extracted before the ECO, 272 setup endpoints at SS
-   closing-3    af31dfa         routed, ECO unfinished  -45.4     n/r        -24.4   0         0       clean clone of af31dfa (route stage on 865a3a7), extracted before the ECO, 212 setup endpoints at SS; -6.6 ps at global route
+   closing-3    af31dfa         sign-off run            -24.1     -214.9     +3.3    0         0       die 175.446 x 228.150 um, 197,396 cells, 80.73 %; clean clone of af31dfa (ECO and sign-off on 8aaf0e5, same netlist database); -45.4 ps before the ECO
    ===========  ==============  ======================  ========  =========  ======  ========  ======  =======================================================
 
 ``n/r`` means not reached. The DRC column gives the router's violations
@@ -74,8 +74,9 @@ Records:
   3 h 17 min and -32.9 ps at SS extracted before the ECO, now in the banks'
   admission logic.
 * ``closing-3.rst``: the third closing run, on the RTL with the look-ahead
-  pull at the returning credit, the credit path in three placements, and
-  the tree stage at +8.0 ps and the global-route stage at -6.6 ps.
+  pull at the returning credit, the credit path in three placements, the
+  tree stage at +8.0 ps and the global-route stage at -6.6 ps, the ECO
+  stage from -45.4 to -24.1 ps with hold met, and the sign-off run.
 * ``pass-5.rst``: place-5 through the tree and global route, the scan
   chains by clock leaf, hold left to the ECO stage, and the clock spread
   that now sets the worst paths.
