@@ -203,28 +203,158 @@ then stopped before its first pass::
 As in closing-2 it is the scan-enable pin of a flop that the ECO did not
 change, and its net (``g_bank[3].u_bank/net27687``) was not among the nets
 routed again. The recipe started the repair session a second time at
-10:11 UTC with that net added. That session repeats the repairs exactly and
-had not reached its router when this record was written for the landing,
-so closing-3 has no ECO database, no extracted figure after the ECO, no
-final database and no verdict yet.
+10:11 UTC with that net added, and the session's stop ended that start
+before its router ran.
 
-Each start of the repair session costs about 50 minutes before the router
-reaches the pins. Since this record the recipe keeps the list of such nets
-under the stage's key as well (``mk/flow.mk``), so a later start of the ECO
-stage on the same routed database begins with the nets that this one found.
+ECO stage, third start
+======================
+
+The third start ran on 2026-12-24 from 14:12 UTC in a clean clone of
+50c3b8b on the same build folder (every stage up to detailed route taken by
+its content key), with the net of DRT-1231 read from the list that the
+recipe keeps under the stage's key. The machine ran nothing else but a
+synthesis (14 minutes) and two testbench builds during its first session.
+
+============================  ================  ===========================================
+Session                       Time (UTC)        Note
+============================  ================  ===========================================
+extraction, checker, timing   14:12 to 14:51    same figures as the first start
+repair, pin access, route     14:51 to 16:58    same repairs; router 45.5 min, peak 41.4 GB
+extraction, checker, timing   16:58 to 17:38    ``5_4_eco_after.rpt``
+finish and GDS                17:38 to 18:06
+============================  ================  ===========================================
+
+The repair session repeated the first start's repairs exactly (11 slew
+buffers on 24 nets, 311 hold buffers, 54 threshold swaps to +0.105 ps in
+its own timing, 630 nets and 3,670 neighbour nets to route again) and
+added the listed net. Pin access found every pin this time, and the router
+ended with no violation after 9 passes::
+
+   26,291  2,617  1,622  129  36  17  16  16  0
+
+with 1.54 m of wire (1,541,075 um) and 2.69 M vias (2,685,875). Peak memory
+was 41.4 GB of the machine's 47, so no second large job can run beside an
+ECO route of this block.
+
+The stage's last session extracted the repaired database and timed it in
+every scene::
+
+   scene       setup ps   viol   hold ps   viol   slew    cap fanout
+   func_ss        -24.1     40      12.5      0      4      0      0
+   func_tt        208.3      0       8.3      0      0      0      0
+   func_ff        290.9      0       3.3      0      7      0      0
+   shift_ss      8218.5      0       5.8      0      4      0      0
+   shift_tt      8548.7      0       8.3      0      0      0      0
+   shift_ff      8703.2      0       3.3      0      7      0      0
+
+So the ECO took setup at SS from -45.4 ps on 212 endpoints to -24.1 ps on
+40, and met hold in every scene (from -24.4 ps at FF). The swaps' +0.1 ps
+in the repair session's own timing became -24.1 ps once the new routes were
+extracted. The router's checker read 1,690 markers after the ECO (1,707
+before, 110 of them new).
+
+The finish stage's report (``6_report.log``) gives 321,185 instances: 8
+macros, 117,738 fill cells, 6,043 tap cells and 197,396 other cells
+(27,616 registers, 416 clock gates, 3,608 clock buffers and 1,611 clock
+inverters, 16,118 repair buffers). Its own static drop analysis at SS,
+which feeds the grid from all its top straps, reads 7.66 % on VDD and 6.46 %
+on VSS.
+
+The RTL of 8aaf0e5
+==================
+
+8aaf0e5 moves module ``ccr_egress_pull_choice`` into a file of its own and
+changes no logic. Its synthesis (``make synth`` in a separate build folder,
+14 minutes) wrote a ``1_synth.odb`` equal byte for byte to af31dfa's, the
+database that the floorplan stage reads; ``1_2_yosys.v`` differs from
+af31dfa's only in the source attribute of the eight instances of that
+module (file and line). So every layout stage of closing-3 is also the
+layout of 8aaf0e5. In the closing-3 build folder the synthesis results were
+replaced by those of 8aaf0e5, and the stage stamps synth to finish and the
+list of DRT-1231 nets were renamed from the keys of 50c3b8b to those of
+8aaf0e5 by hand, so that the sign-off run and the own checks on a clone of
+8aaf0e5 took every stage from the folder. The flow's keys follow the RTL files, not the
+netlist, so a clean build of 8aaf0e5 runs every stage again.
+
+Sign-off of 8aaf0e5
+===================
+
+From 18:07 UTC the two parts of ``make signoff`` ran side by side on the
+clone of 8aaf0e5, by their own commands: ``signoff run signoff/ccr.toml -j 8
+--record`` and the own checks of the recipe in turn.
+
+The own checks on the final database and netlist gave:
+
+=====================  ======  =====================================================
+Check                  Result  Figure
+=====================  ======  =====================================================
+``check-floorplan``    pass    every target met but the start utilization, 70.64 %
+                               against 53 %, which is listed as pending
+``admission-report``   pass    +7.1, -1.3, -4.5, +2.8 ps per bank at SS (reported)
+``vt-share``           pass    SLVT 13.44 % of cells (limit 32 %)
+``utilization``        pass    80.73 %
+``clock-tree``         fail    registers 357.0 to 428.9 ps at SS (limit 420, spread
+                               71.9 against 70) and 227.4 to 293.7 ps at FF (limit
+                               280, spread 66.3 against 60); SRAM pins inside
+``scan-shift``         pass    16 chains of 1,726 flops, 3,516 shift cycles
+``four-state``         pass    18 control outputs, all known from cycle 3
+``routed-selftest``    pass    each routed check fails on its bad inputs
+``own-selftest``       pass    scan shift, four-state and read-back fail on their bad inputs
+=====================  ======  =====================================================
+
+The sign-off run's checks, in the order in which they ended:
+
+* pass: lock, design, size, structure, bench (15 items), placement, equiv,
+  grid, coverage, crossings, mutants, lvs, gatesim (24 items), power,
+  macros, parasitics, corners, rtl, exceptions, constrained, clocks, sdc,
+  routing (6 of 6 items, 8,705 s into the run), goals;
+* not applicable: frozen, rebuilt (no view listed), antenna (the kit has no
+  antenna rules), levels, faults, record (17 figures written to
+  ``runs/signoff.csv``);
+* open: ``slack``, setup at SS in ``func`` -24.1 ps on 40 of 56,796
+  endpoints, -214.9 ps in all; ``electrical``, slew up to 322.9 ps on 4
+  pins at SS and 325.9 ps on 7 pins at FF against 320 ps, in both modes;
+* fail: ``drc`` and ``ir``, each only because its pending row no longer
+  had a miss under it. The deck ran on 83 of the die's 414 windows and
+  found no rule beyond those that stock blocks break too (56,257 markers in
+  20 such rules, not judged). The static drop is 1.95 % on VDD and 1.81 %
+  on VSS against 3 %, fed over the 13 pin shapes of each rail on M9. Both
+  rows are now removed from the pending list.
+
+The run's check lines, its fail and open items and the worst setup path
+are in ``closing-3-signoff.txt`` beside this record. The run ended at
+20:32 UTC, after 2 h 25 min, with::
+
+   SIGNOFF FAIL ccr (not signed off): 24 passed; failed: ir, drc; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and recorded 192,875 synthesized cells, 28,538 um2 of cell area, 1.54 m of
+wire, 97.5 mW at TT and 142,460 timed endpoints. With the two stale rows
+removed the same layout has the misses of ``slack`` and ``electrical``
+only. A second run of ``ir`` and ``drc`` alone with the new pending list
+was started at 20:27 and stopped at 20:46, before its end, to land the
+session, so that reading has not been run.
+
+Timing at each corner, from the run's reports (worst slack, ps)::
+
+   mode   corner   setup     hold
+   func   SS       -24.1    +12.5
+   func   TT      +208.3     +8.3
+   func   FF      +291.0     +3.3
+   shift  SS     +8219.8     +7.1
+   shift  TT     +8549.5     +8.3
+   shift  FF     +8703.3     +3.3
+
+These equal the ECO stage's own extracted figures to within 1.3 ps.
 
 What is still open
 ==================
 
-* The ECO stage of af31dfa (its detailed route after DRT-1231, extraction
-  and timing), the finish stage, the own checks and the sign-off run. The
-  route stage's database and the ECO's first-session SPEF stand in the
-  build folder; a clean clone of a later commit that leaves RTL,
-  constraints and flow inputs as in af31dfa takes it on from the ECO stage.
-* Setup at SS: -45.4 ps on 212 endpoints on extracted parasitics before
-  the ECO, each of the worst paths losing 55 to 70 ps to the clock between
-  an ingress or egress unit and a bank. The swaps reach +0.1 ps only in the
-  ECO session's own timing.
-* The 1,707 checker markers on the routed database.
-* The clock tree's insertion targets, judged by the own check on the final
-  database only.
+* Setup at SS, -24.1 ps on 40 endpoints. The worst path runs from
+  ingress 4's ``read_ptr`` through 17 cells into bank 0's
+  ``request_eligible``; its launch is clocked at 387.1 ps and its capture
+  at 333.1 ps, less 25.1 ps of reconvergence pessimism given back.
+* Slew on 11 pins, up to 5.9 ps over the limit.
+* The clock tree's insertion and spread targets at SS and FF.
+* The start utilization of the frozen outline.
+* The 1,690 checker markers on the final database.
+* The hand-off views of the final database (not written in this run).
